@@ -1,0 +1,250 @@
+Interface
+=========
+
+This page specifies what is seen at the ports and registers of ``vpu_top``.
+It is written to verify from: every rule that a testbench checks is stated here
+once, with the reference model (``model/``) as the bit-exact arbiter of data
+values.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz (889 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1
+     - clk
+     - command handshake (valid/ready)
+   * - ``cmd_data``
+     - in
+     - 64
+     - clk
+     - decoded operation, see `Commands`_
+   * - ``cmd_idle``
+     - out
+     - 1
+     - clk
+     - high when the queue is empty and no operation or BIST run is in flight
+   * - ``limb_in_valid``, ``limb_in_ready``
+     - in, out
+     - 1
+     - clk
+     - limb-in stream handshake
+   * - ``limb_in_data``
+     - in
+     - 256
+     - clk
+     - eight 32-bit coefficients per beat, coefficient ``i`` of the beat in bits ``[32i+31:32i]``
+   * - ``limb_out_valid``, ``limb_out_ready``
+     - out, in
+     - 1
+     - clk
+     - limb-out stream handshake
+   * - ``limb_out_data``
+     - out
+     - 256
+     - clk
+     - as ``limb_in_data``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released in step with ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode: clock gates open, reset synchronizer bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - ``scan_in[44:0]``, ``scan_out[44:0]``
+     - in, out
+     - 45
+     - clk, hclk
+     - scan chains (see the plan, Scan)
+
+Both streams use the usual valid/ready rule: a beat transfers on a rising edge
+of ``clk`` at which valid and ready are both high. A source must hold valid and
+data until the beat transfers.
+
+Commands
+--------
+
+A command is one 64-bit word on ``cmd_data``. Bits ``[63:60]`` hold the
+opcode. Unused bits must be zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+     - Stream
+   * - 0x1
+     - ``SET_PRIME``
+     - ``[31:0]`` q = k * 2^16 + 1
+     - none
+   * - 0x2
+     - ``LOAD_TWIDDLE``
+     - none
+     - 512 beats in: T[0] to T[4095]
+   * - 0x3
+     - ``LOAD_COEF``
+     - ``[56]`` pair
+     - 512 beats in, coefficient order
+   * - 0x4
+     - ``LOAD_NTT``
+     - ``[56]`` pair
+     - 512 beats in, position order
+   * - 0x5
+     - ``STORE_COEF``
+     - ``[56]`` pair
+     - 512 beats out, coefficient order
+   * - 0x6
+     - ``STORE_NTT``
+     - ``[56]`` pair
+     - 512 beats out, position order
+   * - 0x7
+     - ``NTT``
+     - ``[56]`` pair
+     - none
+   * - 0x8
+     - ``INTT``
+     - ``[56]`` pair
+     - none
+   * - 0x9
+     - ``MUL``
+     - ``[56]`` pair
+     - 512 beats in, position order
+   * - 0xA
+     - ``MAC``
+     - ``[56]`` accumulator pair (the operand is the other pair)
+     - 512 beats in, position order
+   * - 0xB
+     - ``ADD``
+     - ``[56]`` pair
+     - 512 beats in, position order
+   * - 0xC
+     - ``SUB``
+     - ``[56]`` pair
+     - 512 beats in, position order
+   * - 0xD
+     - ``AUTOMORPH``
+     - ``[56]`` pair, ``[55]`` domain (0 coefficient, 1 NTT), ``[44:32]`` Galois element g (odd)
+     - none
+
+The banks hold two limbs, pair 0 (``bank0``, ``bank1``) and pair 1
+(``bank2``, ``bank3``). An NTT or INTT leaves its result in the pair it was
+given and overwrites the other pair. Pointwise operations (MUL, MAC, ADD, SUB)
+work on limbs in position order (the NTT domain), in place.
+
+Arithmetic
+----------
+
+All values are 32-bit unsigned. For q = k * 2^16 + 1 and R = 2^32, limbs are kept
+in Montgomery form (x * R mod q). The operations, bit-exact for every 32-bit input,
+are defined by the reference model:
+
+* ``mont(a, b)``: T = a * b. Two steps of m = (-T) mod 2^16, T = (T + m * q) >> 16.
+  Then T - q if T >= q, else T, taken mod 2^32.
+* ``add(a, b)``: s = a + b (33 bits), s - q if s >= q, else s, mod 2^32.
+* ``sub(a, b)``: a - b if a >= b, else a - b + q, mod 2^32.
+* ``half(x)``: x >> 1 if x is even, else (x + q) >> 1 (33 bits).
+* forward butterfly (CT): t = mont(v, w), (add(u, t), sub(u, t)).
+* inverse butterfly (GS): (half(add(u, v)), half(mont(sub(u, v), w))).
+* MUL: mont(x, s). ADD: add(x, s). SUB: sub(x, s). MAC: add(acc, mont(x, s)),
+  with x from the bank and s from the stream.
+
+For inputs in [0, q) every result is in [0, q). For inputs at or above q the
+result is whatever these formulas give, and is not a residue in general.
+
+Register map
+------------
+
+Registers are 32 bits wide on the AHB-Lite slave, at word addresses. Only word
+transfers (``hsize`` = 2) at aligned addresses are accepted. Any other size or
+an unaligned address gets a two-cycle ERROR response and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x56505501
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] ``cmd_idle``, [1] BIST busy
+   * - 0x010
+     - ``BIST_CTRL``
+     - WO
+     - write 1 to [0] to start March C- on all 28 macros
+   * - 0x014
+     - ``BIST_STATUS``
+     - RO
+     - [0] busy, [1] done, [2] any fail
+   * - 0x018
+     - ``BIST_FAIL``
+     - RO
+     - [27:0] sticky per-macro fail flags (see `BIST flag map`_)
+   * - 0x01C
+     - ``BIST_CYCLES``
+     - RO
+     - core cycles taken by the last run
+
+Other addresses read zero and ignore writes, with an OKAY response.
+
+BIST flag map
+~~~~~~~~~~~~~
+
+Flag ``6g + i`` belongs to lane group ``u_group<g>`` macro ``i``, with i = 0 to 3
+for ``bank0`` to ``bank3`` and 4, 5 for ``twiddle0``, ``twiddle1``. Flags 24 to 27
+belong to ``xpose0`` to ``xpose3`` of ``u_permute``.
+
+Resets
+------
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles and ``hresetn`` for at
+least 4 ``hclk`` cycles. While a domain is in reset, no port of that domain
+accepts a transfer: ``cmd_ready``, ``limb_in_ready`` and ``limb_out_valid`` are
+low during a core reset and for the cycles the release takes to reach them.
