@@ -1,0 +1,926 @@
+Specification
+=============
+
+FLAGSTONE-VPU is the polynomial-ring vector unit of a homomorphic-encryption
+accelerator. It works on limbs of 4,096 coefficients, each a 32-bit residue
+modulo one NTT-friendly prime at a time, and does forward and inverse NTTs,
+pointwise arithmetic and Galois automorphisms on them. Eight lanes each do one
+butterfly or one multiply-accumulate per cycle. The unit is built in ASAP7 for
+a core clock of 1.125 GHz (889 ps). The chip carries 64 copies, so every square
+micron and every milliwatt of test power counts 64 times.
+
+What the unit shows at its ports and registers is specified in
+`Interface <interface.rst>`__, and the cycle-by-cycle schedule of each operation in
+`Schedule <schedule.rst>`__. This chapter explains how the unit is built and why, and
+derives its main sizes and margins.
+
+Levels
+------
+
+The unit is hardened in two levels. The top, ``vpu_top``, contains four copies
+of one hardened lane group and one hardened permute partition, and its own
+logic around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 42 10 10
+
+   * - Level (module)
+     - Instances
+     - Contents
+     - Cells planned
+     - Macros
+   * - ``vpu_top``
+     - 1
+     - sequencer (``u_sequencer``), command queue, limb stream registers,
+       AHB-Lite slave (``u_ahb``) and its crossing, BIST controller
+       (``u_mbist``), reset and test control (``u_reset``)
+     - 10,000 own
+     - none
+   * - ``vpu_lane_group``
+     - ``u_group0`` to ``u_group3``
+     - lanes ``u_lane0`` and ``u_lane1``, limb banks ``u_bank0`` to
+       ``u_bank3``, twiddle banks ``u_twiddle0`` and ``u_twiddle1``, their
+       collars, local address generators
+     - 24,000
+     - 6 x ``fakeram_256x64``
+   * - ``vpu_permute``
+     - ``u_permute``
+     - 16-port network, whole-limb transpose buffer ``u_xpose0`` to
+       ``u_xpose3``, stream ports
+     - 20,000
+     - 4 x ``fakeram_256x128``
+
+With four lane groups the unit holds about 126,000 standard cells and 28
+macros. The planned counts include the hold buffers that the SRAM inputs need
+(about 2,200 in each lane group). Each planned count is corrected with the
+measured one after the first synthesis (see `Sizing`_).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Reaches
+   * - core
+     - ``clk``
+     - 0.889 ns (1.125 GHz)
+     - 27 ps, 8 ps
+     - every level
+   * - fabric
+     - ``hclk``
+     - 2.0 ns (500 MHz)
+     - 27 ps, 8 ps
+     - AHB-Lite slave only, asynchronous to ``clk``
+
+The unit has three modes, each with its own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - What runs
+   * - ``func``
+     - ``clk`` at 0.889 ns, ``hclk`` at 2.0 ns
+     - commands, streams and register access
+   * - ``mbist``
+     - as ``func``
+     - March C- at speed on ``clk``, the BIST controller driving the collars;
+       flags read over AHB-Lite
+   * - ``shift``
+     - ``clk`` and ``hclk`` at 10 ns (100 MHz)
+     - scan shift with ``test_mode`` and ``scan_en`` high
+
+Setup and hold are closed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as
+well, in every mode. The port budgets are 400 ps for the command and limb
+ports, 800 ps for AHB-Lite, and 2.0 ns for the scan ports in ``shift``. The
+SRAM views are typical-only (0.7 V, 25 C), so every SRAM figure at SS or FF is
+an estimate. The macro's 218 ps access and 50 ps setup and hold are used at
+every corner.
+
+Arithmetic
+----------
+
+The prime is any q = k * 2^16 + 1 below 2^32, so q = 1 mod 8,192 and a
+4,096-point negacyclic NTT exists for every such prime. The largest is
+0xFFF00001 (k = 65,520), and k may be even or odd.
+
+Each lane has one 32 x 32 multiplier with its Montgomery reduction, a modular
+adder and subtractor, and two halving units. We use Montgomery multiplication
+with R = 2^32 in two word-level reduction steps of 16 bits. Because q = 1 mod
+2^16, the Montgomery constant is -1, so each step needs only a 16 x 16
+multiply by k (see the word-level form in *Hardware for Fully Homomorphic
+Encryption: a survey*, section on integer modular multipliers). The sum before
+the final correction needs 33 bits, because it reaches 2q - 1.
+
+Limbs and twiddles are kept in Montgomery form (x * R mod q), so a pointwise
+product needs no extra scaling. For example, the constant polynomial 1 is
+loaded as R mod q, which is 2,162,687 for q = 4,292,804,609. The exact
+formulas for every operation, bit for bit, are in `Interface <interface.rst>`__
+(section Arithmetic), and the reference model in ``model/`` computes them.
+
+Inputs are meant to lie in [0, q). A residue at or above q, whether from the
+stream or left in a bank after a change of prime, is processed by the same
+formulas. The result is defined (the model gives it) but is not a residue in
+general, and nothing else is affected.
+
+Memories and layouts
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Collar
+     - Level
+     - Words x bits
+     - Contents
+   * - ``u_bank0`` to ``u_bank3``
+     - lane group
+     - 256 x 64
+     - limb coefficients, two per word; pair 0 is ``bank0`` and ``bank1``,
+       pair 1 is ``bank2`` and ``bank3``
+   * - ``u_twiddle0``, ``u_twiddle1``
+     - lane group
+     - 256 x 64
+     - this group's part of the twiddle table, two entries per word
+   * - ``u_xpose0`` to ``u_xpose3``
+     - permute
+     - 256 x 128
+     - one whole limb, four coefficients per word
+
+Every macro is single-port, so a bank is read or written at most once a cycle,
+and every write replaces a whole word. A limb occupies one pair of banks in
+each group (512 words in all), so the unit holds two limbs. An NTT stage reads
+one pair and writes the other.
+
+A limb is kept in one of two word layouts. Position p is a coefficient's index
+in the transform's data order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Word holds
+     - Group
+     - Bank within the pair
+   * - split
+     - positions p and p + 2048 (p < 2048)
+     - forward map: p mod 4; inverse map: 3 - ((p >> 1) mod 4)
+     - forward map: p >= 1024; inverse map: p[0] xor p[10]
+   * - pair
+     - positions 2j and 2j + 1
+     - 3 - (j mod 4)
+     - j[2]
+
+The split layout serves the NTT's inner stages and the coefficient domain. The
+pair layout serves the NTT domain, where pointwise operations stream the limb
+in position order, because its bank alternates with every stream beat across
+the whole limb. `Schedule <schedule.rst>`__ gives, for every operation, which layout each
+step reads and writes and in which cycle.
+
+The twiddle table has 4,096 entries, T[j] = psi^bitrev(j) in Montgomery form,
+where psi is a primitive 8,192nd root of unity modulo q. One table serves both
+directions because psi^(-e) = -psi^(N-e). Stage s of the forward transform
+uses T[2^s + (k mod 2^s)] for butterfly k, and stage s of the inverse uses
+the negated entry T[2^(s+1) - 1 - (k mod 2^s)]. Group g does the butterflies
+with k mod 4 = g in the forward direction and 3 - g in the inverse, so in
+stages 2 to 11 it needs only the entries whose index within the stage is g
+mod 4. That is 2^0 + 2^1 + ... + 2^9 = 1,023 entries, which fill its two
+twiddle banks (1,024 slots). The three entries of stages 0 and 1 are held in
+registers in every group.
+
+Operations and throughput
+-------------------------
+
+Commands arrive as 64-bit decoded operations on the command port and run in
+the order received. `Interface <interface.rst>`__ gives the format. The set is prime
+selection, twiddle loading (once per prime), limb load and store in either
+domain, forward and inverse NTT, pointwise multiply, multiply-accumulate, add
+and subtract, and automorphism by an odd Galois element.
+
+NTT
+~~~
+
+The NTT is the constant-geometry radix-2 form, 12 stages of 2,048
+butterflies. In the forward direction butterfly k (0 to 2047) reads positions
+k and k + 2048 and writes positions 2k and 2k + 1, so every stage has the same
+data flow. Natural-order input gives bit-reversed output, and the inverse
+takes that order back. The forward transform uses Cooley-Tukey butterflies
+(u + v*w, u - v*w), and the inverse uses Gentleman-Sande butterflies
+((u + v)/2, (u - v)*w/2), whose twelve halvings give the factor 1/N. The
+negacyclic pre- and post-scaling is folded into the twiddles.
+
+Each stage issues 2,048 / 8 = 256 cycles of butterflies. The next stage reads
+the pair that this stage writes, and every bank of that pair is read in every
+issue cycle, so the next stage can only start once the last write of this
+stage has landed. The stage gap G is therefore the issue-to-write depth of
+the butterfly path plus one: 17 cycles forward and 18 inverse (see `Pipeline
+and the shuffle bound`_). With a start cost S (command queue, decode and the
+registered sequencer bus into each partition) and a finish cost F (the last
+write and ``cmd_idle``'s own register), an NTT takes
+
+   cycles = S + 12 x 256 + 12 x G + F
+
+Forward: 3,072 + 204 + about 10 = 3,286 cycles. Inverse: 3,072 + 216 + about
+10 = 3,298 cycles, plus any offset between its groups that
+`Schedule <schedule.rst>`__ adds at the end of a stage. The limit is 3,400 cycles, so the
+forward transform has about 114 cycles of margin. Even at the plan's bound of
+22 cycles a stage (3,336 plus start and finish) it would fit. The reference
+model gives the shortest gap that its read-after-write check allows, and the
+testbench measures both transforms.
+
+Pointwise operations
+~~~~~~~~~~~~~~~~~~~~
+
+MUL, ADD, SUB and MAC stream one operand from ``limb_in`` at eight
+coefficients a beat and work in place on a limb in the pair layout. At full
+rate the unit accepts a beat in every cycle, so 512 beats take 512 cycles,
+which is 8 coefficients per cycle.
+
+MAC reads the bank operand and the accumulator, and writes the accumulator
+back in place. The accumulator's two banks alternate between reading and
+writing, so the result goes back over a local path inside the lane group whose
+read-to-write latency is odd. The sequencer issues a beat only in a cycle
+whose parity matches that beat's bank. After an odd-length gap in
+``limb_in_valid`` it therefore holds ``limb_in_ready`` low for one cycle, and
+the stream continues at full rate after that.
+
+Loads, stores and twiddles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient-domain load goes through the transpose buffer: 512 beats in at
+eight coefficients a cycle, then 256 cycles to the banks in the split layout.
+The twiddle table is loaded the same way, because its stage-11 pairs arrive
+128 beats apart, and the stage 0 and 1 entries are copied into every group on
+the way. An NTT-domain load enters the banks directly in the pair layout.
+
+Every store goes through the transpose buffer (256 cycles from the banks, then
+out at the stream's pace). Only a short credit-based skid buffer beside the
+buffer's read port waits on ``limb_out_ready``, so a stall never reaches the
+fixed-latency bank pipeline and no beat is lost.
+
+Automorphism
+~~~~~~~~~~~~
+
+AUTOMORPH applies X -> X^g for an odd Galois element g (1 to 8,191) to the
+limb in the named pair, in two passes of 256 cycles through the transpose
+buffer. Command bit [55] tells in which domain the limb is held, because the
+map differs.
+
+* Bit [55] = 0, coefficient domain. Coefficient i moves to j = g * i mod
+  8,192. If j < 4,096 it lands at j unchanged; otherwise it lands at j - 4,096
+  negated (q - x, and 0 stays 0), because X^4096 = -1.
+* Bit [55] = 1, NTT domain. The limb holds the values at the odd powers of
+  psi, and X -> X^g only moves them among positions. It is a pure position
+  permutation with no change of sign.
+
+`Schedule <schedule.rst>`__ gives both index maps in the unit's position order. An even g
+is outside this specification: the named pair is then undefined, and nothing
+else is affected.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Cycles, derived
+     - Limit
+   * - NTT, INTT
+     - 3,286 and about 3,300 (see above)
+     - 3,400
+   * - MUL, MAC, ADD, SUB
+     - 512 at full stream rate
+     - 8 coefficients a cycle
+   * - LOAD_NTT
+     - 512
+     -
+   * - LOAD_COEF, LOAD_TWIDDLE
+     - 512 + 256
+     -
+   * - STORE_COEF, STORE_NTT
+     - 256 + 512
+     -
+   * - AUTOMORPH
+     - 2 x 256
+     -
+
+Each figure leaves out the start and finish of about 10 cycles. The measured
+figures are entered in the README once the testbench's workload run exists.
+
+Pipeline and the shuffle bound
+------------------------------
+
+The sequencer fixes the latency from a bank read, through a lane and the
+permute partition, to the write in the destination bank, so this path cannot
+be pipelined away later. The limit is 22 cycles. Edges are counted from the
+one at which the source bank samples its read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forward edge
+     - Inverse edge
+     - Register
+     - Level
+   * - 0
+     - 0
+     - source bank samples the read address
+     - lane group
+   * - 1
+     - 1
+     - read register beside the macro (218 ps access plus wire)
+     - lane group
+   * -
+     - 2
+     - add and subtract, with correction
+     - lane group
+   * - 2 to 7
+     - 3 to 8
+     - multiply and the two reduction steps
+     - lane group
+   * - 8
+     - 9
+     - forward: add, subtract, correction; inverse: correction after the
+       multiply, halving
+     - lane group
+   * - 9
+     - 10
+     - output port register at the pin (``xfer_out_*``)
+     - lane group
+   * - 10
+     - 11
+     - input port register at the pin (``gN_in_*``)
+     - permute
+   * - 11, 12
+     - 12, 13
+     - network
+     - permute
+   * - 13
+     - 14
+     - output port register at the pin (``gN_out_*``)
+     - permute
+   * - 14
+     - 15
+     - input port register at the pin (``xfer_in_*``)
+     - lane group
+   * - 15
+     - 16
+     - write pin register in the collar
+     - lane group
+   * - 16
+     - 17
+     - destination bank samples the write
+     - lane group
+
+The forward path takes 16 edges and the inverse 17, which leaves 6 and 5
+spare cycles against the limit of 22. A read issued in the cycle after the
+write gets the new word, so the issue-to-issue distance of a dependent read is
+17 forward and 18 inverse, which is the stage gap used above.
+
+Each cross-partition path goes register to register across a channel of at
+most 10 um, with both registers beside their pins. Data runs both ways on
+separate clock trees, so no clock offset can protect hold in both directions
+at FF. Clock-to-output of 28 to 43 ps leaves 0 to 17 ps of hold margin at zero
+skew after 8 ps of uncertainty, about 5 ps of flop hold and 12 to 15 ps of
+OCV. Each partition's input budget therefore states a minimum arrival of about
+40 ps at FF, and each partition pads its own inputs to meet it, so that one
+lane-group layout holds in all four placements. Write addresses are made in
+the destination group by its own generator, so no address crosses the
+network.
+
+Collars and memory BIST
+-----------------------
+
+Each macro sits in a collar (``vpu_mem_collar``) around its wrapper. The
+collar's pin registers drive the macro's address, data-in, write-enable and
+chip-enable pins directly, and the functional-or-BIST mux sits in front of
+those registers. The read data goes to one register beside the macro, which is
+also the lane's first register. The BIST compare works on that register's
+output in the next cycle. So the functional SRAM paths are register to pin and
+pin to register with no collar logic in them, which protects the 45 ps setup
+margin that the specification asks for on them. On the read side the budget
+at SS is 889 - 27 - 218 ps, less the register's setup, for the wire from the
+macro pins to the read register, and the 45 ps margin is checked on the routed
+layout.
+
+The simulation models of both macros are the project's own. A write replaces
+the word, and the read data is undefined after a cycle without chip enable.
+The platform's behavioural models OR each write into the old word, which would
+fail March C- on every macro.
+
+The BIST controller in ``u_mbist`` runs March C- on one BIST group at a time:
+
+   up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
+   up or down (r0)
+
+That is ten operations per address, one a cycle, so a group of 256-word macros
+takes 10 x 256 = 2,560 cycles. Four groups take 10,240 cycles, plus the short
+turn-around between elements and groups (the registered BIST bus and the
+compare one cycle after the read), about 10,300 cycles in all. The limit is
+12,000 cycles. The testbench reads the count from ``BIST_CYCLES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST group
+     - Macros
+     - Count
+     - Macro power while active
+   * - 0
+     - limb banks of ``u_group0`` and ``u_group1``
+     - 8
+     - 16 mW
+   * - 1
+     - limb banks of ``u_group2`` and ``u_group3``
+     - 8
+     - 16 mW
+   * - 2
+     - twiddle banks of all four lane groups
+     - 8
+     - 16 mW
+   * - 3
+     - transpose macros of ``u_permute``
+     - 4
+     - 14 mW
+
+At most eight macros are active at once, because all 64 units are tested
+together on the probe card's supply. The BIST bus (``bist_*``) is registered
+at each partition's input. ``bist_enable`` selects the partition's macro sets
+under test (lane group: bit 0 the limb banks, bit 1 the twiddle banks;
+permute: bit 0 the transpose macros), and ``bist_data`` is the background bit
+that fills the whole word. Each collar compares its read register one cycle
+after a BIST read and sets its own sticky fail flag on a mismatch.
+``bist_clear`` clears the flags at the start of a run.
+
+The 28 flags, a done bit and a busy bit are readable over AHB-Lite
+(`Interface <interface.rst>`__, section Register map, which also gives the flag numbering).
+The map of flags to instance paths and BIST groups is the hand-off file
+``handoff/bist_groups.csv``. A BIST start is accepted only while ``cmd_idle``
+is high, and commands wait while BIST runs, so BIST never takes the banks from
+an operation.
+
+Crossings, clock gates and scan
+-------------------------------
+
+All crossings are between ``clk`` and ``hclk`` in the register access, plus
+the two asynchronous resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - request
+     - ``hclk``
+     - ``clk``
+     - four-phase level, two-flop synchronizer (``vpu_sync``)
+   * - acknowledge
+     - ``clk``
+     - ``hclk``
+     - four-phase level, two-flop synchronizer
+   * - core reset state
+     - ``clk``
+     - ``hclk``
+     - two-flop synchronizer, sampled on the same edge as the acknowledge
+   * - address, write data, direction
+     - ``hclk``
+     - ``clk``
+     - held stable by the request; no reset, loaded only while the handshake
+       is idle
+   * - read data
+     - ``clk``
+     - ``hclk``
+     - held stable by the acknowledge; no reset, loaded only while the
+       handshake is idle
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - asynchronous assertion, synchronized release (``vpu_reset_sync``)
+   * - ``hresetn``
+     - pin
+     - ``hclk``
+     - none: released in step with ``hclk``, timed by recovery and removal
+
+Because the held values have no reset and load only while idle, a reset of
+either side alone never changes them in the middle of a handshake. The
+consequences for each reset are given under `Resets`_.
+
+Clock gates sit behind ``vpu_clock_gate``, a wrapper around the kit's ICG cell.
+Its test enable is driven by ``scan_en`` or ``test_mode``, and the synchronous
+reset forces the enable, so that every gated register sees its reset.
+
+Scan uses the kit's mux-D scan flops, which have no asynchronous reset. Chains
+never mix clock domains, and every chain of a partition starts at one of its
+``scan_in`` ports and ends at the matching ``scan_out`` port, so the top joins
+partition chains only through its own ports. Each partition has eight chains,
+and the top has 45 scan ports in each direction: 40 for the five partitions
+and five for its own flops (four on ``clk`` and one on ``hclk``). The limit is
+700 flops a chain, and we plan at most 600 to leave room for ECOs and the
+flops that synthesis adds. Eight chains of 600 take 4,800 flops a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Chains
+     - Longest chain
+   * - ``vpu_lane_group``
+     - pending first synthesis
+     - 8
+     - pending first synthesis
+   * - ``vpu_permute``
+     - pending first synthesis
+     - 8
+     - pending first synthesis
+   * - ``vpu_top`` own, ``clk``
+     - pending first synthesis
+     - 4
+     - pending first synthesis
+   * - ``vpu_top`` own, ``hclk``
+     - pending first synthesis
+     - 1
+     - pending first synthesis
+
+If a partition exceeds 4,800 flops, its chain count rises before the ports are
+frozen at RTL freeze.
+
+Resets
+------
+
+The core reset ``rst_n`` and the fabric reset ``hresetn`` are independent.
+Either can be asserted alone, at any time, including in the middle of a
+transfer between the clocks.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released in step with ``clk``. Its
+asynchronous clear reaches only the two flops of the reset synchronizer
+(``vpu_reset_sync`` in ``u_reset``). The synchronizer's output passes through
+further ``clk`` flops before any logic uses it, and every other flop in the
+core domain is reset synchronously from those registered copies, on assertion
+as well as on release. This includes the ready and valid flops at the ports.
+So no core port changes between clock edges, and a flop that could go
+metastable on an asynchronous assertion never drives the logic. The partitions
+get ``rst_n`` from a register in the top, one cycle behind the top's own
+logic, and use it synchronously.
+
+While the core is in reset:
+
+* ``cmd_ready``, ``limb_in_ready`` and ``limb_out_valid`` are low, from no
+  later than the edge at which the logic behind each port enters reset until
+  after that logic has left it. No port accepts a transfer while the logic
+  behind it is in reset.
+* The ``seq_*`` bus is cleared, so a partition never sees a changing command
+  while the top and the partitions leave reset in different cycles.
+* Any stream transfer is aborted. Beats of a load that were accepted are
+  dropped, and a store stops sending. The partner restarts the whole transfer
+  with a new command after the reset.
+* The contents of the limb banks, the twiddle banks, the transpose buffer and
+  the prime are undefined afterwards, so the partner sets the prime, loads the
+  twiddles and reloads its limbs.
+* The BIST controller stops, and its flags, done bit and cycle count clear.
+* An AHB-Lite access to a core register completes with an ERROR response,
+  because the core's reset state crosses into ``hclk`` and is sampled with the
+  acknowledge. After the reset the core acts on a request only once it has
+  seen the request low, so a request left high by an aborted access is never
+  taken for a new one.
+
+The fabric side keeps running, and accesses start again as soon as the core is
+out of reset.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is used as the AHB-Lite master delivers it, already released in
+step with ``hclk``. Its release is timed by recovery and removal checks and
+not synchronized again, because a two-flop release would hold the slave in
+reset during the address phase of a transfer that starts in the first cycle
+after reset, and answer it OKAY with nothing done.
+
+While the fabric is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, the
+slave drops its request and ignores the bus. The core keeps running:
+commands, streams and BIST are unaffected. A register access that was crossing
+is either done in the core exactly once or not at all. A write whose request
+the core has already seen is done with the held address and data, which have
+no reset. A read's result is dropped. A transfer in the first cycle after
+``hresetn`` rises is accepted. If the core is still finishing the previous
+handshake, its data phase waits with ``hreadyout`` low until the acknowledge
+has fallen.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must be held long enough for every clock, pipeline and handshake
+it must clear.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles, with ``clk`` and
+``hclk`` running. The longest item is the crossing of the core reset state
+into ``hclk``: a two-flop synchronizer in ``hclk`` catches a level only if it
+lasts at least one ``hclk`` period plus setup and hold, and the fabric side
+must see it while an aborted access is waiting. The reset state lasts the
+reset's length plus the two-cycle release, so that needs at least 2.0 ns,
+three ``clk`` cycles. The rest are short: the two reset register stages in
+the top and partitions (two cycles), the clock gates' forced enable (one
+cycle), and the one-edge clear of every control flop, including the valid
+flags of the butterfly pipeline. The 16-cycle length (14.2 ns, seven ``hclk``
+periods) leaves a wide margin over these and covers the whole 17-edge
+butterfly path, so no write from before the reset can land after it.
+
+``hresetn`` must be low for at least 4 ``hclk`` cycles (8 ns), with ``hclk``
+and ``clk`` running. The fabric reset must hold the request low until the core
+has seen it low and dropped its acknowledge, and until the acknowledge's
+synchronizer in ``hclk`` has flushed, or a new access after the reset could
+complete on the old acknowledge. That takes one ``hclk`` edge for the request
+to fall, three ``clk`` edges for the core's synchronizer and acknowledge flop
+(2.7 ns), and two ``hclk`` edges for the acknowledge synchronizer (4 ns),
+about 7 ns in all.
+
+Both resets together, or in any overlap, leave the unit as after a core reset
+and a fabric reset each alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Top ports
+     - Edge
+     - Budget
+   * - command
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``, ``cmd_idle``
+     - north
+     - 400 ps in and out
+   * - limb in
+     - ``limb_in_valid``, ``limb_in_ready``, ``limb_in_data[255:0]``
+     - north
+     - 400 ps in and out
+   * - limb out
+     - ``limb_out_valid``, ``limb_out_ready``, ``limb_out_data[255:0]``
+     - north
+     - 400 ps in and out
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+       ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - west
+     - 800 ps in and out
+   * - core
+     - ``clk``, ``rst_n``
+     - west
+     -
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[44:0]``, ``scan_out[44:0]``
+     - west
+     - 2.0 ns in ``shift``
+
+``cmd_idle`` is high when the queue is empty and no operation or BIST run is
+in flight; the testbench measures operation latency with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+   * - ``vpu_lane_group``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``, ``seq_*`` (including ``seq_group[1:0]``, the
+       instance's index, tied at the top), ``xfer_out_*`` (128 data bits to
+       the permute partition), ``xfer_in_*`` (128 data bits from it),
+       ``bist_*`` with ``bist_fail[5:0]``
+   * - ``vpu_permute``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``, ``seq_*``, ``g0_in_*`` to ``g3_in_*``,
+       ``g0_out_*`` to ``g3_out_*``, ``limb_in_*`` and ``limb_out_*`` to the
+       top's stream registers, ``bist_*`` with ``bist_fail[3:0]``
+
+Scan outputs are tied low in the RTL, and the chains are stitched after
+synthesis.
+
+Floorplan
+---------
+
+::
+
+    north: command, limb in, limb out pins (coefficient-major)
+   +--------------------------------------------------------------+
+   | strip: stream registers, sequencer; AHB-Lite and BIST (west)  |
+   +------------------+----+--------------+----+------------------+
+   | u_group0  (R0)   |    |              |    | u_group1  (MY)   |
+   |  macros | lanes >|    |  u_permute   |    |< lanes | macros  |
+   +------------------+    |              |    +------------------+
+   | u_group2  (R0)   |    | network and  |    | u_group3  (MY)   |
+   |  macros | lanes >|    | transpose    |    |< lanes | macros  |
+   +------------------+----+--------------+----+------------------+
+    west edge: AHB-Lite, clocks, resets, test
+
+The top is a 3:2 rectangle with its long edge north, to fit the cluster
+column. The permute partition runs down the middle, and the lane groups sit
+two on each side, facing it. Every lane-group port is on the edge that faces
+the permute partition, in the permute partition's port order, so the east
+copies are mirrored (MY) and all four use one pin order. A strip about 20 um
+deep under the north edge holds the stream registers right under their pins,
+the sequencer above the permute partition, and the AHB-Lite slave and BIST
+controller at its west end.
+
+Outlines
+~~~~~~~~
+
+All three outlines are sized together from the average cell area a measured at
+the first synthesis, and fixed at RTL freeze. Utilization is standard-cell
+area plus macro area over the core area, and starts at 54% for the lane group
+and 46% for the permute partition, which is wire-bound. The macro areas are
+6 x 16.72 x 42.0 = 4,213 um2 in a lane group and 4 x 16.72 x 84.0 = 5,618 um2
+in the permute partition. With N cells in a partition:
+
+   lane group area = (N x a + 4,213) / 0.54
+
+   permute area = (N x a + 5,618) / 0.46
+
+The top adds channels of c = 10 um between the partitions and the strip of
+s = 20 um, and its width W and height H must satisfy W = 1.5 H, with
+
+   W = 2 w + w_p + 2c,  H = s + 2h + c,  h_p = 2h + c
+
+for a lane group of w x h and a permute partition of w_p x h_p. Given the two
+areas, this fixes h, and the rest follows. The first estimate was 360 x 240 um
+for the top, 125 x 105 um for each lane group and 90 x 220 um for the permute
+partition. Those outlines give 54% and 46% only at 0.120 um2 and 0.175 um2 per
+cell, two different averages in one library, which is why the outlines wait
+for the measured figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - average cell area, lane group (first synthesis)
+     - pending first synthesis
+   * - average cell area, permute partition (first synthesis)
+     - pending first synthesis
+   * - lane group outline
+     - pending first synthesis
+   * - permute partition outline
+     - pending first synthesis
+   * - top outline
+     - pending first synthesis
+
+A lane group must be at least two macros tall (84 um plus halos) and must hold
+the macro columns below plus the lanes, so a narrow, tall solution is
+rejected and the channels are widened instead.
+
+Inside the partitions
+~~~~~~~~~~~~~~~~~~~~~
+
+All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, on M4 under
+an M1 to M4 obstruction. The six lane-group macros stand in three columns of
+two, flush with the far edge. Columns 1 and 2 face each other across a collar
+channel at least 14 um wide with tapped rows, columns 2 and 3 stand back to
+back, and column 3 faces the lanes. The lanes lie between column 3 and the
+port edge. The macro region is then 3 x 16.72 + 14 = 64.2 um wide before
+halos.
+
+In the permute partition the transpose macros stand in the middle with their
+pins facing outward, the network logic lines the east and west port edges, and
+the stream ports are on its north edge.
+
+Channels and buffering
+~~~~~~~~~~~~~~~~~~~~~~
+
+Channels between partitions are at most 10 um wide. They are too narrow for
+tapped rows, so they carry wires only. The control and clock for
+``u_group2`` and ``u_group3`` are buffered in the strip or in the horizontal
+channel between the lane groups. About 512 bits cross between the lane groups
+and the permute partition in each direction, and about 400 strip nets reach
+each side of the permute partition. Both counts are checked at the first global
+route of the top.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - top
+     - north
+     - command, limb in and limb out (583 pins) in the scratchpad's
+       coefficient-major order; see `Integration notes <integration.rst>`__
+   * - top
+     - west
+     - AHB-Lite, ``clk``, ``rst_n``, test (182 pins)
+   * - lane group
+     - edge facing the permute partition (east in R0)
+     - every port, in the permute partition's port order
+   * - permute
+     - west, east
+     - ``g0``, ``g2`` ports west, ``g1``, ``g3`` ports east
+   * - permute
+     - north
+     - ``limb_in_*``, ``limb_out_*``, ``seq_*``, ``bist_*``, clock, reset and
+       test
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and have their supply pins on M6, with M1
+and M2 rails and M5 and M6 straps. The top routes on M1 to M7 in its own area
+and only on M7 over the partitions. M8 and M9 carry the top's power mesh, fed
+from the bump map in `Integration notes <integration.rst>`__. M6 and M8 both run horizontally, so
+the top puts VDD and VSS straps on M7 over every partition to join them. These
+straps take about 12% of the M7 tracks over the partitions, which is counted
+in the M7 track budget.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% inside each partition and 2.5% in the top, that is 3.5
+mV and 17.5 mV at 0.7 V. Each partition is analysed from its M6 pins, and the
+top from pad-sized sources at the bumps. For IR analysis each 256x64 macro
+counts 2.0 mW and each 256x128 macro 3.5 mW at 1.125 GHz, so a lane group's
+macros draw 12 mW and the permute partition's 14 mW.
+
+Sizing
+------
+
+``LANES_PER_GROUP`` on ``vpu_lane_group`` is the parameter that moves the size
+most. It is planned at 2 and may range from 1 to 3. The banks supply exactly
+two butterflies per cycle to a group, and the 128-bit ports carry two lanes'
+results. One lane per group doubles the issue cycles of a stage to 512, which
+gives at least 12 x 512 = 6,144 cycles for an NTT, over the limit of 3,400. A
+third lane has no operands. The parameter therefore stays at 2 unless trial
+synthesis finds another value nearer 24,000 cells that still meets the
+function. Otherwise the planned size is corrected here with the measured
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES_PER_GROUP``
+     - Lane group cells, measured
+     - NTT cycles, derived
+     - Meets the function
+   * - 1
+     - pending first synthesis
+     - over 6,144
+     - no
+   * - 2
+     - pending first synthesis
+     - about 3,300
+     - yes
+   * - 3
+     - pending first synthesis
+     - no gain
+     - no operands for the third lane
+
+Decision: pending first synthesis.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup and hold, SS 0.63 V 100 C with 5% OCV, hold at FF, every mode
+     - no negative slack
+     - sign-off timing at each level, and flat timing across both levels
+   * - functional SRAM paths with collars in place
+     - at least 45 ps setup slack
+     - the project's own script on the routed top
+   * - SLVT share
+     - at most 32% of cells
+     - the project's own script
+   * - static IR drop
+     - 0.5% per partition, 2.5% in the top (3% per rail in all)
+     - sign-off IR at each level
+   * - forward and inverse NTT
+     - at most 3,400 cycles each
+     - testbench
+   * - multiply-accumulate
+     - 8 coefficients a cycle
+     - testbench workload
+   * - March C- on all 28 macros
+     - at most 12,000 cycles, at most 8 macros active
+     - testbench
+   * - scan chains
+     - at most 700 flops, port to port
+     - scan shift simulation and the floorplan check
+   * - bank read to destination bank write
+     - at most 22 cycles
+     - unit testbench
