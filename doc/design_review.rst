@@ -1,0 +1,248 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. Every finding below came with a failing case, and the
+specification (`Specification <plan.rst>`__) carries its fix. DR-01 to DR-10
+are serious and DR-11 to DR-27 minor. The last two rows are cases found after
+the review and settled in the specification in the same way.
+
+A test named in the last column exists in the repository. Where it does not
+exist yet, the cell says "planned".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 29 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - In an inner inverse stage, with group g doing k mod 4 = 3 - g on lanes
+       k and k + 1024, the first cycle sends all eight results of groups 0
+       and 1 to group 2 and all of groups 2 and 3 to group 3, twice what a
+       group can write.
+     - serious
+     - The inverse writes the split layout with its own map (group 3 - ((p
+       >> 1) mod 4), bank p[0] xor p[10]) and runs its groups at offsets of 0,
+       1, 128 and 129 cycles.
+     - planned: the model's bank check of every inverse stage, and the
+       inverse and round-trip runs of the testbench
+   * - DR-02
+     - In-place MAC through the permute partition has an even read-to-write
+       latency of 16, so reads and write-backs meet in 480 of 496 cycles; the
+       NTT's bank order wraps to the wrong bank at beat 256; a one-cycle gap
+       in ``limb_in_valid`` shifts the parity for the rest of the limb.
+     - serious
+     - Local write-back of odd latency in the lane group, the pair layout
+       (bank j[2], group 3 - (j mod 4)), and issue only in the beat's bank
+       parity, with ``limb_in_ready`` low for one cycle after an odd gap.
+     - planned: the model's check with gaps of one and two cycles and two
+       back-to-back accumulations, a testbench run with random
+       ``limb_in_valid`` gaps, and the full-rate MAC figure
+   * - DR-03
+     - A one-cycle fall of ``limb_out_ready`` during a store reaches the
+       top's single output register while 9 to 17 beats are in flight on the
+       fixed-latency path, and they are lost.
+     - serious
+     - Every store goes through the transpose buffer, and only a short
+       credit-based skid buffer at its read port waits on
+       ``limb_out_ready``.
+     - planned: testbench runs with random and long ``limb_out_ready``
+       stalls, checked against the model
+   * - DR-04
+     - A two-flop release of ``hresetn`` keeps the slave in reset during the
+       address phase of a NONSEQ transfer in the first cycle after reset, and
+       the transfer is answered OKAY with nothing written.
+     - serious
+     - ``hresetn`` is used as delivered, and its release is timed by
+       recovery and removal checks.
+     - planned: a testbench case with a transfer in the first cycle after
+       ``hresetn`` rises
+   * - DR-05
+     - A core reset between the acknowledge's two synchronizer stages lets
+       the fabric take cleared read data with OKAY; a fabric reset after the
+       request has crossed lets the core write register 0 with cleared
+       address and data.
+     - serious
+     - Four-phase handshake whose held address, data, direction and read
+       data have no reset and load only while idle; the core reset state
+       crosses into ``hclk`` and is sampled with the acknowledge (ERROR while
+       in reset); the core acts on a request only after seeing it low.
+     - planned: testbench runs that apply each reset alone in every cycle of
+       a read crossing and of a write crossing
+   * - DR-06
+     - The platform's SRAM models OR a write into the old word, so March C-
+       sets all 28 flags on fault-free macros and every ping-pong stage
+       merges into stale data.
+     - serious
+     - The project's own models of both macros, with a replacing write and
+       undefined read data after a cycle without chip enable.
+     - planned: a BIST run with no flag set, and one with a single stuck bit
+       injected that sets exactly its own flag
+   * - DR-07
+     - All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, so
+       three columns all facing the lanes put columns 1 and 2 pin-first
+       against the next column.
+     - serious
+     - Columns 1 and 2 face each other across a tapped collar channel of at
+       least 14 um, columns 2 and 3 stand back to back, and column 3 faces
+       the lanes.
+     - planned: the floorplan check on macro orientation and channel width,
+       and a global route of the lane group without pin-access errors
+   * - DR-08
+     - Between partitions, clock-to-output of 28 to 43 ps against 8 ps
+       uncertainty, 5 ps of hold and 12 to 15 ps of OCV on two trees leaves 0
+       to 17 ps at FF, and data runs both ways, so no clock offset helps.
+     - serious
+     - Each partition's input budget gives a minimum arrival of about 40 ps
+       at FF, and the partition pads its own inputs, so that one lane-group
+       layout holds in all four placements.
+     - planned: the minimum input delays in the partitions' constraints, and
+       flat hold timing at FF in all four placements
+   * - DR-09
+     - At 125 x 105 um the lane group reaches 54% only at 0.120 um2 a cell,
+       and at 90 x 220 um the permute partition reaches 46% only at 0.175
+       um2 a cell, in one library.
+     - serious
+     - All three outlines are sized together from the average cell area of
+       the first synthesis.
+     - planned: the floorplan check's utilization of both partitions
+   * - DR-10
+     - The partitions' supply pins on M6 and the top's mesh on M8 and M9
+       meet only through M7, which carried signals only; and a split of the
+       IR limit with the larger share inside the partitions cannot be met.
+     - serious
+     - Top M7 straps over every partition, counted in the M7 track budget,
+       and the 3% split as 0.5% per partition and 2.5% in the top, fed at
+       pad-sized sources from the bump map.
+     - planned: the grid and IR checks at every level; the bump map is in
+       `Integration notes <integration.rst>`__
+   * - DR-11
+     - If limbs were plain residues, INTT(NTT(1) x NTT(1)) gives 4,290,643,009
+       for q = 4,292,804,609 instead of 1.
+     - minor
+     - Limbs are kept in Montgomery form.
+     - planned: a round-trip test at a prime where 2^32 mod q is not 1
+   * - DR-12
+     - A Gentleman-Sande butterfly halves two results a cycle, and a lane had
+       one halving unit.
+     - minor
+     - Two halving units per lane.
+     - planned: the inverse NTT runs
+   * - DR-13
+     - The twiddle table had no load path, and its stage-11 pairs arrive 128
+       beats apart on the stream.
+     - minor
+     - Twiddles load through the transpose buffer; stage 0 and 1 entries are
+       copied into every group.
+     - planned: the twiddle load and NTT runs
+   * - DR-14
+     - Requiring k odd excludes 0xFFF00001.
+     - minor
+     - Any q = k * 2^16 + 1 below 2^32.
+     - planned: NTT runs at 0xFFF00001
+   * - DR-15
+     - The sum before the final correction reaches 2q - 1, which needs 33
+       bits for a large q.
+     - minor
+     - 33-bit intermediate.
+     - planned: arithmetic tests at the largest prime
+   * - DR-16
+     - Residues at or above q can come from the stream or stay in a bank
+       after a change of prime.
+     - minor
+     - The formulas apply as written and the result is defined by the model.
+     - planned: pointwise runs with inputs at and above q
+   * - DR-17
+     - Byte or halfword writes and unaligned addresses were undefined.
+     - minor
+     - ERROR response with no effect.
+     - planned: testbench case
+   * - DR-18
+     - The core reset state crossing into ``hclk`` was not listed.
+     - minor
+     - Listed as a crossing with its scheme.
+     - planned: the sign-off crossing check
+   * - DR-19
+     - 3,336 + 64 lands exactly on the 3,400-cycle limit.
+     - minor
+     - Start and finish derived (about 10 cycles) and the stage gap set by
+       the pipeline depth, not the 22-cycle bound.
+     - planned: the NTT cycle counts measured by the testbench
+   * - DR-20
+     - Registers behind a clock gate miss a synchronous reset while the gate
+       is closed.
+     - minor
+     - The reset forces the gate enable.
+     - planned: the reset runs of the testbench and the four-state
+       simulation after reset
+   * - DR-21
+     - A BIST start over AHB-Lite during an operation takes the banks from
+       it.
+     - minor
+     - A BIST start is accepted only while ``cmd_idle`` is high.
+     - planned: testbench case
+   * - DR-22
+     - The top and the partitions leave reset in different cycles and could
+       see a changing ``seq_*``.
+     - minor
+     - The partitions' reset clears ``seq_*``; bank contents are undefined
+       after a core reset.
+     - planned: the reset runs of the testbench
+   * - DR-23
+     - A core reset cuts a limb transfer short, and the stream partner kept
+       the rest.
+     - minor
+     - A core reset aborts the transfer, and the partner restarts it with a
+       new command.
+     - planned: a core reset in mid-stream in the testbench
+   * - DR-24
+     - 10 um channels hold no tapped rows.
+     - minor
+     - Channels carry wires only; control for ``u_group2`` and ``u_group3``
+       is buffered in the strip or the horizontal channel.
+     - planned: the floorplan check and the top's placement
+   * - DR-25
+     - About 400 strip nets reach each side of the permute partition.
+     - minor
+     - None at the plan stage; the count is checked at the first global route
+       of the top.
+     - planned: the first global route of the top
+   * - DR-26
+     - Each SRAM input needs about five hold cells, 2,200 per lane group.
+     - minor
+     - Counted in the cell estimates; the macro clock pins are on the
+       register tree.
+     - planned: the cell counts after hold repair
+   * - DR-27
+     - The inverse butterfly is one edge deeper than the forward.
+     - minor
+     - Inside the 22-cycle bound; the MAC path's odd latency is set on its
+       own path.
+     - planned: the unit bench of the shuffle latency
+   * - Port flops and the asynchronous reset
+     - If ``rst_n`` cleared the port ready and valid flops directly,
+       ``cmd_ready`` could fall between clock edges inside the partner's
+       setup window, so the partner could count a transfer that the unit
+       never took.
+     - serious
+     - ``rst_n`` clears only the reset synchronizer, whose output passes
+       through further ``clk`` flops; every other core flop, port flops
+       included, is reset synchronously on assertion and release.
+     - planned: the reset runs of the testbench, with ``rst_n`` asserted at
+       random points within a cycle, and the sign-off crossing check
+   * - Automorphism domain
+     - Applying the coefficient rule (i to g * i mod 8,192, negated above
+       4,095) to a limb held in the NTT domain gives a wrong limb, because
+       there X -> X^g only moves values among positions.
+     - serious
+     - Command bit [55] gives the domain; the NTT domain uses a pure position
+       permutation with no sign change (index maps in `Schedule
+       <schedule.rst>`__).
+     - planned: a model test that the automorphism commutes with the NTT,
+       and testbench runs in both domains
