@@ -1,0 +1,94 @@
+# vpu_permute: one file for every mode, picked by SIGNOFF_MODE (unset in the implementation flow)
+set_cmd_units -time ps -capacitance fF
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set core_period 889
+if {$mode eq "shift"} {
+    set core_period 10000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls. The implementation flow leaves both free, so that repair also covers the shift paths.
+if {$mode eq "shift"} {
+    # Shift: chains selected
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift: clock gates open, reset bypassed
+    set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode ne "flow"} {
+    # Functional and BIST modes: scan muxes on the data path
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional and BIST modes: clock gates follow their enables
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads. Timing views leave clk without a driver, because the view writer would add that
+# cell's delay to every arc.
+set driven [all_inputs]
+if {[info exists ::env(TIMING_VIEW)]} {
+    set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# fakeram_256x128 has a typical view only, so it takes 10% and the SRAM path figures are estimates
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port budgets, counted from the mean clock arrival at the registers (derivation in budgets.rst).
+# Data crosses to and from the lane groups register to register, over at most 10 um: the sender
+# keeps 242 ps to its pin (889 - 27 - 620) and the receiver 562 ps from its pin (889 - 27 - 300),
+# which leaves 58 ps for the channel and for the offset between the two partitions' clock trees.
+# Every input may change 27 ps before the mean clock edge at FF: a sender's output never changes
+# before its own mean edge (output -min 0), less 15 ps of OCV between separate trees and 12 ps
+# between the partitions' mean arrivals. Padding to that takes about 40 ps at FF on each input.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set earliest -27
+
+# Lane group channels
+set group_inputs [get_ports {g0_in_* g1_in_* g2_in_* g3_in_*}]
+set group_outputs [get_ports {g0_out_* g1_out_* g2_out_* g3_out_*}]
+set_input_delay {*}$core -max 300 $group_inputs
+set_input_delay {*}$core -min $earliest $group_inputs
+set_output_delay {*}$core -max 620 $group_outputs
+set_output_delay {*}$core -min 0 $group_outputs
+
+# Limb streams, to and from the top's stream registers in the north strip
+set stream_inputs [get_ports -filter "direction == input" {limb_in_* limb_out_*}]
+set stream_outputs [get_ports -filter "direction == output" {limb_in_* limb_out_*}]
+set_input_delay {*}$core -max 450 $stream_inputs
+set_input_delay {*}$core -min $earliest $stream_inputs
+set_output_delay {*}$core -max 450 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
+set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
+set control_outputs [get_ports -filter "direction == output" {seq_* bist_*}]
+set_input_delay {*}$core -max 450 $control_inputs
+set_input_delay {*}$core -min $earliest $control_inputs
+set_output_delay {*}$core -max 450 $control_outputs
+set_output_delay {*}$core -min 0 $control_outputs
+
+# Scan and test ports
+set scan_budget 450
+if {$mode eq "shift"} {
+    set scan_budget 2000
+}
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core -max $scan_budget $scan_inputs
+set_input_delay {*}$core -min $earliest $scan_inputs
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
