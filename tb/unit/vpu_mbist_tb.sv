@@ -1,0 +1,413 @@
+// Unit testbench: BIST controller with 28 collars on the project's SRAM models
+`timescale 1ns/1ps
+
+module vpu_mbist_tb;
+  import vpu_bist_pkg::*;
+
+  // Clock and reset
+  real  period_ns = 0.889;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic partition_rst_n;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  always_ff @(posedge clk) begin
+    partition_rst_n <= rst_n;
+  end
+
+  // Controller
+  logic                             start = 1'b0;
+  logic                             cmd_idle = 1'b1;
+  logic                             busy;
+  logic                             done;
+  logic [BIST_FLAGS-1:0]            fail;
+  logic [BIST_CYCLE_BITS-1:0]       cycles;
+  logic [BIST_PARTITIONS-1:0]       bist_mode;
+  logic [BIST_PARTITIONS-1:0][1:0]  bist_enable;
+  logic [BIST_PARTITIONS-1:0]       bist_valid;
+  logic [BIST_PARTITIONS-1:0]       bist_write;
+  logic [BIST_PARTITIONS-1:0][7:0]  bist_addr;
+  logic [BIST_PARTITIONS-1:0]       bist_data;
+  logic [BIST_PARTITIONS-1:0]       bist_clear;
+  logic [3:0][BIST_GROUP_FLAGS-1:0] group_fail;
+  logic [BIST_PERMUTE_FLAGS-1:0]    permute_fail;
+
+  vpu_mbist dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .cmd_idle     (cmd_idle),
+    .busy         (busy),
+    .done         (done),
+    .fail         (fail),
+    .cycles       (cycles),
+    .bist_mode    (bist_mode),
+    .bist_enable  (bist_enable),
+    .bist_valid   (bist_valid),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_data    (bist_data),
+    .bist_clear   (bist_clear),
+    .group_fail   (group_fail),
+    .permute_fail (permute_fail)
+  );
+
+  // Partition input registers, as each partition has them
+  logic [BIST_PARTITIONS-1:0]      part_mode;
+  logic [BIST_PARTITIONS-1:0][1:0] part_enable;
+  logic [BIST_PARTITIONS-1:0]      part_valid;
+  logic [BIST_PARTITIONS-1:0]      part_write;
+  logic [BIST_PARTITIONS-1:0][7:0] part_addr;
+  logic [BIST_PARTITIONS-1:0]      part_data;
+  logic [BIST_PARTITIONS-1:0]      part_clear;
+
+  always_ff @(posedge clk) begin
+    part_mode <= bist_mode;
+    part_enable <= bist_enable;
+    part_valid <= bist_valid;
+    part_write <= bist_write;
+    part_addr <= bist_addr;
+    part_data <= bist_data;
+    part_clear <= bist_clear;
+  end
+
+  // Functional port of u_group[0].u_bank[0]; every other collar is idle
+  logic        func_ce = 1'b0;
+  logic        func_we = 1'b0;
+  logic [7:0]  func_addr = '0;
+  logic [63:0] func_wdata = '0;
+  logic [63:0] func_rdata;
+
+  // Macros with chip enable high in each cycle
+  logic [BIST_FLAGS-1:0] macro_active;
+
+  // Lane groups: four banks on enable bit 0, two twiddle banks on bit 1
+  for (genvar g = 0; g < 4; g++) begin : u_group
+    for (genvar i = 0; i < 4; i++) begin : u_bank
+      logic [63:0] rdata;
+
+      vpu_mem_collar #(.WIDTH(64)) u_collar (
+        .clk         (clk),
+        .rst_n       (partition_rst_n),
+        .func_ce     (g == 0 && i == 0 ? func_ce : 1'b0),
+        .func_we     (func_we),
+        .func_addr   (func_addr),
+        .func_wdata  (func_wdata),
+        .rdata       (rdata),
+        .bist_mode   (part_mode[g]),
+        .bist_enable (part_enable[g][BIST_ENABLE_BANKS]),
+        .bist_valid  (part_valid[g]),
+        .bist_write  (part_write[g]),
+        .bist_addr   (part_addr[g]),
+        .bist_data   (part_data[g]),
+        .bist_clear  (part_clear[g]),
+        .bist_fail   (group_fail[g][i])
+      );
+
+      assign macro_active[6 * g + i] = u_collar.g_sram.u_sram.u_macro.ce_in;
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : u_twiddle
+      logic [63:0] rdata;
+
+      vpu_mem_collar #(.WIDTH(64)) u_collar (
+        .clk         (clk),
+        .rst_n       (partition_rst_n),
+        .func_ce     (1'b0),
+        .func_we     (1'b0),
+        .func_addr   ('0),
+        .func_wdata  ('0),
+        .rdata       (rdata),
+        .bist_mode   (part_mode[g]),
+        .bist_enable (part_enable[g][BIST_ENABLE_TWIDDLE]),
+        .bist_valid  (part_valid[g]),
+        .bist_write  (part_write[g]),
+        .bist_addr   (part_addr[g]),
+        .bist_data   (part_data[g]),
+        .bist_clear  (part_clear[g]),
+        .bist_fail   (group_fail[g][4 + i])
+      );
+
+      assign macro_active[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.ce_in;
+    end
+  end
+
+  assign func_rdata = u_group[0].u_bank[0].rdata;
+
+  // Permute partition: four transpose macros
+  for (genvar j = 0; j < 4; j++) begin : u_xpose
+    logic [127:0] rdata;
+
+    vpu_mem_collar #(.WIDTH(128)) u_collar (
+      .clk         (clk),
+      .rst_n       (partition_rst_n),
+      .func_ce     (1'b0),
+      .func_we     (1'b0),
+      .func_addr   ('0),
+      .func_wdata  ('0),
+      .rdata       (rdata),
+      .bist_mode   (part_mode[BIST_PERMUTE]),
+      .bist_enable (part_enable[BIST_PERMUTE][BIST_ENABLE_XPOSE]),
+      .bist_valid  (part_valid[BIST_PERMUTE]),
+      .bist_write  (part_write[BIST_PERMUTE]),
+      .bist_addr   (part_addr[BIST_PERMUTE]),
+      .bist_data   (part_data[BIST_PERMUTE]),
+      .bist_clear  (part_clear[BIST_PERMUTE]),
+      .bist_fail   (permute_fail[j])
+    );
+
+    assign macro_active[24 + j] = u_collar.g_sram.u_sram.u_macro.ce_in;
+  end
+
+  // Checks
+  int errors = 0;
+  int corrupt = 0;
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $display("ERROR %0t ns: %s", $time, message);
+    end
+  endtask
+
+  // At most eight macros active, and only those of one BIST group
+  int most_active = 0;
+
+  always @(posedge clk) begin
+    if ($countones(macro_active) > most_active) begin
+      most_active = $countones(macro_active);
+    end
+    if ($countones(macro_active) > 8) begin
+      check(0, $sformatf("%0d macros active", $countones(macro_active)));
+    end
+  end
+
+  // Every operation that reaches a partition, in order
+  typedef struct packed {
+    logic [1:0] enable;
+    logic       write;
+    logic [7:0] addr;
+    logic       data;
+  } op_t;
+
+  typedef struct packed {
+    logic [2:0] partition;
+    op_t        op;
+  } seen_t;
+
+  seen_t seen[$];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < BIST_PARTITIONS; p++) begin
+      if (rst_n && part_valid[p]) begin
+        seen.push_back({3'(p), part_enable[p], part_write[p], part_addr[p], part_data[p]});
+      end
+    end
+  end
+
+  // March C- written out: direction and operations of each element
+  string march_ops[6] = '{"w0", "r0w1", "r1w0", "r0w1", "r1w0", "r0"};
+  bit    march_down[6] = '{0, 0, 0, 1, 1, 0};
+
+  function automatic logic [1:0] group_sets(int group, int partition);
+    case (group)
+      0: return partition < 2 ? 2'b01 : 2'b00;
+      1: return partition == 2 || partition == 3 ? 2'b01 : 2'b00;
+      2: return partition < 4 ? 2'b10 : 2'b00;
+      default: return partition == 4 ? 2'b01 : 2'b00;
+    endcase
+  endfunction
+
+  task automatic check_sequence();
+    for (int p = 0; p < BIST_PARTITIONS; p++) begin
+      op_t expected[$];
+      op_t observed[$];
+      int  mismatches = 0;
+
+      foreach (seen[n]) begin
+        if (int'(seen[n].partition) == p) begin
+          observed.push_back(seen[n].op);
+        end
+      end
+
+      for (int group = 0; group < 4; group++) begin
+        if (group_sets(group, p) != 2'b00) begin
+          for (int element = 0; element < 6; element++) begin
+            for (int step = 0; step < 256; step++) begin
+              for (int k = 0; k < march_ops[element].len(); k += 2) begin
+                op_t op;
+                op.enable = group_sets(group, p);
+                op.write = march_ops[element].getc(k) == "w";
+                op.addr = march_down[element] ? 8'(255 - step) : 8'(step);
+                op.data = march_ops[element].getc(k + 1) == "1";
+                expected.push_back(op);
+              end
+            end
+          end
+        end
+      end
+
+      check(observed.size() == expected.size(),
+            $sformatf("partition %0d saw %0d operations, expected %0d", p, observed.size(), expected.size()));
+      for (int n = 0; n < expected.size() && n < observed.size(); n++) begin
+        if (observed[n] != expected[n] && mismatches < 5) begin
+          mismatches++;
+          check(0, $sformatf("partition %0d operation %0d is %h, expected %h", p, n, observed[n], expected[n]));
+        end
+      end
+    end
+  endtask
+
+  // Stimulus helpers
+  task automatic pulse_start();
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  task automatic apply_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic wait_done(output int waited);
+    waited = 0;
+    while (!done && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(done, "BIST run did not finish");
+  endtask
+
+  task automatic functional_access();
+    logic [63:0] pattern;
+
+    pattern = 64'hA5C3_0F96_1234_8E71 ^ {8{8'(cycles)}};
+    @(negedge clk);
+    func_ce = 1'b1;
+    func_we = 1'b1;
+    func_addr = 8'd77;
+    func_wdata = pattern;
+    @(negedge clk);
+    func_we = 1'b0;
+    @(negedge clk);
+    func_ce = 1'b0;
+    repeat (2) @(negedge clk);
+    check(func_rdata === pattern, $sformatf("functional read %h, expected %h", func_rdata, pattern));
+  endtask
+
+  // Expected figures of a clean run: clear, 4 x 2,560 operations, drain
+  localparam int RUN_CYCLES = 4 + 4 * 2560 + BIST_DRAIN_CYCLES;
+
+  task automatic full_run(int expected_flag);
+    int waited;
+    logic [BIST_FLAGS-1:0] expected;
+
+    seen.delete();
+    pulse_start();
+    check(busy, "start not accepted");
+    wait_done(waited);
+    check(!busy, "busy after done");
+    expected = expected_flag >= 0 ? BIST_FLAGS'(1) << expected_flag : '0;
+    if (corrupt != 0) begin
+      expected = expected ^ BIST_FLAGS'(1);
+    end
+    check(fail == expected, $sformatf("flags %h, expected %h", fail, expected));
+    check(int'(cycles) == RUN_CYCLES, $sformatf("run took %0d cycles, expected %0d", cycles, RUN_CYCLES));
+    check(int'(cycles) <= 12000, "run over 12,000 cycles");
+    check(bist_mode == '0, "BIST mode still set after the run");
+    check_sequence();
+    $display("FIGURE mbist_cycles %0d", cycles);
+  endtask
+
+  // Tests
+  string test;
+  int    expected_flag;
+
+  initial begin
+    int waited;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "clean";
+    end
+    if (!$value$plusargs("expect_flag=%d", expected_flag)) begin
+      expected_flag = -1;
+    end
+    void'($value$plusargs("corrupt=%d", corrupt));
+
+    apply_reset(16);
+    check(!busy && !done && fail == '0 && cycles == '0, "controller not idle after reset");
+    check(bist_mode == '0 && bist_valid == '0 && bist_clear == '0, "BIST bus active after reset");
+
+    case (test)
+      "clean", "stuck": begin
+        functional_access();
+        full_run(expected_flag);
+        functional_access();
+      end
+
+      "control": begin
+        // No start while the command side is busy
+        cmd_idle = 1'b0;
+        pulse_start();
+        repeat (4) @(negedge clk);
+        check(!busy, "start accepted while cmd_idle was low");
+        cmd_idle = 1'b1;
+
+        // A second start during a run changes nothing
+        pulse_start();
+        repeat (3000) @(negedge clk);
+        pulse_start();
+        wait_done(waited);
+        check(int'(cycles) == RUN_CYCLES, $sformatf("restarted run took %0d cycles", cycles));
+        check(fail == (expected_flag >= 0 ? BIST_FLAGS'(1) << expected_flag : '0), $sformatf("flags %h after a run", fail));
+
+        // Reset in the middle of a run stops it and clears the results
+        pulse_start();
+        repeat (5000) @(negedge clk);
+        apply_reset(16);
+        check(!busy && !done && fail == '0 && cycles == '0, "reset did not clear the controller");
+        check(bist_mode == '0 && bist_valid == '0, "reset left the BIST bus active");
+        repeat (20) @(negedge clk);
+        check(!busy, "controller restarted by itself after reset");
+
+        // A full clean run after the reset, then a start clears the old flags
+        full_run(expected_flag);
+        if (expected_flag >= 0) begin
+          pulse_start();
+          repeat (2 * 2560) @(negedge clk);
+          check(fail == '0, $sformatf("flags %h not cleared by a new start", fail));
+          wait_done(waited);
+          check(fail == BIST_FLAGS'(1) << expected_flag, "fault not found again");
+        end
+      end
+
+      default: check(0, $sformatf("unknown test %s", test));
+    endcase
+
+    check(most_active == 8, $sformatf("at most %0d macros were active, expected 8", most_active));
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200us;
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule

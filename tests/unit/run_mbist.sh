@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# BIST controller and collar unit testbench
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+out=build/unit/mbist
+mkdir -p "$out"
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module vpu_mbist_tb --Mdir "$out/obj" \
+  rtl/vpu_bist_pkg.sv rtl/vpu_mbist.sv rtl/vpu_mem_collar.sv \
+  rtl/vpu_sram_256x64.sv rtl/vpu_sram_256x128.sv \
+  tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+  tb/unit/vpu_mbist_tb.sv > "$out/build.log" 2>&1
+
+failures=0
+
+# Name, plusargs, whether the run must pass
+run() {
+  local name=$1 args=$2 expect=$3 faults=$4
+  local log="$out/$name.log"
+  local verdict=fail
+  # shellcheck disable=SC2086
+  "$out/obj/Vvpu_mbist_tb" $args > "$log" 2>&1 || true
+  if [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" = 1 ] && ! grep -q 'BENCH FAIL' "$log"; then
+    verdict=pass
+  fi
+  local matched
+  matched=$(grep -c '^SRAM fault:' "$log" || true)
+  if [ "$verdict" = "$expect" ] && [ "$matched" = "$faults" ]; then
+    printf '%-24s %-5s ok\n' "$name" "$verdict"
+  else
+    printf '%-24s %-5s MISMATCH (expected %s, %s faulty macros of %s)\n' "$name" "$verdict" "$expect" "$matched" "$faults"
+    failures=$((failures + 1))
+  fi
+}
+
+run clean          "+test=clean"                                                   pass 0
+run stuck_bank     "+test=stuck +sram_stuck=u_group[2].u_bank[3]:17:5:1 +expect_flag=15" pass 1
+run stuck_twiddle  "+test=stuck +sram_stuck=u_group[1].u_twiddle[1]:0:63:0 +expect_flag=11" pass 1
+run stuck_xpose    "+test=stuck +sram_stuck=u_xpose[1]:200:100:0 +expect_flag=25"      pass 1
+run stuck_corner   "+test=stuck +sram_stuck=u_group[0].u_bank[0]:255:0:1 +expect_flag=0" pass 1
+run control        "+test=control"                                                 pass 0
+run control_stuck  "+test=control +sram_stuck=u_xpose[3]:128:127:1 +expect_flag=27"   pass 1
+run wrong_flag     "+test=stuck +sram_stuck=u_group[3].u_bank[2]:9:33:0 +expect_flag=19 +corrupt=1" fail 1
+run missed_fault   "+test=clean +sram_stuck=u_group[3].u_bank[2]:9:33:0"            fail 1
+
+grep -h '^FIGURE' "$out/clean.log" || true
+if [ "$failures" -ne 0 ]; then
+  echo "run_mbist: $failures mismatches"
+  exit 1
+fi
+echo "run_mbist: all runs as expected"
