@@ -478,8 +478,9 @@ to ``cmd_idle``:
      - 3,281
      - 12 stages of 256 cycles, 11 gaps of ``D``, ``D``
    * - MUL, MAC, ADD, SUB
-     - 534
-     - 512 beats, ``IN_G + L_LOCAL``
+     - 534 or 535
+     - 512 beats, ``IN_G + L_LOCAL``, one more edge when the first beat waits
+       for its parity
    * - AUTOMORPH
      - 539
      - 256 cycles, ``LG_OUT + P_XW``, 256 cycles, ``P_XR + LG_IN``

@@ -102,7 +102,7 @@ def bitrev(value, bits):
     result = 0
     for _ in range(bits):
         result = (result << 1) | (value & 1)
-        value >>= 1
+        value = value >> 1
     return result
 
 
