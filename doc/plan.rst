@@ -216,24 +216,30 @@ takes that order back. The forward transform uses Cooley-Tukey butterflies
 ((u + v)/2, (u - v)*w/2), whose twelve halvings give the factor 1/N. The
 negacyclic pre- and post-scaling is folded into the twiddles.
 
-Each stage issues 2,048 / 8 = 256 cycles of butterflies. The next stage reads
-the pair that this stage writes, and every bank of that pair is read in every
-issue cycle, so the next stage can only start once the last write of this
-stage has landed. The stage gap G is therefore the issue-to-write depth of
-the butterfly path plus one: 17 cycles forward and 18 inverse (see `Pipeline
-and the shuffle bound`_). With a start cost S (command queue, decode and the
-registered sequencer bus into each partition) and a finish cost F (the last
-write and ``cmd_idle``'s own register), an NTT takes
+Each stage issues 2,048 / 8 = 256 cycles of butterflies. In the forward
+transform group g takes the butterflies with k mod 4 = g, lane 0 taking k and
+lane 1 taking k + 1024, and groups 2 and 3 walk their sequence half a stage
+ahead of groups 0 and 1. The inverse takes k mod 4 = 3 - g, and groups 1 and 3
+walk theirs one cycle ahead. Both offsets are rotations of the order within a
+stage, not delays, and they make the two source groups that feed one
+destination group write different banks in every cycle.
 
-   cycles = S + 12 x 256 + 12 x G + F
+The next stage reads the pair that this stage writes, and every bank of that
+pair is written in each of the 256 cycles of the stage's write window, so the
+next stage can read only after the last write has landed. The smallest stage
+gap is therefore the shuffle latency D = 17 (see `Pipeline and the shuffle
+bound`_), whatever the read order, and the model's enumeration shows that a gap
+of D - 1 collides. With the start cost F_START = 5 (command register, decode,
+sequencer, partition input register and the collar's address register) and
+the finish cost F_END = 1 (``cmd_idle``'s own register), an NTT or INTT takes,
+from the command handshake to ``cmd_idle``:
 
-Forward: 3,072 + 204 + about 10 = 3,286 cycles. Inverse: 3,072 + 216 + about
-10 = 3,298 cycles, plus any offset between its groups that
-`Schedule <schedule.rst>`__ adds at the end of a stage. The limit is 3,400 cycles, so the
-forward transform has about 114 cycles of margin. Even at the plan's bound of
-22 cycles a stage (3,336 plus start and finish) it would fit. The reference
-model gives the shortest gap that its read-after-write check allows, and the
-testbench measures both transforms.
+   F_START + 11 x (256 + D) + 256 + D - 1 + F_END = 5 + 3,003 + 272 + 1
+   = 3,281 cycles
+
+The limit is 3,400 cycles, which leaves 119 cycles of margin. Even with D at
+its own limit of 22 the transform takes 3,341 cycles. The testbench measures
+both directions.
 
 Pointwise operations
 ~~~~~~~~~~~~~~~~~~~~
@@ -241,12 +247,14 @@ Pointwise operations
 MUL, ADD, SUB and MAC stream one operand from ``limb_in`` at eight
 coefficients a beat and work in place on a limb in the pair layout. At full
 rate the unit accepts a beat in every cycle, so 512 beats take 512 cycles,
-which is 8 coefficients per cycle.
+which is 8 coefficients per cycle. Consecutive pointwise commands follow one
+another without a gap.
 
 MAC reads the bank operand and the accumulator, and writes the accumulator
 back in place. The accumulator's two banks alternate between reading and
 writing, so the result goes back over a local path inside the lane group whose
-read-to-write latency is odd. The sequencer issues a beat only in a cycle
+read-to-write latency is odd (13 edges, against 17 through the permute
+partition). The sequencer issues a beat only in a cycle
 whose parity matches that beat's bank. After an odd-length gap in
 ``limb_in_valid`` it therefore holds ``limb_in_ready`` low for one cycle, and
 the stream continues at full rate after that.
@@ -268,52 +276,32 @@ fixed-latency bank pipeline and no beat is lost.
 Automorphism
 ~~~~~~~~~~~~
 
-AUTOMORPH applies X -> X^g for an odd Galois element g (1 to 8,191) to the
-limb in the named pair, in two passes of 256 cycles through the transpose
-buffer. Command bit [55] tells in which domain the limb is held, because the
+AUTOMORPH applies X -> X^g for an odd Galois element g (1 to 8,191, command
+bits [44:32]) to the limb in the named pair, in two passes of 256 cycles
+through the transpose buffer. The other pair is untouched. Command bit [55] tells in which domain the limb is held, because the
 map differs.
 
 * Bit [55] = 0, coefficient domain. Coefficient i moves to j = g * i mod
-  8,192. If j < 4,096 it lands at j unchanged; otherwise it lands at j - 4,096
-  negated (q - x, and 0 stays 0), because X^4096 = -1.
+  8,192. If j < 4,096 it lands at j unchanged. Otherwise it lands at j - 4,096
+  negated, as ``sub(0, x)``, because X^4096 = -1. For example, with g = 3
+  coefficient 1,500 lands at 4,500 - 4,096 = 404 with its sign changed.
 * Bit [55] = 1, NTT domain. The limb holds the values at the odd powers of
   psi, and X -> X^g only moves them among positions. It is a pure position
   permutation with no change of sign.
 
-`Schedule <schedule.rst>`__ gives both index maps in the unit's position order. An even g
-is outside this specification: the named pair is then undefined, and nothing
-else is affected.
+`Schedule <schedule.rst>`__ gives both index maps in the unit's position
+order. Bit 32 of the command is taken as 1, so an even g acts as g + 1.
 
 Throughput
 ~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Operation
-     - Cycles, derived
-     - Limit
-   * - NTT, INTT
-     - 3,286 and about 3,300 (see above)
-     - 3,400
-   * - MUL, MAC, ADD, SUB
-     - 512 at full stream rate
-     - 8 coefficients a cycle
-   * - LOAD_NTT
-     - 512
-     -
-   * - LOAD_COEF, LOAD_TWIDDLE
-     - 512 + 256
-     -
-   * - STORE_COEF, STORE_NTT
-     - 256 + 512
-     -
-   * - AUTOMORPH
-     - 2 x 256
-     -
-
-Each figure leaves out the start and finish of about 10 cycles. The measured
-figures are entered in the README once the testbench's workload run exists.
+The two throughput targets are met by construction. An NTT or INTT takes
+3,281 cycles against the limit of 3,400, and the pointwise operations take a
+beat a cycle, 8 coefficients per cycle against a target of 8. The cycles of
+every command, from handshake to ``cmd_idle``, are tabulated in
+`Schedule <schedule.rst>`__ (section Sequencing and bank contents). The
+measured figures are entered in the README once the testbench's workload run
+exists.
 
 Pipeline and the shuffle bound
 ------------------------------
@@ -326,75 +314,66 @@ one at which the source bank samples its read address.
 .. list-table::
    :header-rows: 1
 
-   * - Forward edge
-     - Inverse edge
+   * - Edge
      - Register
      - Level
    * - 0
-     - 0
      - source bank samples the read address
      - lane group
    * - 1
-     - 1
      - read register beside the macro (218 ps access plus wire)
      - lane group
-   * -
-     - 2
-     - add and subtract, with correction
+   * - 2
+     - sum and difference (inverse butterfly, ADD, SUB), multiplier operand
      - lane group
-   * - 2 to 7
-     - 3 to 8
-     - multiply and the two reduction steps
-     - lane group
-   * - 8
-     - 9
-     - forward: add, subtract, correction; inverse: correction after the
-       multiply, halving
+   * - 3 to 8
+     - multiply and the two reduction steps, with the correction
      - lane group
    * - 9
-     - 10
-     - output port register at the pin (``xfer_out_*``)
+     - add and subtract of the product (forward butterfly, MAC)
      - lane group
    * - 10
-     - 11
-     - input port register at the pin (``gN_in_*``)
+     - halving (inverse) into the output port register (``xfer_out_*``)
+     - lane group
+   * - 11
+     - input port register (``gN_in_*``)
      - permute
-   * - 11, 12
-     - 12, 13
+   * - 12, 13
      - network
      - permute
-   * - 13
-     - 14
-     - output port register at the pin (``gN_out_*``)
-     - permute
    * - 14
-     - 15
-     - input port register at the pin (``xfer_in_*``)
-     - lane group
+     - output port register (``gN_out_*``)
+     - permute
    * - 15
-     - 16
-     - write pin register in the collar
+     - input port register (``xfer_in_*``)
      - lane group
    * - 16
-     - 17
+     - write pin register in the collar
+     - lane group
+   * - 17
      - destination bank samples the write
      - lane group
 
-The forward path takes 16 edges and the inverse 17, which leaves 6 and 5
-spare cycles against the limit of 22. A read issued in the cycle after the
-write gets the new word, so the issue-to-issue distance of a dependent read is
-17 forward and 18 inverse, which is the stage gap used above.
+The inverse butterfly needs its sum and difference before the multiply and a
+halving after it, one edge more than the forward one. We pad the forward
+butterfly to the same depth, so every operation through the network has the
+one shuffle latency D = 17, with 5 spare cycles against the limit of 22. The
+lane takes nine edges (2 to 10) in every mode. The local write-back of the
+pointwise operations leaves the lane at edge 10 and reaches the bank at edge
+13.
 
 Each cross-partition path goes register to register across a channel of at
 most 10 um, with both registers beside their pins. Data runs both ways on
 separate clock trees, so no clock offset can protect hold in both directions
 at FF. Clock-to-output of 28 to 43 ps leaves 0 to 17 ps of hold margin at zero
 skew after 8 ps of uncertainty, about 5 ps of flop hold and 12 to 15 ps of
-OCV. Each partition's input budget therefore states a minimum arrival of about
-40 ps at FF, and each partition pads its own inputs to meet it, so that one
-lane-group layout holds in all four placements. Write addresses are made in
-the destination group by its own generator, so no address crosses the
-network.
+OCV. Each partition's input budget therefore lets its inputs change as early
+as 27 ps before its own mean clock edge, and each partition pads its own
+inputs (to about 40 ps at FF) to hold against that, so that one lane-group
+layout holds in all four placements. The top keeps the partitions' mean clock
+arrivals within 12 ps of each other. The budgets and their derivation are in
+``flow/constraints/budgets.rst``. Write addresses are made in the destination
+group by its own generator, so no address crosses the network.
 
 Collars and memory BIST
 -----------------------
@@ -422,10 +401,13 @@ The BIST controller in ``u_mbist`` runs March C- on one BIST group at a time:
    up or down (r0)
 
 That is ten operations per address, one a cycle, so a group of 256-word macros
-takes 10 x 256 = 2,560 cycles. Four groups take 10,240 cycles, plus the short
-turn-around between elements and groups (the registered BIST bus and the
-compare one cycle after the read), about 10,300 cycles in all. The limit is
-12,000 cycles. The testbench reads the count from ``BIST_CYCLES``.
+takes 10 x 256 = 2,560 cycles, and the four groups run back to back in 10,240
+cycles. Before them the controller clears the flags for 4 cycles, and after
+them it waits 8 cycles for the last compare to reach its flag register
+(partition input register, collar pin register, macro, read register, compare
+and capture). A run therefore takes 4 + 10,240 + 8 = 10,252 cycles, against
+the limit of 12,000. ``BIST_CYCLES`` gives the count of the last run, and the
+testbench checks it.
 
 .. list-table::
    :header-rows: 1
@@ -567,88 +549,116 @@ Core reset
 
 ``rst_n`` is asserted asynchronously and released in step with ``clk``. Its
 asynchronous clear reaches only the two flops of the reset synchronizer
-(``vpu_reset_sync`` in ``u_reset``). The synchronizer's output passes through
-further ``clk`` flops before any logic uses it, and every other flop in the
-core domain is reset synchronously from those registered copies, on assertion
-as well as on release. This includes the ready and valid flops at the ports.
-So no core port changes between clock edges, and a flop that could go
-metastable on an asynchronous assertion never drives the logic. The partitions
-get ``rst_n`` from a register in the top, one cycle behind the top's own
-logic, and use it synchronously.
+(``vpu_reset_sync`` in ``u_reset``). On assertion the synchronizer's output
+falls between clock edges, so it passes through two more ``clk`` flops before
+any logic uses it. The first of them may go metastable and drives nothing but
+the second, whose output is the top's reset. One more register per partition
+gives each partition its ``rst_n``, so the partitions enter and leave reset one
+cycle after the top's own logic. Every other flop in the core domain, the
+ready and valid flops at the ports included, is reset synchronously from these
+registered copies, on assertion as well as on release. A core output therefore
+changes only just after a rising edge of ``clk``, never when ``rst_n`` falls.
+In ``test_mode`` the synchronizer is bypassed and the pin drives its output, so
+that scan controls the reset.
 
-While the core is in reset:
+Counting the rising edges of ``clk`` after ``rst_n`` falls as E1, E2 and so on,
+and those after it rises as R1, R2 and so on:
 
-* ``cmd_ready``, ``limb_in_ready`` and ``limb_out_valid`` are low, from no
-  later than the edge at which the logic behind each port enters reset until
-  after that logic has left it. No port accepts a transfer while the logic
-  behind it is in reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Top's own logic
+     - Partitions
+   * - reset sampled (logic cleared at this edge)
+     - E3 (E4 if the first flop resolves late)
+     - one edge later
+   * - reset released (first edge of normal operation)
+     - R5 (R6 if the synchronizer samples the release late)
+     - one edge later
+
+The top's ``cmd_ready``, ``limb_in_ready``, ``limb_out_valid`` and
+``cmd_idle`` are low in every cycle in which the top's reset is asserted, from
+the cycle after E2 (or E3) on. So no transfer can happen at an edge at which
+the logic behind the port is cleared, and no port accepts a transfer while the
+logic behind it is in reset. ``cmd_ready`` may rise in the cycle before R5
+(R6), so a command offered in the first cycle after the reset is taken at R5
+(R6). The stream ports rise only for a command, which reaches the partitions
+at least ``F_START`` cycles later, after they have left reset too.
+
+A core reset has these effects:
+
 * The ``seq_*`` bus is cleared, so a partition never sees a changing command
   while the top and the partitions leave reset in different cycles.
-* Any stream transfer is aborted. Beats of a load that were accepted are
-  dropped, and a store stops sending. The partner restarts the whole transfer
-  with a new command after the reset.
-* The contents of the limb banks, the twiddle banks, the transpose buffer and
-  the prime are undefined afterwards, so the partner sets the prime, loads the
-  twiddles and reloads its limbs.
+* Every command in the queue or in flight is dropped, and any stream transfer
+  is aborted. Beats of a load that were accepted are dropped, and a store stops
+  sending. The partner restarts the whole transfer with a new command after
+  the reset.
+* The contents of the limb banks, the twiddle banks and the transpose buffer
+  are undefined afterwards, and so is the prime. The partner sets the prime,
+  loads the twiddles and reloads its limbs.
 * The BIST controller stops, and its flags, done bit and cycle count clear.
-* An AHB-Lite access to a core register completes with an ERROR response,
-  because the core's reset state crosses into ``hclk`` and is sampled with the
-  acknowledge. After the reset the core acts on a request only once it has
-  seen the request low, so a request left high by an aborted access is never
-  taken for a new one.
-
-The fabric side keeps running, and accesses start again as soon as the core is
-out of reset.
+* The fabric side keeps running. An access to a core register (0x000 to
+  0x01C) completes with an ERROR response while the core is in reset, because
+  the core's reset state crosses into ``hclk`` beside the acknowledge and wins
+  over it. An access that was crossing when the reset came ends with ERROR in
+  the same way. Other addresses still answer OKAY with zero. After the reset
+  the core acts on a request only once it has seen the request low, so a
+  request left high by an aborted access is never taken for a new one. Core
+  registers answer ERROR until the out-of-reset state has crossed, which takes
+  up to three ``hclk`` edges after R5.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` is used as the AHB-Lite master delivers it, already released in
-step with ``hclk``. Its release is timed by recovery and removal checks and
-not synchronized again, because a two-flop release would hold the slave in
-reset during the address phase of a transfer that starts in the first cycle
-after reset, and answer it OKAY with nothing done.
+step with ``hclk``. Its release is timed by recovery and removal checks and not
+synchronized again, because a two-flop release would hold the slave in reset
+during the address phase of a transfer that starts in the first cycle after
+reset, and answer it OKAY with nothing done.
 
-While the fabric is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, the
-slave drops its request and ignores the bus. The core keeps running:
+While the fabric is in reset, ``hreadyout`` is high, ``hresp`` is OKAY, the
+slave drops its request and ignores the bus. The core keeps running, and
 commands, streams and BIST are unaffected. A register access that was crossing
-is either done in the core exactly once or not at all. A write whose request
-the core has already seen is done with the held address and data, which have
-no reset. A read's result is dropped. A transfer in the first cycle after
-``hresetn`` rises is accepted. If the core is still finishing the previous
-handshake, its data phase waits with ``hreadyout`` low until the acknowledge
+is done in the core exactly once or not at all. A write whose request the core
+has already taken is done with the held address and data, which have no
+reset. A read's result is dropped. A transfer in the first cycle after
+``hresetn`` rises is accepted. If the acknowledge of an earlier access is
+still up, its data phase waits with ``hreadyout`` low until the acknowledge
 has fallen.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
 Each reset must be held long enough for every clock, pipeline and handshake
-it must clear.
+it must clear. Both need ``clk`` and ``hclk`` running.
 
-``rst_n`` must be low for at least 16 ``clk`` cycles, with ``clk`` and
-``hclk`` running. The longest item is the crossing of the core reset state
-into ``hclk``: a two-flop synchronizer in ``hclk`` catches a level only if it
-lasts at least one ``hclk`` period plus setup and hold, and the fabric side
-must see it while an aborted access is waiting. The reset state lasts the
-reset's length plus the two-cycle release, so that needs at least 2.0 ns,
-three ``clk`` cycles. The rest are short: the two reset register stages in
-the top and partitions (two cycles), the clock gates' forced enable (one
-cycle), and the one-edge clear of every control flop, including the valid
-flags of the butterfly pipeline. The 16-cycle length (14.2 ns, seven ``hclk``
-periods) leaves a wide margin over these and covers the whole 17-edge
-butterfly path, so no write from before the reset can land after it.
+``hresetn`` must be low for at least 4 ``hclk`` cycles (8 ns). The request
+falls at the first edge of the reset, but the core may still take it for up to
+three ``clk`` edges, the time its synchronizer needs to show the fall, and
+raise an acknowledge that ends within about five ``clk`` cycles (4.4 ns). The
+acknowledge synchronizer in ``hclk`` can then show that stale acknowledge
+until two more ``hclk`` edges have passed, about 8 ns after the reset began.
+The slave can raise a new request one cycle after the release, so a reset of 4
+cycles starts the next request at 10 ns at the earliest, after the stale
+acknowledge has gone. A shorter reset could complete the new access on the old
+acknowledge, with the old read data.
 
-``hresetn`` must be low for at least 4 ``hclk`` cycles (8 ns), with ``hclk``
-and ``clk`` running. The fabric reset must hold the request low until the core
-has seen it low and dropped its acknowledge, and until the acknowledge's
-synchronizer in ``hclk`` has flushed, or a new access after the reset could
-complete on the old acknowledge. That takes one ``hclk`` edge for the request
-to fall, three ``clk`` edges for the core's synchronizer and acknowledge flop
-(2.7 ns), and two ``hclk`` edges for the acknowledge synchronizer (4 ns),
-about 7 ns in all.
+``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns). The fabric
+must see the core's reset state, or an access that the reset aborted waits for
+an acknowledge that never comes while the core waits for the request to fall.
+The state is low from E3 until R5, about the reset's length plus two cycles,
+and a two-flop synchronizer in ``hclk`` catches it for sure only if it lasts
+two ``hclk`` periods (4 ns, five ``clk`` cycles), so the crossing needs three
+cycles of ``rst_n``. The clock gates need one edge with the enable forced, and
+every control flop that has a reset needs one edge. The longest item is the
+sequencer's issue line, whose taps reach 17 edges, the shuffle latency, after
+an issue; it is cleared by shifting, so the reset is held until no write
+issued before it can still reach a bank. With 16 cycles of ``rst_n`` the
+top's logic sees its reset at 18 edges (E3 to R4).
 
-Both resets together, or in any overlap, leave the unit as after a core reset
-and a fabric reset each alone.
+Both resets together, or overlapping in any way, leave the unit as a core reset
+and a fabric reset each alone would.
 
 Ports
 -----
@@ -857,14 +867,14 @@ Sizing
 ------
 
 ``LANES_PER_GROUP`` on ``vpu_lane_group`` is the parameter that moves the size
-most. It is planned at 2 and may range from 1 to 3. The banks supply exactly
-two butterflies per cycle to a group, and the 128-bit ports carry two lanes'
-results. One lane per group doubles the issue cycles of a stage to 512, which
-gives at least 12 x 512 = 6,144 cycles for an NTT, over the limit of 3,400. A
-third lane has no operands. The parameter therefore stays at 2 unless trial
-synthesis finds another value nearer 24,000 cells that still meets the
-function. Otherwise the planned size is corrected here with the measured
-count.
+most. It is planned at 2, and the requirements accept 1 to 3 after trial
+synthesis. The banks supply exactly two butterflies per cycle to a group, and
+the 128-bit ports carry two lanes' results. One lane per group doubles the
+issue cycles of a stage to 512, which gives at least 12 x 512 = 6,144 cycles
+for an NTT, over the limit of 3,400. A third lane would have no operands. The
+RTL therefore accepts only 2 and stops elaboration on any other value, so
+the trial synthesis is of 2 alone. The planned 24,000 cells are corrected
+here with the measured count.
 
 .. list-table::
    :header-rows: 1
@@ -874,19 +884,20 @@ count.
      - NTT cycles, derived
      - Meets the function
    * - 1
-     - pending first synthesis
-     - over 6,144
+     - not built (rejected by the RTL)
+     - at least 6,144
      - no
    * - 2
      - pending first synthesis
-     - about 3,300
+     - 3,281
      - yes
    * - 3
-     - pending first synthesis
+     - not built (rejected by the RTL)
      - no gain
-     - no operands for the third lane
+     - no, the third lane has no operands
 
-Decision: pending first synthesis.
+Decision: 2, by function. The measured cell count and the corrected plan
+figure are pending first synthesis.
 
 Targets
 -------
