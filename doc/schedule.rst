@@ -423,7 +423,15 @@ and is negated when ``g * i mod 8192`` is 4096 or more. The negation is
       elements 0 and 1 to bank 0 and elements 2 and 3 to bank 1, address c
 
 The four source groups always land in four different macros because
-``L[1:0] = g * r mod 4``.
+``L[1:0] = g * r mod 4``. In both passes lane h passes the bank h word
+through (negating elements in pass 1 of the coefficient domain), so
+``xfer_out`` slot h carries bank h.
+
+For example, with g = 3 coefficient 1500 (column 476, m = 1) is read in cycle
+119 by group 0 from bank 1, low half. G = 1428 gives L = 404 and Q = 1, so
+y = 4, and the coefficient is negated and written to element 0 of ``xpose0``
+at address 101. Pass 2 puts it into group 0, bank 0, address 101, low half,
+which is position 404 = 4500 - 4096.
 
 In the NTT domain output position p takes input position p' with
 ``2 * bitrev(p') + 1 = g * (2 * bitrev(p) + 1) mod 8192`` and nothing is
@@ -441,6 +449,11 @@ unchanged into address c of the column layout and pass 2 gathers.
       output position x = p[3:0] of row c (group 3 - x[2:1], bank x[3], half x[0])
       takes y = bitrev4((E[12:9] + g * bitrev4(x)) mod 16)
       from xpose{3 - y[2:1]} element 2 * y[3] + y[0]
+
+For example, with g = 5 row 0 of the output has E = 5, reads row
+bitrev8(2) = 64, and its position x = 1 takes y = bitrev4(40 mod 16) = 1,
+that is input position 1025. Indeed 2 * bitrev(1) + 1 = 4097 and
+5 * 4097 mod 8192 = 4101 = 2 * bitrev(1025) + 1.
 
 The network is a 16 by 16 crossbar of elements, so both gathers are plain
 routes. Pass 1 writes at ``LG_OUT + P_XW`` and pass 2 at ``P_XR + LG_IN``
