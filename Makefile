@@ -1,0 +1,149 @@
+# FLAGSTONE-VPU build: tests, synthesis, layout, checks and sign-off
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+
+LEVELS = vpu_lane_group vpu_permute vpu_top
+PARTITIONS = vpu_lane_group vpu_permute
+
+design_vpu_top = design.json
+design_vpu_lane_group = designs/vpu_lane_group.json
+design_vpu_permute = designs/vpu_permute.json
+macros_vpu_lane_group = fakeram_256x64
+macros_vpu_permute = fakeram_256x128
+boxes_vpu_top = vpu_lane_group vpu_permute
+
+SYNTH_DIR = build/synth
+synth_netlist = $(SYNTH_DIR)/$(1)/$(1).v
+
+# Layout stages; they read the synthesized netlists and give PLACED_DEF_<level>, CI_NETLIST_<level>
+# and VIEW_LIB_<partition>
+-include flow/layout.mk
+
+# RTL file list of a level, as its design JSON names it
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# A stamp keeps the sha256 sums of a stage's inputs and its command. It is rewritten only when
+# they change, so a stage is redone for a change of content and never for a change of date.
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Tests
+TEST_DIR = build/test
+
+.PHONY: test
+test:
+	@mkdir -p $(TEST_DIR)
+	@passed=0; failed=0; missed=""; \
+	run() { \
+	  local name=$$1; shift; \
+	  local start=$$SECONDS; \
+	  if "$$@" > $(TEST_DIR)/$$name.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$name"; \
+	    echo "FAIL $$name ($$((SECONDS - start)) s), last lines of $(TEST_DIR)/$$name.log:"; \
+	    tail -n 15 $(TEST_DIR)/$$name.log | sed 's/^/    /'; \
+	  fi; \
+	}; \
+	run model $(PYTHON) -m pytest -q tests/model; \
+	shopt -s nullglob; units=(tests/unit/run_*.sh); \
+	if [ $${#units[@]} -eq 0 ]; then run unit false; fi; \
+	for script in "$${units[@]}"; do run $$(basename $$script .sh | sed 's/^run_/unit_/') bash $$script; done; \
+	run bench bash tests/bench/run.sh; \
+	[ -z "$$missed" ] || echo "missed:$$missed"; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Synthesis, each level as its own top; the top takes the partitions as black boxes and, once the
+# layout has written them, their slow timing views
+synth_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))))
+synth_lefs = $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro)))
+synth_command = $(call synthesize,$(1),$(SYNTH_DIR)/$(1)/files.f,flow/constraints/$(1).sdc,$(SYNTH_DIR)/$(1),$(call synth_libs,$(1)),$(call synth_lefs,$(1)),$(boxes_$(1)))
+
+define synth_rules
+$(SYNTH_DIR)/$(1)/files.f: FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(design_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_DIR)/$(1)/files.f FORCE
+	$$(call write_stamp,$(design_$(1)) $$(call design_files,$(design_$(1))) flow/constraints/$(1).sdc tools/synth.tcl $$(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))),$$(call synth_command,$(1)) $$(shell $(GATESYN) --version))
+
+$(call synth_netlist,$(1)): $(SYNTH_DIR)/$(1)/inputs.sha256
+	@echo "synthesis of $(1)"
+	@start=$$$$SECONDS; $$(call synth_command,$(1)) || { tail -n 30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }; \
+	  echo "$(1): synthesized in $$$$((SECONDS - start)) s, $(SYNTH_DIR)/$(1)/results.txt"
+
+.PHONY: synth-$(1)
+synth-$(1): $(call synth_netlist,$(1))
+	@cat $(SYNTH_DIR)/$(1)/results.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+.PHONY: synth
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# Early sign-off: constraints and taps before routing, on the placed DEF where the layout has one
+EARLY_DIR = build/early
+early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(call synth_netlist,$(1)))
+
+define early_rules
+.PHONY: early-$(1)
+early-$(1): $$(call early_input,$(1))
+	@mkdir -p $(EARLY_DIR)
+	@echo "early sign-off of $(1) on $$<"
+	@$(call signoff_run,signoff/$(1).toml,--early $$<) > $(EARLY_DIR)/$(1).log 2>&1 || { tail -n 40 $(EARLY_DIR)/$(1).log; exit 1; }
+	@tail -n 1 $(EARLY_DIR)/$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+.PHONY: early
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Equivalence of the lane group's last CI netlist (placed, with scan chains) with its RTL
+EQCHECK_LEVEL = vpu_lane_group
+EQCHECK_DIR = build/eqcheck/$(EQCHECK_LEVEL)
+EQCHECK_NETLIST ?= $(CI_NETLIST_$(EQCHECK_LEVEL))
+EQCHECK_LIBS = $(SLOW_LIBS) $(foreach macro,$(macros_$(EQCHECK_LEVEL)),$(call MACRO_LIB,$(macro)))
+eqcheck_ref_command = $(call eqcheck_reference,$(EQCHECK_LEVEL),$(call design_files,$(design_$(EQCHECK_LEVEL))),$(EQCHECK_DIR)/in/ref.v,$(foreach macro,$(macros_$(EQCHECK_LEVEL)),$(call MACRO_LIB,$(macro))),scan_out)
+
+$(EQCHECK_DIR)/inputs.sha256: $(or $(EQCHECK_NETLIST),no-ci-netlist) $(call synth_netlist,$(EQCHECK_LEVEL)) FORCE
+	$(call write_stamp,$(EQCHECK_NETLIST) $(design_$(EQCHECK_LEVEL)) $(call design_files,$(design_$(EQCHECK_LEVEL))) tools/eqcheck_netlist.py tools/tools.mk,$(eqcheck_ref_command) $(shell $(EQCHECK) --version))
+
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
+	@rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/pass
+	@mkdir -p $(EQCHECK_DIR)/in
+	$(eqcheck_ref_command) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck_netlist.py --top $(EQCHECK_LEVEL) --remove-output scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/$(EQCHECK_LEVEL)/stages $(EQCHECK_DIR)/in/stages
+	$(file >$(EQCHECK_DIR)/job.yaml,$(call eqcheck_job,$(EQCHECK_LEVEL),$(EQCHECK_LIBS)))
+	@start=$$SECONDS; $(call eqcheck_run,"$$(realpath $(EQCHECK_DIR))") || { tail -n 30 $(EQCHECK_DIR)/eqcheck.log; exit 1; }; \
+	  echo "eqcheck passed in $$((SECONDS - start)) s"
+	@touch $@
+
+.PHONY: eqcheck no-ci-netlist
+eqcheck: $(EQCHECK_DIR)/pass
+
+no-ci-netlist:
+	@echo "eqcheck: the layout stages name no CI netlist of $(EQCHECK_LEVEL) (CI_NETLIST_$(EQCHECK_LEVEL))"; exit 1
+
+# Sign-off configurations
+.PHONY: validate lock
+validate:
+	@for file in signoff/*.toml; do $(SIGNOFF) validate $$file; done
+
+lock:
+	$(SIGNOFF) lock
+
+.PHONY: ci
+ci:
+	bash .ci/run
