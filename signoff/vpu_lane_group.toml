@@ -1,0 +1,54 @@
+# Lane group partition, placed four times (u_group0 to u_group3)
+include = "signoff/vpu_lane_group.limits.toml"
+design = "designs/vpu_lane_group.json"
+
+[files]
+synth = "build/synth/vpu_lane_group/vpu_lane_group.v"
+def = "build/layout/vpu_lane_group/final.def"
+gds = "build/layout/vpu_lane_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/vpu_lane_group.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/vpu_lane_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/vpu_lane_group.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and chained after synthesis, and the RTL ties scan_out low"
+
+# Port budgets of the partition (derivation in the constraints' budgets document)
+[[timing.port]]
+name = ["xfer_in_*", "xfer_out_*"]
+modes = ["func", "mbist"]
+input_ns = [-0.027, 0.3]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_ns = [-0.027, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [-0.027, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

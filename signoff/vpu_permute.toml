@@ -1,0 +1,54 @@
+# Permute partition (u_permute)
+include = "signoff/vpu_permute.limits.toml"
+design = "designs/vpu_permute.json"
+
+[files]
+synth = "build/synth/vpu_permute/vpu_permute.v"
+def = "build/layout/vpu_permute/final.def"
+gds = "build/layout/vpu_permute/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/vpu_permute.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/vpu_permute.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/vpu_permute.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and chained after synthesis, and the RTL ties scan_out low"
+
+# Port budgets of the partition (derivation in the constraints' budgets document)
+[[timing.port]]
+name = ["g0_in_*", "g1_in_*", "g2_in_*", "g3_in_*", "g0_out_*", "g1_out_*", "g2_out_*", "g3_out_*"]
+modes = ["func", "mbist"]
+input_ns = [-0.027, 0.3]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["limb_in_*", "limb_out_*", "seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_ns = [-0.027, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [-0.027, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
