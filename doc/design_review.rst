@@ -27,11 +27,14 @@ exist yet, the cell says "planned".
        and 1 to group 2 and all of groups 2 and 3 to group 3, twice what a
        group can write.
      - serious
-     - The inverse writes the split layout with its own map (group 3 - ((p
-       >> 1) mod 4), bank p[0] xor p[10]) and runs its groups at offsets of 0,
-       1, 128 and 129 cycles.
-     - planned: the model's bank check of every inverse stage, and the
-       inverse and round-trip runs of the testbench
+     - The inverse writes the split layout with its own map (group 3 - ((p >>
+       1) mod 4), bank p[0] xor p[10]), and groups 1 and 3 walk their sequence
+       one cycle ahead in stages 1 to 11.
+     - model/enumerate.py checks every inverse stage
+       (tests/model/test_enumerate.py: test_every_operation_passes, and
+       test_inverse_offsets_in_first_stage_collide for the offsets); round trip
+       in tests/model/test_vpu_model.py; the testbench's inverse and round-trip
+       runs are planned
    * - DR-02
      - In-place MAC through the permute partition has an even read-to-write
        latency of 16, so reads and write-backs meet in 480 of 496 cycles; the
@@ -41,9 +44,12 @@ exist yet, the cell says "planned".
      - Local write-back of odd latency in the lane group, the pair layout
        (bank j[2], group 3 - (j mod 4)), and issue only in the beat's bank
        parity, with ``limb_in_ready`` low for one cycle after an odd gap.
-     - planned: the model's check with gaps of one and two cycles and two
-       back-to-back accumulations, a testbench run with random
-       ``limb_in_valid`` gaps, and the full-rate MAC figure
+     - model/enumerate.py runs MAC with gaps of one and two cycles and
+       pointwise commands back to back (test_every_operation_passes), and shows
+       that both the parity rule and the odd latency are needed
+       (test_mac_without_parity_rule_collides,
+       test_even_local_latency_collides); the testbench run with random
+       limb_in_valid gaps and the measured MAC rate are planned
    * - DR-03
      - A one-cycle fall of ``limb_out_ready`` during a store reaches the
        top's single output register while 9 to 17 beats are in flight on the
@@ -82,8 +88,9 @@ exist yet, the cell says "planned".
      - serious
      - The project's own models of both macros, with a replacing write and
        undefined read data after a cycle without chip enable.
-     - planned: a BIST run with no flag set, and one with a single stuck bit
-       injected that sets exactly its own flag
+     - tests/unit/run_mbist.sh with the project's models in tb/models/: a clean
+       run sets no flag, and a stuck bit in a limb bank, a twiddle bank or a
+       transpose macro sets exactly its own flag
    * - DR-07
      - All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, so
        three columns all facing the lanes put columns 1 and 2 pin-first
@@ -102,8 +109,9 @@ exist yet, the cell says "planned".
      - Each partition's input budget gives a minimum arrival of about 40 ps
        at FF, and the partition pads its own inputs, so that one lane-group
        layout holds in all four placements.
-     - planned: the minimum input delays in the partitions' constraints, and
-       flat hold timing at FF in all four placements
+     - the input minimum of -27 ps in flow/constraints/vpu_lane_group.sdc and
+       vpu_permute.sdc (derivation in flow/constraints/budgets.rst); flat hold
+       timing at FF in all four placements is planned
    * - DR-09
      - At 125 x 105 um the lane group reaches 54% only at 0.120 um2 a cell,
        and at 90 x 220 um the permute partition reaches 46% only at 0.175
@@ -127,37 +135,47 @@ exist yet, the cell says "planned".
        for q = 4,292,804,609 instead of 1.
      - minor
      - Limbs are kept in Montgomery form.
-     - planned: a round-trip test at a prime where 2^32 mod q is not 1
+     - tests/model/test_vpu_model.py: test_one_times_one_in_montgomery_form at
+       q = 0xFFDF0001 (4,292,804,609); the testbench run is planned
    * - DR-12
      - A Gentleman-Sande butterfly halves two results a cycle, and a lane had
        one halving unit.
      - minor
      - Two halving units per lane.
-     - planned: the inverse NTT runs
+     - tests/unit/run_lane.sh checks the inverse butterfly of the lane against
+       the reference formulas; model round trip in
+       tests/model/test_vpu_model.py
    * - DR-13
      - The twiddle table had no load path, and its stage-11 pairs arrive 128
        beats apart on the stream.
      - minor
      - Twiddles load through the transpose buffer; stage 0 and 1 entries are
        copied into every group.
-     - planned: the twiddle load and NTT runs
+     - model/enumerate.py checks the twiddle load and every twiddle read
+       (test_every_operation_passes, test_foreign_twiddle_is_reported); the
+       testbench run is planned
    * - DR-14
      - Requiring k odd excludes 0xFFF00001.
      - minor
      - Any q = k * 2^16 + 1 below 2^32.
-     - planned: NTT runs at 0xFFF00001
+     - tests/model/test_arith.py and test_vpu_model.py at 0xFFF00001; the
+       testbench run is planned
    * - DR-15
      - The sum before the final correction reaches 2q - 1, which needs 33
        bits for a large q.
      - minor
      - 33-bit intermediate.
-     - planned: arithmetic tests at the largest prime
+     - tests/model/test_arith.py: test_largest_prime_values;
+       tests/unit/run_lane.sh at the largest prime
    * - DR-16
      - Residues at or above q can come from the stream or stay in a bank
        after a change of prime.
      - minor
      - The formulas apply as written and the result is defined by the model.
-     - planned: pointwise runs with inputs at and above q
+     - tests/model/test_arith.py: test_any_32_bit_input_follows_the_formulas;
+       tests/model/test_vpu_model.py:
+       test_inputs_at_or_above_q_follow_the_formulas; the testbench run is
+       planned
    * - DR-17
      - Byte or halfword writes and unaligned addresses were undefined.
      - minor
@@ -171,9 +189,11 @@ exist yet, the cell says "planned".
    * - DR-19
      - 3,336 + 64 lands exactly on the 3,400-cycle limit.
      - minor
-     - Start and finish derived (about 10 cycles) and the stage gap set by
-       the pipeline depth, not the 22-cycle bound.
-     - planned: the NTT cycle counts measured by the testbench
+     - Start and finish derived (5 and 1 cycles), and the stage gap set to the
+       shuffle latency of 17, the shortest that the banks allow: 3,281 cycles.
+     - model/enumerate.py finds the shortest gap and the length
+       (test_every_operation_passes, test_gap_shorter_than_latency_fails); the
+       testbench's measured NTT cycles are planned
    * - DR-20
      - Registers behind a clock gate miss a synchronous reset while the gate
        is closed.
@@ -186,7 +206,8 @@ exist yet, the cell says "planned".
        it.
      - minor
      - A BIST start is accepted only while ``cmd_idle`` is high.
-     - planned: testbench case
+     - tests/unit/run_mbist.sh (run control: a start while cmd_idle is low is
+       refused); the testbench case is planned
    * - DR-22
      - The top and the partitions leave reset in different cycles and could
        see a changing ``seq_*``.
@@ -222,9 +243,11 @@ exist yet, the cell says "planned".
    * - DR-27
      - The inverse butterfly is one edge deeper than the forward.
      - minor
-     - Inside the 22-cycle bound; the MAC path's odd latency is set on its
-       own path.
-     - planned: the unit bench of the shuffle latency
+     - The forward butterfly is padded to the inverse depth, so every network
+       operation takes 17 edges, inside 22; the MAC path's odd latency (13) is
+       set on its own path.
+     - tests/unit/run_lane.sh checks every lane mode, mixed cycle by cycle,
+       at the one lane latency; model/enumerate.py runs with D = 17 and D = 22
    * - Port flops and the asynchronous reset
      - If ``rst_n`` cleared the port ready and valid flops directly,
        ``cmd_ready`` could fall between clock edges inside the partner's
@@ -244,5 +267,6 @@ exist yet, the cell says "planned".
      - Command bit [55] gives the domain; the NTT domain uses a pure position
        permutation with no sign change (index maps in `Schedule
        <schedule.rst>`__).
-     - planned: a model test that the automorphism commutes with the NTT,
-       and testbench runs in both domains
+     - tests/model/test_vpu_model.py: test_automorphism_commutes_with_the_ntt
+       and test_automorphism_matches_the_index_maps; model/enumerate.py checks
+       both maps for all 4,096 odd g; the testbench runs are planned
