@@ -315,8 +315,9 @@ From the command handshake to ``cmd_idle``, an NTT or INTT takes
      - 22
      - 3,341
 
-Both are inside the specification's 3,400 cycles. The start costs F_START = 5
-edges and the finish F_END = 1.
+The gaps and cycle counts are those that ``python3 -m model.enumerate``
+reports, and both counts are inside the specification's 3,400 cycles. The
+start costs F_START = 5 edges and the finish F_END = 1.
 
 Pointwise operations
 --------------------
