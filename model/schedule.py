@@ -1,11 +1,4 @@
-"""Data layout and cycle schedule of every operation.
-
-Each generator returns Step records in cycle order. A step is one lane group
-(or the permute partition alone) in one cycle: the words it reads, what the
-lanes compute, what goes out on xfer_out and which words are written where
-and when. The reference model executes the steps and the enumeration checks
-them, so both see exactly the schedule that the RTL implements.
-"""
+"""Data layouts and the cycle-by-cycle steps of every operation."""
 
 from dataclasses import dataclass, field
 
