@@ -106,9 +106,10 @@ exist yet, the cell says "planned".
        uncertainty, 5 ps of hold and 12 to 15 ps of OCV on two trees leaves 0
        to 17 ps at FF, and data runs both ways, so no clock offset helps.
      - serious
-     - Each partition's input budget gives a minimum arrival of about 40 ps
-       at FF, and the partition pads its own inputs, so that one lane-group
-       layout holds in all four placements.
+     - Each partition's input budget lets its inputs change as early as 27
+       ps before its own mean clock edge, and the partition pads its own
+       inputs (about 40 ps at FF), so that one lane-group layout holds in all
+       four placements.
      - the input minimum of -27 ps in flow/constraints/vpu_lane_group.sdc and
        vpu_permute.sdc (derivation in flow/constraints/budgets.rst); flat hold
        timing at FF in all four placements is planned
