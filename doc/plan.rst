@@ -109,15 +109,17 @@ Arithmetic
 
 The prime is any q = k * 2^16 + 1 below 2^32, so q = 1 mod 8,192 and a
 4,096-point negacyclic NTT exists for every such prime. The largest is
-0xFFF00001 (k = 65,520), and k may be even or odd.
+0xFFF00001 (k = 65,520), and k may be even or odd. SET_PRIME takes k from
+bits [31:16] of its field and the low 16 bits as 0x0001, whatever they hold.
 
 Each lane has one 32 x 32 multiplier with its Montgomery reduction, a modular
 adder and subtractor, and two halving units. We use Montgomery multiplication
 with R = 2^32 in two word-level reduction steps of 16 bits. Because q = 1 mod
 2^16, the Montgomery constant is -1, so each step needs only a 16 x 16
-multiply by k (see the word-level form in *Hardware for Fully Homomorphic
-Encryption: a survey*, section on integer modular multipliers). The sum before
-the final correction needs 33 bits, because it reaches 2q - 1.
+multiply by k (the word-level form in *A Brief Survey on Hardware
+Implementation of Fully Homomorphic Encryption*, section 4.3, Integer Modular
+Multipliers). The sum before the final correction needs 33 bits, because it
+reaches 2q - 1.
 
 Limbs and twiddles are kept in Montgomery form (x * R mod q), so a pointwise
 product needs no extra scaling. For example, the constant polynomial 1 is
@@ -187,8 +189,10 @@ step reads and writes and in which cycle.
 The twiddle table has 4,096 entries, T[j] = psi^bitrev(j) in Montgomery form,
 where psi is a primitive 8,192nd root of unity modulo q. One table serves both
 directions because psi^(-e) = -psi^(N-e). Stage s of the forward transform
-uses T[2^s + (k mod 2^s)] for butterfly k, and stage s of the inverse uses
-the negated entry T[2^(s+1) - 1 - (k mod 2^s)]. Group g does the butterflies
+uses T[2^s + (k mod 2^s)] for butterfly k, and stage s of the inverse needs
+the negated entry -T[2^(s+1) - 1 - (k mod 2^s)]. The inverse lane takes u and
+v swapped instead, since (v - u) * w = (u - v) * (-w), so no entry is ever
+negated. Group g does the butterflies
 with k mod 4 = g in the forward direction and 3 - g in the inverse, so in
 stages 2 to 11 it needs only the entries whose index within the stage is g
 mod 4. That is 2^0 + 2^1 + ... + 2^9 = 1,023 entries, which fill its two
@@ -214,11 +218,12 @@ data flow. Natural-order input gives bit-reversed output, and the inverse
 takes that order back. The forward transform uses Cooley-Tukey butterflies
 (u + v*w, u - v*w), and the inverse uses Gentleman-Sande butterflies
 ((u + v)/2, (u - v)*w/2), whose twelve halvings give the factor 1/N. The
-negacyclic pre- and post-scaling is folded into the twiddles.
+negacyclic pre- and post-scaling is folded into the twiddles, as in the merged
+forms of the survey's section 4.1, NTT/INTT-Based Polynomial Multipliers.
 
 Each stage issues 2,048 / 8 = 256 cycles of butterflies. In the forward
 transform group g takes the butterflies with k mod 4 = g, lane 0 taking k and
-lane 1 taking k + 1024, and groups 2 and 3 walk their sequence half a stage
+lane 1 taking k + 1024 (1024 + (k xor 4) in the last stage), and groups 2 and 3 walk their sequence half a stage
 ahead of groups 0 and 1. The inverse takes k mod 4 = 3 - g, and groups 1 and 3
 walk theirs one cycle ahead. Both offsets are rotations of the order within a
 stage, not delays, and they make the two source groups that feed one
@@ -254,8 +259,8 @@ MAC reads the bank operand and the accumulator, and writes the accumulator
 back in place. The accumulator's two banks alternate between reading and
 writing, so the result goes back over a local path inside the lane group whose
 read-to-write latency is odd (13 edges, against 17 through the permute
-partition). The sequencer issues a beat only in a cycle
-whose parity matches that beat's bank. After an odd-length gap in
+partition). The sequencer issues a beat only in a cycle whose parity matches
+that beat's bank. After an odd-length gap in
 ``limb_in_valid`` it therefore holds ``limb_in_ready`` low for one cycle, and
 the stream continues at full rate after that.
 
@@ -278,8 +283,8 @@ Automorphism
 
 AUTOMORPH applies X -> X^g for an odd Galois element g (1 to 8,191, command
 bits [44:32]) to the limb in the named pair, in two passes of 256 cycles
-through the transpose buffer. The other pair is untouched. Command bit [55] tells in which domain the limb is held, because the
-map differs.
+through the transpose buffer. The other pair is untouched. Command bit [55]
+tells in which domain the limb is held, because the map differs.
 
 * Bit [55] = 0, coefficient domain. Coefficient i moves to j = g * i mod
   8,192. If j < 4,096 it lands at j unchanged. Otherwise it lands at j - 4,096
@@ -291,6 +296,7 @@ map differs.
 
 `Schedule <schedule.rst>`__ gives both index maps in the unit's position
 order. Bit 32 of the command is taken as 1, so an even g acts as g + 1.
+The reference model checks that both maps commute with the NTT.
 
 Throughput
 ~~~~~~~~~~
@@ -384,11 +390,11 @@ chip-enable pins directly, and the functional-or-BIST mux sits in front of
 those registers. The read data goes to one register beside the macro, which is
 also the lane's first register. The BIST compare works on that register's
 output in the next cycle. So the functional SRAM paths are register to pin and
-pin to register with no collar logic in them, which protects the 45 ps setup
-margin that the specification asks for on them. On the read side the budget
-at SS is 889 - 27 - 218 ps, less the register's setup, for the wire from the
-macro pins to the read register, and the 45 ps margin is checked on the routed
-layout.
+pin to register with no collar logic in them, which protects the 45 ps of
+setup slack required on them. On the read side the constraints derate the
+typical-only macro view by 10%, so the access counts 240 ps, and about 600 ps
+remain at SS for the wire from the macro pins to the read register and its
+setup. The margin is measured on the routed layout.
 
 The simulation models of both macros are the project's own. A write replaces
 the word, and the read data is undefined after a cycle without chip enable.
@@ -507,8 +513,9 @@ never mix clock domains, and every chain of a partition starts at one of its
 partition chains only through its own ports. Each partition has eight chains,
 and the top has 45 scan ports in each direction: 40 for the five partitions
 and five for its own flops (four on ``clk`` and one on ``hclk``). The limit is
-700 flops a chain, and we plan at most 600 to leave room for ECOs and the
-flops that synthesis adds. Eight chains of 600 take 4,800 flops a partition.
+700 flops a chain, and we plan at most 600 to leave room for ECOs. Eight
+chains of 600 take 4,800 flops a partition. Chains are stitched by location
+after global placement, one clock domain and clock edge at a time.
 
 .. list-table::
    :header-rows: 1
@@ -749,37 +756,48 @@ controller at its west end.
 Outlines
 ~~~~~~~~
 
-All three outlines are sized together from the average cell area a measured at
-the first synthesis, and fixed at RTL freeze. Utilization is standard-cell
-area plus macro area over the core area, and starts at 54% for the lane group
-and 46% for the permute partition, which is wire-bound. The macro areas are
-6 x 16.72 x 42.0 = 4,213 um2 in a lane group and 4 x 16.72 x 84.0 = 5,618 um2
-in the permute partition. With N cells in a partition:
+All three outlines are sized together from the standard-cell area of the first
+synthesis, scan flops included, and fixed at RTL freeze. Utilization is
+standard-cell area plus macro area over the core area, and starts at 54% for
+the lane group and 46% for the permute partition, which is wire-bound. The
+macro areas are 6 x 16.72 x 42.0 = 4,213 um2 in a lane group and
+4 x 16.72 x 84.0 = 5,618 um2 in the permute partition. With a partition's
+cell area A:
 
-   lane group area = (N x a + 4,213) / 0.54
+   lane group core = (A + 4,213) / 0.54
 
-   permute area = (N x a + 5,618) / 0.46
+   permute core = (A + 5,618) / 0.46
 
-The top adds channels of c = 10 um between the partitions and the strip of
-s = 20 um, and its width W and height H must satisfy W = 1.5 H, with
+The top stacks the strip (s = 20 um), a lane group, a channel and a lane group
+from north to south, and the permute partition is as tall as both lane groups
+and the channel between them. With channels of c = 10 um at most, a lane group
+of w x h and a permute partition of w_p x h_p:
 
-   W = 2 w + w_p + 2c,  H = s + 2h + c,  h_p = 2h + c
+   W = 2w + w_p + 2c,  H = s + 2h + c,  h_p = 2h + c,  W = 1.5 H
 
-for a lane group of w x h and a permute partition of w_p x h_p. Given the two
-areas, this fixes h, and the rest follows. The first estimate was 360 x 240 um
-for the top, 125 x 105 um for each lane group and 90 x 220 um for the permute
-partition. Those outlines give 54% and 46% only at 0.120 um2 and 0.175 um2 per
-cell, two different averages in one library, which is why the outlines wait
-for the measured figure.
+Given the two core areas, only one lane-group height h gives the 3:2 top,
+because the width falls as h grows. ``flow/floorplan/outlines.tcl`` finds it
+by bisection, adds a margin of 0.432 um in x and 0.54 um in y on every side,
+and rounds every outline and channel to 0.432 um in x and 0.54 um (two rows)
+in y, so that the rows of the top's strip and channels and those of the
+partitions stay on one grid. The channel between the lane groups is trimmed
+below 10 um until the upper lane groups stand a whole number of M4 tracks
+above the lower ones, which keeps the permute partition's pins level with
+their partners in both rows.
+
+The first estimate was 360 x 240 um for the top, 125 x 105 um for each lane
+group and 90 x 220 um for the permute partition. Those outlines give 54% and
+46% only at 0.120 um2 and 0.175 um2 per cell, two different averages in one
+library, which is why the outlines wait for the measured areas.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - average cell area, lane group (first synthesis)
+   * - lane group cell area and average cell area (first synthesis)
      - pending first synthesis
-   * - average cell area, permute partition (first synthesis)
+   * - permute partition cell area and average cell area (first synthesis)
      - pending first synthesis
    * - lane group outline
      - pending first synthesis
@@ -788,9 +806,10 @@ for the measured figure.
    * - top outline
      - pending first synthesis
 
-A lane group must be at least two macros tall (84 um plus halos) and must hold
-the macro columns below plus the lanes, so a narrow, tall solution is
-rejected and the channels are widened instead.
+A lane group must be at least two macros tall (84 um plus halos) and wide
+enough for the macro columns and the lanes. If the solution breaks either
+bound, the channels and the strip are widened instead of distorting the
+partitions.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -800,8 +819,9 @@ an M1 to M4 obstruction. The six lane-group macros stand in three columns of
 two, flush with the far edge. Columns 1 and 2 face each other across a collar
 channel at least 14 um wide with tapped rows, columns 2 and 3 stand back to
 back, and column 3 faces the lanes. The lanes lie between column 3 and the
-port edge. The macro region is then 3 x 16.72 + 14 = 64.2 um wide before
-halos.
+port edge. With the collar channel at 16.4 um (38 steps of 0.432 um) the macro
+region is 3 x 16.72 + 16.4 = 66.6 um wide before halos. In R0 the macro pins
+are on the west edge, so columns 1 and 3 are mirrored (MY) and column 2 is not.
 
 In the permute partition the transpose macros stand in the middle with their
 pins facing outward, the network logic lines the east and west port edges, and
@@ -810,10 +830,11 @@ the stream ports are on its north edge.
 Channels and buffering
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Channels between partitions are at most 10 um wide. They are too narrow for
-tapped rows, so they carry wires only. The control and clock for
-``u_group2`` and ``u_group3`` are buffered in the strip or in the horizontal
-channel between the lane groups. About 512 bits cross between the lane groups
+Channels between partitions are at most 10 um wide. The vertical channels
+beside the permute partition are too narrow for tapped rows, so they are kept
+out of placement and carry wires only. The control and clock for ``u_group2``
+and ``u_group3`` are buffered in the strip or in the horizontal channel between
+the lane groups, which keeps its rows. About 512 bits cross between the lane groups
 and the permute partition in each direction, and about 400 strip nets reach
 each side of the permute partition. Both counts are checked at the first global
 route of the top.
