@@ -57,10 +57,12 @@ to them and flat timing needs them.
      -
      -
 
-The Makefile builds every view from a clean checkout. GDS, netlists, SPEF and
-Liberty are build products and are never committed. Until sign-off passes at
-every level, the README says so and lists what is still open, and every figure
-in these views is preliminary.
+Every view is a product of the build from a clean checkout, and GDS,
+netlists, SPEF and Liberty are never committed. So far the flow writes the
+partitions' abstracts and slow timing views from their placed databases, for
+the top's own runs. The routed views and the SDC files of the hand-off follow
+with the routing stages. Until sign-off passes at every level the README says
+so, and every figure in these views is preliminary.
 
 The SRAM timing views of the kit are typical-only. The unit's Liberty models
 at SS and FF therefore use the macros' typical figures, and every SRAM-bound
