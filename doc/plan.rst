@@ -584,14 +584,18 @@ and those after it rises as R1, R2 and so on:
      - R5 (R6 if the synchronizer samples the release late)
      - one edge later
 
-The top's ``cmd_ready``, ``limb_in_ready``, ``limb_out_valid`` and
-``cmd_idle`` are low in every cycle in which the top's reset is asserted, from
-the cycle after E2 (or E3) on. So no transfer can happen at an edge at which
-the logic behind the port is cleared, and no port accepts a transfer while the
-logic behind it is in reset. ``cmd_ready`` may rise in the cycle before R5
-(R6), so a command offered in the first cycle after the reset is taken at R5
-(R6). The stream ports rise only for a command, which reaches the partitions
-at least ``F_START`` cycles later, after they have left reset too.
+The ports follow from this. ``cmd_ready`` and ``limb_in_ready`` are low in
+every cycle in which the top's reset is asserted, that is from the cycle after
+E2 (E3) on, so no transfer can happen at the edge at which the logic behind the
+port is cleared. They rise only after that logic has left reset: ``cmd_ready``
+is a register that rises at R5 (R6) at the earliest, so a command offered in
+the first cycle after the reset is taken at R6 (R7). The stream ports open only
+for a command, which reaches the partitions at least ``F_START`` cycles later,
+after they have left reset too. ``limb_out_valid`` and ``cmd_idle`` fall at E3
+(E4). A beat that leaves on ``limb_out`` at E3 was valid before the reset and
+is simply the last one of an aborted store. ``cmd_idle`` rises again at R5
+(R6) once nothing is in flight. No port accepts a transfer while the logic
+behind it is in reset.
 
 A core reset has these effects:
 
@@ -651,18 +655,21 @@ cycles starts the next request at 10 ns at the earliest, after the stale
 acknowledge has gone. A shorter reset could complete the new access on the old
 acknowledge, with the old read data.
 
-``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns). The fabric
-must see the core's reset state, or an access that the reset aborted waits for
-an acknowledge that never comes while the core waits for the request to fall.
-The state is low from E3 until R5, about the reset's length plus two cycles,
-and a two-flop synchronizer in ``hclk`` catches it for sure only if it lasts
-two ``hclk`` periods (4 ns, five ``clk`` cycles), so the crossing needs three
-cycles of ``rst_n``. The clock gates need one edge with the enable forced, and
-every control flop that has a reset needs one edge. The longest item is the
-sequencer's issue line, whose taps reach 17 edges, the shuffle latency, after
-an issue; it is cleared by shifting, so the reset is held until no write
-issued before it can still reach a bank. With 16 cycles of ``rst_n`` the
-top's logic sees its reset at 18 edges (E3 to R4).
+``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns). What the core
+reset must clear needs far less. Every control flop in the core, the
+sequencer's issue line, its ``seq_*`` registers and the partitions' input
+registers included, has its own synchronous reset and is cleared at the first
+edge at which it sees the reset, and a clock gate passes that edge because the
+reset forces its enable. The data pipelines have no reset and need none,
+because nothing acts on their contents without a valid flag. The longest need
+is the crossing. The fabric must see the core's reset state, or an access that
+the reset aborted waits for an acknowledge that never comes while the core
+waits for the request to fall. The state is low from E3 until R5, the reset's
+length plus two cycles, and a two-flop synchronizer in ``hclk`` catches it for
+sure only if it lasts two ``hclk`` periods (4 ns, five ``clk`` cycles), so the
+crossing needs three cycles of ``rst_n``. The specified 16 cycles leave a wide
+margin over that, which keeps the minimum independent of the phase of
+``hclk`` and of how the synchronizer resolves.
 
 Both resets together, or overlapping in any way, leave the unit as a core reset
 and a fabric reset each alone would.
