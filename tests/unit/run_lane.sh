@@ -12,6 +12,7 @@ sources=(
   "$root/rtl/vpu_mod_add.sv"
   "$root/rtl/vpu_mod_sub.sv"
   "$root/rtl/vpu_mod_half.sv"
+  "$root/rtl/vpu_carry_save_mul.sv"
   "$root/rtl/vpu_mont_mul.sv"
   "$root/rtl/vpu_lane.sv"
   "$root/tb/unit/vpu_lane_tb.sv"
