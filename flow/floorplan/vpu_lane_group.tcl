@@ -1,0 +1,50 @@
+# Lane group floorplan
+source [file join [file dirname [info script]] outlines.tcl]
+
+set die_size $lane_group_die
+set core_margin [list $margin_x $margin_y]
+set target_utilization $lane_group_utilization
+
+# Placement
+set placement_density 0.65
+
+# Scan chains end on any flop here, since there are no synchronizers
+set scan_never_last {}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# Ports, all on the east edge, which faces the permute partition. The east
+# copies are mirrored, so this one order serves all four placements.
+set pin_order_file flow/pins/vpu_lane_group.pins
+set pin_layer M4
+set pin_pitch 0.24
+set pin_start 2.4
+
+# Macros. Three columns of two stand flush with the west edge of the core.
+# Columns 1 and 2 face each other across the collar channel, columns 2 and 3
+# stand back to back, and column 3 faces the lanes. The fakeram pins are on
+# the west edge of the R0 outline, so MY turns them east.
+set macro_halo 1.08
+set collar_channel 16.416
+set sram_w [lindex $sram_256x64_size 0]
+set sram_h [lindex $sram_256x64_size 1]
+set core_h [expr {[lindex $die_size 1] - 2 * $margin_y}]
+set column_x [list $margin_x \
+                   [expr {$margin_x + $sram_w + $collar_channel}] \
+                   [expr {$margin_x + 2 * $sram_w + $collar_channel}]]
+set column_y [expr {$margin_y + 0.27 * round(($core_h - 2 * $sram_h) / 2 / 0.27)}]
+
+set macro_places [list \
+  u_bank0    [list [lindex $column_x 0] [expr {$column_y + $sram_h}] MY] \
+  u_bank1    [list [lindex $column_x 0] $column_y                    MY] \
+  u_bank2    [list [lindex $column_x 1] [expr {$column_y + $sram_h}] R0] \
+  u_bank3    [list [lindex $column_x 1] $column_y                    R0] \
+  u_twiddle0 [list [lindex $column_x 2] [expr {$column_y + $sram_h}] MY] \
+  u_twiddle1 [list [lindex $column_x 2] $column_y                    MY] \
+]
+
+# Keep-outs beside the macros, in microns of core
+set keepouts {}

@@ -1,0 +1,47 @@
+# Top floorplan
+source [file join [file dirname [info script]] outlines.tcl]
+
+set die_size $top_die
+set core_margin [list $margin_x $margin_y]
+
+# Routing. Signals run on M1 to M7, and only on M7 over the partitions.
+# M8 and M9 carry the supply mesh.
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# Ports. Command and streams on the north edge in the pin-order file's
+# order, west to east. AHB-Lite, clocks, resets and test on the west edge,
+# where only the strip and the channel between the lane groups are free of
+# partitions.
+set pin_order_file flow/pins/vpu_top.pins
+set north_pin_layers {M5 M7}
+set north_pin_pitch 0.576
+set west_pin_layers {M4 M6}
+set west_pin_pitch 0.192
+
+# Partitions, as hard macros from their abstracts
+set lane_group_w [lindex $lane_group_die 0]
+set lane_group_h [lindex $lane_group_die 1]
+set permute_w [lindex $permute_die 0]
+set permute_x [expr {$margin_x + $lane_group_w + $channel_x}]
+set east_x [expr {$permute_x + $permute_w + $channel_x}]
+set upper_y [expr {$margin_y + $lane_group_h + $channel_y}]
+
+set macro_places [list \
+  u_group0  [list $margin_x  $upper_y  R0] \
+  u_group2  [list $margin_x  $margin_y R0] \
+  u_permute [list $permute_x $margin_y R0] \
+  u_group1  [list $east_x    $upper_y  MY] \
+  u_group3  [list $east_x    $margin_y MY] \
+]
+set macro_halo 0.0
+
+# The channels beside the permute partition are too narrow for tapped rows,
+# so they carry wires only. The channels between the lane groups keep their
+# rows for the buffers of the lower groups' control.
+set channel_top [expr {$margin_y + [lindex $permute_die 1]}]
+set keepouts [list \
+  [list [expr {$permute_x - $channel_x}] $margin_y $permute_x $channel_top] \
+  [list [expr {$permute_x + $permute_w}] $margin_y $east_x    $channel_top] \
+]
