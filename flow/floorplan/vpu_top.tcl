@@ -18,7 +18,7 @@ set pin_order_file flow/pins/vpu_top.pins
 set north_pin_layers {M5 M7}
 set north_pin_pitch 0.576
 set west_pin_layers {M4 M6}
-set west_pin_pitch 0.192
+set west_pin_pitch 0.096
 
 # Partitions, as hard macros from their abstracts
 set lane_group_w [lindex $lane_group_die 0]
