@@ -1,0 +1,122 @@
+# Layout of each level from its synthesized netlist to a placed database.
+# Every stage writes an .odb and a DEF into build/<level>/, and the next one
+# starts from that database.
+
+LAYOUT_DIR = build
+OPENROAD ?= openroad
+
+LAYOUT_VT ?= RVT LVT SLVT
+layout_vt_tag = $(patsubst %VT,%,$(1))
+LAYOUT_LIBS = $(foreach vt,$(LAYOUT_VT), \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LAYOUT_SC_LEFS = $(foreach vt,$(LAYOUT_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call layout_vt_tag,$(vt))_1x_220121a.lef)
+
+# Cells that repair may not choose: flops without a scan twin or on the
+# falling edge, latches, and the smallest cells, whose pins are hard to reach
+LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
+
+STAGE_PAIRS = 1_floorplan:2_scan_swap 2_scan_swap:3_macros 3_macros:4_pins 4_pins:5_power \
+  5_power:6_global_place 6_global_place:7_scan_stitch 7_scan_stitch:8_placed
+stage_script_1_floorplan = floorplan
+stage_script_2_scan_swap = scan_swap
+stage_script_3_macros = macros
+stage_script_4_pins = pins
+stage_script_5_power = power
+stage_script_6_global_place = global_place
+stage_script_7_scan_stitch = scan_stitch
+stage_script_8_placed = repair
+
+# Partitions enter the top as hard macros, by their abstracts and timing views
+VIEW_LEF_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/vpu_lane_group.lef
+VIEW_LEF_vpu_permute = $(LAYOUT_DIR)/vpu_permute/vpu_permute.lef
+VIEW_LIB_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/vpu_lane_group_slow.lib
+VIEW_LIB_vpu_permute = $(LAYOUT_DIR)/vpu_permute/vpu_permute_slow.lib
+layout_macro_lefs = $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)))
+layout_macro_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))
+
+layout_env = LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(call synth_netlist,$(1)) \
+  SDC_FILE=flow/constraints/$(1).sdc PLATFORM_DIR=$(ASAP7) FLOORPLAN_DIR=flow/floorplan \
+  TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef SC_LEFS="$(LAYOUT_SC_LEFS)" \
+  MACRO_LEFS="$(strip $(call layout_macro_lefs,$(1)))" \
+  LIB_FILES="$(strip $(LAYOUT_LIBS) $(call layout_macro_libs,$(1)))" \
+  PLACE_SITE=asap7sc7p5t MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl TAP_CELL=TAPCELL_ASAP7_75t_R \
+  DONT_USE="$(LAYOUT_DONT_USE)" LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
+
+layout_inputs = flow/scripts/load.tcl flow/floorplan/outlines.tcl flow/floorplan/$(1).tcl \
+  flow/constraints/$(1).sdc flow/layout.mk tools/layout_tools.mk
+
+# One stage: $(call layout_run,LEVEL,SCRIPT,LOG[,RUN[,SETTINGS]])
+layout_run = @echo "layout $(1): $(2)"; start=$$SECONDS; \
+  $(call layout_env,$(1)) $(5) $(or $(4),$(PNR_RUN)) flow/scripts/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
+    || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(3).log; exit 1; }; \
+  echo "layout $(1): $(2) done in $$((SECONDS - start)) s"
+
+define layout_rules
+PLACED_DEF_$(1) = $(LAYOUT_DIR)/$(1)/8_placed.def
+
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call synth_netlist,$(1)) flow/scripts/floorplan.tcl $(call layout_inputs,$(1)) \
+    $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)) $(VIEW_LIB_$(box)))
+	@mkdir -p $$(@D)
+	$$(call layout_run,$(1),floorplan,1_floorplan)
+
+$(LAYOUT_DIR)/$(1)/4_pins.odb: flow/pins/$(1).pins
+$(LAYOUT_DIR)/$(1)/8_placed.def: $(LAYOUT_DIR)/$(1)/8_placed.odb
+
+.PHONY: place-$(1) layout-report-$(1) layout-check-$(1) layout-picture-$(1) check-floorplan-$(1)
+place-$(1): layout-check-$(1)
+
+# Placed timing, area, threshold voltages and a trial global route
+layout-report-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
+	$$(call layout_run,$(1),report,report)
+	@grep -E '^(worst slack|tns|Design area|cells |scan_en tree)|GRT-9011|^Total ' $(LAYOUT_DIR)/$(1)/report.log
+
+# Constraints, macros and supplies of the placed database
+layout-check-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
+	$$(call layout_run,$(1),check,check_8_placed,$(PNR_CHECKED_RUN),CHECK_STAGE=8_placed)
+
+layout-picture-$(1): $(LAYOUT_DIR)/$(1)/8_placed.def
+	$(call layout_env,$(1)) EXTRA_LEFS="" DEF_FILE=$$< IMAGE_FILE=$(LAYOUT_DIR)/$(1)/8_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/scripts/picture.tcl > $(LAYOUT_DIR)/$(1)/picture.log 2>&1
+
+check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/8_placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$<
+endef
+
+define stage_rule
+$(LAYOUT_DIR)/$(1)/$(3).odb: $(LAYOUT_DIR)/$(1)/$(2).odb flow/scripts/$(stage_script_$(3)).tcl $(call layout_inputs,$(1))
+	$$(call layout_run,$(1),$(stage_script_$(3)),$(3))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS), \
+  $(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
+# Abstract and slow timing view of a placed partition, for the top
+define view_rules
+$(VIEW_LEF_$(1)) $(VIEW_LIB_$(1)) &: $(LAYOUT_DIR)/$(1)/8_placed.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
+	$$(call layout_run,$(1),views,views,,TIMING_VIEW=1)
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# The netlist of the lane group's last layout stage, for the equivalence check
+CI_NETLIST_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/8_placed.v
+$(CI_NETLIST_vpu_lane_group): $(LAYOUT_DIR)/vpu_lane_group/8_placed.odb
+
+# The floorplan check: its own test, then each level that has been placed;
+# the lane group must be
+.PHONY: check-floorplan place
+check-floorplan: $(PLACED_DEF_vpu_lane_group)
+	$(PYTHON) -m pytest -q tests/floorplan
+	@for level in $(LEVELS); do \
+	  if [ -f $(LAYOUT_DIR)/$$level/8_placed.def ]; then \
+	    $(PYTHON) scripts/check_floorplan.py --level $$level --def $(LAYOUT_DIR)/$$level/8_placed.def || exit 1; \
+	  else \
+	    echo "check-floorplan: $$level is not placed, so not checked"; \
+	  fi; \
+	done
+
+place: $(foreach level,$(LEVELS),place-$(level))

@@ -1,0 +1,61 @@
+# Taps and power grid
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 4_pins
+
+# Taps. Rows are cut around the macros and keep-outs first; every piece of
+# row left beside a macro is at least 14 um long by the floorplan, so it
+# gets its taps.
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level ne "vpu_top"} {
+  # Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+  # The M5 straps also cross the SRAMs, whose supply pins are M4 bars.
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  # Top: rails and M5 and M6 straps in its own rows, M7 straps over all,
+  # partitions included, and the M8 and M9 mesh. M6 and M8 both run
+  # horizontally, so the partitions' M6 pins are reached from M7.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {vpu_lane_group vpu_permute}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+pdngen
+
+save_stage 5_power
