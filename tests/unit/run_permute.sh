@@ -24,6 +24,7 @@ sources=(
   "$root/rtl/vpu_group_read_control.sv"
   "$root/rtl/vpu_group_write_control.sv"
   "$root/rtl/vpu_lane_group.sv"
+  "$root/rtl/vpu_automorph_control.sv"
   "$root/rtl/vpu_permute_network.sv"
   "$root/rtl/vpu_transpose_control.sv"
   "$root/rtl/vpu_store_skid.sv"
