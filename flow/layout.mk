@@ -19,6 +19,8 @@ LAYOUT_SC_LEFS = $(foreach vt,$(LAYOUT_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call la
 # falling edge, latches, and the smallest cells, whose pins are hard to reach
 LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
 
+SIGNOFF_MODES = func mbist shift
+
 STAGE_PAIRS = 1_floorplan:2_scan_swap 2_scan_swap:3_macros 3_macros:4_pins 4_pins:5_power \
   5_power:6_global_place 6_global_place:7_scan_stitch 7_scan_stitch:8_placed
 stage_script_1_floorplan = floorplan
@@ -50,7 +52,7 @@ layout_inputs = flow/scripts/load.tcl flow/floorplan/outlines.tcl flow/floorplan
   flow/constraints/$(1).sdc flow/layout.mk tools/layout_tools.mk
 
 # One stage: $(call layout_run,LEVEL,SCRIPT,LOG[,RUN[,SETTINGS]])
-layout_run = @echo "layout $(1): $(2)"; start=$$SECONDS; \
+layout_run = echo "layout $(1): $(2)"; start=$$SECONDS; \
   $(call layout_env,$(1)) $(5) $(or $(4),$(PNR_RUN)) flow/scripts/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
     || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(3).log; exit 1; }; \
   echo "layout $(1): $(2) done in $$((SECONDS - start)) s"
@@ -61,7 +63,7 @@ PLACED_DEF_$(1) = $(LAYOUT_DIR)/$(1)/8_placed.def
 $(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call synth_netlist,$(1)) flow/scripts/floorplan.tcl $(call layout_inputs,$(1)) \
     $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)) $(VIEW_LIB_$(box)))
 	@mkdir -p $$(@D)
-	$$(call layout_run,$(1),floorplan,1_floorplan)
+	@$$(call layout_run,$(1),floorplan,1_floorplan)
 
 $(LAYOUT_DIR)/$(1)/4_pins.odb: flow/pins/$(1).pins
 $(LAYOUT_DIR)/$(1)/8_placed.def: $(LAYOUT_DIR)/$(1)/8_placed.odb
@@ -69,17 +71,20 @@ $(LAYOUT_DIR)/$(1)/8_placed.def: $(LAYOUT_DIR)/$(1)/8_placed.odb
 .PHONY: place-$(1) layout-report-$(1) layout-check-$(1) layout-picture-$(1) check-floorplan-$(1)
 place-$(1): layout-check-$(1)
 
-# Placed timing, area, threshold voltages and a trial global route
+# Placed timing in the flow's constraints and in each sign-off mode, area,
+# threshold voltages, the scan_en tree and a trial global route
 layout-report-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
-	$$(call layout_run,$(1),report,report)
+	@$$(call layout_run,$(1),report,report)
+	@$$(foreach mode,$(SIGNOFF_MODES),$$(call layout_run,$(1),timing,timing_$$(mode),,SIGNOFF_MODE=$$(mode));)
 	@grep -E '^(worst slack|tns|Design area|cells |scan_en tree)|GRT-9011|^Total ' $(LAYOUT_DIR)/$(1)/report.log
+	@cat $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/$(1)/timing_$(mode).log) | grep -E '^(func|mbist|shift): '
 
 # Constraints, macros and supplies of the placed database
 layout-check-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
-	$$(call layout_run,$(1),check,check_8_placed,$(PNR_CHECKED_RUN),CHECK_STAGE=8_placed)
+	@$$(call layout_run,$(1),check,check_8_placed,$(PNR_CHECKED_RUN),CHECK_STAGE=8_placed)
 
 layout-picture-$(1): $(LAYOUT_DIR)/$(1)/8_placed.def
-	$(call layout_env,$(1)) EXTRA_LEFS="" DEF_FILE=$$< IMAGE_FILE=$(LAYOUT_DIR)/$(1)/8_placed.png \
+	@$(call layout_env,$(1)) DEF_FILE=$$< IMAGE_FILE=$(LAYOUT_DIR)/$(1)/8_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/scripts/picture.tcl > $(LAYOUT_DIR)/$(1)/picture.log 2>&1
 
 check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/8_placed.def
@@ -88,7 +93,7 @@ endef
 
 define stage_rule
 $(LAYOUT_DIR)/$(1)/$(3).odb: $(LAYOUT_DIR)/$(1)/$(2).odb flow/scripts/$(stage_script_$(3)).tcl $(call layout_inputs,$(1))
-	$$(call layout_run,$(1),$(stage_script_$(3)),$(3))
+	@$$(call layout_run,$(1),$(stage_script_$(3)),$(3))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
@@ -98,7 +103,7 @@ $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS), \
 # Abstract and slow timing view of a placed partition, for the top
 define view_rules
 $(VIEW_LEF_$(1)) $(VIEW_LIB_$(1)) &: $(LAYOUT_DIR)/$(1)/8_placed.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
-	$$(call layout_run,$(1),views,views,,TIMING_VIEW=1)
+	@$$(call layout_run,$(1),views,views,,TIMING_VIEW=1)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 

@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] outlines.tcl]
 set die_size $top_die
 set core_margin [list $margin_x $margin_y]
 
+# Placement
+set placement_density 0.6
+
+# A chain never ends on a synchronizer's first stage
+set scan_never_last {*_sync.stage1_q*}
+
 # Routing. Signals run on M1 to M7, and only on M7 over the partitions.
 # M8 and M9 carry the supply mesh.
 set min_routing_layer M2
@@ -35,7 +41,7 @@ set macro_places [list \
   u_group1  [list $east_x    $upper_y  MY] \
   u_group3  [list $east_x    $margin_y MY] \
 ]
-set macro_halo 0.0
+set macro_halo 0.54
 
 # The channels beside the permute partition are too narrow for tapped rows,
 # so they carry wires only. The channels between the lane groups keep their

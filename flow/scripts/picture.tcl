@@ -1,13 +1,12 @@
-# Layout picture of a stage's DEF, drawn by OpenROAD's viewer
-foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(EXTRA_LEFS)] {
+# Layout picture of a stage's DEF: cells, macros and pins, without the
+# supply straps and rails, which would hide them
+foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(IMAGE_FILE)
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$hidden $::env(IMAGE_FILE)

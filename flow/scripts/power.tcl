@@ -2,6 +2,35 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage 4_pins
+set block [ord::get_db_block]
+
+# Keep-outs carry wires only, so the rows that cross one are cut back to
+# whole sites on either side of it
+foreach keepout $keepouts {
+  lassign [lmap value $keepout { expr {round($value * 1000)} }] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left_sites [expr {max(0, ($x0 - [$box xMin]) / $step)}]
+    set right_x [expr {[$box xMin] + $step * int(ceil(double($x1 - [$box xMin]) / $step))}]
+    set right_sites [expr {max(0, ([$box xMax] - $right_x) / $step)}]
+    set left_x [$box xMin]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $left_x $y $orient HORIZONTAL $left_sites $step
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right_sites $step
+    }
+  }
+}
 
 # Taps. Rows are cut around the macros and keep-outs first; every piece of
 # row left beside a macro is at least 14 um long by the floorplan, so it
