@@ -32,9 +32,10 @@ exist yet, the cell says "planned".
        one cycle ahead in stages 1 to 11.
      - model/enumerate.py checks every inverse stage
        (tests/model/test_enumerate.py: test_every_operation_passes, and
-       test_inverse_offsets_in_first_stage_collide for the offsets); round trip
-       in tests/model/test_vpu_model.py; the testbench's inverse and round-trip
-       runs are planned
+       test_inverse_offsets_in_first_stage_collide for the offsets);
+       tests/unit/run_permute.sh runs forward and inverse stages through four
+       lane groups and the permute partition against a reference stage; the
+       top-level testbench's inverse and round-trip runs are planned
    * - DR-02
      - In-place MAC through the permute partition has an even read-to-write
        latency of 16, so reads and write-backs meet in 480 of 496 cycles; the
@@ -67,8 +68,9 @@ exist yet, the cell says "planned".
      - serious
      - ``hresetn`` is used as delivered, and its release is timed by
        recovery and removal checks.
-     - planned: a testbench case with a transfer in the first cycle after
-       ``hresetn`` rises
+     - tests/unit/run_ahb.sh (fabric_reset runs: a transfer in the first cycle
+       after hresetn, for each kind of response); the top-level testbench case
+       is planned
    * - DR-05
      - A core reset between the acknowledge's two synchronizer stages lets
        the fabric take cleared read data with OKAY; a fabric reset after the
@@ -79,8 +81,10 @@ exist yet, the cell says "planned".
        data have no reset and load only while idle; the core reset state
        crosses into ``hclk`` and is sampled with the acknowledge (ERROR while
        in reset); the core acts on a request only after seeing it low.
-     - planned: testbench runs that apply each reset alone in every cycle of
-       a read crossing and of a write crossing
+     - tests/unit/run_ahb.sh (fabric_reset, core_reset and both_resets runs:
+       each reset alone and both together, in every cycle of a read and of a
+       write crossing, from random flop states); the top-level testbench runs
+       are planned
    * - DR-06
      - The platform's SRAM models OR a write into the old word, so March C-
        sets all 28 flags on fault-free macros and every ping-pong stage
@@ -99,8 +103,10 @@ exist yet, the cell says "planned".
      - Columns 1 and 2 face each other across a tapped collar channel of at
        least 14 um, columns 2 and 3 stand back to back, and column 3 faces
        the lanes.
-     - planned: the floorplan check on macro orientation and channel width,
-       and a global route of the lane group without pin-access errors
+     - scripts/check_floorplan.py checks each macro's orientation and the room
+       in front of its pins (tests/floorplan/test_check_floorplan.py shows it
+       failing on planted faults); its run on the placed lane group and a
+       global route without pin-access errors are planned
    * - DR-08
      - Between partitions, clock-to-output of 28 to 43 ps against 8 ps
        uncertainty, 5 ps of hold and 12 to 15 ps of OCV on two trees leaves 0
@@ -120,7 +126,8 @@ exist yet, the cell says "planned".
      - serious
      - All three outlines are sized together from the average cell area of
        the first synthesis.
-     - planned: the floorplan check's utilization of both partitions
+     - scripts/check_floorplan.py checks the starting utilization of both
+       partitions; its run on the first placed partitions is planned
    * - DR-10
      - The partitions' supply pins on M6 and the top's mesh on M8 and M9
        meet only through M7, which carried signals only; and a split of the
@@ -181,7 +188,9 @@ exist yet, the cell says "planned".
      - Byte or halfword writes and unaligned addresses were undefined.
      - minor
      - ERROR response with no effect.
-     - planned: testbench case
+     - tests/unit/run_ahb.sh (registers runs: every other size and every
+       unaligned offset answers ERROR and changes nothing); the top-level
+       testbench case is planned
    * - DR-18
      - The core reset state crossing into ``hclk`` was not listed.
      - minor
@@ -207,15 +216,17 @@ exist yet, the cell says "planned".
        it.
      - minor
      - A BIST start is accepted only while ``cmd_idle`` is high.
-     - tests/unit/run_mbist.sh (run control: a start while cmd_idle is low is
-       refused); the testbench case is planned
+     - tests/unit/run_mbist.sh (control run) and tests/unit/run_ahb.sh (bist
+       run): a start while cmd_idle is low is refused; the top-level testbench
+       case is planned
    * - DR-22
      - The top and the partitions leave reset in different cycles and could
        see a changing ``seq_*``.
      - minor
      - The partitions' reset clears ``seq_*``; bank contents are undefined
        after a core reset.
-     - planned: the reset runs of the testbench
+     - tests/unit/run_ahb.sh (reset_control run: the partitions' resets follow
+       the top's by one edge); the top-level testbench's reset runs are planned
    * - DR-23
      - A core reset cuts a limb transfer short, and the stream partner kept
        the rest.
@@ -228,7 +239,8 @@ exist yet, the cell says "planned".
      - minor
      - Channels carry wires only; control for ``u_group2`` and ``u_group3``
        is buffered in the strip or the horizontal channel.
-     - planned: the floorplan check and the top's placement
+     - scripts/check_floorplan.py checks the keep-outs and the top's channel
+       widths; its run on the placed top is planned
    * - DR-25
      - About 400 strip nets reach each side of the permute partition.
      - minor
@@ -247,8 +259,9 @@ exist yet, the cell says "planned".
      - The forward butterfly is padded to the inverse depth, so every network
        operation takes 17 edges, inside 22; the MAC path's odd latency (13) is
        set on its own path.
-     - tests/unit/run_lane.sh checks every lane mode, mixed cycle by cycle,
-       at the one lane latency; model/enumerate.py runs with D = 17 and D = 22
+     - tests/unit/run_lane.sh checks every lane mode, mixed cycle by cycle, at
+       the one lane latency; tests/unit/run_permute.sh measures 17 cycles from
+       bank read to bank write in both directions against the limit of 22
    * - Port flops and the asynchronous reset
      - If ``rst_n`` cleared the port ready and valid flops directly,
        ``cmd_ready`` could fall between clock edges inside the partner's
@@ -258,8 +271,10 @@ exist yet, the cell says "planned".
      - ``rst_n`` clears only the reset synchronizer, whose output passes
        through further ``clk`` flops; every other core flop, port flops
        included, is reset synchronously on assertion and release.
-     - planned: the reset runs of the testbench, with ``rst_n`` asserted at
-       random points within a cycle, and the sign-off crossing check
+     - tests/unit/run_ahb.sh (reset_control run: the registered resets follow
+       rst_n by the specified edges, in and out of test mode); the top-level
+       testbench's reset runs with rst_n asserted within a cycle, and the
+       sign-off crossing check, are planned
    * - Automorphism domain
      - Applying the coefficient rule (i to g * i mod 8,192, negated above
        4,095) to a limb held in the NTT domain gives a wrong limb, because
