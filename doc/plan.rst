@@ -525,24 +525,32 @@ after global placement, one clock domain and clock edge at a time.
      - Chains
      - Longest chain
    * - ``vpu_lane_group``
-     - pending first synthesis
+     - 3,192
      - 8
-     - pending first synthesis
+     - 399
    * - ``vpu_permute``
-     - pending first synthesis
+     - 6,039
      - 8
-     - pending first synthesis
+     - 755, over the limit
    * - ``vpu_top`` own, ``clk``
-     - pending first synthesis
+     - 1,339
      - 4
-     - pending first synthesis
+     - 335
    * - ``vpu_top`` own, ``hclk``
-     - pending first synthesis
+     - 51
      - 1
-     - pending first synthesis
+     - 51
 
-If a partition exceeds 4,800 flops, its chain count rises before the ports are
-frozen at RTL freeze.
+The figures are the scan stitch reports of the first placed layouts of the
+three levels (``scan_chains.txt`` of the placed stage, with the RTL of the
+automorphism datapath in place).
+
+The permute partition exceeds 4,800 flops, so its chain count must rise before
+the ports are frozen at RTL freeze: ceil(6,039 / 600) = 11 chains, and at
+least ceil(6,039 / 700) = 9 to meet the limit at all. That changes
+``scan_in`` and ``scan_out`` of ``vpu_permute`` to 11 bits and those of the
+top to 48. Until that change is made, the permute partition's chains of 755
+flops miss the limit of 700.
 
 Resets
 ------
@@ -801,17 +809,31 @@ library, which is why the outlines wait for the measured areas.
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - lane group cell area and average cell area (first synthesis)
-     - pending first synthesis
-   * - permute partition cell area and average cell area (first synthesis)
-     - pending first synthesis
-   * - lane group outline
-     - pending first synthesis
-   * - permute partition outline
-     - pending first synthesis
-   * - top outline
-     - pending first synthesis
+     - Lane group
+     - Permute partition
+   * - cells, first synthesis
+     - 21,133
+     - 20,188
+   * - flops, first synthesis
+     - 3,058
+     - 5,786
+   * - cell area, flops counted as scan flops
+     - 2,884 + 223 = 3,107 um2
+     - 3,015 + 422 = 3,437 um2
+   * - average cell area
+     - 0.136 um2
+     - 0.149 um2
+   * - outline (die)
+     - 128.304 x 107.460 um
+     - 89.424 x 224.100 um
+
+The top comes out at 365.904 x 245.160 um (3:2 within 0.5%), with vertical
+channels of 9.504 um and a horizontal channel of 9.180 um. The synthesis
+figures are those recorded in ``flow/floorplan/outlines.tcl``, and the outlines
+are what that script computes from them. The permute partition has grown since
+the automorphism datapath was added (28,987 cells at its synthesis), so its
+outline is sized again from the synthesis at RTL freeze. Its first placement
+(8_placed report) still showed 48% utilization.
 
 A lane group must be at least two macros tall (84 um plus halos) and wide
 enough for the macro columns and the lanes. If the solution breaks either
@@ -901,8 +923,7 @@ the 128-bit ports carry two lanes' results. One lane per group doubles the
 issue cycles of a stage to 512, which gives at least 12 x 512 = 6,144 cycles
 for an NTT, over the limit of 3,400. A third lane would have no operands. The
 RTL therefore accepts only 2 and stops elaboration on any other value, so
-the trial synthesis is of 2 alone. The planned 24,000 cells are corrected
-here with the measured count.
+the trial synthesis is of 2 alone.
 
 .. list-table::
    :header-rows: 1
@@ -916,7 +937,8 @@ here with the measured count.
      - at least 6,144
      - no
    * - 2
-     - pending first synthesis
+     - 21,133 (first synthesis), 22,737 (placed layout's synthesis), before
+       hold repair
      - 3,281
      - yes
    * - 3
@@ -924,8 +946,13 @@ here with the measured count.
      - no gain
      - no, the third lane has no operands
 
-Decision: 2, by function. The measured cell count and the corrected plan
-figure are pending first synthesis.
+Decision: 2, by function. With the 2,200 hold cells that the SRAM inputs will
+take, the lane group comes to about 25,000 cells, close to the planned 24,000,
+which stands. The permute partition is corrected from 20,000 to about 29,000
+cells (28,987 at the synthesis that added the automorphism datapath). The
+top's own logic synthesizes to 4,571 cells, under the planned 10,000. The unit
+then comes to about 124,000 cells before hold repair (4 x 22,737 + 28,891 +
+4,571) and about 133,000 after it.
 
 Targets
 -------
