@@ -344,9 +344,12 @@ module vpu_ahb_tb;
   end
 
   // Core accesses: each belongs to the latest core transfer not yet served.
-  // An access on an edge that resets the register file has no effect.
+  // An access on an edge that resets the register file has no effect, and
+  // nothing is judged before the first resets have acted.
+  bit started = 1'b0;
+
   always @(posedge clk) begin
-    if (reg_access && rst_top_n) begin
+    if (started && reg_access && rst_top_n) begin
       int latest;
 
       check(reg_rdata === reference(reg_addr),
@@ -822,6 +825,7 @@ module vpu_ahb_tb;
       fabric_reset(4);
       core_reset(16.0 * clk_period);
     join
+    started = 1'b1;
     core_settle();
 
     case (test)

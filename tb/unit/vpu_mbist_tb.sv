@@ -82,8 +82,9 @@ module vpu_mbist_tb;
   logic [63:0] func_wdata = '0;
   logic [63:0] func_rdata;
 
-  // Macros with chip enable high in each cycle
+  // Macros with chip enable and write enable high in each cycle
   logic [BIST_FLAGS-1:0] macro_active;
+  logic [BIST_FLAGS-1:0] macro_write;
 
   // Lane groups: four banks on enable bit 0, two twiddle banks on bit 1
   for (genvar g = 0; g < 4; g++) begin : u_group
@@ -109,6 +110,7 @@ module vpu_mbist_tb;
       );
 
       assign macro_active[6 * g + i] = u_collar.g_sram.u_sram.u_macro.ce_in;
+      assign macro_write[6 * g + i] = u_collar.g_sram.u_sram.u_macro.we_in;
     end
 
     for (genvar i = 0; i < 2; i++) begin : u_twiddle
@@ -133,6 +135,7 @@ module vpu_mbist_tb;
       );
 
       assign macro_active[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.ce_in;
+      assign macro_write[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.we_in;
     end
   end
 
@@ -161,6 +164,7 @@ module vpu_mbist_tb;
     );
 
     assign macro_active[24 + j] = u_collar.g_sram.u_sram.u_macro.ce_in;
+    assign macro_write[24 + j] = u_collar.g_sram.u_sram.u_macro.we_in;
   end
 
   // Checks
@@ -174,15 +178,28 @@ module vpu_mbist_tb;
     end
   endtask
 
-  // At most eight macros active, and only those of one BIST group
+  // At most eight macros active, judged once reset has acted
   int most_active = 0;
+  bit started = 1'b0;
+
+  int macro_reads[BIST_FLAGS];
+  int macro_writes[BIST_FLAGS];
 
   always @(posedge clk) begin
-    if ($countones(macro_active) > most_active) begin
-      most_active = $countones(macro_active);
-    end
-    if ($countones(macro_active) > 8) begin
-      check(0, $sformatf("%0d macros active", $countones(macro_active)));
+    if (started) begin
+      for (int m = 0; m < BIST_FLAGS; m++) begin
+        if (macro_active[m] && macro_write[m]) begin
+          macro_writes[m]++;
+        end else if (macro_active[m]) begin
+          macro_reads[m]++;
+        end
+      end
+      if ($countones(macro_active) > most_active) begin
+        most_active = $countones(macro_active);
+      end
+      if ($countones(macro_active) > 8) begin
+        check(0, $sformatf("%0d macros active", $countones(macro_active)));
+      end
     end
   end
 
@@ -312,6 +329,10 @@ module vpu_mbist_tb;
     logic [BIST_FLAGS-1:0] expected;
 
     seen.delete();
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      macro_reads[m] = 0;
+      macro_writes[m] = 0;
+    end
     pulse_start();
     check(busy, "start not accepted");
     wait_done(waited);
@@ -325,6 +346,10 @@ module vpu_mbist_tb;
     check(int'(cycles) <= 12000, "run over 12,000 cycles");
     check(bist_mode == '0, "BIST mode still set after the run");
     check_sequence();
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      check(macro_reads[m] == 5 * 256 && macro_writes[m] == 5 * 256,
+            $sformatf("macro %0d saw %0d reads and %0d writes, expected 1280 of each", m, macro_reads[m], macro_writes[m]));
+    end
     $display("FIGURE mbist_cycles %0d", cycles);
   endtask
 
@@ -344,6 +369,7 @@ module vpu_mbist_tb;
     void'($value$plusargs("corrupt=%d", corrupt));
 
     apply_reset(16);
+    started = 1'b1;
     check(!busy && !done && fail == '0 && cycles == '0, "controller not idle after reset");
     check(bist_mode == '0 && bist_valid == '0 && bist_clear == '0, "BIST bus active after reset");
 
@@ -370,6 +396,9 @@ module vpu_mbist_tb;
         check(int'(cycles) == RUN_CYCLES, $sformatf("restarted run took %0d cycles", cycles));
         check(fail == (expected_flag >= 0 ? BIST_FLAGS'(1) << expected_flag : '0), $sformatf("flags %h after a run", fail));
 
+        // A second run straight after the first
+        full_run(expected_flag);
+
         // Reset in the middle of a run stops it and clears the results
         pulse_start();
         repeat (5000) @(negedge clk);
@@ -388,6 +417,11 @@ module vpu_mbist_tb;
           wait_done(waited);
           check(fail == BIST_FLAGS'(1) << expected_flag, "fault not found again");
         end
+
+        // Reset clears every flag, in the collars as well
+        apply_reset(16);
+        check(group_fail == '0 && permute_fail == '0, "collar flags kept through reset");
+        check(fail == '0 && !done && cycles == '0, "controller results kept through reset");
       end
 
       default: check(0, $sformatf("unknown test %s", test));

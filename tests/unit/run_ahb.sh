@@ -6,21 +6,24 @@ cd "$(dirname "$0")/../.."
 out=build/unit/ahb
 mkdir -p "$out"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module vpu_ahb_tb --Mdir "$out/obj" \
   rtl/vpu_bist_pkg.sv rtl/vpu_sync.sv rtl/vpu_reset_sync.sv rtl/vpu_reset_ctrl.sv \
   rtl/vpu_ahb_slave.sv rtl/vpu_reg_crossing.sv rtl/vpu_regs.sv rtl/vpu_mbist.sv \
   tb/unit/vpu_ahb_tb.sv > "$out/build.log" 2>&1
 
 failures=0
+start=0
 
 # Name, plusargs, whether the run must pass
 run() {
   local name=$1 args=$2 expect=$3
   local log="$out/$name.log"
   local verdict=fail
+  # Every run starts from its own random state of every flop and memory
+  start=$((start + 1))
   # shellcheck disable=SC2086
-  timeout 120 "$out/obj/Vvpu_ahb_tb" $args > "$log" 2>&1 || true
+  timeout 120 "$out/obj/Vvpu_ahb_tb" +verilator+rand+reset+2 +verilator+seed+"$start" $args > "$log" 2>&1 || true
   if [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" = 1 ] && ! grep -q 'BENCH FAIL' "$log"; then
     verdict=pass
   fi

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 out=build/unit/mbist
 mkdir -p "$out"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module vpu_mbist_tb --Mdir "$out/obj" \
   rtl/vpu_bist_pkg.sv rtl/vpu_mbist.sv rtl/vpu_mem_collar.sv \
   rtl/vpu_sram_256x64.sv rtl/vpu_sram_256x128.sv \
@@ -14,14 +14,17 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   tb/unit/vpu_mbist_tb.sv > "$out/build.log" 2>&1
 
 failures=0
+start=0
 
 # Name, plusargs, whether the run must pass
 run() {
   local name=$1 args=$2 expect=$3 faults=$4
   local log="$out/$name.log"
   local verdict=fail
+  # Every run starts from its own random state of every flop and memory
+  start=$((start + 1))
   # shellcheck disable=SC2086
-  "$out/obj/Vvpu_mbist_tb" $args > "$log" 2>&1 || true
+  "$out/obj/Vvpu_mbist_tb" +verilator+rand+reset+2 +verilator+seed+"$start" $args > "$log" 2>&1 || true
   if [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" = 1 ] && ! grep -q 'BENCH FAIL' "$log"; then
     verdict=pass
   fi
