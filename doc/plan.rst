@@ -607,8 +607,10 @@ behind it is in reset.
 
 A core reset has these effects:
 
-* The ``seq_*`` bus is cleared, so a partition never sees a changing command
-  while the top and the partitions leave reset in different cycles.
+* The valid bits of the ``seq_*`` bus are cleared, and each partition clears
+  its own registered copy of the bus, so a partition never acts on a changing
+  command while the top and the partitions leave reset in different cycles.
+  The field registers behind the valid bits keep whatever they hold.
 * Every command in the queue or in flight is dropped, and any stream transfer
   is aborted. Beats of a load that were accepted are dropped, and a store stops
   sending. The partner restarts the whole transfer with a new command after
@@ -664,12 +666,13 @@ acknowledge has gone. A shorter reset could complete the new access on the old
 acknowledge, with the old read data.
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns). What the core
-reset must clear needs far less. Every control flop in the core, the
-sequencer's issue line, its ``seq_*`` registers and the partitions' input
-registers included, has its own synchronous reset and is cleared at the first
-edge at which it sees the reset, and a clock gate passes that edge because the
-reset forces its enable. The data pipelines have no reset and need none,
-because nothing acts on their contents without a valid flag. The longest need
+reset must clear needs far less. Every control flop in the core, the valid
+bits of the sequencer's issue line and of its ``seq_*`` registers and the
+partitions' input registers included, has its own synchronous reset and is
+cleared at the first edge at which it sees the reset, and a clock gate passes that edge because the
+reset forces its enable. The data pipelines and the fields behind a valid bit
+have no reset and need none, because nothing acts on their contents without a
+valid bit. The longest need
 is the crossing. The fabric must see the core's reset state, or an access that
 the reset aborted waits for an acknowledge that never comes while the core
 waits for the request to fall. The state is low from E3 until R5, the reset's
