@@ -46,7 +46,11 @@ Synthesis of each level, the early sign-off and the equivalence check run as
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+Figures from unit testbenches and the first placed layouts are marked with
+their source. Nothing has been routed, and the top-level testbench has not run
+yet.
+
+| Target | Limit | Result | Source |
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, every mode | slack >= 0 | not yet measured | |
 | Hold, SS and FF, every mode | slack >= 0 | not yet measured | |
@@ -54,10 +58,10 @@ Synthesis of each level, the early sign-off and the equivalence check run as
 | Functional SRAM paths with collars | setup slack >= 45 ps | not yet measured | |
 | SLVT share | <= 32% of cells | not yet measured | |
 | Static IR drop | <= 0.5% per partition, <= 2.5% top | not yet measured | |
-| Forward NTT | <= 3,400 cycles | not yet measured | |
-| Inverse NTT | <= 3,400 cycles | not yet measured | |
+| Forward NTT | <= 3,400 cycles | not yet measured (3,281 by the schedule) | |
+| Inverse NTT | <= 3,400 cycles | not yet measured (3,281 by the schedule) | |
 | Multiply-accumulate | 8 coefficients per cycle | not yet measured | |
-| March C- on 28 macros, at most 8 active | <= 12,000 cycles | not yet measured | |
-| Scan chains, port to port | <= 700 flops per chain | not yet measured | |
-| Bank read to destination bank write | <= 22 cycles | not yet measured | |
-| Standard cells, whole unit | about 126,000 planned | not yet measured | |
+| March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,252 cycles, 8 active | `tests/unit/run_mbist.sh` (controller and collars) |
+| Scan chains, port to port | <= 700 flops per chain | 755 in the permute partition: missed; 399 lane group, 335 top | scan stitch of the first placed layouts |
+| Bank read to destination bank write | <= 22 cycles | 17 cycles | `tests/unit/run_permute.sh` |
+| Standard cells, whole unit | about 126,000 planned | about 124,000 before hold repair | synthesis of the three levels |
