@@ -960,6 +960,9 @@ then comes to about 124,000 cells before hold repair (4 x 22,737 + 28,891 +
 Targets
 -------
 
+The targets below are the specification's limits. The README keeps the
+measured results against them.
+
 .. list-table::
    :header-rows: 1
 
@@ -968,28 +971,40 @@ Targets
      - Measured by
    * - setup and hold, SS 0.63 V 100 C with 5% OCV, hold at FF, every mode
      - no negative slack
-     - sign-off timing at each level, and flat timing across both levels
+     - sign-off timing at each level, and the project's flat timing across
+       both levels in all four lane-group placements
+   * - port budgets
+     - 400 ps command and limb ports, 800 ps AHB-Lite, 2.0 ns scan in
+       ``shift``
+     - the constraints, held by the sign-off constraint check
    * - functional SRAM paths with collars in place
      - at least 45 ps setup slack
-     - the project's own script on the routed top
+     - the project's own script on the routed layout
    * - SLVT share
      - at most 32% of cells
      - the project's own script
    * - static IR drop
      - 0.5% per partition, 2.5% in the top (3% per rail in all)
-     - sign-off IR at each level
+     - sign-off IR at each level, the top fed from the bump map
    * - forward and inverse NTT
      - at most 3,400 cycles each
-     - testbench
+     - the top-level testbench (sign-off goals ``bench_ntt_forward_cycles``
+       and ``bench_ntt_inverse_cycles``)
    * - multiply-accumulate
      - 8 coefficients a cycle
-     - testbench workload
+     - the top-level testbench's workload run (goal
+       ``bench_mac_coefficients_per_cycle``)
    * - March C- on all 28 macros
      - at most 12,000 cycles, at most 8 macros active
-     - testbench
+     - ``tests/unit/run_mbist.sh``, and the top-level testbench (goal
+       ``bench_mbist_cycles``)
    * - scan chains
-     - at most 700 flops, port to port
-     - scan shift simulation and the floorplan check
+     - at most 700 flops, from partition port to partition port
+     - ``scripts/check_floorplan.py`` on each placed level, and the scan
+       shift simulation through every chain
    * - bank read to destination bank write
      - at most 22 cycles
-     - unit testbench
+     - ``tests/unit/run_permute.sh``
+   * - utilization, keep-outs, pin sides, macro orientation, routing layers
+     - as in `Floorplan`_
+     - ``scripts/check_floorplan.py``
