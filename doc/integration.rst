@@ -32,7 +32,7 @@ to them and flat timing needs them.
      - yes, supply on M9
      - yes, supply on M6
      - yes, supply on M6
-   * - Liberty timing model at SS and FF, one per mode
+   * - Liberty timing model at the slow, typical and fast corners
      - yes
      - yes
      - yes
@@ -240,7 +240,11 @@ Scan
 ----
 
 The unit has 45 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index, with at most 700 flops in any chain.
+``scan_out`` port of the same index, and no chain may hold more than 700
+flops. The permute partition's eight chains hold 755 flops each at the first
+placement, so its chain count rises to 11 before RTL freeze (see the
+specification, section Crossings, clock gates and scan), and the unit's scan
+ports with it to 48.
 Chains never mix ``clk`` and ``hclk``. In scan test ``test_mode`` is held high,
 which opens every clock gate and takes the core reset straight from the
 ``rst_n`` pin, and ``scan_en`` selects shift. Both clocks shift at 10 ns.
