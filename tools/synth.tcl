@@ -1,5 +1,5 @@
-# gatesyn script for one level: gatesyn tools/synth.tcl top T files F sdc S out DIR threads N libs {..} [lefs {..}] [boxes {..}]
-set options [dict merge {lefs {} boxes {}} $argv]
+# gatesyn script for one level: gatesyn tools/synth.tcl top T files F sdc S out DIR threads N libs {..} [lefs {..}] [boxes {..}] [resets {..}]
+set options [dict merge {lefs {} boxes {} resets {}} $argv]
 foreach key {top files sdc out threads libs} {
     if {![dict exists $options $key]} {
         error "synth.tcl: missing '$key'"
@@ -41,13 +41,19 @@ foreach line [split [read $list] "\n"] {
     }
 }
 close $list
+if {[llength [dict get $options resets]]} {
+    set_reset_inputs [dict get $options resets]
+}
 foreach box [dict get $options boxes] {
     read_rtl -blackbox $box
 }
 read_rtl -top $top -ignore_assertions {*}$files
 
-# Constraints of the implementation flow (SIGNOFF_MODE unset)
+# Constraints of the implementation flow (SIGNOFF_MODE unset). The port budgets count from the mean
+# clock arrival at the registers, so the clocks are taken as ideal here: with an estimated tree, an
+# output would lose the tree's depth from its budget and an input gain it.
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
+set_clock_latency 0 [all_clocks]
 
 synthesize -stages $out/stages
 
