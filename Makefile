@@ -14,6 +14,9 @@ design_vpu_permute = designs/vpu_permute.json
 macros_vpu_lane_group = fakeram_256x64
 macros_vpu_permute = fakeram_256x128
 boxes_vpu_top = vpu_lane_group vpu_permute
+resets_vpu_top = rst_n hresetn
+resets_vpu_lane_group = rst_n
+resets_vpu_permute = rst_n
 
 SYNTH_DIR = build/synth
 synth_netlist = $(SYNTH_DIR)/$(1)/$(1).v
@@ -67,7 +70,7 @@ test:
 # layout has written them, their slow timing views
 synth_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))))
 synth_lefs = $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro)))
-synth_command = $(call synthesize,$(1),$(SYNTH_DIR)/$(1)/files.f,flow/constraints/$(1).sdc,$(SYNTH_DIR)/$(1),$(call synth_libs,$(1)),$(call synth_lefs,$(1)),$(boxes_$(1)))
+synth_command = $(call synthesize,$(1),$(SYNTH_DIR)/$(1)/files.f,flow/constraints/$(1).sdc,$(SYNTH_DIR)/$(1),$(call synth_libs,$(1)),$(call synth_lefs,$(1)),$(boxes_$(1)),$(resets_$(1)))
 
 define synth_rules
 $(SYNTH_DIR)/$(1)/files.f: FORCE
@@ -92,16 +95,24 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 .PHONY: synth
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
-# Early sign-off: constraints and taps before routing, on the placed DEF where the layout has one
+# Early sign-off: constraints and taps before routing, on a partition's placed DEF where the layout
+# has one, else on the synthesized netlist. The top is judged on its netlist, which needs no views.
 EARLY_DIR = build/early
-early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(call synth_netlist,$(1)))
+early_input = $(if $(and $(filter $(1),$(PARTITIONS)),$(wildcard $(PLACED_DEF_$(1)))),$(PLACED_DEF_$(1)),$(call synth_netlist,$(1)))
+
+# The top takes the partitions' views only once all three corners exist; before that it is judged
+# without them, as sign-off allows for a block that has no views yet
+VIEW_CORNERS = slow typical fast
+partition_views = $(foreach box,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(box)/$(box)_$(corner).lib))
+early_options_vpu_top = $(if $(filter-out $(wildcard $(partition_views)),$(partition_views)),-D views=$(EARLY_DIR)/no-views)
 
 define early_rules
 .PHONY: early-$(1)
 early-$(1): $$(call early_input,$(1))
 	@mkdir -p $(EARLY_DIR)
 	@echo "early sign-off of $(1) on $$<"
-	@$(call signoff_run,signoff/$(1).toml,--early $$<) > $(EARLY_DIR)/$(1).log 2>&1 || { tail -n 40 $(EARLY_DIR)/$(1).log; exit 1; }
+	@$(if $(early_options_$(1)),echo "early sign-off of $(1): the partitions' views are incomplete and left out")
+	@$(call signoff_run,signoff/$(1).toml,--early $$< $(early_options_$(1))) > $(EARLY_DIR)/$(1).log 2>&1 || { tail -n 40 $(EARLY_DIR)/$(1).log; exit 1; }
 	@tail -n 1 $(EARLY_DIR)/$(1).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))

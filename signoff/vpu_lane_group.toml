@@ -4,8 +4,8 @@ design = "designs/vpu_lane_group.json"
 
 [files]
 synth = "build/synth/vpu_lane_group/vpu_lane_group.v"
-def = "build/layout/vpu_lane_group/final.def"
-gds = "build/layout/vpu_lane_group/final.gds"
+def = "build/vpu_lane_group/final.def"
+gds = "build/vpu_lane_group/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,30 +23,34 @@ sdc = ["flow/constraints/vpu_lane_group.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Simulated where the top's testbench instantiates it, outside this partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and chained after synthesis, and the RTL ties scan_out low"
 
-# Port budgets of the partition (derivation in the constraints' budgets document)
-[[timing.port]]
-name = ["xfer_in_*", "xfer_out_*"]
-modes = ["func", "mbist"]
-input_ns = [-0.027, 0.3]
-output_ns = [0.0, 0.62]
-
-[[timing.port]]
-name = ["seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
-modes = ["func", "mbist"]
-input_ns = [-0.027, 0.45]
-output_ns = [0.0, 0.45]
-
+# Port budgets of the partition (derivation in the constraints' budgets document).
+# For each key the first entry that matches binds, so the shift budget of the scan ports comes first.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [-0.027, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["xfer_in_*", "xfer_out_*"]
+input_ns = [-0.027, 0.3]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
+input_ns = [-0.027, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["*"]

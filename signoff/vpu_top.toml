@@ -2,10 +2,13 @@
 include = "signoff/vpu_top.limits.toml"
 design = "design.json"
 
+[vars]
+views = "build"
+
 [files]
 synth = "build/synth/vpu_top/vpu_top.v"
-def = "build/layout/vpu_top/final.def"
-gds = "build/layout/vpu_top/final.gds"
+def = "build/vpu_top/final.def"
+gds = "build/vpu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,15 +25,15 @@ sdc = ["flow/constraints/vpu_top.sdc"]
 # Hardened partitions, with the views that their layouts write
 [[macro]]
 name = "vpu_lane_group"
-lef = "build/layout/vpu_lane_group/vpu_lane_group.lef"
-gds = "build/layout/vpu_lane_group/final.gds"
-lib = { slow = "build/layout/vpu_lane_group/vpu_lane_group_slow.lib", typical = "build/layout/vpu_lane_group/vpu_lane_group_typical.lib", fast = "build/layout/vpu_lane_group/vpu_lane_group_fast.lib" }
+lef = "$views/vpu_lane_group/vpu_lane_group.lef"
+gds = "build/vpu_lane_group/final.gds"
+lib = { slow = "$views/vpu_lane_group/vpu_lane_group_slow.lib", typical = "$views/vpu_lane_group/vpu_lane_group_typical.lib", fast = "$views/vpu_lane_group/vpu_lane_group_fast.lib" }
 
 [[macro]]
 name = "vpu_permute"
-lef = "build/layout/vpu_permute/vpu_permute.lef"
-gds = "build/layout/vpu_permute/final.gds"
-lib = { slow = "build/layout/vpu_permute/vpu_permute_slow.lib", typical = "build/layout/vpu_permute/vpu_permute_typical.lib", fast = "build/layout/vpu_permute/vpu_permute_fast.lib" }
+lef = "$views/vpu_permute/vpu_permute.lef"
+gds = "build/vpu_permute/final.gds"
+lib = { slow = "$views/vpu_permute/vpu_permute_slow.lib", typical = "$views/vpu_permute/vpu_permute_typical.lib", fast = "$views/vpu_permute/vpu_permute_fast.lib" }
 
 # SRAMs inside the partitions
 [[macro]]
@@ -46,3 +49,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and chained after synthesis, and the RTL ties scan_out low"
+
+# Budgets that the specification leaves to the project: hresetn, the scan ports outside shift,
+# and the functional ports in shift, all as in the constraints
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["cmd_*", "limb_in_*", "limb_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
