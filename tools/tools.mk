@@ -12,12 +12,16 @@ ASAP7_LIB = $(ASAP7)/lib/NLDM
 ASAP7_LEF = $(ASAP7)/lef
 SYNTH_VT ?= RVT LVT
 vt_tag = $(patsubst %VT,%,$(1))
-SLOW_LIBS = $(foreach vt,$(SYNTH_VT), \
+slow_libs = $(foreach vt,$(1), \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLOW_LIBS = $(call slow_libs,$(SYNTH_VT))
+
+# Repair after placement may take any flavour, so the equivalence check reads all three
+EQCHECK_CELL_LIBS = $(call slow_libs,RVT LVT SLVT)
 SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 MACRO_LIB = $(ASAP7_LIB)/$(1).lib
@@ -37,23 +41,25 @@ eqcheck_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(4),--
 EQCHECK_WALL_S ?= 2400
 comma = ,
 define eqcheck_job
-input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: $(1)
 verilog_design2_top: $(1)
-liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(2)))]
+liberty_files: ['$(subst $(eval) ,'$(comma) ',$(strip $(2)))']
 mode: replace
 golden_x: free
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0}
-hints: [in/stages]
+hints: ['in/stages']
 threads: $(THREADS)
 budget_wall_s: $(EQCHECK_WALL_S)
 report_json: report.json
 endef
 
 # Equivalence run in its own real folder, inputs under in/: $(call eqcheck_run,FOLDER)
-eqcheck_run = cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1
+eqcheck_run = (cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1)
 
 # Sign-off
 signoff_run = $(SIGNOFF) run $(1) $(2)
