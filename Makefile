@@ -124,7 +124,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 EQCHECK_LEVEL = vpu_lane_group
 EQCHECK_DIR = build/eqcheck/$(EQCHECK_LEVEL)
 EQCHECK_NETLIST ?= $(CI_NETLIST_$(EQCHECK_LEVEL))
-EQCHECK_LIBS = $(SLOW_LIBS) $(foreach macro,$(macros_$(EQCHECK_LEVEL)),$(call MACRO_LIB,$(macro)))
+EQCHECK_LIBS = $(EQCHECK_CELL_LIBS) $(foreach macro,$(macros_$(EQCHECK_LEVEL)),$(call MACRO_LIB,$(macro)))
 eqcheck_ref_command = $(call eqcheck_reference,$(EQCHECK_LEVEL),$(call design_files,$(design_$(EQCHECK_LEVEL))),$(EQCHECK_DIR)/in/ref.v,$(foreach macro,$(macros_$(EQCHECK_LEVEL)),$(call MACRO_LIB,$(macro))),scan_out)
 
 $(EQCHECK_DIR)/inputs.sha256: $(or $(EQCHECK_NETLIST),no-ci-netlist) $(call synth_netlist,$(EQCHECK_LEVEL)) FORCE
