@@ -73,3 +73,37 @@ name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "h
 modes = ["shift"]
 input_ns = [0.0, 0.8]
 output_ns = [0.0, 0.8]
+
+# Crossings. Scan shift takes the core reset straight from the pin (test_mode), so that mode has
+# an entry of its own ahead of the functional one.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through u_reset.u_sync, the only flops with an asynchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.request_q"]
+reason = "four-phase request of the register access, hclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.acknowledge_q", "u_crossing.up_q"]
+reason = "four-phase acknowledge and the core's reset state, clk to hclk, sampled on the same edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.host_write_q", "u_crossing.host_addr_q", "u_crossing.host_wdata_q"]
+reason = "held while the request is up, and loaded by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.core_rdata_q"]
+reason = "held while the acknowledge is up, and read by the fabric side on the synchronized acknowledge"
