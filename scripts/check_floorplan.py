@@ -337,16 +337,15 @@ def check_channels(report, outlines, core):
     names = sorted(outlines)
     for name in names:
         a = outlines[name]
-        for other in names:
-            b = outlines[other]
-            if other == name:
-                continue
-            if b[1] < a[3] - 1e-6 and a[1] < b[3] - 1e-6 and b[0] >= a[2] - 1e-6:
-                gap = b[0] - a[2]
-                if gap > TOP_CHANNEL_MAX:
-                    report.miss(f"channel of {gap:.2f} um between {name} and {other}")
-            if b[0] < a[2] - 1e-6 and a[0] < b[2] - 1e-6 and b[1] >= a[3] - 1e-6:
-                gap = b[1] - a[3]
+        east = [(outlines[o][0] - a[2], o) for o in names
+                if o != name and outlines[o][1] < a[3] - 1e-6 and a[1] < outlines[o][3] - 1e-6
+                and outlines[o][0] >= a[2] - 1e-6]
+        north = [(outlines[o][1] - a[3], o) for o in names
+                 if o != name and outlines[o][0] < a[2] - 1e-6 and a[0] < outlines[o][2] - 1e-6
+                 and outlines[o][1] >= a[3] - 1e-6]
+        for neighbours in (east, north):
+            if neighbours:
+                gap, other = min(neighbours)
                 if gap > TOP_CHANNEL_MAX:
                     report.miss(f"channel of {gap:.2f} um between {name} and {other}")
     report.note(f"{len(names)} partitions, channels at most {TOP_CHANNEL_MAX} um")

@@ -12,6 +12,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 SETTINGS = ROOT / "tests" / "floorplan" / "settings.tcl"
 LIMITS = ROOT / "signoff" / "vpu_lane_group.limits.toml"
+TOP_SETTINGS = ROOT / "tests" / "floorplan" / "top_settings.tcl"
+TOP_LIMITS = ROOT / "signoff" / "vpu_top.limits.toml"
 
 MACRO = "fakeram_256x64"
 FLOP = "SDFHx1_ASAP7_75t_R"
@@ -83,11 +85,23 @@ def write_def(design, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run_check(tmp_path, design):
+def top(channel=9.5):
+    """Two blocks (SRAM outlines stand in for partitions) side by side under
+    a strip, a channel apart, with the north and west pins of the top."""
+    right = 0.432 + 16.72 + channel
+    return {"die": (90.0, 60.0),
+            "components": {"u_left": (MACRO, (0.432, 0.540), "N"), "u_right": (MACRO, (right, 0.540), "FN")},
+            "nets": {"clk": [("PIN", "clk")]},
+            "pins": {"cmd_valid": ("INPUT", "M5", (40.0, 60.0)), "cmd_ready": ("OUTPUT", "M7", (41.0, 60.0)),
+                     "clk": ("INPUT", "M4", (0.0, 50.0))},
+            "supply_layers": ["M1", "M2", "M7", "M8", "M9"], "supply_pin_layer": "M9"}
+
+
+def run_check(tmp_path, design, level="vpu_lane_group", settings=SETTINGS, limits=LIMITS):
     def_file = tmp_path / "block.def"
     write_def(design, def_file)
-    result = subprocess.run([sys.executable, CHECK, "--level", "vpu_lane_group", "--def", def_file,
-                             "--settings", SETTINGS, "--limits", LIMITS],
+    result = subprocess.run([sys.executable, CHECK, "--level", level, "--def", def_file,
+                             "--settings", settings, "--limits", limits],
                             capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 
@@ -198,3 +212,23 @@ def test_unreadable_input_fails(tmp_path):
                             capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 2, result.stdout
     assert "cannot run" in result.stdout
+
+
+def test_top_passes(tmp_path):
+    code, output = run_check(tmp_path, top(), "vpu_top", TOP_SETTINGS, TOP_LIMITS)
+    assert code == 0, output
+
+
+def test_top_wide_channel_fails(tmp_path):
+    design = top(channel=12.0)
+    code, output = run_check(tmp_path, design, "vpu_top", TOP_SETTINGS, TOP_LIMITS)
+    assert code == 1, output
+    assert "channel of 12.00 um between u_left and u_right" in output, output
+
+
+def test_top_aspect_fails(tmp_path):
+    design = top()
+    design["die"] = (60.0, 60.0)
+    code, output = run_check(tmp_path, design, "vpu_top", TOP_SETTINGS, TOP_LIMITS)
+    assert code == 1, output
+    assert "not 3:2" in output, output
