@@ -76,7 +76,7 @@ place-$(1): layout-check-$(1)
 layout-report-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
 	@$$(call layout_run,$(1),report,report)
 	@$$(foreach mode,$(SIGNOFF_MODES),$$(call layout_run,$(1),timing,timing_$$(mode),,SIGNOFF_MODE=$$(mode));)
-	@grep -E '^(worst slack|tns|Design area|cells |scan_en tree)|GRT-9011|^Total ' $(LAYOUT_DIR)/$(1)/report.log
+	@grep -E '^(worst slack|tns|Design area|cells |scan_en tree)|GRT-9011|GRT-9041|^Total ' $(LAYOUT_DIR)/$(1)/report.log
 	@cat $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/$(1)/timing_$(mode).log) | grep -E '^(func|mbist|shift): '
 
 # Constraints, macros and supplies of the placed database

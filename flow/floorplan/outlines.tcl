@@ -1,11 +1,11 @@
 # Outlines of the lane group, the permute partition and the top, sized together
 
-# Standard-cell area of each partition at its first synthesis, by the cells'
-# LEF sizes, with the plain flops counted as their scan twins: lane group
-# 21,133 cells and 3,058 flops (2,884 + 223 um2), permute partition 20,188
-# cells and 5,786 flops (3,015 + 422 um2)
-set lane_group_cell_area 3107.0
-set permute_cell_area 3437.0
+# Standard-cell area of each partition at synthesis, by the cells' LEF
+# sizes, with the plain flops counted as their scan twins: lane group 22,737
+# cells and 3,192 flops (3,035 + 233 um2), permute partition 28,891 cells and
+# 6,039 flops (4,178 + 440 um2)
+set lane_group_cell_area 3267.0
+set permute_cell_area 4618.0
 
 # Macro sizes, as in their LEF
 set sram_256x64_size {16.720 42.000}

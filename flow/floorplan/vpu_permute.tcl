@@ -5,8 +5,10 @@ set die_size $permute_die
 set core_margin [list $margin_x $margin_y]
 set target_utilization $permute_utilization
 
-# Placement
-set placement_density 0.6
+# Placement. The partition is wire-bound, so its cells are spread at about
+# one and a half times their average density (0.31 of the free area) rather
+# than packed, to leave room for the network's wires.
+set placement_density 0.45
 
 # Scan chains end on any flop here, since there are no synchronizers
 set scan_never_last {}

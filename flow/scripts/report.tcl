@@ -69,3 +69,4 @@ puts "scan_en tree: $buffers buffers, largest fanout $widest, $reached scan enab
 
 # Trial global route on the flow's layers
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+run_hook report
