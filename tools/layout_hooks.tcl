@@ -5,3 +5,10 @@
 proc hook_check {} {
   check_run {placement power_grid clocked timed}
 }
+
+# The report also says whether the placed design will route clean, and
+# where it is crowded
+proc hook_report {} {
+  global reports
+  check_routability -report_file [file join $reports crowded.rpt]
+}
