@@ -15,7 +15,7 @@ puts [format "%s: worst slack %.1f ps, tns %.1f ps" $mode [worst_slack -max] [to
 # the macro's address, data and enable pins
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
     lappend macros [get_cells [$inst getName]]
   }
 }
