@@ -16,6 +16,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set supply_pin_layer M9
 
+# Bumps: a 40 um grid from (20, 20) um, the columns alternating between VDD
+# and VSS. The M9 straps run under them.
+set bump_first 20.0
+set bump_pitch 40.0
+set m9_width 3.2
+
 # Ports. Command and streams on the north edge in the pin-order file's
 # order, west to east. AHB-Lite, clocks, resets and test on the west edge,
 # where only the strip and the channel between the lane groups are free of

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 
 set stage $::env(CHECK_STAGE)
 load_stage $stage
+
+# Messages that the router's hook has accepted, with its reason
+set accepted {}
 run_hook check
 set block [ord::get_db_block]
 set misses {}
@@ -12,9 +15,20 @@ set misses {}
 set report [file join $build_dir $stage.constraints.txt]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
 set handle [open $report]
-set text [string trim [read $handle]]
+set lines {}
+foreach line [split [read $handle] "\n"] {
+  set known [expr {[string trim $line] eq ""}]
+  foreach code $accepted {
+    if {[string first $code $line] >= 0} {
+      set known 1
+    }
+  }
+  if {!$known} {
+    lappend lines $line
+  }
+}
 close $handle
-if {$text ne ""} {
+if {[llength $lines]} {
   lappend misses "constraints: see $report"
 }
 

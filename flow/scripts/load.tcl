@@ -38,6 +38,11 @@ proc read_physical {} {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source [file join $::platform_dir setRC.tcl]
+
+  # The platform gives M8 and M9 no resistance, which stops the analysis of
+  # the top's grid, so the extraction rules' values stand in
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc load_stage {stage} {
