@@ -3,7 +3,16 @@
 # The checked run ends on placement, the supply grid and constraints alone.
 # Hold and the clock limits wait for the clock tree.
 proc hook_check {} {
-  check_run {placement power_grid clocked timed}
+  # At the top, each lane group's seq_group pins are tied to its index. The
+  # router reports (STA-3793) that a timing view cannot show what those ties
+  # settle inside the partition; flat timing covers that, so the message
+  # fails neither the run nor the constraint check.
+  if {$::level eq "vpu_top"} {
+    check_run -allow STA-3793 {placement power_grid clocked timed}
+    lappend ::accepted {STA-3793}
+  } else {
+    check_run {placement power_grid clocked timed}
+  }
 }
 
 # The report also says whether the placed design will route clean, and
