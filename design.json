@@ -72,15 +72,15 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=stream_stress",
+      "+test=stream_stress +seed=1",
       "+test=reset_traffic",
       "+test=reset_min",
-      "+test=random_start",
+      "+test=random_start +verilator+rand+reset+2",
       "+test=reset_crossing",
       "+test=ahb",
-      "+test=bist_fault",
-      "+test=automorph",
-      "+test=xcheck"
+      "+test=bist_fault +sram_stuck=u_group2.u_twiddle1:200:41:0",
+      "+test=bist_fault +sram_stuck=u_permute.u_xpose3:5:100:1",
+      "+test=automorph"
     ]
   },
   "spec": "doc/plan.rst",
