@@ -34,8 +34,8 @@ exist yet, the cell says "planned".
        (tests/model/test_enumerate.py: test_every_operation_passes, and
        test_inverse_offsets_in_first_stage_collide for the offsets);
        tests/unit/run_permute.sh runs forward and inverse stages through four
-       lane groups and the permute partition against a reference stage; the
-       top-level testbench's inverse and round-trip runs are planned
+       lane groups and the permute partition; tb/vpu_tb.sv test=workload and
+       test=stream_stress run NTT and INTT round trips against the model
    * - DR-02
      - In-place MAC through the permute partition has an even read-to-write
        latency of 16, so reads and write-backs meet in 480 of 496 cycles; the
@@ -47,10 +47,11 @@ exist yet, the cell says "planned".
        parity, with ``limb_in_ready`` low for one cycle after an odd gap.
      - model/enumerate.py runs MAC with gaps of one and two cycles and
        pointwise commands back to back (test_every_operation_passes), and shows
-       that both the parity rule and the odd latency are needed
+       that the parity rule and the odd latency are both needed
        (test_mac_without_parity_rule_collides,
-       test_even_local_latency_collides); the testbench run with random
-       limb_in_valid gaps and the measured MAC rate are planned
+       test_even_local_latency_collides); tb/vpu_tb.sv test=stream_stress runs
+       MAC with random one- and two-cycle gaps in limb_in_valid, and
+       test=workload measures the full-rate MAC
    * - DR-03
      - A one-cycle fall of ``limb_out_ready`` during a store reaches the
        top's single output register while 9 to 17 beats are in flight on the
@@ -59,8 +60,8 @@ exist yet, the cell says "planned".
      - Every store goes through the transpose buffer, and only a short
        credit-based skid buffer at its read port waits on
        ``limb_out_ready``.
-     - planned: testbench runs with random and long ``limb_out_ready``
-       stalls, checked against the model
+     - tb/vpu_tb.sv test=stream_stress: stores under random and long
+       limb_out_ready stalls, every beat checked against the model
    * - DR-04
      - A two-flop release of ``hresetn`` keeps the slave in reset during the
        address phase of a NONSEQ transfer in the first cycle after reset, and
@@ -69,8 +70,9 @@ exist yet, the cell says "planned".
      - ``hresetn`` is used as delivered, and its release is timed by
        recovery and removal checks.
      - tests/unit/run_ahb.sh (fabric_reset runs: a transfer in the first cycle
-       after hresetn, for each kind of response); the top-level testbench case
-       is planned
+       after hresetn, for each kind of response); tb/vpu_tb.sv
+       test=reset_traffic and test=reset_min (a NONSEQ read or write in the
+       first cycle after hresetn)
    * - DR-05
      - A core reset between the acknowledge's two synchronizer stages lets
        the fabric take cleared read data with OKAY; a fabric reset after the
@@ -83,8 +85,8 @@ exist yet, the cell says "planned".
        in reset); the core acts on a request only after seeing it low.
      - tests/unit/run_ahb.sh (fabric_reset, core_reset and both_resets runs:
        each reset alone and both together, in every cycle of a read and of a
-       write crossing, from random flop states); the top-level testbench runs
-       are planned
+       write crossing, from random flop states); tb/vpu_tb.sv
+       test=reset_crossing does the same on the whole unit
    * - DR-06
      - The platform's SRAM models OR a write into the old word, so March C-
        sets all 28 flags on fault-free macros and every ping-pong stage
@@ -94,7 +96,8 @@ exist yet, the cell says "planned".
        undefined read data after a cycle without chip enable.
      - tests/unit/run_mbist.sh with the project's models in tb/models/: a clean
        run sets no flag, and a stuck bit in a limb bank, a twiddle bank or a
-       transpose macro sets exactly its own flag
+       transpose macro sets exactly its own flag; tb/vpu_tb.sv test=bist_fault
+       with and without +sram_stuck on the whole unit
    * - DR-07
      - All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, so
        three columns all facing the lanes put columns 1 and 2 pin-first
@@ -144,7 +147,8 @@ exist yet, the cell says "planned".
      - minor
      - Limbs are kept in Montgomery form.
      - tests/model/test_vpu_model.py: test_one_times_one_in_montgomery_form at
-       q = 0xFFDF0001 (4,292,804,609); the testbench run is planned
+       q = 0xFFDF0001 (4,292,804,609); tb/vpu_tb.sv test=stream_stress plays
+       the round trip at that prime (case transform_ffdf0001)
    * - DR-12
      - A Gentleman-Sande butterfly halves two results a cycle, and a lane had
        one halving unit.
@@ -160,14 +164,14 @@ exist yet, the cell says "planned".
      - Twiddles load through the transpose buffer; stage 0 and 1 entries are
        copied into every group.
      - model/enumerate.py checks the twiddle load and every twiddle read
-       (test_every_operation_passes, test_foreign_twiddle_is_reported); the
-       testbench run is planned
+       (test_every_operation_passes, test_foreign_twiddle_is_reported); every
+       tb/vpu_tb.sv run that transforms loads the table over the stream
    * - DR-14
      - Requiring k odd excludes 0xFFF00001.
      - minor
      - Any q = k * 2^16 + 1 below 2^32.
-     - tests/model/test_arith.py and test_vpu_model.py at 0xFFF00001; the
-       testbench run is planned
+     - tests/model/test_arith.py and test_vpu_model.py at 0xFFF00001;
+       tb/vpu_tb.sv test=workload at that prime
    * - DR-15
      - The sum before the final correction reaches 2q - 1, which needs 33
        bits for a large q.
@@ -182,43 +186,47 @@ exist yet, the cell says "planned".
      - The formulas apply as written and the result is defined by the model.
      - tests/model/test_arith.py: test_any_32_bit_input_follows_the_formulas;
        tests/model/test_vpu_model.py:
-       test_inputs_at_or_above_q_follow_the_formulas; the testbench run is
-       planned
+       test_inputs_at_or_above_q_follow_the_formulas; tb/vpu_tb.sv
+       test=automorph (stream inputs at or above q, and a prime change over old
+       residues)
    * - DR-17
      - Byte or halfword writes and unaligned addresses were undefined.
      - minor
      - ERROR response with no effect.
      - tests/unit/run_ahb.sh (registers runs: every other size and every
-       unaligned offset answers ERROR and changes nothing); the top-level
-       testbench case is planned
+       unaligned offset answers ERROR and changes nothing); tb/vpu_tb.sv
+       test=ahb
    * - DR-18
      - The core reset state crossing into ``hclk`` was not listed.
      - minor
      - Listed as a crossing with its scheme.
-     - planned: the sign-off crossing check
+     - signoff/vpu_top.toml lists the reset state (u_crossing.up_q) with the
+       acknowledge as a synchronized crossing, which the sign-off crossing
+       check holds the netlist to; its run on the top's netlist is planned
    * - DR-19
      - 3,336 + 64 lands exactly on the 3,400-cycle limit.
      - minor
      - Start and finish derived (5 and 1 cycles), and the stage gap set to the
        shuffle latency of 17, the shortest that the banks allow: 3,281 cycles.
      - model/enumerate.py finds the shortest gap and the length
-       (test_every_operation_passes, test_gap_shorter_than_latency_fails); the
-       testbench's measured NTT cycles are planned
+       (test_every_operation_passes, test_gap_shorter_than_latency_fails);
+       tb/vpu_tb.sv test=workload measures both transforms
    * - DR-20
      - Registers behind a clock gate miss a synchronous reset while the gate
        is closed.
      - minor
      - The reset forces the gate enable.
-     - planned: the reset runs of the testbench and the four-state
-       simulation after reset
+     - tb/vpu_tb.sv test=reset_traffic and test=reset_min run commands right
+       after a core reset, and test=xcheck checks that no control output is
+       unknown after reset
    * - DR-21
      - A BIST start over AHB-Lite during an operation takes the banks from
        it.
      - minor
      - A BIST start is accepted only while ``cmd_idle`` is high.
      - tests/unit/run_mbist.sh (control run) and tests/unit/run_ahb.sh (bist
-       run): a start while cmd_idle is low is refused; the top-level testbench
-       case is planned
+       run): a start while cmd_idle is low is refused; tb/vpu_tb.sv test=ahb
+       refuses a start while a store is held up
    * - DR-22
      - The top and the partitions leave reset in different cycles and could
        see a changing ``seq_*``.
@@ -226,14 +234,16 @@ exist yet, the cell says "planned".
      - The partitions' reset clears ``seq_*``; bank contents are undefined
        after a core reset.
      - tests/unit/run_ahb.sh (reset_control run: the partitions' resets follow
-       the top's by one edge); the top-level testbench's reset runs are planned
+       the top's by one edge); tb/vpu_tb.sv test=reset_traffic, test=reset_min
+       and test=random_start
    * - DR-23
      - A core reset cuts a limb transfer short, and the stream partner kept
        the rest.
      - minor
      - A core reset aborts the transfer, and the partner restarts it with a
        new command.
-     - planned: a core reset in mid-stream in the testbench
+     - tb/vpu_tb.sv test=reset_traffic and test=reset_min: a core reset during
+       a store and during an NTT, then the whole transfer again
    * - DR-24
      - 10 um channels hold no tapped rows.
      - minor
@@ -272,9 +282,13 @@ exist yet, the cell says "planned".
        through further ``clk`` flops; every other core flop, port flops
        included, is reset synchronously on assertion and release.
      - tests/unit/run_ahb.sh (reset_control run: the registered resets follow
-       rst_n by the specified edges, in and out of test mode); the top-level
-       testbench's reset runs with rst_n asserted within a cycle, and the
-       sign-off crossing check, are planned
+       rst_n by the specified edges, in and out of test mode);
+       signoff/vpu_top.toml lists rst_n as a reset crossing whose only
+       asynchronous clear is u_reset.u_sync; tb/vpu_tb.sv checks in every run
+       that cmd_ready, limb_in_ready and limb_out_valid stay low from the
+       fourth edge of a core reset on, two edges later than the specification,
+       so a transfer at the edge at which the logic behind the port is cleared
+       is not caught
    * - Automorphism domain
      - Applying the coefficient rule (i to g * i mod 8,192, negated above
        4,095) to a limb held in the NTT domain gives a wrong limb, because
@@ -285,4 +299,5 @@ exist yet, the cell says "planned".
        <schedule.rst>`__).
      - tests/model/test_vpu_model.py: test_automorphism_commutes_with_the_ntt
        and test_automorphism_matches_the_index_maps; model/enumerate.py checks
-       both maps for all 4,096 odd g; the testbench runs are planned
+       both maps for all 4,096 odd g; tb/vpu_tb.sv test=automorph and the cases
+       automorph_coef_fff00001 and automorph_ntt_ffdf0001
