@@ -278,17 +278,18 @@ exist yet, the cell says "planned".
        setup window, so the partner could count a transfer that the unit
        never took.
      - serious
-     - ``rst_n`` clears only the reset synchronizer, whose output passes
-       through further ``clk`` flops; every other core flop, port flops
-       included, is reset synchronously on assertion and release.
+     - rst_n clears only the reset synchronizer, whose output passes through
+       further clk flops; every other core flop, port flops included, is reset
+       synchronously on assertion and release, and cmd_ready and limb_in_ready
+       are low in every cycle in which the top's registered reset is asserted.
      - tests/unit/run_ahb.sh (reset_control run: the registered resets follow
        rst_n by the specified edges, in and out of test mode);
        signoff/vpu_top.toml lists rst_n as a reset crossing whose only
-       asynchronous clear is u_reset.u_sync; tb/vpu_tb.sv checks in every run
-       that cmd_ready, limb_in_ready and limb_out_valid stay low from the
-       fourth edge of a core reset on, two edges later than the specification,
-       so a transfer at the edge at which the logic behind the port is cleared
-       is not caught
+       asynchronous clear is u_reset.u_sync. Open: a probe simulation of
+       vpu_top with cmd_valid held high showed cmd_ready still high before the
+       edge at which the command queue is cleared (E3), so that command is
+       lost; tb/vpu_tb.sv checks the ports only from the fourth edge of a core
+       reset on and does not see it
    * - Automorphism domain
      - Applying the coefficient rule (i to g * i mod 8,192, negated above
        4,095) to a limb held in the NTT domain gives a wrong limb, because
