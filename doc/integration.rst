@@ -24,7 +24,7 @@ to them and flat timing needs them.
      - ``vpu_top``
      - ``vpu_lane_group``
      - ``vpu_permute``
-   * - GDS, merged with the kit's cells and the SRAM layouts
+   * - GDS, merged with the kit's standard cells
      - yes
      - yes
      - yes
@@ -44,7 +44,8 @@ to them and flat timing needs them.
      - yes
      - yes
      - yes
-   * - SDC, one per mode (``func``, ``mbist``, ``shift``)
+   * - SDC for ``func``, ``mbist`` and ``shift`` (one file a level, the
+       mode chosen by ``SIGNOFF_MODE``)
      - yes
      - yes
      - yes
@@ -64,16 +65,18 @@ the top's own runs. The routed views and the SDC files of the hand-off follow
 with the routing stages. Until sign-off passes at every level the README says
 so, and every figure in these views is preliminary.
 
-The SRAM timing views of the kit are typical-only. The unit's Liberty models
-at SS and FF therefore use the macros' typical figures, and every SRAM-bound
-arc in them is an estimate.
+The kit's SRAM macros have an abstract and a typical-only timing view but no
+layout. The GDS therefore holds each of them as a cell of its own name without
+shapes, to be filled with the real memory at chip assembly. The unit's Liberty
+models at the slow and fast corners use the macros' typical figures (derated
+by 10% in the constraints), so every SRAM-bound arc in them is an estimate.
 
 Placement of the unit
 ---------------------
 
-The unit is a 3:2 rectangle with its long edge north. Its outline is fixed at
-RTL freeze from the first synthesis (see the specification, section
-Floorplan); the first estimate was 360 x 240 um.
+The unit is a 3:2 rectangle with its long edge north. Its outline is sized
+from the synthesis and fixed at RTL freeze (see the specification, section
+Floorplan). From the first synthesis it is 365.904 x 245.160 um.
 
 * Place the unit in orientation R0, with the north edge abutting the
   scratchpad's pin edge. A mirrored copy (MY) is allowed only where the
@@ -193,9 +196,11 @@ checked again.
   on, VSS at x = 60, 140, 220 um and so on. Each net thus has a bump every 80
   um along a row and every 40 um along a column.
 * Each bump is a pad-sized source of 10 x 10 um on the M9 strap of its own
-  net that runs under it. The top's M9 straps are placed on these columns.
+  net that runs under it. The top's M9 straps are placed on these columns
+  (``bump_first`` and ``bump_pitch`` in ``flow/floorplan/vpu_top.tcl``).
 
-For the first outline of 360 x 240 um this gives 30 VDD and 24 VSS bumps.
+For an outline of 365.904 x 245.160 um this gives nine columns of six
+bumps, 30 for VDD and 24 for VSS.
 Each 256x64 macro counts 2.0 mW and each 256x128 macro 3.5 mW at 1.125 GHz in
 the IR analysis, 62 mW for the 28 macros of one unit.
 
