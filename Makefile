@@ -147,6 +147,25 @@ eqcheck: $(EQCHECK_DIR)/pass
 no-ci-netlist:
 	@echo "eqcheck: the layout stages name no CI netlist of $(EQCHECK_LEVEL) (CI_NETLIST_$(EQCHECK_LEVEL))"; exit 1
 
+# Whole sign-off of every level, partitions first. The layout's last stage of a level gives the
+# files that its configuration names (FINAL_<level>); without them the run fails on what is missing.
+SIGNOFF_DIR = build/signoff-runs
+
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): $(call synth_netlist,$(1)) $(FINAL_$(1))
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "sign-off of $(1)"
+	@$(call signoff_run,signoff/$(1).toml) > $(SIGNOFF_DIR)/$(1).log 2>&1 || { tail -n 60 $(SIGNOFF_DIR)/$(1).log; exit 1; }
+	@tail -n 1 $(SIGNOFF_DIR)/$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+signoff-vpu_top: signoff-vpu_lane_group signoff-vpu_permute
+
+.PHONY: signoff
+signoff: signoff-vpu_top
+
 # Sign-off configurations
 .PHONY: validate lock
 validate:
