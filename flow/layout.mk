@@ -7,12 +7,16 @@ OPENROAD ?= openroad
 
 LAYOUT_VT ?= RVT LVT SLVT
 layout_vt_tag = $(patsubst %VT,%,$(1))
-LAYOUT_LIBS = $(foreach vt,$(LAYOUT_VT), \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_tag_slow = SS
+corner_tag_typical = TT
+corner_tag_fast = FF
+layout_corner_libs = $(foreach vt,$(LAYOUT_VT), \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(corner_tag_$(1))_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(corner_tag_$(1))_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(corner_tag_$(1))_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(corner_tag_$(1))_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner_tag_$(1))_nldm_220123.lib)
+LAYOUT_LIBS = $(call layout_corner_libs,slow)
 LAYOUT_SC_LEFS = $(foreach vt,$(LAYOUT_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call layout_vt_tag,$(vt))_1x_220121a.lef)
 
 # Cells that repair may not choose: flops without a scan twin or on the
@@ -37,6 +41,7 @@ VIEW_LEF_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/vpu_lane_group.lef
 VIEW_LEF_vpu_permute = $(LAYOUT_DIR)/vpu_permute/vpu_permute.lef
 VIEW_LIB_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/vpu_lane_group_slow.lib
 VIEW_LIB_vpu_permute = $(LAYOUT_DIR)/vpu_permute/vpu_permute_slow.lib
+VIEW_CORNERS = slow typical fast
 layout_macro_lefs = $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)))
 layout_macro_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))
 
@@ -100,10 +105,15 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS), \
   $(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# Abstract and slow timing view of a placed partition, for the top
+# Abstract and timing views of a placed partition, for the top. Each corner's
+# view is written in a session of its own, since a session with several
+# corners gives every view the slow corner's clock-to-output. The SRAMs have
+# a typical view only, which serves all three.
 define view_rules
-$(VIEW_LEF_$(1)) $(VIEW_LIB_$(1)) &: $(LAYOUT_DIR)/$(1)/8_placed.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
-	@$$(call layout_run,$(1),views,views,,TIMING_VIEW=1)
+$(VIEW_LEF_$(1)) $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib) &: \
+    $(LAYOUT_DIR)/$(1)/8_placed.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
+	@$$(foreach corner,$(VIEW_CORNERS),$$(call layout_run,$(1),views,views_$$(corner),, \
+	  TIMING_VIEW=1 VIEW_CORNER=$$(corner) LIB_FILES="$$(strip $$(call layout_corner_libs,$$(corner)) $$(call layout_macro_libs,$(1)))");)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 

@@ -1,10 +1,14 @@
-# Abstract and slow timing view of a placed partition, for the top. The
-# constraints leave the clock port undriven here, so that the view does not
-# count a driver's delay into every arc.
+# Abstract and timing view of a placed partition, for the top, at the corner
+# whose libraries this session reads. The constraints leave the clock port
+# undriven here, so that the view does not count a driver's delay into every
+# arc.
 source [file join [file dirname [info script]] load.tcl]
 
+set corner $::env(VIEW_CORNER)
 load_stage 8_placed
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers [file join $build_dir $level.lef]
-write_timing_model -library_name ${level}_slow [file join $build_dir ${level}_slow.lib]
+write_timing_model -library_name ${level}_$corner [file join $build_dir ${level}_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $build_dir $level.lef]
+}
