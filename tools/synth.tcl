@@ -23,8 +23,9 @@ flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Cells. Every flip-flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4, DFFLQx4 and the
 # latches stay out, and so do the scan flops, which scan insertion places itself. DFFASRHQNx1
 # stays allowed for the reset synchronizer alone, whose flops are never on a chain. The tiny
-# x1p and xp cells are left out as in the kit's flow, for pin access.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDFH* SDFL* ICGx* *x1p*_ASAP7* *xp*_ASAP7*}
+# x1p and xp cells are left out as in the kit's flow, for pin access. Clock gating is off, so
+# the only clock gates are the ICG cells that vpu_clock_gate instantiates, and they stay.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDFH* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Registers keep the names, values and polarity of the RTL, for the equivalence and rtl checks
 set_design_rules -same_polarity
