@@ -52,6 +52,12 @@ elif ! echo "building the bench in $build" || ! verilator --cc --exe --main --ti
   exit 1
 fi
 
+# The sign-off runner takes its runs from design.json, so say where the lists differ
+listed=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"].get("plusargs", [])))')
+if [[ "$listed" != "$(printf '%s\n' "${runs[@]}")" ]]; then
+  echo "note: the runs listed in design.json differ from these"
+fi
+
 name_of() {
   echo "$1" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/[^A-Za-z0-9_.,=+-]/_/g'
 }
