@@ -78,7 +78,7 @@ $(SYNTH_DIR)/$(1)/files.f: FORCE
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(design_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_DIR)/$(1)/files.f FORCE
+$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_DIR)/$(1)/files.f $$(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))) FORCE
 	$$(call write_stamp,$(design_$(1)) $$(call design_files,$(design_$(1))) flow/constraints/$(1).sdc tools/synth.tcl $$(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))),$$(call synth_command,$(1)) $$(shell $(GATESYN) --version))
 
 $(call synth_netlist,$(1)): $(SYNTH_DIR)/$(1)/inputs.sha256
@@ -108,7 +108,7 @@ early_options_vpu_top = $(if $(filter-out $(wildcard $(partition_views)),$(parti
 
 define early_rules
 .PHONY: early-$(1)
-early-$(1): $$(call early_input,$(1))
+early-$(1): $$(call early_input,$(1)) $$(if $$(early_options_$(1)),,$$(filter $(LAYOUT_DIR)/$(1)/%,$$(partition_views)) $$(if $$(filter vpu_top,$(1)),$$(partition_views)))
 	@mkdir -p $(EARLY_DIR)
 	@echo "early sign-off of $(1) on $$<"
 	@$(if $(early_options_$(1)),echo "early sign-off of $(1): the partitions' views are incomplete and left out")
