@@ -62,6 +62,7 @@ test:
 	if [ $${#units[@]} -eq 0 ]; then run unit false; fi; \
 	for script in "$${units[@]}"; do run $$(basename $$script .sh | sed 's/^run_/unit_/') bash $$script; done; \
 	run bench bash tests/bench/run.sh; \
+	for script in tests/bench/run_*.sh; do run $$(basename $$script .sh | sed 's/^run_/bench_/') bash $$script; done; \
 	[ -z "$$missed" ] || echo "missed:$$missed"; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
