@@ -126,12 +126,20 @@ $(CI_NETLIST_vpu_lane_group): $(LAYOUT_DIR)/vpu_lane_group/8_placed.odb
 .PHONY: check-floorplan place
 check-floorplan: $(PLACED_DEF_vpu_lane_group)
 	$(PYTHON) -m pytest -q tests/floorplan
-	@for level in $(LEVELS); do \
+	@failed=""; \
+	for level in $(LEVELS); do \
 	  if [ -f $(LAYOUT_DIR)/$$level/8_placed.def ]; then \
-	    $(PYTHON) scripts/check_floorplan.py --level $$level --def $(LAYOUT_DIR)/$$level/8_placed.def || exit 1; \
+	    $(PYTHON) scripts/check_floorplan.py --level $$level --def $(LAYOUT_DIR)/$$level/8_placed.def || failed="$$failed $$level"; \
 	  else \
 	    echo "check-floorplan: $$level is not placed, so not checked"; \
 	  fi; \
-	done
+	done; \
+	[ -z "$$failed" ] || { echo "check-floorplan: failed:$$failed"; exit 1; }
 
 place: $(foreach level,$(LEVELS),place-$(level))
+
+# The pin orders are committed; after a change of ports or outlines they are
+# written again with this
+.PHONY: pin-orders
+pin-orders:
+	$(PYTHON) flow/pins/generate.py
