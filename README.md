@@ -46,9 +46,10 @@ Synthesis of each level, the early sign-off and the equivalence check run as
 
 ## Targets and results
 
-Figures from unit testbenches and the first placed layouts are marked with
-their source. Nothing has been routed, and the top-level testbench has not run
-yet.
+Every figure names its source. The cycle counts come from RTL simulation
+(`tests/bench/run.sh` at commit 06ec744, all ten runs passing, and the unit
+benches), the scan chains from the first placed layouts. Nothing has been
+routed, so no timing, power or IR figure exists yet.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -58,10 +59,10 @@ yet.
 | Functional SRAM paths with collars | setup slack >= 45 ps | not yet measured | |
 | SLVT share | <= 32% of cells | not yet measured | |
 | Static IR drop | <= 0.5% per partition, <= 2.5% top | not yet measured | |
-| Forward NTT | <= 3,400 cycles | not yet measured (3,281 by the schedule) | |
-| Inverse NTT | <= 3,400 cycles | not yet measured (3,281 by the schedule) | |
-| Multiply-accumulate | 8 coefficients per cycle | not yet measured | |
-| March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,252 cycles, 8 active | `tests/unit/run_mbist.sh` (controller and collars) |
+| Forward NTT | <= 3,400 cycles | 3,281 cycles | `tests/bench/run.sh`, `+test=workload` |
+| Inverse NTT | <= 3,400 cycles | 3,281 cycles | `tests/bench/run.sh`, `+test=workload` |
+| Multiply-accumulate | 8 coefficients per cycle | 8.000 | `tests/bench/run.sh`, `+test=workload` |
+| March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,261 cycles from the start write to `cmd_idle` (10,252 in `BIST_CYCLES`), at most 8 active | `tests/bench/run.sh`, `+test=workload`; `tests/unit/run_mbist.sh` |
 | Scan chains, port to port | <= 700 flops per chain | 755 in the permute partition: missed; 399 lane group, 335 top | scan stitch of the first placed layouts |
 | Bank read to destination bank write | <= 22 cycles | 17 cycles | `tests/unit/run_permute.sh` |
 | Standard cells, whole unit | about 126,000 planned | about 124,000 before hold repair | synthesis of the three levels |
