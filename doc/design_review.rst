@@ -96,8 +96,10 @@ exist yet, the cell says "planned".
        undefined read data after a cycle without chip enable.
      - tests/unit/run_mbist.sh with the project's models in tb/models/: a clean
        run sets no flag, and a stuck bit in a limb bank, a twiddle bank or a
-       transpose macro sets exactly its own flag; tb/vpu_tb.sv test=bist_fault
-       with and without +sram_stuck on the whole unit
+       transpose macro sets exactly its own flag; on the whole unit,
+       tb/vpu_tb.sv test=workload runs March C- with no flag set, and test=ahb
+       and test=bist_fault (tests/bench/run.sh) each plant a stuck bit that
+       sets exactly its own flag
    * - DR-07
      - All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, so
        three columns all facing the lanes put columns 1 and 2 pin-first
@@ -217,8 +219,8 @@ exist yet, the cell says "planned".
      - minor
      - The reset forces the gate enable.
      - tb/vpu_tb.sv test=reset_traffic and test=reset_min run commands right
-       after a core reset, and test=xcheck checks that no control output is
-       unknown after reset
+       after a core reset; test=xcheck, the four-state run, checks that no
+       control output is unknown after reset
    * - DR-21
      - A BIST start over AHB-Lite during an operation takes the banks from
        it.
