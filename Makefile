@@ -106,10 +106,11 @@ early_input = $(if $(and $(filter $(1),$(PARTITIONS)),$(wildcard $(PLACED_DEF_$(
 VIEW_CORNERS = slow typical fast
 partition_views = $(foreach box,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(box)/$(box)_$(corner).lib))
 early_options_vpu_top = $(if $(filter-out $(wildcard $(partition_views)),$(partition_views)),-D views=$(EARLY_DIR)/no-views)
+early_views_vpu_top = $(if $(early_options_vpu_top),,$(partition_views))
 
 define early_rules
 .PHONY: early-$(1)
-early-$(1): $$(call early_input,$(1)) $$(if $$(early_options_$(1)),,$$(filter $(LAYOUT_DIR)/$(1)/%,$$(partition_views)) $$(if $$(filter vpu_top,$(1)),$$(partition_views)))
+early-$(1): $$(call early_input,$(1)) $$(early_views_$(1))
 	@mkdir -p $(EARLY_DIR)
 	@echo "early sign-off of $(1) on $$<"
 	@$(if $(early_options_$(1)),echo "early sign-off of $(1): the partitions' views are incomplete and left out")
