@@ -1,0 +1,5 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+ci-eedb007,eedb007,vpu_lane_group,synthesis (estimate),2,,,,,7162.3
+ci-eedb007,eedb007,vpu_permute,synthesis (estimate),15,,,,,9681.5
+ci-eedb007,eedb007,vpu_top,synthesis (estimate),10,,,,,642.7
+ci-eedb007,eedb007,vpu_lane_group,global placement and repair,10.3,0.0,,0,,7616
