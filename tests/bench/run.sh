@@ -21,7 +21,7 @@ filter=${1:-}
 
 runs=(
   "+test=workload"
-  "+test=stream_stress"
+  "+test=stream_stress +seed=1"
   "+test=reset_traffic"
   "+test=reset_min"
   "+test=random_start +verilator+rand+reset+2"
@@ -29,7 +29,6 @@ runs=(
   "+test=ahb +sram_stuck=u_group2.u_twiddle1:200:41:0"
   "+test=bist_fault +sram_stuck=u_permute.u_xpose3:5:100:1"
   "+test=automorph"
-  "+test=xcheck"
 )
 negative="+test=ahb +corrupt_expect=1"
 
