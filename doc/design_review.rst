@@ -287,11 +287,13 @@ exist yet, the cell says "planned".
      - tests/unit/run_ahb.sh (reset_control run: the registered resets follow
        rst_n by the specified edges, in and out of test mode);
        signoff/vpu_top.toml lists rst_n as a reset crossing whose only
-       asynchronous clear is u_reset.u_sync. Open: a probe simulation of
-       vpu_top with cmd_valid held high showed cmd_ready still high before the
-       edge at which the command queue is cleared (E3), so that command is
-       lost; tb/vpu_tb.sv checks the ports only from the fourth edge of a core
-       reset on and does not see it
+       asynchronous clear is u_reset.u_sync; tb/vpu_tb.sv checks in every run
+       that the ready ports are low from the cycle after E3 and limb_out_valid
+       and cmd_idle from the cycle after E4. Open: a probe simulation of
+       vpu_top at commit 06ec744, with cmd_valid held high, showed cmd_ready
+       still high before E3, the edge at which the command queue is cleared, so
+       that command is lost; the bench checks the late bound and does not see
+       it
    * - Automorphism domain
      - Applying the coefficient rule (i to g * i mod 8,192, negated above
        4,095) to a limb held in the NTT domain gives a wrong limb, because
