@@ -9,10 +9,10 @@ butterfly or one multiply-accumulate per cycle. The unit is built in ASAP7 for
 a core clock of 1.125 GHz (889 ps). The chip carries 64 copies, so every square
 micron and every milliwatt of test power counts 64 times.
 
-What the unit shows at its ports and registers is specified in
-`Interface <interface.rst>`__, and the cycle-by-cycle schedule of each operation in
-`Schedule <schedule.rst>`__. This chapter explains how the unit is built and why, and
-derives its main sizes and margins.
+What the unit shows at its ports and registers is specified in `Interface
+<interface.rst>`__, and the cycle-by-cycle schedule of each operation in
+`Schedule <schedule.rst>`__. This chapter explains how the unit is built and
+why, and derives its main sizes and margins.
 
 Levels
 ------
@@ -183,8 +183,8 @@ in the transform's data order.
 The split layout serves the NTT's inner stages and the coefficient domain. The
 pair layout serves the NTT domain, where pointwise operations stream the limb
 in position order, because its bank alternates with every stream beat across
-the whole limb. `Schedule <schedule.rst>`__ gives, for every operation, which layout each
-step reads and writes and in which cycle.
+the whole limb. `Schedule <schedule.rst>`__ gives, for every operation, which
+layout each step reads and writes and in which cycle.
 
 The twiddle table has 4,096 entries, T[j] = psi^bitrev(j) in Montgomery form,
 where psi is a primitive 8,192nd root of unity modulo q. One table serves both
@@ -202,11 +202,12 @@ registers in every group.
 Operations and throughput
 -------------------------
 
-Commands arrive as 64-bit decoded operations on the command port and run in
-the order received. `Interface <interface.rst>`__ gives the format. The set is prime
-selection, twiddle loading (once per prime), limb load and store in either
-domain, forward and inverse NTT, pointwise multiply, multiply-accumulate, add
-and subtract, and automorphism by an odd Galois element.
+Commands arrive as 64-bit decoded operations on the command port and run in the
+order received. `Interface <interface.rst>`__ gives the format. The set is
+prime selection, twiddle loading (once per prime), limb load and store in
+either domain, forward and inverse NTT, pointwise multiply,
+multiply-accumulate, add and subtract, and automorphism by an odd Galois
+element.
 
 NTT
 ~~~
@@ -223,11 +224,11 @@ forms of the survey's section 4.1, NTT/INTT-Based Polynomial Multipliers.
 
 Each stage issues 2,048 / 8 = 256 cycles of butterflies. In the forward
 transform group g takes the butterflies with k mod 4 = g, lane 0 taking k and
-lane 1 taking k + 1024 (1024 + (k xor 4) in the last stage), and groups 2 and 3 walk their sequence half a stage
-ahead of groups 0 and 1. The inverse takes k mod 4 = 3 - g, and groups 1 and 3
-walk theirs one cycle ahead. Both offsets are rotations of the order within a
-stage, not delays, and they make the two source groups that feed one
-destination group write different banks in every cycle.
+lane 1 taking k + 1024 (1024 + (k xor 4) in the last stage), and groups 2 and 3
+walk their sequence half a stage ahead of groups 0 and 1. The inverse takes k
+mod 4 = 3 - g, and groups 1 and 3 walk theirs one cycle ahead. Both offsets are
+rotations of the order within a stage, not delays, and they make the two source
+groups that feed one destination group write different banks in every cycle.
 
 The next stage reads the pair that this stage writes, and every bank of that
 pair is written in each of the 256 cycles of the stage's write window, so the
@@ -448,8 +449,8 @@ that fills the whole word. Each collar compares its read register one cycle
 after a BIST read and sets its own sticky fail flag on a mismatch.
 ``bist_clear`` clears the flags at the start of a run.
 
-The 28 flags, a done bit and a busy bit are readable over AHB-Lite
-(`Interface <interface.rst>`__, section Register map, which also gives the flag numbering).
+The 28 flags, a done bit and a busy bit are readable over AHB-Lite (`Interface
+<interface.rst>`__, section Register map, which also gives the flag numbering).
 The map of flags to instance paths and BIST groups is the hand-off file
 ``handoff/bist_groups.csv``. A BIST start is accepted only while ``cmd_idle``
 is high, and commands wait while BIST runs, so BIST never takes the banks from
@@ -666,21 +667,21 @@ acknowledge has gone. A shorter reset could complete the new access on the old
 acknowledge, with the old read data.
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns). What the core
-reset must clear needs far less. Every control flop in the core, the valid
-bits of the sequencer's issue line and of its ``seq_*`` registers and the
+reset must clear needs far less. Every control flop in the core, the valid bits
+of the sequencer's issue line and of its ``seq_*`` registers and the
 partitions' input registers included, has its own synchronous reset and is
-cleared at the first edge at which it sees the reset, and a clock gate passes that edge because the
-reset forces its enable. The data pipelines and the fields behind a valid bit
-have no reset and need none, because nothing acts on their contents without a
-valid bit. The longest need
-is the crossing. The fabric must see the core's reset state, or an access that
-the reset aborted waits for an acknowledge that never comes while the core
-waits for the request to fall. The state is low from E3 until R5, the reset's
-length plus two cycles, and a two-flop synchronizer in ``hclk`` catches it for
-sure only if it lasts two ``hclk`` periods (4 ns, five ``clk`` cycles), so the
-crossing needs three cycles of ``rst_n``. The specified 16 cycles leave a wide
-margin over that, which keeps the minimum independent of the phase of
-``hclk`` and of how the synchronizer resolves.
+cleared at the first edge at which it sees the reset, and a clock gate passes
+that edge because the reset forces its enable. The data pipelines and the
+fields behind a valid bit have no reset and need none, because nothing acts on
+their contents without a valid bit. The longest need is the crossing. The
+fabric must see the core's reset state, or an access that the reset aborted
+waits for an acknowledge that never comes while the core waits for the request
+to fall. The state is low from E3 until R5, the reset's length plus two cycles,
+and a two-flop synchronizer in ``hclk`` catches it for sure only if it lasts
+two ``hclk`` periods (4 ns, five ``clk`` cycles), so the crossing needs three
+cycles of ``rst_n``. The specified 16 cycles leave a wide margin over that,
+which keeps the minimum independent of the phase of ``hclk`` and of how the
+synchronizer resolves.
 
 Both resets together, or overlapping in any way, leave the unit as a core reset
 and a fabric reset each alone would.
@@ -866,10 +867,10 @@ Channels between partitions are at most 10 um wide. The vertical channels
 beside the permute partition are too narrow for tapped rows, so they are kept
 out of placement and carry wires only. The control and clock for ``u_group2``
 and ``u_group3`` are buffered in the strip or in the horizontal channel between
-the lane groups, which keeps its rows. About 512 bits cross between the lane groups
-and the permute partition in each direction, and about 400 strip nets reach
-each side of the permute partition. Both counts are checked at the first global
-route of the top.
+the lane groups, which keeps its rows. About 512 bits cross between the lane
+groups and the permute partition in each direction, and about 400 strip nets
+reach each side of the permute partition. Both counts are checked at the first
+global route of the top.
 
 Pins
 ~~~~
@@ -904,10 +905,10 @@ Layers and power
 Partitions route signals on M1 to M6 and have their supply pins on M6, with M1
 and M2 rails and M5 and M6 straps. The top routes on M1 to M7 in its own area
 and only on M7 over the partitions. M8 and M9 carry the top's power mesh, fed
-from the bump map in `Integration notes <integration.rst>`__. M6 and M8 both run horizontally, so
-the top puts VDD and VSS straps on M7 over every partition to join them. These
-straps take about 12% of the M7 tracks over the partitions, which is counted
-in the M7 track budget.
+from the bump map in `Integration notes <integration.rst>`__. M6 and M8 both
+run horizontally, so the top puts VDD and VSS straps on M7 over every partition
+to join them. These straps take about 12% of the M7 tracks over the partitions,
+which is counted in the M7 track budget.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 0.5% inside each partition and 2.5% in the top, that is 3.5
