@@ -534,17 +534,16 @@ after global placement, one clock domain and clock edge at a time.
      - 8
      - 755, over the limit
    * - ``vpu_top`` own, ``clk``
-     - 1,339
+     - 1,342
      - 4
-     - 335
+     - 336
    * - ``vpu_top`` own, ``hclk``
      - 51
      - 1
      - 51
 
-The figures are the scan stitch reports of the first placed layouts of the
-three levels (``scan_chains.txt`` of the placed stage, with the RTL of the
-automorphism datapath in place).
+The figures are what ``scripts/check_floorplan.py`` traced through the chains
+of the placed layouts of the current synthesis.
 
 The permute partition exceeds 4,800 flops, so its chain count must rise before
 the ports are frozen at RTL freeze: ceil(6,039 / 600) = 11 chains, and at
@@ -815,29 +814,34 @@ library, which is why the outlines wait for the measured areas.
    * - Figure
      - Lane group
      - Permute partition
-   * - cells, first synthesis
-     - 21,133
-     - 20,188
-   * - flops, first synthesis
-     - 3,058
-     - 5,786
+   * - cells and flops, first synthesis
+     - 21,133 and 3,058
+     - 20,188 and 5,786
+   * - cells and flops, current synthesis
+     - 22,737 and 3,192
+     - 28,891 and 6,039
    * - cell area, flops counted as scan flops
-     - 2,884 + 223 = 3,107 um2
-     - 3,015 + 422 = 3,437 um2
+     - 3,035 + 233 = 3,267 um2
+     - 4,178 + 440 = 4,618 um2
    * - average cell area
-     - 0.136 um2
-     - 0.149 um2
+     - 0.133 um2
+     - 0.145 um2
    * - outline (die)
-     - 128.304 x 107.460 um
-     - 89.424 x 224.100 um
+     - 127.872 x 110.160 um
+     - 98.928 x 228.960 um
+   * - utilization at placement (floorplan check)
+     - 54.6%
+     - 48.1%
 
-The top comes out at 365.904 x 245.160 um (3:2 within 0.5%), with vertical
-channels of 9.504 um and a horizontal channel of 9.180 um. The synthesis
+The top comes out at 374.544 x 250.020 um (3:2 within 0.2%), with vertical
+channels of 9.504 um and a horizontal channel of 8.640 um. The synthesis
 figures are those recorded in ``flow/floorplan/outlines.tcl``, and the outlines
-are what that script computes from them. The permute partition has grown since
-the automorphism datapath was added (28,987 cells at its synthesis), so its
-outline is sized again from the synthesis at RTL freeze. Its first placement
-(8_placed report) still showed 48% utilization.
+are what that script computes from them. The permute partition grew by 43%
+between the two syntheses, most of it the automorphism datapath, which is why
+the outlines were sized again. They are sized once more from the synthesis at
+RTL freeze. The utilization at placement is what ``scripts/check_floorplan.py``
+reported on the placed layouts of the current synthesis, with taps and repair
+buffers included.
 
 A lane group must be at least two macros tall (84 um plus halos) and wide
 enough for the macro columns and the lanes. If the solution breaks either
