@@ -76,7 +76,7 @@ Placement of the unit
 
 The unit is a 3:2 rectangle with its long edge north. Its outline is sized
 from the synthesis and fixed at RTL freeze (see the specification, section
-Floorplan). From the first synthesis it is 365.904 x 245.160 um.
+Floorplan). From the current synthesis it is 374.544 x 250.020 um.
 
 * Place the unit in orientation R0, with the north edge abutting the
   scratchpad's pin edge. A mirrored copy (MY) is allowed only where the
@@ -199,7 +199,7 @@ checked again.
   net that runs under it. The top's M9 straps are placed on these columns
   (``bump_first`` and ``bump_pitch`` in ``flow/floorplan/vpu_top.tcl``).
 
-For an outline of 365.904 x 245.160 um this gives nine columns of six
+For an outline of 374.544 x 250.020 um this gives nine columns of six
 bumps, 30 for VDD and 24 for VSS.
 Each 256x64 macro counts 2.0 mW and each 256x128 macro 3.5 mW at 1.125 GHz in
 the IR analysis, 62 mW for the 28 macros of one unit.

@@ -64,6 +64,6 @@ IR figure exists yet.
 | Inverse NTT | <= 3,400 cycles | 3,281 cycles | `tests/bench/run.sh`, `+test=workload` |
 | Multiply-accumulate | 8 coefficients per cycle | 8.000 | `tests/bench/run.sh`, `+test=workload` |
 | March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,261 cycles from the start write to `cmd_idle` (10,252 in `BIST_CYCLES`), at most 8 active | `tests/bench/run.sh`, `+test=workload`; `tests/unit/run_mbist.sh` |
-| Scan chains, port to port | <= 700 flops per chain | 755 in the permute partition: missed; 399 lane group, 335 top | scan stitch of the first placed layouts |
+| Scan chains, port to port | <= 700 flops per chain | 755 in the permute partition: missed; 399 lane group, 336 top | `scripts/check_floorplan.py` on the placed levels |
 | Bank read to destination bank write | <= 22 cycles | 17 cycles | `tests/unit/run_permute.sh` |
 | Standard cells, whole unit | about 126,000 planned | about 124,000 before hold repair | synthesis of the three levels |
