@@ -49,8 +49,8 @@ Synthesis of each level, the early sign-off and the equivalence check run as
 Every figure names its source. The cycle counts come from RTL simulation
 (`tests/bench/run.sh` at commit 06ec744, whose nine runs and
 corrupted-expectation check all passed, and the unit benches), the scan chains
-from the first placed layouts. Nothing has been routed, so no timing, power or
-IR figure exists yet.
+from the floorplan check of the placed levels. Nothing has been routed, so no
+timing, power or IR figure exists yet.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
