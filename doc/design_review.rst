@@ -108,10 +108,11 @@ exist yet, the cell says "planned".
      - Columns 1 and 2 face each other across a tapped collar channel of at
        least 14 um, columns 2 and 3 stand back to back, and column 3 faces
        the lanes.
-     - scripts/check_floorplan.py checks each macro's orientation and the room
-       in front of its pins (tests/floorplan/test_check_floorplan.py shows it
-       failing on planted faults); its run on the placed lane group and a
-       global route without pin-access errors are planned
+     - scripts/check_floorplan.py (make check-floorplan, run in CI on the
+       placed lane group) checks each macro's orientation and the room in front
+       of its pins, and tests/floorplan/test_check_floorplan.py shows it
+       failing on planted faults; a detailed route of the lane group without
+       pin-access errors is planned
    * - DR-08
      - Between partitions, clock-to-output of 28 to 43 ps against 8 ps
        uncertainty, 5 ps of hold and 12 to 15 ps of OCV on two trees leaves 0
@@ -132,7 +133,8 @@ exist yet, the cell says "planned".
      - All three outlines are sized together from the average cell area of
        the first synthesis.
      - scripts/check_floorplan.py checks the starting utilization of both
-       partitions; its run on the first placed partitions is planned
+       partitions (54.6% and 48.1% on the placed layouts of the current
+       synthesis)
    * - DR-10
      - The partitions' supply pins on M6 and the top's mesh on M8 and M9
        meet only through M7, which carried signals only; and a split of the
@@ -252,7 +254,8 @@ exist yet, the cell says "planned".
      - Channels carry wires only; control for ``u_group2`` and ``u_group3``
        is buffered in the strip or the horizontal channel.
      - scripts/check_floorplan.py checks the keep-outs and the top's channel
-       widths; its run on the placed top is planned
+       widths on the placed top; the top's placement keeps the rows out of the
+       channels beside the permute partition
    * - DR-25
      - About 400 strip nets reach each side of the permute partition.
      - minor
