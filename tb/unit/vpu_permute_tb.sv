@@ -25,8 +25,17 @@ module vpu_permute_tb;
   logic [8:0] wr_index;
   logic wr_pair;
   logic [3:0] net_op;
+  logic net_phase;
   logic [3:0] net_stage;
   logic [8:0] net_index;
+  logic xw_valid;
+  logic [3:0] xw_op;
+  logic [8:0] xw_index;
+  logic xr_valid;
+  logic [3:0] xr_op;
+  logic [8:0] xr_index;
+  logic [12:0] galois;
+  logic domain;
 
   logic [127:0] group_out [4];
   logic [127:0] group_in [4];
@@ -78,18 +87,18 @@ module vpu_permute_tb;
     .scan_in(8'd0),
     .scan_out(unused_scan[4]),
     .seq_prime_k(prime_k),
-    .seq_galois(13'd1),
-    .seq_domain(1'b0),
+    .seq_galois(galois),
+    .seq_domain(domain),
     .seq_net_op(net_op),
-    .seq_net_phase(1'b0),
+    .seq_net_phase(net_phase),
     .seq_net_stage(net_stage),
     .seq_net_index(net_index),
-    .seq_xw_valid(1'b0),
-    .seq_xw_op(4'd0),
-    .seq_xw_index(9'd0),
-    .seq_xr_valid(1'b0),
-    .seq_xr_op(4'd0),
-    .seq_xr_index(9'd0),
+    .seq_xw_valid(xw_valid),
+    .seq_xw_op(xw_op),
+    .seq_xw_index(xw_index),
+    .seq_xr_valid(xr_valid),
+    .seq_xr_op(xr_op),
+    .seq_xr_index(xr_index),
     .seq_drain_start(1'b0),
     .seq_drain_busy(drain_busy),
     .g0_in_data(group_out[0]),
@@ -311,6 +320,7 @@ module vpu_permute_tb;
   typedef struct packed {
     logic valid;
     logic [3:0] op;
+    logic phase;
     logic [3:0] stage;
     logic [8:0] index;
     logic read_pair;
@@ -328,20 +338,78 @@ module vpu_permute_tb;
       line[t] <= line[t - 1];
   end
 
+  // An NTT stage reads at TAP_READ, routes at TAP_NET_GROUPS and writes at
+  // TAP_WRITE_SHUFFLE. The automorphism's pass 1 reads the banks and writes
+  // the transpose buffer; its pass 2 reads the buffer and writes the banks.
   always_comb begin
-    rd_valid = line[TAP_READ].valid;
-    rd_op = line[TAP_READ].op;
-    rd_stage = line[TAP_READ].stage;
-    rd_index = line[TAP_READ].index;
-    rd_pair = line[TAP_READ].read_pair;
-    net_op = line[TAP_NET_GROUPS].op;
-    net_stage = line[TAP_NET_GROUPS].stage;
-    net_index = line[TAP_NET_GROUPS].index;
-    wr_valid = line[TAP_WRITE_SHUFFLE].valid;
-    wr_op = line[TAP_WRITE_SHUFFLE].op;
-    wr_stage = line[TAP_WRITE_SHUFFLE].stage;
-    wr_index = line[TAP_WRITE_SHUFFLE].index;
-    wr_pair = line[TAP_WRITE_SHUFFLE].write_pair;
+    record_t r;
+    rd_valid = 1'b0;
+    rd_op = '0;
+    rd_stage = '0;
+    rd_index = '0;
+    rd_pair = 1'b0;
+    net_op = '0;
+    net_phase = 1'b0;
+    net_stage = '0;
+    net_index = '0;
+    wr_valid = 1'b0;
+    wr_op = '0;
+    wr_stage = '0;
+    wr_index = '0;
+    wr_pair = 1'b0;
+    xw_valid = 1'b0;
+    xw_op = '0;
+    xw_index = '0;
+    xr_valid = 1'b0;
+    xr_op = '0;
+    xr_index = '0;
+    r = line[TAP_READ];
+    if (r.valid && !r.phase) begin
+      rd_valid = 1'b1;
+      rd_op = r.op;
+      rd_stage = r.stage;
+      rd_index = r.index;
+      rd_pair = r.read_pair;
+    end
+    r = line[TAP_NET_GROUPS];
+    if (r.valid && !r.phase) begin
+      net_op = r.op;
+      net_stage = r.stage;
+      net_index = r.index;
+    end
+    r = line[TAP_NET_XPOSE];
+    if (r.valid && r.phase) begin
+      net_op = r.op;
+      net_phase = 1'b1;
+      net_index = r.index;
+    end
+    r = line[TAP_WRITE_SHUFFLE];
+    if (r.valid && r.op != OP_AUTOMORPH) begin
+      wr_valid = 1'b1;
+      wr_op = r.op;
+      wr_stage = r.stage;
+      wr_index = r.index;
+      wr_pair = r.write_pair;
+    end
+    r = line[TAP_WRITE_DRAIN];
+    if (r.valid && r.phase) begin
+      wr_valid = 1'b1;
+      wr_op = r.op;
+      wr_index = r.index;
+      wr_pair = r.write_pair;
+    end
+    r = line[TAP_XPOSE_WRITE];
+    if (r.valid && r.op == OP_AUTOMORPH && !r.phase) begin
+      xw_valid = 1'b1;
+      xw_op = r.op;
+      xw_index = r.index;
+    end
+    r = line[TAP_XPOSE_READ];
+    if (r.valid && r.phase) begin
+      xr_valid = 1'b1;
+      xr_op = r.op;
+      xr_index = r.index;
+    end
   end
 
   // First read and first write sampled by any bank macro
@@ -387,7 +455,7 @@ module vpu_permute_tb;
     first_write = -1;
     @(negedge clk);
     for (int c = 0; c < 256; c++) begin
-      issue = '{1'b1, op, 4'(stage), 9'(c), source, ~source};
+      issue = '{1'b1, op, 1'b0, 4'(stage), 9'(c), source, ~source};
       @(negedge clk);
     end
     issue = '0;
@@ -411,6 +479,45 @@ module vpu_permute_tb;
       failures++;
   endtask
 
+  function automatic int bitrev12(int x);
+    int y = 0;
+    for (int i = 0; i < 12; i++)
+      y = (y << 1) | ((x >> i) & 1);
+    return y;
+  endfunction
+
+  // X -> X^g: coefficient i to g * i mod 4096, negated past 4096; in the NTT
+  // domain position p takes p' with 2 bitrev(p') + 1 = g (2 bitrev(p) + 1)
+  task automatic automorph_reference(int g, bit ntt_domain);
+    int j;
+    int e;
+    for (int i = 0; i < 4096; i++) begin
+      if (ntt_domain) begin
+        e = (g * (2 * bitrev12(i) + 1)) % 8192;
+        expect_limb[i] = limb[bitrev12((e - 1) / 2)];
+      end else begin
+        j = (g * i) % 8192;
+        expect_limb[j % 4096] = (j >= 4096 && limb[i] != 0) ? q - limb[i] : limb[i];
+      end
+    end
+  endtask
+
+  task automatic run_automorph(int pair);
+    @(negedge clk);
+    for (int c = 0; c < 256; c++) begin
+      issue = '{1'b1, OP_AUTOMORPH, 1'b0, 4'd0, 9'(c), 1'(pair), 1'(pair)};
+      @(negedge clk);
+    end
+    issue = '0;
+    repeat (TAP_XPOSE_WRITE - TAP_XPOSE_READ) @(negedge clk);
+    for (int c = 0; c < 256; c++) begin
+      issue = '{1'b1, OP_AUTOMORPH, 1'b1, 4'd0, 9'(c), 1'(pair), 1'(pair)};
+      @(negedge clk);
+    end
+    issue = '0;
+    repeat (TAP_LAST + 8) @(negedge clk);
+  endtask
+
   task automatic random_limb();
     for (int p = 0; p < 4096; p++)
       limb[p] = $urandom_range(q - 1, 0);
@@ -418,6 +525,7 @@ module vpu_permute_tb;
 
   int wrong_latency;
   bit corrupt;
+  int galois_elements [4] = '{5, 8191, 4097, 77};
 
   // T[1] to T[3] in every group's stage 0 and 1 registers
   task automatic registers_store();
@@ -434,6 +542,8 @@ module vpu_permute_tb;
       wrong_latency = 0;
     corrupt = $test$plusargs("corrupt_check");
     issue = '0;
+    galois = 13'd1;
+    domain = 1'b0;
     prime_k = 16'hFFF0;
     q = 32'hFFF00001;
     for (int j = 0; j < 4096; j++)
@@ -459,6 +569,27 @@ module vpu_permute_tb;
       inverse_reference(r);
       run_stage(OP_INTT, r, 0);
       check_stage($sformatf("inverse stage %0d", r), 1 - (r % 2), (r == 11) ? 0 : 1);
+    end
+
+    // Automorphisms in both domains, in place in one pair
+    foreach (galois_elements[n]) begin
+      for (int d = 0; d < 2; d++) begin
+        int errors;
+        string name;
+        galois = 13'(galois_elements[n]);
+        domain = 1'(d);
+        random_limb();
+        limb_store(n % 2, d ? 2 : 0);
+        automorph_reference(galois_elements[n], 1'(d));
+        run_automorph(n % 2);
+        errors = limb_check(n % 2, d ? 2 : 0);
+        name = "coefficient";
+        if (d == 1)
+          name = "NTT";
+        $display("automorphism g = %0d, %s domain: %0d words wrong", galois_elements[n], name, errors);
+        if (errors != 0)
+          failures++;
+      end
     end
 
     $display("shuffle latency %0d cycles, limit %0d", worst, LIMIT);
