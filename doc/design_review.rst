@@ -307,5 +307,7 @@ exist yet, the cell says "planned".
        <schedule.rst>`__).
      - tests/model/test_vpu_model.py: test_automorphism_commutes_with_the_ntt
        and test_automorphism_matches_the_index_maps; model/enumerate.py checks
-       both maps for all 4,096 odd g; tb/vpu_tb.sv test=automorph and the cases
-       automorph_coef_fff00001 and automorph_ntt_ffdf0001
+       both maps for all 4,096 odd g; tests/unit/run_permute.sh runs the
+       automorphism in both domains against a reference of its definition;
+       tb/vpu_tb.sv test=automorph and the cases automorph_coef_fff00001 and
+       automorph_ntt_ffdf0001
