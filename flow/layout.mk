@@ -18,6 +18,7 @@ layout_corner_libs = $(foreach vt,$(LAYOUT_VT), \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner_tag_$(1))_nldm_220123.lib)
 LAYOUT_LIBS = $(call layout_corner_libs,slow)
 LAYOUT_SC_LEFS = $(foreach vt,$(LAYOUT_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call layout_vt_tag,$(vt))_1x_220121a.lef)
+LAYOUT_GDS = $(foreach vt,$(LAYOUT_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(call layout_vt_tag,$(vt))_220121a.gds)
 
 # Cells that repair may not choose: flops without a scan twin or on the
 # falling edge, latches, and the smallest cells, whose pins are hard to reach
@@ -26,8 +27,8 @@ LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* *xp
 SIGNOFF_MODES = func mbist shift
 
 STAGE_PAIRS = 1_floorplan:2_scan_swap 2_scan_swap:3_macros 3_macros:4_pins 4_pins:5_power \
-  5_power:6_global_place 6_global_place:7_scan_stitch 7_scan_stitch:8_placed
-stage_script_1_floorplan = floorplan
+  5_power:6_global_place 6_global_place:7_scan_stitch 7_scan_stitch:8_placed \
+  8_placed:9_cts 9_cts:10_global_route 10_global_route:11_detail_route 11_detail_route:12_eco 12_eco:final
 stage_script_2_scan_swap = scan_swap
 stage_script_3_macros = macros
 stage_script_4_pins = pins
@@ -35,26 +36,39 @@ stage_script_5_power = power
 stage_script_6_global_place = global_place
 stage_script_7_scan_stitch = scan_stitch
 stage_script_8_placed = repair
+stage_script_9_cts = cts
+stage_script_10_global_route = global_route
+stage_script_11_detail_route = detail_route
+stage_script_12_eco = eco
+stage_script_final = finish
 
 # Partitions enter the top as hard macros, by their abstracts and timing views
-VIEW_LEF_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/vpu_lane_group.lef
-VIEW_LEF_vpu_permute = $(LAYOUT_DIR)/vpu_permute/vpu_permute.lef
-VIEW_LIB_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/vpu_lane_group_slow.lib
-VIEW_LIB_vpu_permute = $(LAYOUT_DIR)/vpu_permute/vpu_permute_slow.lib
+view_lef = $(LAYOUT_DIR)/$(1)/$(1).lef
+view_lib = $(LAYOUT_DIR)/$(1)/$(1)_$(2).lib
+VIEW_LEF_vpu_lane_group = $(call view_lef,vpu_lane_group)
+VIEW_LEF_vpu_permute = $(call view_lef,vpu_permute)
+VIEW_LIB_vpu_lane_group = $(call view_lib,vpu_lane_group,slow)
+VIEW_LIB_vpu_permute = $(call view_lib,vpu_permute,slow)
 VIEW_CORNERS = slow typical fast
 layout_macro_lefs = $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)))
-layout_macro_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))
+layout_macro_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) \
+  $(foreach box,$(boxes_$(1)),$(call view_lib,$(box),$(or $(2),slow)))
+layout_views = $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)) $(call view_lib,$(box),slow) $(call view_lib,$(box),fast))
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(call synth_netlist,$(1)) \
   SDC_FILE=flow/constraints/$(1).sdc PLATFORM_DIR=$(ASAP7) FLOORPLAN_DIR=flow/floorplan \
   TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef SC_LEFS="$(LAYOUT_SC_LEFS)" \
   MACRO_LEFS="$(strip $(call layout_macro_lefs,$(1)))" \
   LIB_FILES="$(strip $(LAYOUT_LIBS) $(call layout_macro_libs,$(1)))" \
+  FAST_LIB_FILES="$(strip $(call layout_corner_libs,fast) $(call layout_macro_libs,$(1),fast))" \
   PLACE_SITE=asap7sc7p5t MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl TAP_CELL=TAPCELL_ASAP7_75t_R \
   DONT_USE="$(LAYOUT_DONT_USE)" LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
 
+# What a stage reads besides the database before it. A stage is redone when
+# the content of these, of that database or of its command line changes,
+# which a stamp beside the database keeps (write_stamp).
 layout_inputs = flow/scripts/load.tcl flow/floorplan/outlines.tcl flow/floorplan/$(1).tcl \
-  flow/constraints/$(1).sdc flow/layout.mk tools/layout_tools.mk
+  flow/constraints/$(1).sdc flow/pins/$(1).pins $(LAYOUT_HOOKS) $(call layout_views,$(1))
 
 # One stage: $(call layout_run,LEVEL,SCRIPT,LOG[,RUN[,SETTINGS]])
 layout_run = echo "layout $(1): $(2)"; start=$$SECONDS; \
@@ -64,17 +78,31 @@ layout_run = echo "layout $(1): $(2)"; start=$$SECONDS; \
 
 define layout_rules
 PLACED_DEF_$(1) = $(LAYOUT_DIR)/$(1)/8_placed.def
+FINAL_$(1) = $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.gds
 
-$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(call synth_netlist,$(1)) flow/scripts/floorplan.tcl $(call layout_inputs,$(1)) \
-    $(foreach box,$(boxes_$(1)),$(VIEW_LEF_$(box)) $(VIEW_LIB_$(box)))
-	@mkdir -p $$(@D)
+$(LAYOUT_DIR)/$(1)/1_floorplan.inputs: $(call synth_netlist,$(1)) $(call layout_views,$(1)) FORCE
+	$$(call write_stamp,$(call synth_netlist,$(1)) flow/scripts/floorplan.tcl $(call layout_inputs,$(1)),$$(call layout_env,$(1)) $(PNR_RUN))
+
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.inputs
 	@$$(call layout_run,$(1),floorplan,1_floorplan)
 
-$(LAYOUT_DIR)/$(1)/4_pins.odb: flow/pins/$(1).pins
 $(LAYOUT_DIR)/$(1)/8_placed.def: $(LAYOUT_DIR)/$(1)/8_placed.odb
+$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v: $(LAYOUT_DIR)/$(1)/final.odb
 
-.PHONY: place-$(1) layout-report-$(1) layout-check-$(1) layout-picture-$(1) check-floorplan-$(1)
+# The GDS: the routed DEF with the cells' own layouts, and the partitions'
+# GDS at the top
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.def flow/scripts/gds.py \
+    $(foreach box,$(boxes_$(1)),$(LAYOUT_DIR)/$(box)/final.gds)
+	@echo "layout $(1): gds"
+	@$(PYTHON) flow/scripts/gds.py --def $$< --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LAYOUT_SC_LEFS) $(call layout_macro_lefs,$(1)) \
+	  --gds $(foreach box,$(boxes_$(1)),$(LAYOUT_DIR)/$(box)/final.gds) $(LAYOUT_GDS) --allow-empty 'fakeram_.*' \
+	  --out $$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
+
+.PHONY: place-$(1) route-$(1) layout-$(1) layout-report-$(1) layout-check-$(1) layout-picture-$(1) check-floorplan-$(1)
 place-$(1): layout-check-$(1)
+route-$(1): $(LAYOUT_DIR)/$(1)/11_detail_route.odb
+layout-$(1): $(LAYOUT_DIR)/$(1)/final.gds
 
 # Placed timing in the flow's constraints and in each sign-off mode, area,
 # threshold voltages, the scan_en tree and a trial global route
@@ -97,7 +125,10 @@ check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/8_placed.def
 endef
 
 define stage_rule
-$(LAYOUT_DIR)/$(1)/$(3).odb: $(LAYOUT_DIR)/$(1)/$(2).odb flow/scripts/$(stage_script_$(3)).tcl $(call layout_inputs,$(1))
+$(LAYOUT_DIR)/$(1)/$(3).inputs: $(LAYOUT_DIR)/$(1)/$(2).odb FORCE
+	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/$(2).odb flow/scripts/$(stage_script_$(3)).tcl $(call layout_inputs,$(1)),$$(call layout_env,$(1)) $(PNR_RUN))
+
+$(LAYOUT_DIR)/$(1)/$(3).odb: $(LAYOUT_DIR)/$(1)/$(3).inputs
 	@$$(call layout_run,$(1),$(stage_script_$(3)),$(3))
 endef
 
@@ -105,13 +136,13 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS), \
   $(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# Abstract and timing views of a placed partition, for the top. Each corner's
+# Abstract and timing views of a routed partition, for the top. Each corner's
 # view is written in a session of its own, since a session with several
 # corners gives every view the slow corner's clock-to-output. The SRAMs have
 # a typical view only, which serves all three.
 define view_rules
-$(VIEW_LEF_$(1)) $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib) &: \
-    $(LAYOUT_DIR)/$(1)/8_placed.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
+$(VIEW_LEF_$(1)) $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(corner))) &: \
+    $(LAYOUT_DIR)/$(1)/final.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
 	@$$(foreach corner,$(VIEW_CORNERS),$$(call layout_run,$(1),views,views_$$(corner),, \
 	  TIMING_VIEW=1 VIEW_CORNER=$$(corner) LIB_FILES="$$(strip $$(call layout_corner_libs,$$(corner)) $$(call layout_macro_libs,$(1)))");)
 endef
@@ -123,7 +154,7 @@ $(CI_NETLIST_vpu_lane_group): $(LAYOUT_DIR)/vpu_lane_group/8_placed.odb
 
 # The floorplan check: its own test, then each level that has been placed;
 # the lane group must be
-.PHONY: check-floorplan place
+.PHONY: check-floorplan place layout
 check-floorplan: $(PLACED_DEF_vpu_lane_group)
 	$(PYTHON) -m pytest -q tests/floorplan
 	@failed=""; \
@@ -137,6 +168,7 @@ check-floorplan: $(PLACED_DEF_vpu_lane_group)
 	[ -z "$$failed" ] || { echo "check-floorplan: failed:$$failed"; exit 1; }
 
 place: $(foreach level,$(LEVELS),place-$(level))
+layout: $(foreach level,$(LEVELS),layout-$(level))
 
 # The pin orders are committed; after a change of ports or outlines they are
 # written again with this

@@ -35,15 +35,21 @@ set core_h [expr {[lindex $die_size 1] - 2 * $margin_y}]
 set column_x [list $margin_x \
                    [expr {$margin_x + $sram_w + $collar_channel}] \
                    [expr {$margin_x + 2 * $sram_w + $collar_channel}]]
-set column_y [expr {$margin_y + 0.27 * round(($core_h - 2 * $sram_h) / 2 / 0.27)}]
+# The two macros of a column stand two M4 tracks apart, which keeps the
+# upper one's pins on the tracks. Abutted, the wire from its lowest pin
+# (rd_out[0], 0.048 um above its edge) comes within the 0.072 um that M4
+# keeps from the lower macro's obstruction.
+set stack_gap 0.096
+set column_y [expr {$margin_y + 0.27 * round(($core_h - 2 * $sram_h - $stack_gap) / 2 / 0.27)}]
+set upper_y [expr {$column_y + $sram_h + $stack_gap}]
 
 set macro_places [list \
-  u_bank0    [list [lindex $column_x 0] [expr {$column_y + $sram_h}] MY] \
-  u_bank1    [list [lindex $column_x 0] $column_y                    MY] \
-  u_bank2    [list [lindex $column_x 1] [expr {$column_y + $sram_h}] R0] \
-  u_bank3    [list [lindex $column_x 1] $column_y                    R0] \
-  u_twiddle0 [list [lindex $column_x 2] [expr {$column_y + $sram_h}] MY] \
-  u_twiddle1 [list [lindex $column_x 2] $column_y                    MY] \
+  u_bank0    [list [lindex $column_x 0] $upper_y  MY] \
+  u_bank1    [list [lindex $column_x 0] $column_y MY] \
+  u_bank2    [list [lindex $column_x 1] $upper_y  R0] \
+  u_bank3    [list [lindex $column_x 1] $column_y R0] \
+  u_twiddle0 [list [lindex $column_x 2] $upper_y  MY] \
+  u_twiddle1 [list [lindex $column_x 2] $column_y MY] \
 ]
 
 # Keep-outs beside the macros, in microns of core

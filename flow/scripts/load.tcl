@@ -16,9 +16,29 @@ proc run_hook {name} {
   }
 }
 
-proc read_libraries {} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# Options that the router's hooks add to a flow command, if any
+proc hook_options {name} {
+  if {[llength [info procs options_$name]]} {
+    return [options_$name]
+  }
+  return {}
+}
+
+# Libraries of one corner (LIB_FILES), or of the slow and fast corners
+# together (LIB_FILES and FAST_LIB_FILES) once hold is repaired
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}]
+    foreach lib $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   set_dont_use $::env(DONT_USE)
 }
@@ -33,22 +53,39 @@ proc read_physical {} {
   }
 }
 
-# Timing set-up: the level's constraints, with their on-chip variation, at
-# the slow corner, and the platform's wire values
+# Timing set-up: the level's constraints, with their on-chip variation, and
+# the platform's wire values
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
+  read_wire_values
+}
+
+proc read_wire_values {} {
   source [file join $::platform_dir setRC.tcl]
 
   # The platform gives M8 and M9 no resistance, which stops the analysis of
   # the top's grid, so the extraction rules' values stand in
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # The platform's clock wire (51 ohm/um) is an average over the lower
+  # layers, and the tree is routed on M5 (19 ohm/um)
+  set_wire_rc -clock -layer M5
 }
 
-proc load_stage {stage} {
-  read_libraries
+# Behind the clock tree the constraints are read once the clocks have their
+# latencies, since the port budgets count from the registers' mean arrival
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db [file join $::build_dir $stage.odb]
-  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_wire_values
+    estimate_parasitics -placement
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+  } else {
+    read_constraints
+  }
 }
 
 proc save_stage {stage} {

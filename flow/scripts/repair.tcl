@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_stage 7_scan_stitch
 
-# Slew, load and fanout first, which also gives scan_en its buffer tree
+# A buffer at every port, which sign-off asks of each port that switches.
+# Slew, load and fanout next, which also gives scan_en its buffer tree.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

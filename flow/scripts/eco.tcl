@@ -1,0 +1,45 @@
+# Last repairs on extracted wires, routed again where cells changed
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+load_stage 11_detail_route {slow fast}
+set reports [file join $build_dir reports]
+set rules [file join $platform_dir rcx_patterns.rules]
+set spef [file join $build_dir 12_eco.spef]
+
+# Extracted wires reach the timer by a SPEF file
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports limits_11.txt]
+
+# The router's own command takes rounds of repair, routing and extraction
+# where the hooks give it. Otherwise the repair is one round of plain
+# commands, with incremental global and detailed routes behind it.
+set setup_margin 5
+set hold_margin 5
+if {[llength [info procs hook_routed_repair]]} {
+  hook_routed_repair $rules $setup_margin $hold_margin
+} else {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [file join $reports setup_12.txt]
+report_checks -path_delay min -group_path_count 10 -digits 1 > [file join $reports hold_12.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports limits_12.txt]
+
+save_stage 12_eco
