@@ -21,3 +21,17 @@ proc hook_report {} {
   global reports
   check_routability -report_file [file join $reports crowded.rpt]
 }
+
+# Clock tree: the builder may spend skew on timing, and the port budgets
+# count from the registers' mean arrival, so skew is bounded
+proc options_clock_tree {} {
+  list -max_skew 25
+}
+
+# The router's checks of the finished database: rules, then opens, dead
+# ends and loops in the wiring
+proc hook_route_checks {} {
+  global reports
+  detailed_route -check_only -output_drc [file join $reports route_drc_final.rpt]
+  puts "check_wiring: [check_wiring] faults"
+}
