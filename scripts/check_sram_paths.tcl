@@ -54,6 +54,28 @@ if {$spef_file ne ""} {
   set parasitics "placement estimates, ideal clocks"
 }
 
+# A SPEF of another layout leaves loaded nets without parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare 0
+set listing [lindex [regexp -inline {unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1]
+foreach name [split [string trim $listing] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [sta::get_port_pin [get_ports $name]]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    incr bare
+  }
+}
+if {$bare} {
+  error "$bare loaded drivers have no parasitics"
+}
+
 # Functional SRAM paths of every macro
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {

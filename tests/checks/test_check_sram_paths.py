@@ -142,3 +142,17 @@ def test_other_design_fails(tmp_path):
                              str(def_file)], capture_output=True, text=True, timeout=900)
     assert result.returncode == 1
     assert "holds sram_case, not other" in result.stdout
+
+
+def test_parasitics_of_another_layout_fail(tmp_path):
+    def_file = place(tmp_path, netlist())
+    spef = tmp_path / "other.spef"
+    spef.write_text("\n".join(['*SPEF "IEEE 1481-1998"', '*DESIGN "other"', '*DATE "0"', '*VENDOR "none"',
+                               '*PROGRAM "none"', '*VERSION "0"', '*DESIGN_FLOW "NAME_SCOPE LOCAL"', "*DIVIDER /",
+                               "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
+                               "*R_UNIT 1 KOHM", "*L_UNIT 1 UH", "", "*D_NET other_net 1.0", "*CONN",
+                               "*P other_port I", "*CAP", "1 other_net:1 1.0", "*END", ""]))
+    code, out = run(tmp_path, def_file, 420, spef)
+    assert code == 1
+    assert out.startswith("SRAM paths sram_case: FAIL, OpenROAD stopped with exit 1: ")
+    assert out.endswith("loaded drivers have no parasitics")
