@@ -566,11 +566,14 @@ Core reset
 asynchronous clear reaches only the two flops of the reset synchronizer
 (``vpu_reset_sync`` in ``u_reset``). On assertion the synchronizer's output
 falls between clock edges, so it passes through two more ``clk`` flops before
-any logic uses it. The first of them may go metastable and drives nothing but
-the second, whose output is the top's reset. One more register per partition
-gives each partition its ``rst_n``, so the partitions enter and leave reset one
-cycle after the top's own logic. Every other flop in the core domain, the
-ready and valid flops at the ports included, is reset synchronously from these
+any logic uses it. The first of them may go metastable and has a whole cycle
+to resolve before anything samples it. The second one's output is the top's
+reset. One more register per partition gives each partition its ``rst_n``, so
+the partitions enter and leave reset one cycle after the top's own logic. The
+ready and valid flops at the ports (``cmd_ready``, ``limb_in_ready`` and
+``limb_out_valid``) take the AND of the first and second flops as their reset,
+so they are cleared one edge before the logic behind them and released with
+it. Every other flop in the core domain is reset synchronously from the
 registered copies, on assertion as well as on release. A core output therefore
 changes only just after a rising edge of ``clk``, never when ``rst_n`` falls.
 In ``test_mode`` the synchronizer is bypassed and the pin drives its output, so
@@ -585,6 +588,9 @@ and those after it rises as R1, R2 and so on:
    * - Event
      - Top's own logic
      - Partitions
+   * - port ready and valid flops cleared
+     - E2 (E3 if the first flop resolves late)
+     -
    * - reset sampled (logic cleared at this edge)
      - E3 (E4 if the first flop resolves late)
      - one edge later
@@ -592,18 +598,20 @@ and those after it rises as R1, R2 and so on:
      - R5 (R6 if the synchronizer samples the release late)
      - one edge later
 
-The ports follow from this. ``cmd_ready`` and ``limb_in_ready`` are low in
-every cycle in which the top's reset is asserted, that is from the cycle after
-E2 (E3) on, so no transfer can happen at the edge at which the logic behind the
-port is cleared. They rise only after that logic has left reset: ``cmd_ready``
-is a register that rises at R5 (R6) at the earliest, so a command offered in
-the first cycle after the reset is taken at R6 (R7). The stream ports open only
-for a command, which reaches the partitions at least ``F_START`` cycles later,
-after they have left reset too. ``limb_out_valid`` and ``cmd_idle`` fall at E3
-(E4). A beat that leaves on ``limb_out`` at E3 was valid before the reset and
-is simply the last one of an aborted store. ``cmd_idle`` rises again at R5
-(R6) once nothing is in flight. No port accepts a transfer while the logic
-behind it is in reset.
+The ports follow from this. ``cmd_ready``, ``limb_in_ready`` and
+``limb_out_valid`` fall at E2 (E3) and are low from the cycle after it, so the
+last transfer can happen at E2 and none at the edge at which the logic behind
+the port is cleared. A command taken at E2 is in the queue when the queue is
+cleared, and is dropped with it. The ports rise only after that logic has left
+reset: ``cmd_ready`` is a register that rises at R5 (R6) at the earliest, so a
+command offered in the first cycle after the reset is taken at R6 (R7). The
+stream ports open only for a command, which reaches the partitions at least
+``F_START`` cycles later, after they have left reset too. A beat that leaves
+on ``limb_out`` at E2 was valid before the reset and is simply the last one of
+an aborted store. ``cmd_idle`` falls at E3 (E4) and rises again at R5 (R6)
+once nothing is in flight. No port accepts a transfer while the logic behind it
+is in reset. ``tests/unit/run_reset_ports.sh`` offers a command, a load beat
+or a store beat in every cycle around the assertion and checks these edges.
 
 A core reset has these effects:
 

@@ -82,6 +82,7 @@ module vpu_ahb_tb;
   assign hready = hreadyout;
 
   logic       test_mode = 1'b0;
+  logic       rst_port_n;
   logic [3:0] rst_group_n;
   logic       rst_permute_n;
 
@@ -90,6 +91,7 @@ module vpu_ahb_tb;
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .rst_top_n     (rst_top_n),
+    .rst_port_n    (rst_port_n),
     .rst_group_n   (rst_group_n),
     .rst_permute_n (rst_permute_n)
   );
@@ -743,12 +745,19 @@ module vpu_ahb_tb;
     #(clk_period / 3.0);
     rst_n = 1'b0;
     edges = 0;
+    while (rst_port_n !== 1'b0 && edges < 10) begin
+      @(posedge clk);
+      edges++;
+      #0.01;
+    end
+    check(edges == 1, $sformatf("test_mode %0d: port reset asserted after %0d edges, expected 1", mode, edges));
     while (rst_top_n !== 1'b0 && edges < 10) begin
       @(posedge clk);
       edges++;
       #0.01;
     end
     check(edges == 2, $sformatf("test_mode %0d: top reset asserted after %0d edges, expected 2", mode, edges));
+    check(rst_port_n === 1'b0, "port reset released before the top's");
     @(posedge clk);
     #0.01;
     check(rst_group_n == 4'h0 && rst_permute_n == 1'b0, "partition resets not asserted one edge after the top's");
@@ -757,11 +766,13 @@ module vpu_ahb_tb;
     rst_n = 1'b1;
     edges = 0;
     while (rst_top_n !== 1'b1 && edges < 10) begin
+      check(rst_port_n === 1'b0, "port reset released before the top's");
       @(posedge clk);
       edges++;
       #0.01;
     end
     check(edges == (mode ? 2 : 4), $sformatf("test_mode %0d: top reset released after %0d edges, expected %0d", mode, edges, mode ? 2 : 4));
+    check(rst_port_n === 1'b1, "port reset not released with the top's");
     check(rst_group_n == 4'h0 && rst_permute_n == 1'b0, "partition resets released with the top's");
     @(posedge clk);
     #0.01;
