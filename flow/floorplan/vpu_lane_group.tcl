@@ -35,12 +35,13 @@ set core_h [expr {[lindex $die_size 1] - 2 * $margin_y}]
 set column_x [list $margin_x \
                    [expr {$margin_x + $sram_w + $collar_channel}] \
                    [expr {$margin_x + 2 * $sram_w + $collar_channel}]]
-# The two macros of a column stand two M4 tracks apart, which keeps the
-# upper one's pins on the tracks. Abutted, the wire from its lowest pin
-# (rd_out[0], 0.048 um above its edge) comes within the 0.072 um that M4
-# keeps from the lower macro's obstruction.
+# The two macros of a column stand two M4 tracks apart. Abutted, the wire
+# from the upper one's lowest pin (rd_out[0], 0.048 um above its edge) comes
+# within the 0.072 um that M4 keeps from the lower one's obstruction. The
+# columns start on a 2.16 um grid, whole rows and whole M4 tracks, so that
+# every pin lies on a track.
 set stack_gap 0.096
-set column_y [expr {$margin_y + 0.27 * round(($core_h - 2 * $sram_h - $stack_gap) / 2 / 0.27)}]
+set column_y [expr {2.16 * round(($margin_y + ($core_h - 2 * $sram_h - $stack_gap) / 2) / 2.16)}]
 set upper_y [expr {$column_y + $sram_h + $stack_gap}]
 
 set macro_places [list \

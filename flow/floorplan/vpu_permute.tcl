@@ -43,13 +43,19 @@ set sram_h [lindex $sram_256x128_size 1]
 set core_w [expr {[lindex $die_size 0] - 2 * $margin_x}]
 set core_h [expr {[lindex $die_size 1] - 2 * $margin_y}]
 set west_x [expr {$margin_x + 0.054 * round(($core_w / 2 - $sram_w) / 0.054)}]
-set column_y [expr {$margin_y + 0.27 * round(($core_h - 2 * $sram_h) / 2 / 0.27)}]
+# The two macros of a column stand two M4 tracks apart and start on the
+# 2.16 um grid, as in the lane group, so that the wire from the upper one's
+# lowest pin keeps its 0.072 um from the lower one's obstruction and every
+# pin lies on a track
+set stack_gap 0.096
+set column_y [expr {2.16 * round(($margin_y + ($core_h - 2 * $sram_h - $stack_gap) / 2) / 2.16)}]
+set upper_y [expr {$column_y + $sram_h + $stack_gap}]
 
 set macro_places [list \
-  u_xpose0 [list $west_x                     [expr {$column_y + $sram_h}] R0] \
-  u_xpose1 [list $west_x                     $column_y                    R0] \
-  u_xpose2 [list [expr {$west_x + $sram_w}]  [expr {$column_y + $sram_h}] MY] \
-  u_xpose3 [list [expr {$west_x + $sram_w}]  $column_y                    MY] \
+  u_xpose0 [list $west_x                     $upper_y  R0] \
+  u_xpose1 [list $west_x                     $column_y R0] \
+  u_xpose2 [list [expr {$west_x + $sram_w}]  $upper_y  MY] \
+  u_xpose3 [list [expr {$west_x + $sram_w}]  $column_y MY] \
 ]
 
 set keepouts {}

@@ -51,10 +51,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 if {$level ne "vpu_top"} {
   # Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
   # The M5 straps also cross the SRAMs, whose supply pins are M4 bars.
+  # The rails are thin, so a busy cell midway between straps 5.4 um apart
+  # dropped 0.7% of the supply, over the 0.5% that a partition may lose.
+  # The M5 straps are therefore twice as dense as the top's.
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
