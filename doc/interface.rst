@@ -92,11 +92,11 @@ Ports
      - 1
      - clk
      - scan shift enable
-   * - ``scan_in[44:0]``, ``scan_out[44:0]``
+   * - ``scan_in[48:0]``, ``scan_out[48:0]``
      - in, out
-     - 45
+     - 49
      - clk, hclk
-     - scan chains (see the plan, Scan)
+     - scan chains, bit 48 on ``hclk`` and the others on ``clk`` (see the plan, Crossings, clock gates and scan)
 
 Both streams use the usual valid/ready rule: a beat transfers on a rising edge
 of ``clk`` at which valid and ready are both high. A source must hold valid and

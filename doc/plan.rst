@@ -511,12 +511,32 @@ reset forces the enable, so that every gated register sees its reset.
 Scan uses the kit's mux-D scan flops, which have no asynchronous reset. Chains
 never mix clock domains, and every chain of a partition starts at one of its
 ``scan_in`` ports and ends at the matching ``scan_out`` port, so the top joins
-partition chains only through its own ports. Each partition has eight chains,
-and the top has 45 scan ports in each direction: 40 for the five partitions
-and five for its own flops (four on ``clk`` and one on ``hclk``). The limit is
-700 flops a chain, and we plan at most 600 to leave room for ECOs. Eight
-chains of 600 take 4,800 flops a partition. Chains are stitched by location
-after global placement, one clock domain and clock edge at a time.
+partition chains only through its own ports. Each lane group has eight chains
+and the permute partition twelve, and the top has 49 scan ports in each
+direction: 44 for the five partitions and five for its own flops. The limit is
+700 flops a chain, and we plan at most 600 to leave room for ECOs. Chains are
+stitched by location after global placement, one clock domain and clock edge
+at a time, and the top's free ports go to its ``clk`` chains first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Chains
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``u_group0``
+   * - ``[15:8]``
+     - ``u_group1``
+   * - ``[23:16]``
+     - ``u_group2``
+   * - ``[31:24]``
+     - ``u_group3``
+   * - ``[43:32]``
+     - ``u_permute``
+   * - ``[47:44]``
+     - the top's own flops on ``clk``
+   * - ``[48]``
+     - the top's own flops on ``hclk``
 
 .. list-table::
    :header-rows: 1
@@ -543,14 +563,15 @@ after global placement, one clock domain and clock edge at a time.
      - 51
 
 The figures are what ``scripts/check_floorplan.py`` traced through the chains
-of the placed layouts of the current synthesis.
+of the placed layouts of the current synthesis, which were stitched while the
+permute partition still had eight chains.
 
-The permute partition exceeds 4,800 flops, so its chain count must rise before
-the ports are frozen at RTL freeze: ceil(6,039 / 600) = 11 chains, and at
-least ceil(6,039 / 700) = 9 to meet the limit at all. That changes
-``scan_in`` and ``scan_out`` of ``vpu_permute`` to 11 bits and those of the
-top to 48. Until that change is made, the permute partition's chains of 755
-flops miss the limit of 700.
+Eight chains of 600 hold 4,800 flops, which is enough for a lane group but not
+for the permute partition. Its 6,039 flops need at least ceil(6,039 / 700) = 9
+chains to meet the limit and ceil(6,039 / 600) = 11 to stay within the planned
+600. It has twelve, so its chains hold 503 or 504 flops, with room for the
+flops that hold repair and ECOs add. The twelve chains have not yet been
+stitched and traced in a layout.
 
 Resets
 ------
@@ -726,7 +747,7 @@ Ports
      - west
      -
    * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[44:0]``, ``scan_out[44:0]``
+     - ``test_mode``, ``scan_en``, ``scan_in[48:0]``, ``scan_out[48:0]``
      - west
      - 2.0 ns in ``shift``
 
@@ -745,8 +766,8 @@ in flight; the testbench measures operation latency with it.
        the permute partition), ``xfer_in_*`` (128 data bits from it),
        ``bist_*`` with ``bist_fail[5:0]``
    * - ``vpu_permute``
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``, ``seq_*``, ``g0_in_*`` to ``g3_in_*``,
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[11:0]``,
+       ``scan_out[11:0]``, ``seq_*``, ``g0_in_*`` to ``g3_in_*``,
        ``g0_out_*`` to ``g3_out_*``, ``limb_in_*`` and ``limb_out_*`` to the
        top's stream registers, ``bist_*`` with ``bist_fail[3:0]``
 
@@ -899,7 +920,7 @@ Pins
        coefficient-major order; see `Integration notes <integration.rst>`__
    * - top
      - west
-     - AHB-Lite, ``clk``, ``rst_n``, test (182 pins)
+     - AHB-Lite, ``clk``, ``rst_n``, test (190 pins)
    * - lane group
      - edge facing the permute partition (east in R0)
      - every port, in the permute partition's port order

@@ -41,7 +41,8 @@ module vpu_permute_tb;
   logic [127:0] group_in [4];
   logic [5:0] group_fail [4];
   logic [3:0] permute_fail;
-  logic [7:0] unused_scan [5];
+  logic [7:0] unused_scan [4];
+  logic [11:0] unused_permute_scan;
   logic limb_out_valid;
   logic [255:0] limb_out_data;
   logic drain_busy;
@@ -84,8 +85,8 @@ module vpu_permute_tb;
     .rst_n(rst_n),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(8'd0),
-    .scan_out(unused_scan[4]),
+    .scan_in(12'd0),
+    .scan_out(unused_permute_scan),
     .seq_prime_k(prime_k),
     .seq_galois(galois),
     .seq_domain(domain),
