@@ -45,24 +45,31 @@ TEST_DIR = build/test
 .PHONY: test
 test:
 	@mkdir -p $(TEST_DIR)
-	@passed=0; failed=0; missed=""; \
-	run() { \
-	  local name=$$1; shift; \
-	  local start=$$SECONDS; \
-	  if "$$@" > $(TEST_DIR)/$$name.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$name ($$((SECONDS - start)) s)"; \
+	@shopt -s nullglob; names=(); pids=(); \
+	start() { \
+	  local name=$$1; shift; names+=("$$name"); \
+	  ( begin=$$SECONDS; status=0; "$$@" > $(TEST_DIR)/$$name.log 2>&1 || status=$$?; \
+	    echo $$((SECONDS - begin)) > $(TEST_DIR)/$$name.seconds; exit $$status ) & \
+	  pids+=($$!); \
+	}; \
+	start model $(PYTHON) -m pytest -q tests/model; \
+	if [ -d tests/checks ]; then start checks $(PYTHON) -m pytest -q tests/checks; fi; \
+	units=(tests/unit/run_*.sh); \
+	if [ $${#units[@]} -eq 0 ]; then start unit false; fi; \
+	for script in "$${units[@]}"; do start $$(basename $$script .sh | sed 's/^run_/unit_/') bash $$script; done; \
+	start bench bash tests/bench/run.sh; \
+	for script in tests/bench/run_*.sh; do start $$(basename $$script .sh | sed 's/^run_/bench_/') bash $$script; done; \
+	passed=0; failed=0; missed=""; \
+	for index in "$${!names[@]}"; do \
+	  name=$${names[$$index]}; \
+	  if wait $${pids[$$index]}; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$(cat $(TEST_DIR)/$$name.seconds) s)"; \
 	  else \
 	    failed=$$((failed + 1)); missed="$$missed $$name"; \
-	    echo "FAIL $$name ($$((SECONDS - start)) s), last lines of $(TEST_DIR)/$$name.log:"; \
+	    echo "FAIL $$name ($$(cat $(TEST_DIR)/$$name.seconds) s), last lines of $(TEST_DIR)/$$name.log:"; \
 	    tail -n 15 $(TEST_DIR)/$$name.log | sed 's/^/    /'; \
 	  fi; \
-	}; \
-	run model $(PYTHON) -m pytest -q tests/model; \
-	shopt -s nullglob; units=(tests/unit/run_*.sh); \
-	if [ $${#units[@]} -eq 0 ]; then run unit false; fi; \
-	for script in "$${units[@]}"; do run $$(basename $$script .sh | sed 's/^run_/unit_/') bash $$script; done; \
-	run bench bash tests/bench/run.sh; \
-	for script in tests/bench/run_*.sh; do run $$(basename $$script .sh | sed 's/^run_/bench_/') bash $$script; done; \
+	done; \
 	[ -z "$$missed" ] || echo "missed:$$missed"; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
