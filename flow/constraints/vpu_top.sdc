@@ -63,15 +63,16 @@ set_input_delay {*}$fabric -min 0 $bus_inputs
 set_output_delay {*}$fabric -max 800 $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
-# Scan and test ports (west edge). Chains 0 to 39 belong to the partitions and 40 to 43 to the
-# top's clk flops; chain 44 holds the top's hclk flops and is timed on hclk.
+# Scan and test ports (west edge). The last chain holds the top's hclk flops and is timed on hclk;
+# the partitions' chains and the top's clk chains before it are timed on clk.
 set scan_budget 400
 if {$mode eq "shift"} {
     set scan_budget 2000
 }
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set scan_inputs [get_ports {scan_en test_mode}]
 set scan_outputs {}
-for {set chain 0} {$chain < 44} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
     lappend scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -79,10 +80,10 @@ set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[44]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[44]}]
-set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[44]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[44]}]
+set_input_delay {*}$fabric -max $scan_budget [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max $scan_budget [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # Core reset. rst_n is asserted asynchronously and released through the reset synchronizer, so it
 # has no input delay. Its paths to the synchronizer's clear pins (recovery) and to the test bypass
