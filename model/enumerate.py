@@ -96,19 +96,25 @@ def tag_steps(steps, index):
     return steps
 
 
-def out_times(reads_from, count, ready, latency, credits=4):
-    """Transpose read edges and limb_out handshake edges of a store."""
-    reads, shakes = [], []
+def out_times(first_read, count, ready, latency, entries=sch.SKID):
+    """Transpose read edges, limb_out register load edges and limb_out
+    handshake edges of a store's beats. A read needs a free skid entry, and an
+    entry is freed when its beat moves to the limb_out register."""
+    reads, loads, shakes = [], [], []
     for n in range(count):
-        r = reads_from if n == 0 else reads[-1] + 1
-        if n >= credits:
-            r = max(r, shakes[n - credits])
-        t = max(r + latency.x_out, shakes[-1] + 1 if shakes else 0)
+        r = first_read if n == 0 else reads[-1] + 1
+        if n >= entries:
+            r = max(r, loads[n - entries] + 2)
+        load = r + latency.x_out
+        if shakes:
+            load = max(load, shakes[-1])
+        t = load + 1
         while not ready(t):
             t += 1
         reads.append(r)
+        loads.append(load)
         shakes.append(t)
-    return reads, shakes
+    return reads, loads, shakes
 
 
 def last_access(steps):
@@ -117,32 +123,42 @@ def last_access(steps):
     return max(edges)
 
 
-def program(commands, latency=sch.DEFAULT, valid=lambda t: True, ready=lambda t: True):
-    """Steps of a command sequence handed over at edges 0, 1, 2 and so on,
-    with the sequencer's start rule. Returns the steps and, per command, the
-    edge at which it is complete."""
+def last_write(steps):
+    return max(w.cycle for s in steps for w in s.writes if w.unit != sch.STREAM_OUT)
+
+
+def program(commands, latency=sch.DEFAULT, valid=lambda t: True, ready=lambda t: True,
+            handshakes=None):
+    """Steps of a command sequence whose handshakes are at the given edges (by
+    default 0, 1, 2 and so on), with the sequencer's start rule. Returns the
+    steps and, per command, the edge at which cmd_idle rises if nothing is
+    queued behind it."""
+    if handshakes is None:
+        handshakes = range(len(commands))
     steps = []
     finish = []
-    free = 0
-    beat_edge = -1
+    end = None
+    beat_edge = None
     previous = None
-    for index, (name, *args) in enumerate(commands):
-        earliest = max(index + latency.start, free)
-        if name in sch.POINTWISE and previous in sch.POINTWISE:
-            earliest = max(index + latency.start, beat_edge + 1)
+    for index, ((name, *args), handshake) in enumerate(zip(commands, handshakes)):
+        origin = handshake if end is None else max(handshake, end)
+        if name in sch.POINTWISE and previous in sch.POINTWISE and handshake < beat_edge:
+            origin = beat_edge - 1
+        first_beat = origin + latency.first_beat
+        first_access = origin + latency.start
         part = []
-        end = None
+        last_shake = None
         if name == 'set_prime':
-            end = earliest
+            end = origin + 2
         elif name in sch.POINTWISE:
-            times = sch.beat_times(valid, sch.BEATS, earliest, parity=latency.in_g)
+            times = sch.beat_times(valid, sch.BEATS, first_beat, parity=latency.in_g)
             beat_edge = times[-1]
             part = sch.pointwise_steps(name, args[0], times, latency)
         elif name == 'load_ntt':
-            times = sch.beat_times(valid, sch.BEATS, earliest)
+            times = sch.beat_times(valid, sch.BEATS, first_beat)
             part = sch.load_ntt_steps(args[0], times, latency)
         elif name in ('load_coef', 'load_twiddle'):
-            times = sch.beat_times(valid, sch.BEATS, earliest)
+            times = sch.beat_times(valid, sch.BEATS, first_beat)
             part = sch.fill_steps(times, latency)
             drain = times[-1] + latency.in_x + 1
             if name == 'load_coef':
@@ -154,27 +170,27 @@ def program(commands, latency=sch.DEFAULT, valid=lambda t: True, ready=lambda t:
             part += drained
         elif name in ('store_coef', 'store_ntt'):
             domain = sch.COEF if name == 'store_coef' else sch.NTT_DOMAIN
-            part = sch.store_pass_steps(args[0], earliest, domain, latency)
-            reads, shakes = out_times(last_access(part) + 1, sch.BEATS, ready, latency)
+            part = sch.store_pass_steps(args[0], first_access, domain, latency)
+            reads, loads, shakes = out_times(last_access(part) + 1, sch.BEATS, ready, latency)
             out = sch.stream_out_steps(reads)
             for step in out:
                 step.expect = ('store',)
             part += out
-            end = shakes[-1]
+            end = loads[-1] + latency.store_end
+            last_shake = shakes[-1]
         elif name in ('ntt', 'intt'):
-            part = sch.ntt_steps(args[0], earliest, name == 'intt', latency)
+            part = sch.ntt_steps(args[0], first_access, name == 'intt', latency)
         elif name == 'automorph':
-            part = sch.automorph_steps(args[0], args[1], args[2], earliest, latency)
+            part = sch.automorph_steps(args[0], args[1], args[2], first_access, latency)
             for step in part:
                 if step.phase[0] == 'auto2':
                     step.expect = ('auto1',)
         else:
             raise ValueError(name)
-        if part:
-            free = last_access(part) + 1
-            if end is None:
-                end = free - 1
-        finish.append(end + latency.finish)
+        if part and last_shake is None:
+            end = last_write(part)
+        idle = end if last_shake is None else max(end, last_shake)
+        finish.append(idle + latency.finish)
         steps += tag_steps(part, index)
         previous = name
     return steps, finish
@@ -283,6 +299,20 @@ def shortest_gap(inverse, latency):
 
 FOR_LIMIT = ('forward NTT', 'inverse NTT', 'workload')
 
+ALONE = [('SET_PRIME', ('set_prime',)), ('LOAD_TWIDDLE', ('load_twiddle',)),
+         ('LOAD_COEF', ('load_coef', 0)), ('LOAD_NTT', ('load_ntt', 1)),
+         ('STORE_COEF', ('store_coef', 0)), ('STORE_NTT', ('store_ntt', 1)),
+         ('NTT', ('ntt', 0)), ('INTT', ('intt', 1)), ('MUL', ('mul', 1)), ('MAC', ('mac', 1)),
+         ('ADD', ('add', 0)), ('SUB', ('sub', 0)),
+         ('AUTOMORPH, coefficient domain', ('automorph', 0, 3, sch.COEF)),
+         ('AUTOMORPH, NTT domain', ('automorph', 1, 5, sch.NTT_DOMAIN))]
+
+
+def command_cycles(command, latency=sch.DEFAULT):
+    """Cycles from the handshake to cmd_idle of a command issued to an idle
+    unit at full stream rate, for a handshake at an even and at an odd edge."""
+    return tuple(program([command], latency, handshakes=[h])[1][0] - h for h in (0, 1))
+
 
 def scenarios():
     random.seed(1)
@@ -324,6 +354,11 @@ def run(latencies=(sch.DEFAULT, LIMIT), report=print):
                    f'from command handshake to cmd_idle')
             if gap is None or cycles > 3400:
                 failures += 1
+        if latency == sch.DEFAULT:
+            for title, command in ALONE:
+                counts = sorted(set(command_cycles(command, latency)))
+                report(f'D = {d}: {title} alone: {" or ".join(map(str, counts))} cycles '
+                       f'from command handshake to cmd_idle')
         for title, commands, streams in scenarios():
             if latency != sch.DEFAULT and title not in FOR_LIMIT:
                 continue

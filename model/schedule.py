@@ -6,6 +6,7 @@ N = 4096
 WORDS = 256
 GROUPS = 4
 BEATS = 512
+SKID = 5           # store skid buffer entries
 
 COEF = 0
 NTT_DOMAIN = 1
@@ -13,17 +14,19 @@ NTT_DOMAIN = 1
 
 @dataclass(frozen=True)
 class Latency:
-    lg_out: int = 10   # bank read address edge to xfer_out register
-    p: int = 4         # xfer_out register to g*_out register
-    lg_in: int = 3     # g*_out register to bank write
-    local: int = 13    # bank read address edge to local write-back (odd)
-    p_xw: int = 5      # xfer_out register to transpose write
-    p_xr: int = 4      # transpose read address edge to g*_out register
-    in_g: int = 4      # limb_in handshake to g*_out register
-    in_x: int = 3      # limb_in handshake to transpose write
-    x_out: int = 3     # transpose read address edge to limb_out register
-    start: int = 5     # command handshake to first macro access
-    finish: int = 1    # last macro access to cmd_idle
+    lg_out: int = 10        # bank read address edge to xfer_out register
+    p: int = 4              # xfer_out register to g*_out register
+    lg_in: int = 3          # g*_out register to bank write
+    local: int = 13         # bank read address edge to local write-back (odd)
+    p_xw: int = 5           # xfer_out register to transpose write
+    p_xr: int = 4           # transpose read address edge to g*_out register
+    in_g: int = 4           # limb_in handshake to g*_out register
+    in_x: int = 3           # limb_in handshake to transpose write
+    x_out: int = 3          # transpose read address edge to limb_out register
+    start: int = 5          # command origin to first macro access
+    first_beat: int = 2     # command origin to first limb_in handshake
+    store_end: int = 3      # last beat into the limb_out register to the end of a store
+    finish: int = 1         # end of a command to cmd_idle
 
     @property
     def shuffle(self):
@@ -267,7 +270,8 @@ def ntt_steps(pair, start=0, inverse=False, latency=DEFAULT, gap=None, offsets=N
 
 
 def ntt_length(latency=DEFAULT, gap=None):
-    """Cycles from command handshake to cmd_idle."""
+    """Cycles from command handshake to cmd_idle for a command that starts
+    from idle."""
     if gap is None:
         gap = latency.shuffle
     last_write = latency.start + 11 * (WORDS + gap) + WORDS - 1 + latency.shuffle

@@ -11,6 +11,53 @@ def test_every_operation_passes():
     assert en.run(report=lines.append) == 0, '\n'.join(lines)
     assert 'D = 17: NTT shortest stage gap 17, 3281 cycles' in '\n'.join(lines)
     assert 'D = 22: INTT shortest stage gap 22, 3341 cycles' in '\n'.join(lines)
+    assert 'D = 17: SUB alone: 531 or 532 cycles' in '\n'.join(lines)
+
+
+# Cycles from handshake to cmd_idle, as the schedule's table gives them
+TABLE = {'set_prime': (3, 3), 'load_twiddle': (781, 781), 'load_coef': (780, 780),
+         'load_ntt': (521, 521), 'store_coef': (794, 794), 'store_ntt': (794, 794),
+         'ntt': (3281, 3281), 'intt': (3281, 3281), 'mul': (531, 532), 'mac': (531, 532),
+         'add': (531, 532), 'sub': (531, 532), 'automorph': (539, 539)}
+
+
+def test_command_cycles_match_the_table():
+    for _, command in en.ALONE:
+        assert en.command_cycles(command) == TABLE[command[0]], command
+
+
+def test_first_beat_waits_for_the_command_before():
+    steps, finish = en.program([('ntt', 0), ('load_ntt', 1)])
+    beats = [s.cycle for s in steps if s.phase[0] == 1]
+    assert beats[0] == finish[0] - 1 + 2
+
+
+def test_late_pointwise_command_waits_for_the_pipeline():
+    steps, finish = en.program([('mul', 0), ('add', 0)], handshakes=[0, 516])
+    issues = sorted({s.cycle for s in steps if s.phase[0] == 1})
+    assert issues[0] - sch.DEFAULT.in_g == finish[0] - 1 + 2
+    steps, _ = en.program([('mul', 0), ('add', 0)], handshakes=[0, 100])
+    first = sorted({s.cycle for s in steps if s.phase[0] == 1})
+    last = sorted({s.cycle for s in steps if s.phase[0] == 0})
+    assert first[0] == last[-1] + 1
+
+
+def test_store_waits_for_its_last_beat():
+    held = lambda t: not 791 <= t < 801
+    _, finish = en.program([('store_ntt', 0)], ready=held)
+    assert finish == [802]
+    late = lambda t: not 790 <= t < 793
+    _, finish = en.program([('store_ntt', 0)], ready=late)
+    assert finish == [797]
+
+
+def test_store_reads_at_most_the_skid_ahead():
+    stall = lambda t: not 300 <= t < 400
+    reads, loads, shakes = en.out_times(0, sch.BEATS, stall, sch.DEFAULT)
+    ahead = [sum(r <= t for r in reads) - sum(s <= t for s in shakes) for t in range(500)]
+    assert max(ahead) == sch.SKID + 1
+    reads, loads, shakes = en.out_times(0, sch.BEATS, lambda t: True, sch.DEFAULT, entries=4)
+    assert shakes[-1] - shakes[0] > sch.BEATS - 1
 
 
 def test_groups_without_offset_collide():
