@@ -26,9 +26,10 @@ Pipeline and latency symbols
 ----------------------------
 
 All latencies count clock edges from the edge at which a macro samples its
-read address (edge 0). The sequencer and the RTL set them as parameters, and
-the enumeration is run with the defaults and with the shuffle latency at the
-limit of 22.
+read address (edge 0), and the ``F_*`` terms from the events defined in
+`Sequencing and bank contents`_. The sequencer and the RTL set them as
+parameters, and the enumeration is run with the defaults and with the shuffle
+latency at the limit of 22.
 
 .. list-table::
    :header-rows: 1
@@ -76,15 +77,24 @@ limit of 22.
    * - ``X_OUT``
      - 3
      - transpose read address
-     - ``limb_out`` data valid at the port
+     - ``limb_out`` register (valid and data at the port)
    * - ``F_START``
      - 5
-     - ``cmd_data`` handshake
+     - command origin
      - first macro access (command, decode, sequencer, partition input and
        collar address registers)
+   * - ``F_BEAT``
+     - 2
+     - command origin
+     - first ``limb_in`` handshake at the earliest (command and
+       ``limb_in_ready`` registers)
+   * - ``F_STORE``
+     - 3
+     - last beat of a store into the ``limb_out`` register
+     - end of the store (skid buffer idle, sequencer finish)
    * - ``F_END``
      - 1
-     - last macro access of a command
+     - end of a command
      - ``cmd_idle`` high
 
 The lane takes nine edges in every mode, so the forward butterfly is padded to
@@ -361,9 +371,15 @@ address c and bank 1 at address ``c ^ 128`` and sends them unchanged on
 cycle, which is written at ``LG_OUT + P_XW`` after the bank read.
 
 Every store then reads beat n from ``xpose{2 * n[8]}`` (elements 0 to 3) and
-``xpose{2 * n[8] + 1}`` (elements 4 to 7) at address ``n[7:0]``. The read
-waits for a credit from the skid buffer beside the read port, so
-``limb_out_ready`` never stalls a bank.
+``xpose{2 * n[8] + 1}`` (elements 4 to 7) at address ``n[7:0]``. The reads
+start the edge after the last transpose write and follow one a cycle. Beat n
+is loaded into the ``limb_out`` register ``X_OUT`` after its read, or at the
+handshake of beat n - 1 if that is later, and is offered on the port from
+then on. The skid buffer beside the read port holds five beats, so the read of
+beat n at edge r also waits until beat n - 5 has been loaded into the
+``limb_out`` register at edge r - 2 or earlier. That is exactly enough for a
+beat a cycle, and ``limb_out_ready`` never stalls a bank. At full rate the
+first beat is taken four edges after the first read.
 
 Coefficient-domain load and store
 ---------------------------------
@@ -463,12 +479,46 @@ after its read.
 Sequencing and bank contents
 ----------------------------
 
-A command's first macro access is at least ``F_START`` after its handshake and
-after the last macro access of the command before it. The exception is a
-pointwise command that follows another pointwise command, which takes its
-first beat the edge after the previous command's last beat. At full stream
-rate and with ``limb_out_ready`` held high the commands take, from handshake
-to ``cmd_idle``:
+The sequencer runs one command at a time. A command's origin is the edge of
+its ``cmd_data`` handshake or the end of the command before it, whichever is
+later. A command without an input stream makes its first macro access
+``F_START`` after its origin. A command with one raises ``limb_in_ready``
+``F_BEAT - 1`` after its origin and keeps it up to its last beat, apart from
+the parity rule of the pointwise commands. Its first beat is therefore taken
+``F_BEAT`` after the origin at the earliest, or one edge later when a
+pointwise command's first beat waits for its parity. At all other times
+``limb_in_ready`` is low. A source may therefore offer the first beat before,
+at or after the command's handshake, and the beat waits for ``limb_in_ready``.
+The exception is a pointwise command whose handshake comes before the last
+beat of a pointwise command ahead of it. Its origin is the edge before that
+last beat, so its first beat follows the previous one without a gap.
+
+A command ends at its last bank, twiddle or transpose write. For LOAD_TWIDDLE
+that is ``P_XR + LG_IN`` after the 257th drain read, where the stage 0 and 1
+registers count as written (they load one edge earlier, from the lane group's
+``xfer_in`` register). A store ends ``F_STORE`` after its last beat is loaded
+into the ``limb_out`` register, and SET_PRIME two edges after its origin.
+``cmd_idle`` rises ``F_END`` after the end of the last command in the queue,
+and after a store not before the edge after its last ``limb_out`` handshake.
+It therefore never rises before a command's last write, and a command that
+follows can read everything the previous one wrote.
+
+For a LOAD_NTT issued to an idle unit with its handshake at edge 0, for
+example, ``limb_in_ready`` is high from edge 1, the beats are taken at edges 2
+to 513, the last bank write is at 520 and ``cmd_idle`` rises at 521. A
+STORE_NTT queued behind it makes its first bank read at 525. If a sink
+holds ``limb_out_ready`` low at edges 791 to 800 of a STORE_NTT from edge 0,
+the last beat, loaded into the ``limb_out`` register at 790, is taken at 801.
+The store ends at 793, a queued command may start from there, and with an
+empty queue ``cmd_idle`` rises at 802.
+
+At full stream rate, with ``limb_out_ready`` held high and the unit idle, the
+commands take the following numbers of cycles, from the edge of the command
+handshake to the edge at which ``cmd_idle`` rises. The terms count edges: a
+start latency to the first access or beat, n - 1 from the first to the last of
+n consecutive cycles, the latency to the write or register load that the last
+one causes, one edge from a pass's last transpose write to the next pass's
+first read, and the finish.
 
 .. list-table::
    :header-rows: 1
@@ -476,31 +526,36 @@ to ``cmd_idle``:
    * - Command
      - Cycles
      - Made of
+   * - SET_PRIME
+     - 3
+     - 2 + ``F_END``
    * - LOAD_NTT
-     - 524
-     - 512 beats, ``IN_G + LG_IN``
+     - 521
+     - ``F_BEAT`` + 511 + ``IN_G + LG_IN`` + ``F_END``
    * - LOAD_COEF
-     - 783
-     - 512 beats, ``IN_X``, 256 drain cycles, ``P_XR + LG_IN``
+     - 780
+     - ``F_BEAT`` + 511 + ``IN_X`` + 1 + 255 + ``P_XR + LG_IN`` + ``F_END``
    * - LOAD_TWIDDLE
-     - 784
+     - 781
      - as LOAD_COEF with 257 drain cycles
    * - STORE_COEF, STORE_NTT
-     - 791
-     - 256 cycles, ``LG_OUT + P_XW``, 512 beats, ``X_OUT``
+     - 794
+     - ``F_START`` + 255 + ``LG_OUT + P_XW`` + 1 + 511 + ``X_OUT`` +
+       ``F_STORE`` + ``F_END``
    * - NTT, INTT
      - 3,281
-     - 12 stages of 256 cycles, 11 gaps of ``D``, ``D``
+     - ``F_START`` + 11 * (256 + ``D``) + 255 + ``D`` + ``F_END``
    * - MUL, MAC, ADD, SUB
-     - 534 or 535
-     - 512 beats, ``IN_G + L_LOCAL``, one more edge when the first beat waits
-       for its parity
+     - 531 or 532
+     - ``F_BEAT`` + 511 + ``IN_G + L_LOCAL`` + ``F_END``, one more edge when
+       the first beat waits for its parity
    * - AUTOMORPH
      - 539
-     - 256 cycles, ``LG_OUT + P_XW``, 256 cycles, ``P_XR + LG_IN``
+     - ``F_START`` + 255 + ``LG_OUT + P_XW`` + 1 + 255 + ``P_XR + LG_IN`` +
+       ``F_END``
 
-Each figure also includes ``F_START`` and ``F_END``. An NTT or INTT leaves the
-other pair holding the result of its stage 10, which is the input of its last
-stage: for NTT the split layout with the forward map, for INTT the split
-layout with the inverse map. A load, store or automorphism leaves its last
+``python3 -m model.enumerate`` reports each of these counts. An NTT or INTT
+leaves the other pair holding the result of its stage 10, which is the input
+of its last stage: for NTT the split layout with the forward map, for INTT the
+split layout with the inverse map. A load, store or automorphism leaves its last
 data in the transpose buffer. No other operation changes the other pair.
