@@ -41,7 +41,7 @@ Ports
      - out
      - 1
      - clk
-     - high when the queue is empty and no operation or BIST run is in flight
+     - high when the queue is empty, no operation or BIST run is in flight and ``limb_out_valid`` is low
    * - ``limb_in_valid``, ``limb_in_ready``
      - in, out
      - 1
@@ -106,7 +106,7 @@ Commands
 --------
 
 A command is one 64-bit word on ``cmd_data``. Bits ``[63:60]`` hold the
-opcode. Unused bits must be zero.
+opcode. Unused bits must be zero, and the unit ignores them.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ opcode. Unused bits must be zero.
      - Stream
    * - 0x1
      - ``SET_PRIME``
-     - ``[31:0]`` q = k * 2^16 + 1
+     - ``[31:0]`` q = k * 2^16 + 1 (only k in ``[31:16]`` is kept, and ``[15:0]`` is taken as 0x0001)
      - none
    * - 0x2
      - ``LOAD_TWIDDLE``
@@ -165,13 +165,54 @@ opcode. Unused bits must be zero.
      - 512 beats in, position order
    * - 0xD
      - ``AUTOMORPH``
-     - ``[56]`` pair, ``[55]`` domain (0 coefficient, 1 NTT), ``[44:32]`` Galois element g (odd)
+     - ``[56]`` pair, ``[55]`` domain (0 coefficient, 1 NTT), ``[44:32]`` Galois element g (odd; bit 32 is taken as 1, so an even g acts as g + 1)
+     - none
+   * - 0x0, 0xE, 0xF
+     - undefined
+     - none
      - none
 
 The banks hold two limbs, pair 0 (``bank0``, ``bank1``) and pair 1
 (``bank2``, ``bank3``). An NTT or INTT leaves its result in the pair it was
 given and overwrites the other pair. Pointwise operations (MUL, MAC, ADD, SUB)
 work on limbs in position order (the NTT domain), in place.
+
+Order and flow control
+~~~~~~~~~~~~~~~~~~~~~~
+
+Commands run one at a time, in the order received. A queue in front of the
+sequencer holds up to four commands besides the one that runs. The sequencer
+starts a command only when no BIST run is active and the previous command has
+finished in the sequencer, that is, its last bank or transpose-buffer write has
+been issued and, for a store, every beat but the last has transferred on
+``limb_out`` (the last may still wait there for ``limb_out_ready``). The one
+exception is a pointwise command that follows another one. It starts with the
+previous command's last beat, so the stream continues without a gap.
+
+SET_PRIME therefore changes the prime between commands. Every operation before
+it completes with the old prime and every operation after it uses the new one.
+SET_PRIME and any command with an undefined opcode each take two cycles in the
+sequencer. A command with an undefined opcode is accepted, waits its turn like
+any other and is then dropped. It changes nothing that a later command uses,
+and it keeps ``cmd_idle`` low until it is gone.
+
+``cmd_ready`` is a register that sees a command leave the queue one cycle
+late. It falls after the handshake that brings the queue to four waiting
+commands, even when a command leaves the queue at the same edge, so a partner
+that offers commands back to back sees it drop for at least one cycle whenever
+the queue fills. It rises again at the edge after the one at which a command
+leaves a full queue.
+
+``limb_in_ready`` is high only while a command takes stream beats
+(LOAD_TWIDDLE, LOAD_COEF, LOAD_NTT and the pointwise commands) and falls after
+the 512th beat. During MUL, MAC, ADD and SUB it follows the banks' parity: the
+unit takes even-numbered beats only at edges of one parity and odd-numbered
+beats only at edges of the other, so that reads and write-backs of a bank pair
+never meet. A cycle in which ``limb_in_ready`` is high and no beat transfers is
+therefore followed by a cycle in which it is low. After a gap of odd length in
+``limb_in_valid`` the next beat waits one cycle, and after a gap of even length
+it is taken at once. The first beat of a pointwise command may also wait one
+cycle. At full rate a beat transfers in every cycle.
 
 Arithmetic
 ----------
@@ -200,6 +241,14 @@ Registers are 32 bits wide on the AHB-Lite slave, at word addresses. Only word
 transfers (``hsize`` = 2) at aligned addresses are accepted. Any other size or
 an unaligned address gets a two-cycle ERROR response and has no effect.
 
+Addresses 0x000 to 0x01C are the core registers. An access to one of them
+crosses into the ``clk`` domain, and its data phase is held with wait states
+for up to 8 ``hclk`` cycles in all. The longest case is an access that follows
+another one to a core register and waits for its acknowledge to fall. Writes
+to the read-only registers are ignored, with an OKAY response. Every other
+address (0x020 to 0xFFC) reads zero and ignores writes, with an OKAY response
+and no wait states.
+
 .. list-table::
    :header-rows: 1
 
@@ -215,10 +264,15 @@ an unaligned address gets a two-cycle ERROR response and has no effect.
      - ``STATUS``
      - RO
      - [0] ``cmd_idle``, [1] BIST busy
+   * - 0x008, 0x00C
+     -
+     - RO
+     - read zero
    * - 0x010
      - ``BIST_CTRL``
      - WO
-     - write 1 to [0] to start March C- on all 28 macros
+     - write 1 to [0] to start March C- on all 28 macros; ignored unless
+       ``cmd_idle`` is high and no run is active; reads zero
    * - 0x014
      - ``BIST_STATUS``
      - RO
@@ -232,8 +286,6 @@ an unaligned address gets a two-cycle ERROR response and has no effect.
      - RO
      - core cycles taken by the last run
 
-Other addresses read zero and ignore writes, with an OKAY response.
-
 BIST flag map
 ~~~~~~~~~~~~~
 
@@ -246,5 +298,45 @@ Resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``hresetn`` for at
 least 4 ``hclk`` cycles. While a domain is in reset, no port of that domain
-accepts a transfer: ``cmd_ready``, ``limb_in_ready`` and ``limb_out_valid`` are
-low during a core reset and for the cycles the release takes to reach them.
+accepts a transfer.
+
+Counting the rising edges of ``clk`` after ``rst_n`` falls as E1, E2 and so on,
+and those after it rises as R1, R2 and so on, the core ports follow this table.
+The edge in parentheses applies when the reset synchronizer resolves a cycle
+late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Low after
+     - High again at the earliest
+   * - ``cmd_ready``
+     - E2 (E3)
+     - after R5 (R6), so a command offered in the first cycle after the reset
+       is taken at R6 (R7)
+   * - ``limb_in_ready``
+     - E2 (E3)
+     - when a stream command runs
+   * - ``limb_out_valid``
+     - E2 (E3)
+     - when a store runs
+   * - ``cmd_idle``
+     - E3 (E4)
+     - after R5 (R6), with nothing in flight
+
+A transfer can therefore happen at E2 but not later. A core reset drops every
+command in the queue or in flight, a command taken at E2 included, and aborts
+any stream transfer, which the partner restarts with a new command. The prime,
+the twiddle table and the limb banks are undefined afterwards. SET_PRIME must
+come before any arithmetic command, LOAD_TWIDDLE before a transform, and the
+limbs must be loaded again.
+
+The fabric side keeps running during a core reset, and the core's reset state
+crosses into ``hclk``. An access to a core register whose address phase ends
+from 10 ns after ``rst_n`` falls until 10 ns after it rises gets the two-cycle
+ERROR response at once, with no wait states. From 16 ns after ``rst_n`` rises
+the core registers answer normally. Between these times an access may end
+either way. An access that is waiting in its data phase when the reset state
+arrives ends with ERROR, and a write that ends this way may or may not have
+been done. Other addresses answer OKAY throughout.
