@@ -382,6 +382,134 @@ arrivals within 12 ps of each other. The budgets and their derivation are in
 ``flow/constraints/budgets.rst``. Write addresses are made in the destination
 group by its own generator, so no address crosses the network.
 
+Sequencer buses
+~~~~~~~~~~~~~~~
+
+The sequencer steers every partition over the ``seq_*`` buses, which are
+registered at both ends. It turns each command into a stream of issue records,
+at most one a cycle: one for each cycle of butterflies in an NTT stage, one for
+each accepted ``limb_in`` beat, and one for each cycle of a transpose-buffer
+pass. A record holds the operation, the phase (the pass of an automorphism, or
+the drain half of a coefficient or twiddle load), the NTT stage, a 9-bit index
+within the stage or stream, and the pair to read and the pair to write. The
+edge at which the sequencer's issue register loads a record is its record time
+S. For a stream command that is the beat's ``limb_in`` handshake.
+
+A delay line of 18 records holds each record until the last edge at which a
+partition needs it. Each bus has its own output registers, which load the
+record from the tap of the delay line that its operation uses. A field loaded
+at edge E reaches the partition's input register at E + 1 and, through the
+partition's address generator, a collar's pin register at E + 2, so the macro
+samples it at E + 3. The taps therefore follow from the latency symbols of
+`Schedule <schedule.rst>`__ (section Pipeline and latency symbols).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - To
+     - Steers
+   * - ``seq_prime_k[15:0]``
+     - lane groups, permute
+     - k of the prime; loaded by SET_PRIME, between commands
+   * - ``seq_galois[12:0]``, ``seq_domain``
+     - permute
+     - the automorphism's Galois element (bit 0 set) and domain; loaded at the
+       start of every command
+   * - ``seq_group[1:0]``
+     - lane group
+     - the instance's index, tied at the top
+   * - ``seq_rd_valid``, ``seq_rd_op[3:0]``, ``seq_rd_stage[3:0]``,
+       ``seq_rd_index[8:0]``, ``seq_rd_pair``
+     - lane groups
+     - bank and twiddle read addresses, and the lanes' mode and operand
+       selection
+   * - ``seq_wr_valid``, ``seq_wr_op[3:0]``, ``seq_wr_stage[3:0]``,
+       ``seq_wr_index[8:0]``, ``seq_wr_pair``
+     - lane groups
+     - bank and twiddle write addresses, the source of each bank's write data,
+       and the load of the stage 0 and 1 twiddle registers
+   * - ``seq_net_op[3:0]``, ``seq_net_phase``, ``seq_net_stage[3:0]``,
+       ``seq_net_index[8:0]``
+     - permute
+     - the network's routes; no valid bit, an operation code of zero routes
+       nothing
+   * - ``seq_xw_valid``, ``seq_xw_op[3:0]``, ``seq_xw_index[8:0]``
+     - permute
+     - transpose-buffer write addresses
+   * - ``seq_xr_valid``, ``seq_xr_op[3:0]``, ``seq_xr_index[8:0]``
+     - permute
+     - transpose-buffer read addresses
+   * - ``seq_drain_start``, ``seq_drain_busy`` (back to the top)
+     - permute
+     - start of a store's drain through the skid buffer, and its busy flag
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap (``vpu_pkg``)
+     - Edges after S
+     - Operations
+     - The record acts at
+   * - ``TAP_READ``
+     - 0
+     - NTT, INTT, stores, automorphism pass 1
+     - bank read at S + 3
+   * - ``TAP_READ_STREAM``
+     - ``IN_G`` - 3 = 1
+     - MUL, MAC, ADD, SUB
+     - bank read at S + ``IN_G``
+   * - ``TAP_WRITE_SHUFFLE``
+     - ``D`` = 17
+     - NTT, INTT
+     - bank write at S + 3 + ``D``
+   * - ``TAP_WRITE_LOCAL``
+     - ``IN_G + L_LOCAL`` - 3 = 14
+     - MUL, MAC, ADD, SUB
+     - local write-back at S + ``IN_G + L_LOCAL``
+   * - ``TAP_WRITE_STREAM``
+     - ``IN_G + LG_IN`` - 3 = 4
+     - LOAD_NTT
+     - bank write at S + ``IN_G + LG_IN``
+   * - ``TAP_WRITE_DRAIN``
+     - ``P_XR + LG_IN`` = 7
+     - LOAD_COEF and LOAD_TWIDDLE drains, automorphism pass 2
+     - bank write at S + 3 + ``P_XR + LG_IN``
+   * - ``TAP_NET_GROUPS``
+     - 3 + ``LG_OUT`` = 13
+     - NTT, INTT, stores, automorphism pass 1
+     - network stage 1 at S + 15, for words from the lane groups
+   * - ``TAP_NET_STREAM``
+     - 0
+     - MUL, MAC, ADD, SUB, LOAD_NTT
+     - network stage 1 at S + 2, for stream words
+   * - ``TAP_NET_XPOSE``
+     - 3
+     - LOAD_COEF and LOAD_TWIDDLE drains, automorphism pass 2
+     - network stage 1 at S + 5, for words from the transpose buffer
+   * - ``TAP_XPOSE_WRITE``
+     - ``LG_OUT + P_XW`` = 15
+     - stores, automorphism pass 1
+     - transpose write at S + 3 + ``LG_OUT + P_XW``
+   * - ``TAP_XPOSE_FILL``
+     - ``IN_X`` - 3 = 0
+     - LOAD_COEF and LOAD_TWIDDLE fills
+     - transpose write at S + ``IN_X``
+   * - ``TAP_XPOSE_READ``
+     - 0
+     - LOAD_COEF and LOAD_TWIDDLE drains, automorphism pass 2
+     - transpose read at S + 3
+
+The network's second stage follows its first by one edge. The read bus takes
+a record's read pair and the write bus its write pair, which in an NTT swap
+from stage to stage. ``seq_drain_start`` pulses with the record of a store's
+last transpose write, so that the skid buffer's first transpose read comes one
+edge after that write. Every command except a pointwise one that follows
+another pointwise one starts only when no record in the delay line is short of
+its last tap and ``seq_drain_busy`` is low. A core reset clears the valid bits
+and the drain start, and each partition clears its own input registers, so the
+fields behind a valid bit and the network record need no reset.
+
 Collars and memory BIST
 -----------------------
 
@@ -654,9 +782,11 @@ A core reset has these effects:
   over it. An access that was crossing when the reset came ends with ERROR in
   the same way. Other addresses still answer OKAY with zero. After the reset
   the core acts on a request only once it has seen the request low, so a
-  request left high by an aborted access is never taken for a new one. Core
-  registers answer ERROR until the out-of-reset state has crossed, which takes
-  up to three ``hclk`` edges after R5.
+  request left high by an aborted access is never taken for a new one. The
+  crossing holds the core's reset state for six more cycles after the core
+  leaves reset, so it rises at R10 (R11), and core registers answer ERROR until
+  it has crossed, up to three ``hclk`` edges later. `Interface
+  <interface.rst>`__ (section Resets) gives the resulting times.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -704,12 +834,13 @@ fields behind a valid bit have no reset and need none, because nothing acts on
 their contents without a valid bit. The longest need is the crossing. The
 fabric must see the core's reset state, or an access that the reset aborted
 waits for an acknowledge that never comes while the core waits for the request
-to fall. The state is low from E3 until R5, the reset's length plus two cycles,
-and a two-flop synchronizer in ``hclk`` catches it for sure only if it lasts
-two ``hclk`` periods (4 ns, five ``clk`` cycles), so the crossing needs three
-cycles of ``rst_n``. The specified 16 cycles leave a wide margin over that,
-which keeps the minimum independent of the phase of ``hclk`` and of how the
-synchronizer resolves.
+to fall. A two-flop synchronizer in ``hclk`` catches the state for sure only if
+it lasts two ``hclk`` periods (4 ns, five ``clk`` cycles). The state is low
+from E3 until R10, the reset's length plus seven cycles, because the crossing
+holds it low for six cycles after the core leaves reset, so the crossing is
+served by any reset that the synchronizer sees. The specified 16 cycles leave
+a wide margin, which keeps the minimum independent of the phase of ``hclk``
+and of how the synchronizer resolves.
 
 Both resets together, or overlapping in any way, leave the unit as a core reset
 and a fabric reset each alone would.
