@@ -196,6 +196,9 @@ def read_netlist(path):
 class Netlist:
     def __init__(self, modules):
         self.modules = modules
+        self.instances = {module.name: {instance: (cell, connections)
+                                        for cell, instance, connections in module.instances}
+                          for module in modules.values()}
         self.loads = {}
         for module in modules.values():
             loads = {}
@@ -247,23 +250,19 @@ class Netlist:
         return stops[0]
 
     def output_of(self, module, instance, pin):
-        for cell, name, connections in self.modules[module].instances:
-            if name == instance:
-                if pin not in connections or not connections[pin]:
-                    raise Failed(f"{module}: {instance} has no {pin} connection")
-                return connections[pin][0]
-        raise Failed(f"{module}: no instance {instance}")
+        cell, connections = self.instances[module][instance]
+        if not connections.get(pin):
+            raise Failed(f"{module}: {instance} has no {pin} connection")
+        return connections[pin][0]
 
     def port_net(self, module, instance, port, index):
-        for cell, name, connections in self.modules[module].instances:
-            if name == instance:
-                bits = connections.get(port, [])
-                high, low = self.modules[cell].ranges.get(port, (0, 0))
-                offset = high - index if high >= low else index - high
-                if offset >= len(bits):
-                    raise Failed(f"{module}: {instance}.{port}[{index}] is not connected")
-                return bits[offset]
-        raise Failed(f"{module}: no instance {instance}")
+        cell, connections = self.instances[module][instance]
+        bits = connections.get(port, [])
+        high, low = self.modules[cell].ranges.get(port, (0, 0))
+        offset = high - index if high >= low else index - high
+        if offset >= len(bits):
+            raise Failed(f"{module}: {instance}.{port}[{index}] is not connected")
+        return bits[offset]
 
     def trace(self, module, index, depth=0):
         """Flops, inversion parity, scan_out index and partition segments of the chain from scan_in[index]."""
