@@ -56,7 +56,8 @@ read_rtl -top $top -ignore_assertions {*}$files
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+# High effort: the permute partition's automorph index path from seq_xr_index missed by 8 ps at medium
+synthesize -effort high -stages $out/stages
 
 # Results
 write_netlist $out/$top.v
