@@ -49,6 +49,11 @@ set macro_places [list \
 ]
 set macro_halo 0.54
 
+# The partitions stand on the core's lower edge, 0.54 um up, which is no
+# whole number of M4 pitches (0.048 um). Their M4 pins lie on their own
+# tracks, so the top's M4 tracks are moved by the same amount.
+set m4_track_offset [format %.3f [expr {fmod(0.012 + $margin_y, 0.048)}]]
+
 # The channels beside the permute partition are too narrow for tapped rows,
 # so they carry wires only. The channels between the lane groups keep their
 # rows for the buffers of the lower groups' control.

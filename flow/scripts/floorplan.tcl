@@ -17,6 +17,18 @@ initialize_floorplan \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
+# A level whose blocks stand off the platform's M4 grid moves its M4 tracks
+# to theirs, so that the blocks' pins lie on its tracks
+if {[info exists m4_track_offset]} {
+  set layer [[ord::get_db_tech] findLayer M4]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  odb::dbTrackGrid_destroy $grid
+  make_tracks M4 -x_offset [expr {$x_origin / 1000.0}] -x_pitch [expr {$x_step / 1000.0}] \
+    -y_offset $m4_track_offset -y_pitch [expr {$y_step / 1000.0}]
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Starting utilization, counted before scan flops and taps are added
