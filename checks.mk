@@ -1,0 +1,65 @@
+# The project's own checks of the targets that sign-off does not measure: SLVT share, functional
+# SRAM paths, scan shift and flat timing. Each reads the level's latest layout (final.*, else
+# 8_placed.*) and prints one line with its figure and PASS or FAIL.
+PYTHON ?= python3
+CHECKS_LEVELS = vpu_lane_group vpu_permute vpu_top
+CHECKS_PARTITIONS = vpu_lane_group vpu_permute
+CHECKS_TOP = vpu_top
+CHECKS_LAYOUT_DIR ?= build
+
+check_file = $(firstword $(wildcard $(CHECKS_LAYOUT_DIR)/$(1)/final.$(2)) $(CHECKS_LAYOUT_DIR)/$(1)/8_placed.$(2))
+
+# Inputs of each level. Parasitics are read from a routed level's SPEF and estimated from the
+# placement of any other.
+define check_inputs
+CHECK_DEF_$(1) ?= $$(call check_file,$(1),def)
+CHECK_NETLIST_$(1) ?= $$(call check_file,$(1),v)
+CHECK_SPEF_$(1) ?= $$(wildcard $(CHECKS_LAYOUT_DIR)/$(1)/final.spef)
+CHECK_CHAINS_$(1) ?= $(CHECKS_LAYOUT_DIR)/$(1)/scan_chains.txt
+CHECK_LEF_$(1) ?= $(CHECKS_LAYOUT_DIR)/$(1)/$(1).lef
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call check_inputs,$(level))))
+
+check_parts_slvt = $(foreach part,$(CHECKS_PARTITIONS),--part $(part)=$(CHECK_DEF_$(part)))
+check_parts_scan = $(foreach part,$(CHECKS_PARTITIONS),--part $(part) $(CHECK_NETLIST_$(part)) $(CHECK_CHAINS_$(part)))
+check_flat_level = --netlist $(1)=$(CHECK_NETLIST_$(1)) $(if $(CHECK_SPEF_$(1)),--spef $(1)=$(CHECK_SPEF_$(1)),--def $(1)=$(CHECK_DEF_$(1)))
+
+.PHONY: checks checks-test $(foreach level,$(CHECKS_LEVELS),checks-$(level) checks-slvt-$(level) checks-scan-$(level))
+.PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)) checks-flat
+
+# SLVT share; the top also counts the whole unit, each partition once an instance
+$(foreach part,$(CHECKS_PARTITIONS),checks-slvt-$(part)): checks-slvt-%:
+	@$(PYTHON) scripts/check_slvt.py $* $(CHECK_DEF_$*)
+
+checks-slvt-$(CHECKS_TOP):
+	@$(PYTHON) scripts/check_slvt.py $(CHECKS_TOP) $(CHECK_DEF_$(CHECKS_TOP)) $(check_parts_slvt)
+
+# Functional SRAM paths at the slow corner, with the collars
+$(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)): checks-sram-%:
+	@bash scripts/check_sram_paths.sh $* $(CHECK_DEF_$*) $(CHECK_SPEF_$*)
+
+# Scan shift through every chain; at the top, through the partitions' netlists
+$(foreach part,$(CHECKS_PARTITIONS),checks-scan-$(part)): checks-scan-%:
+	@$(PYTHON) scripts/scan_shift_sim/run.py $* $(CHECK_NETLIST_$*) $(CHECK_CHAINS_$*)
+
+checks-scan-$(CHECKS_TOP):
+	@$(PYTHON) scripts/scan_shift_sim/run.py $(CHECKS_TOP) $(CHECK_NETLIST_$(CHECKS_TOP)) \
+	  $(CHECK_CHAINS_$(CHECKS_TOP)) $(check_parts_scan)
+
+# Flat timing of the top with every partition instance
+checks-flat:
+	@$(PYTHON) scripts/flat_timing.py $(CHECKS_TOP) $(foreach level,$(CHECKS_LEVELS),$(call check_flat_level,$(level))) \
+	  $(foreach part,$(CHECKS_PARTITIONS),--lef $(CHECK_LEF_$(part)))
+
+# Every check of a level runs, and the level fails if any of them does
+checks_of = checks-slvt-$(1) checks-scan-$(1) $(if $(filter $(1),$(CHECKS_PARTITIONS)),checks-sram-$(1),checks-flat)
+
+$(foreach level,$(CHECKS_LEVELS),checks-$(level)): checks-%:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(call checks_of,$*)
+
+checks:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level)))
+
+# The checks' own tests, on small inputs that each must pass or fail
+checks-test:
+	$(PYTHON) -m pytest -q tests/checks
