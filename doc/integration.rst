@@ -40,7 +40,7 @@ to them and flat timing needs them.
      - yes, partitions as instances
      - yes
      - yes
-   * - SPEF at the slow and fast RC corners
+   * - SPEF, one extraction for the slow and the fast corner
      - yes
      - yes
      - yes
@@ -59,11 +59,17 @@ to them and flat timing needs them.
      -
 
 Every view is a product of the build from a clean checkout, and GDS,
-netlists, SPEF and Liberty are never committed. So far the flow writes the
-partitions' abstracts and slow timing views from their placed databases, for
-the top's own runs. The routed views and the SDC files of the hand-off follow
-with the routing stages. Until sign-off passes at every level the README says
-so, and every figure in these views is preliminary.
+netlists, SPEF and Liberty are never committed. The flow now routes every
+level and writes its DEF, netlist, SPEF and GDS, and it writes each
+partition's abstract and its Liberty views at the three corners from the
+routed database. The top's own abstract and Liberty views are not written
+yet, and no make target collects the hand-off set. The kit has one set of
+extraction rules, so one SPEF serves both corners. The SDC of the hand-off is
+the level's constraint file in ``flow/constraints``. The ``final.sdc`` that
+the flow writes beside the database holds the implementation's constraints,
+in which ``scan_en`` and ``test_mode`` are left free, and is not meant for
+sign-off. Until sign-off passes at every level the README says so, and every
+figure in these views is preliminary.
 
 The kit's SRAM macros have an abstract and a typical-only timing view but no
 layout. The GDS therefore holds each of them as a cell of its own name without
@@ -172,8 +178,13 @@ registers. Every signal port is driven and loaded as the sign-off limits state
      - ``hclk``
      - 800 ps
      - 800 ps
-   * - ``scan_in*``, ``scan_out*``, ``scan_en`` in ``shift``
-     - ``clk``, ``hclk``
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``, ``test_mode`` in ``func``
+       and ``mbist``
+     - ``clk``, ``hclk`` for bit 48
+     - 400 ps
+     - 400 ps
+   * - the same in ``shift``
+     - ``clk``, ``hclk`` for bit 48
      - 2.0 ns
      - 2.0 ns
 
@@ -244,12 +255,16 @@ its bit in ``BIST_FAIL``.
 Scan
 ----
 
-The unit has 45 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index, and no chain may hold more than 700
-flops. The permute partition's eight chains hold 755 flops each at the first
-placement, so its chain count rises to 11 before RTL freeze (see the
-specification, section Crossings, clock gates and scan), and the unit's scan
-ports with it to 48.
-Chains never mix ``clk`` and ``hclk``. In scan test ``test_mode`` is held high,
-which opens every clock gate and takes the core reset straight from the
-``rst_n`` pin, and ``scan_en`` selects shift. Both clocks shift at 10 ns.
+The unit has 49 scan chains, each from a ``scan_in`` port to the
+``scan_out`` port of the same index. Bits 0 to 31 pass through the four lane
+groups, eight chains each in instance order, bits 32 to 43 through the
+permute partition's twelve chains, bits 44 to 47 hold the top's own ``clk``
+flops and bit 48 its ``hclk`` flops. No chain may hold more than 700 flops.
+In the latest placements the permute partition's chains hold 503 or 504
+flops, the lane groups' 399, and the top's own at most 336 on ``clk`` and 51
+on ``hclk`` (run record Scan chains of the permute partition, and the
+specification, section Crossings, clock gates and scan).
+
+Chains never mix ``clk`` and ``hclk``. In scan test ``test_mode`` is held
+high, which opens every clock gate and takes the core reset straight from
+the ``rst_n`` pin, and ``scan_en`` selects shift. Both clocks shift at 10 ns.
