@@ -181,13 +181,16 @@ Order and flow control
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Commands run one at a time, in the order received. A queue in front of the
-sequencer holds up to four commands besides the one that runs. The sequencer
-starts a command only when no BIST run is active and the previous command has
-finished in the sequencer, that is, its last bank or transpose-buffer write has
-been issued and, for a store, every beat but the last has transferred on
-``limb_out`` (the last may still wait there for ``limb_out_ready``). The one
-exception is a pointwise command that follows another one. It starts with the
-previous command's last beat, so the stream continues without a gap.
+sequencer holds up to four commands besides the one that runs. A command's
+origin is the edge of its handshake or the end of the command before it,
+whichever is later, and no command starts while a BIST run is active. A
+command ends at its last bank, twiddle or transpose-buffer write. A store ends
+three edges after its last beat is loaded into the ``limb_out`` register,
+where that beat may still wait for ``limb_out_ready``. The one exception is a
+pointwise command whose handshake comes before the last beat of a pointwise
+command ahead of it. Its origin is the edge before that last beat, so the
+stream continues without a gap. `Schedule <schedule.rst>`__ (section
+Sequencing and bank contents) gives these edges for every command.
 
 SET_PRIME therefore changes the prime between commands. Every operation before
 it completes with the old prime and every operation after it uses the new one.
@@ -205,14 +208,26 @@ leaves a full queue.
 
 ``limb_in_ready`` is high only while a command takes stream beats
 (LOAD_TWIDDLE, LOAD_COEF, LOAD_NTT and the pointwise commands) and falls after
-the 512th beat. During MUL, MAC, ADD and SUB it follows the banks' parity: the
+the 512th beat. Such a command raises it one edge after its origin, so the
+first beat is taken two edges after the origin at the earliest. A source may
+offer the first beat before, at or after the command's handshake, and the beat
+waits for ``limb_in_ready``. For example, a LOAD_NTT whose handshake is at edge
+0 on an idle unit has ``limb_in_ready`` high from edge 1 and takes its beats
+at edges 2 to 513 at full rate.
+
+During MUL, MAC, ADD and SUB ``limb_in_ready`` follows the banks' parity: the
 unit takes even-numbered beats only at edges of one parity and odd-numbered
 beats only at edges of the other, so that reads and write-backs of a bank pair
 never meet. A cycle in which ``limb_in_ready`` is high and no beat transfers is
 therefore followed by a cycle in which it is low. After a gap of odd length in
 ``limb_in_valid`` the next beat waits one cycle, and after a gap of even length
-it is taken at once. The first beat of a pointwise command may also wait one
-cycle. At full rate a beat transfers in every cycle.
+it is taken at once. The first beat of a pointwise command may be taken one
+edge later than that of a load, when it waits for its parity. At full rate a
+beat transfers in every cycle.
+
+``cmd_idle`` rises one edge after the end of the last command in the queue.
+After a store it rises no earlier than the edge after its last ``limb_out``
+handshake, because it stays low while ``limb_out_valid`` is high.
 
 Arithmetic
 ----------
@@ -317,7 +332,8 @@ late.
        is taken at R6 (R7)
    * - ``limb_in_ready``
      - E2 (E3)
-     - when a stream command runs
+     - after R7 (R8), one edge after the origin of a stream command taken at
+       R6 (R7)
    * - ``limb_out_valid``
      - E2 (E3)
      - when a store runs
