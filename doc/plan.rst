@@ -235,10 +235,12 @@ pair is written in each of the 256 cycles of the stage's write window, so the
 next stage can read only after the last write has landed. The smallest stage
 gap is therefore the shuffle latency D = 17 (see `Pipeline and the shuffle
 bound`_), whatever the read order, and the model's enumeration shows that a gap
-of D - 1 collides. With the start cost F_START = 5 (command register, decode,
-sequencer, partition input register and the collar's address register) and
-the finish cost F_END = 1 (``cmd_idle``'s own register), an NTT or INTT takes,
-from the command handshake to ``cmd_idle``:
+of D - 1 collides. With the start cost F_START = 5 from the command's origin
+to its first macro access (command register, decode, sequencer, partition
+input register and the collar's address register) and the finish cost
+F_END = 1 from its last write to ``cmd_idle`` (``cmd_idle``'s own register),
+an NTT or INTT issued to an idle unit takes, from the command handshake to
+``cmd_idle``:
 
    F_START + 11 x (256 + D) + 256 + D - 1 + F_END = 5 + 3,003 + 272 + 1
    = 3,281 cycles
@@ -307,8 +309,9 @@ The two throughput targets are met by construction. An NTT or INTT takes
 beat a cycle, 8 coefficients per cycle against a target of 8. The cycles of
 every command, from handshake to ``cmd_idle``, are tabulated in
 `Schedule <schedule.rst>`__ (section Sequencing and bank contents). The
-measured figures are entered in the README once the testbench's workload run
-exists.
+testbench's workload run measures 3,281 cycles for each direction and 8.000
+coefficients a cycle for MAC (bench at 5561bed), and the README keeps these
+figures against the targets.
 
 Pipeline and the shuffle bound
 ------------------------------
@@ -679,8 +682,8 @@ at a time, and the top's free ports go to its ``clk`` chains first.
      - 399
    * - ``vpu_permute``
      - 6,039
-     - 8
-     - 755, over the limit
+     - 12
+     - 504
    * - ``vpu_top`` own, ``clk``
      - 1,342
      - 4
@@ -691,15 +694,16 @@ at a time, and the top's free ports go to its ``clk`` chains first.
      - 51
 
 The figures are what ``scripts/check_floorplan.py`` traced through the chains
-of the placed layouts of the current synthesis, which were stitched while the
-permute partition still had eight chains.
+of the latest placements: the partitions placed with the flow of f1871bf, the
+permute partition from the RTL of e92b871, and the top with the flow of
+5561bed.
 
 Eight chains of 600 hold 4,800 flops, which is enough for a lane group but not
 for the permute partition. Its 6,039 flops need at least ceil(6,039 / 700) = 9
 chains to meet the limit and ceil(6,039 / 600) = 11 to stay within the planned
 600. It has twelve, so its chains hold 503 or 504 flops, with room for the
-flops that hold repair and ECOs add. The twelve chains have not yet been
-stitched and traced in a layout.
+flops that ECOs add. With eight chains it had 755 a chain, over the limit (run
+record Scan chains of the permute partition).
 
 Resets
 ------
@@ -754,13 +758,16 @@ the port is cleared. A command taken at E2 is in the queue when the queue is
 cleared, and is dropped with it. The ports rise only after that logic has left
 reset: ``cmd_ready`` is a register that rises at R5 (R6) at the earliest, so a
 command offered in the first cycle after the reset is taken at R6 (R7). The
-stream ports open only for a command, which reaches the partitions at least
-``F_START`` cycles later, after they have left reset too. A beat that leaves
-on ``limb_out`` at E2 was valid before the reset and is simply the last one of
-an aborted store. ``cmd_idle`` falls at E3 (E4) and rises again at R5 (R6)
-once nothing is in flight. No port accepts a transfer while the logic behind it
-is in reset. ``tests/unit/run_reset_ports.sh`` offers a command, a load beat
-or a store beat in every cycle around the assertion and checks these edges.
+stream ports open only for a command. A stream command raises ``limb_in_ready``
+one edge after its origin, so a load whose command is taken at R6 (R7) has
+``limb_in_ready`` high after R7 (R8) and takes its first beat at R8 (R9) at the
+earliest, two edges after the partitions have left reset. A store first offers
+a beat on ``limb_out`` some 280 cycles after its origin. A beat that leaves on
+``limb_out`` at E2 was valid before the reset and is simply the last one of an
+aborted store. ``cmd_idle`` falls at E3 (E4) and rises again at R5 (R6) once
+nothing is in flight. No port accepts a transfer while the logic behind it is
+in reset. ``tests/unit/run_reset_ports.sh`` offers a command, a load beat or a
+store beat in every cycle around the assertion and checks these edges.
 
 A core reset has these effects:
 
@@ -882,8 +889,9 @@ Ports
      - west
      - 2.0 ns in ``shift``
 
-``cmd_idle`` is high when the queue is empty and no operation or BIST run is
-in flight; the testbench measures operation latency with it.
+``cmd_idle`` is high when the queue is empty, no operation or BIST run is in
+flight and ``limb_out_valid`` is low. The testbench measures operation
+latency with it.
 
 .. list-table::
    :header-rows: 1
@@ -1000,8 +1008,9 @@ are what that script computes from them. The permute partition grew by 43%
 between the two syntheses, most of it the automorphism datapath, which is why
 the outlines were sized again. They are sized once more from the synthesis at
 RTL freeze. The utilization at placement is what ``scripts/check_floorplan.py``
-reported on the placed layouts of the current synthesis, with taps and repair
-buffers included.
+reported at the first placement of the current synthesis (run record First
+placement of the three levels), with taps and repair buffers included. The
+latest placements give 54.1% and 48.2%.
 
 A lane group must be at least two macros tall (84 um plus halos) and wide
 enough for the macro columns and the lanes. If the solution breaks either
@@ -1019,10 +1028,15 @@ back, and column 3 faces the lanes. The lanes lie between column 3 and the
 port edge. With the collar channel at 16.4 um (38 steps of 0.432 um) the macro
 region is 3 x 16.72 + 16.4 = 66.6 um wide before halos. In R0 the macro pins
 are on the west edge, so columns 1 and 3 are mirrored (MY) and column 2 is not.
+The two macros of a column stand two M4 tracks (0.096 um) apart, and every
+column starts on a 2.16 um grid of whole rows and whole M4 tracks. So every
+macro pin lies on an M4 track, and the wire from the upper macro's lowest
+pin keeps its spacing from the lower macro's obstruction.
 
 In the permute partition the transpose macros stand in the middle with their
-pins facing outward, the network logic lines the east and west port edges, and
-the stream ports are on its north edge.
+pins facing outward, stacked in two columns in the same way, the network
+logic lines the east and west port edges, and the stream ports are on its
+north edge.
 
 Channels and buffering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1033,8 +1047,10 @@ out of placement and carry wires only. The control and clock for ``u_group2``
 and ``u_group3`` are buffered in the strip or in the horizontal channel between
 the lane groups, which keeps its rows. About 512 bits cross between the lane
 groups and the permute partition in each direction, and about 400 strip nets
-reach each side of the permute partition. Both counts are checked at the first
-global route of the top.
+reach each side of the permute partition. Neither count has been taken as
+such, but the top's trial global route at placement left no overflow (run
+record First placement of the three levels), and the top routed at 5561bed
+has no routing violation.
 
 Pins
 ~~~~
@@ -1067,7 +1083,10 @@ Layers and power
 ~~~~~~~~~~~~~~~~
 
 Partitions route signals on M1 to M6 and have their supply pins on M6, with M1
-and M2 rails and M5 and M6 straps. The top routes on M1 to M7 in its own area
+and M2 rails and M5 and M6 straps. Their M5 straps run at a 2.7 um pitch,
+twice as dense as the top's, because at 5.4 um the thin rails between two
+straps took the lane group's static drop to 0.69% (run record Supply straps
+of the partitions). The top routes on M1 to M7 in its own area
 and only on M7 over the partitions. M8 and M9 carry the top's power mesh, fed
 from the bump map in `Integration notes <integration.rst>`__. M6 and M8 both
 run horizontally, so the top puts VDD and VSS straps on M7 over every partition
@@ -1114,13 +1133,18 @@ the trial synthesis is of 2 alone.
      - no gain
      - no, the third lane has no operands
 
-Decision: 2, by function. With the 2,200 hold cells that the SRAM inputs will
-take, the lane group comes to about 25,000 cells, close to the planned 24,000,
-which stands. The permute partition is corrected from 20,000 to about 29,000
-cells (28,987 at the synthesis that added the automorphism datapath). The
-top's own logic synthesizes to 4,571 cells, under the planned 10,000. The unit
-then comes to about 124,000 cells before hold repair (4 x 22,737 + 28,891 +
-4,571) and about 133,000 after it.
+Decision: 2, by function. The routed lane group holds 25,090 cells, 1,748 of
+them hold buffers, close to the planned 24,000, which stands. The permute
+partition is corrected from 20,000 to about 29,000 cells at synthesis (28,987
+at the synthesis that added the automorphism datapath, 28,891 at the current
+one). Routed, it holds 42,281 cells, among them 3,983 hold buffers and the
+1,650 buffers that repair puts at its ports. The top's own logic synthesizes
+to 4,366 cells (run ci-eedb007), under the planned 10,000, and holds 9,210
+routed. The unit comes to about 124,000 cells at synthesis (4 x 22,737 +
+28,891 + 4,366) and about 152,000 as routed (4 x 25,090 + 42,281 + 9,210),
+taps and fillers aside, against the 126,000 planned. The routed counts are
+those of the partitions laid out with the flow of f1871bf and the top with
+that of 5561bed.
 
 Targets
 -------
@@ -1136,7 +1160,7 @@ measured results against them.
      - Measured by
    * - setup and hold, SS 0.63 V 100 C with 5% OCV, hold at FF, every mode
      - no negative slack
-     - sign-off timing at each level, and the project's flat timing across
+     - sign-off timing at each level, and ``scripts/flat_timing.py`` across
        both levels in all four lane-group placements
    * - port budgets
      - 400 ps command and limb ports, 800 ps AHB-Lite, 2.0 ns scan in
@@ -1144,10 +1168,10 @@ measured results against them.
      - the constraints, held by the sign-off constraint check
    * - functional SRAM paths with collars in place
      - at least 45 ps setup slack
-     - the project's own script on the routed layout
+     - ``scripts/check_sram_paths.sh`` on the routed layout
    * - SLVT share
      - at most 32% of cells
-     - the project's own script
+     - ``scripts/check_slvt.py``, per level and over the whole unit
    * - static IR drop
      - 0.5% per partition, 2.5% in the top (3% per rail in all)
      - sign-off IR at each level, the top fed from the bump map
@@ -1166,7 +1190,8 @@ measured results against them.
    * - scan chains
      - at most 700 flops, from partition port to partition port
      - ``scripts/check_floorplan.py`` on each placed level, and the scan
-       shift simulation through every chain
+       shift simulation (``scripts/scan_shift_sim/run.py``) through every
+       chain
    * - bank read to destination bank write
      - at most 22 cycles
      - ``tests/unit/run_permute.sh``
