@@ -9,8 +9,11 @@ specification (`Specification <plan.rst>`__) carries its fix. DR-01 to DR-10
 are serious and DR-11 to DR-27 minor. The last two rows are cases found after
 the review and settled in the specification in the same way.
 
-A test named in the last column exists in the repository. Where it does not
-exist yet, the cell says "planned".
+A test named in the last column exists in the repository, and a run is named
+by its run record or its commit. Where nothing covers a case yet, the cell
+says "planned". The model tests named below passed at ebb7c3c and the unit
+testbenches on the RTL of e92b871, which is still the RTL at 5561bed, and the
+top-level testbench passed all ten of its runs at 5561bed.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +53,10 @@ exist yet, the cell says "planned".
        that the parity rule and the odd latency are both needed
        (test_mac_without_parity_rule_collides,
        test_even_local_latency_collides); tb/vpu_tb.sv test=stream_stress runs
-       MAC with random one- and two-cycle gaps in limb_in_valid, and
-       test=workload measures the full-rate MAC
+       MAC with random one- and two-cycle gaps in limb_in_valid,
+       test=automorph checks that four chained pointwise commands stream
+       without a gap, and test=workload measures the full-rate MAC (8.000
+       coefficients a cycle)
    * - DR-03
      - A one-cycle fall of ``limb_out_ready`` during a store reaches the
        top's single output register while 9 to 17 beats are in flight on the
@@ -61,7 +66,9 @@ exist yet, the cell says "planned".
        credit-based skid buffer at its read port waits on
        ``limb_out_ready``.
      - tb/vpu_tb.sv test=stream_stress: stores under random and long
-       limb_out_ready stalls, every beat checked against the model
+       limb_out_ready stalls, every beat checked against the model;
+       tests/model/test_enumerate.py: test_store_waits_for_its_last_beat and
+       test_store_reads_at_most_the_skid_ahead
    * - DR-04
      - A two-flop release of ``hresetn`` keeps the slave in reset during the
        address phase of a NONSEQ transfer in the first cycle after reset, and
@@ -95,11 +102,14 @@ exist yet, the cell says "planned".
      - The project's own models of both macros, with a replacing write and
        undefined read data after a cycle without chip enable.
      - tests/unit/run_mbist.sh with the project's models in tb/models/: a clean
-       run sets no flag, and a stuck bit in a limb bank, a twiddle bank or a
-       transpose macro sets exactly its own flag; on the whole unit,
-       tb/vpu_tb.sv test=workload runs March C- with no flag set, and test=ahb
-       and test=bist_fault (tests/bench/run.sh) each plant a stuck bit that
-       sets exactly its own flag
+       run sets no flag, a stuck bit in a limb bank, a twiddle bank or a
+       transpose macro sets exactly its own flag, and a wrong expected flag or
+       a missed fault fails; on the whole unit, tb/vpu_tb.sv test=workload
+       runs March C- with no flag set, test=ahb plants a stuck bit in all
+       eight twiddle macros and test=bist_fault one in u_group3.u_bank1 and one
+       in each transpose macro, and each run reads exactly those flags. In
+       the gate-level runs of sign-off the fault is not planted in the lane
+       group's netlist (run record First route of the lane group)
    * - DR-07
      - All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, so
        three columns all facing the lanes put columns 1 and 2 pin-first
@@ -111,8 +121,10 @@ exist yet, the cell says "planned".
      - scripts/check_floorplan.py (make check-floorplan, run in CI on the
        placed lane group) checks each macro's orientation and the room in front
        of its pins, and tests/floorplan/test_check_floorplan.py shows it
-       failing on planted faults; a detailed route of the lane group without
-       pin-access errors is planned
+       failing on planted faults; the lane group, the permute partition and
+       the top finish detailed routing with no violation, and the lane
+       group's sign-off routing check finds no open and no violation (run
+       record First route of the lane group, and 5561bed for the top)
    * - DR-08
      - Between partitions, clock-to-output of 28 to 43 ps against 8 ps
        uncertainty, 5 ps of hold and 12 to 15 ps of OCV on two trees leaves 0
@@ -123,8 +135,12 @@ exist yet, the cell says "planned".
        inputs (about 40 ps at FF), so that one lane-group layout holds in all
        four placements.
      - the input minimum of -27 ps in flow/constraints/vpu_lane_group.sdc and
-       vpu_permute.sdc (derivation in flow/constraints/budgets.rst); flat hold
-       timing at FF in all four placements is planned
+       vpu_permute.sdc (derivation in flow/constraints/budgets.rst); the routed
+       lane group meets hold at FF with 9.6 ps to spare under those budgets (run
+       record First route of the lane group); scripts/flat_timing.py (make
+       checks-flat, tests in tests/checks/test_flat_timing.py) times hold at
+       SS and FF across both levels with every lane-group instance, but no
+       run on the routed levels is recorded yet
    * - DR-09
      - At 125 x 105 um the lane group reaches 54% only at 0.120 um2 a cell,
        and at 90 x 220 um the permute partition reaches 46% only at 0.175
@@ -133,8 +149,9 @@ exist yet, the cell says "planned".
      - All three outlines are sized together from the average cell area of
        the first synthesis.
      - scripts/check_floorplan.py checks the starting utilization of both
-       partitions (54.6% and 48.1% on the placed layouts of the current
-       synthesis)
+       partitions: 54.6% and 48.1% at the first placement (run record First
+       placement of the three levels), 54.1% and 48.2% in the latest
+       placements
    * - DR-10
      - The partitions' supply pins on M6 and the top's mesh on M8 and M9
        meet only through M7, which carried signals only; and a split of the
@@ -143,8 +160,13 @@ exist yet, the cell says "planned".
      - Top M7 straps over every partition, counted in the M7 track budget,
        and the 3% split as 0.5% per partition and 2.5% in the top, fed at
        pad-sized sources from the bump map.
-     - planned: the grid and IR checks at every level; the bump map is in
-       `Integration notes <integration.rst>`__
+     - the lane group's sign-off grid check (every supply pin and shape
+       connected) and static IR drop, 0.69% with M5 straps at 5.4 um and 0.29%
+       at 2.7 um against its 0.5% (run record Supply straps of the
+       partitions); the layout's check stage finds every supply shape of the
+       placed top connected. Planned: IR drop of the permute partition, and of
+       the top fed from the bump map in `Integration notes
+       <integration.rst>`__
    * - DR-11
      - If limbs were plain residues, INTT(NTT(1) x NTT(1)) gives 4,290,643,009
        for q = 4,292,804,609 instead of 1.
@@ -205,8 +227,10 @@ exist yet, the cell says "planned".
      - minor
      - Listed as a crossing with its scheme.
      - signoff/vpu_top.toml lists the reset state (u_crossing.up_q) with the
-       acknowledge as a synchronized crossing, which the sign-off crossing
-       check holds the netlist to; its run on the top's netlist is planned
+       acknowledge as a synchronized crossing; the sign-off crossings check of
+       the top's placed netlist behind e7a630c found both crossings of that
+       entry synchronized and no unlisted crossing in func or mbist. A run on
+       the routed top is planned
    * - DR-19
      - 3,336 + 64 lands exactly on the 3,400-cycle limit.
      - minor
@@ -214,15 +238,18 @@ exist yet, the cell says "planned".
        shuffle latency of 17, the shortest that the banks allow: 3,281 cycles.
      - model/enumerate.py finds the shortest gap and the length
        (test_every_operation_passes, test_gap_shorter_than_latency_fails);
-       tb/vpu_tb.sv test=workload measures both transforms
+       tb/vpu_tb.sv test=workload measures 3,281 cycles for both transforms,
+       and every run holds each command issued alone to the schedule's cycle
+       count (run record Command cycle counts)
    * - DR-20
      - Registers behind a clock gate miss a synchronous reset while the gate
        is closed.
      - minor
      - The reset forces the gate enable.
      - tb/vpu_tb.sv test=reset_traffic and test=reset_min run commands right
-       after a core reset; test=xcheck, the four-state run, checks that no
-       control output is unknown after reset
+       after a core reset; test=xcheck, the four-state run of
+       tests/bench/run_poppy.sh, checks that no control output is unknown
+       after reset
    * - DR-21
      - A BIST start over AHB-Lite during an operation takes the banks from
        it.
@@ -255,19 +282,27 @@ exist yet, the cell says "planned".
        is buffered in the strip or the horizontal channel.
      - scripts/check_floorplan.py checks the keep-outs and the top's channel
        widths on the placed top; the top's placement keeps the rows out of the
-       channels beside the permute partition
+       channels beside the permute partition, and the top routed at 5561bed
+       has no violation
    * - DR-25
      - About 400 strip nets reach each side of the permute partition.
      - minor
      - None at the plan stage; the count is checked at the first global route
        of the top.
-     - planned: the first global route of the top
+     - the top's trial global route at placement leaves no overflow (run
+       record First placement of the three levels), and the top routed at
+       5561bed has no violation after detailed routing; the strip nets have
+       not been counted as such
    * - DR-26
      - Each SRAM input needs about five hold cells, 2,200 per lane group.
      - minor
      - Counted in the cell estimates; the macro clock pins are on the
        register tree.
-     - planned: the cell counts after hold repair
+     - the routed layouts hold 1,748 hold buffers in the lane group, 3,983 in
+       the permute partition and 445 in the top (partitions laid out with the
+       flow of f1871bf, the top with that of 5561bed); the lane group's
+       sign-off clock check counts its six macro clock pins among the 3,198
+       pins of the tree
    * - DR-27
      - The inverse butterfly is one edge deeper than the forward.
      - minor
@@ -277,26 +312,32 @@ exist yet, the cell says "planned".
      - tests/unit/run_lane.sh checks every lane mode, mixed cycle by cycle, at
        the one lane latency; tests/unit/run_permute.sh measures 17 cycles from
        bank read to bank write in both directions against the limit of 22
-   * - Port flops and the asynchronous reset
+   * - Core reset at the ports
      - If ``rst_n`` cleared the port ready and valid flops directly,
        ``cmd_ready`` could fall between clock edges inside the partner's
        setup window, so the partner could count a transfer that the unit
-       never took.
+       never took. If instead the port flops are cleared with the logic behind
+       them, a command offered in the cycle before that edge is taken at it
+       and lost with the queue, as a probe simulation at 06ec744 showed.
      - serious
      - rst_n clears only the reset synchronizer, whose output passes through
-       further clk flops; every other core flop, port flops included, is reset
-       synchronously on assertion and release, and cmd_ready and limb_in_ready
-       are low in every cycle in which the top's registered reset is asserted.
-     - tests/unit/run_ahb.sh (reset_control run: the registered resets follow
-       rst_n by the specified edges, in and out of test mode);
+       two more clk flops, and every other core flop is reset synchronously.
+       The port flops (cmd_ready, limb_in_ready, limb_out_valid) take the AND
+       of those two flops, so they fall at E2, one edge before the logic
+       behind them, and are released with the top's logic at R5 (d9f576c).
+     - tests/unit/run_reset_ports.sh offers a command, a load beat or a store
+       beat in every cycle around rst_n at 24 positions each and checks that
+       no transfer happens after E2 or at an edge that clears the logic behind
+       its port, and that the first command after the release is taken at
+       R6; its +early and +late_port_reset runs must fail and do (run record
+       Port flops at a core reset). tests/unit/run_ahb.sh (reset_control run)
+       checks the edges of the registered and port resets, in and out of test
+       mode; tb/vpu_tb.sv checks in every run bounds that are looser than the
+       table's, the ready ports low from the cycle after E3 and
+       limb_out_valid and cmd_idle from the cycle after E4, and cmd_idle high
+       at R5 or R6;
        signoff/vpu_top.toml lists rst_n as a reset crossing whose only
-       asynchronous clear is u_reset.u_sync; tb/vpu_tb.sv checks in every run
-       that the ready ports are low from the cycle after E3 and limb_out_valid
-       and cmd_idle from the cycle after E4. Open: a probe simulation of
-       vpu_top at commit 06ec744, with cmd_valid held high, showed cmd_ready
-       still high before E3, the edge at which the command queue is cleared, so
-       that command is lost; the bench checks the late bound and does not see
-       it
+       asynchronous clear is u_reset.u_sync
    * - Automorphism domain
      - Applying the coefficient rule (i to g * i mod 8,192, negated above
        4,095) to a limb held in the NTT domain gives a wrong limb, because
@@ -308,6 +349,6 @@ exist yet, the cell says "planned".
      - tests/model/test_vpu_model.py: test_automorphism_commutes_with_the_ntt
        and test_automorphism_matches_the_index_maps; model/enumerate.py checks
        both maps for all 4,096 odd g; tests/unit/run_permute.sh runs the
-       automorphism in both domains against a reference of its definition;
-       tb/vpu_tb.sv test=automorph and the cases automorph_coef_fff00001 and
-       automorph_ntt_ffdf0001
+       automorphism in both domains for g = 5, 77, 4097 and 8191 against a
+       reference of its definition; tb/vpu_tb.sv test=automorph plays the
+       cases automorph_coef_fff00001 and automorph_ntt_ffdf0001 and g = 8191
