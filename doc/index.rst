@@ -15,3 +15,14 @@ arithmetic and automorphisms on limbs of 4,096 32-bit residues.
   bump map, the pin order and the BIST group map.
 * `Design review <design_review.rst>`__: the faults found in the plan, their
   fixes and the tests that cover them.
+
+The runs of the flow are kept in ``runs/``: a table of every run
+(``runs/runs.csv``) and a short record of each run that decided something,
+failed ones included.
+
+* `First placement of the three levels <../runs/001_first_placement.rst>`__
+* `First route of the lane group <../runs/002_lane_group_first_route.rst>`__
+* `Supply straps of the partitions <../runs/003_partition_supply_straps.rst>`__
+* `Port flops at a core reset <../runs/004_reset_port_edges.rst>`__
+* `Scan chains of the permute partition <../runs/005_permute_scan_chains.rst>`__
+* `Command cycle counts <../runs/006_command_cycle_counts.rst>`__
