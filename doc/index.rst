@@ -26,3 +26,4 @@ failed ones included.
 * `Port flops at a core reset <../runs/004_reset_port_edges.rst>`__
 * `Scan chains of the permute partition <../runs/005_permute_scan_chains.rst>`__
 * `Command cycle counts <../runs/006_command_cycle_counts.rst>`__
+* `First route of the top <../runs/007_top_first_route.rst>`__
