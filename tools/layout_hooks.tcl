@@ -35,3 +35,12 @@ proc hook_route_checks {} {
   detailed_route -check_only -output_drc [file join $reports route_drc_final.rpt]
   puts "check_wiring: [check_wiring] faults"
 }
+
+# Repair settings behind the clock tree. In the flow's constraints the scan
+# ports are timed at the core period (the top's scan_en paths miss by about
+# 250 ps), and the router's repair then takes the whole clock as out of
+# reach and spends little on the paths that can meet. It is told to close
+# those regardless.
+proc hook_repair_settings {} {
+  set_opt_config -close_reachable 1
+}
