@@ -181,16 +181,16 @@ Order and flow control
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Commands run one at a time, in the order received. A queue in front of the
-sequencer holds up to four commands besides the one that runs. A command's
-origin is the edge of its handshake or the end of the command before it,
-whichever is later, and no command starts while a BIST run is active. A
-command ends at its last bank, twiddle or transpose-buffer write. A store ends
-three edges after its last beat is loaded into the ``limb_out`` register,
-where that beat may still wait for ``limb_out_ready``. The one exception is a
-pointwise command whose handshake comes before the last beat of a pointwise
-command ahead of it. Its origin is the edge before that last beat, so the
-stream continues without a gap. `Schedule <schedule.rst>`__ (section
-Sequencing and bank contents) gives these edges for every command.
+sequencer holds up to four commands besides the one that runs. A command ends
+at its last bank, twiddle or transpose-buffer write. A store ends three edges
+after its last beat is loaded into the ``limb_out`` register, where that beat
+may still wait for ``limb_out_ready``. A command's origin is the edge of its
+handshake or the end of the command before it, whichever is later, and no
+command starts while a BIST run is active. The one exception is a pointwise
+command whose handshake comes before the last beat of a pointwise command ahead
+of it. Its origin is the edge before that last beat, so the stream continues
+without a gap. `Schedule <schedule.rst>`__ (section Sequencing and bank
+contents) gives these edges for every command.
 
 SET_PRIME therefore changes the prime between commands. Every operation before
 it completes with the old prime and every operation after it uses the new one.
