@@ -28,7 +28,7 @@ runs=(
   "+test=reset_crossing"
   "+test=ahb"
   "+test=bist_fault +sram_stuck=u_group3.u_bank1:77:13:1"
-  "+test=bist_fault +sram_stuck=dut.u_:200:41:0"
+  "+test=bist_fault +sram_stuck=dut:200:41:0"
   "+test=automorph"
 )
 negative="+test=ahb +corrupt_expect=1"
