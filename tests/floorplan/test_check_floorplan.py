@@ -2,6 +2,7 @@
 fails on each fault put into it."""
 
 import copy
+import os
 import pathlib
 import subprocess
 import sys
@@ -16,6 +17,7 @@ TOP_SETTINGS = ROOT / "tests" / "floorplan" / "top_settings.tcl"
 TOP_LIMITS = ROOT / "signoff" / "vpu_top.limits.toml"
 
 MACRO = "fakeram_256x64"
+KIT_LEF = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 FLOP = "SDFHx1_ASAP7_75t_R"
 
 
@@ -100,9 +102,12 @@ def top(channel=9.5):
 def run_check(tmp_path, design, level="vpu_lane_group", settings=SETTINGS, limits=LIMITS):
     def_file = tmp_path / "block.def"
     write_def(design, def_file)
-    result = subprocess.run([sys.executable, CHECK, "--level", level, "--def", def_file,
-                             "--settings", settings, "--limits", limits],
-                            capture_output=True, text=True, cwd=ROOT)
+    command = [sys.executable, CHECK, "--level", level, "--def", def_file, "--settings", settings, "--limits", limits]
+    # The top's blocks are SRAM outlines here, so name their LEF in place of the partitions' abstracts,
+    # which only a layout run writes
+    if level == "vpu_top":
+        command += ["--lef", KIT_LEF / f"{MACRO}.lef"]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 
 
