@@ -114,9 +114,9 @@ foreach macro $macros {
 }
 close $report
 report_checks -path_delay max -through [get_pins -of_objects $macros -filter "direction == output"] \
-  -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
+  -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay max -to [get_pins -of_objects $macros -filter "direction == input && name != clk"] \
-  -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
+  -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report_file
 
 # The kit's SRAM views are typical-only, which the constraints cover with a 10% derate
 set estimate ""

@@ -83,8 +83,8 @@ proc worst {delay scene} {
 set results {}
 foreach {check delay scene} {setup max ss hold min ss hold min ff} {
   lassign [worst $delay $scene] slack count
-  report_checks -path_delay $delay -scenes $scene -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/$mode.$check.$scene.txt
+  report_checks -path_delay $delay -scenes $scene -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $report_dir/$mode.$check.$scene.txt
   lappend results [format "%s %s %.1f ps (%d negative)" $check [string toupper $scene] $slack $count]
 }
 puts "Flat $mode: [join $results {, }]"
