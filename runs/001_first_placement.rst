@@ -139,8 +139,9 @@ Not checked, or still open
 Clocks were ideal and the wires estimated, and every path through a macro
 rests on the SRAM's typical-only view, so all slacks here are estimates. Hold
 was not judged before the clock tree. The top's scan-port budget in ``func``
-and ``mbist`` is still open, and no later run has timed the top in these
-modes.
+and ``mbist`` is still open. bb9dfb5 states that the routed top's setup in
+``func`` is -73 ps after a change to repair, all of it on partition-port
+budgets, but the reports of that run are not kept.
 The 5.9 ps miss inside ``u_mbist`` was noted at the time of the run, but the
 kept report lists only the ten worst paths, all on scan ports, so that
 figure could not be checked again. The logs of the density 0.6 run were not
