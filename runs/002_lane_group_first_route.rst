@@ -95,8 +95,11 @@ The whole sign-off failed, on these items:
 * The gate-level ``ahb`` run with a stuck bit in ``u_group2.u_twiddle1``. Its
   log has no ``SRAM fault`` line for that macro, so the bit was never planted
   in the lane group's netlist, whose macro instances carry flattened names.
-  The bench missed the fault, not the design, but the run stays failed until
-  the bench plants faults in netlists.
+  The bench missed the fault, not the design. e14ce10 makes the SRAM models
+  match a stuck-bit path by its instance names in order, for this case, but
+  the gate-level fault runs of the next whole sign-off (run record Supply
+  straps of the partitions) were built before that commit was made and
+  still failed in the same way, so the change is not yet shown to work.
 * ``test_mode`` is an unread input of the lane group, and the configuration
   does not list it.
 * ``runs/signoff.csv`` had no row for the level.
