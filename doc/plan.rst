@@ -985,7 +985,7 @@ library, which is why the outlines wait for the measured areas.
    * - cells and flops, first synthesis
      - 21,133 and 3,058
      - 20,188 and 5,786
-   * - cells and flops, current synthesis
+   * - cells and flops, synthesis of dbd7ac4
      - 22,737 and 3,192
      - 28,891 and 6,039
    * - cell area, flops counted as scan flops
@@ -1006,11 +1006,13 @@ channels of 9.504 um and a horizontal channel of 8.640 um. The synthesis
 figures are those recorded in ``flow/floorplan/outlines.tcl``, and the outlines
 are what that script computes from them. The permute partition grew by 43%
 between the two syntheses, most of it the automorphism datapath, which is why
-the outlines were sized again. They are sized once more from the synthesis at
-RTL freeze. The utilization at placement is what ``scripts/check_floorplan.py``
-reported at the first placement of the current synthesis (run record First
-placement of the three levels), with taps and repair buffers included. The
-latest placements give 54.1% and 48.2%.
+the outlines were sized again. The high-effort synthesis of 2ed8afe is a little
+smaller (synthesis areas of 7,070 and 9,632 um2, against 7,162 and 9,682 um2 in
+run ci-eedb007), and the outlines were left as they are. They are sized once
+more from the synthesis at RTL freeze. The utilization at placement is what
+``scripts/check_floorplan.py`` reported at the first placement of the synthesis
+of dbd7ac4 (run record First placement of the three levels), with taps and
+repair buffers included. The latest placements give 54.1% and 48.2%.
 
 A lane group must be at least two macros tall (84 um plus halos) and wide
 enough for the macro columns and the lanes. If the solution breaks either
@@ -1124,8 +1126,8 @@ the trial synthesis is of 2 alone.
      - at least 6,144
      - no
    * - 2
-     - 21,133 (first synthesis), 22,737 (placed layout's synthesis), before
-       hold repair
+     - 21,133 (first synthesis), 22,737 (the synthesis the outlines use),
+       21,479 (high effort, ci-2ed8afe), 25,090 routed
      - 3,281
      - yes
    * - 3
@@ -1133,18 +1135,19 @@ the trial synthesis is of 2 alone.
      - no gain
      - no, the third lane has no operands
 
-Decision: 2, by function. The routed lane group holds 25,090 cells, 1,748 of
-them hold buffers, close to the planned 24,000, which stands. The permute
-partition is corrected from 20,000 to about 29,000 cells at synthesis (28,987
-at the synthesis that added the automorphism datapath, 28,891 at the current
-one). Routed, it holds 42,281 cells, among them 3,983 hold buffers and the
-1,650 buffers that repair puts at its ports. The top's own logic synthesizes
-to 4,366 cells (run ci-eedb007), under the planned 10,000, and holds 9,210
-routed. The unit comes to about 124,000 cells at synthesis (4 x 22,737 +
-28,891 + 4,366) and about 152,000 as routed (4 x 25,090 + 42,281 + 9,210),
-taps and fillers aside, against the 126,000 planned. The routed counts are
-those of the partitions laid out with the flow of f1871bf and the top with
-that of 5561bed.
+Decision: 2, by function. Synthesis now runs at high effort (2ed8afe), and
+in run ci-2ed8afe the lane group has 21,479 cells, the permute partition
+28,027 and the top's own logic 4,308, about 118,000 for the unit. The same
+netlists, laid out and routed, hold 25,090 cells in the lane group (1,819 of
+them hold buffers), 42,281 in the permute partition (4,896 hold buffers and
+1,660 buffers that repair puts at its ports) and 9,210 in the top (642 hold
+buffers), taps and fillers aside. The unit as routed thus comes to about
+152,000 cells (4 x 25,090 + 42,281 + 9,210) against the 126,000 planned. The
+lane group stays close to its planned 24,000, which stands. The permute
+partition is corrected from 20,000 to about 28,000 cells at synthesis, and
+it gains half as many again in layout, nearly half of them hold and port
+buffers.
+The top's own logic stays under its planned 10,000.
 
 Targets
 -------
