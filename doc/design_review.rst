@@ -12,8 +12,8 @@ the review and settled in the specification in the same way.
 A test named in the last column exists in the repository, and a run is named
 by its run record or its commit. Where nothing covers a case yet, the cell
 says "planned". The model tests named below passed at ebb7c3c and the unit
-testbenches on the RTL of e92b871, which is still the RTL at 5561bed, and the
-top-level testbench passed all ten of its runs at 5561bed.
+testbenches on the RTL of e92b871, which is still the RTL at a5d59a7, and the
+top-level testbench passed all ten of its runs at a5d59a7.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ top-level testbench passed all ten of its runs at 5561bed.
        test_inverse_offsets_in_first_stage_collide for the offsets);
        tests/unit/run_permute.sh runs forward and inverse stages through four
        lane groups and the permute partition; tb/vpu_tb.sv test=workload and
-       test=stream_stress run NTT and INTT round trips against the model
+       test=automorph run NTT and INTT round trips against the model
    * - DR-02
      - In-place MAC through the permute partition has an even read-to-write
        latency of 16, so reads and write-backs meet in 480 of 496 cycles; the
@@ -104,12 +104,13 @@ top-level testbench passed all ten of its runs at 5561bed.
      - tests/unit/run_mbist.sh with the project's models in tb/models/: a clean
        run sets no flag, a stuck bit in a limb bank, a twiddle bank or a
        transpose macro sets exactly its own flag, and a wrong expected flag or
-       a missed fault fails; on the whole unit, tb/vpu_tb.sv test=workload
-       runs March C- with no flag set, test=ahb plants a stuck bit in all
-       eight twiddle macros and test=bist_fault one in u_group3.u_bank1 and one
-       in each transpose macro, and each run reads exactly those flags. In
-       the gate-level runs of sign-off the fault is not planted in the lane
-       group's netlist (run record First route of the lane group)
+       a missed fault fails; on the whole unit, tb/vpu_tb.sv test=ahb runs
+       March C- with no flag set, and test=bist_fault plants a stuck bit in
+       u_group3.u_bank1 in one run and in every macro in another, and each
+       run reads exactly the flags of those macros. In the gate-level runs of
+       sign-off the fault was not planted in the lane group's netlist (run
+       records First route of the lane group and Supply straps of the
+       partitions)
    * - DR-07
      - All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, so
        three columns all facing the lanes put columns 1 and 2 pin-first
@@ -136,8 +137,10 @@ top-level testbench passed all ten of its runs at 5561bed.
        four placements.
      - the input minimum of -27 ps in flow/constraints/vpu_lane_group.sdc and
        vpu_permute.sdc (derivation in flow/constraints/budgets.rst); the routed
-       lane group meets hold at FF with 9.6 ps to spare under those budgets (run
-       record First route of the lane group); scripts/flat_timing.py (make
+       lane group meets hold at FF with 9.6 ps to spare under those budgets,
+       and with 10.0 ps when laid out from the synthesis of 2ed8afe (run
+       records First route of the lane group and Supply straps of the
+       partitions); scripts/flat_timing.py (make
        checks-flat, tests in tests/checks/test_flat_timing.py) times hold at
        SS and FF across both levels with every lane-group instance, but no
        run on the routed levels is recorded yet
@@ -162,8 +165,8 @@ top-level testbench passed all ten of its runs at 5561bed.
        pad-sized sources from the bump map.
      - the lane group's sign-off grid check (every supply pin and shape
        connected) and static IR drop, 0.69% with M5 straps at 5.4 um and 0.29%
-       at 2.7 um against its 0.5% (run record Supply straps of the
-       partitions); the layout's check stage finds every supply shape of the
+       at 2.7 um against its 0.5%, and 0.26% in its latest whole sign-off (run
+       record Supply straps of the partitions); the layout's check stage finds every supply shape of the
        placed top connected. Planned: IR drop of the permute partition, and of
        the top fed from the bump map in `Integration notes
        <integration.rst>`__
@@ -173,7 +176,7 @@ top-level testbench passed all ten of its runs at 5561bed.
      - minor
      - Limbs are kept in Montgomery form.
      - tests/model/test_vpu_model.py: test_one_times_one_in_montgomery_form at
-       q = 0xFFDF0001 (4,292,804,609); tb/vpu_tb.sv test=stream_stress plays
+       q = 0xFFDF0001 (4,292,804,609); tb/vpu_tb.sv test=automorph plays
        the round trip at that prime (case transform_ffdf0001)
    * - DR-12
      - A Gentleman-Sande butterfly halves two results a cycle, and a lane had
@@ -298,9 +301,10 @@ top-level testbench passed all ten of its runs at 5561bed.
      - minor
      - Counted in the cell estimates; the macro clock pins are on the
        register tree.
-     - the routed layouts hold 1,748 hold buffers in the lane group, 3,983 in
-       the permute partition and 445 in the top (partitions laid out with the
-       flow of f1871bf, the top with that of 5561bed); the lane group's
+     - the netlists of the high-effort synthesis of 2ed8afe, routed, hold
+       1,819 hold buffers in the lane group, 4,896 in the permute partition
+       and 642 in the top, and the unit about 152,000 cells in all
+       (`Specification <plan.rst>`__, section Sizing); the lane group's
        sign-off clock check counts its six macro clock pins among the 3,198
        pins of the tree
    * - DR-27
@@ -333,9 +337,10 @@ top-level testbench passed all ten of its runs at 5561bed.
        Port flops at a core reset). tests/unit/run_ahb.sh (reset_control run)
        checks the edges of the registered and port resets, in and out of test
        mode; tb/vpu_tb.sv checks in every run bounds that are looser than the
-       table's, the ready ports low from the cycle after E3 and
-       limb_out_valid and cmd_idle from the cycle after E4, and cmd_idle high
-       at R5 or R6;
+       table's, the ready ports and limb_out_valid low from the cycle after E3
+       and cmd_idle from the cycle after E4, and on release cmd_ready and
+       cmd_idle low before R5 (R3 in test mode) and cmd_idle high at R5 or
+       R6;
        signoff/vpu_top.toml lists rst_n as a reset crossing whose only
        asynchronous clear is u_reset.u_sync
    * - Automorphism domain
