@@ -77,8 +77,8 @@ Not checked
 
 The simulation resolves the first flop behind the synchronizer at once, so
 only the E2 and R5 columns of the table are exercised, never the late ones
-(E3 and R6). The top-level testbench still checks the looser bounds, the
-ready ports from E3 and ``limb_out_valid`` and ``cmd_idle`` from E4. The
+(E3 and R6). The top-level testbench (at a5d59a7) checks looser bounds, the
+ready ports and ``limb_out_valid`` from E3 and ``cmd_idle`` from E4. The
 twelve commands that are taken at E2 in the passing run are dropped with the
 queue at E3, as the specification allows, and the run does not check that
 they leave no trace.
