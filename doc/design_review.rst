@@ -142,8 +142,11 @@ top-level testbench passed all ten of its runs at a5d59a7.
        records First route of the lane group and Supply straps of the
        partitions); scripts/flat_timing.py (make
        checks-flat, tests in tests/checks/test_flat_timing.py) times hold at
-       SS and FF across both levels with every lane-group instance, but no
-       run on the routed levels is recorded yet
+       SS and FF across both levels with every lane-group instance. No run of
+       it is recorded yet. A trial on the latest routed levels failed hold at
+       FF by 9.1 ps on 763 endpoints, the worst at the lane groups' SRAM
+       chip-enable pins, which the lane group's own sign-off meets, and this
+       is not yet diagnosed
    * - DR-09
      - At 125 x 105 um the lane group reaches 54% only at 0.120 um2 a cell,
        and at 90 x 220 um the permute partition reaches 46% only at 0.175

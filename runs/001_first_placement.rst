@@ -18,12 +18,12 @@ is wire-bound, so we spread it to a density of 0.45
 that share is 19% and WNS +24.8 ps, which we took as the better trade.
 
 The top failed setup by 163.7 ps in ``func`` and ``mbist``. The ten failing
-paths that the report lists all end or start at a top scan port. The worst runs from ``u_group3``'s
-``scan_out[7]`` pin through ten buffers across the top to ``scan_out[31]`` on
-the west edge, and the constraints give the scan ports the 400 ps budget of
-the stream ports in these modes. The worst path that touches no scan port,
-``u_mbist.state_q`` to ``u_mbist.valid_q[3]``, failed by 5.9 ps. In
-``shift`` the top met with 608.8 ps to spare.
+paths that the report lists all end or start at a top scan port. The worst runs
+from ``u_group3``'s ``scan_out[7]`` pin through ten buffers across the top to
+``scan_out[31]`` on the west edge, and the constraints give the scan ports the
+400 ps budget of the stream ports in these modes. The worst path that touches
+no scan port, ``u_mbist.state_q`` to ``u_mbist.valid_q[3]``, failed by 5.9 ps.
+In ``shift`` the top met with 608.8 ps to spare.
 
 The floorplan check failed on the permute partition alone. Its 6,039 scan
 flops on eight scan ports made chains of 755 flops, over the specification's

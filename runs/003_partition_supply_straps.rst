@@ -7,12 +7,12 @@ the specification gives each partition out of the 3% per rail. The drop is
 measured inside the partition, from its 21 supply pin shapes on M6 with
 ideal supplies, with the activity of the testbench's workload run.
 
-The partitions had M1 and M2 rails of 0.018 um, M5 straps of 0.12 um at a
-5.4 um pitch and M6 straps at 5.4 um. The worst drops sat at a logic cell
-and at a clock buffer between two M5 straps, where the thin M1 and M2 rails
-carry the current up to 2.7 um to the nearest strap. We halved the M5 pitch to 2.7 um in f1871bf and left M6 at 5.4 um, so the
-partitions' M5 straps are now twice as dense as the top's. They take twice
-the M5 tracks that they did.
+The partitions had M1 and M2 rails of 0.018 um, M5 straps of 0.12 um at a 5.4
+um pitch and M6 straps at 5.4 um. The worst drops sat at a logic cell and at a
+clock buffer between two M5 straps, where the thin M1 and M2 rails carry the
+current up to 2.7 um to the nearest strap. We halved the M5 pitch to 2.7 um in
+f1871bf and left M6 at 5.4 um, so the partitions' M5 straps are now twice as
+dense as the top's. They take twice the M5 tracks that they did.
 
 The same commit puts the SRAM columns on the 2.16 um grid, whole rows and
 whole M4 tracks, and stands the two macros of a column two M4 tracks apart in
@@ -20,10 +20,10 @@ the permute partition as in the lane group. That keeps the upper macro's
 lowest pin on a track and clear of the lower macro's obstruction.
 
 The lane group was laid out again with the new grid and measured again. Both
-rails are now inside 0.5%, and it routed with no violation and kept its
-timing by the router's own report. A whole sign-off followed on the lane
-group laid out with these straps from the high-effort synthesis of 2ed8afe
-(21,479 cells, as in run ci-2ed8afe of the table of runs). It confirms the drop at 0.26% and
+rails are now inside 0.5%, and it routed with no violation and kept its timing
+by the router's own report. A whole sign-off followed on the lane group laid
+out with these straps from the high-effort synthesis of 2ed8afe (21,479 cells,
+as in run ci-2ed8afe of the table of runs). It confirms the drop at 0.26% and
 passes timing, routing, DRC, the bench, coverage and mutants.
 
 Report lines

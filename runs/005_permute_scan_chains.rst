@@ -78,9 +78,9 @@ Not checked
 -----------
 
 The scan shift simulation (``scripts/scan_shift_sim/run.py``) passed on the
-permute partition's netlist with its twelve chains, 3,081 bits checked and
-none wrong. It has not yet passed through the top's 49 chains with the
-partitions' netlists in place: a run on the top found 2,811 of 25,295 bits
-wrong, the twenty that it lists all on chain 44, one of the top's own ``clk``
-chains, and that has not been diagnosed. The floorplan check reads the chains from the placed DEF, so
-flops that a later ECO adds are not in these figures.
+permute partition's netlist with its twelve chains, 3,081 bits checked and none
+wrong. It has not yet passed through the top's 49 chains with the partitions'
+netlists in place: a run on the top found 2,811 of 25,295 bits wrong, the
+twenty that it lists all on chain 44, one of the top's own ``clk`` chains, and
+that has not been diagnosed. The floorplan check reads the chains from the
+placed DEF, so flops that a later ECO adds are not in these figures.

@@ -100,8 +100,9 @@ bb9dfb5's statement exists: ``func`` setup went from -136 ps to -73 ps once
 repair was told to close every path within reach, and what is left fails on
 partition-port budgets. Those reports are not kept, and ``mbist`` and
 ``shift`` were not stated. The top was routed again with the partitions laid
-out from the synthesis of 2ed8afe, and its flow constraints then gave
--121.3 ps (TNS -7,035.9 ps) and +11.3 ps of hold. Its abstract and Liberty views are not written, its IR
-drop has not been measured from the bump map, and the flat timing of both
-levels with extracted wires has not been run. The route count before the fix
-is not kept, and the 2,436 pins come from the message of 5561bed.
+out from the synthesis of 2ed8afe, and its flow constraints then gave a worst
+setup slack of -121.3 ps, a TNS of -7,035.9 ps and +11.3 ps of hold. Its
+abstract and Liberty views are not written, its IR drop has not been measured
+from the bump map, and the flat timing of both levels with extracted wires has
+not been run. The route count before the fix is not kept, and the 2,436 pins
+come from the message of 5561bed.
