@@ -66,9 +66,12 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(call synth_netlis
 
 # What a stage reads besides the database before it. A stage is redone when
 # the content of these, of that database or of its command line changes,
-# which a stamp beside the database keeps (write_stamp).
+# which a stamp beside the database keeps (write_stamp). The router's hooks
+# count from the clock tree on, where the stages call them.
 layout_inputs = flow/scripts/load.tcl flow/floorplan/outlines.tcl flow/floorplan/$(1).tcl \
-  flow/constraints/$(1).sdc flow/pins/$(1).pins $(LAYOUT_HOOKS) $(call layout_views,$(1))
+  flow/constraints/$(1).sdc flow/pins/$(1).pins $(call layout_views,$(1))
+POST_PLACEMENT_STAGES = 9_cts 10_global_route 11_detail_route 12_eco final
+stage_hooks = $(if $(filter $(1),$(POST_PLACEMENT_STAGES)),$(LAYOUT_HOOKS))
 
 # One stage: $(call layout_run,LEVEL,SCRIPT,LOG[,RUN[,SETTINGS]])
 layout_run = echo "layout $(1): $(2)"; start=$$SECONDS; \
@@ -91,10 +94,10 @@ $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v: $(LAYOUT_DIR)/$(1)/fina
 
 # The GDS: the routed DEF with the cells' own layouts, and the partitions'
 # GDS at the top
-$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.def flow/scripts/gds.py \
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.odb flow/scripts/gds.py \
     $(foreach box,$(boxes_$(1)),$(LAYOUT_DIR)/$(box)/final.gds)
 	@echo "layout $(1): gds"
-	@$(PYTHON) flow/scripts/gds.py --def $$< --tech $(ASAP7)/KLayout/asap7.lyt \
+	@$(PYTHON) flow/scripts/gds.py --def $(LAYOUT_DIR)/$(1)/final.def --tech $(ASAP7)/KLayout/asap7.lyt \
 	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LAYOUT_SC_LEFS) $(call layout_macro_lefs,$(1)) \
 	  --gds $(foreach box,$(boxes_$(1)),$(LAYOUT_DIR)/$(box)/final.gds) $(LAYOUT_GDS) --allow-empty 'fakeram_.*' \
 	  --out $$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
@@ -126,7 +129,7 @@ endef
 
 define stage_rule
 $(LAYOUT_DIR)/$(1)/$(3).inputs: $(LAYOUT_DIR)/$(1)/$(2).odb FORCE
-	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/$(2).odb flow/scripts/$(stage_script_$(3)).tcl $(call layout_inputs,$(1)),$$(call layout_env,$(1)) $(PNR_RUN))
+	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/$(2).odb flow/scripts/$(stage_script_$(3)).tcl $(call layout_inputs,$(1)) $(call stage_hooks,$(3)),$$(call layout_env,$(1)) $(PNR_RUN))
 
 $(LAYOUT_DIR)/$(1)/$(3).odb: $(LAYOUT_DIR)/$(1)/$(3).inputs
 	@$$(call layout_run,$(1),$(stage_script_$(3)),$(3))
