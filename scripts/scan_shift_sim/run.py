@@ -100,10 +100,10 @@ def parse_expression(items, module):
                 part.append(item)
         return bits + parse_expression(part, module)
     if re.match(r"\d+'", items[0]):
-        width, value = re.match(r"(\d+)'[bB]([01]+)$", items[0]).groups() if re.match(r"\d+'[bB][01]+$", items[0]) \
-            else (None, None)
-        if value is None:
+        constant = re.match(r"(\d+)'[bB]([01]+)$", items[0])
+        if not constant:
             raise Failed(f"{module.name}: constant {items[0]} is not binary")
+        width, value = constant.groups()
         return [f"1'b{bit}" for bit in value.zfill(int(width))]
     name = name_of(items[0])
     if len(items) == 1:
@@ -298,6 +298,8 @@ def read_chains(path):
         match = CHAIN_LINE.match(line)
         if not match:
             raise Failed(f"{path}: unparsed line '{line[:60]}'")
+        if match.group(4) != "H":
+            raise Failed(f"{path}: chain {match.group(1)} shifts on the falling edge, which the bench does not drive")
         chains[int(match.group(1))] = (int(match.group(2)), int(match.group(5)))
     if not chains:
         raise Failed(f"{path} lists no chain")

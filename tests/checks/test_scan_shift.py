@@ -163,3 +163,11 @@ def test_unparsed_chain_list_fails(tmp_path):
     code, out = run("block", netlist, chains, tmp_path)
     assert code == 1
     assert "unparsed line" in out
+
+
+def test_falling_edge_chain_fails(tmp_path):
+    netlist, chains = case(tmp_path, chain_netlist("block"), 3)
+    chains.write_text(chain_list(3).replace(" clk H ", " clk L "))
+    code, out = run("block", netlist, chains, tmp_path)
+    assert code == 1
+    assert "chain 0 shifts on the falling edge" in out
