@@ -25,6 +25,9 @@ synth_netlist = $(SYNTH_DIR)/$(1)/$(1).v
 # and VIEW_LIB_<partition>
 -include flow/layout.mk
 
+# The project's own checks of the targets that sign-off does not measure
+-include checks.mk
+
 # RTL file list of a level, as its design JSON names it
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
@@ -174,6 +177,7 @@ signoff-vpu_top: signoff-vpu_lane_group signoff-vpu_permute
 
 .PHONY: signoff
 signoff: signoff-vpu_top
+	@$(MAKE) --no-print-directory checks
 
 # Sign-off configurations
 .PHONY: validate lock

@@ -179,10 +179,10 @@ registers. Every signal port is driven and loaded as the sign-off limits state
      - 800 ps
      - 800 ps
    * - ``scan_in*``, ``scan_out*``, ``scan_en``, ``test_mode`` in ``func``
-       and ``mbist``
+       and ``mbist`` (held still by the tester)
      - ``clk``, ``hclk`` for bit 48
-     - 400 ps
-     - 400 ps
+     - 100 ps
+     - 100 ps
    * - the same in ``shift``
      - ``clk``, ``hclk`` for bit 48
      - 2.0 ns

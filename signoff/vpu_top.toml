@@ -56,11 +56,12 @@ reason = "the flops are swapped for scan flops and chained after synthesis, and 
 name = ["hresetn"]
 input_ns = [0.0, 0.8]
 
+# Outside shift the tester holds the scan and test ports still, so they get a nominal 100 ps
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["cmd_*", "limb_in_*", "limb_out_*"]
