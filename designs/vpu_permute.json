@@ -66,9 +66,9 @@
       "+test=reset_min",
       "+test=random_start +verilator+rand+reset+2",
       "+test=reset_crossing",
-      "+test=ahb +sram_stuck=u_twiddle:200:41:0",
+      "+test=ahb",
       "+test=bist_fault +sram_stuck=u_group3.u_bank1:77:13:1",
-      "+test=bist_fault +sram_stuck=u_xpose:5:100:1",
+      "+test=bist_fault +sram_stuck=dut:200:41:0",
       "+test=automorph"
     ]
   },

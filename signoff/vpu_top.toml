@@ -108,3 +108,14 @@ reason = "held while the request is up, and loaded by the core on the synchroniz
 scheme = "qualified"
 from = ["u_crossing.core_rdata_q"]
 reason = "held while the acknowledge is up, and read by the fabric side on the synchronized acknowledge"
+
+# Coverage: code that no input reaches
+[[coverage.exclude]]
+module = "vpu_sequencer"
+text = ["if (xpose_read_tap(op, phase) > tap)"]
+reason = "xpose_read_tap is TAP_XPOSE_READ (0) only for an operation and phase whose write_tap is TAP_WRITE_DRAIN (7), which is already in tap, and -1 otherwise"
+
+[[coverage.exclude]]
+module = "vpu_sequencer"
+text = ["default: state <= IDLE;"]
+reason = "state_t has six codes in three bits and every assignment to state, the reset included, is one of them, so after a reset no input reaches codes 6 and 7"
