@@ -11,3 +11,13 @@ ci-2ed8afe,2ed8afe,vpu_lane_group,synthesis (estimate),4,,,,,7070.3
 ci-2ed8afe,2ed8afe,vpu_permute,synthesis (estimate),3,,,,,9632.3
 ci-2ed8afe,2ed8afe,vpu_top,synthesis (estimate),6,,,,,639.1
 ci-2ed8afe,2ed8afe,vpu_lane_group,global placement and repair,10.9,0.0,,0,,7559
+place-730832e,730832e,vpu_permute,global placement and repair,24.8,0.0,,0,,10867
+place-730832e,730832e,vpu_top,global placement and repair (func constraints),-163.7,-1133.4,,0,,80014
+signoff-2c8bfa6-timing,2c8bfa6,vpu_lane_group,routed (timing-only sign-off),27.2,,9.9,,0,
+signoff-2c8bfa6,2c8bfa6,vpu_lane_group,routed (whole sign-off FAIL: IR 0.69%),39.0,,9.6,,0,7834
+route-f1871bf,f1871bf,vpu_lane_group,routed (router's report; IR sign-off 0.29%),29.6,0.0,9.7,0,0,7899
+route-e92b871,e92b871,vpu_permute,routed (router's report; 12 chains),21.2,0.0,10.3,0,0,11544
+route-5561bed,5561bed,vpu_top,routed (router's report; flow constraints),-231.1,-11089.9,11.4,0,0,80207
+signoff-2ed8afe,2ed8afe,vpu_lane_group,routed (whole sign-off FAIL: gatesim fault; test_mode; record),35.8,,10.0,,0,7751
+route-2ed8afe,2ed8afe,vpu_permute,routed (router's report),32.9,0.0,10.4,0,0,11508
+route-2ed8afe,2ed8afe,vpu_top,routed (router's report; flow constraints),-121.3,-7035.9,11.3,0,0,80275
