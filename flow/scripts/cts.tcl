@@ -24,19 +24,35 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[hook_options clock_tree]
 
-# Each SRAM hangs on the leaf net of the register nearest its clock pin
+# Each SRAM gets a clock buffer of its own beside its clock pin, a twin of
+# the leaf buffer of the nearest register and fed from the same net. The
+# SRAM so takes the registers' latency, and no leaf of the tree carries the
+# SRAM's pin, which had taken one leaf's slew to 58 ps (the limit is 60).
 proc distance {a b} {
   lassign [$a getAvgXY] found ax ay
   lassign [$b getAvgXY] found bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
 set registers {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [[$inst getMaster] isSequential] && [$clock getNet] ne "NULL"} {
+  if {$clock eq "NULL" || ![[$inst getMaster] isSequential] || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set leaf_buffer [driver [$clock getNet]]
+  if {$leaf_buffer ne "NULL" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
     lappend registers $clock
   }
 }
+set index 0
 foreach {iterm root} $sram_clocks {
   set nearest ""
   foreach clock $registers {
@@ -46,11 +62,26 @@ foreach {iterm root} $sram_clocks {
       set nearest_gap $gap
     }
   }
-  set leaf [$nearest getNet]
-  $iterm connect $leaf
-  puts [format "SRAM clock: %s/clk on %s, %.1f um from %s" [[$iterm getInst] getName] [$leaf getName] \
-    [expr {$nearest_gap / 1000.0}] [[$nearest getInst] getName]]
+  set leaf_buffer [driver [$nearest getNet]]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  # Two microns out from the pin's edge of the macro, clear of its halo
+  set macro [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set outward [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
+  $buffer setLocation [expr {$pin_x + $outward * 2000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "SRAM clock: %s/clk from %s on %s, beside %s" [[$iterm getInst] getName] [$buffer getName] \
+    [$feed getName] [$leaf_buffer getName]]
+  incr index
 }
+detailed_placement
 
 # Constraints again, now that the port budgets can count from the
 # registers' mean arrival
