@@ -2,7 +2,7 @@
 # Four-state reset check of vpu_top: no control output is X or Z once the
 # resets have reached it. Runs the bench's +test=xcheck in Poppy.
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 build=build/bench/poppy
 mkdir -p "$build"
