@@ -254,7 +254,7 @@ top-level testbench passed all ten of its runs at a5d59a7.
      - The reset forces the gate enable.
      - tb/vpu_tb.sv test=reset_traffic and test=reset_min run commands right
        after a core reset; test=xcheck, the four-state run of
-       tests/bench/run_poppy.sh, checks that no control output is unknown
+       tools/four_state_check.sh, checks that no control output is unknown
        after reset
    * - DR-21
      - A BIST start over AHB-Lite during an operation takes the banks from

@@ -29,7 +29,7 @@ make test        # model, unit benches and the top-level testbench
 ```
 
 Synthesis of each level, the early sign-off and the equivalence check run as
-`make synth`, `make early` and `make eqcheck`.
+`make synth`, `make early` and `make equivalence`.
 
 ## Tools
 
