@@ -9,4 +9,8 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $::env(IMAGE_FILE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(IMAGE_FILE)
