@@ -1149,6 +1149,16 @@ it gains half as many again in layout, nearly half of them hold and port
 buffers.
 The top's own logic stays under its planned 10,000.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e92b871, the last change to ``rtl/`` (twelve scan
+chains in the permute partition). The routed layouts of all three levels, the
+coverage of 100% of lines and branches and the mutant runs are of this RTL.
+From here on an RTL change needs a reason from a sign-off report, a review or
+a failing test, and its commit names that reason. The outlines stay those of
+the synthesis that ``flow/floorplan/outlines.tcl`` records.
+
 Targets
 -------
 
