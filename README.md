@@ -3,13 +3,64 @@
 FLAGSTONE-VPU is the polynomial-ring vector unit of a homomorphic-encryption
 accelerator, in ASAP7 at 1.125 GHz. It does forward and inverse 4,096-point
 NTTs, pointwise multiply, multiply-accumulate, add and subtract, and Galois
-automorphisms on limbs of 32-bit residues, with eight Montgomery lanes. The top
-level `vpu_top` contains four copies of the hardened lane group
+automorphisms in both domains on limbs of 32-bit residues, with eight Montgomery
+lanes. The top level `vpu_top` contains four copies of the hardened lane group
 `vpu_lane_group`, one hardened permute partition `vpu_permute`, 28 SRAM macros
-behind BIST collars, and scan. The chip carries 64 copies of the unit.
+behind BIST collars, March C- memory BIST and 49 scan chains. The chip carries
+64 copies of the unit.
 
-The design is not signed off. No layout has been built yet, so this page has
-no layout picture and every result below is still to be measured.
+![Routed top level: four lane groups beside the permute partition, the strip under the north edge](doc/vpu_top_layout.png)
+
+The picture is the routed top (`build/vpu_top/final.def` of the layout run
+that the whole sign-off of the top read at 22:38, flow at 126ded1), drawn by
+`flow/scripts/picture.tcl` with the partitions as their abstracts.
+
+The design is **not signed off**. The RTL is frozen at e92b871. Both partitions
+are routed to GDS, and their whole sign-off runs pass every check but the
+items listed in `signoff/pending`. What is still open is listed below the
+table.
+
+## Targets and results
+
+Each result names the run that gave it. SRAM figures rest on the kit's
+typical-only SRAM timing view, so they are estimates.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +35.8 ps | whole sign-off `layout_lane_group_r2` (RTL e92b871) |
+| Hold, SS, TT and FF, lane group | slack >= 0 | +10.0 ps (FF) | same |
+| Setup, permute partition | slack >= 0 | +40.8 ps | whole sign-off `layout_permute_r2` (RTL e92b871) |
+| Hold, permute partition | slack >= 0 | +10.0 ps (FF) | same |
+| Setup and hold, top | slack >= 0 | see Open items | whole sign-off `layout_top_r1` |
+| Flat timing across both levels, four lane-group placements | slack >= 0 | hold FF +9.4 ps, hold SS +27.2 ps; setup -52.7 ps on `u_group3`'s scan ports before d0c8d87 gave them their func-mode budget | `scripts/flat_timing.py` on the routed layouts of 2ed8afe |
+| Functional SRAM paths with collars | >= 45 ps setup | lane group 540 / 478 ps, permute 519 / 403 ps (read / pin side), estimates | `scripts/check_sram_paths.sh` on the routed layouts of 2ed8afe |
+| SLVT share | <= 32% of cells | 10.2% of 151,851 cells over the unit | `scripts/check_slvt.py` on the routed layouts of 2ed8afe |
+| Static IR drop | 0.5% per partition, 2.5% top | lane group 0.26%, permute 0.18%; top see Open items | whole sign-off runs above |
+| Forward NTT | <= 3,400 cycles | 3,281 | `tests/bench/run.sh`, `+test=workload` |
+| Inverse NTT | <= 3,400 cycles | 3,281 | `tests/bench/run.sh`, `+test=workload` |
+| Multiply-accumulate | 8 coefficients per cycle | 8.000 | `tests/bench/run.sh`, `+test=workload` |
+| March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,252 in `BIST_CYCLES` (10,260 from the start write to done) | `tests/bench/run.sh`, `+test=bist_fault`; `tests/unit/run_mbist.sh` |
+| Per-macro pass/fail over AHB-Lite | 28 flags | one stuck bit sets exactly its flag; a stuck bit in every macro sets all 28 | `+test=bist_fault` runs |
+| Scan chains, port to port | <= 700 flops | longest 504 (permute), 399 (lane group), 336 (top); every chain flushed with no wrong bit | `scripts/check_floorplan.py`, `scripts/scan_shift_sim/` on the routed layouts of 2ed8afe |
+| Bank read to destination bank write | <= 22 cycles | 17 | `tests/unit/run_permute.sh` |
+| Coverage | 90% lines and branches | 100% and 100% (two reasoned exclusions) | `signoff run --only coverage`, CI at 3ef49ad |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (top) | `signoff run --only mutants`, CI at 3ef49ad |
+| Standard cells | about 126,000 planned | 118,000 at synthesis, about 152,000 routed (hold and port buffers) | synthesis ci-2ed8afe, routed layouts of 2ed8afe |
+
+## Open items
+
+- The top level's whole sign-off (`layout_top_r1`) and the flat timing run
+  with the top's new scan-port budgets have not been read into this table.
+- `record`: no whole run has passed at any level, so `runs/signoff.csv`
+  holds no figures yet.
+- The partitions' gate-level stuck-bit runs did not plant their fault in the
+  flattened netlist in the runs above. The SRAM models' path rule (e14ce10)
+  and the bench (174eb76) now match renamed macros, which no whole run has
+  shown yet.
+- The locked planned cell counts are twice the requirements' estimates at
+  every level (see `signoff/pending`). The measured counts are inside both.
+- No clock gates are instantiated: `vpu_clock_gate` exists, but no register
+  bank uses it, so the placed timing has scan flops but no clock gates.
 
 ## Documents
 
@@ -19,51 +70,34 @@ no layout picture and every result below is still to be measured.
 - [Schedule](doc/schedule.rst): the cycle-by-cycle schedule of each operation.
 - [Integration notes](doc/integration.rst): hand-off views, boundary, bump map,
   pin order and the BIST group map (`handoff/bist_groups.csv`).
+- [Port budgets](flow/constraints/budgets.rst) of both partitions.
 - [Design review](doc/design_review.rst): faults found in the plan, their
   fixes and the tests that cover them.
+- [Runs](runs/): the table of runs and a record of each run that decided
+  something.
 
 ## Tests and builds
 
 ```
-make test        # model, unit benches and the top-level testbench
+make test        # model, unit benches, the project's checks and the top-level testbench
 ```
 
-Synthesis of each level, the early sign-off and the equivalence check run as
-`make synth`, `make early` and `make equivalence`.
+`make synth`, `make place-LEVEL`, `make layout-LEVEL` (to GDS), `make early`,
+`make equivalence` and `make checks` run the steps one at a time, and
+`make signoff` rebuilds every level from the synthesized netlist to GDS and runs
+the sign-off command and the project's own checks. CI (`.ci/run`) runs
+`make test`, the sign-off checks of the sources with coverage and mutants at
+every level, synthesis, the lane group through placement, the equivalence
+check, the early sign-off of every level and the floorplan check.
 
 ## Tools
 
-- The installed `signoff` command, the project's sign-off, configured in
-  `signoff/` for each level.
+- The installed `signoff` command is the project's sign-off, configured in
+  `signoff/` for each level. Only SIGNOFF PASS is signed off.
 - Synthesis, place and route, simulation and equivalence tools as listed in
   [tools/README.rst](tools/README.rst), with their versions and the step each
   one runs. Everything specific to those tools is kept in `tools/`.
 - OpenROAD and OpenSTA, Yosys, Verilator, KLayout, Python 3 with pytest and
   NumPy, GNU make.
 - The ASAP7 kit and its SRAM views from the installed flow platform
-  (`$FLOW_HOME/platforms/asap7`). The SRAM timing views are typical-only, so
-  every SRAM timing figure is an estimate.
-
-## Targets and results
-
-Every figure names its source. The cycle counts come from RTL simulation
-(`tests/bench/run.sh` at commit 06ec744, whose nine runs and
-corrupted-expectation check all passed, and the unit benches), the scan chains
-from the floorplan check of the placed levels. Nothing has been routed, so no
-timing, power or IR figure exists yet.
-
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, every mode | slack >= 0 | not yet measured | |
-| Hold, SS and FF, every mode | slack >= 0 | not yet measured | |
-| Flat timing across both levels, all four lane-group placements | slack >= 0 | not yet measured | |
-| Functional SRAM paths with collars | setup slack >= 45 ps | not yet measured | |
-| SLVT share | <= 32% of cells | not yet measured | |
-| Static IR drop | <= 0.5% per partition, <= 2.5% top | not yet measured | |
-| Forward NTT | <= 3,400 cycles | 3,281 cycles | `tests/bench/run.sh`, `+test=workload` |
-| Inverse NTT | <= 3,400 cycles | 3,281 cycles | `tests/bench/run.sh`, `+test=workload` |
-| Multiply-accumulate | 8 coefficients per cycle | 8.000 | `tests/bench/run.sh`, `+test=workload` |
-| March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,261 cycles from the start write to `cmd_idle` (10,252 in `BIST_CYCLES`), at most 8 active | `tests/bench/run.sh`, `+test=workload`; `tests/unit/run_mbist.sh` |
-| Scan chains, port to port | <= 700 flops per chain | 755 in the permute partition: missed; 399 lane group, 336 top | `scripts/check_floorplan.py` on the placed levels |
-| Bank read to destination bank write | <= 22 cycles | 17 cycles | `tests/unit/run_permute.sh` |
-| Standard cells, whole unit | about 126,000 planned | about 124,000 before hold repair | synthesis of the three levels |
+  (`$FLOW_HOME/platforms/asap7`).
