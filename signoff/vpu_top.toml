@@ -119,3 +119,22 @@ reason = "xpose_read_tap is TAP_XPOSE_READ (0) only for an operation and phase w
 module = "vpu_sequencer"
 text = ["default: state <= IDLE;"]
 reason = "state_t has six codes in three bits and every assignment to state, the reset included, is one of them, so after a reset no input reaches codes 6 and 7"
+
+# Port bits that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]",
+  "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]",
+  "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[32]", "cmd_data[45]",
+  "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]",
+  "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "bits that the command format leaves unused or fixes (q[15:0] is 0x0001, bit 32 of the Galois element is 1), as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]",
+  "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]",
+  "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+  "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+  "hwdata[29]", "hwdata[30]", "hwdata[31]", "htrans[0]"]
+reason = "BIST_CTRL is the only writable register and has one bit; SEQ and NONSEQ transfers are handled alike, so htrans[1] alone tells an active transfer"
