@@ -27,15 +27,16 @@ typical-only SRAM timing view, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +35.8 ps | whole sign-off `layout_lane_group_r2` (RTL e92b871) |
+| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +35.8 ps | whole sign-off `layout_lane_group_r2` (RTL e92b871, layout before 126ded1) |
 | Hold, SS, TT and FF, lane group | slack >= 0 | +10.0 ps (FF) | same |
-| Setup, permute partition | slack >= 0 | +40.8 ps | whole sign-off `layout_permute_r2` (RTL e92b871) |
+| Setup, permute partition | slack >= 0 | +40.8 ps | whole sign-off `layout_permute_r2` (RTL e92b871, layout before 126ded1) |
 | Hold, permute partition | slack >= 0 | +10.0 ps (FF) | same |
-| Setup and hold, top | slack >= 0 | see Open items | whole sign-off `layout_top_r1` |
-| Flat timing across both levels, four lane-group placements | slack >= 0 | hold FF +9.4 ps, hold SS +27.2 ps; setup -52.7 ps on `u_group3`'s scan ports before d0c8d87 gave them their func-mode budget | `scripts/flat_timing.py` on the routed layouts of 2ed8afe |
+| Setup, top (partitions by their views) | slack >= 0 | -47.2 ps on one endpoint, `limb_out_ready` into the permute partition; every other endpoint met | whole sign-off `layout_top_r1` |
+| Hold, top | slack >= 0 | +9.9 ps | same |
+| Flat timing across both levels, four lane-group placements | slack >= 0 | setup SS -13.3 ps (40 endpoints, all `limb_out_ready` into the skid buffer), hold SS +15.3 ps, hold FF -0.8 ps (3 endpoints, `limb_in_data` into `limb_in_q`) | `make checks-flat` on the routed layouts read by `layout_top_r1`, SDC of d0c8d87 |
 | Functional SRAM paths with collars | >= 45 ps setup | lane group 540 / 478 ps, permute 519 / 403 ps (read / pin side), estimates | `scripts/check_sram_paths.sh` on the routed layouts of 2ed8afe |
 | SLVT share | <= 32% of cells | 10.2% of 151,851 cells over the unit | `scripts/check_slvt.py` on the routed layouts of 2ed8afe |
-| Static IR drop | 0.5% per partition, 2.5% top | lane group 0.26%, permute 0.18%; top see Open items | whole sign-off runs above |
+| Static IR drop | 0.5% per partition, 2.5% top | lane group 0.26%, permute 0.18%, top 0.72% | whole sign-off runs above |
 | Forward NTT | <= 3,400 cycles | 3,281 | `tests/bench/run.sh`, `+test=workload` |
 | Inverse NTT | <= 3,400 cycles | 3,281 | `tests/bench/run.sh`, `+test=workload` |
 | Multiply-accumulate | 8 coefficients per cycle | 8.000 | `tests/bench/run.sh`, `+test=workload` |
@@ -49,8 +50,17 @@ typical-only SRAM timing view, so they are estimates.
 
 ## Open items
 
-- The top level's whole sign-off (`layout_top_r1`) and the flat timing run
-  with the top's new scan-port budgets have not been read into this table.
+- `limb_out_ready` misses setup by 47 ps at the top and by 13 ps flat. The
+  port's 400 ps, an OR gate and the permute partition's 450 ps input budget,
+  with two hold buffers behind its pin, leave no room. The fix is a register
+  behind the port and one more skid entry, an RTL change that is not made yet.
+- Flat hold at FF misses by 0.8 ps on three `limb_in_data` bits into the top's
+  input registers. Its fix is a hold buffer each, as a scripted ECO.
+- `limb_in_valid` reaches logic at the top with no port buffer
+  (`electrical`).
+- The partitions were laid out again after their whole runs (clock tree
+  change 126ded1), so the top's `levels` check has no run of theirs on the GDS
+  it reads.
 - `record`: no whole run has passed at any level, so `runs/signoff.csv`
   holds no figures yet.
 - The partitions' gate-level stuck-bit runs did not plant their fault in the
