@@ -36,11 +36,19 @@ proc hook_route_checks {} {
   puts "check_wiring: [check_wiring] faults"
 }
 
-# Repair settings behind the clock tree. In the flow's constraints the scan
-# ports are timed at the core period (the top's scan_en paths miss by about
-# 250 ps), and the router's repair then takes the whole clock as out of
-# reach and spends little on the paths that can meet. It is told to close
-# those regardless.
+# Repair settings, kept in the database from placement on. In the flow's
+# constraints the scan ports are timed at the core period (the top's scan_en
+# paths missed by about 250 ps), and the router's repair then takes the
+# whole clock as out of reach and spends little on the paths that can meet,
+# so it is told to close those regardless. Setup repair also took the top's
+# limb_in_valid buffer out, and sign-off wants one at every port.
 proc hook_repair_settings {} {
-  set_opt_config -close_reachable 1
+  set_opt_config -close_reachable 1 -keep_port_buffers 1
+}
+
+# Repair on extracted wires in rounds of repair, routing and extraction,
+# each round kept only if it gains
+proc hook_routed_repair {rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args {-droute_time_limit 1800}
 }
