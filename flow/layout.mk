@@ -67,11 +67,11 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(call synth_netlis
 # What a stage reads besides the database before it. A stage is redone when
 # the content of these, of that database or of its command line changes,
 # which a stamp beside the database keeps (write_stamp). The router's hooks
-# count from the clock tree on, where the stages call them.
+# count from timing repair on, where the stages call them.
 layout_inputs = flow/scripts/load.tcl flow/floorplan/outlines.tcl flow/floorplan/$(1).tcl \
   flow/constraints/$(1).sdc flow/pins/$(1).pins $(call layout_views,$(1))
-POST_PLACEMENT_STAGES = 9_cts 10_global_route 11_detail_route 12_eco final
-stage_hooks = $(if $(filter $(1),$(POST_PLACEMENT_STAGES)),$(LAYOUT_HOOKS))
+HOOKED_STAGES = 8_placed 9_cts 10_global_route 11_detail_route 12_eco final
+stage_hooks = $(if $(filter $(1),$(HOOKED_STAGES)),$(LAYOUT_HOOKS))
 
 # One stage: $(call layout_run,LEVEL,SCRIPT,LOG[,RUN[,SETTINGS]])
 layout_run = echo "layout $(1): $(2)"; start=$$SECONDS; \

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage 8_placed {slow fast}
-run_hook repair_settings
 set block [ord::get_db_block]
 
 # The SRAMs' clock pins leave the clock net while the tree is built. The

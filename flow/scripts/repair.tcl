@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage 7_scan_stitch
+run_hook repair_settings
 
 # A buffer at every port, which sign-off asks of each port that switches.
 # Slew, load and fanout next, which also gives scan_en its buffer tree.
