@@ -21,3 +21,6 @@ route-5561bed,5561bed,vpu_top,routed (router's report; flow constraints),-231.1,
 signoff-2ed8afe,2ed8afe,vpu_lane_group,routed (whole sign-off FAIL: gatesim fault; test_mode; record),35.8,,10.0,,0,7751
 route-2ed8afe,2ed8afe,vpu_permute,routed (router's report),32.9,0.0,10.4,0,0,11508
 route-2ed8afe,2ed8afe,vpu_top,routed (router's report; flow constraints),-121.3,-7035.9,11.3,0,0,80275
+place-300a92f,300a92f,vpu_top,global placement and repair (func constraints of d0c8d87),-3.4,-3.4,,,,
+signoff-layout_top_r1,e92b871 (RTL),vpu_top,routed (whole sign-off FAIL: limb_out_ready setup -47.2 ps; limb_in_valid port buffer; levels; record),-47.2,,9.9,,0,
+signoff-layout_permute_r2,e92b871 (RTL),vpu_permute,routed (whole sign-off FAIL: test_mode unread; record),40.8,,10.0,0,0,
