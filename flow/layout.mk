@@ -90,7 +90,8 @@ $(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.inputs
 	@$$(call layout_run,$(1),floorplan,1_floorplan)
 
 $(LAYOUT_DIR)/$(1)/8_placed.def: $(LAYOUT_DIR)/$(1)/8_placed.odb
-$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v: $(LAYOUT_DIR)/$(1)/final.odb
+$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef $(LAYOUT_DIR)/$(1)/final.sdc: \
+    $(LAYOUT_DIR)/$(1)/final.odb
 
 # The GDS: the routed DEF with the cells' own layouts, and the partitions'
 # GDS at the top
@@ -139,17 +140,18 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS), \
   $(eval $(call stage_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# Abstract and timing views of a routed partition, for the top. Each corner's
-# view is written in a session of its own, since a session with several
-# corners gives every view the slow corner's clock-to-output. The SRAMs have
-# a typical view only, which serves all three.
+# Abstract and timing views of a routed level: the partitions' for the top,
+# and the top's for the chip. Each corner's view is written in a session of
+# its own, since a session with several corners gives every view the slow
+# corner's clock-to-output. The SRAMs have a typical view only, which serves
+# all three, and the top reads the partitions' views of the same corner.
 define view_rules
-$(VIEW_LEF_$(1)) $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(corner))) &: \
+$(call view_lef,$(1)) $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(corner))) &: \
     $(LAYOUT_DIR)/$(1)/final.odb flow/scripts/views.tcl $(call layout_inputs,$(1))
 	@$$(foreach corner,$(VIEW_CORNERS),$$(call layout_run,$(1),views,views_$$(corner),, \
-	  TIMING_VIEW=1 VIEW_CORNER=$$(corner) LIB_FILES="$$(strip $$(call layout_corner_libs,$$(corner)) $$(call layout_macro_libs,$(1)))");)
+	  TIMING_VIEW=1 VIEW_CORNER=$$(corner) LIB_FILES="$$(strip $$(call layout_corner_libs,$$(corner)) $$(call layout_macro_libs,$(1),$$(corner)))");)
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # The netlist of the lane group's last layout stage, for the equivalence check
 CI_NETLIST_vpu_lane_group = $(LAYOUT_DIR)/vpu_lane_group/8_placed.v
