@@ -168,8 +168,7 @@ lock:
 ci:
 	bash .ci/run
 
-# Hand-off views of every level, collected in one folder. The top's own abstract and timing views
-# have no layout rule yet, so this target stops there until they do.
+# Hand-off views of every level, collected in one folder
 HANDOFF_DIR = build/handoff
 handoff_views = $(LAYOUT_DIR)/$(1)/final.gds $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef \
   $(LAYOUT_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib)

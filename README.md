@@ -69,8 +69,8 @@ typical-only SRAM timing view, so they are estimates.
   shown yet.
 - The locked planned cell counts are twice the requirements' estimates at
   every level (see `signoff/pending`). The measured counts are inside both.
-- The top's own LEF and Liberty views are not written yet, so `make handoff`
-  stops there.
+- The top's own LEF and Liberty views (8c5385c) have not been read by any
+  check yet.
 - No clock gates are instantiated: `vpu_clock_gate` exists, but no register
   bank uses it, so the placed timing has scan flops but no clock gates.
 
@@ -98,8 +98,7 @@ make test        # model, unit benches, the project's checks and the top-level t
 `make equivalence` and `make checks` run the steps one at a time, and
 `make signoff` rebuilds every level from the synthesized netlist to GDS and runs
 the sign-off command and the project's own checks. `make handoff` collects the
-hand-off views of every level in `build/handoff/`; it stops at the top's own
-abstract and timing views, which no layout stage writes yet. CI (`.ci/run`) runs
+hand-off views of every level in `build/handoff/`. CI (`.ci/run`) runs
 `make test`, the sign-off checks of the sources with coverage and mutants at
 every level, synthesis, the lane group through placement, the equivalence
 check, the early sign-off of every level and the floorplan check.
