@@ -70,7 +70,10 @@ def main():
         print(f"error: {len(layout.top_cells())} top cells")
         return 1
 
-    layout.write(args.out)
+    # Without a time stamp, the same layout always streams to the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}")
     return 0
 
