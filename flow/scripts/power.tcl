@@ -76,7 +76,12 @@ if {$level ne "vpu_top"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  # M8 spreads the current from the M9 straps, 80 um apart for each net, to
+  # the partitions' M7 feeds. At 21.6 um pitch it dropped 6% of the supply
+  # (limit 2.5%) once the partitions drew their measured power, so the straps
+  # stand as close as the wide-metal spacing (1.0 um) allows under the
+  # 2.0 um width limit.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 4.0
 
   # M9 runs under the bump columns, which alternate between the nets
   set m9_offset [expr {$bump_first - [lindex $core_margin 0]}]
