@@ -92,10 +92,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Limits, setup, then hold at both corners. Routing takes some setup slack
-# back, and the top's flat timing reads hold inside a partition a few ps
-# worse than the partition alone, so both repairs aim past zero.
+# back, so setup repair aims past zero.
 set setup_margin 15
-set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

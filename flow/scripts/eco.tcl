@@ -19,7 +19,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 # where the hooks give it. Otherwise the repair is one round of plain
 # commands, with incremental global and detailed routes behind it.
 set setup_margin 5
-set hold_margin 10
 if {[llength [info procs hook_routed_repair]]} {
   hook_routed_repair $rules $setup_margin $hold_margin
 } else {

@@ -14,7 +14,6 @@ report_worst_slack -min -digits 1
 
 # Repairs on the routed wires, the routes following them
 set setup_margin 10
-set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
