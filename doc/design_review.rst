@@ -64,7 +64,10 @@ top-level testbench passed all ten of its runs at a5d59a7.
      - serious
      - Every store goes through the transpose buffer, and only a short
        credit-based skid buffer at its read port waits on
-       ``limb_out_ready``.
+       ``limb_out_ready``. Since the top's whole sign-off run layout_top_r3
+       showed the port's path through the top into that buffer 19 ps short
+       of setup, the top's output stage is a two-entry skid buffer whose
+       ready into the partition is a register.
      - tb/vpu_tb.sv test=stream_stress: stores under random and long
        limb_out_ready stalls, every beat checked against the model;
        tests/model/test_enumerate.py: test_store_waits_for_its_last_beat and

@@ -56,7 +56,9 @@ Ports
      - out, in
      - 1
      - clk
-     - limb-out stream handshake
+     - limb-out stream handshake; ``limb_out_valid`` and ``limb_out_data`` come
+       from registers, and ``limb_out_ready`` reaches only the registers of the
+       two-entry output stage
    * - ``limb_out_data``
      - out
      - 256

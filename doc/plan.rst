@@ -278,8 +278,12 @@ the way. An NTT-domain load enters the banks directly in the pair layout.
 
 Every store goes through the transpose buffer (256 cycles from the banks, then
 out at the stream's pace). Only a short credit-based skid buffer beside the
-buffer's read port waits on ``limb_out_ready``, so a stall never reaches the
-fixed-latency bank pipeline and no beat is lost.
+buffer's read port waits on the top's output stage, so a stall never reaches the
+fixed-latency bank pipeline and no beat is lost. The top's output stage is
+the ``limb_out`` register and one skid entry. It offers the partition a ready
+that is a register (an empty skid entry), so ``limb_out_ready`` reaches only
+the registers of that stage and no path runs from the port into the
+partition.
 
 Automorphism
 ~~~~~~~~~~~~

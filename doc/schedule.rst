@@ -373,13 +373,18 @@ cycle, which is written at ``LG_OUT + P_XW`` after the bank read.
 Every store then reads beat n from ``xpose{2 * n[8]}`` (elements 0 to 3) and
 ``xpose{2 * n[8] + 1}`` (elements 4 to 7) at address ``n[7:0]``. The reads
 start the edge after the last transpose write and follow one a cycle. Beat n
-is loaded into the ``limb_out`` register ``X_OUT`` after its read, or at the
-handshake of beat n - 1 if that is later, and is offered on the port from
-then on. The skid buffer beside the read port holds five beats, so the read of
-beat n at edge r also waits until beat n - 5 has been loaded into the
-``limb_out`` register at edge r - 2 or earlier. That is exactly enough for a
-beat a cycle, and ``limb_out_ready`` never stalls a bank. At full rate the
-first beat is taken four edges after the first read.
+is loaded into the top's output stage ``X_OUT`` after its read, one edge
+after beat n - 1 at the earliest, and not before the edge after the handshake
+of beat n - 2. The output stage is the ``limb_out`` register and one skid
+entry: a beat goes straight to the register when it is empty or being
+emptied, and to the skid entry otherwise, from which it moves to the register
+at the handshake of the beat ahead of it. A beat is offered on the port from
+the edge at which it reaches the register. The skid buffer beside the read
+port holds five beats, so the read of beat n at edge r also waits until beat
+n - 5 has been loaded into the output stage at edge r - 2 or earlier. That is
+exactly enough for a beat a cycle, and ``limb_out_ready`` never stalls a bank.
+At full rate every beat goes straight to the register, and the first beat is
+taken four edges after the first read.
 
 Coefficient-domain load and store
 ---------------------------------
@@ -497,7 +502,7 @@ A command ends at its last bank, twiddle or transpose write. For LOAD_TWIDDLE
 that is ``P_XR + LG_IN`` after the 257th drain read, where the stage 0 and 1
 registers count as written (they load one edge earlier, from the lane group's
 ``xfer_in`` register). A store ends ``F_STORE`` after its last beat is loaded
-into the ``limb_out`` register, and SET_PRIME two edges after its origin.
+into the output stage, and SET_PRIME two edges after its origin.
 ``cmd_idle`` rises ``F_END`` after the end of the last command in the queue,
 and after a store not before the edge after its last ``limb_out`` handshake.
 It therefore never rises before a command's last write, and a command that

@@ -97,18 +97,23 @@ def tag_steps(steps, index):
 
 
 def out_times(first_read, count, ready, latency, entries=sch.SKID):
-    """Transpose read edges, limb_out register load edges and limb_out
-    handshake edges of a store's beats. A read needs a free skid entry, and an
-    entry is freed when its beat moves to the limb_out register."""
+    """Transpose read edges, output-stage load edges and limb_out handshake
+    edges of a store's beats. A read needs a free skid entry, and an entry is
+    freed when its beat moves to the top's output stage: the limb_out
+    register and one skid entry. A beat enters that stage only while its skid
+    entry is empty, and a beat in the skid entry moves to the limb_out
+    register at its predecessor's handshake."""
     reads, loads, shakes = [], [], []
     for n in range(count):
         r = first_read if n == 0 else reads[-1] + 1
         if n >= entries:
             r = max(r, loads[n - entries] + 2)
         load = r + latency.x_out
-        if shakes:
-            load = max(load, shakes[-1])
-        t = load + 1
+        if loads:
+            load = max(load, loads[-1] + 1)
+        if n >= 2:
+            load = max(load, shakes[n - 2] + 1)
+        t = max([load] + shakes[-1:]) + 1
         while not ready(t):
             t += 1
         reads.append(r)

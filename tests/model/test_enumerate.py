@@ -48,14 +48,14 @@ def test_store_waits_for_its_last_beat():
     assert finish == [802]
     late = lambda t: not 790 <= t < 793
     _, finish = en.program([('store_ntt', 0)], ready=late)
-    assert finish == [797]
+    assert finish == [795]
 
 
 def test_store_reads_at_most_the_skid_ahead():
     stall = lambda t: not 300 <= t < 400
     reads, loads, shakes = en.out_times(0, sch.BEATS, stall, sch.DEFAULT)
     ahead = [sum(r <= t for r in reads) - sum(s <= t for s in shakes) for t in range(500)]
-    assert max(ahead) == sch.SKID + 1
+    assert max(ahead) == sch.SKID + 2
     reads, loads, shakes = en.out_times(0, sch.BEATS, lambda t: True, sch.DEFAULT, entries=4)
     assert shakes[-1] - shakes[0] > sch.BEATS - 1
 
