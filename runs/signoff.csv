@@ -1,0 +1,17 @@
+name,figure,value
+vpu_lane_group,bench_mac_coefficients_per_cycle,8
+vpu_lane_group,bench_mbist_cycles,10260
+vpu_lane_group,bench_ntt_forward_cycles,3281
+vpu_lane_group,bench_ntt_inverse_cycles,3281
+vpu_lane_group,cell_area_um2,3530.08
+vpu_lane_group,core_area_um2,13854
+vpu_lane_group,die_area_um2,14086.4
+vpu_lane_group,excepted_endpoints,0
+vpu_lane_group,exceptions,4
+vpu_lane_group,hold_slack_ns,0.011941
+vpu_lane_group,period_ns,0.889
+vpu_lane_group,power_mw,45.1687
+vpu_lane_group,setup_slack_ns,0.02829
+vpu_lane_group,synth_cells,21473
+vpu_lane_group,timed_endpoints,20898
+vpu_lane_group,wire_length_um,141902
