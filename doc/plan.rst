@@ -1163,6 +1163,13 @@ From here on an RTL change needs a reason from a sign-off report, a review or
 a failing test, and its commit names that reason. The outlines stay those of
 the synthesis that ``flow/floorplan/outlines.tcl`` records.
 
+One change has been made since the freeze. Commit 0ca5be3 turns the top's
+``limb_out`` register into a two-entry output stage (section Loads, stores
+and twiddles), because the top's whole sign-off run layout_top_r3 missed
+setup by 19.1 ps on the path from ``limb_out_ready`` into the permute
+partition. Only ``vpu_top`` changed, so the partitions' synthesis and layout
+stand.
+
 Targets
 -------
 

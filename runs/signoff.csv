@@ -15,3 +15,19 @@ vpu_lane_group,setup_slack_ns,0.02829
 vpu_lane_group,synth_cells,21473
 vpu_lane_group,timed_endpoints,20898
 vpu_lane_group,wire_length_um,141902
+vpu_permute,bench_mac_coefficients_per_cycle,8
+vpu_permute,bench_mbist_cycles,10260
+vpu_permute,bench_ntt_forward_cycles,3281
+vpu_permute,bench_ntt_inverse_cycles,3281
+vpu_permute,cell_area_um2,5711.2
+vpu_permute,core_area_um2,22346.8
+vpu_permute,die_area_um2,22650.6
+vpu_permute,excepted_endpoints,0
+vpu_permute,exceptions,4
+vpu_permute,hold_slack_ns,0.010532
+vpu_permute,period_ns,0.889
+vpu_permute,power_mw,50.4917
+vpu_permute,setup_slack_ns,0.021781
+vpu_permute,synth_cells,28023
+vpu_permute,timed_endpoints,40248
+vpu_permute,wire_length_um,567516
