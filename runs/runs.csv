@@ -24,3 +24,10 @@ route-2ed8afe,2ed8afe,vpu_top,routed (router's report; flow constraints),-121.3,
 place-300a92f,300a92f,vpu_top,global placement and repair (func constraints of d0c8d87),-3.4,-3.4,,,,
 signoff-layout_top_r1,e92b871 (RTL),vpu_top,routed (whole sign-off FAIL: limb_out_ready setup -47.2 ps; limb_in_valid port buffer; levels; record),-47.2,,9.9,,0,
 signoff-layout_permute_r2,e92b871 (RTL),vpu_permute,routed (whole sign-off FAIL: test_mode unread; record),40.8,,10.0,0,0,
+signoff-layout_top_r3,97ea387,vpu_top,routed (whole sign-off FAIL: IR 3.26%; limb_out_ready setup -19.1 ps; levels; record),-19.1,,21.5,,0,
+signoff-layout_lane_group_r4,97ea387,vpu_lane_group,routed (whole sign-off FAIL: unused pending row; record),28.3,,11.9,,0,
+signoff-layout_permute_r4,97ea387,vpu_permute,routed (whole sign-off OPEN: record),21.8,,10.5,,0,
+signoff-top_skid_t,0ca5be3,vpu_top,routed (timing and IR only: IR 2.22%),5.3,,21.6,,,
+signoff-layout_lane_group_r5,0ca5be3,vpu_lane_group,routed (whole sign-off PASS),28.3,,11.9,,0,
+signoff-layout_permute_r6,4873025,vpu_permute,routed (whole sign-off PASS),21.8,,10.5,,0,
+signoff-layout_top_r5,0ca5be3,vpu_top,routed (whole sign-off PASS),5.3,,21.6,,0,

@@ -31,3 +31,20 @@ vpu_permute,setup_slack_ns,0.021781
 vpu_permute,synth_cells,28023
 vpu_permute,timed_endpoints,40248
 vpu_permute,wire_length_um,567516
+vpu_top,bench_mac_coefficients_per_cycle,8
+vpu_top,bench_mbist_cycles,10260
+vpu_top,bench_ntt_forward_cycles,3281
+vpu_top,bench_ntt_inverse_cycles,3281
+vpu_top,cell_area_um2,1622.24
+vpu_top,core_area_um2,51657.5
+vpu_top,die_area_um2,93643.5
+vpu_top,excepted_endpoints,262
+vpu_top,exceptions,10
+vpu_top,hold_slack_ns,0.021616
+vpu_top,max_delays_ns,0.889
+vpu_top,period_ns,0.889
+vpu_top,power_mw,236.007
+vpu_top,setup_slack_ns,0.005278
+vpu_top,synth_cells,5398
+vpu_top,timed_endpoints,16031
+vpu_top,wire_length_um,161280
