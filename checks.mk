@@ -1,5 +1,6 @@
 # The project's own checks of the targets that sign-off does not measure: SLVT share, functional
-# SRAM paths, scan shift and flat timing. Each reads the level's latest layout (final.*, else
+# SRAM paths, scan shift, flat timing, utilization and chain lengths, shuffle latency and the
+# four-state reset check. Each reads the level's latest layout (final.*, else
 # 8_placed.*) and prints one line with its figure and PASS or FAIL.
 PYTHON ?= python3
 CHECKS_LEVELS = vpu_lane_group vpu_permute vpu_top
@@ -25,7 +26,7 @@ check_parts_scan = $(foreach part,$(CHECKS_PARTITIONS),--part $(part) $(CHECK_NE
 check_flat_level = --netlist $(1)=$(CHECK_NETLIST_$(1)) $(if $(CHECK_SPEF_$(1)),--spef $(1)=$(CHECK_SPEF_$(1)),--def $(1)=$(CHECK_DEF_$(1)))
 
 .PHONY: checks checks-test $(foreach level,$(CHECKS_LEVELS),checks-$(level) checks-slvt-$(level) checks-scan-$(level))
-.PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)) checks-flat
+.PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)) checks-flat checks-shuffle checks-four-state
 
 # SLVT share; the top also counts the whole unit, each partition once an instance
 $(foreach part,$(CHECKS_PARTITIONS),checks-slvt-$(part)): checks-slvt-%:
@@ -57,8 +58,18 @@ checks_of = checks-slvt-$(1) checks-scan-$(1) $(if $(filter $(1),$(CHECKS_PARTIT
 $(foreach level,$(CHECKS_LEVELS),checks-$(level)): checks-%:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(call checks_of,$*)
 
+# Bank read to destination bank write, in the permute partition's bench
+checks-shuffle:
+	@bash tests/unit/run_permute.sh
+
+# No control output unknown after reset
+checks-four-state:
+	@bash tools/four_state_check.sh
+
+# The floorplan check holds each placed level to its utilization, keep-outs, pins and chain lengths
 checks:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level)))
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level))) \
+	  check-floorplan checks-shuffle checks-four-state
 
 # The checks' own tests, on small inputs that each must pass or fail
 checks-test:

@@ -90,7 +90,9 @@ make test        # model, unit benches, the project's checks and the top-level t
 `make synth`, `make place-LEVEL`, `make layout-LEVEL` (to GDS), `make early`,
 `make equivalence` and `make checks` run the steps one at a time, and
 `make signoff` rebuilds every level from the synthesized netlist to GDS and runs
-the sign-off command and the project's own checks. `make handoff` collects the
+the sign-off command and the project's own checks (`make checks`: SLVT share,
+SRAM paths, scan shift, flat timing, the floorplan check with utilization and
+chain lengths, shuffle latency and the four-state reset check). `make handoff` collects the
 hand-off views of every level in `build/handoff/`. CI (`.ci/run`) runs
 `make test`, the sign-off checks of the sources with coverage and mutants at
 every level, synthesis, the lane group through placement, the equivalence
