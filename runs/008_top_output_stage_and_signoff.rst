@@ -109,24 +109,62 @@ FF +9.2 ps in func and mbist. Before, it missed setup by 13.3 ps on the same
 ``limb_out_ready`` paths and hold at FF by 0.8 ps on three ``limb_in_data``
 bits; 97ea387's 20 ps hold margin at the top mended the latter.
 
-What was not run
-----------------
+Reruns
+------
 
 A whole sign-off of the permute partition (layout_permute_r5) passed, but it
 read a testbench that was being edited in the same checkout, so it was run
 again from a clean worktree of the same commit (layout_permute_r6), and the
 top was run there too.
 
+Whole runs
+----------
+
 The top's whole run layout_top_r5 gives SIGNOFF PASS with both partitions'
 runs on the same GDS and RTL (``levels``), and all three runs wrote their
 figures to ``runs/signoff.csv``. The project's own checks (``make checks``
 on the same layouts) pass too.
 
+The top's whole report (``layout_top_r5``), one line a check, and the
+partitions' verdicts:
+
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 68 s
+   PASS  parasitics   3 of 3 items passed, 72 s
+   PASS  electrical   19 of 19 items passed, 73 s
    PASS  slack        63 of 63 items passed, 74 s
+   PASS  corners      14 of 14 items passed, 74 s
+   PASS  crossings    10 of 10 items passed, 105 s
+   PASS  grid         7 of 7 items passed, 129 s
+   PASS  clocks       24 of 24 items passed, 200 s
+   PASS  exceptions   3 of 3 items passed, 200 s
+   PASS  constrained  26 of 26 items passed, 200 s
+   PASS  sdc          30 of 30 items passed, 208 s
+   PASS  bench        14 of 14 items passed, 311 s
+   PASS  gatesim      20 of 20 items passed, 399 s
+   PASS  routing      6 of 6 items passed, 416 s
+   PASS  macros       11 of 11 items passed, 423 s
+   PASS  power        4 of 4 items passed, 548 s
+   PASS  coverage     5 of 5 items passed, 551 s
+   PASS  rtl          6 of 6 items passed, 553 s
    PASS  ir           2 of 2 items passed, 681 s
+   PASS  lvs          7 of 7 items passed, 768 s
+   PASS  mutants      2 of 2 items passed, 858 s
    PASS  drc          3 of 3 items passed, 1265 s
    PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   SIGNOFF PASS vpu_lane_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vpu_permute: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
