@@ -78,9 +78,10 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Synthesis, each level as its own top; the top takes the partitions as black boxes and, once the
-# layout has written them, their slow timing views
-synth_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))))
+# Synthesis, each level as its own top; the top takes the partitions as black boxes with their
+# slow timing views, so its synthesis waits for the partitions' layouts. Were the views optional,
+# a clean build would synthesize the top without them and lay out a different netlist.
+synth_libs = $(foreach macro,$(macros_$(1)),$(call MACRO_LIB,$(macro))) $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))
 synth_lefs = $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro)))
 synth_command = $(call synthesize,$(1),$(SYNTH_DIR)/$(1)/files.f,flow/constraints/$(1).sdc,$(SYNTH_DIR)/$(1),$(call synth_libs,$(1)),$(call synth_lefs,$(1)),$(boxes_$(1)),$(resets_$(1)))
 
@@ -90,8 +91,8 @@ $(SYNTH_DIR)/$(1)/files.f: FORCE
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(design_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_DIR)/$(1)/files.f $$(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))) FORCE
-	$$(call write_stamp,$(design_$(1)) $$(call design_files,$(design_$(1))) flow/constraints/$(1).sdc tools/synth.tcl $$(wildcard $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box)))),$$(call synth_command,$(1)) $$(shell $(GATESYN) --version))
+$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_DIR)/$(1)/files.f $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))) FORCE
+	$$(call write_stamp,$(design_$(1)) $$(call design_files,$(design_$(1))) flow/constraints/$(1).sdc tools/synth.tcl $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))),$$(call synth_command,$(1)) $$(shell $(GATESYN) --version))
 
 $(call synth_netlist,$(1)): $(SYNTH_DIR)/$(1)/inputs.sha256
 	@echo "synthesis of $(1)"
