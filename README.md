@@ -20,7 +20,9 @@ the whole sign-off run `layout_top_r5` read, commit 0ca5be3), drawn by
 layouts of 0ca5be3) pass every check, the top's `levels` check accepts both
 partitions' runs on the GDS it reads, and the runs' figures stand in
 `runs/signoff.csv`. The project's own checks (`make checks`) pass on the same
-layouts. The RTL was frozen at e92b871. One change has been made since, in
+layouts. `make signoff` on a clean clone of b489644 rebuilt the same layouts
+byte for byte and gave SIGNOFF PASS at every level, `record` included, and
+every own check passed (run record Clean make signoff). The RTL was frozen at e92b871. One change has been made since, in
 0ca5be3, for a setup miss in the top's sign-off report (run record Top output
 stage and whole sign-off of every level). What is still open is listed below
 the table.
