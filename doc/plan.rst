@@ -643,6 +643,75 @@ Clock gates sit behind ``vpu_clock_gate``, a wrapper around the kit's ICG cell.
 Its test enable is driven by ``scan_en`` or ``test_mode``, and the synchronous
 reset forces the enable, so that every gated register sees its reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+A chip carries 64 units, and most of them are idle or waiting on a stream for
+long stretches, so we gate the register groups that hold no live data for whole
+operations or while the unit is idle. The workload power of the routed lane
+group (run layout_lane_group_r5) has 2.4 mW of clock and 6.1 mW of sequential
+power, most of it in the two lanes, which clock about 1,800 flops every cycle
+whether or not a butterfly is in flight. The gates below cover about 60% of
+the unit's 20,200 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Level
+     - Registers
+     - Enable
+   * - lane pipeline, one gate for each lane and one for the lane controls
+     - ``vpu_lane_group``
+     - every register of ``vpu_lane`` and ``vpu_mont_mul``, the lane control
+       pipe (mode and operand selects) and the local write-back register
+       ``local_q`` (about 1,950 flops)
+     - a read issue record in the input register (``rd_valid_q``), or a
+       count that the record loads with the depth of the pipeline behind it
+   * - twiddle staging
+     - ``vpu_lane_group``
+     - ``table_q`` (96 flops)
+     - its load enable, decoded from the write input registers
+   * - network, group side
+     - ``vpu_permute``
+     - network stage 1 and stage 2 towards the groups and the
+       ``group_out_q`` port registers (about 1,540 flops)
+     - a group route in its register, or a count of the two stages behind it
+   * - network, transpose side
+     - ``vpu_permute``
+     - network stage 1 and stage 2 towards the transpose buffer, with the
+       negate flags (about 1,040 flops)
+     - a transpose route in its register, or a count of the stage behind it
+   * - BIST controller
+     - ``vpu_top``
+     - every register of ``vpu_mbist``
+     - the start pulse from the register file, or the controller out of IDLE
+
+Every enable is formed from register outputs in the cycle before the edge that
+it passes, so an operation's first edge is never lost. An issue record is
+registered at edge t, and its first load behind the gate is at edge t + 1, so
+the record itself opens that edge. The count then keeps the gate open until the
+last register that the record feeds has loaded: for a read record of a lane
+group that is ``local_q`` at edge t + 13 (three control edges, the lane's nine
+edges and the write-back register), so the count starts at 12. A register behind
+a closed gate keeps its value instead of loading the zeros that an idle
+pipeline used to carry. Nothing reads those registers outside the windows, so
+results and cycle counts are unchanged. The counters and the issue records
+themselves run on the free clock.
+
+The ports' input registers (``xfer_in_q``, ``group_in_q``, ``limb_in_q`` and
+the sequencer bus registers) stay on the free clock, because the first word of
+an operation arrives in the same cycle as its record, and an enable for that
+edge would come straight from the ports. The collars' pin registers stay on the
+free clock as well, so that an SRAM's enable falls at the end of every access.
+
+The wrapper opens the gate while the synchronous reset is asserted, and while
+``scan_en`` or ``test_mode`` is high, so scan shift, capture and every reset
+see the same edges as before. Each gate is placed by its registers, and the
+clock tree is built through it, with the gate's clock pin balanced against the
+free registers' leaf buffers. The enable's setup and hold at the gate are timed
+like any other register input, at SS and FF in every mode.
+
 Scan uses the kit's mux-D scan flops, which have no asynchronous reset. Chains
 never mix clock domains, and every chain of a partition starts at one of its
 ``scan_in`` ports and ends at the matching ``scan_out`` port, so the top joins
