@@ -27,6 +27,9 @@ SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 MACRO_LIB = $(ASAP7_LIB)/$(1).lib
 MACRO_LEF = $(ASAP7_LEF)/$(1).lef
 
+# Version of the synthesis tool, kept in each synthesis stamp so that a new release redoes synthesis
+synth_version = $(shell $(GATESYN) --version)
+
 # Synthesis of one level: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,EXTRA_LIBS,EXTRA_LEFS,BLACK_BOXES,RESETS)
 synthesize = $(GATESYN) tools/synth.tcl top $(1) files $(2) sdc $(3) out $(4) threads $(THREADS) \
   libs "$(strip $(SLOW_LIBS) $(5))" lefs "$(strip $(SYNTH_LEFS) $(6))" boxes "$(strip $(7))" resets "$(strip $(8))" \
