@@ -92,7 +92,7 @@ $(SYNTH_DIR)/$(1)/files.f: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_DIR)/$(1)/files.f $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))) FORCE
-	$$(call write_stamp,$(design_$(1)) $$(call design_files,$(design_$(1))) flow/constraints/$(1).sdc tools/synth.tcl $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))),$$(call synth_command,$(1)) $$(shell $(GATESYN) --version))
+	$$(call write_stamp,$(design_$(1)) $$(call design_files,$(design_$(1))) flow/constraints/$(1).sdc tools/synth.tcl $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))),$$(call synth_command,$(1)) $$(synth_version))
 
 $(call synth_netlist,$(1)): $(SYNTH_DIR)/$(1)/inputs.sha256
 	@echo "synthesis of $(1)"
