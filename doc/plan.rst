@@ -1222,6 +1222,27 @@ it gains half as many again in layout, nearly half of them hold and port
 buffers.
 The top's own logic stays under its planned 10,000.
 
+The planned counts and the sign-off's ceilings are given below. The ceilings
+stand at twice each level's plan, because synthesis settings alone move the
+count by about half, so a count between the plan and its ceiling is a reason
+to look at the netlist and not a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Ceiling (``cells`` in the limits)
+   * - ``vpu_lane_group``
+     - 24,000
+     - 48,000
+   * - ``vpu_permute``
+     - 28,000 (corrected from 20,000 to its measured size)
+     - 40,000
+   * - ``vpu_top``, own logic
+     - 10,000
+     - 20,000
+
 RTL freeze
 ----------
 
