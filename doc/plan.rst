@@ -1223,9 +1223,10 @@ buffers.
 The top's own logic stays under its planned 10,000.
 
 The planned counts and the sign-off's ceilings are given below. The ceilings
-stand at twice each level's plan, because synthesis settings alone move the
-count by about half, so a count between the plan and its ceiling is a reason
-to look at the netlist and not a miss.
+stand at twice each level's first estimate (24,000, 20,000 and 10,000),
+because synthesis settings alone move the count by about half, so a count
+between the plan and its ceiling is a reason to look at the netlist and not a
+miss.
 
 .. list-table::
    :header-rows: 1
