@@ -651,8 +651,8 @@ long stretches, so we gate the register groups that hold no live data for whole
 operations or while the unit is idle. The workload power of the routed lane
 group (run layout_lane_group_r5) has 2.4 mW of clock and 6.1 mW of sequential
 power, most of it in the two lanes, which clock about 1,800 flops every cycle
-whether or not a butterfly is in flight. The gates below cover about 60% of
-the unit's 20,200 flops.
+whether or not a butterfly is in flight. The gates below cover about 10,200
+(50%) of the unit's 20,460 flops.
 
 .. list-table::
    :header-rows: 1
@@ -661,56 +661,72 @@ the unit's 20,200 flops.
      - Level
      - Registers
      - Enable
+     - Count N
    * - lane pipeline, one gate for each lane and one for the lane controls
      - ``vpu_lane_group``
-     - every register of ``vpu_lane`` and ``vpu_mont_mul``, the lane control
-       pipe (mode and operand selects) and the local write-back register
-       ``local_q`` (about 1,950 flops)
-     - a read issue record in the input register (``rd_valid_q``), or a
-       count that the record loads with the depth of the pipeline behind it
+     - the registers of ``vpu_lane`` and ``vpu_mont_mul`` up to edge 8, the
+       lane control pipe (mode and operand selects) and the local write-back
+       register ``local_q`` (1,899 flops)
+     - a read issue record in its input register (``rd_valid_q``)
+     - 12
    * - twiddle staging
      - ``vpu_lane_group``
      - ``table_q`` (96 flops)
      - its load enable, decoded from the write input registers
+     - none
    * - network, group side
      - ``vpu_permute``
-     - network stage 1 and stage 2 towards the groups and the
-       ``group_out_q`` port registers (about 1,540 flops)
-     - a group route in its register, or a count of the two stages behind it
+     - network stage 1 and stage 2 towards the groups, with the row gather
+       flag (1,025 flops)
+     - a group route in its register
+     - 1
    * - network, transpose side
      - ``vpu_permute``
      - network stage 1 and stage 2 towards the transpose buffer, with the
-       negate flags (about 1,040 flops)
-     - a transpose route in its register, or a count of the stage behind it
+       negate flags (1,040 flops)
+     - a transpose route in its register
+     - 1
    * - BIST controller
      - ``vpu_top``
-     - every register of ``vpu_mbist``
+     - every register of ``vpu_mbist`` (139 flops)
      - the start pulse from the register file, or the controller out of IDLE
+     - none
 
 Every enable is formed from register outputs in the cycle before the edge that
-it passes, so an operation's first edge is never lost. An issue record is
-registered at edge t, and its first load behind the gate is at edge t + 1, so
-the record itself opens that edge. The count then keeps the gate open until the
-last register that the record feeds has loaded: for a read record of a lane
-group that is ``local_q`` at edge t + 13 (three control edges, the lane's nine
-edges and the write-back register), so the count starts at 12. A register behind
-a closed gate keeps its value instead of loading the zeros that an idle
-pipeline used to carry. Nothing reads those registers outside the windows, so
-results and cycle counts are unchanged. The counters and the issue records
-themselves run on the free clock.
+it passes, so an operation's first edge is never lost. One rule serves every
+gate with a count: a record registered at edge t opens edge t + 1 itself and
+loads a count with N at that edge, the enable is the record or a nonzero count,
+and the last open edge is t + 1 + N. For a read record of a lane group the last
+register is ``local_q`` at edge t + 13 (three control edges, lane edges 1 to 8,
+the output register and the write-back register), so N is 12. On the permute's
+group side a route registered at u is followed by stage 1 at u + 1 and stage 2
+at u + 2, so N is 1, and the transpose side is the same. The counts are reset
+with the core, so that no gated clock is unknown after reset.
 
-The ports' input registers (``xfer_in_q``, ``group_in_q``, ``limb_in_q`` and
-the sequencer bus registers) stay on the free clock, because the first word of
-an operation arrives in the same cycle as its record, and an enable for that
-edge would come straight from the ports. The collars' pin registers stay on the
-free clock as well, so that an SRAM's enable falls at the end of every access.
+A register behind a closed gate keeps its value instead of loading the zeros
+that an idle pipeline used to carry. Nothing reads those registers outside the
+windows, so results and cycle counts are unchanged. The counters and the issue
+records themselves run on the free clock.
+
+Port registers stay on the free clock: the lanes' output registers, which are
+the ``xfer_out`` port registers, and the permute partition's ``group_out_q``.
+A gated register is clocked through the gate and the tree below it, and a port
+register there would sit too far from the mean arrival of the free port
+registers for the port skew limit. The input registers (``xfer_in_q``,
+``group_in_q``, ``limb_in_q`` and the sequencer bus registers) stay free too,
+because the first word of an operation arrives in the same cycle as its record,
+and an enable for that edge would come straight from the ports. The collars' pin
+registers stay on the free clock as well, so that an SRAM's enable falls at the
+end of every access.
 
 The wrapper opens the gate while the synchronous reset is asserted, and while
 ``scan_en`` or ``test_mode`` is high, so scan shift, capture and every reset
 see the same edges as before. Each gate is placed by its registers, and the
-clock tree is built through it, with the gate's clock pin balanced against the
-free registers' leaf buffers. The enable's setup and hold at the gate are timed
-like any other register input, at SS and FF in every mode.
+clock tree is built through it, with the registers behind the gate balanced
+against the free registers, so the gate's clock pin arrives ahead of them. The
+enable's setup and hold at the gate are timed like any other register input,
+at SS and FF in every mode, and the partitions' runs must show port skew, clock
+skew and hold with the gates in place.
 
 Scan uses the kit's mux-D scan flops, which have no asynchronous reset. Chains
 never mix clock domains, and every chain of a partition starts at one of its
