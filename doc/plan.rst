@@ -1129,6 +1129,26 @@ pins facing outward, stacked in two columns in the same way, the network
 logic lines the east and west port edges, and the stream ports are on its
 north edge.
 
+The two pictures below are drawn from each partition's final GDS by ``make
+pictures``. Placed cells are the tan fill, with the fillers left out. The
+macros are dark grey boxes of their LEF size, because the kit has no layout
+of them. Signal wires are drawn on M3 (blue), M4 (green), M5 (orange), M6
+(red) and M7 (purple), and M1, M2 and the supply straps are not drawn. In the
+lane group, the wires from the lanes to column 1 and the collar channel cross
+columns 2 and 3 on M6, and the rows above and below the macros hold little
+logic. In the permute partition, M5 is filled over the whole area and M6
+crosses the transpose macros.
+
+.. figure:: pictures/vpu_lane_group.png
+   :width: 60%
+
+   Lane group ``vpu_lane_group``, layout of 264e8f5, run layout_lane_group_r5
+
+.. figure:: pictures/vpu_permute.png
+   :width: 30%
+
+   Permute partition ``vpu_permute``, layout of 264e8f5, run layout_permute_r6
+
 Channels and buffering
 ~~~~~~~~~~~~~~~~~~~~~~
 
