@@ -9,11 +9,12 @@ lanes. The top level `vpu_top` contains four copies of the hardened lane group
 behind BIST collars, March C- memory BIST and 49 scan chains. The chip carries
 64 copies of the unit.
 
-![Routed top level: four lane groups beside the permute partition, the strip under the north edge](doc/vpu_top_layout.png)
+![Routed top level: four lane groups beside the permute partition, the strip under the north edge](doc/pictures/vpu_top.png)
 
-The picture is the routed top (`build/vpu_top/final.def` of the layout that
-the whole sign-off run `layout_top_r5` read, commit 0ca5be3), drawn by
-`flow/scripts/picture.tcl` with the partitions as their abstracts.
+The picture is the routed unit drawn from its final GDS with both partitions'
+cells, macros and signal routing (`make pictures`, layouts of 264e8f5, which
+the whole sign-off runs `layout_lane_group_r5`, `layout_permute_r6` and
+`layout_top_r5` read).
 
 **Every level gives SIGNOFF PASS.** The whole sign-off runs
 `layout_lane_group_r5`, `layout_permute_r6` and `layout_top_r5` (RTL and
