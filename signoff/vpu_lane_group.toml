@@ -7,6 +7,12 @@ synth = "build/synth/vpu_lane_group/vpu_lane_group.v"
 def = "build/vpu_lane_group/final.def"
 gds = "build/vpu_lane_group/final.gds"
 
+# Power is read over the workload alone. The workload run prints its window as power_from_ns and
+# power_to_ns, and the idle tail's window instead when given +power_window=idle.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/vpu_lane_group.sdc"]

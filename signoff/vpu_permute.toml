@@ -7,6 +7,12 @@ synth = "build/synth/vpu_permute/vpu_permute.v"
 def = "build/vpu_permute/final.def"
 gds = "build/vpu_permute/final.gds"
 
+# Power is read over the workload alone. The workload run prints its window as power_from_ns and
+# power_to_ns, and the idle tail's window instead when given +power_window=idle.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/vpu_permute.sdc"]

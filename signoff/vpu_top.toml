@@ -10,6 +10,12 @@ synth = "build/synth/vpu_top/vpu_top.v"
 def = "build/vpu_top/final.def"
 gds = "build/vpu_top/final.gds"
 
+# Power is read over the workload alone. The workload run prints its window as power_from_ns and
+# power_to_ns, and the idle tail's window instead when given +power_window=idle.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/vpu_top.sdc"]
