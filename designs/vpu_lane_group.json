@@ -4,6 +4,7 @@
     "rtl/vpu_pkg.sv",
     "rtl/vpu_lane_pkg.sv",
     "rtl/vpu_carry_save_mul.sv",
+    "rtl/vpu_clock_gate.sv",
     "rtl/vpu_group_read_control.sv",
     "rtl/vpu_group_write_control.sv",
     "rtl/vpu_lane.sv",
@@ -35,7 +36,6 @@
       "rtl/vpu_bist_pkg.sv",
       "rtl/vpu_ahb_slave.sv",
       "rtl/vpu_automorph_control.sv",
-      "rtl/vpu_clock_gate.sv",
       "rtl/vpu_command_queue.sv",
       "rtl/vpu_mbist.sv",
       "rtl/vpu_permute.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/vpu_pkg.sv",
     "rtl/vpu_automorph_control.sv",
+    "rtl/vpu_clock_gate.sv",
     "rtl/vpu_mem_collar.sv",
     "rtl/vpu_permute.sv",
     "rtl/vpu_permute_network.sv",
@@ -31,7 +32,6 @@
       "rtl/vpu_lane_pkg.sv",
       "rtl/vpu_ahb_slave.sv",
       "rtl/vpu_carry_save_mul.sv",
-      "rtl/vpu_clock_gate.sv",
       "rtl/vpu_command_queue.sv",
       "rtl/vpu_group_read_control.sv",
       "rtl/vpu_group_write_control.sv",
