@@ -62,10 +62,3 @@ output_ns = [0.0, 0.45]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
-
-# The partition has no clock gate and no reset synchronizer of its own, so nothing inside reads
-# test_mode. The pin stays in its port list so that the top's test control reaches every level alike.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "no clock gate or reset synchronizer in the partition reads it"
