@@ -170,15 +170,4 @@ lock:
 ci:
 	bash .ci/run
 
-# Hand-off views of every level, collected in one folder
-HANDOFF_DIR = build/handoff
-handoff_views = $(LAYOUT_DIR)/$(1)/final.gds $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef \
-  $(LAYOUT_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib)
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
-	@rm -rf $(HANDOFF_DIR)
-	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
-	  cp $(call handoff_views,$(level)) flow/constraints/$(level).sdc $(HANDOFF_DIR)/$(level)/ &&) true
-	@cp flow/pins/vpu_top.pins handoff/bist_groups.csv flow/constraints/budgets.rst $(HANDOFF_DIR)/
-	@echo "hand-off views in $(HANDOFF_DIR)"
+-include flow/handoff.mk
