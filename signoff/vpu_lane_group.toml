@@ -46,17 +46,17 @@ reason = "the flops are swapped for scan flops and chained after synthesis, and 
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [-0.027, 2.0]
-output_ns = [0.0, 2.0]
+output_ns = [-0.035, 2.0]
 
 [[timing.port]]
 name = ["xfer_in_*", "xfer_out_*"]
-input_ns = [-0.027, 0.3]
-output_ns = [0.0, 0.62]
+input_ns = [0.008, 0.3]
+output_ns = [-0.035, 0.62]
 
 [[timing.port]]
 name = ["seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
-input_ns = [-0.027, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.008, 0.45]
+output_ns = [-0.035, 0.45]
 
 [[timing.port]]
 name = ["*"]

@@ -46,17 +46,17 @@ reason = "the flops are swapped for scan flops and chained after synthesis, and 
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [-0.027, 2.0]
-output_ns = [0.0, 2.0]
+output_ns = [-0.035, 2.0]
 
 [[timing.port]]
 name = ["g0_in_*", "g1_in_*", "g2_in_*", "g3_in_*", "g0_out_*", "g1_out_*", "g2_out_*", "g3_out_*"]
-input_ns = [-0.027, 0.3]
-output_ns = [0.0, 0.62]
+input_ns = [0.008, 0.3]
+output_ns = [-0.035, 0.62]
 
 [[timing.port]]
 name = ["limb_in_*", "limb_out_*", "seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
-input_ns = [-0.027, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.008, 0.45]
+output_ns = [-0.035, 0.45]
 
 [[timing.port]]
 name = ["*"]

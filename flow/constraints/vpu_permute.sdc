@@ -51,12 +51,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Data crosses to and from the lane groups register to register, over at most 10 um: the sender
 # keeps 242 ps to its pin (889 - 27 - 620) and the receiver 562 ps from its pin (889 - 27 - 300),
 # which leaves 58 ps for the channel and for the offset between the two partitions' clock trees.
-# Every input may change 27 ps before the mean clock edge at FF: a sender's output never changes
-# before its own mean edge (output -min 0), less 15 ps of OCV between separate trees and 12 ps
-# between the partitions' mean arrivals. Padding to that takes about 40 ps at FF on each input.
+# Every output holds its value until 35 ps after the mean clock edge at FF: a port register's
+# clock-to-output there is at least 28 ps and its output buffer adds about 15 ps, and the output
+# -min of -35 holds each pin to it. An input from another partition or the top can then change
+# no earlier than 8 ps after the mean edge: 35 ps, less 15 ps of OCV between separate trees and
+# 12 ps between the partitions' mean arrivals. Scan inputs come from the top's pins without a
+# register, so they keep -27.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set earliest -27
+set earliest 8
+set output_hold 35
+set scan_earliest -27
 
 # Lane group channels
 set group_inputs [get_ports {g0_in_* g1_in_* g2_in_* g3_in_*}]
@@ -64,7 +69,7 @@ set group_outputs [get_ports {g0_out_* g1_out_* g2_out_* g3_out_*}]
 set_input_delay {*}$core -max 300 $group_inputs
 set_input_delay {*}$core -min $earliest $group_inputs
 set_output_delay {*}$core -max 620 $group_outputs
-set_output_delay {*}$core -min 0 $group_outputs
+set_output_delay {*}$core -min -$output_hold $group_outputs
 
 # Limb streams, to and from the top's stream registers in the north strip
 set stream_inputs [get_ports -filter "direction == input" {limb_in_* limb_out_*}]
@@ -72,7 +77,7 @@ set stream_outputs [get_ports -filter "direction == output" {limb_in_* limb_out_
 set_input_delay {*}$core -max 450 $stream_inputs
 set_input_delay {*}$core -min $earliest $stream_inputs
 set_output_delay {*}$core -max 450 $stream_outputs
-set_output_delay {*}$core -min 0 $stream_outputs
+set_output_delay {*}$core -min -$output_hold $stream_outputs
 
 # Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
 set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
@@ -80,7 +85,7 @@ set control_outputs [get_ports -filter "direction == output" {seq_* bist_*}]
 set_input_delay {*}$core -max 450 $control_inputs
 set_input_delay {*}$core -min $earliest $control_inputs
 set_output_delay {*}$core -max 450 $control_outputs
-set_output_delay {*}$core -min 0 $control_outputs
+set_output_delay {*}$core -min -$output_hold $control_outputs
 
 # Scan and test ports
 set scan_budget 450
@@ -89,6 +94,6 @@ if {$mode eq "shift"} {
 }
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -max $scan_budget $scan_inputs
-set_input_delay {*}$core -min $earliest $scan_inputs
+set_input_delay {*}$core -min $scan_earliest $scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -min -$output_hold [get_ports scan_out*]

@@ -24,9 +24,15 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[hook_options clock_tree]
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, a twin of
-# the leaf buffer of the nearest register and fed from the same net. The
-# SRAM so takes the registers' latency, and no leaf of the tree carries the
-# SRAM's pin, which had taken one leaf's slew to 58 ps (the limit is 60).
+# the leaf buffer of the nearest register, fed two levels above that leaf
+# buffer's input. The SRAM's clock so arrives ahead of the registers, which
+# meets the macro's 50 ps of input hold without hold cells, and the pin side
+# has over 400 ps of setup slack to give. The read side limits how early: the
+# macro's view is typical only, so at SS its 200 ps clock-to-output is set
+# against the slow tree, and three levels (157 ps ahead at SS in the permute
+# partition) cost hold cells on the read data. No leaf of the tree carries
+# the SRAM's pin, which had taken one leaf's slew to 58 ps (the limit is 60).
+set sram_clock_levels_up 2
 proc distance {a b} {
   lassign [$a getAvgXY] found ax ay
   lassign [$b getAvgXY] found bx by
@@ -39,6 +45,15 @@ proc driver {net} {
     }
   }
   return NULL
+}
+proc clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName]: no clock input"
 }
 set registers {}
 foreach inst [$block getInsts] {
@@ -63,6 +78,13 @@ foreach {iterm root} $sram_clocks {
   }
   set leaf_buffer [driver [$nearest getNet]]
   set feed [[$leaf_buffer findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+    set upper_feed [clock_input [driver $feed]]
+    if {[driver $upper_feed] eq "NULL"} {
+      break
+    }
+    set feed $upper_feed
+  }
 
   # Two microns out from the pin's edge of the macro, clear of its halo
   set macro [[$iterm getInst] getBBox]
