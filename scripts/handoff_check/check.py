@@ -274,12 +274,13 @@ def check_liberty(level, libs, ports, out):
     for path in libs:
         if not path.is_file():
             raise Failed(f"{path} does not exist")
-    result = out / f"{level}.liberty.txt"
-    text = sta("liberty_pins.tcl", {"LEVEL": level, "LIB_FILES": " ".join(map(str, libs)), "RESULT_FILE": str(result)},
-               out / f"{level}.liberty.log")
-    rows = results(result)
     lines = []
     for lib in libs:
+        # One session a file, because OpenSTA holds every later corner's cell to the first one's pins
+        result = out / f"{lib.stem}.pins.txt"
+        text = sta("liberty_pins.tcl", {"LEVEL": level, "LIB_FILES": str(lib), "RESULT_FILE": str(result)},
+                   out / f"{lib.stem}.pins.log")
+        rows = results(result)
         messages = between(text, f"read begin {lib}", f"read end {lib}")
         if any(words[0] == "missing" and words[1] == str(lib) for words in rows):
             lines.append((lib, f"has no cell {level}", False))

@@ -1,4 +1,4 @@
-# Pins of one level's Liberty views, one file after another
+# Pins of one level's Liberty views
 set level $::env(LEVEL)
 set result [open $::env(RESULT_FILE) w]
 
