@@ -2,12 +2,15 @@
 
 // One lane group in each of its four positions: stream loads, the pointwise
 // operations over the local write-back path, store reads and transpose drains,
-// against a reference written from the schedule's formulas
+// against a reference written from the schedule's formulas, and its clock
+// gates edge by edge
 module vpu_lane_group_tb;
   import vpu_pkg::*;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
 
@@ -31,8 +34,8 @@ module vpu_lane_group_tb;
   vpu_lane_group dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in(8'd0),
     .scan_out(scan_out),
     .seq_group(group),
@@ -216,13 +219,78 @@ module vpu_lane_group_tb;
     end
   end
 
+  // Clock gates
+  // Each gate is sampled in the high phase of clk, where its output is high
+  // only if it passed that edge. A read record taken at edge t must open the
+  // lane gates for edges t + 1 to t + 13 (control pipe, lane, local_q), and a
+  // write record that loads the T registers the table gate for edge t + 1.
+  // Reset, scan_en and test_mode open every gate.
+  localparam int LANE_WINDOW = SEQ_TO_MACRO - 1 + LG_OUT + 1;
+
+  int gate_edge = 0;
+  int lane_window_end = 0;
+  int table_load_edge = 0;
+  int lane_open = 0;
+  int lane_closed = 0;
+  int table_open = 0;
+  int table_closed = 0;
+  int scan_opened = 0;
+  int test_opened = 0;
+
+  task automatic check_gate(string name, logic gated_clk, logic expected);
+    if (gated_clk !== expected) begin
+      if (errors < 8)
+        $display("group %0d edge %0d: %s gate %s, expected %s", group, gate_edge, name,
+                 gated_clk ? "open" : "closed", expected ? "open" : "closed");
+      errors++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    logic forced;
+    logic lane_expect;
+    logic table_expect;
+    gate_edge++;
+    forced = !rst_n || scan_en || test_mode;
+    lane_expect = forced || gate_edge <= lane_window_end;
+    table_expect = forced || gate_edge == table_load_edge;
+    if (rst_n && !(gate_edge <= lane_window_end) && scan_en && !test_mode)
+      scan_opened++;
+    if (rst_n && !(gate_edge <= lane_window_end) && test_mode && !scan_en)
+      test_opened++;
+    if (rd_valid)
+      lane_window_end = gate_edge + LANE_WINDOW;
+    if (wr_valid && wr_op == OP_LOAD_TWIDDLE && wr_index[8])
+      table_load_edge = gate_edge + 1;
+    #0.25;
+    check_gate("control", dut.control_clk, lane_expect);
+    check_gate("lane 0", dut.lane0_clk, lane_expect);
+    check_gate("lane 1", dut.lane1_clk, lane_expect);
+    check_gate("table", dut.table_clk, table_expect);
+    if (!forced) begin
+      if (lane_expect)
+        lane_open++;
+      else
+        lane_closed++;
+      if (table_expect)
+        table_open++;
+      else
+        table_closed++;
+    end
+  end
+
   // Reference banks of this group
   logic [63:0] model [6][256];
+
+  // Idle cycles after each record; above the lane window the gates close
+  // between records
+  int record_spacing = 0;
 
   task automatic issue_record(logic [3:0] op, int index, int pair, logic [127:0] data, logic [127:0] expect_out);
     issue = '{1'b1, op, 4'd0, 9'(index), 1'(pair), data, expect_out};
     @(negedge clk);
     issue = '0;
+    repeat (record_spacing) @(negedge clk);
   endtask
 
   task automatic settle();
@@ -283,6 +351,8 @@ module vpu_lane_group_tb;
     name = "STORE_COEF";
     if (op == OP_STORE_NTT)
       name = "STORE_NTT";
+    if (record_spacing != 0)
+      name = {name, " isolated"};
     $display("group %0d %s: %0d of 256 reads checked, %0d wrong", group, name, store_checks, errors - errors_before);
     if (store_checks != 256)
       errors++;
@@ -368,6 +438,29 @@ module vpu_lane_group_tb;
           errors++;
         end
       end
+
+      // Isolated records, each in a window of its own
+      record_spacing = LANE_WINDOW + 2;
+      stream_op(OP_MAC, 0, 0);
+      check_macros("MAC isolated", 0, 3);
+      store_op(OP_STORE_COEF, 1);
+      record_spacing = 0;
+    end
+
+    // Test controls, with the group idle
+    scan_en = 1'b1;
+    repeat (3) @(negedge clk);
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    repeat (3) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (3) @(negedge clk);
+
+    $display("clock gates: lane gates open at %0d edges and closed at %0d, table gate open at %0d and closed at %0d, scan_en opened %0d, test_mode %0d",
+             lane_open, lane_closed, table_open, table_closed, scan_opened, test_opened);
+    if (lane_open == 0 || lane_closed == 0 || table_open == 0 || table_closed == 0 || scan_opened == 0 || test_opened == 0) begin
+      $display("clock gates: some gate state was never reached");
+      errors++;
     end
 
     if (errors == 0)

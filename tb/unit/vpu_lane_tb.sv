@@ -21,6 +21,7 @@ module vpu_lane_tb;
 
   vpu_lane dut (
     .clk(clk),
+    .gated_clk(clk),
     .mode(mode),
     .q(q),
     .k(k),

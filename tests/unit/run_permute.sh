@@ -9,6 +9,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit/permute
 mkdir -p "$build"
 
+# The kit's own model of the clock-gate cell
+cell_models=${FLOW_HOME:?FLOW_HOME must name the flow that holds the ASAP7 platform}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 sources=(
   "$root/rtl/vpu_pkg.sv"
   "$root/rtl/vpu_lane_pkg.sv"
@@ -16,6 +19,7 @@ sources=(
   "$root/rtl/vpu_mod_sub.sv"
   "$root/rtl/vpu_mod_half.sv"
   "$root/rtl/vpu_carry_save_mul.sv"
+  "$root/rtl/vpu_clock_gate.sv"
   "$root/rtl/vpu_mont_mul.sv"
   "$root/rtl/vpu_lane.sv"
   "$root/rtl/vpu_sram_256x64.sv"
@@ -35,7 +39,7 @@ sources=(
 )
 
 verilator --binary --timing -j 4 -Wno-fatal --top-module vpu_permute_tb \
-  -Mdir "$build/obj" -o vpu_permute_tb "${sources[@]}" > "$build/compile.log" 2>&1 \
+  -v "$cell_models" -Mdir "$build/obj" -o vpu_permute_tb "${sources[@]}" > "$build/compile.log" 2>&1 \
   || { cat "$build/compile.log"; exit 1; }
 
 seed=${SEED:-1}
