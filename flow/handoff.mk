@@ -5,21 +5,28 @@ HANDOFF_WORK ?= $(HANDOFF_DIR).work
 HANDOFF_MODES = func mbist shift
 HANDOFF_CORNERS = slow typical fast
 
-# Constraints are read from the working tree, or from HANDOFF_SDC_COMMIT where the layouts were
-# signed off at an older commit
-HANDOFF_SDC_COMMIT ?=
-ifeq ($(HANDOFF_SDC_COMMIT),)
-handoff_sdc = flow/constraints/$(1).sdc
-handoff_sdc_name = flow/constraints/$(1).sdc
+# Files of the repository (constraints, budgets, pin order and BIST map) come from the working tree,
+# or from HANDOFF_COMMIT where the layouts were built at an older commit
+HANDOFF_COMMIT ?=
+ifeq ($(HANDOFF_COMMIT),)
+handoff_source = $(1)
+handoff_source_name = $(1)
 else
-handoff_sdc = $(HANDOFF_WORK)/constraints/$(1).sdc
-handoff_sdc_name = flow/constraints/$(1).sdc at commit $(HANDOFF_SDC_COMMIT)
+handoff_source = $(HANDOFF_WORK)/source/$(1)
+handoff_source_name = $(1) at commit $(HANDOFF_COMMIT)
 
-$(HANDOFF_WORK)/constraints/%.sdc: FORCE
+$(HANDOFF_WORK)/source/%: FORCE
 	@mkdir -p $(@D)
-	@git show $(HANDOFF_SDC_COMMIT):flow/constraints/$*.sdc > $@.new
+	@git show $(HANDOFF_COMMIT):$* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endif
+handoff_sdc = $(call handoff_source,flow/constraints/$(1).sdc)
+
+# The headers name the commit, so they are written again when it changes
+$(HANDOFF_WORK)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 handoff_layout = $(HANDOFF_LAYOUT_DIR)/$(1)
 handoff_lefs = $(LAYOUT_SC_LEFS) $(foreach macro,$(macros_$(1)),$(call MACRO_LEF,$(macro))) \
@@ -69,10 +76,10 @@ endef
 
 define handoff_constraints
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(corner).tsv) \
-    $(call handoff_sdc,$(1)) scripts/handoff/resolve_sdc.py
+    $(call handoff_sdc,$(1)) $(HANDOFF_WORK)/commit.txt scripts/handoff/resolve_sdc.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/handoff/resolve_sdc.py --level $(1) --mode $(2) --source $(call handoff_sdc,$(1)) \
-	  --source-name "$(call handoff_sdc_name,$(1))" \
+	  --source-name "$(call handoff_source_name,flow/constraints/$(1).sdc)" \
 	  --written $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(corner)) --out $$@
 endef
 
@@ -82,20 +89,20 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
 # Pin order of the north edge, BIST map and budgets
-$(eval $(call handoff_copy,flow/pins/vpu_top.pins,$(HANDOFF_DIR)/vpu_top.pins))
-$(eval $(call handoff_copy,handoff/bist_groups.csv,$(HANDOFF_DIR)/bist_groups.csv))
-$(eval $(call handoff_copy,flow/constraints/budgets.csv,$(HANDOFF_DIR)/budgets.csv))
-$(eval $(call handoff_copy,flow/constraints/budgets.rst,$(HANDOFF_DIR)/budgets.rst))
+$(eval $(call handoff_copy,$(call handoff_source,flow/pins/vpu_top.pins),$(HANDOFF_DIR)/vpu_top.pins))
+$(eval $(call handoff_copy,$(call handoff_source,handoff/bist_groups.csv),$(HANDOFF_DIR)/bist_groups.csv))
+$(eval $(call handoff_copy,$(call handoff_source,flow/constraints/budgets.csv),$(HANDOFF_DIR)/budgets.csv))
+$(eval $(call handoff_copy,$(call handoff_source,flow/constraints/budgets.rst),$(HANDOFF_DIR)/budgets.rst))
 
 # The manifest is written again when a view, the commit or the state of the working tree changes
 $(HANDOFF_WORK)/source.txt: FORCE
 	@mkdir -p $(@D)
-	@{ git rev-parse HEAD; git status --porcelain; echo "$(HANDOFF_LAYOUT_DIR) $(HANDOFF_SDC_COMMIT)"; } > $@.new
+	@{ git rev-parse HEAD; git status --porcelain; echo "$(HANDOFF_LAYOUT_DIR) $(HANDOFF_COMMIT)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_WORK)/source.txt scripts/handoff/manifest.py
 	$(PYTHON) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --layouts $(HANDOFF_LAYOUT_DIR) \
-	  $(if $(HANDOFF_SDC_COMMIT),--sdc-commit $(HANDOFF_SDC_COMMIT)) $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
+	  $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv

@@ -330,13 +330,23 @@ def main():
                 "# one with -reference_pin on the clock pin of the register nearest that mean. Here that pin's",
                 "# propagated arrival, timed on the final netlist and SPEF of this hand-off, is added to each input",
                 "# delay and subtracted from each output delay: the late arrival at the slow corner for -max and",
-                "# the early arrival at the fast corner for -min. To time another corner, use its arrivals below.",
+                "# the early arrival at the fast corner for -min.",
                 "#",
                 f"# {'clock':8}{'corner':9}{'early':>10}{'late':>10}  reference pin"]
-        for clock in sorted({clock for corner in arrivals.values() for clock in corner}):
+        clocks = sorted({clock for corner in arrivals.values() for clock in corner})
+        for clock in clocks:
             for corner in ["slow", "typical", "fast"]:
                 row = arrivals[corner][clock]
                 out.append(f"# {clock:8}{corner:9}{float(row['early_ps']):10.3f}{float(row['late_ps']):10.3f}  {row['pin']}")
+        out += ["#",
+                "# The figures are exact only at those corners. Setup at the fast corner reads the inputs",
+                "# pessimistic and the outputs optimistic by the difference of the late arrivals, and hold at the",
+                "# slow corner reads them so by the difference of the early arrivals:"]
+        for clock in clocks:
+            setup = float(arrivals["slow"][clock]["late_ps"]) - float(arrivals["fast"][clock]["late_ps"])
+            hold = float(arrivals["slow"][clock]["early_ps"]) - float(arrivals["fast"][clock]["early_ps"])
+            out.append(f"# {clock} {setup:.3f} ps in setup at fast, {hold:.3f} ps in hold at slow.")
+        out.append("# To time another corner exactly, put that corner's arrival into each figure.")
         out += [""]
         for block in flush(sections["delays"]):
             out += block.splitlines() + [""]
