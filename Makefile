@@ -157,6 +157,8 @@ signoff-vpu_top: signoff-vpu_lane_group signoff-vpu_permute
 .PHONY: signoff
 signoff: signoff-vpu_top
 	@$(MAKE) --no-print-directory checks
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory checks-handoff
 
 # Sign-off configurations
 .PHONY: validate lock
@@ -171,3 +173,4 @@ ci:
 	bash .ci/run
 
 -include flow/handoff.mk
+-include flow/handoff_check.mk
