@@ -32,3 +32,4 @@ signoff-layout_lane_group_r5,0ca5be3,vpu_lane_group,routed (whole sign-off PASS)
 signoff-layout_permute_r6,4873025,vpu_permute,routed (whole sign-off PASS),21.8,,10.5,,0,
 signoff-layout_top_r5,0ca5be3,vpu_top,routed (whole sign-off PASS),5.3,,21.6,,0,
 make-signoff-b489644,b489644,all levels,clean make signoff (whole sign-off PASS at every level; own checks PASS; worst of the three levels),5.3,,10.5,,0,
+power-before-264e8f5,264e8f5,all levels,routed (power only before clock gating; unit workload 236.2 mW; unit idle 194.8 mW; windows of the workload run),,,,,,
