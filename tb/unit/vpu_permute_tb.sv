@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 // Permute partition between four lane groups: every NTT route, checked against
-// a reference stage, and the latency from a bank read to the bank write
+// a reference stage, the latency from a bank read to the bank write, and the
+// network's clock gates edge by edge
 module vpu_permute_tb;
   import vpu_pkg::*;
 
@@ -9,6 +10,8 @@ module vpu_permute_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
 
@@ -83,8 +86,8 @@ module vpu_permute_tb;
   vpu_permute u_permute (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in(12'd0),
     .scan_out(unused_permute_scan),
     .seq_prime_k(prime_k),
@@ -449,6 +452,97 @@ module vpu_permute_tb;
   int failures = 0;
   int worst = 0;
 
+  // Network clock gates
+  // A route registered at edge u must open its side's gate for edges u + 1
+  // (stage 1) and u + 2 (stage 2), and reset, scan_en and test_mode open both.
+  // While the group side's gate stays closed, the g<n>_out ports hold.
+  int gate_edge = 0;
+  int group_window_end = 0;
+  int xpose_window_end = 0;
+  logic group_was_open = 1'b1;
+  logic [127:0] out_before [4];
+  int gate_errors = 0;
+  int group_open = 0;
+  int group_closed = 0;
+  int xpose_open = 0;
+  int xpose_closed = 0;
+  int outputs_held = 0;
+  int test_opened = 0;
+
+  function automatic logic group_route_op(logic [3:0] op, logic phase);
+    case (op)
+      OP_NTT, OP_INTT, OP_LOAD_NTT, OP_MUL, OP_MAC, OP_ADD, OP_SUB, OP_LOAD_COEF, OP_LOAD_TWIDDLE:
+        return 1'b1;
+      OP_AUTOMORPH:
+        return phase;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic xpose_route_op(logic [3:0] op, logic phase);
+    case (op)
+      OP_STORE_COEF, OP_STORE_NTT:
+        return 1'b1;
+      OP_AUTOMORPH:
+        return !phase;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  task automatic check_gate(string name, logic gated_clk, logic expected);
+    if (gated_clk !== expected) begin
+      if (gate_errors < 8)
+        $display("edge %0d: %s gate %s, expected %s", gate_edge, name,
+                 gated_clk ? "open" : "closed", expected ? "open" : "closed");
+      gate_errors++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    logic forced;
+    logic group_expect;
+    logic xpose_expect;
+    logic must_hold;
+    gate_edge++;
+    forced = !rst_n || scan_en || test_mode;
+    group_expect = forced || gate_edge <= group_window_end;
+    xpose_expect = forced || gate_edge <= xpose_window_end;
+    must_hold = !group_was_open;
+    group_was_open = group_expect;
+    if (rst_n && (scan_en || test_mode) && gate_edge > group_window_end && gate_edge > xpose_window_end)
+      test_opened++;
+    if (group_route_op(net_op, net_phase))
+      group_window_end = gate_edge + 2;
+    if (xpose_route_op(net_op, net_phase))
+      xpose_window_end = gate_edge + 2;
+    out_before = group_in;
+    #0.25;
+    check_gate("group side", u_permute.group_side_clk, group_expect);
+    check_gate("transpose side", u_permute.xpose_side_clk, xpose_expect);
+    if (must_hold) begin
+      outputs_held++;
+      for (int g = 0; g < 4; g++) begin
+        if (group_in[g] !== out_before[g]) begin
+          if (gate_errors < 8)
+            $display("edge %0d: g%0d_out changed behind a closed gate", gate_edge, g);
+          gate_errors++;
+        end
+      end
+    end
+    if (!forced) begin
+      if (group_expect)
+        group_open++;
+      else
+        group_closed++;
+      if (xpose_expect)
+        xpose_open++;
+      else
+        xpose_closed++;
+    end
+  end
+
   task automatic run_stage(logic [3:0] op, int stage, int pair);
     logic source;
     source = 1'(pair ^ (stage % 2));
@@ -592,6 +686,21 @@ module vpu_permute_tb;
           failures++;
       end
     end
+
+    // Test controls, with the network idle
+    scan_en = 1'b1;
+    repeat (3) @(negedge clk);
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    repeat (3) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (3) @(negedge clk);
+
+    $display("network gates: group side open at %0d edges and closed at %0d, transpose side open at %0d and closed at %0d, outputs held at %0d, test controls opened %0d, %0d wrong",
+             group_open, group_closed, xpose_open, xpose_closed, outputs_held, test_opened, gate_errors);
+    if (gate_errors != 0 || group_open == 0 || group_closed == 0 || xpose_open == 0 || xpose_closed == 0
+        || outputs_held == 0 || test_opened < 6)
+      failures++;
 
     $display("shuffle latency %0d cycles, limit %0d", worst, LIMIT);
     // A limit below the measured latency must fail the bench

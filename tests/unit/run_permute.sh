@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Permute partition unit testbench in Verilator: four lane groups and the permute
 # partition run forward and inverse NTT stages and the automorphism against a
-# reference, and the bench prints the bank-read to bank-write latency. Two more runs must fail: one sets the
+# reference, with the network's clock gates checked at every edge, and the bench prints the
+# bank-read to bank-write latency. Two more runs must fail: one sets the
 # latency limit below the measured latency, one corrupts an expected element.
 set -euo pipefail
 
@@ -47,7 +48,7 @@ seed=${SEED:-1}
 "$build/obj/vpu_permute_tb" +verilator+seed+"$seed" > "$build/run.log" 2>&1 \
   || { tail -n 20 "$build/run.log"; echo "permute bench: FAIL"; exit 1; }
 grep -q '^PASS' "$build/run.log" || { tail -n 20 "$build/run.log"; echo "permute bench: no PASS line"; exit 1; }
-grep -E '^(forward|inverse|automorphism|shuffle|PASS)' "$build/run.log"
+grep -E '^(forward|inverse|automorphism|network gates|shuffle|PASS)' "$build/run.log"
 
 # The limit check must catch a latency over its limit
 if "$build/obj/vpu_permute_tb" +verilator+seed+"$seed" +limit_check=16 > "$build/limit_check.log" 2>&1 \
