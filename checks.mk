@@ -47,10 +47,12 @@ checks-scan-$(CHECKS_TOP):
 	@$(PYTHON) scripts/scan_shift_sim/run.py $(CHECKS_TOP) $(CHECK_NETLIST_$(CHECKS_TOP)) \
 	  $(CHECK_CHAINS_$(CHECKS_TOP)) $(check_parts_scan)
 
-# Flat timing of the top with every partition instance
+# Flat timing of the top with every partition instance, each net across a partition pin
+# joined into one parasitic network
+CHECKS_FLAT_OUT ?= build/checks/flat
 checks-flat:
 	@$(PYTHON) scripts/flat_timing.py $(CHECKS_TOP) $(foreach level,$(CHECKS_LEVELS),$(call check_flat_level,$(level))) \
-	  $(foreach part,$(CHECKS_PARTITIONS),--lef $(CHECK_LEF_$(part)))
+	  $(foreach part,$(CHECKS_PARTITIONS),--lef $(CHECK_LEF_$(part))) --out $(CHECKS_FLAT_OUT)
 
 # Every check of a level runs, and the level fails if any of them does
 checks_of = checks-slvt-$(1) checks-scan-$(1) $(if $(filter $(1),$(CHECKS_PARTITIONS)),checks-sram-$(1),checks-flat)

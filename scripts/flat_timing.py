@@ -9,6 +9,8 @@
 """
 
 import argparse
+import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -16,7 +18,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
-THREADS = "4"
+THREADS = 4
 TIMEOUT_S = 3600
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -62,11 +64,31 @@ def estimate(level, def_file, lefs, out, platform):
     spef = out / f"{level}.estimated.spef"
     env = {"LEVEL": level, "DEF_FILE": str(def_file), "SPEF_FILE": str(spef), "PLATFORM_DIR": platform,
            "EXTRA_LEFS": " ".join(str(lef) for lef in lefs)}
-    run(["openroad", "-no_init", "-no_splash", "-threads", THREADS, "-exit",
+    run(["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
          str(ROOT / "scripts" / "flat_timing_parasitics.tcl")], env, out / f"{level}.parasitics.log")
     if not spef.is_file():
         raise Failed(f"OpenROAD wrote no {spef}")
     return spef
+
+
+def merge(top, parasitics, bare, merged, out):
+    """The merged SPEF of the flat design, and the merge's counts."""
+    summary = out / "flat_spef.json"
+    command = [sys.executable, str(ROOT / "scripts" / "flat_spef_merge.py"), "--top", str(parasitics[top]),
+               "--out", str(merged), "--summary", str(summary)]
+    for level in parasitics:
+        if level != top:
+            command += ["--part", f"{level}={parasitics[level]}"]
+    if bare:
+        command += ["--levels", *bare]
+    log = out / "flat_spef.log"
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+    text = log.read_text().strip()
+    if result.returncode != 0 or not text.startswith("SPEF merge: "):
+        raise Failed(text.removeprefix("SPEF merge: FAIL, ") if text.startswith("SPEF merge: FAIL")
+                     else f"the SPEF merge stopped with exit {result.returncode}, see {log}")
+    return json.loads(summary.read_text())
 
 
 def main():
@@ -103,36 +125,58 @@ def main():
         inputs = [*netlists.values(), *spefs.values(), *defs.values(), *lefs, sdc]
         before = stamps(inputs)
 
-        # Parasitics of every level: extracted where given, else estimated from the placement
+        # Parasitics of every level: extracted where given, else estimated from the placement. A
+        # partition without either is timed without its wires, and every net across its pins fails.
+        if args.top not in spefs and args.top not in defs:
+            raise Failed(f"{args.top} has neither a SPEF nor a DEF")
         parasitics = {}
         for level in netlists:
             if level in spefs:
                 parasitics[level] = spefs[level]
             elif level in defs:
                 parasitics[level] = estimate(level, defs[level], lefs, out, platform)
-            else:
-                raise Failed(f"{level} has neither a SPEF nor a DEF")
+        bare = sorted(set(netlists) - set(parasitics))
+        estimated = sorted(set(parasitics) - set(spefs))
         extracted = set(spefs) >= set(netlists)
         if extracted:
             source = "extracted parasitics, propagated clocks"
-        elif spefs:
-            estimated = sorted(set(netlists) - set(spefs))
-            source = (f"extracted parasitics of {', '.join(sorted(spefs))}, placement estimates of "
-                      f"{', '.join(estimated)}, ideal clocks")
-        else:
+        elif not spefs and not bare:
             source = "placement estimates, ideal clocks"
+        else:
+            kinds = [(f"extracted parasitics of {', '.join(sorted(spefs))}", spefs),
+                     (f"placement estimates of {', '.join(estimated)}", estimated),
+                     (f"no parasitics for {', '.join(bare)}", bare)]
+            source = ", ".join(text for text, levels in kinds if levels) + ", ideal clocks"
+
+        # One network a net, joined at the partition pins
+        merged = out / "flat.spef"
+        summary = merge(args.top, parasitics, bare, merged, out)
+        crossing = summary["counts"]["crossing nets"]
+        lacking = summary["counts"]["lacking a side"]
+        instances = {}
+        for instance, level in summary["instances"].items():
+            instances.setdefault(level, []).append(instance)
+
+        # Every mode at once, the threads shared out between them
+        threads = str(max(1, THREADS // len(args.modes)))
+        env = {"TOP": args.top, "REPORT_DIR": str(out), "PLATFORM_DIR": platform, "SDC_FILE": str(sdc),
+               "PROPAGATED": "1" if extracted else "0",
+               "NETLISTS": " ".join(str(netlists[level]) for level in netlists if level != args.top)
+               + f" {netlists[args.top]}",
+               "SPEF_FILE": str(merged),
+               "INSTANCES": " ".join(f"{level} {{{' '.join(sorted(names))}}}"
+                                     for level, names in sorted(instances.items()))}
+        with concurrent.futures.ThreadPoolExecutor(len(args.modes)) as pool:
+            runs = {mode: pool.submit(run, ["sta", "-no_init", "-no_splash", "-threads", threads, "-exit",
+                                            str(ROOT / "scripts" / "flat_timing.tcl")],
+                                      {**env, "MODE": mode}, out / f"{mode}.log")
+                    for mode in args.modes}
 
         results = []
         verdict = "PASS"
         for mode in args.modes:
-            env = {"TOP": args.top, "MODE": mode, "REPORT_DIR": str(out), "PLATFORM_DIR": platform,
-                   "SDC_FILE": str(sdc), "PROPAGATED": "1" if extracted else "0",
-                   "NETLISTS": " ".join(str(netlists[level]) for level in netlists if level != args.top)
-                   + f" {netlists[args.top]}",
-                   "PARASITICS": " ".join(f"{level} {parasitics[level]}" for level in parasitics)}
-            text = run(["sta", "-no_init", "-no_splash", "-threads", THREADS, "-exit",
-                        str(ROOT / "scripts" / "flat_timing.tcl")], env, out / f"{mode}.log")
-            missing = sorted(set(re.findall(r"module (\S+) not found", text)) - {None})
+            text = runs[mode].result()
+            missing = sorted(set(re.findall(r"module (\S+) not found", text)))
             missing = [module for module in missing if not PHYSICAL.match(module)]
             if missing:
                 raise Failed(f"{', '.join(missing)} has neither a netlist nor a Liberty view")
@@ -145,10 +189,12 @@ def main():
             if int(annotation.group(1)):
                 verdict = "FAIL"
                 results.append(f"{mode} {annotation.group(1)} loaded drivers without parasitics")
+            if int(annotation.group(2)):
+                verdict = "FAIL"
+                results.append(f"{mode} {annotation.group(2)} drivers partly annotated")
             if re.search(r" -\d", slacks.group(1)):
                 verdict = "FAIL"
             results.append(f"{mode} {slacks.group(1)}")
-            partial = int(annotation.group(2))
         changed = [str(path) for path, stamp in stamps(inputs).items() if before[path] != stamp]
         if changed:
             raise Failed(f"{', '.join(changed)} changed during the run")
@@ -156,8 +202,10 @@ def main():
         print(f"Flat timing {args.top}: FAIL, {error}")
         return 1
 
-    note = f"; {partial} drivers across partition pins see only their own side's wire" if partial else ""
-    print(f"Flat timing {args.top} with {partitions.group(1)} ({source}): {'; '.join(results)}{note} {verdict}")
+    if lacking:
+        verdict = "FAIL"
+    print(f"Flat timing {args.top} with {partitions.group(1)} ({source}): {'; '.join(results)}; "
+          f"{lacking} of {crossing} nets across partition pins lack a side {verdict}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -40,25 +40,22 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# Parasitics: the top's own, and each partition's for every instance of it
+# Parasitics of the whole unit, with every net across a partition pin joined into one network
 set instances {}
 foreach cell [get_cells *] {
   dict lappend instances [get_property $cell ref_name] [get_full_name $cell]
 }
 set partitions {}
-dict for {level spef} $::env(PARASITICS) {
-  if {$level eq $top} {
-    read_spef $spef
-    continue
-  }
+dict for {level names} $::env(INSTANCES) {
   if {![dict exists $instances $level]} {
     error "$top has no instance of $level"
   }
-  foreach instance [dict get $instances $level] {
-    read_spef -path $instance $spef
+  if {[lsort [dict get $instances $level]] ne [lsort $names]} {
+    error "$top places $level as [lsort [dict get $instances $level]], the parasitics as [lsort $names]"
   }
-  lappend partitions "[llength [dict get $instances $level]] x $level"
+  lappend partitions "[llength $names] x $level"
 }
+read_spef $::env(SPEF_FILE)
 puts "Flat $mode: partitions [join $partitions {, }]"
 
 # Setup at SS, hold at SS and FF. Path ends are freed by the next search, so each slack is read at once.
@@ -89,28 +86,40 @@ foreach {check delay scene} {setup max ss hold min ss hold min ff} {
 }
 puts "Flat $mode: [join $results {, }]"
 
-# Drivers whose net has loads but no parasitics. Nets that cross a partition boundary are only
-# partly annotated, because each level's SPEF ends at the partition pin, and are counted apart.
+# Drivers whose net has loads but no parasitics, and drivers whose network misses a load. With the
+# networks joined at the partition pins, a net across a pin with one side missing is partial.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set bare {}
+set partial {}
 set section ""
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
     continue
   }
-  if {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
-    set driver [get_pins -quiet $name]
-    if {$driver eq ""} {
-      set driver [sta::get_port_pin [get_ports $name]]
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
-      lappend bare $name
-    }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {$section eq "partially unannotated"} {
+    lappend partial $name
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [sta::get_port_pin [get_ports $name]]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    lappend bare $name
   }
 }
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-puts "Flat $mode: annotation, [llength $bare] loaded drivers without parasitics, $partial drivers partly annotated"
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count
+if {$partial_count != [llength $partial]} {
+  error "read [llength $partial] of $partial_count partially annotated drivers"
+}
+puts "Flat $mode: annotation, [llength $bare] loaded drivers without parasitics, [llength $partial] drivers partly annotated"
 if {[llength $bare]} {
   puts "Flat $mode: without parasitics: [lrange $bare 0 9]"
+}
+if {[llength $partial]} {
+  puts "Flat $mode: partly annotated: [lrange $partial 0 9]"
 }
