@@ -37,6 +37,8 @@ negative="+test=ahb +corrupt_expect=1"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench="tb/bench/vpu_bench_pkg.sv tb/bench/vpu_ahb_master.sv tb/bench/vpu_stream_source.sv tb/bench/vpu_stream_sink.sv tb/vpu_tb.sv"
 models=$(ls tb/models/*.sv 2>/dev/null | tr '\n' ' ')
+# The kit's own model of the clock-gate cell
+models="$models ${FLOW_HOME:?FLOW_HOME must name the flow that holds the ASAP7 platform}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 mkdir -p "$build"
 # shellcheck disable=SC2086
