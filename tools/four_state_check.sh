@@ -9,9 +9,12 @@ mkdir -p "$build"
 python3 - "$build/files.f" <<'PY'
 import glob
 import json
+import os
 import sys
 
 files = json.load(open("design.json"))["files"] + sorted(glob.glob("tb/models/*.sv"))
+# The kit's own model of the clock-gate cell
+files += [os.environ["FLOW_HOME"] + "/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 files += ["tb/bench/vpu_bench_pkg.sv", "tb/bench/vpu_ahb_master.sv", "tb/bench/vpu_stream_source.sv",
           "tb/bench/vpu_stream_sink.sv", "tb/vpu_tb.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
