@@ -34,3 +34,4 @@ signoff-layout_top_r5,0ca5be3,vpu_top,routed (whole sign-off PASS),5.3,,21.6,,0,
 make-signoff-b489644,b489644,all levels,clean make signoff (whole sign-off PASS at every level; own checks PASS; worst of the three levels),5.3,,10.5,,0,
 power-before-264e8f5,264e8f5,all levels,routed (power only before clock gating; unit workload 236.2 mW; unit idle 194.8 mW; windows of the workload run),,,,,,
 flat-264e8f5,889ceb1,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute on the layouts of 264e8f5 (extracted parasitics joined at 3074 partition pins; 0 of 2115 nets lack a side; func and mbist alike),18.7,,9.2,,,
+hr-5,5e705a6,all levels,routed (RTL of 264e8f5; hold cells 549 a lane group, 2068 permute, 1767 top; unit 144394 cells against 155185),5.5,,12.4,,,
