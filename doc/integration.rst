@@ -1,237 +1,531 @@
 Integration notes
 =================
 
-The vector unit ``vpu_top`` is placed 64 times on the chip, in the cluster
-columns, each copy with its north edge against the cluster scratchpad. It is a
-hard macro with one clock for its datapath (``clk``, 1.125 GHz), one for its
-register port (``hclk``, 500 MHz, asynchronous to ``clk``), and a power mesh on
-M8 and M9 that the chip feeds from its bumps. This page lists what the chip
-integrator receives and what the unit expects at its boundary. The design is
-described in the `Specification <plan.rst>`__, and what is seen at the ports
-and registers in `Interface <interface.rst>`__.
+The vector unit ``vpu_top`` is a hard macro that the chip places 64 times, in
+the cluster columns, with its north edge against the cluster scratchpad.
+Inside it sit four copies of the lane group ``vpu_lane_group``, one permute
+partition ``vpu_permute`` and 28 SRAM macros. The datapath runs on ``clk``
+(889 ps, 1.125 GHz) and the AHB-Lite register port on ``hclk`` (2.0 ns),
+which is asynchronous to it. The unit brings its own power mesh on M8 and M9,
+its own clock trees, memory BIST and 49 scan chains. What the unit does at its
+ports and registers is specified in Interface, and how it is built in the
+specification.
+
+Figures marked as from the release layouts come from the unit's final
+layouts, read while their sign-off runs were still being made. Figures from
+an earlier whole sign-off name that run. Timing figures include the
+sign-off's 5% OCV derates, early and late, except those read from a Liberty
+view, which are nominal.
 
 Hand-off views
 --------------
 
-Each level is delivered with the same set of views. The lane group and the
-permute partition are delivered too, because the top's netlist and SPEF refer
-to them and flat timing needs them.
+``make handoff`` collects the views of every level into one folder
+(``build/handoff`` by default), from the routed layouts of a build folder.
+The lane group and the permute partition come with the top, because the top's
+netlist and SPEF instantiate them.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``vpu_top``
-     - ``vpu_lane_group``
-     - ``vpu_permute``
-   * - GDS, merged with the kit's standard cells
+   * - Item
+     - Per level
+     - Notes
+   * - ``LEVEL.gds``
      - yes
+     - merged with the kit's standard cells. The SRAMs are empty cells of
+       their own name, because the kit has no layout of them, and are filled
+       at chip assembly.
+   * - ``LEVEL.lef``
      - yes
+     - outline, signal pins, supply pins (M9 at the top, M6 in a partition)
+       and obstructions over the whole outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - yes
-   * - LEF abstract (outline, pins, obstructions, supply pins)
-     - yes, supply on M9
-     - yes, supply on M6
-     - yes, supply on M6
-   * - Liberty timing model at the slow, typical and fast corners
+     - timing views at SS 0.63 V 100 C, TT and FF, written from the routed
+       database
+   * - ``LEVEL.v``
      - yes
+     - final netlist, partitions as instances in the top's
+   * - ``LEVEL.spef``
      - yes
+     - one extraction for every corner, because the kit has one set of
+       extraction rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
      - yes
-   * - final netlist (Verilog)
-     - yes, partitions as instances
-     - yes
-     - yes
-   * - SPEF, one extraction for the slow and the fast corner
-     - yes
-     - yes
-     - yes
-   * - SDC for ``func``, ``mbist`` and ``shift`` (one file a level, the
-       mode chosen by ``SIGNOFF_MODE``)
-     - yes
-     - yes
-     - yes
-   * - pin-order file of the north edge
-     - yes
-     -
-     -
-   * - BIST group map (``handoff/bist_groups.csv``)
-     - yes
-     -
-     -
+     - the signed-off constraints of each mode with every value resolved to
+       a plain figure (see `Port budgets`_)
+   * - ``vpu_top.pins``
+     - top only
+     - pin-order file
+   * - ``bist_groups.csv``
+     - top only
+     - map of BIST fail flags to macros and groups
+   * - ``budgets.csv``, ``budgets.rst``
+     - every level
+     - port budgets, as a table and with their derivation
+   * - ``MANIFEST.tsv``
+     - one
+     - size and SHA-256 of every file, the commit and the layout folder they
+       were built from, and a note if the working tree differed from the
+       commit
 
-Every view is a product of the build from a clean checkout, and GDS,
-netlists, SPEF and Liberty are never committed. The flow now routes every
-level and writes its DEF, netlist, SPEF and GDS, and it writes each
-partition's abstract and its Liberty views at the three corners from the
-routed database. The top's own abstract and Liberty views are not written
-yet, and no make target collects the hand-off set. The kit has one set of
-extraction rules, so one SPEF serves both corners. The SDC of the hand-off is
-the level's constraint file in ``flow/constraints``. The ``final.sdc`` that
-the flow writes beside the database holds the implementation's constraints,
-in which ``scan_en`` and ``test_mode`` are left free, and is not meant for
-sign-off. Until sign-off passes at every level the README says so, and every
-figure in these views is preliminary.
+``HANDOFF_LAYOUT_DIR`` names the folder of the layouts, and ``HANDOFF_COMMIT``
+takes the constraints, budgets, pin order and BIST map from the commit that
+the layouts were built at, when that is older than the checkout. The manifest
+refuses a folder that holds a file it does not list.
 
-The kit's SRAM macros have an abstract and a typical-only timing view but no
-layout. The GDS therefore holds each of them as a cell of its own name without
-shapes, to be filled with the real memory at chip assembly. The unit's Liberty
-models at the slow and fast corners use the macros' typical figures (derated
-by 10% in the constraints), so every SRAM-bound arc in them is an estimate.
+Hand-off check
+~~~~~~~~~~~~~~
 
-Placement of the unit
----------------------
-
-The unit is a 3:2 rectangle with its long edge north. Its outline is sized
-from the synthesis and fixed at RTL freeze (see the specification, section
-Floorplan). From the current synthesis it is 374.544 x 250.020 um.
-
-* Place the unit in orientation R0, with the north edge abutting the
-  scratchpad's pin edge. A mirrored copy (MY) is allowed only where the
-  scratchpad's pin order is mirrored as well, because MY reverses the north
-  pin order.
-* The unit routes signals on M1 to M7 and uses M8 and M9 for its own power
-  mesh. Chip signals must not be routed over the unit.
-* The west edge carries AHB-Lite, the clocks, the resets and the test ports.
-  The east and south edges carry no pins.
-
-Pin order
----------
-
-The north edge carries 583 pins: the command port, then the stream
-handshakes, then the limb bits in the scratchpad's coefficient-major order, so
-that each of the eight coefficients of a beat has its input and output bits
-side by side.
+``make checks-handoff`` reads the collected folder in fresh OpenROAD and
+OpenSTA sessions, as an integrator would, and compares it with the layouts.
+Every item must pass, and an item that cannot run fails.
 
 .. list-table::
    :header-rows: 1
 
-   * - Order from west to east
+   * - Item
+     - Reads
+     - Requires
+   * - manifest
+     - ``MANIFEST.tsv`` and the folder
+     - every sum matches, no listed file missing, no file unlisted
+   * - LEF, each level
+     - the abstract and the level's final DEF
+     - the same outline, pins, pin layers and pin sides as the DEF,
+       obstructions covering M1 to M6 (partitions) or M1 to M7 (top), no
+       message on reading
+   * - Liberty, each level and corner
+     - each view in its own session, and the netlist's ports
+     - the same port names, directions and bits as the netlist, no message
+       on reading
+   * - netlist, each level and mode
+     - netlist, SPEF and that mode's SDC at the slow corner
+     - links with only physical cells (taps, fillers, decaps) unlinked, the
+       SDC reads without a message and sources nothing, no unconstrained
+       endpoint, unclocked register or loop, every port under a budget or a path
+       constraint, no output timed one way only, no driver with loads left
+       out of the SPEF
+   * - wrapper, top, each corner
+     - the top's Liberty view in a one-instance wrapper, timed with the
+       ``func`` budgets
+     - every port slack of the view within +8 ps (optimistic) and -27 ps
+       (pessimistic) of the same port's slack in the netlist
+
+The tolerance of the wrapper item is the hold and the setup uncertainty. A
+view that reads at most 8 ps more slack than the netlist stays inside the
+hold margin that the chip's timing adds on top of it, and one that reads at
+most 27 ps less costs the chip no more than the setup margin it already
+keeps. The netlist item reports slacks but does not judge them, and its hold
+figure for the top is negative, for the reason given under `Port budgets`_.
+
+The Liberty views carry nominal delay arcs. Only their setup and hold checks
+include the OCV. The chip must therefore apply its own early and late derates
+to the macro's arcs as to any cell, as the wrapper item does.
+
+On the release layouts the top's LEF and Liberty views have not been written
+yet, so neither ``make handoff`` nor the hand-off check has run on them. The
+check passed all 25 items on the views of the layouts of 264e8f5, with the
+top's view at most 19.5 ps pessimistic against its netlist (``haddr[11]``
+hold at slow).
+
+Placement and pins
+------------------
+
+The unit is 374.544 x 250.020 um (release layouts), a 3:2 rectangle with its
+long edge north. It is placed in R0 with the north edge abutting the
+scratchpad's pin edge. A mirrored copy (MY) reverses the north pin order, so
+it is allowed only beside a scratchpad whose order is mirrored too.
+
+No halo is needed. The unit's rows, cells and taps stop 0.432 um inside its
+east and west edges and 0.54 um inside its north and south edges, and the
+top's abstract obstructs M1 to M9 over the whole outline (views of the layouts
+of 264e8f5), so the chip's rows may run up to the outline. The west edge needs room for the chip's wires to reach 190
+pins at 0.096 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
      - Pins
-   * - 1
-     - ``cmd_*`` bits, in the order of the top's port list
-   * - 2
-     - ``limb_in_valid``, ``limb_in_ready``, ``limb_out_valid``,
-       ``limb_out_ready``, in the order of the port list
-   * - 3, for coefficient c = 0 to 7
-     - ``limb_in_data[32c]`` to ``limb_in_data[32c+31]``, then
-       ``limb_out_data[32c]`` to ``limb_out_data[32c+31]``
+     - Layers and pitch
+     - Span (um from the west or south end)
+   * - north
+     - 583: command port, stream handshakes, ``limb_in_data`` and
+       ``limb_out_data``
+     - M5 and M7 alternating, 0.576 um
+     - 19.656 to 354.888
+   * - west
+     - 190: ``clk``, ``rst_n``, ``hclk``, AHB-Lite, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out``
+     - M4 and M6 alternating, 0.096 um
+     - 230.048 to 248.480 (the strip) and 111.812 to 118.340 (the channel
+       between the lane groups)
+   * - east, south
+     - none
+     -
+     -
 
-The pin-order file ``flow/pins/vpu_top.pins`` is the exact list, one pin bit a
-line with its edge, layer and offset, generated from the RTL port list and the
-floorplan settings by ``flow/pins/generate.py``. The pins are centred on the
-north edge and alternate between two layers. The limb bits arrive in an order
-that does not match the lane placement, and the stream registers in the strip
-under the north edge absorb that. The west-edge pins share the two stretches
-of that edge that no partition covers, the strip and the channel between the
-lane groups.
+The pin-order file ``vpu_top.pins`` gives every pin bit on one line, with its
+edge, name, layer and offset along the edge. The north edge runs from west to
+east as follows:
 
-Clocks and resets at the boundary
----------------------------------
+#. ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``cmd_data[63]``,
+   ``cmd_idle``
+#. ``limb_in_valid``, ``limb_in_ready``, ``limb_out_valid``,
+   ``limb_out_ready``
+#. for each coefficient c from 0 to 7, ``limb_in_data[32c]`` to
+   ``limb_in_data[32c+31]`` and then ``limb_out_data[32c]`` to
+   ``limb_out_data[32c+31]``
+
+This is the scratchpad's coefficient-major order. Coefficient c of a beat is
+carried in bits [32c+31:32c] of both streams, so its 32 input and 32 output
+bits form one group of 64 pins, 36.864 um wide. Input bit b of coefficient c
+lies at 60.552 + 36.864c + 0.576b um and output bit b 18.432 um further east.
+For example, coefficient 2 starts with ``limb_in_data[64]`` at 134.280 um,
+and its output bits start with ``limb_out_data[64]`` at 152.712 um. The
+unit's stream registers under the north edge absorb the mismatch between this
+order and the placement of the lanes.
+
+Signals are routed on M1 to M7 (the partitions on M1 to M6, the top's own
+wires on M7 over them), and M8 and M9 carry the unit's power mesh. No layer
+over the outline is left free for chip signals.
+
+Power
+-----
+
+The supply is VDD and VSS at 0.7 V. The top's mesh has M9 straps 3.2 um wide,
+one under each bump column, so each net has a strap every 80 um. M8 straps
+1.6 um wide at 5.2 um pitch spread the current, M7 straps at 2.7 um pitch
+cross every partition, and the partitions take their supply from their own M6
+pins. The abstract shows the M9 straps as the unit's supply pins: five for VDD
+(centred at x = 20, 100, 180, 260 and 340 um) and four for VSS (x = 60, 140,
+220 and 300 um), each from y = 0.531 to 249.489 um.
+
+The mesh was designed for a bump map on a 40 um grid from (20, 20) um, in
+columns that alternate between VDD and VSS. That is nine columns of six bumps
+over the outline, 30 bumps on VDD and 24 on VSS. The chip's map must be at
+least as dense for each net.
+
+The specification shares the static IR-drop limit of 3% per rail between the
+levels, because their drops add: 0.5% inside each partition and 2.5% in the
+top. The sign-off's IR analysis holds each M9 strap at the supply along its
+whole length, so the drop along M9 between bumps, in the bumps and beyond is
+not in these figures and must come out of what is left.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Expected at the boundary
-   * - ``clk``
-     - 889 ps period in ``func`` and ``mbist``, 10 ns in ``shift``; the unit
-       builds its own tree from the west-edge pin
-   * - ``hclk``
-     - 2.0 ns period in ``func`` and ``mbist``, 10 ns in ``shift``;
-       asynchronous to ``clk``
+   * - Level
+     - Workload power (TT)
+     - Drop VDD
+     - Drop VSS
+     - Limit
+     - Source
+   * - lane group, one copy
+     - 43.35 mW
+     - 0.302%
+     - 0.255%
+     - 0.5%
+     - sign-off of the release layouts
+   * - permute partition
+     - 50.49 mW
+     - 0.166%
+     - 0.178%
+     - 0.5%
+     - run make-signoff-b489644 (layouts of layout_permute_r6), before
+       clock gating
+   * - top, whole unit
+     - 236.0 mW
+     - 2.225%
+     - 1.170%
+     - 2.5%
+     - run make-signoff-b489644 (layouts of layout_top_r5), before clock
+       gating
+
+The whole unit draws 236.0 mW over the workload, which is 337 mA in each rail
+at 0.7 V, or 11 mA per VDD bump and 14 mA per VSS bump in the map above. The
+worst sum of the top's peak and a partition's peak is 2.53% on VDD and 1.43%
+on VSS, so 0.47% (3.3 mV) of the 3% on VDD and 1.57% (11.0 mV) on VSS are
+left to the chip's share. These figures count each 256x64 macro at 2.0 mW and
+each 256x128 macro at 3.5 mW, as the specification does, so they are
+estimates.
+
+Clocks
+------
+
+The unit builds its own trees from its ``clk`` and ``hclk`` pins. The table
+gives the insertion delay from each pin to the unit's registers, in ps, timed
+on the release layouts with the top's ``func`` constraints and the partitions
+by their views. The mean arrival is that of the register that the port
+budgets count from, as the hand-off SDC's header gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival, early / late
+     - ``clk`` at the top's own registers, earliest / latest
+     - ``clk`` at the partitions' clock pins, earliest / latest
+     - ``hclk`` mean arrival, early / late
+     - ``hclk`` at its registers, earliest / latest
+   * - slow
+     - 393.5 / 447.7
+     - 374.1 / 458.0
+     - 155.7 / 240.1
+     - 85.3 / 98.6
+     - 84.6 / 100.1
+   * - typical
+     - 293.0 / 333.7
+     - 283.8 / 343.1
+     - 118.1 / 180.8
+     - 60.9 / 70.3
+     - 60.3 / 71.6
+   * - fast
+     - 236.3 / 268.5
+     - 232.0 / 280.6
+     - 96.9 / 147.1
+     - 47.5 / 54.8
+     - 46.9 / 55.9
+
+Inside the partitions the registers sit a further 142 to 229 ps (lane group)
+and 184 to 288 ps (permute partition) behind the clock pin at the slow corner,
+by the clock-tree-path arcs of their release views. The top's Liberty view
+carries the same kind of arcs on ``clk`` and ``hclk``, so a clock-tree tool
+that takes them as the pin's insertion delay balances the unit correctly.
+
+The 64 copies have identical trees, so the chip balances the arrival at their
+64 ``clk`` pins, and separately at their 64 ``hclk`` pins, against each other
+and against the scratchpad and the fabric. Because every port budget counts
+from the mean register arrival, the scratchpad's registers must see ``clk``
+at the unit's pin arrival plus the mean insertion (for example 447.7 ps later
+at the slow corner, late), within whatever skew the chip takes out of the
+400 ps on its own side. The same holds for the AHB-Lite master against the
+``hclk`` mean arrival.
+
+Clock gating
+~~~~~~~~~~~~
+
+The unit gates register groups that hold no live data for whole operations
+or while it is idle, through the kit's ICG cell. Each gate opens on its
+enable, on the synchronous reset, and whenever ``scan_en`` or ``test_mode`` is
+high, so scan shift, capture and every reset see every edge. Port registers
+and SRAM pin registers stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Level
+     - Gates in the unit
+     - Registers
+   * - lane pipeline (one per lane and one for the lane controls)
+     - lane group
+     - 12
+     - the lanes up to the last multiplier stage, the lane control pipe and
+       the local write-back register
+   * - twiddle staging
+     - lane group
+     - 4
+     - the twiddle table registers
+   * - network, group side
+     - permute partition
+     - 1
+     - network stages towards the lane groups
+   * - network, transpose side
+     - permute partition
+     - 1
+     - network stages towards the transpose buffer
+   * - BIST controller
+     - top
+     - 1
+     - every register of the BIST controller
+
+The release netlists hold four ICG instances in the lane group, two in the
+permute partition and one in the top, 19 in the unit.
+
+Resets
+------
+
+The core reset ``rst_n`` and the fabric reset ``hresetn`` are independent.
+Either can be asserted alone, at any time and in either order, and both need
+``clk`` and ``hclk`` running while they are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Assertion and release
    * - ``rst_n``
-     - asserted asynchronously, held low for at least 16 ``clk`` cycles with
-       ``clk`` and ``hclk`` running; released at any time, the unit
+     - 16 ``clk`` cycles (14.2 ns)
+     - asserted asynchronously and released at any time, because the unit
        synchronizes the release
    * - ``hresetn``
-     - asserted and released in step with ``hclk`` (the AHB-Lite master's
-       reset), held low for at least 4 ``hclk`` cycles; not synchronized
-       again, so its release must meet the recovery and removal checks at the
-       unit's registers
-   * - ``test_mode``
-     - static; high only in scan test
-   * - ``scan_en``
-     - high during shift, timed on ``clk``
+     - 4 ``hclk`` cycles (8 ns)
+     - asserted and released in step with ``hclk``, as an AHB-Lite master
+       delivers it, with no synchronizer in the unit, so its release must
+       meet the AHB-Lite input budget
 
-The two resets are independent, and either can be asserted alone. The unit's
-behaviour under each, and the reasons for the lengths, are in the
-specification, section Resets. In short, a core reset aborts every command and
-stream transfer and leaves the banks, the twiddles and the prime undefined,
-while the register port answers ERROR until it ends. A fabric reset leaves the
-core running.
+A core reset alone aborts every command and stream transfer, and afterwards
+the prime, the twiddle table and the limb banks are undefined, so software
+must send SET_PRIME, reload the twiddles and reload its limbs. The BIST
+controller stops and its results clear. ``cmd_ready`` is low from the second
+``clk`` edge after ``rst_n`` falls and a command is taken no earlier than the
+sixth edge after it rises (the seventh if the synchronizer resolves late).
+The register port keeps running. A core register (0x000 to 0x01C) answers
+ERROR from 10 ns after ``rst_n`` falls until 10 ns after it rises, and
+normally from 16 ns after it rises. In between it may answer either way.
+Other addresses answer OKAY throughout.
 
-The port budgets are counted from the mean clock arrival at the unit's port
-registers. Every signal port is driven and loaded as the sign-off limits state
-(a ``BUFx2_ASAP7_75t_R`` driver and 10 fF).
+A fabric reset alone holds the AHB-Lite slave idle (``hreadyout`` high,
+OKAY) and leaves the core running, so commands, streams and a BIST run go on.
+A register write already taken by the core completes, and a read's result is
+dropped. A transfer in the first cycle after ``hresetn`` rises is accepted.
+
+Both resets together, or overlapping in any way, leave the unit as each alone
+would. The exact edges are given in Interface (section Resets) and their
+derivation in the specification (section Resets).
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the unit's
+registers. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output
+drives 10 fF. An input maximum of 400 ps means that the data may reach the pin
+up to 400 ps after the unit's mean edge, and an output maximum of 400 ps
+means that the outside needs the data that long before the next edge. Figures
+are in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``cmd_*``, ``limb_in_*``, ``limb_out_*``
+     - Mode
+     - Input max / min
+     - Output max / min
+   * - ``cmd_valid``, ``cmd_data``, ``limb_in_valid``, ``limb_in_data``,
+       ``limb_out_ready`` in, and ``cmd_ready``, ``cmd_idle``,
+       ``limb_in_ready``, ``limb_out_valid``, ``limb_out_data`` out
      - ``clk``
-     - 400 ps
-     - 400 ps
-   * - AHB-Lite
+     - every mode
+     - 400 / 0
+     - 400 / 0
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready`` in, and ``hreadyout``, ``hrdata``, ``hresp``
+       out
      - ``hclk``
-     - 800 ps
-     - 800 ps
-   * - ``scan_in*``, ``scan_out*``, ``scan_en``, ``test_mode`` in ``func``
-       and ``mbist`` (held still by the tester)
-     - ``clk``, ``hclk`` for bit 48
-     - 100 ps
-     - 100 ps
-   * - the same in ``shift``
-     - ``clk``, ``hclk`` for bit 48
-     - 2.0 ns
-     - 2.0 ns
+     - every mode
+     - 800 / 0
+     - 800 / 0
+   * - ``scan_en``, ``test_mode``, ``scan_in[47:0]`` in,
+       ``scan_out[47:0]`` out
+     - ``clk``
+     - ``func``, ``mbist``
+     - 100 / 0
+     - 100 / 0
+   * - the same
+     - ``clk``
+     - ``shift``
+     - 2000 / 0
+     - 2000 / 0
+   * - ``scan_in[48]`` in, ``scan_out[48]`` out
+     - ``hclk``
+     - ``func``, ``mbist``
+     - 100 / 0
+     - 100 / 0
+   * - the same
+     - ``hclk``
+     - ``shift``
+     - 2000 / 0
+     - 2000 / 0
 
-Power and the bump map
-----------------------
+``rst_n`` has no budget. Its paths into the reset synchronizer are bounded to
+889 ps, and its hold and removal are not checked. The two clocks are
+asynchronous, and the paths between them are bounded to 889 ps with hold cut.
+These are the only exceptions in the hand-off SDC, each with its reason.
 
-The unit's supply is VDD and VSS on its M9 straps, joined to an M8 mesh, to M7
-straps over each partition and to the partitions' M6 pins. The static IR-drop
-limit of 3% per rail is shared between the levels: 0.5% inside each partition
-and 2.5% in the top, measured from the bumps.
+The committed constraints set each budget against the clock pin of the
+register nearest the mean arrival. The hand-off SDC resolves that to plain
+figures, with the late arrival at the slow corner for the maximum (setup) and
+the early arrival at the fast corner for the minimum (hold). On the release
+layouts the ``clk`` inputs get a maximum input delay of 400 + 447.664 =
+847.664 ps and a minimum of 0 + 236.304 ps, and the outputs -47.664 and
+-236.304 ps. The figures are exact only at those corners. The header of each
+SDC states how far off they are elsewhere.
 
-The top's IR analysis is fed from the following bump map. The chip's real map
-must be at least as dense for each net, or the unit's 2.5% share has to be
-checked again.
+.. list-table::
+   :header-rows: 1
 
-* Bumps lie on a 40 um grid aligned with the unit's lower-left corner, the
-  first at (20, 20) um, and every grid point inside the outline with at least
-  20 um to spare on each side holds one.
-* The columns alternate between the nets: VDD at x = 20, 100, 180 um and so
-  on, VSS at x = 60, 140, 220 um and so on. Each net thus has a bump every 80
-  um along a row and every 40 um along a column.
-* Each bump is a pad-sized source of 10 x 10 um on the M9 strap of its own
-  net that runs under it. The top's M9 straps are placed on these columns
-  (``bump_first`` and ``bump_pitch`` in ``flow/floorplan/vpu_top.tcl``).
+   * - Clock
+     - Setup at fast (inputs pessimistic, outputs optimistic)
+     - Hold at slow (inputs optimistic, outputs pessimistic)
+   * - ``clk``
+     - 179.2 ps
+     - 157.2 ps
+   * - ``hclk``
+     - 43.9 ps
+     - 37.8 ps
 
-For an outline of 374.544 x 250.020 um this gives nine columns of six
-bumps, 30 for VDD and 24 for VSS.
-Each 256x64 macro counts 2.0 mW and each 256x128 macro 3.5 mW at 1.125 GHz in
-the IR analysis, 62 mW for the 28 macros of one unit.
+Time setup with the SDC at the slow corner and hold at the fast one, or put
+the other corner's arrival from the SDC header into each figure. A reading of
+hold at the slow corner with the hold-resolved figures is wrong by the 157.2
+ps above. On the release layouts such a reading gives -99.9 ps at
+``u_sequencer.pipe[0][20]``, where the same SDC read at the fast corner gives
++22.2 ps of hold and +29.4 ps of setup. The budgets of the partitions' ports
+are in ``budgets.csv`` and matter only to a flow that times the unit flat.
 
 Memory BIST
 -----------
 
-The BIST controller runs March C- on all 28 macros, one BIST group at a time,
-so that no more than eight macros of a unit are active at once. All 64 units
-may run together on the probe card's supply. A run is started and read over
-AHB-Lite (register map in `Interface <interface.rst>`__): write 1 to
-``BIST_CTRL`` bit 0 while ``STATUS`` bit 0 (``cmd_idle``) is high, poll
-``BIST_STATUS`` until done, then read ``BIST_FAIL``. The run length is
-derived in the specification (section Collars and memory BIST) and is well
-inside its limit of 12,000 cycles. ``BIST_CYCLES`` gives the count of the last
-run.
+The BIST controller runs March C- at speed on ``clk`` over all 28 macros, one
+BIST group at a time. A run is started and read over AHB-Lite, with both
+resets released and the unit idle.
 
-The map of fail flags to macros is ``handoff/bist_groups.csv``, generated by
-``handoff/generate_bist_map.py``. Each row gives the macro's instance path
-below ``vpu_top`` (RTL names, dot-separated), its macro, its BIST group and
-its bit in ``BIST_FAIL``.
+#. Read ``STATUS`` until bit 0 (``cmd_idle``) is 1. A start is ignored while
+   a command is in flight, and commands wait while BIST runs.
+#. Write 1 to ``BIST_CTRL`` bit 0.
+#. Poll ``BIST_STATUS`` until bit 1 (done) is 1 and bit 0 (busy) is 0.
+#. Read ``BIST_FAIL``. Bit n is the flag of the macro in the row of
+   ``bist_groups.csv`` whose ``flag_bit`` is n.
+#. Reload the prime, the twiddles and the limbs, because March C- overwrites
+   every word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] ``cmd_idle``, [1] BIST busy
+   * - 0x010
+     - ``BIST_CTRL``
+     - WO
+     - [0] start, ignored unless ``cmd_idle`` is high and no run is active
+   * - 0x014
+     - ``BIST_STATUS``
+     - RO
+     - [0] busy, [1] done, [2] any fail
+   * - 0x018
+     - ``BIST_FAIL``
+     - RO
+     - [27:0] sticky per-macro fail flags, cleared at the start of a run and
+       by a core reset
+   * - 0x01C
+     - ``BIST_CYCLES``
+     - RO
+     - ``clk`` cycles of the last run
+
+A run takes 4 + 4 x 2,560 + 8 = 10,252 ``clk`` cycles (9.11 us), which
+``BIST_CYCLES`` gives, against the specification's limit of 12,000. The
+testbench counts 10,260 cycles from the start write to done (sign-off of the
+lane group on the release layouts).
 
 .. list-table::
    :header-rows: 1
@@ -239,32 +533,91 @@ its bit in ``BIST_FAIL``.
    * - BIST group
      - Macros
      - ``BIST_FAIL`` bits
+     - Macro power while active
    * - 0
-     - ``u_group0`` and ``u_group1``, ``u_bank0`` to ``u_bank3``
+     - limb banks of ``u_group0`` and ``u_group1`` (8 x 256x64)
      - 0 to 3, 6 to 9
+     - 16 mW
    * - 1
-     - ``u_group2`` and ``u_group3``, ``u_bank0`` to ``u_bank3``
+     - limb banks of ``u_group2`` and ``u_group3`` (8 x 256x64)
      - 12 to 15, 18 to 21
+     - 16 mW
    * - 2
-     - ``u_twiddle0`` and ``u_twiddle1`` of all four lane groups
+     - twiddle banks of all four lane groups (8 x 256x64)
      - 4, 5, 10, 11, 16, 17, 22, 23
+     - 16 mW
    * - 3
-     - ``u_permute``, ``u_xpose0`` to ``u_xpose3``
+     - transpose macros of ``u_permute`` (4 x 256x128)
      - 24 to 27
+     - 14 mW
+
+No more than eight macros of a unit are active at once, because all 64 units
+are tested together on the probe card's supply. The controller enforces this
+within each unit, so a chip that starts every unit at once has at most 512
+macros active, about 1.0 W of macro power by the specification's figures.
 
 Scan
 ----
 
-The unit has 49 scan chains, each from a ``scan_in`` port to the
-``scan_out`` port of the same index. Bits 0 to 31 pass through the four lane
-groups, eight chains each in instance order, bits 32 to 43 through the
-permute partition's twelve chains, bits 44 to 47 hold the top's own ``clk``
-flops and bit 48 its ``hclk`` flops. No chain may hold more than 700 flops.
-In the latest placements the permute partition's chains hold 503 or 504
-flops, the lane groups' 399, and the top's own at most 336 on ``clk`` and 51
-on ``hclk`` (run record Scan chains of the permute partition, and the
-specification, section Crossings, clock gates and scan).
+The unit has 49 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Chains never mix the two clocks, and the flops are the kit's mux-D scan flops
+without asynchronous reset. Chain lengths are those of the release layouts.
 
-Chains never mix ``clk`` and ``hclk``. In scan test ``test_mode`` is held
-high, which opens every clock gate and takes the core reset straight from
-the ``rst_n`` pin, and ``scan_en`` selects shift. Both clocks shift at 10 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains through
+     - Clock
+     - Flops per chain
+   * - ``[7:0]``, ``[15:8]``, ``[23:16]``, ``[31:24]``
+     - ``u_group0`` to ``u_group3``, eight each
+     - ``clk``
+     - 399 or 400
+   * - ``[43:32]``
+     - ``u_permute``
+     - ``clk``
+     - 503 or 504
+   * - ``[47:44]``
+     - the top's own flops
+     - ``clk``
+     - 399 or 400
+   * - ``[48]``
+     - the top's own flops
+     - ``hclk``
+     - 51
+
+In scan test ``test_mode`` is held high throughout. It opens every clock gate
+and bypasses the reset synchronizer, so that ``rst_n`` acts directly and the
+tester holds it still while shifting. ``scan_en`` high selects shift, and
+low selects capture. Both clocks shift at 10 ns, so the longest chain (504
+flops) loads in 5.04 us. The chains were flushed with no wrong bit by the
+scan shift simulation on the layouts of 264e8f5.
+
+Estimates and open items
+------------------------
+
+The kit's SRAM macros have typical-only timing views (0.7 V, 25 C). The
+constraints derate them by 10% at every corner, and every SRAM arc in the
+unit's slow and fast views rests on them, so those arcs and the SRAM path
+margins are estimates. The SRAMs' power is the specification's fixed figure
+plus the internal power of the typical view, the same in every window, so the
+power and IR figures above are estimates too. The GDS holds no SRAM layout.
+
+These items are open at hand-off:
+
+* The release layouts are in sign-off. The lane group's run passes every
+  check of the design but fails ``lock``, which finds the locked limit files
+  changed. The permute partition's and the top's runs have not been made, so
+  their power and IR figures above are from runs before clock gating.
+* The top's LEF and Liberty views of the release layouts have not been
+  written, so the hand-off has not been collected or checked on them.
+* The power of the gated unit has not been measured. The "after" column of
+  the run record Power of the workload and of an idle unit, before clock
+  gating, is still empty.
+* The IR analysis holds every M9 strap at the supply, so no run has fed the
+  unit from bumps. The drop along M9 between bumps is unmeasured.
+* Two control mutants (106 and 110, in the sequencer) survive at the top.
+  Property proofs show that both leave the unit's behaviour unchanged under
+  the specified operation.
+* No item is pending in the sign-off's list of misses.
