@@ -363,3 +363,157 @@ top-level testbench passed all ten of its runs at a5d59a7.
        automorphism in both domains for g = 5, 77, 4097 and 8191 against a
        reference of its definition; tb/vpu_tb.sv test=automorph plays the
        cases automorph_coef_fff00001 and automorph_ntt_ffdf0001 and g = 8191
+
+Review of the signed-off design
+-------------------------------
+
+A second review read what had landed after every level first passed its whole
+sign-off (RTL and layouts of 0ca5be3): the README, the run records, the
+documents, the flow, the constraints, the layout picture and the reports'
+excerpts, with no flow run. Its findings R-01 to R-07 are below. The clock
+gating that R-02 asked for changes the architecture, so its plan (the
+specification's "Clock gating" subsection) was reviewed in the same way
+before any RTL was written, by working cycle-by-cycle cases and the clock
+tree through it against the RTL. Those findings are G-01 to G-08, and the
+plan was corrected before the RTL followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 29 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-01
+     - The flat timing check annotated only one side of 2,110 nets across
+       partition pins, for example ``u_group1``'s ``xfer_out_*`` into
+       ``u_permute``. On nets driven from inside a lane group the timer used
+       no wire at all (0 fF on ``_01653_``), so the flat figures were not
+       taken with extracted parasitics across both levels.
+     - serious
+     - A merged SPEF of the flat design joins every crossing net at the pin
+       (the partition's nodes renamed under the instance, the top's
+       instance-pin node made the partition's port node). The check fails
+       when any crossing net lacks a side or any driver is partly annotated.
+     - ``make checks-flat``; tests/checks/test_flat_timing.py (joined
+       capacitance and Elmore delay, a partition's SPEF left out fails); run
+       record Flat timing with both levels' parasitics
+   * - R-02
+     - No clock gate was instantiated, so all of the unit's 20,460 flops took
+       every clock edge, idle or busy, in a block that the chip carries 64
+       times.
+     - serious
+     - Clock gates behind ``vpu_clock_gate`` on the lane pipelines, the T
+       registers, both sides of the permute network and the BIST controller,
+       about 10,200 flops (the specification's "Clock gating" subsection),
+       with enables from registers and the tree built through the gates.
+     - tests/unit/run_lane_group.sh checks every gate at every edge
+       (closed while idle, open over each record's window, under reset,
+       ``scan_en`` and ``test_mode``); the top testbench, schedule trace,
+       coverage, mutants and equivalence in each level's whole run; run
+       record Clock gating power
+   * - R-03
+     - About 18,000 hold cells in the routed unit. The partitions' outputs
+       promised a minimum of 0 ps, so every receiver padded for a change at
+       -27 ps that a port register cannot make, and each SRAM took the
+       registers' latency (36 ps later at FF), so its 50 ps input hold was
+       met with cells on every pin.
+     - serious
+     - Outputs guarantee +35 ps and inputs take +8 ps; each SRAM's clock is
+       fed two tree levels ahead of the registers; the kit's delay cells are
+       free for hold repair.
+     - Run record Hold repair (18,251 hold cells to 7,947 with the clock
+       gates); own SRAM path check (margins over 400 ps against 45 ps); flat
+       hold at FF in ``make checks-flat``
+   * - R-04
+     - The README's picture drew the partitions as empty abstracts, so
+       neither placement, macros nor routing could be judged from it.
+     - minor
+     - ``make pictures`` draws the whole unit and each partition from the
+       final GDS with the partitions' contents, and names the run.
+     - ``make pictures``, which fails if a partition in the top's GDS differs
+       from its own final GDS
+   * - R-05
+     - ``limb_out_ready`` into the output stage had +5.3 ps at SS, the least
+       of any level, on a pin-to-register path with 462 ps of room.
+     - minor
+     - Read again after R-02 and R-03: it has +46.4 ps at SS in the flow's
+       timing of the gated top. The top's least slack is now the BIST flag
+       path from ``u_group0/bist_fail[5]`` to ``u_mbist.fail_q[5]``, which
+       crosses the top, so no pin move was made.
+     - The top's whole run (slack at SS and FF in every mode)
+   * - R-06
+     - The Makefile's synthesis stamp named the synthesis tool directly.
+     - minor
+     - The version query moved into the tools' make include.
+     - Read of the Makefile; no tool name outside ``tools/``
+   * - R-07
+     - The pending rows on cells called the locked ceilings a misstatement
+       of the requirements, which they are not.
+     - minor
+     - The rows are gone, and the specification gives the planned counts and
+       the ceilings (its "Sizing" section).
+     - signoff/pending
+   * - G-01
+     - Gated port registers (the lanes' output registers behind
+       ``xfer_out``, and ``group_out_q``) would sit a gate and a subtree
+       behind the free port registers, about 40 to 50 ps from any mean,
+       against the port skew limit of 44.45 ps at SS, and add short paths
+       from free to gated registers at FF.
+     - serious
+     - Port registers stay on the free clock, and the tree balances the
+       registers behind each gate against the free ones, so the gate's clock
+       pin arrives early.
+     - The partitions' whole runs (clocks check: port skew, skew; slack:
+       hold at FF)
+   * - G-02
+     - The plan gave the permute counts as "the stages behind it", which
+       read as two network stages would let ``group_out_q`` miss the last
+       record of every NTT stage.
+     - minor
+     - One rule for every count (a record at t opens t + 1, loads N, the last
+       open edge is t + 1 + N) and N for each gate.
+     - Top testbench (a count one short fails 8 of the 11 runs, seen in a
+       probe simulation of the plan); lane group unit testbench
+   * - G-03
+     - The lane gate's flop count (about 1,950) was wrong: the released
+       netlist gives 2,027 with the lane output registers.
+     - minor
+     - Corrected to 1,899 once the output registers stay free.
+     - Synthesis: 1,995 of the lane group's 3,196 flops behind its gates
+   * - G-04
+     - The coverage claim (about 60%) and the unit's flop total were stale:
+       the top has 1,652 flops since its output stage, not 1,393.
+     - minor
+     - About 10,200 of 20,460 flops (50%).
+     - Scan shift check (flop counts per level)
+   * - G-05
+     - With the test enable driven by ``scan_en`` or ``test_mode``, scan
+       capture never sees a gate's enable, so an enable stuck at 0 passes
+       every scan pattern.
+     - moderate
+     - None in the RTL: the architecture fixes the test enable. The
+       functional tests cover the enables, and the weakness is listed in
+       the README.
+     - Lane group unit testbench (gate state at every edge); mutants on the
+       enables in each level's whole run
+   * - G-06
+     - One group-side gate drives registers on both port edges of the permute
+       partition, about 99 um apart, so it cannot stand beside all of them.
+     - minor
+     - None: the tree below the gate reaches both edges, and
+       ``group_out_q`` is on the free clock.
+     - The permute partition's whole run (clocks check)
+   * - G-07
+     - No simulation model for the ICG cell, so the benches would not build.
+     - minor
+     - The benches read the kit's own model where the flow installs it.
+     - ``make test``
+   * - G-08
+     - The plan did not say that the counts are reset, so a gated clock
+       could stay unknown in four-state simulation until the first record.
+     - minor
+     - The counts are reset with the core.
+     - Four-state reset check
