@@ -439,8 +439,8 @@ plan was corrected before the RTL followed it.
      - ``limb_out_ready`` into the output stage had +5.3 ps at SS, the least
        of any level, on a pin-to-register path with 462 ps of room.
      - minor
-     - Read again after R-02 and R-03: it has +46.4 ps at SS in the flow's
-       timing of the gated top. The top's least slack is now the BIST flag
+     - Read again after R-02 and R-03: it has +46.4 ps at SS in a timing
+       session on the gated top's final netlist and SPEF (func). The top's least slack is now the BIST flag
        path from ``u_group0/bist_fail[5]`` to ``u_mbist.fail_q[5]``, which
        crosses the top, so no pin move was made.
      - The top's whole run (slack at SS and FF in every mode)
