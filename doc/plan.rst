@@ -766,30 +766,31 @@ at a time, and the top's free ports go to its ``clk`` chains first.
      - Chains
      - Longest chain
    * - ``vpu_lane_group``
-     - 3,192
+     - 3,196
      - 8
-     - 399
+     - 400
    * - ``vpu_permute``
-     - 6,039
+     - 6,041
      - 12
      - 504
    * - ``vpu_top`` own, ``clk``
-     - 1,342
+     - 1,599
      - 4
-     - 336
+     - 400
    * - ``vpu_top`` own, ``hclk``
      - 51
      - 1
      - 51
 
-The figures are what ``scripts/check_floorplan.py`` traced through the chains
-of the latest placements: the partitions placed with the flow of f1871bf, the
-permute partition from the RTL of e92b871, and the top with the flow of
-5561bed.
+The figures are what ``scripts/check_floorplan.py`` and the scan shift check
+traced through the chains of the clock-gated layouts of 37247ce, the unit's
+20,475 scan flops in all. The top gained 257 flops on ``clk`` with its
+two-entry output stage (0ca5be3), and the clock gates' counts added four to
+each lane group and two to the permute partition.
 
 Eight chains of 600 hold 4,800 flops, which is enough for a lane group but not
-for the permute partition. Its 6,039 flops need at least ceil(6,039 / 700) = 9
-chains to meet the limit and ceil(6,039 / 600) = 11 to stay within the planned
+for the permute partition. Its 6,041 flops need at least ceil(6,041 / 700) = 9
+chains to meet the limit and ceil(6,041 / 600) = 11 to stay within the planned
 600. It has twelve, so its chains hold 503 or 504 flops, with room for the
 flops that ECOs add. With eight chains it had 755 a chain, over the limit (run
 record Scan chains of the permute partition).
