@@ -62,3 +62,10 @@ output_ns = [-0.035, 0.45]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The partition alone at its ports: stream and last-stage routes, group outputs held while
+# the group side is idle, and zeros on them from the fourth edge of a core reset
+[[extra_bench]]
+top = "vpu_permute_ports_tb"
+files = ["tb/vpu_permute_ports_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=3"]
