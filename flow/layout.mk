@@ -26,6 +26,12 @@ LAYOUT_GDS = $(foreach vt,$(LAYOUT_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(call layout
 # them does the work of two or three buffers.
 LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7*
 
+# The top keeps the delay cells barred. Its stream ports have the least setup
+# room in the unit, and a delay cell is about 2.5 times slower at SS than at
+# FF, where the hold it fixes is judged: three of them on limb_in_q took
+# 145 ps of setup at SS for 57 ps of hold at FF.
+LAYOUT_DONT_USE_vpu_top = $(LAYOUT_DONT_USE) HB*xp*_ASAP7*
+
 SIGNOFF_MODES = func mbist shift
 
 STAGE_PAIRS = 1_floorplan:2_scan_swap 2_scan_swap:3_macros 3_macros:4_pins 4_pins:5_power \
@@ -64,7 +70,7 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(call synth_netlis
   LIB_FILES="$(strip $(LAYOUT_LIBS) $(call layout_macro_libs,$(1)))" \
   FAST_LIB_FILES="$(strip $(call layout_corner_libs,fast) $(call layout_macro_libs,$(1),fast))" \
   PLACE_SITE=asap7sc7p5t MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl TAP_CELL=TAPCELL_ASAP7_75t_R \
-  DONT_USE="$(LAYOUT_DONT_USE)" LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
+  DONT_USE="$(or $(LAYOUT_DONT_USE_$(1)),$(LAYOUT_DONT_USE))" LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
 
 # What a stage reads besides the database before it. A stage is redone when
 # the content of these, of that database or of its command line changes,
