@@ -424,7 +424,7 @@ plan was corrected before the RTL followed it.
      - Outputs guarantee +35 ps and inputs take +8 ps; each SRAM's clock is
        fed two tree levels ahead of the registers; the kit's delay cells are
        free for hold repair.
-     - Run record Hold repair (18,251 hold cells to 7,947 with the clock
+     - Run record Hold repair (18,251 hold cells to 8,257 with the clock
        gates); own SRAM path check (margins over 400 ps against 45 ps); flat
        hold at FF in ``make checks-flat``
    * - R-04

@@ -97,8 +97,8 @@ after the mean edge. The delay cells then removed a third of what was left.
 
 Cells and hold cells per level (taps and fillers aside), on the RTL of 264e8f5
 with the flow of 5e705a6 (hr-5, and the top laid out on those partitions),
-and on the clock-gated RTL of 1beee0d with the same flow (the layouts that
-the whole sign-off runs read):
+and on the clock-gated RTL of 1beee0d with the flow of 1ca789b (the layouts
+that the whole sign-off runs read):
 
 .. list-table::
    :header-rows: 1
@@ -118,16 +118,23 @@ the whole sign-off runs read):
    * - ``vpu_top``, own cells
      - 13,106 / 3,953
      - 11,807 / 1,767
-     - 11,566 / 1,318
+     - 11,376 / 1,628
    * - unit (4 lane groups)
      - 155,185 / 18,251
      - 144,394 / 6,031
-     - 144,350 / 7,947
+     - 144,160 / 8,257
 
 With the clock gates, hold cells rose again inside the partitions: the gated
 registers hang below a gate whose clock pin the tree drives early, and the
 chains that mix free and gated flops (scan shift, ``local_q`` behind the free
-lane output registers) see that offset. They remain 56% fewer than before.
+lane output registers) see that offset. They remain 55% fewer than before.
+
+The top keeps the delay cells barred (1ca789b). A delay cell is about 2.5
+times slower at SS than at FF, where the hold it fixes is judged, and with
+them the top's repair put three on ``limb_in_q[86]`` (145 ps at SS for 57 ps
+at FF), behind the stream enable, which has the least setup room in the unit.
+Flat timing then read -13.9 ps at SS on that path. Without them the top has
+310 more hold cells (1,628) and flat setup is +13.0 ps.
 
 SRAM path margins at SS after the change (own check, estimates from the
 typical-only SRAM views, limit 45 ps), on the clock-gated layouts:
