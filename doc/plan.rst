@@ -1245,19 +1245,19 @@ the trial synthesis is of 2 alone.
      - no gain
      - no, the third lane has no operands
 
-Decision: 2, by function. Synthesis now runs at high effort (2ed8afe), and
-in run ci-2ed8afe the lane group has 21,479 cells, the permute partition
-28,027 and the top's own logic 4,308, about 118,000 for the unit. The same
-netlists, laid out and routed, hold 25,090 cells in the lane group (1,819 of
-them hold buffers), 42,281 in the permute partition (4,896 hold buffers and
-1,660 buffers that repair puts at its ports) and 9,210 in the top (642 hold
-buffers), taps and fillers aside. The unit as routed thus comes to about
-152,000 cells (4 x 25,090 + 42,281 + 9,210) against the 126,000 planned. The
-lane group stays close to its planned 24,000, which stands. The permute
-partition is corrected from 20,000 to about 28,000 cells at synthesis, and
-it gains half as many again in layout, nearly half of them hold and port
-buffers.
-The top's own logic stays under its planned 10,000.
+Decision: 2, by function. Synthesis runs at high effort (2ed8afe). With the
+clock gates (1beee0d) the lane group has 21,134 cells at synthesis, the
+permute partition 28,678 and the top's own logic 5,353, about 118,600 for the
+unit. Laid out and routed with the flow of 1ca789b, the same netlists hold
+23,424 cells in the lane group (967 of them hold cells), 39,088 in the permute
+partition (2,761) and 11,376 in the top (1,628), taps and fillers aside. The
+unit as routed comes to 144,160 cells (4 x 23,424 + 39,088 + 11,376) against
+the 126,000 planned. Before the hold repair of 5e705a6 it held 155,185, with
+18,251 hold cells (run record Hold repair). The lane group stays close to its
+planned 24,000, which stands. The permute partition is corrected from 20,000
+to about 28,000 cells at synthesis, and it gains a third again in layout,
+mostly buffers for its wide ports and network. The top's own logic stays
+under its planned 10,000.
 
 The planned counts and the sign-off's ceilings are given below. The ceilings
 stand at twice each level's first estimate (24,000, 20,000 and 10,000),
