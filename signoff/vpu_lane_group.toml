@@ -62,3 +62,10 @@ output_ns = [-0.035, 0.45]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The partition alone at its ports: NTT-domain loads read back through the lanes, xfer_out
+# held outside every read window, and zeros on it from the fifteenth edge of a core reset
+[[extra_bench]]
+top = "vpu_lane_group_ports_tb"
+files = ["tb/vpu_lane_group_ports_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=4"]
