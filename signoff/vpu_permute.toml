@@ -63,8 +63,9 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The partition alone at its ports: stream and last-stage routes, group outputs held while
-# the group side is idle, and zeros on them from the fourth edge of a core reset
+# The partition alone at its ports: stream, last-stage and store routes, group outputs held
+# while the group side is idle, transpose stage 2 held between its windows, and zeros on
+# both from a core reset
 [[extra_bench]]
 top = "vpu_permute_ports_tb"
 files = ["tb/vpu_permute_ports_tb.sv"]
