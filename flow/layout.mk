@@ -21,10 +21,11 @@ LAYOUT_SC_LEFS = $(foreach vt,$(LAYOUT_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(call la
 LAYOUT_GDS = $(foreach vt,$(LAYOUT_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(call layout_vt_tag,$(vt))_220121a.gds)
 
 # Cells that repair may not choose: flops without a scan twin or on the
-# falling edge, latches, and the smallest cells, whose pins are hard to reach.
-# The delay cells HB1xp67 to HB4xp67 stay free for hold repair, where one of
-# them does the work of two or three buffers.
-LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7*
+# falling edge, latches, the x1p sizes and the half adder HAxp5. The other
+# xp cells, the delay cells HB1xp67 to HB4xp67 among them, are free: one
+# delay cell does the work of two or three buffers in hold repair, and the
+# layouts that use these cells route and pass the rule checks clean.
+LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* HAxp*_ASAP7*
 
 # The top keeps the delay cells barred. Its stream ports have the least setup
 # room in the unit, and a delay cell is about 2.5 times slower at SS than at
