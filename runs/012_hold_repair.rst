@@ -41,8 +41,8 @@ Fix
   edge) takes fewer cells. The pattern of 5e705a6 that was to keep the other
   xp cells barred was a character class, which the timer does not match, so
   it barred nothing, and repair in hr-5 and in the clock-gated layouts also
-  used the other xp cells (INVxp33, NAND2xp5 and the like, about 7,000 in the
-  unit). Those layouts route clean and pass the rule checks, so 1bd75c6
+  used the other xp cells (INVxp33, NAND2xp5 and the like, 33,731 in the
+  unit, where repair resized and remapped). Those layouts route clean and pass the rule checks, so 1bd75c6
   states that list as it was used; the partitions rebuilt with it byte for
   byte.
 
