@@ -146,11 +146,15 @@ foreach key $keys {
     set back [lsort -real -decreasing -index 1 [lrange $band $half end]]
     set members [lmap entry [concat $out $back] { lindex $entry 0 }]
 
-    # A synchronizer's first stage never ends a chain
-    set last [lindex $members end]
-    if {[string match $scan_never_last [$last getName]]} {
-      set swap [expr {[llength $members] - 2}]
-      set members [lreplace $members $swap end [lindex $members end] [lindex $members $swap]]
+    # A synchronizer's first stage never ends a chain. The last flop that is
+    # not one moves to the end, since two first stages can stand side by side.
+    set last_index [expr {[llength $members] - 1}]
+    while {$last_index >= 0 && [string match $scan_never_last [[lindex $members $last_index] getName]]} {
+      incr last_index -1
+    }
+    if {$last_index >= 0 && $last_index < [llength $members] - 1} {
+      set member [lindex $members $last_index]
+      set members [concat [lreplace $members $last_index $last_index] [list $member]]
     }
     lappend order $key $members
   }
