@@ -1,5 +1,5 @@
-Power of the workload and of an idle unit, before clock gating
-==============================================================
+Power of the workload and of an idle unit, before and after clock gating
+========================================================================
 
 The clock gates of the specification (section Crossings, clock gates and
 scan, Clock gating) are meant to cut clock and register power in a unit that
@@ -149,9 +149,28 @@ the sequential power. That is what the gates are for.
 Before and after
 ----------------
 
-The "after" column is to be filled from the same commands on the gated
-layouts, with ``scripts/power_table.py power_before power_after``, which also
-prints the change.
+The "after" figures are from the clock-gated layouts that the release signs
+off (RTL of 1beee0d, flow of 7aec0fd). The workload windows are the power
+checks of the whole runs layout_lane_group_r6, layout_permute_r7 and
+layout_top_r6, and the idle windows are power-only runs of the idle
+configurations on the same layouts, with the same testbench:
+
+.. code-block:: text
+
+   signoff run signoff/power/LEVEL_idle.toml --only power --out power_after/LEVEL-idle
+   python3 scripts/power_table.py power_before power_after
+
+.. code-block:: text
+
+   window    level                   total    clock  sequential  combinational     SRAM
+   workload  lane group (each)       43.35     2.04        5.35           4.98    30.98
+   workload  permute partition       47.51     3.85        8.79           8.21    26.66
+   workload  top (own cells)          4.07     1.32        2.10           0.65     0.00
+   workload  whole unit             224.98    13.32       32.30          28.78   150.59
+   idle      lane group (each)       33.78     1.09        1.72           0.05    30.93
+   idle      permute partition       35.34     3.14        5.52           0.06    26.62
+   idle      top (own cells)          3.39     1.32        2.04           0.03     0.00
+   idle      whole unit             173.87     8.82       14.43           0.28   150.33
 
 .. list-table::
    :header-rows: 1
@@ -160,30 +179,53 @@ prints the change.
      - Figure of the whole unit
      - Before (mW)
      - After (mW)
+     - Change
    * - workload
      - total
      - 236.17
-     - (after clock gating)
+     - 224.98
+     - -4.7%
    * - workload
      - clock
      - 15.66
-     - (after clock gating)
+     - 13.32
+     - -15.0%
    * - workload
      - sequential
      - 37.19
-     - (after clock gating)
+     - 32.30
+     - -13.2%
+   * - workload
+     - combinational
+     - 32.73
+     - 28.78
+     - -12.1%
    * - idle
      - total
      - 194.76
-     - (after clock gating)
+     - 173.87
+     - -10.7%
    * - idle
      - clock
      - 15.66
-     - (after clock gating)
+     - 8.82
+     - -43.7%
    * - idle
      - sequential
      - 28.51
-     - (after clock gating)
+     - 14.43
+     - -49.4%
+
+Without the SRAMs, whose figure is fixed, the unit's logic draws 74.4 mW over
+the workload (85.6 mW before) and 23.5 mW idle (44.4 mW before). The idle
+lane group keeps about a third of its clock power: the free port, bus and
+collar registers and the tree down to each gate. The permute partition keeps
+most of its own, since its port registers (``group_in_q``, ``group_out_q``,
+``limb_in_q``) and the collars stay free, as the specification's "Clock
+gating" subsection explains. The workload also gains, because the lanes and
+the network stop between operations and during the stream phases. Part of the
+workload change comes from the hold repair of the same layouts (about 10,000
+fewer hold cells, run record Hold repair), which the table does not separate.
 
 What is estimated or left out
 -----------------------------

@@ -35,3 +35,4 @@ make-signoff-b489644,b489644,all levels,clean make signoff (whole sign-off PASS 
 power-before-264e8f5,264e8f5,all levels,routed (power only before clock gating; unit workload 236.2 mW; unit idle 194.8 mW; windows of the workload run),,,,,,
 flat-264e8f5,889ceb1,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute on the layouts of 264e8f5 (extracted parasitics joined at 3074 partition pins; 0 of 2115 nets lack a side; func and mbist alike),18.7,,9.2,,,
 hr-5,5e705a6,all levels,routed (RTL of 264e8f5; hold cells 549 a lane group, 2068 permute, 1767 top; unit 144394 cells against 155185),5.5,,12.4,,,
+power-after-7aec0fd,7aec0fd,all levels,routed (power of the clock-gated layouts; unit workload 225.0 mW; unit idle 173.9 mW; windows of the workload run),,,,,,
