@@ -34,6 +34,15 @@ foreach port [get_ports *] {
 }
 close $file
 
+# Clock gates, for the modes that hold their test enable
+set file [open $out.gates w]
+foreach cell [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    puts $file [get_full_name $cell]
+  }
+}
+close $file
+
 # Reference pins and the input ports that count from each
 set file [open $out.sdc]
 set referenced {}

@@ -342,11 +342,24 @@ def judge_netlist(sdc, text, rows):
     source = sdc.read_text()
     if re.search(r"^\s*source\b|\benv\(", source, re.M):
         faults.append("the SDC reads another file or the environment")
-    sdc_messages = between(text, "sdc begin", "sdc end")
+    # A mode that holds the clock gates' test enable gets it timed at 0 by the SDC's "Clock gates"
+    # block, since the timer passes no rising edge through a gate whose test enable is held at 1.
+    # The timer then warns that the constant differs on exactly those pins, and only there.
+    overridden = set()
+    for block in re.findall(r"^# Clock gates\n(?:#.*\n)*set_case_analysis 0 \[get_pins \{([^}]*)\}\]", source, re.M):
+        overridden.update(block.split())
+
+    def expected(line):
+        match = re.search(r"Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+?)\.?$",
+                          line.strip())
+        return match is not None and match.group(1) in overridden
+
+    sdc_messages = [line for line in between(text, "sdc begin", "sdc end") if not expected(line)]
     if sdc_messages:
         faults.append(f"{len(sdc_messages)} SDC messages ({sdc_messages[0].strip()})")
 
-    setup_messages = [line for line in between(text, "check_setup begin", "check_setup end") if not line.startswith(" ")]
+    setup_messages = [line for line in between(text, "check_setup begin", "check_setup end")
+                      if not line.startswith(" ") and not expected(line)]
     if setup_messages:
         faults.append("; ".join(line.strip().removeprefix("Warning: ") for line in setup_messages))
     undelayed = [words[1] for words in rows if words[0] == "undelayed" and words[3] != "1"]
