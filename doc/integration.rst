@@ -11,9 +11,9 @@ its own clock trees, memory BIST and 49 scan chains. What the unit does at its
 ports and registers is specified in Interface, and how it is built in the
 specification.
 
-Figures marked as from the release layouts come from the unit's final
-layouts, read while their sign-off runs were still being made. Figures from
-an earlier whole sign-off name that run. Timing figures include the
+Figures marked as from the release layouts come from the layouts of release
+1.0, which the whole sign-off runs layout_lane_group_r6, layout_permute_r7 and
+layout_top_r6 read and the release run rebuilt byte for byte. Timing figures include the
 sign-off's 5% OCV derates, early and late, except those read from a Liberty
 view, which are nominal.
 
@@ -124,11 +124,17 @@ The Liberty views carry nominal delay arcs. Only their setup and hold checks
 include the OCV. The chip must therefore apply its own early and late derates
 to the macro's arcs as to any cell, as the wrapper item does.
 
-On the release layouts the top's LEF and Liberty views have not been written
-yet, so neither ``make handoff`` nor the hand-off check has run on them. The
-check passed all 25 items on the views of the layouts of 264e8f5, with the
-top's view at most 19.5 ps pessimistic against its netlist (``haddr[11]``
-hold at slow).
+On the release layouts the check passes all 25 items, with the top's view at
+most 18.8 ps pessimistic against its netlist (``haddr[7]`` hold at slow).
+
+In ``shift`` the ports ``scan_en`` and ``test_mode`` hold every clock gate's
+test enable at 1, and OpenSTA then passes no rising edge through the gate, so
+every register behind it would be unclocked (3,195 endpoints of the lane group
+were left unconstrained). The ``shift`` SDC therefore times each gate's test
+enable at 0 in a block headed "Clock gates", with that reason. The gates are
+open in that mode and the clock arc through them is the same. The timer warns
+that the constant differs on those pins (Warning 1521), and the hand-off check
+accepts that warning on exactly those pins.
 
 Placement and pins
 ------------------
@@ -140,8 +146,9 @@ it is allowed only beside a scratchpad whose order is mirrored too.
 
 No halo is needed. The unit's rows, cells and taps stop 0.432 um inside its
 east and west edges and 0.54 um inside its north and south edges, and the
-top's abstract obstructs M1 to M9 over the whole outline (views of the layouts
-of 264e8f5), so the chip's rows may run up to the outline. The west edge needs room for the chip's wires to reach 190
+top's abstract obstructs the layers it uses over the whole outline (release
+views), so the chip's rows may run up to the outline. The west edge needs
+room for the chip's wires to reach 190
 pins at 0.096 um pitch.
 
 .. list-table::
@@ -228,29 +235,29 @@ not in these figures and must come out of what is left.
      - 0.302%
      - 0.255%
      - 0.5%
-     - sign-off of the release layouts
+     - whole run layout_lane_group_r6
    * - permute partition
-     - 50.49 mW
-     - 0.166%
-     - 0.178%
+     - 47.51 mW
+     - 0.161%
+     - 0.173%
      - 0.5%
-     - run make-signoff-b489644 (layouts of layout_permute_r6), before
-       clock gating
+     - whole run layout_permute_r7
    * - top, whole unit
-     - 236.0 mW
-     - 2.225%
-     - 1.170%
+     - 224.98 mW
+     - 2.135%
+     - 1.102%
      - 2.5%
-     - run make-signoff-b489644 (layouts of layout_top_r5), before clock
-       gating
+     - whole run layout_top_r6
 
-The whole unit draws 236.0 mW over the workload, which is 337 mA in each rail
-at 0.7 V, or 11 mA per VDD bump and 14 mA per VSS bump in the map above. The
-worst sum of the top's peak and a partition's peak is 2.53% on VDD and 1.43%
-on VSS, so 0.47% (3.3 mV) of the 3% on VDD and 1.57% (11.0 mV) on VSS are
-left to the chip's share. These figures count each 256x64 macro at 2.0 mW and
-each 256x128 macro at 3.5 mW, as the specification does, so they are
-estimates.
+The whole unit draws 225.0 mW over the workload, which is 321 mA in each rail
+at 0.7 V, or 10.7 mA per VDD bump and 13.4 mA per VSS bump in the map above.
+The worst sum of the top's peak and a partition's peak is 2.44% on VDD and
+1.36% on VSS, so 0.56% (3.9 mV) of the 3% on VDD and 1.64% (11.5 mV) on VSS
+are left to the chip's share. These figures count each 256x64 macro at 2.0 mW
+and each 256x128 macro at 3.5 mW, as the specification does, so they are
+estimates. An idle unit draws 173.9 mW, 150.3 mW of it the SRAMs' fixed
+figure (run record Power of the workload and of an idle unit, before and
+after clock gating).
 
 Clocks
 ------
@@ -271,23 +278,23 @@ budgets count from, as the hand-off SDC's header gives it.
      - ``hclk`` mean arrival, early / late
      - ``hclk`` at its registers, earliest / latest
    * - slow
-     - 393.5 / 447.7
-     - 374.1 / 458.0
-     - 155.7 / 240.1
-     - 85.3 / 98.6
-     - 84.6 / 100.1
+     - 408.4 / 465.8
+     - 390.7 / 480.2
+     - 163.6 / 230.5
+     - 79.3 / 92.1
+     - 78.9 / 92.6
    * - typical
-     - 293.0 / 333.7
-     - 283.8 / 343.1
-     - 118.1 / 180.8
-     - 60.9 / 70.3
-     - 60.3 / 71.6
+     - 307.3 / 349.6
+     - 295.7 / 360.6
+     - 123.2 / 173.6
+     - 57.1 / 65.9
+     - 56.7 / 66.4
    * - fast
-     - 236.3 / 268.5
-     - 232.0 / 280.6
-     - 96.9 / 147.1
-     - 47.5 / 54.8
-     - 46.9 / 55.9
+     - 249.3 / 283.1
+     - 240.5 / 292.9
+     - 100.2 / 142.3
+     - 44.6 / 51.2
+     - 44.1 / 51.8
 
 Inside the partitions the registers sit a further 142 to 229 ps (lane group)
 and 184 to 288 ps (permute partition) behind the clock pin at the slow corner,
@@ -299,7 +306,7 @@ The 64 copies have identical trees, so the chip balances the arrival at their
 64 ``clk`` pins, and separately at their 64 ``hclk`` pins, against each other
 and against the scratchpad and the fabric. Because every port budget counts
 from the mean register arrival, the scratchpad's registers must see ``clk``
-at the unit's pin arrival plus the mean insertion (for example 447.7 ps later
+at the unit's pin arrival plus the mean insertion (for example 465.8 ps later
 at the slow corner, late), within whatever skew the chip takes out of the
 400 ps on its own side. The same holds for the AHB-Lite master against the
 ``hclk`` mean arrival.
@@ -463,18 +470,17 @@ SDC states how far off they are elsewhere.
      - Setup at fast (inputs pessimistic, outputs optimistic)
      - Hold at slow (inputs optimistic, outputs pessimistic)
    * - ``clk``
-     - 179.2 ps
-     - 157.2 ps
+     - 182.7 ps
+     - 159.2 ps
    * - ``hclk``
-     - 43.9 ps
-     - 37.8 ps
+     - 40.8 ps
+     - 34.7 ps
 
 Time setup with the SDC at the slow corner and hold at the fast one, or put
 the other corner's arrival from the SDC header into each figure. A reading of
-hold at the slow corner with the hold-resolved figures is wrong by the 157.2
-ps above. On the release layouts such a reading gives -99.9 ps at
-``u_sequencer.pipe[0][20]``, where the same SDC read at the fast corner gives
-+22.2 ps of hold and +29.4 ps of setup. The budgets of the partitions' ports
+hold at the slow corner with the hold-resolved figures is wrong by the 159.2
+ps above. On the release layouts such a reading gives -92.7 ps at the top,
+where the sign-off's own hold at every corner is +21.1 ps (run layout_top_r6). The budgets of the partitions' ports
 are in ``budgets.csv`` and matter only to a flow that times the unit flat.
 
 Memory BIST
@@ -591,8 +597,8 @@ In scan test ``test_mode`` is held high throughout. It opens every clock gate
 and bypasses the reset synchronizer, so that ``rst_n`` acts directly and the
 tester holds it still while shifting. ``scan_en`` high selects shift, and
 low selects capture. Both clocks shift at 10 ns, so the longest chain (504
-flops) loads in 5.04 us. The chains were flushed with no wrong bit by the
-scan shift simulation on the layouts of 264e8f5.
+flops) loads in 5.04 us. All 49 chains (20,475 flops) were flushed with no
+wrong bit by the scan shift simulation on the release layouts.
 
 Estimates and open items
 ------------------------
@@ -606,18 +612,16 @@ power and IR figures above are estimates too. The GDS holds no SRAM layout.
 
 These items are open at hand-off:
 
-* The release layouts are in sign-off. The lane group's run passes every
-  check of the design but fails ``lock``, which finds the locked limit files
-  changed. The permute partition's and the top's runs have not been made, so
-  their power and IR figures above are from runs before clock gating.
-* The top's LEF and Liberty views of the release layouts have not been
-  written, so the hand-off has not been collected or checked on them.
-* The power of the gated unit has not been measured. The "after" column of
-  the run record Power of the workload and of an idle unit, before clock
-  gating, is still empty.
 * The IR analysis holds every M9 strap at the supply, so no run has fed the
   unit from bumps. The drop along M9 between bumps is unmeasured.
-* Two control mutants (106 and 110, in the sequencer) survive at the top.
-  Property proofs show that both leave the unit's behaviour unchanged under
-  the specified operation.
+* The hand-off SDC resolves each budget at one corner, setup at slow and hold
+  at fast, and states how far off it is at the others.
+* A clock gate's enable is not observed by scan: the test enable opens every
+  gate in shift and capture, so an enable stuck at 0 passes every scan
+  pattern. The functional tests cover the enables.
+* Three control mutants survive at the top. 110 (in the sequencer) leaves the
+  unit's behaviour unchanged under the specified operation, as property
+  proofs show. 96 and 107 are a lane group's gate reset term and count, which
+  change only when a gate passes an edge. Their counterparts in the lane
+  group's own draw are caught by its port bench.
 * No item is pending in the sign-off's list of misses.
