@@ -1143,12 +1143,12 @@ crosses the transpose macros.
 .. figure:: pictures/vpu_lane_group.png
    :width: 60%
 
-   Lane group ``vpu_lane_group``, layout of 264e8f5, run layout_lane_group_r5
+   Lane group ``vpu_lane_group``, layout of 91238e5 (release 1.0), run layout_lane_group_r6
 
 .. figure:: pictures/vpu_permute.png
    :width: 30%
 
-   Permute partition ``vpu_permute``, layout of 264e8f5, run layout_permute_r6
+   Permute partition ``vpu_permute``, layout of 91238e5 (release 1.0), run layout_permute_r7
 
 Channels and buffering
 ~~~~~~~~~~~~~~~~~~~~~~
