@@ -439,10 +439,13 @@ plan was corrected before the RTL followed it.
      - ``limb_out_ready`` into the output stage had +5.3 ps at SS, the least
        of any level, on a pin-to-register path with 462 ps of room.
      - minor
-     - Read again after R-02 and R-03: it has +46.4 ps at SS in a timing
-       session on the gated top's final netlist and SPEF (func). The top's least slack is now the BIST flag
-       path from ``u_group0/bist_fail[5]`` to ``u_mbist.fail_q[5]``, which
-       crosses the top, so no pin move was made.
+     - Read again on the release layouts: it is still the top's worst
+       path, now at +34.7 ps at SS (run layout_top_r6), above both
+       partitions' worst (+25.1 and +32.4 ps). It runs from the pin through
+       the enable tree of the output stage's 257 skid registers and two hold
+       cells that the stage's data input from the permute partition needs.
+       The pin was not moved, since the path is no longer the unit's
+       thinnest, and the skid stage's enable fanout is its cause.
      - The top's whole run (slack at SS and FF in every mode)
    * - R-06
      - The Makefile's synthesis stamp named the synthesis tool directly.
