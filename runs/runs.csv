@@ -36,3 +36,7 @@ power-before-264e8f5,264e8f5,all levels,routed (power only before clock gating; 
 flat-264e8f5,889ceb1,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute on the layouts of 264e8f5 (extracted parasitics joined at 3074 partition pins; 0 of 2115 nets lack a side; func and mbist alike),18.7,,9.2,,,
 hr-5,5e705a6,all levels,routed (RTL of 264e8f5; hold cells 549 a lane group, 2068 permute, 1767 top; unit 144394 cells against 155185),5.5,,12.4,,,
 power-after-7aec0fd,7aec0fd,all levels,routed (power of the clock-gated layouts; unit workload 225.0 mW; unit idle 173.9 mW; windows of the workload run),,,,,,
+signoff-layout_lane_group_r6,eb4fcc5,vpu_lane_group,routed (whole sign-off PASS; clock gates; hold repair),32.4,,12.3,,0,
+signoff-layout_permute_r7,43c4113,vpu_permute,routed (whole sign-off PASS; clock gates; hold repair),25.1,,9.7,,0,
+signoff-layout_top_r6,7aec0fd,vpu_top,routed (whole sign-off PASS; levels accepting both partitions' runs),34.7,,21.1,,0,
+flat-7aec0fd,7aec0fd,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute on the clock-gated layouts (0 of 2057 nets lack a side; func and mbist alike; hold SS +26.1 ps),25.2,,9.3,,,
