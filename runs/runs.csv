@@ -40,3 +40,4 @@ signoff-layout_lane_group_r6,eb4fcc5,vpu_lane_group,routed (whole sign-off PASS;
 signoff-layout_permute_r7,43c4113,vpu_permute,routed (whole sign-off PASS; clock gates; hold repair),25.1,,9.7,,0,
 signoff-layout_top_r6,7aec0fd,vpu_top,routed (whole sign-off PASS; levels accepting both partitions' runs),34.7,,21.1,,0,
 flat-7aec0fd,7aec0fd,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute on the clock-gated layouts (0 of 2057 nets lack a side; func and mbist alike; hold SS +26.1 ps),25.2,,9.3,,,
+make-signoff-91238e5,91238e5,all levels,release 1.0: clean make signoff (whole sign-off PASS at every level with record compared; own checks and hand-off check PASS; worst of the three levels),25.1,,9.7,,0,
