@@ -6,69 +6,87 @@ NTTs, pointwise multiply, multiply-accumulate, add and subtract, and Galois
 automorphisms in both domains on limbs of 32-bit residues, with eight Montgomery
 lanes. The top level `vpu_top` contains four copies of the hardened lane group
 `vpu_lane_group`, one hardened permute partition `vpu_permute`, 28 SRAM macros
-behind BIST collars, March C- memory BIST and 49 scan chains. The chip carries
+behind BIST collars, March C- memory BIST, clock gates on the lanes, the
+permute network and the BIST controller, and 49 scan chains. The chip carries
 64 copies of the unit.
 
-![Routed top level: four lane groups beside the permute partition, the strip under the north edge](doc/pictures/vpu_top.png)
+![Routed unit: four lane groups beside the permute partition, the strip under the north edge](doc/pictures/vpu_top.png)
 
 The picture is the routed unit drawn from its final GDS with both partitions'
-cells, macros and signal routing (`make pictures`, layouts of 264e8f5, which
-the whole sign-off runs `layout_lane_group_r5`, `layout_permute_r6` and
-`layout_top_r5` read).
+cells, macros and signal routing (`make pictures`, layouts of 91238e5,
+run `layout_top_r6`).
 
-**Every level gives SIGNOFF PASS.** The whole sign-off runs
-`layout_lane_group_r5`, `layout_permute_r6` and `layout_top_r5` (RTL and
-layouts of 0ca5be3) pass every check, the top's `levels` check accepts both
-partitions' runs on the GDS it reads, and the runs' figures stand in
-`runs/signoff.csv`. The project's own checks (`make checks`) pass on the same
-layouts. `make signoff` on a clean clone of b489644 rebuilt the same layouts
-byte for byte and gave SIGNOFF PASS at every level, `record` included, and
-every own check passed (run record Clean make signoff). The RTL was frozen at e92b871. One change has been made since, in
-0ca5be3, for a setup miss in the top's sign-off report (run record Top output
-stage and whole sign-off of every level). What is still open is listed below
-the table.
+**Release 1.0 is commit 91238e5.** `make signoff` on a clean clone of it,
+with an empty HOME and build/, gives SIGNOFF PASS at every level, and every
+own check passes, the hand-off check included (run make-signoff-91238e5,
+run record Release 1.0). It rebuilt byte for byte the layouts of the whole
+runs `layout_lane_group_r6`, `layout_permute_r7` and `layout_top_r6`, whose
+figures stand in `runs/signoff.csv`. The hand-off views (`make handoff`) and
+the [integration notes](doc/integration.rst) are what chip integration
+takes. What is still open is listed below the table.
 
 ## Targets and results
 
 Each result names the run that gave it. SRAM figures rest on the kit's
-typical-only SRAM timing view, so they are estimates.
+typical-only SRAM timing view and the specification's fixed SRAM power, so
+they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +28.3 ps | whole sign-off `layout_lane_group_r5` (0ca5be3), PASS |
-| Hold, SS, TT and FF, lane group | slack >= 0 | +11.9 ps | same |
-| Setup, permute partition | slack >= 0 | +21.8 ps | whole sign-off `layout_permute_r6` (4873025, same layout), PASS |
-| Hold, permute partition | slack >= 0 | +10.5 ps | same |
-| Setup, top (partitions by their views) | slack >= 0 | +5.3 ps (`limb_out_ready` into the output stage) | whole sign-off `layout_top_r5` (4873025, layout of 0ca5be3), PASS |
-| Hold, top | slack >= 0 | +21.6 ps | same |
-| Flat timing across both levels, four lane-group placements | slack >= 0 | setup SS +19.8 ps, hold SS +25.5 ps, hold FF +9.2 ps, in func and mbist | `make checks` on the layouts of `layout_top_r5` |
-| Functional SRAM paths with collars | >= 45 ps setup | lane group 553 / 495 ps, permute 532 / 435 ps (read / pin side), estimates | same |
-| SLVT share | <= 32% of cells | 9.1% of 155,185 cells over the unit (lane group 10.3%, permute 7.2%, top 5.1%) | same |
-| Static IR drop | 0.5% per partition, 2.5% top | lane group 0.34%, permute 0.18%, top 2.22% | whole sign-off runs above |
+| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +32.4 ps | whole sign-off `layout_lane_group_r6`, PASS |
+| Hold, SS, TT and FF, lane group | slack >= 0 | +12.3 ps | same |
+| Setup, permute partition | slack >= 0 | +25.1 ps | whole sign-off `layout_permute_r7`, PASS |
+| Hold, permute partition | slack >= 0 | +9.7 ps | same |
+| Setup, top (partitions by their views) | slack >= 0 | +34.7 ps | whole sign-off `layout_top_r6`, PASS, `levels` accepting both partitions' runs |
+| Hold, top | slack >= 0 | +21.1 ps | same |
+| Flat timing across both levels, four lane-group placements, both sides of every partition pin extracted | slack >= 0 | setup SS +25.2 ps, hold SS +26.1 ps, hold FF +9.3 ps, in func and mbist; 0 of 2,057 crossing nets lack a side | `make checks`, run make-signoff-91238e5 |
+| Functional SRAM paths with collars | >= 45 ps setup | lane group 632 / 440 ps, permute 623 / 416 ps (read / pin side), estimates | same |
+| SLVT share | <= 32% of cells | 13.4% of 144,857 cells over the unit (lane group 15.9%, permute 8.8%, top 8.1%) | same |
+| Static IR drop | 0.5% per partition, 2.5% top | lane group 0.30%, permute 0.17%, top 2.14% | whole sign-off runs above, repeated by make-signoff-91238e5 |
+| Outline (die area) | lane group 14,100, permute 22,700, top 93,700 um2 | 14,086, 22,651 and 93,643 um2 | whole sign-off runs above (`goals`) |
 | Forward NTT | <= 3,400 cycles | 3,281 | `tests/bench/run.sh`, `+test=workload`; sign-off goals |
 | Inverse NTT | <= 3,400 cycles | 3,281 | same |
 | Multiply-accumulate | 8 coefficients per cycle | 8.000 | same |
 | March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,252 in `BIST_CYCLES` (10,260 from the start write to done) | `tests/bench/run.sh`, `+test=bist_fault`; `tests/unit/run_mbist.sh` |
 | Per-macro pass/fail over AHB-Lite | 28 flags | one stuck bit sets exactly its flag; a stuck bit in every macro sets all 28 | `+test=bist_fault` runs |
-| Scan chains, port to port | <= 700 flops | longest 504 (permute), 399 (lane group), 400 (top); all 49 chains at the top flushed with no wrong bit | `make checks` on the layouts of `layout_top_r5` |
+| Scan chains, port to port | <= 700 flops | 49 chains, 20,475 flops, longest 504 (permute); every chain flushed with no wrong bit | `make checks`, run make-signoff-91238e5 |
 | Bank read to destination bank write | <= 22 cycles | 17 | `tests/unit/run_permute.sh` |
-| Coverage | 90% lines and branches | 100% and 100% (two reasoned exclusions) | `layout_top_r5` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (top) | `layout_top_r5` |
-| Standard cells | about 126,000 planned | 119,257 at synthesis over the unit, 155,185 routed (hold and port buffers) | `layout_top_r5` (`all_levels_cells`), `make checks` |
+| Coverage | 90% lines and branches | 100% and 100% at every level (two reasoned exclusions at the top) | run make-signoff-91238e5 |
+| Mutants | 26 of 30, 14 of 20 in control | lane group 30 and 19, permute 27 and 18, top 30 and 17 | run make-signoff-91238e5 |
+| Standard cells | about 126,000 planned | 118,524 at synthesis over the unit, 144,857 routed, of them 9,009 hold cells (155,185 and 18,251 before the hold repair) | `layout_top_r6` (`all_levels_cells`); run record Hold repair |
+| Power, workload and idle unit (TT) | recorded | unit 225.0 mW over the workload and 173.9 mW idle (236.2 and 194.8 mW before the clock gates); without the SRAMs' fixed figure 74.4 and 23.5 mW (85.6 and 44.4 before), estimates | run record Clock gating power |
+| Hand-off views read as an integrator would | every item | 25 of 25 items: LEF, Liberty at three corners, netlist with SPEF and each mode's SDC at every level, and the top's view against its netlist within +8 / -27 ps (at most 18.8 ps pessimistic) | `make checks-handoff`, run make-signoff-91238e5 |
 
-## Open items
+## Closed and open
 
-- The two control mutants that survive at the top (106 and 110, both in the
-  sequencer) change nothing under the specified operation. Property proofs in
-  `tests/formal/survivors` show it, so no bench run can catch them.
-- The locked planned cell counts are twice the requirements' estimates at
-  every level (see `signoff/pending`). The measured counts are inside both.
-- No clock gates are instantiated: `vpu_clock_gate` exists, but no register
-  bank uses it, so the placed timing has scan flops but no clock gates.
-- Flat timing sees only the driver side's wire on 2,110 nets that cross a
-  partition's pins.
-- The top's own LEF and Liberty views, written by the layout stages for the
-  hand-off, have not been read by any check.
+Closed in this release, each with its run record: flat timing with both
+levels' parasitics joined at every partition pin (Flat timing with both
+levels' parasitics), clock gates on about half of the unit's flops (Clock
+gating power), the hold repair (Hold repair), layout pictures from the GDS,
+per-mode self-contained SDC, the budgets table, the manifest and the hand-off
+check of every view, the top's own LEF and Liberty included.
+
+Open items:
+
+- Three control mutants survive at the top. 110 (in the sequencer) changes
+  nothing under the specified operation, as the property proofs in
+  `tests/formal/survivors` show. 96 and 107 are a lane group's gate reset
+  term and its count decrement: both change only when a gate passes an edge,
+  which no output of the top shows. Their counterparts in the lane group's
+  own draw (11 and 94) are caught by the lane group's port bench.
+- A clock gate's enable is not observed by scan: the test enable opens every
+  gate in shift and capture, so an enable stuck at 0 passes every scan
+  pattern (design review G-05). The functional tests cover the enables.
+- The permute partition's port bench checks the transpose-side gate with a
+  transpose write that has no route ahead of it, a pattern the sequencer never
+  issues, so two of the mutants it catches (5 and 97) change only power under
+  legal sequences.
+- The static IR analysis feeds the top from its M9 straps along their whole
+  length, so the drop along M9 between bumps is not in the figures (see the
+  integration notes).
+- The hand-off SDC resolves each budget at one corner (setup at slow, hold at
+  fast); each file states how far off it is at the other corners.
+- SRAM timing and power figures are estimates (typical-only views).
 
 ## Documents
 
@@ -76,11 +94,14 @@ typical-only SRAM timing view, so they are estimates.
   the main sizes and margins derived.
 - [Interface](doc/interface.rst): ports, commands and registers.
 - [Schedule](doc/schedule.rst): the cycle-by-cycle schedule of each operation.
-- [Integration notes](doc/integration.rst): hand-off views, boundary, bump map,
-  pin order and the BIST group map (`handoff/bist_groups.csv`).
-- [Port budgets](flow/constraints/budgets.rst) of both partitions.
-- [Design review](doc/design_review.rst): faults found in the plan, their
-  fixes and the tests that cover them.
+- [Integration notes](doc/integration.rst): what chip integration needs to
+  place, power, clock, reset and test the unit, the hand-off views and their
+  check.
+- [Port budgets](flow/constraints/budgets.rst) of both partitions, with the
+  machine-readable table `flow/constraints/budgets.csv`.
+- [Design review](doc/design_review.rst): faults found in the plan, in the
+  signed-off design and in the clock gating plan, their fixes and the tests
+  that cover them.
 - [Runs](runs/): the table of runs and a record of each run that decided
   something.
 
@@ -92,11 +113,17 @@ make test        # model, unit benches, the project's checks and the top-level t
 
 `make synth`, `make place-LEVEL`, `make layout-LEVEL` (to GDS), `make early`,
 `make equivalence` and `make checks` run the steps one at a time, and
-`make signoff` rebuilds every level from the synthesized netlist to GDS and runs
-the sign-off command and the project's own checks (`make checks`: SLVT share,
-SRAM paths, scan shift, flat timing, the floorplan check with utilization and
-chain lengths, shuffle latency and the four-state reset check). `make handoff` collects the
-hand-off views of every level in `build/handoff/`. CI (`.ci/run`) runs
+`make signoff` rebuilds every level from the synthesized netlist to GDS, runs
+the sign-off command on each level, partitions first, then the project's own
+checks (`make checks`: SLVT share, SRAM paths, scan shift, flat timing with
+both levels' parasitics, the floorplan check with utilization and chain
+lengths, shuffle latency and the four-state reset check), collects the
+hand-off views (`make handoff`: GDS, LEF, Liberty at slow, typical and fast,
+netlist, SPEF and a self-contained SDC per mode of every level, the pin-order
+file, the BIST map, the budgets table and a manifest with checksums, in
+`build/handoff/`) and reads them back as an integrator would
+(`make checks-handoff`). `make pictures` draws the layout pictures from the
+final GDS. CI (`.ci/run`) runs
 `make test`, the sign-off checks of the sources with coverage and mutants at
 every level, synthesis, the lane group through placement, the equivalence
 check, the early sign-off of every level and the floorplan check.
