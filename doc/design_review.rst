@@ -399,7 +399,7 @@ plan was corrected before the RTL followed it.
        when any crossing net lacks a side or any driver is partly annotated.
      - ``make checks-flat``; tests/checks/test_flat_timing.py (joined
        capacitance and Elmore delay, a partition's SPEF left out fails); run
-       record Flat timing with both levels' parasitics
+       record Flat timing with both sides of every partition pin
    * - R-02
      - No clock gate was instantiated, so all of the unit's 20,460 flops took
        every clock edge, idle or busy, in a block that the chip carries 64
@@ -413,7 +413,7 @@ plan was corrected before the RTL followed it.
        (closed while idle, open over each record's window, under reset,
        ``scan_en`` and ``test_mode``); the top testbench, schedule trace,
        coverage, mutants and equivalence in each level's whole run; run
-       record Clock gating power
+       record Power of the workload and of an idle unit, before and after clock gating
    * - R-03
      - About 18,000 hold cells in the routed unit. The partitions' outputs
        promised a minimum of 0 ps, so every receiver padded for a change at

@@ -54,15 +54,15 @@ they are estimates.
 | Coverage | 90% lines and branches | 100% and 100% at every level (two reasoned exclusions at the top) | run make-signoff-91238e5 |
 | Mutants | 26 of 30, 14 of 20 in control | lane group 30 and 19, permute 27 and 18, top 30 and 17 | run make-signoff-91238e5 |
 | Standard cells | about 126,000 planned | 118,524 at synthesis over the unit, 144,857 routed, of them 9,009 hold cells (155,185 and 18,251 before the hold repair) | `layout_top_r6` (`all_levels_cells`); run record Hold repair |
-| Power, workload and idle unit (TT) | recorded | unit 225.0 mW over the workload and 173.9 mW idle (236.2 and 194.8 mW before the clock gates); without the SRAMs' fixed figure 74.4 and 23.5 mW (85.6 and 44.4 before), estimates | run record Clock gating power |
+| Power, workload and idle unit (TT) | recorded | unit 225.0 mW over the workload and 173.9 mW idle (236.2 and 194.8 mW before the clock gates); without the SRAMs' fixed figure 74.4 and 23.5 mW (85.6 and 44.4 before), estimates | run record Power of the workload and of an idle unit, before and after clock gating |
 | Hand-off views read as an integrator would | every item | 25 of 25 items: LEF, Liberty at three corners, netlist with SPEF and each mode's SDC at every level, and the top's view against its netlist within +8 / -27 ps (at most 18.8 ps pessimistic) | `make checks-handoff`, run make-signoff-91238e5 |
 
 ## Closed and open
 
 Closed in this release, each with its run record: flat timing with both
-levels' parasitics joined at every partition pin (Flat timing with both
-levels' parasitics), clock gates on about half of the unit's flops (Clock
-gating power), the hold repair (Hold repair), layout pictures from the GDS,
+levels' parasitics joined at every partition pin (Flat timing with both sides
+of every partition pin), clock gates on about half of the unit's flops (Power of
+the workload and of an idle unit, before and after clock gating), the hold repair (Hold repair), layout pictures from the GDS,
 per-mode self-contained SDC, the budgets table, the manifest and the hand-off
 check of every view, the top's own LEF and Liberty included.
 
