@@ -24,6 +24,7 @@ synth_netlist = $(SYNTH_DIR)/$(1)/$(1).v
 # Layout stages; they read the synthesized netlists and give PLACED_DEF_<level>, CI_NETLIST_<level>
 # and VIEW_LIB_<partition>
 -include flow/layout.mk
+-include flow/eco_layout.mk
 -include flow/pictures.mk
 
 # The project's own checks of the targets that sign-off does not measure
