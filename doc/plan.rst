@@ -1320,6 +1320,106 @@ setup by 19.1 ps on the path from ``limb_out_ready`` into the permute
 partition. Only ``vpu_top`` changed, so the partitions' synthesis and layout
 stand.
 
+Test-enable ECO (release 1.2)
+-----------------------------
+
+In release 1.1 every clock gate takes ``scan_en || test_mode`` on its test
+enable (the ICG cell's ``SE`` pin). In capture ``test_mode`` is high, so every
+gate is open and a fault in the logic that forms a gate's enable passes every
+scan pattern. The 19 gates (four in each lane group, two in the permute
+partition and the top's BIST gate) clock about half of the unit's 20,475
+flops. Release 1.2 drives the test enable from ``scan_en`` alone, so a gate
+opens for shift and follows its enable in capture. The RTL change is one line
+of ``vpu_clock_gate``, kept as a patch in ``eco/`` on a copy of the frozen RTL.
+The layouts get it as a metal-only ECO on the routed release 1.1 databases: no
+cell is added, removed, resized or moved, and no base-layer mask changes.
+
+Capture after the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_en`` low, the gate's latch takes its enable, which is the
+functional enable or the gate's reset term (``enable || !rst_n`` in the
+wrapper). In capture the reset term comes from a scan flop. Each partition's
+``rst_n`` is a register of the top's reset control (``group_q`` and
+``permute_q``), and the BIST gate uses ``top_q``. A pattern that loads a 0 into
+that register opens the gate, and one that loads a 1 lets the enable logic
+decide, so both the reset term and the enable are observed.
+
+``test_mode`` keeps one job at the top: it bypasses the core reset
+synchronizer, so that the ``rst_n`` pin reaches ``settle_q`` in capture as in
+release 1.1. In the partitions nothing reads it after the ECO. Its pin stays,
+because the partitions' pins are frozen, and the sign-off configurations list
+it as an unread input with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal in capture
+     - Release 1.1
+     - Release 1.2
+   * - gate test enable
+     - 1 (``test_mode``)
+     - 0 (``scan_en``)
+   * - gated flops
+     - load at every capture edge
+     - load when the gate's enable or reset term is 1
+   * - ``test_mode`` at the top
+     - synchronizer bypass, gate test enable
+     - synchronizer bypass
+   * - ``test_mode`` in a partition
+     - gate test enable
+     - not read
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Each level's ECO starts from its routed release database and finds the gates
+by their cell (``ICGx*``). All gates of a level share one test-enable net,
+driven by the OR cell that synthesis made of the wrapper's ``||``, or by a
+buffer or inverter pair behind it. The ECO cuts that net off its driver and
+joins it to the scan_en buffer tree, so the net keeps all of its wiring to the
+gates. The cut takes the via on the driver's output pin and the short M2 wire
+behind it. A jumper then runs from the nearest pin of a scan_en net of true
+polarity (the tree has inverter pairs) to the open end of the old wiring. It is
+routed alone, with every other wire held fixed, on M2 where a pin on the same
+track lies within 1.5 um, and otherwise with one V2 via more, on M2 and M3. A
+scan_en net with a weak driver (a hold delay cell, an x1 inverter, an x2
+buffer or an ``xp`` size) is never chosen, because it now also drives the
+gates' old test-enable wiring.
+
+The OR cells stay where they are, with their inputs on the ``scan_en`` and
+``test_mode`` nets as before and their outputs unconnected. Removing a cell
+would change the base layers, and moving its inputs would add metal and leave
+``test_mode`` read for nothing. The inverter pair behind the permute
+partition's OR and the buffer behind the top's stay in the same way, each
+input still driven by the cell before it. They draw only leakage, since their
+inputs switch only at the test boundaries.
+
+The spliced layout is checked like a final layout (placement, fillers, the
+router's rule check, the wiring check, antennas), extracted, and streamed to
+GDS with the partitions' ECO layouts at the top. The partitions' abstracts and
+timing views are written again from their ECO databases.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each level has an ECO configuration with the same locked limits as its base
+level. Its equivalence reference is the patched RTL's netlist, and its
+``[frozen]`` table holds the ECO to ports, placement, base layers, clock tree,
+pins, pin order and outline against the release database, and to the metal
+layers that the ECO leaves alone. Its own goals are no cell added, removed,
+resized or moved, and the number of rerouted nets is recorded. The top's ECO
+configuration takes both partitions from their ECO runs.
+
+``scan_en`` is a case constant in every sign-off mode, so its switch between
+shift and capture is timed nowhere in sign-off, and it now also reaches the
+gates' latches. It is analysed for the record at the shift clock, at SS and
+FF, from the top's port to every gate's test-enable pin and every scan flop's
+select pin, and the integration notes give the tester timing that the figures
+call for. A capture check (gate-level simulation of the whole unit) forces
+each gate's enable pin to 0 and to 1 in turn and passes only when every forced
+fault changes the bits shifted out. It must fail on release 1.1's netlists.
+
 Targets
 -------
 
