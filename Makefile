@@ -110,6 +110,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 .PHONY: synth
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
+-include eco/eco.mk
+
 # Early sign-off: constraints and taps before routing, on a partition's placed DEF where the layout
 # has one, else on the synthesized netlist. The top is judged on its netlist, which needs no views.
 EARLY_DIR = build/early

@@ -1,0 +1,66 @@
+# Release 1.2 ECO: patched RTL copy, its design JSONs and its reference netlists
+ECO_DIR = build/eco
+ECO_RTL = $(ECO_DIR)/rtl
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+eco_patch = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --silent
+
+# Patched copy of rtl/. The copy is made aside and moved in whole, so a patch that fails to
+# apply leaves the last good copy, and its stamp keeps the copy from being redone for a date.
+$(ECO_DIR)/rtl.sha256: FORCE
+	$(call write_stamp,$(sort $(wildcard rtl/*)) $(ECO_PATCHES),cp -r rtl; $(eco_patch))
+
+$(ECO_DIR)/rtl.patched: $(ECO_DIR)/rtl.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_DIR)/copy
+	@mkdir -p $(ECO_DIR)/copy
+	@cp -r rtl $(ECO_DIR)/copy/rtl
+	@for file in $(ECO_PATCHES); do \
+	  $(eco_patch) -d $(ECO_DIR)/copy < $$file || { echo "eco: $$file does not apply to rtl/"; exit 1; }; \
+	done
+	@rm -rf $(ECO_RTL)
+	@mv $(ECO_DIR)/copy/rtl $(ECO_RTL)
+	@rmdir $(ECO_DIR)/copy
+	@touch $@
+	@echo "eco: $(ECO_RTL) patched with $(ECO_PATCHES)"
+
+# Design JSONs of the ECO, the release's with every rtl/ path in the patched copy
+eco_design = $(ECO_DIR)/$(design_$(1))
+
+define eco_design_rules
+$(call eco_design,$(1)): $(design_$(1)) eco/design_json.py $(ECO_DIR)/rtl.patched
+	@$(PYTHON) eco/design_json.py --rtl $(ECO_RTL) $(design_$(1)) $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_design_rules,$(level))))
+
+.PHONY: eco-rtl
+eco-rtl: $(foreach level,$(LEVELS),$(call eco_design,$(level)))
+
+# Reference netlists for the equivalence check of the ECO layouts. Binding SYNTH_DIR for one
+# expansion of the release's synth_command gives exactly its command, with the ECO's file list and
+# output folder. The top reads the release partitions' slow views, as the release synthesis does.
+eco_synth_netlist = $(ECO_SYNTH_DIR)/$(1)/$(1).v
+eco_synth_command = $(foreach SYNTH_DIR,$(ECO_SYNTH_DIR),$(call synth_command,$(1)))
+
+define eco_synth_rules
+$(ECO_SYNTH_DIR)/$(1)/files.f: $(call eco_design,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(call eco_design,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_SYNTH_DIR)/$(1)/inputs.sha256: $(ECO_SYNTH_DIR)/$(1)/files.f $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))) FORCE
+	$$(call write_stamp,$(call eco_design,$(1)) $$(call design_files,$(call eco_design,$(1))) flow/constraints/$(1).sdc tools/synth.tcl $(foreach box,$(boxes_$(1)),$(VIEW_LIB_$(box))),$$(call eco_synth_command,$(1)) $$(synth_version))
+
+$(call eco_synth_netlist,$(1)): $(ECO_SYNTH_DIR)/$(1)/inputs.sha256
+	@echo "ECO synthesis of $(1)"
+	@start=$$$$SECONDS; $$(call eco_synth_command,$(1)) || { tail -n 30 $(ECO_SYNTH_DIR)/$(1)/synth.log; exit 1; }; \
+	  echo "$(1): synthesized in $$$$((SECONDS - start)) s, $(ECO_SYNTH_DIR)/$(1)/results.txt"
+
+.PHONY: eco-synth-$(1)
+eco-synth-$(1): $(call eco_synth_netlist,$(1))
+	@cat $(ECO_SYNTH_DIR)/$(1)/results.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
+
+.PHONY: eco-synth
+eco-synth: $(foreach level,$(LEVELS),eco-synth-$(level))
