@@ -1,72 +1,8 @@
 # Lane group partition, placed four times (u_group0 to u_group3)
-include = "signoff/vpu_lane_group.limits.toml"
+include = ["signoff/vpu_lane_group.limits.toml", "signoff/vpu_lane_group.common.toml"]
 design = "designs/vpu_lane_group.json"
 
 [files]
 synth = "build/synth/vpu_lane_group/vpu_lane_group.v"
 def = "build/vpu_lane_group/final.def"
 gds = "build/vpu_lane_group/final.gds"
-
-# Power is read over the workload alone. The workload run prints its window as power_from_ns and
-# power_to_ns, and the idle tail's window instead when given +power_window=idle.
-[power]
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/vpu_lane_group.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["flow/constraints/vpu_lane_group.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/vpu_lane_group.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-# Simulated where the top's testbench instantiates it, outside this partition
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops and chained after synthesis, and the RTL ties scan_out low"
-
-# Port budgets of the partition (derivation in the constraints' budgets document).
-# For each key the first entry that matches binds, so the shift budget of the scan ports comes first.
-[[timing.port]]
-name = ["scan_*", "test_mode"]
-modes = ["shift"]
-input_ns = [-0.027, 2.0]
-output_ns = [-0.035, 2.0]
-
-[[timing.port]]
-name = ["xfer_in_*", "xfer_out_*"]
-input_ns = [0.008, 0.3]
-output_ns = [-0.035, 0.62]
-
-[[timing.port]]
-name = ["seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
-input_ns = [0.008, 0.45]
-output_ns = [-0.035, 0.45]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-# The partition alone at its ports: NTT-domain loads read back through the lanes, xfer_out
-# held outside every read window, zeros on it from the fifteenth edge of a core reset, and BIST
-# reads on each macro set that flag only that set and write nothing
-[[extra_bench]]
-top = "vpu_lane_group_ports_tb"
-files = ["tb/vpu_lane_group_ports_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=4"]

@@ -1,0 +1,66 @@
+# Permute partition settings of both the release configuration and the ECO's
+
+# Power is read over the workload alone. The workload run prints its window as power_from_ns and
+# power_to_ns, and the idle tail's window instead when given +power_window=idle.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/vpu_permute.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/vpu_permute.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/vpu_permute.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Simulated where the top's testbench instantiates it, outside this partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and chained after synthesis, and the RTL ties scan_out low"
+
+# Port budgets of the partition (derivation in the constraints' budgets document).
+# For each key the first entry that matches binds, so the shift budget of the scan ports comes first.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [-0.027, 2.0]
+output_ns = [-0.035, 2.0]
+
+[[timing.port]]
+name = ["g0_in_*", "g1_in_*", "g2_in_*", "g3_in_*", "g0_out_*", "g1_out_*", "g2_out_*", "g3_out_*"]
+input_ns = [0.008, 0.3]
+output_ns = [-0.035, 0.62]
+
+[[timing.port]]
+name = ["limb_in_*", "limb_out_*", "seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
+input_ns = [0.008, 0.45]
+output_ns = [-0.035, 0.45]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The partition alone at its ports: stream, last-stage and store routes, group outputs held
+# while the group side is idle, transpose stage 2 held between its windows, zeros on both
+# from a core reset, coefficient-domain automorphisms through both passes, and BIST reads
+# that flag every transpose macro and write nothing
+[[extra_bench]]
+top = "vpu_permute_ports_tb"
+files = ["tb/vpu_permute_ports_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=3"]
