@@ -1,28 +1,33 @@
-# Release 1.2 ECO: patched RTL copy, its design JSONs and its reference netlists
+# Release 1.2 ECO: patched copies of rtl/ and tb/, design JSONs, reference netlists and unit tests
 ECO_DIR = build/eco
 ECO_RTL = $(ECO_DIR)/rtl
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 eco_patch = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --silent
 
-# Patched copy of rtl/. The copy is made aside and moved in whole, so a patch that fails to
-# apply leaves the last good copy, and its stamp keeps the copy from being redone for a date.
+# Copy of a source folder with patches applied: $(call eco_copy,FOLDER,PATCHES). The copy is
+# made aside and moved in whole, so a patch that fails to apply leaves the last good copy.
+define eco_copy
+@rm -rf $(ECO_DIR)/copy
+@mkdir -p $(ECO_DIR)/copy
+@cp -r $(1) $(ECO_DIR)/copy/$(1)
+@for file in $(2); do \
+  $(eco_patch) -d $(ECO_DIR)/copy < $$file || { echo "eco: $$file does not apply to $(1)/"; exit 1; }; \
+done
+@rm -rf $(ECO_DIR)/$(1)
+@mv $(ECO_DIR)/copy/$(1) $(ECO_DIR)/$(1)
+@rmdir $(ECO_DIR)/copy
+@echo "eco: $(ECO_DIR)/$(1) patched with $(2)"
+endef
+
+# Patched copy of rtl/, redone only when rtl/ or a patch changes
 $(ECO_DIR)/rtl.sha256: FORCE
 	$(call write_stamp,$(sort $(wildcard rtl/*)) $(ECO_PATCHES),cp -r rtl; $(eco_patch))
 
 $(ECO_DIR)/rtl.patched: $(ECO_DIR)/rtl.sha256
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
-	@rm -rf $(ECO_DIR)/copy
-	@mkdir -p $(ECO_DIR)/copy
-	@cp -r rtl $(ECO_DIR)/copy/rtl
-	@for file in $(ECO_PATCHES); do \
-	  $(eco_patch) -d $(ECO_DIR)/copy < $$file || { echo "eco: $$file does not apply to rtl/"; exit 1; }; \
-	done
-	@rm -rf $(ECO_RTL)
-	@mv $(ECO_DIR)/copy/rtl $(ECO_RTL)
-	@rmdir $(ECO_DIR)/copy
+	$(call eco_copy,rtl,$(ECO_PATCHES))
 	@touch $@
-	@echo "eco: $(ECO_RTL) patched with $(ECO_PATCHES)"
 
 # Design JSONs of the ECO, the release's with every rtl/ path in the patched copy
 eco_design = $(ECO_DIR)/$(design_$(1))
@@ -64,3 +69,24 @@ $(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
 
 .PHONY: eco-synth
 eco-synth: $(foreach level,$(LEVELS),eco-synth-$(level))
+
+# Unit testbenches of the clock gates, with the ECO's test changes, run on the patched RTL. Their
+# run scripts are copied beside the copies of rtl/ and tb/, where they look for both.
+ECO_TB_PATCHES = $(sort $(wildcard eco/tb/*.patch))
+eco_unit_scripts = $(shell grep -l vpu_clock_gate tests/unit/run_*.sh)
+
+$(ECO_DIR)/tb.sha256: FORCE
+	$(call write_stamp,$(sort $(shell find tb -type f)) $(ECO_TB_PATCHES) $(eco_unit_scripts),cp -r tb; $(eco_patch); cp $(eco_unit_scripts))
+
+$(ECO_DIR)/tb.patched: $(ECO_DIR)/tb.sha256
+	$(call eco_copy,tb,$(ECO_TB_PATCHES))
+	@mkdir -p $(ECO_DIR)/tests/unit
+	@cp $(eco_unit_scripts) $(ECO_DIR)/tests/unit/
+	@touch $@
+
+.PHONY: eco-test
+eco-test: $(ECO_DIR)/rtl.patched $(ECO_DIR)/tb.patched
+	@for script in $(eco_unit_scripts); do \
+	  echo "eco: $$script on the patched RTL"; \
+	  bash $(ECO_DIR)/$$script || exit 1; \
+	done
