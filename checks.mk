@@ -1,7 +1,8 @@
 # The project's own checks of the targets that sign-off does not measure: SLVT share, functional
 # SRAM paths, scan shift, flat timing, utilization and chain lengths, shuffle latency, the
-# four-state reset check, the bump sources and the IR drop summed over both levels. Each reads the level's latest layout (final.*, else
-# 8_placed.*) and prints one line with its figure and PASS or FAIL.
+# four-state reset check, the bump sources, the IR drop summed over both levels and scan capture
+# through the clock gates. Each reads the level's latest layout (final.*, else 8_placed.*) and
+# prints one line with its figure and PASS or FAIL.
 PYTHON ?= python3
 CHECKS_LEVELS = vpu_lane_group vpu_permute vpu_top
 CHECKS_PARTITIONS = vpu_lane_group vpu_permute
@@ -27,7 +28,7 @@ check_flat_level = --netlist $(1)=$(CHECK_NETLIST_$(1)) $(if $(CHECK_SPEF_$(1)),
 
 .PHONY: checks checks-test $(foreach level,$(CHECKS_LEVELS),checks-$(level) checks-slvt-$(level) checks-scan-$(level))
 .PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)) checks-flat checks-shuffle checks-four-state
-.PHONY: checks-bumps checks-ir-sum
+.PHONY: checks-bumps checks-ir-sum checks-capture checks-capture-release
 
 # SLVT share; the top also counts the whole unit, each partition once an instance
 $(foreach part,$(CHECKS_PARTITIONS),checks-slvt-$(part)): checks-slvt-%:
@@ -80,6 +81,19 @@ checks-shuffle:
 # No control output unknown after reset
 checks-four-state:
 	@bash tools/four_state_check.sh
+
+# Scan capture through the clock gates of the whole unit: each gate's enable stuck at 0 and at 1
+# must change what the chains unload
+CHECKS_CAPTURE_OUT ?= build/checks/capture
+checks-capture:
+	@bash tools/capture_check.sh $(CHECKS_LAYOUT_DIR) $(CHECKS_CAPTURE_OUT)
+
+# The same check on netlists whose gates stay open in capture (CHECKS_RELEASE_DIR, the layouts of
+# release 1.1), which passes only where every fault is missed with the test enable high
+CHECKS_RELEASE_DIR ?=
+checks-capture-release:
+	@if [ -z "$(CHECKS_RELEASE_DIR)" ]; then echo "Capture check, bad input: FAIL, CHECKS_RELEASE_DIR is not set"; exit 1; fi
+	@bash tools/capture_check.sh --expect-missed $(CHECKS_RELEASE_DIR) build/checks/capture_release
 
 # The floorplan check holds each placed level to its utilization, keep-outs, pins and chain lengths
 checks:
