@@ -24,7 +24,8 @@ def layer_names(path):
         name = re.search(r"<name>(.*?)</name>", block)
         source = re.search(r"<source>(\d+)/(\d+)", block)
         if name and source:
-            names[(int(source.group(1)), int(source.group(2)))] = name.group(1).split()[0]
+            label = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", name.group(1)).split()
+            names[(int(source.group(1)), int(source.group(2)))] = label[0] if label else ""
     return names
 
 
@@ -62,7 +63,7 @@ def main():
         xor = regions[0] ^ regions[1]
         if xor.is_empty():
             continue
-        flat = db.Region(xor)
+        flat = xor.dup()
         flat.flatten()
         box = flat.bbox()
         dbu = layouts[0].dbu
