@@ -157,13 +157,17 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 signoff-vpu_top: signoff-vpu_lane_group signoff-vpu_permute
 
+# Release 1.1 and then its ECO (release 1.2), each signed off and checked; the hand-off views are
+# the ECO's
 .PHONY: signoff
 signoff:
 	@bash tools/preflight.sh
 	@$(MAKE) --no-print-directory signoff-vpu_top
 	@$(MAKE) --no-print-directory checks
-	@$(MAKE) --no-print-directory handoff
-	@$(MAKE) --no-print-directory checks-handoff
+	@$(MAKE) --no-print-directory signoff-vpu_top_eco
+	@$(MAKE) --no-print-directory eco-checks
+	@$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(ECO_DIR)
+	@$(MAKE) --no-print-directory checks-handoff HANDOFF_CHECK_LAYOUT_DIR=$(ECO_DIR)
 
 # Sign-off configurations
 .PHONY: validate lock

@@ -63,16 +63,18 @@ $(foreach level,$(CHECKS_LEVELS),checks-$(level)): checks-%:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(call checks_of,$*)
 
 # The top's IR sources against its bump map and straps, and each bump's current in the
-# bump-fed analysis of the top's sign-off run
+# bump-fed analysis of the top's sign-off run. The ECO's runs carry a suffix on the level's name.
 CHECKS_SIGNOFF_DIR ?= build/signoff
+CHECKS_RUN_SUFFIX ?=
+check_run = $(CHECKS_SIGNOFF_DIR)/$(1)$(CHECKS_RUN_SUFFIX)
 checks-bumps:
 	@$(PYTHON) scripts/bump_sources.py check signoff/vpu_top.sources.toml --def $(CHECK_DEF_$(CHECKS_TOP))
-	@$(PYTHON) scripts/bump_currents.py --top $(CHECKS_SIGNOFF_DIR)/$(CHECKS_TOP) --out build/checks/bump_currents.csv
+	@$(PYTHON) scripts/bump_currents.py --top $(call check_run,$(CHECKS_TOP)) --out build/checks/bump_currents$(CHECKS_RUN_SUFFIX).csv
 
 # Static drop of the top at each partition's supply pins plus the partition's own, per rail
 checks-ir-sum:
-	@$(PYTHON) scripts/check_ir_sum.py --top $(CHECKS_SIGNOFF_DIR)/$(CHECKS_TOP) --def $(CHECK_DEF_$(CHECKS_TOP)) \
-	  $(foreach part,$(CHECKS_PARTITIONS),--part $(part)=$(CHECKS_SIGNOFF_DIR)/$(part))
+	@$(PYTHON) scripts/check_ir_sum.py --top $(call check_run,$(CHECKS_TOP)) --def $(CHECK_DEF_$(CHECKS_TOP)) \
+	  $(foreach part,$(CHECKS_PARTITIONS),--part $(part)=$(call check_run,$(part)))
 
 # Bank read to destination bank write, in the permute partition's bench
 checks-shuffle:
@@ -94,6 +96,11 @@ CHECKS_RELEASE_DIR ?=
 checks-capture-release:
 	@if [ -z "$(CHECKS_RELEASE_DIR)" ]; then echo "Capture check, bad input: FAIL, CHECKS_RELEASE_DIR is not set"; exit 1; fi
 	@bash tools/capture_check.sh --expect-missed $(CHECKS_RELEASE_DIR) build/checks/capture_release
+
+# Every check of every level
+.PHONY: checks-levels
+checks-levels:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level)))
 
 # The floorplan check holds each placed level to its utilization, keep-outs, pins and chain lengths
 checks:

@@ -90,3 +90,29 @@ eco-test: $(ECO_DIR)/rtl.patched $(ECO_DIR)/tb.patched
 	  echo "eco: $$script on the patched RTL"; \
 	  bash $(ECO_DIR)/$$script || exit 1; \
 	done
+
+# Sign-off of the ECO at every level, partitions first. The top's ECO configuration takes the
+# partitions' ECO views and the reports of their ECO runs.
+define eco_signoff_rules
+.PHONY: signoff-$(1)_eco
+signoff-$(1)_eco: $(call eco_synth_netlist,$(1)) $(ECO_DIR)/$(1)/final.gds $(call eco_design,$(1))
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "sign-off of $(1)_eco"
+	@$(call signoff_run,signoff/$(1)_eco.toml) > $(SIGNOFF_DIR)/$(1)_eco.log 2>&1 || { tail -n 60 $(SIGNOFF_DIR)/$(1)_eco.log; exit 1; }
+	@tail -n 1 $(SIGNOFF_DIR)/$(1)_eco.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_signoff_rules,$(level))))
+
+signoff-vpu_top_eco: signoff-vpu_lane_group_eco signoff-vpu_permute_eco eco-views
+
+# The project's own checks on the ECO layouts, the capture check on them and on release 1.1's
+# (which must miss every fault), the scan_en timing at the shift clock, and the unit testbenches
+# on the patched RTL
+ECO_CHECKS = CHECKS_LAYOUT_DIR=$(ECO_DIR) CHECKS_RUN_SUFFIX=_eco CHECKS_FLAT_OUT=build/checks/flat_eco \
+  CHECKS_CAPTURE_OUT=build/checks/capture_eco
+
+.PHONY: eco-checks
+eco-checks:
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) checks-levels checks-bumps checks-ir-sum checks-capture
+	@$(MAKE) --no-print-directory checks-capture-release CHECKS_RELEASE_DIR=$(LAYOUT_DIR)
+	@$(MAKE) --no-print-directory eco-test
