@@ -2,7 +2,7 @@
 # Everything that make signoff runs, looked for before its first step
 set -uo pipefail
 
-commands=(make git gzip sha256sum realpath timeout python3 gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys)
+commands=(make git gzip patch sha256sum realpath timeout python3 gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys)
 modules=(pytest numpy tkinter tomllib klayout.db)
 missing=()
 
