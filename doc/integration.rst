@@ -407,9 +407,10 @@ Clock gating
 
 The unit gates register groups that hold no live data for whole operations
 or while it is idle, through the kit's ICG cell. Each gate opens on its
-enable, on the synchronous reset, and whenever ``scan_en`` or ``test_mode`` is
-high, so scan shift, capture and every reset see every edge. Port registers
-and SRAM pin registers stay on the free clock.
+enable, on the synchronous reset, and whenever ``scan_en`` is high, so scan
+shift and every reset see every edge, and capture sees the gate's enable (in
+release 1.1 ``test_mode`` opened the gates as well). Port registers and SRAM
+pin registers stay on the free clock.
 
 .. list-table::
    :header-rows: 1
@@ -684,10 +685,11 @@ without asynchronous reset. Chain lengths are those of the release layouts.
      - ``hclk``
      - 51
 
-In scan test ``test_mode`` is held high throughout. It opens every clock gate
-and bypasses the reset synchronizer, so that ``rst_n`` acts directly and the
-tester holds it still while shifting. ``scan_en`` high selects shift, and
-low selects capture. Both clocks shift at 10 ns, so the longest chain (504
+In scan test ``test_mode`` is held high throughout. It bypasses the reset
+synchronizer, so that ``rst_n`` acts directly and the tester holds it still
+while shifting. ``scan_en`` high selects shift and opens every clock gate,
+and low selects capture, in which each gate follows its enable or the reset
+register behind it (release 1.1 kept the gates open in capture too). Both clocks shift at 10 ns, so the longest chain (504
 flops) loads in 5.04 us. All 49 chains (20,475 flops) were flushed with no
 wrong bit by the scan shift simulation on the release layouts.
 

@@ -88,12 +88,13 @@ Ports
      - in
      - 1
      - static
-     - test mode: clock gates open, reset synchronizer bypassed
+     - test mode: reset synchronizer bypassed (release 1.1 also opened the
+       clock gates)
    * - ``scan_en``
      - in
      - 1
      - clk
-     - scan shift enable
+     - scan shift enable, opens every clock gate
    * - ``scan_in[48:0]``, ``scan_out[48:0]``
      - in, out
      - 49

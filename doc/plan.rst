@@ -95,7 +95,8 @@ The unit has three modes, each with its own constraints.
        flags read over AHB-Lite
    * - ``shift``
      - ``clk`` and ``hclk`` at 10 ns (100 MHz)
-     - scan shift with ``test_mode`` and ``scan_en`` high
+     - scan shift with ``test_mode`` and ``scan_en`` high, capture with
+       ``scan_en`` low
 
 Setup and hold are closed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as
 well, in every mode. The port budgets are 400 ps for the command and limb
@@ -644,8 +645,9 @@ either side alone never changes them in the middle of a handshake. The
 consequences for each reset are given under `Resets`_.
 
 Clock gates sit behind ``vpu_clock_gate``, a wrapper around the kit's ICG cell.
-Its test enable is driven by ``scan_en`` or ``test_mode``, and the synchronous
-reset forces the enable, so that every gated register sees its reset.
+Its test enable is driven by ``scan_en`` (by ``scan_en`` or ``test_mode`` up to
+release 1.1, see `Test-enable ECO (release 1.2)`_), and the synchronous reset
+forces the enable, so that every gated register sees its reset.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -656,7 +658,7 @@ operations or while the unit is idle. The workload power of the routed lane
 group (run layout_lane_group_r5) has 2.4 mW of clock and 6.1 mW of sequential
 power, most of it in the two lanes, which clock about 1,800 flops every cycle
 whether or not a butterfly is in flight. The gates below cover about 10,200
-(50%) of the unit's 20,460 flops.
+(50%) of the unit's 20,475 flops.
 
 .. list-table::
    :header-rows: 1
@@ -724,8 +726,8 @@ registers stay on the free clock as well, so that an SRAM's enable falls at the
 end of every access.
 
 The wrapper opens the gate while the synchronous reset is asserted, and while
-``scan_en`` or ``test_mode`` is high, so scan shift, capture and every reset
-see the same edges as before. Each gate is placed by its registers, and the
+``scan_en`` is high, so scan shift and every reset see the same edges as before,
+and capture sees each gate's enable. Each gate is placed by its registers, and the
 clock tree is built through it, with the registers behind the gate balanced
 against the free registers, so the gate's clock pin arrives ahead of them. The
 enable's setup and hold at the gate are timed like any other register input,
