@@ -497,11 +497,14 @@ plan was corrected before the RTL followed it.
        capture never sees a gate's enable, so an enable stuck at 0 passes
        every scan pattern.
      - moderate
-     - None in the RTL: the architecture fixes the test enable. The
-       functional tests cover the enables, and the weakness is listed in
-       the README.
-     - Lane group unit testbench (gate state at every edge); mutants on the
-       enables in each level's whole run
+     - Closed in release 1.2. A metal-only ECO drives every gate's test
+       enable from ``scan_en`` alone (specification, Test-enable ECO), so
+       capture sees each gate's enable. Release 1.1 kept the OR in the RTL
+       that the architecture had fixed.
+     - The capture check (``make eco-checks``): on the ECO netlists every
+       one of the 38 enable faults of the 19 gates changes the unload, and
+       on release 1.1's netlists all 38 are missed (run record Release 1.2
+       ECO)
    * - G-06
      - One group-side gate drives registers on both port edges of the permute
        partition, about 99 um apart, so it cannot stand beside all of them.
@@ -618,3 +621,86 @@ RTL, the layouts and the grid of release 1.0.
        and the README's build section gives the install step.
      - ``make signoff`` on a clean clone (run record Release 1.1); the
        preflight was seen to fail with a PATH that lacks the tools
+
+Review of the test-enable ECO plan
+----------------------------------
+
+The ECO plan (specification, Test-enable ECO) was read against the
+requirements, the specification, the RTL of the gate wrapper and the reset
+control, the ECO's layout scripts and the unit and top testbenches, in a read
+of about ten minutes that ran no flow. It gave E-01 to E-05, commonest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 29 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-01
+     - The lane group and permute unit testbenches raise ``test_mode`` alone
+       for three idle cycles and expect every gate open. On the patched RTL
+       the gates stay closed, so both benches fail (12 and 1 checks), and
+       the permute bench also measures the shuffle latency.
+     - major
+     - ``eco/tb/unit_clock_gates.patch`` makes both benches expect reset and
+       ``scan_en`` alone to open the gates and ``test_mode`` alone to leave
+       them to their enables. ``make eco-test`` runs them on the patched
+       copies of ``rtl/`` and ``tb/``. ``tb/`` itself is unchanged, so
+       ``make test`` still runs the release benches on the release RTL.
+     - ``make eco-test`` in ``make eco-checks`` (both pass, shuffle latency
+       17 cycles); the patched benches fail on the release RTL as they must
+   * - E-02
+     - The specification's clock-gating sections, the interface's port
+       table and the integration notes still said that ``test_mode`` opens
+       every gate. A test engineer who models capture from them expects the
+       gated flops to load at every capture edge and sees miscompares.
+     - moderate
+     - Those sections now say that ``scan_en`` opens the gates and
+       ``test_mode`` only bypasses the reset synchronizer, and name release
+       1.1's behaviour. The gating section counts the unit's 20,475 flops,
+       as the scan section does.
+     - The capture check, whose expected responses are the ECO netlists'
+       own and agree with the documented behaviour (38 of 38 faults seen)
+   * - E-03
+     - The jumper's landing was the scan_en pin nearest the cut, whatever
+       lay between it and the port. In the permute partition that was a pin
+       behind two hold delay cells, and the flow's own constraints (scan_en
+       timed at the core clock) then read -74.7 ps on the gates' test
+       enable, against +12.2 ps on the release layout.
+     - moderate
+     - The landing is a pin of the scan_en net that fed the old driver's
+       cone where one lies within 20 um of the cut, else a pin of the scan_en
+       net within that reach behind the fewest hold delay cells. The
+       permute partition now lands behind the input buffer and one repeater,
+       with no delay cell. Those constraints are not a sign-off mode, and the
+       shift-clock analysis of ``scan_en`` is the figure that counts.
+     - Run record Release 1.2 ECO (the flow's slacks before and after, and
+       the ``scan_en`` timing at the shift clock)
+   * - E-04
+     - The capture check did not say which states it loads, so a pass could
+       depend on the count and seed of random patterns. A stuck-at-1 is seen
+       only in a state whose enable is 0 with the reset register released,
+       which random fill gives about once in 64 loads for a lane gate.
+     - moderate
+     - The check loads four seeded states (ones at densities 0.5, 0.5, 0.2
+       and 0.8), with the reset registers released and the registers that
+       open the gates set in two states and cleared in the other two, so
+       every gate's enable is 1 in two loads and 0 in two. It compares
+       against the fault-free unload, counts an unknown bit as no detection
+       and prints the differing bits of each fault.
+     - ``checks-capture`` (38 of 38 on the ECO netlists, 0 unknown bits) and
+       ``checks-capture-release`` (all 38 missed on release 1.1)
+   * - E-05
+     - The ``scan_en`` timing to the gates is an analysis for the record,
+       so no figure can fail it, and a slow landing or a tester that
+       switches ``scan_en`` late would pass unnoticed.
+     - minor
+     - The analysis stays a record, since ``scan_en`` is a case constant in
+       every sign-off mode. The integration notes give the window in which
+       the tester must switch ``scan_en``, from the analysis's figures, and
+       the run record gives each miss at the port budget's 0 ns minimum.
+     - Run record Release 1.2 ECO; integration notes, Scan test
+
