@@ -13,9 +13,9 @@ gds = "build/eco/vpu_lane_group/final.gds"
 [frozen]
 start = "build/vpu_lane_group/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-# Every layer but the ECO's: its cut and jumper are on V1 and M2. M1 stays, since the new vias'
-# M1 enclosures lie inside the cells' pins.
-layers = ["M1", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+# Every layer but the ECO's: its cut and jumper are V1 vias and M2 wires, and a V1 via counts on
+# M1 too, though its M1 enclosure lies inside the cell's pin and the M1 mask stays the same.
+layers = ["M3", "M4", "M5", "M6", "M7", "M8", "M9", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.2 is a metal-only change that drives each clock gate's test enable from scan_en alone"
 
 [[goal]]

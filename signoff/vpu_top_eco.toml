@@ -41,8 +41,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 start = "build/vpu_top/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # Every layer but the ECO's: with no scan_en pin on the open end's M2 track, its wiring takes V1,
-# M2, V2 and M3. M1 stays, since the new vias' M1 enclosures lie inside the cells' pins.
-layers = ["M1", "M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+# M2, V2 and M3. A V1 via counts on M1 too, though the M1 mask stays the same.
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.2 is a metal-only change that drives each clock gate's test enable from scan_en alone"
 
 [[goal]]
