@@ -15,11 +15,12 @@ generator=scripts/capture_check/capture.py
 
 python3 "$generator" prepare "$layouts" --out "$out" || exit 1
 
-# The kit's models use UDPs and zero-delay specify blocks, so the netlists run without timing
+# The kit's models use UDPs and zero-delay specify blocks, so the netlists run without timing.
+# --build-threads caps the compile too, which otherwise starts a thread for every core.
 start=$SECONDS
 rm -f "$out/sim.log"
 timeout 1800 poppy sim -f "$out/files.f" --top capture_tb --timescale 1ns/1ps -nospecify \
-  --threads "${THREADS:-4}" --seed 1 > "$out/sim.log" 2>&1
+  --threads "${THREADS:-4}" --build-threads "${THREADS:-4}" --seed 1 > "$out/sim.log" 2>&1
 status=$?
 echo "Simulation: exit $status after $((SECONDS - start)) s, log $out/sim.log"
 
