@@ -28,7 +28,7 @@ check_flat_level = --netlist $(1)=$(CHECK_NETLIST_$(1)) $(if $(CHECK_SPEF_$(1)),
 
 .PHONY: checks checks-test $(foreach level,$(CHECKS_LEVELS),checks-$(level) checks-slvt-$(level) checks-scan-$(level))
 .PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)) checks-flat checks-shuffle checks-four-state
-.PHONY: checks-bumps checks-ir-sum checks-capture checks-capture-release
+.PHONY: checks-bumps checks-ir-sum checks-capture checks-capture-release checks-scan-en-timing
 
 # SLVT share; the top also counts the whole unit, each partition once an instance
 $(foreach part,$(CHECKS_PARTITIONS),checks-slvt-$(part)): checks-slvt-%:
@@ -55,6 +55,16 @@ CHECKS_FLAT_OUT ?= build/checks/flat
 checks-flat:
 	@$(PYTHON) scripts/flat_timing.py $(CHECKS_TOP) $(foreach level,$(CHECKS_LEVELS),$(call check_flat_level,$(level))) \
 	  $(foreach part,$(CHECKS_PARTITIONS),--lef $(CHECK_LEF_$(part))) --out $(CHECKS_FLAT_OUT)
+
+# scan_en setup and hold at every clock gate and scan flop at the shift clock, with scan_en free,
+# from the routed final.* of each level. It is a record and fails only where it cannot measure, never
+# on a slack. The gates of release 1.1 take scan_en through an OR with test_mode, so that release
+# needs CHECKS_SCAN_EN_OPTIONS=--free-test-mode.
+CHECKS_SCAN_EN_OUT ?= build/checks/scan_en
+CHECKS_SCAN_EN_OPTIONS ?=
+checks-scan-en-timing:
+	@$(PYTHON) scripts/scan_en_timing.py $(CHECKS_LAYOUT_DIR) --top $(CHECKS_TOP) \
+	  $(foreach part,$(CHECKS_PARTITIONS),--part $(part)) --out $(CHECKS_SCAN_EN_OUT) $(CHECKS_SCAN_EN_OPTIONS)
 
 # Every check of a level runs, and the level fails if any of them does
 checks_of = checks-slvt-$(1) checks-scan-$(1) $(if $(filter $(1),$(CHECKS_PARTITIONS)),checks-sram-$(1),checks-flat)
