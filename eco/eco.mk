@@ -109,10 +109,11 @@ signoff-vpu_top_eco: signoff-vpu_lane_group_eco signoff-vpu_permute_eco eco-view
 # (which must miss every fault), the scan_en timing at the shift clock, and the unit testbenches
 # on the patched RTL
 ECO_CHECKS = CHECKS_LAYOUT_DIR=$(ECO_DIR) CHECKS_RUN_SUFFIX=_eco CHECKS_FLAT_OUT=build/checks/flat_eco \
-  CHECKS_CAPTURE_OUT=build/checks/capture_eco
+  CHECKS_CAPTURE_OUT=build/checks/capture_eco CHECKS_SCAN_EN_OUT=build/checks/scan_en_eco
 
 .PHONY: eco-checks
 eco-checks:
-	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) checks-levels checks-bumps checks-ir-sum checks-capture
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) checks-levels checks-bumps checks-ir-sum checks-capture \
+	  checks-scan-en-timing
 	@$(MAKE) --no-print-directory checks-capture-release CHECKS_RELEASE_DIR=$(LAYOUT_DIR)
 	@$(MAKE) --no-print-directory eco-test
