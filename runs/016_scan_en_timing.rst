@@ -5,7 +5,7 @@ In ``shift`` the constraints hold ``scan_en`` at 1, and in ``func`` and
 ``mbist`` at 0, so its change between shift and capture is timed in no mode.
 Release 1.2 makes every clock gate's test enable take ``scan_en`` alone, so
 ``scan_en`` will also reach the gates' latches. ``make checks-scan-en-timing``
-(``scripts/scan_en_timing.py``, added in b064b58) times it for the record. It
+(``scripts/scan_en_timing.py``, added in b3966e5) times it for the record. It
 reads each level's routed ``final.v`` and ``final.spef``, releases ``scan_en``
 in the ``shift`` constraints and times it to the SE pin of every ICG cell and
 every scan flop, at SS and FF in separate OpenSTA sessions. Each partition is
@@ -15,7 +15,7 @@ timing check. On an ICG the figures are its latch's setup and hold against
 the gate's CLK pin.
 
 Run scan-en-b064b58 was ``make checks-scan-en-timing
-CHECKS_LAYOUT_DIR=/var/cache/flagstone/release/build
+CHECKS_LAYOUT_DIR=<release 1.1 build>
 CHECKS_SCAN_EN_OPTIONS=--free-test-mode
 CHECKS_SCAN_EN_OUT=build/checks/scan_en_release`` on the release 1.1 layouts. It took
 8 minutes 31 seconds with four threads (both flat sessions at once in 5
