@@ -65,12 +65,22 @@ def sequential_views(out, platform):
     return folder
 
 
+def timing_ports(path):
+    """[[timing.port]] entries of a configuration and the files that it includes, in order."""
+    if not path.is_file():
+        raise Failed(f"{path} does not exist")
+    settings = tomllib.loads(path.read_text())
+    included = settings.get("include", [])
+    ports = []
+    for name in [included] if isinstance(included, str) else included:
+        ports += timing_ports(ROOT / name)
+    return ports + settings.get("timing", {}).get("port", [])
+
+
 def partition_budget(level):
     """scan_en's shift budget of a partition in ps, from its sign-off configuration."""
     path = ROOT / "signoff" / f"{level}.toml"
-    if not path.is_file():
-        raise Failed(f"{path} does not exist")
-    for port in tomllib.loads(path.read_text()).get("timing", {}).get("port", []):
+    for port in timing_ports(path):
         if "shift" not in port.get("modes", ["shift"]) or "input_ns" not in port:
             continue
         if any(fnmatch.fnmatchcase("scan_en", name) for name in port["name"]):
