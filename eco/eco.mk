@@ -96,10 +96,10 @@ eco-test: $(ECO_DIR)/rtl.patched $(ECO_DIR)/tb.patched
 define eco_signoff_rules
 .PHONY: signoff-$(1)_eco
 signoff-$(1)_eco: $(call eco_synth_netlist,$(1)) $(ECO_DIR)/$(1)/final.gds $(call eco_design,$(1))
-	@mkdir -p $(SIGNOFF_DIR)
+	@mkdir -p $$(SIGNOFF_DIR)
 	@echo "sign-off of $(1)_eco"
-	@$(call signoff_run,signoff/$(1)_eco.toml) > $(SIGNOFF_DIR)/$(1)_eco.log 2>&1 || { tail -n 60 $(SIGNOFF_DIR)/$(1)_eco.log; exit 1; }
-	@tail -n 1 $(SIGNOFF_DIR)/$(1)_eco.log
+	@$(call signoff_run,signoff/$(1)_eco.toml) > $$(SIGNOFF_DIR)/$(1)_eco.log 2>&1 || { tail -n 60 $$(SIGNOFF_DIR)/$(1)_eco.log; exit 1; }
+	@tail -n 1 $$(SIGNOFF_DIR)/$(1)_eco.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_signoff_rules,$(level))))
 
