@@ -687,11 +687,38 @@ without asynchronous reset. Chain lengths are those of the release layouts.
 
 In scan test ``test_mode`` is held high throughout. It bypasses the reset
 synchronizer, so that ``rst_n`` acts directly and the tester holds it still
-while shifting. ``scan_en`` high selects shift and opens every clock gate,
-and low selects capture, in which each gate follows its enable or the reset
-register behind it (release 1.1 kept the gates open in capture too). Both clocks shift at 10 ns, so the longest chain (504
-flops) loads in 5.04 us. All 49 chains (20,475 flops) were flushed with no
-wrong bit by the scan shift simulation on the release layouts.
+while shifting. ``scan_en`` high selects shift and opens every clock gate.
+Both clocks shift at 10 ns, so the longest chain (504 flops) loads in
+5.04 us. All 49 chains (20,475 flops) were flushed with no wrong bit by the
+scan shift simulation on the release layouts and on the ECO layouts of
+release 1.2.
+
+``scan_en`` low selects capture. From release 1.2 on, a clock gate then passes
+the capture edge only where its enable or its reset term is 1, so capture
+observes the logic that opens the gates. Release 1.1 kept every gate open in
+capture. The reset term comes from the top's reset registers, which are scan
+flops: ``top_q`` for the BIST gate, ``group_q`` for the lane groups' gates and
+``permute_q`` for the permute partition's. A pattern that loads a 0 there
+opens the partition's gates, and one that loads a 1 leaves them to their
+enables. ATPG therefore needs the ICG cells modelled as latch-based gates with
+``SE`` from ``scan_en``, not as buffers.
+
+The capture check loads the unit's routed netlists through all 49 chains,
+takes one ``clk`` edge with ``scan_en`` low (``hclk`` held low at that edge),
+and unloads. Forcing each of the 19 gates' enable pins to 0 and to 1 in turn
+changed the unloaded bits in all 38 cases on the ECO layouts, and in none on
+release 1.1's (run record Release 1.2 ECO).
+
+``scan_en`` is held constant in every timing mode, so its switch between shift
+and capture is timed only by the record ``make checks-scan-en-timing``, at the
+shift clock, SS and FF, with ``test_mode`` at 1. On the ECO layouts (run
+scan-en-eco-07689ef) every path meets at the 0 ns minimum of the port budget,
+and at the unit's pin ``scan_en`` must change no earlier than 335.4 ps after a
+rising edge of ``clk`` and settle 278.4 ps before the next (30.1 ps and
+210.2 ps against ``hclk``). The scan flops bind both ends. The gates' test
+enables have 198.6 ps of hold and 7.5 ns of setup at FF, so the ECO left the
+window as release 1.1 had it. A tester that switches ``scan_en`` a quarter of
+the shift period after a clock edge keeps 2 ns on either side.
 
 Estimates and open items
 ------------------------
