@@ -1381,13 +1381,16 @@ driven by the OR cell that synthesis made of the wrapper's ``||``, or by a
 buffer or inverter pair behind it. The ECO cuts that net off its driver and
 joins it to the scan_en buffer tree, so the net keeps all of its wiring to the
 gates. The cut takes the via on the driver's output pin and the short M2 wire
-behind it. A jumper then runs from the nearest pin of a scan_en net of true
-polarity (the tree has inverter pairs) to the open end of the old wiring. It is
-routed alone, with every other wire held fixed, on M2 where a pin on the same
-track lies within 1.5 um, and otherwise with one V2 via more, on M2 and M3. A
-scan_en net with a weak driver (a hold delay cell, an x1 inverter, an x2
-buffer or an ``xp`` size) is never chosen, because it now also drives the
-gates' old test-enable wiring.
+behind it. A jumper then runs to the open end of the old wiring from a pin of
+a scan_en net of true polarity (the tree has inverter pairs). The landing is
+on the scan_en net that fed the old driver's cone where one of its pins lies
+within 20 um, so that scan_en reaches the gates as before, less the OR's
+delay. Otherwise it is on the net within that reach that lies behind the
+fewest hold delay cells. The jumper is routed alone, with every other wire
+held fixed, on M2 where a pin on the same track lies within 1.5 um, and
+otherwise with one V2 via more, on M2 and M3. A scan_en net with a weak driver
+(a hold delay cell, an x1 inverter, an x2 buffer or an ``xp`` size) is never
+chosen, because it now also drives the gates' old test-enable wiring.
 
 The OR cells stay where they are, with their inputs on the ``scan_en`` and
 ``test_mode`` nets as before and their outputs unconnected. Removing a cell
