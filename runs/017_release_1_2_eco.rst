@@ -148,6 +148,10 @@ group's GDS differs in 4 polygons of M2 and 2 of V1, all within 0.22 um of
 the OR. ``scripts/eco_diff.py`` on the DEFs gives the same: no cell changed,
 two nets changed, and only the statements of the cut and the jumper.
 
+The close-ups ``doc/pictures/eco_lane_group_before.png`` and
+``eco_lane_group_after.png`` (``make eco-pictures``) show the lane group's
+change at the OR on M1 to M3, with what differs framed.
+
 Capture
 -------
 

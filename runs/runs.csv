@@ -46,3 +46,6 @@ signoff-layout_lane_group_r7,065e5d9,vpu_lane_group,routed (whole sign-off PASS;
 signoff-layout_permute_r8,065e5d9,vpu_permute,routed (whole sign-off PASS; SRAM power of release 1.1; layouts of release 1.0),25.1,,9.7,,0,
 signoff-layout_top_r7,065e5d9,vpu_top,routed (whole sign-off PASS; IR fed from the bump map; levels accepting both partitions' runs),34.7,,21.1,,0,
 make-signoff-8f3901f,8f3901f,all levels,release 1.1: clean make signoff (whole sign-off PASS at every level with record compared; top IR fed from the bumps; own checks with the IR sum and bump currents and the hand-off check PASS; layouts of release 1.0 byte for byte; worst of the three levels),25.1,,9.7,,0,
+signoff-vpu_lane_group_eco,57c02be,vpu_lane_group,ECO routed (release 1.2: test enable from scan_en alone; whole sign-off PASS with frozen against release 1.1; ECO layouts of 54e61c5),32.4,,12.3,,0,
+signoff-vpu_permute_eco,57c02be,vpu_permute,ECO routed (release 1.2; whole sign-off PASS with frozen against release 1.1; ECO layouts of 54e61c5),25.1,,9.7,,0,
+signoff-vpu_top_eco,57c02be,vpu_top,ECO routed (release 1.2; whole sign-off PASS with frozen against release 1.1; levels accepting both partitions' ECO runs; ECO layouts of 54e61c5),34.7,,21.1,,0,
