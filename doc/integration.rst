@@ -735,14 +735,22 @@ These items are open at hand-off:
 
 * The hand-off SDC resolves each budget at one corner, setup at slow and hold
   at fast, and states how far off it is at the others.
-* A clock gate's enable is not observed by scan: the test enable opens every
-  gate in shift and capture, so an enable stuck at 0 passes every scan
-  pattern. The functional tests cover the enables.
-* Three control mutants survive at the top. 110 (in the sequencer) leaves the
-  unit's behaviour unchanged under the specified operation, as property
-  proofs show. 96 and 107 are a lane group's gate reset term and count, which
-  change only when a gate passes an edge, and have no proof. Their
-  counterparts in the lane group's own draw are caught by its port bench.
+* The release 1.2 ECO leaves the OR cells that formed the old test enable in
+  place, with their inputs on ``scan_en`` and ``test_mode`` and their outputs
+  unconnected, and likewise the inverter pair and the buffer behind them in
+  the permute partition and at the top. In the partitions ``test_mode`` is
+  read by nothing else, but its pin stays.
+* The capture check forces each gate's enable pin and shows that capture
+  sees it. It is no ATPG run, and it leaves out the collar flops that take
+  SRAM read data.
+* Four mutants survive at the top's draw on the patched RTL. 23 holds the
+  permute partition's transpose-side gate enable at 1, which only lets the
+  gate pass edges that nothing reads, and which the capture check sees at
+  gate level. 110 (in the sequencer) leaves the unit's behaviour unchanged
+  under the specified operation, as property proofs show. 96 and 107 are a
+  lane group's gate reset term and count, which change only when a gate
+  passes an edge, and have no proof. Their counterparts in the lane group's
+  own draw are caught by its port bench.
 * Two mutants survive in the permute partition's draw, 1 (``seq_galois[0]``
   in the Galois register's reset branch) and 93 (the automorphism's column
   step). Property proofs show that neither changes an output under the
