@@ -107,6 +107,15 @@ checks-capture-release:
 	@if [ -z "$(CHECKS_RELEASE_DIR)" ]; then echo "Capture check, bad input: FAIL, CHECKS_RELEASE_DIR is not set"; exit 1; fi
 	@bash tools/capture_check.sh --expect-missed $(CHECKS_RELEASE_DIR) build/checks/capture_release
 
+# The floorplan check on each level's latest layout in CHECKS_LAYOUT_DIR
+.PHONY: checks-floorplan-layouts
+checks-floorplan-layouts:
+	@failed=""; \
+	for level in $(CHECKS_LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py --level $$level --def $(CHECKS_LAYOUT_DIR)/$$level/final.def || failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || { echo "checks-floorplan-layouts: failed:$$failed"; exit 1; }
+
 # Every check of every level
 .PHONY: checks-levels
 checks-levels:

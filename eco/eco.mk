@@ -113,7 +113,7 @@ ECO_CHECKS = CHECKS_LAYOUT_DIR=$(ECO_DIR) CHECKS_RUN_SUFFIX=_eco CHECKS_FLAT_OUT
 
 .PHONY: eco-checks
 eco-checks:
-	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) checks-levels checks-bumps checks-ir-sum checks-capture \
-	  checks-scan-en-timing
+	@$(MAKE) --no-print-directory -k $(ECO_CHECKS) checks-levels checks-floorplan-layouts checks-bumps checks-ir-sum \
+	  checks-capture checks-scan-en-timing
 	@$(MAKE) --no-print-directory checks-capture-release CHECKS_RELEASE_DIR=$(LAYOUT_DIR)
 	@$(MAKE) --no-print-directory eco-test
