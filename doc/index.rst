@@ -27,3 +27,13 @@ failed ones included.
 * `Scan chains of the permute partition <../runs/005_permute_scan_chains.rst>`__
 * `Command cycle counts <../runs/006_command_cycle_counts.rst>`__
 * `First route of the top <../runs/007_top_first_route.rst>`__
+* `Top output stage and whole sign-off of every level <../runs/008_top_output_stage_and_signoff.rst>`__
+* `Clean make signoff <../runs/009_clean_make_signoff.rst>`__
+* `Flat timing with both sides of every partition pin <../runs/010_flat_parasitics.rst>`__
+* `Power of the workload and of an idle unit, before and after clock gating <../runs/011_clock_gating_power.rst>`__
+* `Hold repair <../runs/012_hold_repair.rst>`__
+* `Release 1.0 <../runs/013_release_1_0.rst>`__
+* `Power and IR drop with the specification's SRAM figures and the bump map <../runs/014_sram_power_and_bump_ir.rst>`__
+* `Release 1.1 <../runs/015_release_1_1.rst>`__
+* `scan_en timing at the shift clock on release 1.1 <../runs/016_scan_en_timing.rst>`__
+* `Release 1.2: the test-enable ECO <../runs/017_release_1_2_eco.rst>`__
