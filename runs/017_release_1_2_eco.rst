@@ -264,6 +264,23 @@ partition's gates behind two hold delay cells and read -74.7 ps there (design
 review E-03). Every sign-off mode holds ``scan_en`` constant, and the
 shift-clock figures above are the ones that count for test.
 
+Hand-off
+--------
+
+The hand-off views were collected from the ECO layouts and read back as an
+integrator would (``make handoff`` and ``make checks-handoff`` with the ECO's
+layout folder): 25 of 25 items pass, with the top's view within the same
++8 / -27 ps of its netlist as in release 1.1 (at most 18.84 ps pessimistic,
+``haddr[7]`` hold at slow). Each level's netlist now has one more driver
+without a load, the output of the cut driver (lane group 7, permute
+partition 27, top 1).
+
+.. code-block:: text
+
+   Hand-off netlist vpu_lane_group func: 0 unannotated nets (7 drivers without load left out), setup 25.22 ps, hold -37.97 ps, ...
+   Hand-off wrapper vpu_top slow func: 1412 port slacks, view minus netlist at most -18.84 ps (haddr[7] hold), tolerance +8 / -27 ps PASS
+   Hand-off check: 25 of 25 items pass PASS
+
 What was not run
 ----------------
 
