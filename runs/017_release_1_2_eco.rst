@@ -264,12 +264,48 @@ partition's gates behind two hold delay cells and read -74.7 ps there (design
 review E-03). Every sign-off mode holds ``scan_en`` constant, and the
 shift-clock figures above are the ones that count for test.
 
+The release run
+---------------
+
+Release 1.2 is commit 433c28f. The release run (make-signoff-433c28f) was
+``make signoff`` on a clean clone of that commit, with an empty HOME and an
+empty ``build/``, started by hand on this machine. It took 157 minutes and
+ended with exit 0. It rebuilt the release 1.1
+layouts byte for byte (the DEFs' sums equal those of the release build),
+applied the ECO, which gave byte for byte the ECO layouts of the runs above
+(DEF, netlist, SPEF and GDS of every level), and then:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_lane_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_permute: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   IR sum VDD: 1.900% at u_group2 (top 1.598% at its pins, vpu_lane_group 0.302% inside), limit 3% PASS
+   SIGNOFF PASS vpu_lane_group_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_permute_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   Scan shift vpu_top: 49 chains, 20475 flops, 16765 bits checked at the scan outputs, 0 wrong PASS
+   Flat timing vpu_top with 4 x vpu_lane_group, 1 x vpu_permute (extracted parasitics, propagated clocks): func setup SS 25.2 ps (0 negative), hold SS 26.1 ps (0 negative), hold FF 9.3 ps (0 negative); ...
+   IR sum VDD: 1.900% at u_group2 (top 1.598% at its pins, vpu_lane_group 0.302% inside), limit 3% PASS
+   IR sum VSS: 1.117% at u_group3 (top 0.862% at its pins, vpu_lane_group 0.255% inside), limit 3% PASS
+   Capture check: 38 of 38 enable faults detected PASS
+   Capture check, bad input: 38 of 38 faults missed with SE high at capture, as expected PASS
+   Scan enable timing: flat SS and FF, scan_en at the unit's pin on clk: meets hold at the 0 ps minimum. ...
+
+The ECO configurations compared their figures with ``runs/signoff.csv``
+(``record`` passed). The project's own checks passed on both releases: SLVT,
+SRAM paths, scan shift, flat timing, the floorplan check (on the placed DEFs
+for release 1.1 and on the ECO's final DEFs), the bump sources and currents,
+the IR sum, the shuffle latency, the four-state check, the capture check on
+both and the unit testbenches on the patched RTL. The ``scan_en`` record gave
+the same figures as run scan-en-eco-07689ef.
+
 Hand-off
 --------
 
-The hand-off views were collected from the ECO layouts and read back as an
-integrator would (``make handoff`` and ``make checks-handoff`` with the ECO's
-layout folder): 25 of 25 items pass, with the top's view within the same
+In the release run the hand-off views were collected from the ECO layouts and
+read back as an integrator would (``make handoff`` and ``make checks-handoff``
+with the ECO's layout folder): 25 of 25 items pass, with the top's view within the same
 +8 / -27 ps of its netlist as in release 1.1 (at most 18.84 ps pessimistic,
 ``haddr[7]`` hold at slow). Each level's netlist now has one more driver
 without a load, the output of the cut driver (lane group 7, permute
