@@ -49,3 +49,4 @@ make-signoff-8f3901f,8f3901f,all levels,release 1.1: clean make signoff (whole s
 signoff-vpu_lane_group_eco,57c02be,vpu_lane_group,ECO routed (release 1.2: test enable from scan_en alone; whole sign-off PASS with frozen against release 1.1; ECO layouts of 54e61c5),32.4,,12.3,,0,
 signoff-vpu_permute_eco,57c02be,vpu_permute,ECO routed (release 1.2; whole sign-off PASS with frozen against release 1.1; ECO layouts of 54e61c5),25.1,,9.7,,0,
 signoff-vpu_top_eco,57c02be,vpu_top,ECO routed (release 1.2; whole sign-off PASS with frozen against release 1.1; levels accepting both partitions' ECO runs; ECO layouts of 54e61c5),34.7,,21.1,,0,
+make-signoff-433c28f,433c28f,all levels,release 1.2: clean make signoff (release 1.1 rebuilt byte for byte and signed off at every level; the test-enable ECO applied and signed off at every level with frozen against release 1.1; own checks on both; capture check PASS on the ECO and failing on release 1.1 as it must; hand-off check on the ECO's views PASS; worst of the three levels),25.1,,9.7,,0,
