@@ -328,3 +328,8 @@ scan pattern set was generated: the capture check forces the gates' enable
 pins, and says nothing about faults elsewhere in the enable logic or on the
 test-enable pins themselves. The flow's constraints were not changed for the
 ECO, so the -2.0 ps above stands in the ECO's own report.
+
+CI (``.ci/run`` on a clean clone, empty HOME) passed on 0faaff2, the last
+commit before this line: 10 passed, 0 failed, 826 s, the new ``eco`` step
+(patched copies, unit testbenches on them and the ECO configurations'
+sources) among them in 53 s.
