@@ -1,10 +1,10 @@
-# Lane group settings of both the release configuration and the ECO's
+# Lane group partition settings of the release configuration and of the power runs
+design = "designs/vpu_lane_group.json"
 
-# Power is read over the workload alone. The workload run prints its window as power_from_ns and
-# power_to_ns, and the idle tail's window instead when given +power_window=idle.
-[power]
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+[files]
+synth = "build/synth/vpu_lane_group/vpu_lane_group.v"
+def = "build/vpu_lane_group/final.def"
+gds = "build/vpu_lane_group/final.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +63,8 @@ load_ff = 10
 top = "vpu_lane_group_ports_tb"
 files = ["tb/vpu_lane_group_ports_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=4"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "only the top reads test_mode, to bypass its core reset synchronizer; the partition keeps the pin so that its pins and the top's wiring stay as they are"

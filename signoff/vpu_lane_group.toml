@@ -1,8 +1,12 @@
 # Lane group partition, placed four times (u_group0 to u_group3)
 include = ["signoff/vpu_lane_group.limits.toml", "signoff/vpu_lane_group.common.toml"]
-design = "designs/vpu_lane_group.json"
 
-[files]
-synth = "build/synth/vpu_lane_group/vpu_lane_group.v"
-def = "build/vpu_lane_group/final.def"
-gds = "build/vpu_lane_group/final.gds"
+# Power and IR over the workload. The workload run prints its window as power_from_ns and
+# power_to_ns.
+# The IR analysis assumes the specification's 2.0 mW for every 256x64 macro on top of the kit's
+# model, whatever the macro's duty. The power table's figures come from the runs in power/, which
+# leave this out.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+macro_mw.fakeram_256x64 = 2.0

@@ -1,10 +1,10 @@
-# Permute partition settings of both the release configuration and the ECO's
+# Permute partition settings of the release configuration and of the power runs
+design = "designs/vpu_permute.json"
 
-# Power is read over the workload alone. The workload run prints its window as power_from_ns and
-# power_to_ns, and the idle tail's window instead when given +power_window=idle.
-[power]
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+[files]
+synth = "build/synth/vpu_permute/vpu_permute.v"
+def = "build/vpu_permute/final.def"
+gds = "build/vpu_permute/final.gds"
 
 [[mode]]
 name = "func"
@@ -64,3 +64,8 @@ load_ff = 10
 top = "vpu_permute_ports_tb"
 files = ["tb/vpu_permute_ports_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=3"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "only the top reads test_mode, to bypass its core reset synchronizer; the partition keeps the pin so that its pins and the top's wiring stay as they are"

@@ -1,8 +1,12 @@
 # Permute partition (u_permute)
 include = ["signoff/vpu_permute.limits.toml", "signoff/vpu_permute.common.toml"]
-design = "designs/vpu_permute.json"
 
-[files]
-synth = "build/synth/vpu_permute/vpu_permute.v"
-def = "build/vpu_permute/final.def"
-gds = "build/vpu_permute/final.gds"
+# Power and IR over the workload. The workload run prints its window as power_from_ns and
+# power_to_ns.
+# The IR analysis assumes the specification's 3.5 mW for every 256x128 macro on top of the kit's
+# model, whatever the macro's duty. The power table's figures come from the runs in power/, which
+# leave this out.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+macro_mw.fakeram_256x128 = 3.5
