@@ -24,7 +24,6 @@ synth_netlist = $(SYNTH_DIR)/$(1)/$(1).v
 # Layout stages; they read the synthesized netlists and give PLACED_DEF_<level>, CI_NETLIST_<level>
 # and VIEW_LIB_<partition>
 -include flow/layout.mk
--include flow/eco_layout.mk
 -include flow/pictures.mk
 
 # The project's own checks of the targets that sign-off does not measure
@@ -110,8 +109,6 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 .PHONY: synth
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
--include eco/eco.mk
-
 # Early sign-off: constraints and taps before routing, on a partition's placed DEF where the layout
 # has one, else on the synthesized netlist. The top is judged on its netlist, which needs no views.
 EARLY_DIR = build/early
@@ -157,17 +154,14 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 signoff-vpu_top: signoff-vpu_lane_group signoff-vpu_permute
 
-# Release 1.1 and then its ECO (release 1.2), each signed off and checked; the hand-off views are
-# the ECO's
+# The release: every level signed off, the own checks, then the hand-off views and their check
 .PHONY: signoff
 signoff:
 	@bash tools/preflight.sh
 	@$(MAKE) --no-print-directory signoff-vpu_top
 	@$(MAKE) --no-print-directory checks
-	@$(MAKE) --no-print-directory signoff-vpu_top_eco
-	@$(MAKE) --no-print-directory eco-checks
-	@$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(ECO_DIR)
-	@$(MAKE) --no-print-directory checks-handoff HANDOFF_CHECK_LAYOUT_DIR=$(ECO_DIR)
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory checks-handoff
 
 # Sign-off configurations
 .PHONY: validate lock

@@ -58,7 +58,7 @@ checks-flat:
 
 # scan_en setup and hold at every clock gate and scan flop at the shift clock, with scan_en free,
 # from the routed final.* of each level. It is a record and fails only where it cannot measure, never
-# on a slack. The gates of release 1.1 take scan_en through an OR with test_mode, so that release
+# on a slack. Release 1.1's gates took scan_en through an OR with test_mode, and such a netlist
 # needs CHECKS_SCAN_EN_OPTIONS=--free-test-mode.
 CHECKS_SCAN_EN_OUT ?= build/checks/scan_en
 CHECKS_SCAN_EN_OPTIONS ?=
@@ -73,7 +73,7 @@ $(foreach level,$(CHECKS_LEVELS),checks-$(level)): checks-%:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(call checks_of,$*)
 
 # The top's IR sources against its bump map and straps, and each bump's current in the
-# bump-fed analysis of the top's sign-off run. The ECO's runs carry a suffix on the level's name.
+# bump-fed analysis of the top's sign-off run. CHECKS_RUN_SUFFIX reads the runs of a variant.
 CHECKS_SIGNOFF_DIR ?= build/signoff
 CHECKS_RUN_SUFFIX ?=
 check_run = $(CHECKS_SIGNOFF_DIR)/$(1)$(CHECKS_RUN_SUFFIX)

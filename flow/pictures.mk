@@ -29,14 +29,3 @@ picture-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
-
-# Close-ups of the lane group's test-enable ECO at the old OR, before and after, with what differs
-# framed. Drawn from the release GDS and the ECO's GDS in PICTURE_LAYOUTS.
-ECO_PICTURE_WINDOW ?= --center 99.86 88.6 --span 1.2
-.PHONY: eco-pictures
-eco-pictures:
-	@mkdir -p $(PICTURE_DIR)
-	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --gds $(PICTURE_LAYOUTS)/vpu_lane_group/final.gds \
-	  --compare $(PICTURE_LAYOUTS)/eco/vpu_lane_group/final.gds $(ECO_PICTURE_WINDOW) --out $(PICTURE_DIR)/eco_lane_group_before.png
-	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --gds $(PICTURE_LAYOUTS)/eco/vpu_lane_group/final.gds \
-	  --compare $(PICTURE_LAYOUTS)/vpu_lane_group/final.gds $(ECO_PICTURE_WINDOW) --out $(PICTURE_DIR)/eco_lane_group_after.png
