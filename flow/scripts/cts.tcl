@@ -5,16 +5,26 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 8_placed {slow fast}
 set block [ord::get_db_block]
 
-# The SRAMs' clock pins leave the clock net while the tree is built. The
-# builder would otherwise give them a macro tree of their own, which arrives
-# well ahead of the registers and costs hold cells on every SRAM input.
-set sram_clocks {}
+# The SRAM clock gates leave the clock net while the tree is built. The
+# builder would otherwise give them and their macros a tree of their own,
+# which arrives well ahead of the registers and costs hold cells on every
+# SRAM input.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  lappend sram_clocks $iterm [$iterm getNet]
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  set iterm [$gate findITerm CLK]
+  lappend sram_gates $iterm [$iterm getNet]
   $iterm disconnect
 }
 
@@ -23,15 +33,15 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[hook_options clock_tree]
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, a twin of
-# the leaf buffer of the nearest register, fed two levels above that leaf
-# buffer's input. The SRAM's clock so arrives ahead of the registers, which
+# Each SRAM clock gate is fed two levels above the leaf buffer of the
+# nearest register. The macro's clock so arrives ahead of the registers, which
 # meets the macro's 50 ps of input hold without hold cells, and the pin side
 # has over 400 ps of setup slack to give. The read side limits how early: the
 # macro's view is typical only, so at SS its 200 ps clock-to-output is set
 # against the slow tree, and three levels (157 ps ahead at SS in the permute
-# partition) cost hold cells on the read data. No leaf of the tree carries
-# the SRAM's pin, which had taken one leaf's slew to 58 ps (the limit is 60).
+# partition) cost hold cells on the read data. No leaf of the tree carries the
+# gate, which had taken one leaf's slew to 58 ps with the macro's pin on it
+# (the limit is 60).
 set sram_clock_levels_up 2
 proc distance {a b} {
   lassign [$a getAvgXY] found ax ay
@@ -55,10 +65,30 @@ proc clock_input {inst} {
   }
   error "[$inst getName]: no clock input"
 }
+
+# Nets of the free tree, from the clock port through buffers alone. A
+# register behind a logic gate never serves as the nearest one, since a feed
+# found from it would clock the macro through that gate.
+set free_nets [dict create]
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set free_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set registers {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || ![[$inst getMaster] isSequential] || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $free_nets [[$clock getNet] getName]]} {
     continue
   }
   set leaf_buffer [driver [$clock getNet]]
@@ -66,8 +96,11 @@ foreach inst [$block getInsts] {
     lappend registers $clock
   }
 }
-set index 0
-foreach {iterm root} $sram_clocks {
+
+# The gate drives the macro's 25 fF clock pin, on which the RTL's x1 cell
+# gives about 290 ps of slew at SS and the x8 cell about 40 (the limit is 60)
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+foreach {iterm root} $sram_gates {
   set nearest ""
   foreach clock $registers {
     set gap [distance $iterm $clock]
@@ -85,22 +118,13 @@ foreach {iterm root} $sram_clocks {
     }
     set feed $upper_feed
   }
-
-  # Two microns out from the pin's edge of the macro, clear of its halo
-  set macro [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set outward [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
-  $buffer setLocation [expr {$pin_x + $outward * 2000}] $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_sram_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "SRAM clock: %s/clk from %s on %s, beside %s" [[$iterm getInst] getName] [$buffer getName] \
-    [$feed getName] [$leaf_buffer getName]]
-  incr index
+  if {![dict exists $free_nets [$feed getName]]} {
+    error "the feed [$feed getName] of [[$iterm getInst] getName] is not on the free tree"
+  }
+  set gate [$iterm getInst]
+  $gate swapMaster $sram_gate_master
+  $iterm connect $feed
+  puts [format "SRAM clock gate: %s on %s, beside %s" [$gate getName] [$feed getName] [$leaf_buffer getName]]
 }
 detailed_placement
 
