@@ -54,26 +54,29 @@ if {$spef_file ne ""} {
   set parasitics "placement estimates, ideal clocks"
 }
 
-# A SPEF of another layout leaves loaded nets without parasitics
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set bare 0
-set listing [lindex [regexp -inline {unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1]
-foreach name [split [string trim $listing] "\n"] {
-  set name [string trim $name]
-  if {$name eq ""} {
-    continue
+# A SPEF of another layout leaves loaded nets without parasitics. Placement
+# estimates leave the ideal clock nets out, the gated macro clocks among them.
+if {$spef_file ne ""} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set bare 0
+  set listing [lindex [regexp -inline {unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1]
+  foreach name [split [string trim $listing] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [sta::get_port_pin [get_ports $name]]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      incr bare
+    }
   }
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [sta::get_port_pin [get_ports $name]]
+  if {$bare} {
+    error "$bare loaded drivers have no parasitics"
   }
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
-    incr bare
-  }
-}
-if {$bare} {
-  error "$bare loaded drivers have no parasitics"
 }
 
 # Functional SRAM paths of every macro
@@ -96,6 +99,7 @@ proc worst_slack_ps {name kind args} {
 }
 
 set report [open $report_file w]
+set gate_enables {}
 set worst_read ""
 set worst_pin ""
 foreach macro $macros {
@@ -104,7 +108,18 @@ foreach macro $macros {
   set inputs [get_pins [list $name/addr_in* $name/wd_in* $name/we_in $name/ce_in]]
   set read_ps [worst_slack_ps $name "read data" -through $outputs]
   set pin_ps [worst_slack_ps $name "address, data or enable" -to $inputs]
-  puts $report [format "%s: read data %.1f ps, address, data and enables %.1f ps" $name $read_ps $pin_ps]
+
+  # The macro's clock gate: its enable is one of the macro's enable paths
+  set gate_pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]
+  if {[llength $gate_pins] != 1 || ![string match ICG* [get_property [get_cells -of_objects $gate_pins] ref_name]]} {
+    error "$name/clk is not driven by a clock gate"
+  }
+  set gate [get_full_name [get_cells -of_objects $gate_pins]]
+  set gate_ps [worst_slack_ps $name "gate enable" -to [get_pins $gate/ENA]]
+  lappend gate_enables [get_pins $gate/ENA]
+  puts $report [format "%s: read data %.1f ps, address, data and enables %.1f ps, gate enable %.1f ps at %s" \
+    $name $read_ps $pin_ps $gate_ps $gate]
+  set pin_ps [expr {min($pin_ps, $gate_ps)}]
   if {$worst_read eq "" || $read_ps < [lindex $worst_read 0]} {
     set worst_read [list $read_ps $name]
   }
@@ -117,6 +132,8 @@ report_checks -path_delay max -through [get_pins -of_objects $macros -filter "di
   -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay max -to [get_pins -of_objects $macros -filter "direction == input && name != clk"] \
   -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay max -to $gate_enables -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 >> $report_file
 
 # The kit's SRAM views are typical-only, which the constraints cover with a 10% derate
 set estimate ""
@@ -131,7 +148,7 @@ foreach lib $macro_libs {
 
 set worst [expr {min([lindex $worst_read 0], [lindex $worst_pin 0])}]
 set verdict [expr {$worst >= $limit_ps ? "PASS" : "FAIL"}]
-puts [format "SRAM paths %s (func, SS, %s): read data %.1f ps at %s, address, data and enables %.1f ps at %s%s (limit %.0f ps) %s" \
+puts [format "SRAM paths %s (func, SS, %s): read data %.1f ps at %s, address, data, enables and gate enables %.1f ps at %s%s (limit %.0f ps) %s" \
   $level $parasitics {*}$worst_read {*}$worst_pin $estimate $limit_ps $verdict]
 if {$verdict ne "PASS"} {
   exit 1

@@ -23,11 +23,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 """
 
 
-def netlist(read_buffers=0, address_buffers=0):
-    """One SRAM behind pin registers, with read_buffers buffers between its first read data bit and the
-    register that takes it, and address_buffers between the first address register and its pin."""
-    lines = ["module sram_case (clk, address, enable, read_out);", " input clk;", " input address;",
-             " input enable;", " output read_out;", " wire [63:0] read_data;", " wire [7:0] address_q;",
+def netlist(read_buffers=0, address_buffers=0, gate=True, gate_buffers=0):
+    """One SRAM behind pin registers and its clock gate, with read_buffers buffers between its first read
+    data bit and the register that takes it, address_buffers between the first address register and its
+    pin, and gate_buffers between the chip-enable register and the gate's enable."""
+    lines = ["module sram_case (clk, address, enable, scan_en, read_out);", " input clk;", " input address;",
+             " input enable;", " input scan_en;", " output read_out;", " wire [63:0] read_data;", " wire [7:0] address_q;",
              " wire [63:0] data_q;"]
     for bit in range(1, 8):
         lines.append(f" {FLOP} address_q_{bit} (.CLK(clk), .D(address), .QN(address_q[{bit}]));")
@@ -41,8 +42,16 @@ def netlist(read_buffers=0, address_buffers=0):
         lines.append(f" {FLOP} data_q_{bit} (.CLK(clk), .D(address), .QN(data_q[{bit}]));")
     lines.append(f" {FLOP} write_q (.CLK(clk), .D(enable), .QN(write_enable));")
     lines.append(f" {FLOP} chip_q (.CLK(clk), .D(enable), .QN(chip_enable));")
-    lines.append(" fakeram_256x64 u_macro (.clk(clk), .addr_in(address_q), .wd_in(data_q), .we_in(write_enable),"
-                 " .ce_in(chip_enable), .rd_out(read_data));")
+    macro_clock = "clk"
+    if gate:
+        previous = "chip_enable"
+        for index in range(gate_buffers):
+            lines.append(f" BUFx2_ASAP7_75t_R gate_buffer_{index} (.A({previous}), .Y(gate_enable_{index}));")
+            previous = f"gate_enable_{index}"
+        lines.append(f" ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA({previous}), .SE(scan_en), .GCLK(macro_clk));")
+        macro_clock = "macro_clk"
+    lines.append(f" fakeram_256x64 u_macro (.clk({macro_clock}), .addr_in(address_q), .wd_in(data_q),"
+                 " .we_in(write_enable), .ce_in(chip_enable), .rd_out(read_data));")
     previous = "read_data[0]"
     for index in range(read_buffers):
         lines.append(f" BUFx2_ASAP7_75t_R read_buffer_{index} (.A({previous}), .Y(read_{index}));")
@@ -95,9 +104,24 @@ def test_logic_before_the_address_pin_fails(tmp_path):
     def_file = place(tmp_path, netlist(address_buffers=7))
     code, out = run(tmp_path, def_file, 420)
     assert code == 1, out
-    slack = float(out.split("address, data and enables ")[1].split(" ps")[0])
+    slack = float(out.split("address, data, enables and gate enables ")[1].split(" ps")[0])
     assert 0 < slack < 45, out
     assert out.endswith("(limit 45 ps) FAIL")
+
+
+def test_logic_before_the_gate_enable_fails(tmp_path):
+    def_file = place(tmp_path, netlist(gate_buffers=12))
+    code, out = run(tmp_path, def_file, 420)
+    assert code == 1
+    assert "gate enable" in (tmp_path / "out" / "sram_paths.txt").read_text()
+    assert out.endswith("(limit 45 ps) FAIL")
+
+
+def test_macro_without_clock_gate_fails(tmp_path):
+    def_file = place(tmp_path, netlist(gate=False))
+    code, out = run(tmp_path, def_file, 420)
+    assert code == 1
+    assert out.endswith("u_macro/clk is not driven by a clock gate")
 
 
 def test_unclocked_macro_fails(tmp_path):
