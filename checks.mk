@@ -27,7 +27,7 @@ check_parts_scan = $(foreach part,$(CHECKS_PARTITIONS),--part $(part) $(CHECK_NE
 check_flat_level = --netlist $(1)=$(CHECK_NETLIST_$(1)) $(if $(CHECK_SPEF_$(1)),--spef $(1)=$(CHECK_SPEF_$(1)),--def $(1)=$(CHECK_DEF_$(1)))
 
 .PHONY: checks checks-test $(foreach level,$(CHECKS_LEVELS),checks-$(level) checks-slvt-$(level) checks-scan-$(level))
-.PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)) checks-flat checks-shuffle checks-four-state
+.PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part) checks-macro-clocks-$(part)) checks-flat checks-shuffle checks-four-state
 .PHONY: checks-bumps checks-ir-sum checks-capture checks-capture-release checks-scan-en-timing
 
 # SLVT share; the top also counts the whole unit, each partition once an instance
@@ -40,6 +40,17 @@ checks-slvt-$(CHECKS_TOP):
 # Functional SRAM paths at the slow corner, with the collars
 $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)): checks-sram-%:
 	@bash scripts/check_sram_paths.sh $* $(CHECK_DEF_$*) $(CHECK_SPEF_$*)
+
+# Clock arrival at the SRAM macros against their pin and read registers, a record from the routed
+# layout (fails only where it cannot measure)
+$(foreach part,$(CHECKS_PARTITIONS),checks-macro-clocks-$(part)): checks-macro-clocks-%:
+	@mkdir -p build/checks/$*
+	@LEVEL=$* DEF_FILE=$(realpath $(CHECK_DEF_$*)) SDC_FILE=$(realpath flow/constraints/$*.sdc) \
+	  SPEF_FILE=$(realpath $(CHECK_SPEF_$*)) REPORT_FILE=build/checks/$*/macro_clocks.txt \
+	  PLATFORM_DIR=$${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/macro_clocks.tcl > build/checks/$*/macro_clocks.log 2>&1; \
+	  grep '^Macro clocks ' build/checks/$*/macro_clocks.log \
+	  || { echo "Macro clocks $*: FAIL, no result, see build/checks/$*/macro_clocks.log"; exit 1; }
 
 # Scan shift through every chain; at the top, through the partitions' netlists
 $(foreach part,$(CHECKS_PARTITIONS),checks-scan-$(part)): checks-scan-%:
@@ -67,7 +78,7 @@ checks-scan-en-timing:
 	  $(foreach part,$(CHECKS_PARTITIONS),--part $(part)) --out $(CHECKS_SCAN_EN_OUT) $(CHECKS_SCAN_EN_OPTIONS)
 
 # Every check of a level runs, and the level fails if any of them does
-checks_of = checks-slvt-$(1) checks-scan-$(1) $(if $(filter $(1),$(CHECKS_PARTITIONS)),checks-sram-$(1),checks-flat)
+checks_of = checks-slvt-$(1) checks-scan-$(1) $(if $(filter $(1),$(CHECKS_PARTITIONS)),checks-sram-$(1) checks-macro-clocks-$(1),checks-flat)
 
 $(foreach level,$(CHECKS_LEVELS),checks-$(level)): checks-%:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(call checks_of,$*)

@@ -180,3 +180,33 @@ def test_parasitics_of_another_layout_fail(tmp_path):
     assert code == 1
     assert out.startswith("SRAM paths sram_case: FAIL, OpenROAD stopped with exit 1: ")
     assert out.endswith("loaded drivers have no parasitics")
+
+
+def macro_clocks(tmp_path, def_file):
+    sdc = tmp_path / "sram_case.sdc"
+    sdc.write_text(SDC.format(period=420))
+    env = {**os.environ, "LEVEL": "sram_case", "DEF_FILE": str(def_file), "SDC_FILE": str(sdc),
+           "REPORT_FILE": str(tmp_path / "macro_clocks.txt"), "PLATFORM_DIR": str(PLATFORM)}
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+                             str(ROOT / "scripts" / "macro_clocks.tcl")], env=env, capture_output=True, text=True,
+                            timeout=600)
+    return result.returncode, result.stdout
+
+
+def test_macro_clocks_read_the_gated_macro(tmp_path):
+    def_file = place(tmp_path, netlist())
+    code, out = macro_clocks(tmp_path, def_file)
+    assert code == 0, out[-2000:]
+    assert "Macro clocks sram_case (func, SS, placement estimates, ideal clocks): 1 macros" in out
+    assert "74 pin registers" in (tmp_path / "macro_clocks.txt").read_text()
+
+
+def test_macro_clocks_fail_without_a_macro(tmp_path):
+    text = "\n".join(["module sram_case (clk, address, enable, read_out);", " input clk;", " input address;",
+                      " input enable;", " output read_out;",
+                      f" {FLOP} read_q (.CLK(clk), .D(address), .QN(read_out));", "endmodule", ""])
+    def_file = place(tmp_path, text, macro_places="")
+    code, out = macro_clocks(tmp_path, def_file)
+    assert code != 0
+    assert "sram_case contains no SRAM macro" in out
+    assert "Macro clocks sram_case" not in out
