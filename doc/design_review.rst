@@ -704,3 +704,80 @@ of about ten minutes that ran no flow. It gave E-01 to E-05, commonest first.
        the run record gives each miss at the port budget's 0 ns minimum.
      - Run record Release 1.2 ECO; integration notes, Scan test
 
+
+Review of the SRAM clock-gating plan
+------------------------------------
+
+The plan of release 1.3 (specification, SRAM clock gates and Test enable) was
+read against the requirements, the specification, the collar and the gate
+wrapper and the SRAM model, in a read of about ten minutes that ran no tool.
+It gave S-01 to S-05, commonest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 29 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-01
+     - A gate enable stuck at 0 leaves its macro without edges, so its read
+       data stays unknown from power-up. In four-state simulation the
+       collar's ``if (compare && mismatch)`` takes no branch on an unknown
+       mismatch, the flag stays clear and March C- passes.
+     - major
+     - The flag is updated as data, ``fail_q | (compare_q[2] & mismatch)``,
+       so an unknown word turns the flag unknown, which the testbench's
+       exact compare of the flags sees.
+     - The stuck-at-0 runs of the MBIST unit testbench, one per macro, and
+       the sign-off fault ``sram_gate_closed``
+   * - S-02
+     - With the gate closed the macro holds the output of its last access.
+       A collar whose BIST reads never reach the macro returns, at each
+       read of March C-, the old word that the previous address's write
+       found, which is the background bit that the read expects, so the run
+       passes. Release 1.2 gave an undefined word there.
+     - moderate
+     - The collar unit testbench checks that every functional or BIST
+       request reaches the chip-enable pin and a macro clock edge one cycle
+       later, and that no edge comes otherwise. The specification's wording
+       of what the macro holds is corrected.
+     - MBIST unit testbench, gate edge check and its bad-input runs
+   * - S-03
+     - The gate is joined to the tree by the script, outside the tree
+       builder, and its clock-to-output is longer than the clock buffer's it
+       replaces. If the macro's clock lands behind its pin registers, every
+       address, data and enable pin needs more hold cells.
+     - moderate
+     - The gate takes the buffer's place two levels above the nearest free
+       leaf buffer, as the specification derives. Hold repair at SS and FF
+       covers what remains, and each level's macro clock latency and skew
+       are read from the routed layouts before and after. The
+       specification now says which way the lead costs and which side
+       bounds it.
+     - Run record Power recovery (latency and skew at the macros, routed
+       hold, hold cells), ``check_sram_paths`` with the gate enables
+   * - S-04
+     - The March C- bound of 27.3 mW leaves out the idle macros' leakage.
+       While a group of eight 256x64 macros runs, the unit's SRAMs draw
+       about 29.9 mW, and only the average over the four groups is under
+       the bound. The BIST group table gave the specification's IR figures
+       as the power while active.
+     - moderate
+     - The specification gives each group's draw from the model's figures
+       beside the specification's, and says the bound is an average over the
+       whole run. The measured average is recorded by the power table.
+     - ``scripts/power_table.py`` on the March C- runs (fails above
+       27.3 mW); specification, Collars and memory BIST
+   * - S-05
+     - The static IR analysis reads the workload's average activity, so the
+       model's part of each macro's current now follows its duty and lies
+       below what a sustained NTT draws.
+     - minor
+     - The 2.0 mW that the analysis adds to every 256x64 macro covers the
+       shortfall of a limb bank at the workload's duty. A twiddle bank of
+       low duty can lie up to 0.8 mW under an NTT's draw, which the
+       specification states, and no IR run on an NTT window is made.
+     - Specification, SRAM clock gates; listed as an open item

@@ -558,23 +558,28 @@ testbench checks it.
    * - BIST group
      - Macros
      - Count
-     - Macro power while active
+     - Macro power while active, specification's figures
+     - Macro power while active, kit's model with gates
    * - 0
      - limb banks of ``u_group0`` and ``u_group1``
      - 8
      - 16 mW
+     - 25.3 mW
    * - 1
      - limb banks of ``u_group2`` and ``u_group3``
      - 8
      - 16 mW
+     - 25.3 mW
    * - 2
      - twiddle banks of all four lane groups
      - 8
      - 16 mW
+     - 25.3 mW
    * - 3
      - transpose macros of ``u_permute``
      - 4
      - 14 mW
+     - 14.6 mW (with the 0.5 mW a macro of the accounting)
 
 At most eight macros are active at once, because all 64 units are tested
 together on the probe card's supply. The BIST bus (``bist_*``) is registered
@@ -645,9 +650,10 @@ either side alone never changes them in the middle of a handshake. The
 consequences for each reset are given under `Resets`_.
 
 Clock gates sit behind ``vpu_clock_gate``, a wrapper around the kit's ICG cell.
-Its test enable is driven by ``scan_en`` (by ``scan_en`` or ``test_mode`` up to
-release 1.1, see `Test-enable ECO (release 1.2)`_), and the synchronous reset
-forces the enable, so that every gated register sees its reset.
+Its test enable is driven by ``scan_en`` alone (by ``scan_en`` or ``test_mode``
+up to release 1.1, see `Test enable`_), and the synchronous reset forces the
+enable, so that every gated register sees its reset. The SRAM macros' gates
+are described under `SRAM clock gates`_.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -800,6 +806,140 @@ chains to meet the limit and ceil(6,041 / 600) = 11 to stay within the planned
 600. It has twelve, so its chains hold 503 or 504 flops, with room for the
 flops that ECOs add. With eight chains it had 755 a chain, over the limit (run
 record Scan chains of the permute partition).
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The kit's SRAM model draws 1.345 pJ at every clock edge that reaches the
+macro, whether or not its chip enable is high, which is 3.03 mW at 1.125 GHz
+besides 0.13 mW of leakage. With every macro's clock free, the 28 macros drew
+90.3 mW of the unit's 113.9 mW while idle in release 1.2, although most of
+them are idle in most cycles of the workload too. Every macro therefore has a
+clock gate of its own, ``u_clock_gate`` in its collar, which passes only the
+edges at which the macro is read or written.
+
+The gate is a ``vpu_clock_gate`` like the logic gates. Its enable is the
+collar's chip-enable pin register ``pin_ce_q``, the register that drives the
+macro's ``ce_in`` pin. ``pin_ce_q`` is loaded at edge t - 1 for an access at
+edge t, in functional operation from the bank's read or write request and in
+BIST mode from ``bist_valid`` and the set's ``bist_enable`` bit. The gate's
+latch is open while ``clk`` is low, so it takes ``pin_ce_q`` in the second
+half of the cycle before edge t, and the macro sees edge t exactly when its
+chip enable is high at that edge. No enable is formed earlier than the pin's
+own, and no cycle count or schedule figure changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Gate
+     - Macro
+   * - functional, access cycle (``pin_ce_q`` high)
+     - open
+     - read or write at the edge
+   * - functional, idle cycle
+     - closed
+     - no edge; the read data holds the output of the last access (a write
+       gives the old word)
+   * - core reset
+     - closed, because the reset clears ``pin_ce_q`` at its first edge
+     - no edge; the macro has no reset and its contents stay undefined as before
+   * - scan shift (``scan_en`` high)
+     - open
+     - every shift edge, with ``ce_in`` and ``we_in`` from the shifting pin
+       registers, as in release 1.2
+   * - scan capture (``scan_en`` low)
+     - follows ``pin_ce_q``, a scan flop
+     - an edge only where the pattern loaded the chip enable
+   * - MBIST
+     - open in the March cycles of the macro's own BIST group
+     - at most eight macros see edges at once
+   * - ``test_mode`` alone
+     - follows ``pin_ce_q``
+     - as in functional operation
+
+The reset term of the wrapper is tied off (``rst_n`` at 1), because the macro
+has nothing to reset, so the gate stays closed through a core reset. The test
+enable is ``scan_en``, as at every gate. Since a closed gate gives the macro
+no edge, its read data no longer turns undefined after a cycle without chip
+enable. It holds the output of the last access, and for a write that is the
+word before the write. The read register still loads every cycle, and the
+lanes and the BIST compare read it only in the cycle after an access, so
+results and BIST flags are unchanged. A read that never reaches the macro
+would therefore return a stale word, which March C- can take for the expected
+one (the word that the last write at the previous address found is the
+background bit the read expects). The collar unit testbench checks that every
+functional or BIST request reaches the chip-enable pin and a macro clock edge
+one cycle later. The BIST flag is updated as data (``fail_q | (compare &
+mismatch)``), so that in four-state simulation an unknown read word turns the
+flag unknown and the testbench sees it.
+
+In the layout each gate is placed two microns out from its macro's clock pin,
+which the placement script finds through the pin's net, and it drives that pin
+alone. The gate is sized to ``ICGx8DC`` in the layout, since the RTL's x1 cell
+gives about 290 ps of slew at SS on the macro's 25 fF clock pin against the
+limit of 60 ps. Its clock pin leaves the clock net while the tree is built and
+is then joined two levels above the leaf buffer of the nearest register, where
+release 1.2 had a clock buffer of its own for each macro. The gate takes that
+buffer's place in the tree, so the macro's clock still arrives ahead of the
+registers that launch into it. That meets the macro's 50 ps of input hold and
+costs setup on the pin side, which has over 400 ps to give. How early is
+bounded by the read side: the macro then launches its read data early, and
+the read register's hold on it limits the lead. The gate is not a sink of the
+tree builder, so nothing balances it afterwards, and the routed hold at every
+macro pin and the latency and skew at the macro clock pins are read from the
+sign-off runs and recorded. The gate's clock edge comes before
+the leaf edge that launches ``pin_ce_q``, so the enable path is timed against
+an earlier capture edge than the macro's own pins. It counts as one of the
+macro's enable paths under the 45 ps SRAM path target, and
+``scripts/check_sram_paths.sh`` reports it with them.
+
+A gate enable stuck at 0 leaves its macro without edges, so March C- reads
+back the wrong words and sets that macro's flag, and every functional read of
+the bank fails the testbench. A gate enable stuck at 1 clocks the macro in
+every cycle with the chip enable low, which changes only power. The capture
+check covers the 19 logic gates. The 28 SRAM gates are outside it, because
+their faults show only through the macros' read data, which the check leaves
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power figure of the unit, typical corner
+     - Release 1.2
+     - Release 1.3 target
+   * - workload
+     - 165.0 mW
+     - at most 130 mW
+   * - idle
+     - 113.9 mW
+     - at most 30 mW
+   * - SRAMs over a whole March C- run
+     - not measured
+     - at most 27.3 mW
+
+The workload bound follows from the access duty of the schedule, about 20 of
+the 28 macros in NTT cycles and 4 to 12 in load, store and MAC cycles. The
+March C- bound is eight macros clocked at every edge (8 x 3.16 mW) plus the
+2.0 mW that the accounting adds for the four 256x128 macros. Power figures
+count each macro as the kit's model does, by the edges that reach it, plus
+0.5 mW for each 256x128 macro as in releases 1.1 and 1.2. The IR analysis
+still assumes the specification's 2.0 mW for every 256x64 macro and 3.5 mW for
+every 256x128 macro on top of the model, whatever its duty.
+
+The March C- bound is an average over the whole run. While one of the three
+BIST groups of eight 256x64 macros runs, its macros draw 8 x 3.16 mW, the 20
+others leak about 2.6 mW and the accounting adds its 2.0 mW, about 29.9 mW in
+all, and while the four 256x128 macros run about 17.7 mW, so the run averages
+about 26.8 mW. These are derived from the model's figures, and the run record
+gives the measured average. The static IR analysis reads the workload's
+average activity, so the model's part of a macro's current follows its duty.
+Against a sustained NTT, in which the four limb banks and one twiddle bank
+see every edge, the average falls short by 3.03 x (1 - duty) mW a macro, at
+most 1.2 mW for a limb bank at the workload's duty of about 0.62. The 2.0 mW
+that the analysis adds to every 256x64 macro covers that. It does not for a
+twiddle bank of low duty that an NTT reads at every edge, whose static figure
+is then up to 0.8 mW below the NTT's. No IR analysis is run on an NTT window.
 
 Resets
 ------
@@ -1228,13 +1368,13 @@ sees no more drop than our figure. The bump definition (``bump_first``,
 ``bump_pitch``, ``bump_pad``) sits in the top's floorplan settings, and
 ``scripts/bump_sources.py`` writes the analysis's feed points from it.
 
-For power and IR analysis each 256x64 macro counts 2.0 mW and each 256x128
-macro 3.5 mW at 1.125 GHz, so a lane group's macros draw 12 mW and the
-permute partition's 14 mW. The kit's SRAM model already charges 1.345 pJ at
-every clock edge, about 3.0 mW at 1.125 GHz, plus 0.13 mW of leakage, so the
-sign-off counts a 256x64 macro at the model's 3.16 mW alone, which is above
-the 2.0 mW of the specification, and adds 0.5 mW to the model for each
-256x128 macro, 3.66 mW in all. Both are estimates from a typical-only view.
+The IR analysis counts each 256x64 macro at 2.0 mW and each 256x128 macro at
+3.5 mW at 1.125 GHz, on top of what the kit's SRAM model draws on the
+simulated workload, whatever the macro's duty. The model charges 1.345 pJ at
+every clock edge that reaches the macro, about 3.0 mW at 1.125 GHz with every
+edge, plus 0.13 mW of leakage, so a macro that is gated off draws little in
+the power figures (section `SRAM clock gates`_). Both are estimates from a
+typical-only view.
 
 Sizing
 ------
@@ -1315,29 +1455,28 @@ From here on an RTL change needs a reason from a sign-off report, a review or
 a failing test, and its commit names that reason. The outlines stay those of
 the synthesis that ``flow/floorplan/outlines.tcl`` records.
 
-One change has been made since the freeze. Commit 0ca5be3 turns the top's
+Two changes have been made since the freeze. Commit 0ca5be3 turns the top's
 ``limb_out`` register into a two-entry output stage (section Loads, stores
 and twiddles), because the top's whole sign-off run layout_top_r3 missed
 setup by 19.1 ps on the path from ``limb_out_ready`` into the permute
-partition. Only ``vpu_top`` changed, so the partitions' synthesis and layout
-stand.
+partition. Release 1.3 adds the SRAM clock gates and takes the test enable
+from ``scan_en`` alone (sections `SRAM clock gates`_ and `Test enable`_), for
+the power that the release 1.2 figures showed, and every level is laid out
+again from that RTL.
 
-Test-enable ECO (release 1.2)
------------------------------
+Test enable
+-----------
 
-In release 1.1 every clock gate takes ``scan_en || test_mode`` on its test
+In release 1.1 every clock gate took ``scan_en || test_mode`` on its test
 enable (the ICG cell's ``SE`` pin). In capture ``test_mode`` is high, so every
-gate is open and a fault in the logic that forms a gate's enable passes every
-scan pattern. The 19 gates (four in each lane group, two in the permute
+gate was open and a fault in the logic that forms a gate's enable passed every
+scan pattern. The 19 logic gates (four in each lane group, two in the permute
 partition and the top's BIST gate) clock about half of the unit's 20,475
-flops. Release 1.2 drives the test enable from ``scan_en`` alone, so a gate
-opens for shift and follows its enable in capture. The RTL change is one line
-of ``vpu_clock_gate``, kept as a patch in ``eco/`` on a copy of the frozen RTL.
-The layouts get it as a metal-only ECO on the routed release 1.1 databases: no
-cell is added, removed, resized or moved, and no base-layer mask changes.
-
-Capture after the ECO
-~~~~~~~~~~~~~~~~~~~~~
+flops. Since release 1.2 the test enable is ``scan_en`` alone, so a gate opens
+for shift and follows its enable in capture. Release 1.2 (commit 433c28f) made
+that change as a metal-only ECO on the routed release 1.1 databases, with the
+RTL change kept as a patch. Release 1.3 has it in the RTL and lays every level
+out again, so the unloaded OR cells that the ECO left behind are gone.
 
 With ``scan_en`` low, the gate's latch takes its enable, which is the
 functional enable or the gate's reset term (``enable || !rst_n`` in the
@@ -1349,16 +1488,16 @@ decide, so both the reset term and the enable are observed.
 
 ``test_mode`` keeps one job at the top: it bypasses the core reset
 synchronizer, so that the ``rst_n`` pin reaches ``settle_q`` in capture as in
-release 1.1. In the partitions nothing reads it after the ECO. Its pin stays,
-because the partitions' pins are frozen, and the sign-off configurations list
-it as an unread input with that reason.
+release 1.1. In the partitions nothing reads it. Its pin stays, so that the
+partitions' pins and the top's wiring stay as they are, and the sign-off
+configurations list it as an unread input with that reason.
 
 .. list-table::
    :header-rows: 1
 
    * - Signal in capture
      - Release 1.1
-     - Release 1.2
+     - Release 1.2 and later
    * - gate test enable
      - 1 (``test_mode``)
      - 0 (``scan_en``)
@@ -1372,58 +1511,16 @@ it as an unread input with that reason.
      - gate test enable
      - not read
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
-
-Each level's ECO starts from its routed release database and finds the gates
-by their cell (``ICGx*``). All gates of a level share one test-enable net,
-driven by the OR cell that synthesis made of the wrapper's ``||``, or by a
-buffer or inverter pair behind it. The ECO cuts that net off its driver and
-joins it to the scan_en buffer tree, so the net keeps all of its wiring to the
-gates. The cut takes the via on the driver's output pin and the short M2 wire
-behind it. A jumper then runs to the open end of the old wiring from a pin of
-a scan_en net of true polarity (the tree has inverter pairs). The landing is
-on the scan_en net that fed the old driver's cone where one of its pins lies
-within 20 um, so that scan_en reaches the gates as before, less the OR's
-delay. Otherwise it is on the net within that reach that lies behind the
-fewest hold delay cells. The jumper is routed alone, with every other wire
-held fixed, on M2 where a pin on the same track lies within 1.5 um, and
-otherwise with one V2 via more, on M2 and M3. A scan_en net with a weak driver
-(a hold delay cell, an x1 inverter, an x2 buffer or an ``xp`` size) is never
-chosen, because it now also drives the gates' old test-enable wiring.
-
-The OR cells stay where they are, with their inputs on the ``scan_en`` and
-``test_mode`` nets as before and their outputs unconnected. Removing a cell
-would change the base layers, and moving its inputs would add metal and leave
-``test_mode`` read for nothing. The inverter pair behind the permute
-partition's OR and the buffer behind the top's stay in the same way, each
-input still driven by the cell before it. They draw only leakage, since their
-inputs switch only at the test boundaries.
-
-The spliced layout is checked like a final layout (placement, fillers, the
-router's rule check, the wiring check, antennas), extracted, and streamed to
-GDS with the partitions' ECO layouts at the top. The partitions' abstracts and
-timing views are written again from their ECO databases.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-Each level has an ECO configuration with the same locked limits as its base
-level. Its equivalence reference is the patched RTL's netlist, and its
-``[frozen]`` table holds the ECO to ports, placement, base layers, clock tree,
-pins, pin order and outline against the release database, and to the metal
-layers that the ECO leaves alone. Its own goals are no cell added, removed,
-resized or moved, and the number of rerouted nets is recorded. The top's ECO
-configuration takes both partitions from their ECO runs.
-
 ``scan_en`` is a case constant in every sign-off mode, so its switch between
-shift and capture is timed nowhere in sign-off, and it now also reaches the
-gates' latches. It is analysed for the record at the shift clock, at SS and
-FF, from the top's port to every gate's test-enable pin and every scan flop's
-select pin, and the integration notes give the tester timing that the figures
-call for. A capture check (gate-level simulation of the whole unit) forces
-each gate's enable pin to 0 and to 1 in turn and passes only when every forced
-fault changes the bits shifted out. It must fail on release 1.1's netlists.
+shift and capture is timed nowhere in sign-off, and it also reaches the gates'
+latches. It is analysed for the record at the shift clock, at SS and FF, from
+the top's port to every gate's test-enable pin and every scan flop's select
+pin, and the integration notes give the tester timing that the figures call
+for. A capture check (gate-level simulation of the whole unit) forces each
+logic gate's enable pin to 0 and to 1 in turn and passes only when every
+forced fault changes the bits shifted out. It must fail on the same netlists
+with every logic gate's test enable held at 1 through capture, which is what
+release 1.1 did.
 
 Targets
 -------
@@ -1445,7 +1542,8 @@ measured results against them.
      - 400 ps command and limb ports, 800 ps AHB-Lite, 2.0 ns scan in
        ``shift``
      - the constraints, held by the sign-off constraint check
-   * - functional SRAM paths with collars in place
+   * - functional SRAM paths with collars in place, the macros' clock
+       gate enables included
      - at least 45 ps setup slack
      - ``scripts/check_sram_paths.sh`` on the routed layout
    * - SLVT share
@@ -1454,6 +1552,10 @@ measured results against them.
    * - static IR drop
      - 0.5% per partition, 2.5% in the top (3% per rail in all)
      - sign-off IR at each level, the top fed from the bump map
+   * - unit power at the typical corner
+     - at most 130 mW over the workload, 30 mW idle, and 27.3 mW of SRAM
+       power over a whole March C- run
+     - ``scripts/power_table.py`` on the power runs of every level
    * - forward and inverse NTT
      - at most 3,400 cycles each
      - the top-level testbench (sign-off goals ``bench_ntt_forward_cycles``
