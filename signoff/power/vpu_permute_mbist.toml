@@ -1,0 +1,18 @@
+# Permute partition power over one whole March C- run, without the specification's SRAM figures
+include = ["signoff/vpu_permute.limits.toml", "signoff/vpu_permute.common.toml"]
+name = "vpu_permute-mbist"
+
+# The bench prints no times for the BIST run, so the window is fixed. It was read off an RTL
+# simulation of +test=bist_fault: the start write's address phase is counted at the clk edge of
+# 43.117 ns (bench cycle 49) and cmd_idle rises again at the edge of 9164.257 ns (cycle 10309),
+# which are the two ends of the bench's mbist_cycles figure (10260 cycles). The run is
+# deterministic, and a stuck bit does not move either edge. The power table checks the window's
+# length against mbist_cycles. The bench's list has this test only with a stuck bit, so the
+# workload is given as plusargs, which runs it clean.
+[power]
+workload = "+test=bist_fault"
+from_ns = 43.117
+to_ns = 9164.257
+# Each 256x128 macro counts the kit's model plus 0.5 mW, as releases 1.1 and 1.2 counted it, so
+# that the power table compares with their figures. No IR analysis rests on this run.
+macro_mw.fakeram_256x128 = 0.5
