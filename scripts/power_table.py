@@ -1,25 +1,41 @@
 #!/usr/bin/env python3
-"""Power of the workload and of the idle unit, per level and for the whole unit.
+"""Unit power over the workload, the idle tail and one March C- run, with the release 1.3 bounds.
 
     python3 scripts/power_table.py FOLDER [FOLDER ...]
+    python3 scripts/power_table.py --no-bounds 1.2 FOLDER
 
-Each FOLDER holds the sign-off power runs LEVEL-WINDOW/report.json, for the levels vpu_lane_group,
-vpu_permute and vpu_top and the windows workload and idle. With two folders a last table compares
-the unit's figures of the second against the first.
+Each FOLDER holds the sign-off power runs LEVEL-WINDOW/report.json of the levels vpu_lane_group,
+vpu_permute and vpu_top and the windows workload, idle and mbist. The bounds are judged on the
+last FOLDER. With two folders a last table compares the second against the first.
 """
 
 import argparse
 import csv
 import json
 import pathlib
+import re
 import sys
 
 LEVELS = ("vpu_lane_group", "vpu_permute", "vpu_top")
 PARTITIONS = ("vpu_lane_group", "vpu_permute")
-WINDOWS = ("workload", "idle")
+WINDOWS = ("workload", "idle", "mbist")
 PARTS = ("power", "clock", "sequential", "combinational", "macro")
-WINDOW_FIGURES = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 LABELS = {"vpu_lane_group": "lane group (each)", "vpu_permute": "permute partition", "vpu_top": "top (own cells)"}
+CLOCK_PERIOD_NS = 0.889
+RELEASE = "1.3"
+
+# Window of each run: the bench test it must come from and, for the workload and the idle tail,
+# the FIGUREs that bound it. The March C- window is fixed in its configuration, so only its
+# length is checked, against the bench's cycle count.
+WINDOW_TESTS = {"workload": "workload", "idle": "workload", "mbist": "bist_fault"}
+WINDOW_FIGURES = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+
+# Release 1.3 bounds on the unit, in mW
+BOUNDS = (
+    ("workload", "power", 130.0, "unit power over the workload"),
+    ("idle", "power", 30.0, "unit power over the idle tail"),
+    ("mbist", "macro", 27.3, "unit SRAM power over the March C- run"),
+)
 
 
 class Failed(Exception):
@@ -33,6 +49,42 @@ def printed_figures(log):
         if len(words) == 3 and words[0] == "FIGURE":
             figures[words[1]] = float(words[2])
     return figures
+
+
+def bench_test(log):
+    match = re.search(r"^vpu_tb: test=(\S+)", log.read_text(), re.MULTILINE)
+    if match is None:
+        raise Failed(f"{log}: the bench did not print its test")
+    return match.group(1)
+
+
+def check_window(run, window, length_ns):
+    log = run / "activity" / "run.log"
+    if not log.is_file():
+        raise Failed(f"{log} is missing, so the window can't be confirmed")
+    test = bench_test(log)
+    if test != WINDOW_TESTS[window]:
+        raise Failed(f"{log}: the {window} window needs test={WINDOW_TESTS[window]}, the run is test={test}")
+    printed = printed_figures(log)
+
+    if window == "mbist":
+        if "mbist_cycles" not in printed:
+            raise Failed(f"{log}: no FIGURE mbist_cycles")
+        expected = printed["mbist_cycles"] * CLOCK_PERIOD_NS
+        if abs(length_ns - expected) > 0.01 * expected:
+            raise Failed(f"{run}: workload_ns is {length_ns:.1f}, the March C- run is {printed['mbist_cycles']:.0f} "
+                         f"cycles or {expected:.1f} ns")
+        return
+
+    start_name, end_name = WINDOW_FIGURES[window]
+    for name in (start_name, end_name, "power_from_ns", "power_to_ns"):
+        if name not in printed:
+            raise Failed(f"{log}: no FIGURE {name}")
+    if printed["power_from_ns"] != printed[start_name] or printed["power_to_ns"] != printed[end_name]:
+        raise Failed(f"{log}: the power window is not the {window} window")
+    expected = printed[end_name] - printed[start_name]
+    if abs(length_ns - expected) > 0.01 * expected:
+        raise Failed(f"{run}: workload_ns is {length_ns:.1f}, the {window} window is {expected:.1f} ns")
 
 
 def read_run(folder, level, window):
@@ -52,21 +104,7 @@ def read_run(folder, level, window):
         if entry is None or entry.get("value") is None:
             raise Failed(f"{report_path}: no figure {name}")
         figures[part] = float(entry["value"])
-
-    # The window must be the one asked for, since the run picks it from a plusarg
-    log = run / "activity" / "run.log"
-    if not log.is_file():
-        raise Failed(f"{log} is missing, so the window can't be confirmed")
-    printed = printed_figures(log)
-    start_name, end_name = WINDOW_FIGURES[window]
-    for name in (start_name, end_name, "power_from_ns", "power_to_ns"):
-        if name not in printed:
-            raise Failed(f"{log}: no FIGURE {name}")
-    if printed["power_from_ns"] != printed[start_name] or printed["power_to_ns"] != printed[end_name]:
-        raise Failed(f"{log}: the power window is not the {window} window")
-    length = printed[end_name] - printed[start_name]
-    if abs(length - figures["workload"]) > 0.01 * length:
-        raise Failed(f"{report_path}: workload_ns is {figures['workload']:.1f}, the {window} window is {length:.1f} ns")
+    check_window(run, window, figures["workload"])
     figures["run"] = str(run)
     return figures
 
@@ -76,7 +114,10 @@ def count_instances(folder, window, cell):
     if not table.is_file():
         raise Failed(f"{table} is missing")
     with table.open() as handle:
-        return sum(1 for row in csv.DictReader(handle, delimiter="\t") if row["cell"] == cell)
+        count = sum(1 for row in csv.DictReader(handle, delimiter="\t") if row["cell"] == cell)
+    if count == 0:
+        raise Failed(f"{table}: no instance of {cell}")
+    return count
 
 
 def unit_figures(folder):
@@ -100,17 +141,16 @@ def unit_figures(folder):
 
 def print_table(folder, rows):
     print(f"Power in mW, typical corner, from {folder}")
-    header = f"{'window':<9} {'level':<34} {'total':>8} {'clock':>8} {'sequential':>11} {'combinational':>14} {'SRAM':>8}"
+    header = (f"{'window':<9} {'level':<20} {'total':>8} {'SRAM':>8} {'logic':>8} {'clock':>8} "
+              f"{'sequential':>11} {'combinational':>14}")
     print(header)
     print("-" * len(header))
     for window in WINDOWS:
         runs, counts, unit = rows[window]
-        for level in LEVELS:
-            figures = runs[level]
-            print(f"{window:<9} {LABELS[level]:<34} {figures['power']:8.2f} {figures['clock']:8.2f} "
-                  f"{figures['sequential']:11.2f} {figures['combinational']:14.2f} {figures['macro']:8.2f}")
-        print(f"{window:<9} {'whole unit':<34} {unit['power']:8.2f} {unit['clock']:8.2f} "
-              f"{unit['sequential']:11.2f} {unit['combinational']:14.2f} {unit['macro']:8.2f}")
+        for label, figures in [(LABELS[level], runs[level]) for level in LEVELS] + [("whole unit", unit)]:
+            logic = figures["power"] - figures["macro"]
+            print(f"{window:<9} {label:<20} {figures['power']:8.2f} {figures['macro']:8.2f} {logic:8.2f} "
+                  f"{figures['clock']:8.2f} {figures['sequential']:11.2f} {figures['combinational']:14.2f}")
     print()
     for window in WINDOWS:
         _, counts, _ = rows[window]
@@ -129,19 +169,51 @@ def print_change(first, second, before, after):
     print(header)
     print("-" * len(header))
     for window in WINDOWS:
-        for part in PARTS:
-            old = before[window][2][part]
-            new = after[window][2][part]
+        old_unit = before[window][2]
+        new_unit = after[window][2]
+        names = [("total", "power"), ("SRAM", "macro"), ("logic", None), ("clock", "clock"),
+                 ("sequential", "sequential"), ("combinational", "combinational")]
+        for name, part in names:
+            if part is None:
+                old = old_unit["power"] - old_unit["macro"]
+                new = new_unit["power"] - new_unit["macro"]
+            else:
+                old = old_unit[part]
+                new = new_unit[part]
             change = f"{100.0 * (new - old) / old:+7.1f}%" if old else "     n/a"
-            name = "total" if part == "power" else ("SRAM" if part == "macro" else part)
             print(f"{window:<9} {name:<14} {old:9.2f} {new:9.2f} {change:>8}")
     print()
+
+
+def judge_bounds(folder, rows, skipped_for):
+    if skipped_for is None:
+        print(f"Release {RELEASE} bounds on {folder}")
+    else:
+        print(f"Release {RELEASE} bounds on {folder}: NOT APPLIED, since these runs restate release {skipped_for}")
+    over = []
+    for window, part, bound, what in BOUNDS:
+        value = rows[window][2][part]
+        verdict = "PASS" if value <= bound else "FAIL"
+        if skipped_for is not None:
+            verdict = "over" if value > bound else "under"
+        elif value > bound:
+            over.append(f"{what} is {value:.2f} mW, the bound is {bound:.1f} mW")
+        print(f"  {what:<40} {value:8.2f} mW, at most {bound:6.1f} mW  {verdict}")
+    print()
+    return over
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
+    parser.add_argument("--no-bounds", metavar="RELEASE",
+                        help=f"restate an earlier release (such as 1.2) without the release {RELEASE} bounds")
     options = parser.parse_args()
+    skipped_for = options.no_bounds
+    if skipped_for is not None and not re.fullmatch(r"1\.[0-2]", skipped_for):
+        print(f"power_table: FAIL: --no-bounds names an earlier release than {RELEASE} (1.0 to 1.2), "
+              f"not {skipped_for}", file=sys.stderr)
+        return 1
     try:
         tables = [unit_figures(folder) for folder in options.folders]
     except Failed as error:
@@ -151,6 +223,15 @@ def main():
         print_table(folder, rows)
     if len(tables) == 2:
         print_change(options.folders[0], options.folders[1], tables[0], tables[1])
+    over = judge_bounds(options.folders[-1], tables[-1], skipped_for)
+    if over:
+        for line in over:
+            print(f"power_table: FAIL: {line}", file=sys.stderr)
+        return 1
+    if skipped_for is not None:
+        print(f"power_table: bounds skipped for release {skipped_for}")
+    else:
+        print("power_table: PASS")
     return 0
 
 

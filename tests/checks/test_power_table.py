@@ -1,0 +1,190 @@
+"""Power table and its release 1.3 bounds on small run folders written here."""
+
+import json
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "power_table.py"
+
+# Each level's total and SRAM power in mW, per window. The unit is the top's own cells plus four
+# lane groups and one permute partition: 124.0 mW over the workload, 28.0 mW idle and 26.0 mW of
+# SRAM over the March C- run, each just under its bound.
+POWER = {
+    "workload": {"vpu_lane_group": (25.0, 10.0), "vpu_permute": (20.0, 8.0), "vpu_top": (100.0, 96.0)},
+    "idle": {"vpu_lane_group": (5.0, 3.0), "vpu_permute": (4.0, 2.0), "vpu_top": (25.0, 21.0)},
+    "mbist": {"vpu_lane_group": (9.0, 5.0), "vpu_permute": (8.0, 6.0), "vpu_top": (50.0, 44.0)},
+}
+WINDOW_NS = {"workload": (40.0, 10040.0), "idle": (10040.0, 12040.0)}
+MBIST_CYCLES = 10260
+
+
+def write_run(folder, level, window, total, sram, length=None, test=None, status="pass"):
+    run = folder / f"{level}-{window}"
+    (run / "activity").mkdir(parents=True)
+    if window == "mbist":
+        length = MBIST_CYCLES * 0.889 if length is None else length
+        lines = [f"vpu_tb: test={test or 'bist_fault'} seed=1 clk=0.889 ns hclk=2.000 ns",
+                 f"FIGURE mbist_cycles {MBIST_CYCLES}"]
+    else:
+        start, end = WINDOW_NS[window]
+        length = end - start if length is None else length
+        lines = [f"vpu_tb: test={test or 'workload'} seed=1 clk=0.889 ns hclk=2.000 ns",
+                 "FIGURE workload_start_ns 40.000", "FIGURE workload_end_ns 10040.000",
+                 "FIGURE idle_start_ns 10040.000", "FIGURE idle_end_ns 12040.000",
+                 f"FIGURE power_from_ns {start:.3f}", f"FIGURE power_to_ns {end:.3f}"]
+    (run / "activity" / "run.log").write_text("\n".join(lines) + "\nBENCH PASS\n")
+    logic = total - sram
+    figures = {"power_mw": total, "clock_power_mw": 0.3 * logic, "sequential_power_mw": 0.3 * logic,
+               "combinational_power_mw": 0.4 * logic, "macro_power_mw": sram, "workload_ns": length}
+    report = {"name": f"{level}-{window}",
+              "checks": {"power": {"status": status, "figures": {k: {"value": v} for k, v in figures.items()}}}}
+    (run / "report.json").write_text(json.dumps(report))
+    if level == "vpu_top":
+        (run / "power").mkdir()
+        rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+        rows += [f"u_group{i}\tvpu_lane_group\t0\t0\t0\t0" for i in range(4)]
+        rows += ["u_permute\tvpu_permute\t0\t0\t0\t0", "u_seq.r_0\tDFFHQNx1_ASAP7_75t_R\t0\t0\t0\t0"]
+        (run / "power" / "instances.tsv").write_text("\n".join(rows) + "\n")
+    return run
+
+
+def write_folder(folder, power=POWER, changes=None):
+    for window, levels in power.items():
+        for level, (total, sram) in levels.items():
+            write_run(folder, level, window, total, sram, **(changes or {}).get((level, window), {}))
+    return folder
+
+
+def run(*arguments):
+    result = subprocess.run([sys.executable, str(SCRIPT), *map(str, arguments)], capture_output=True, text=True)
+
+    # Columns are padded, so the assertions compare single-spaced text
+    out = result.stdout + result.stderr
+    return result.returncode, "\n".join(" ".join(line.split()) for line in out.splitlines())
+
+
+def changed(window, level, total, sram):
+    power = {w: dict(levels) for w, levels in POWER.items()}
+    power[window][level] = (total, sram)
+    return power
+
+
+def test_under_every_bound_passes(tmp_path):
+    code, out = run(write_folder(tmp_path / "runs"))
+    assert code == 0, out
+    assert "unit power over the workload 124.00 mW, at most 130.0 mW PASS" in out
+    assert "unit power over the idle tail 28.00 mW, at most 30.0 mW PASS" in out
+    assert "unit SRAM power over the March C- run 26.00 mW, at most 27.3 mW PASS" in out
+    assert "power_table: PASS" in out
+
+
+def test_sram_and_logic_are_apart(tmp_path):
+    code, out = run(write_folder(tmp_path / "runs"))
+    assert code == 0, out
+    # Workload unit: 124 mW, of which 4 x 10 + 8 = 48 mW SRAM; the top's own cells carry no SRAM
+    assert "workload whole unit 124.00 48.00 76.00" in out
+    assert "workload top (own cells) 4.00 0.00 4.00" in out
+    assert "mbist whole unit 50.00 26.00 24.00" in out
+    assert "mbist unit: top's own cells + 4 x vpu_lane_group + 1 x vpu_permute" in out
+
+
+def test_workload_over_its_bound_fails(tmp_path):
+    code, out = run(write_folder(tmp_path / "runs", changed("workload", "vpu_lane_group", 26.6, 10.0)))
+    assert code == 1, out
+    assert "unit power over the workload is 130.40 mW, the bound is 130.0 mW" in out
+
+
+def test_idle_over_its_bound_fails(tmp_path):
+    code, out = run(write_folder(tmp_path / "runs", changed("idle", "vpu_top", 27.5, 21.0)))
+    assert code == 1, out
+    assert "unit power over the idle tail is 30.50 mW, the bound is 30.0 mW" in out
+
+
+def test_mbist_sram_over_its_bound_fails(tmp_path):
+    code, out = run(write_folder(tmp_path / "runs", changed("mbist", "vpu_permute", 9.4, 7.4)))
+    assert code == 1, out
+    assert "unit SRAM power over the March C- run is 27.40 mW, the bound is 27.3 mW" in out
+
+
+def test_no_bounds_for_an_old_release_is_said_plainly(tmp_path):
+    folder = write_folder(tmp_path / "runs", changed("mbist", "vpu_permute", 70.0, 68.0))
+    code, out = run("--no-bounds", "1.2", folder)
+    assert code == 0, out
+    assert "NOT APPLIED, since these runs restate release 1.2" in out
+    assert "unit SRAM power over the March C- run 88.00 mW, at most 27.3 mW over" in out
+    assert "power_table: bounds skipped for release 1.2" in out
+
+
+def test_no_bounds_needs_an_earlier_release(tmp_path):
+    folder = write_folder(tmp_path / "runs")
+    for release in ("1.3", "next", ""):
+        code, out = run("--no-bounds", release, folder)
+        assert code == 1, out
+
+
+def test_missing_report_fails(tmp_path):
+    folder = write_folder(tmp_path / "runs")
+    (folder / "vpu_permute-mbist" / "report.json").unlink()
+    code, out = run(folder)
+    assert code == 1, out
+    assert "vpu_permute-mbist/report.json is missing" in out
+
+
+def test_missing_run_log_fails(tmp_path):
+    folder = write_folder(tmp_path / "runs")
+    (folder / "vpu_top-idle" / "activity" / "run.log").unlink()
+    code, out = run(folder)
+    assert code == 1, out
+    assert "run.log is missing" in out
+
+
+def test_missing_instance_table_fails(tmp_path):
+    folder = write_folder(tmp_path / "runs")
+    (folder / "vpu_top-mbist" / "power" / "instances.tsv").unlink()
+    code, out = run(folder)
+    assert code == 1, out
+    assert "instances.tsv is missing" in out
+
+
+def test_failed_power_check_fails(tmp_path):
+    folder = write_folder(tmp_path / "runs", changes={("vpu_lane_group", "idle"): {"status": "fail"}})
+    code, out = run(folder)
+    assert code == 1, out
+    assert "the power check did not pass (status fail)" in out
+
+
+def test_mbist_window_of_the_wrong_length_fails(tmp_path):
+    # A window 2% short of the March C- run
+    folder = write_folder(tmp_path / "runs", changes={("vpu_permute", "mbist"): {"length": 0.98 * MBIST_CYCLES * 0.889}})
+    code, out = run(folder)
+    assert code == 1, out
+    assert "the March C- run is 10260 cycles or 9121.1 ns" in out
+
+
+def test_mbist_window_from_another_test_fails(tmp_path):
+    folder = write_folder(tmp_path / "runs", changes={("vpu_top", "mbist"): {"test": "workload"}})
+    code, out = run(folder)
+    assert code == 1, out
+    assert "the mbist window needs test=bist_fault, the run is test=workload" in out
+
+
+def test_idle_run_on_the_workload_window_fails(tmp_path):
+    folder = tmp_path / "runs"
+    write_folder(folder)
+    log = folder / "vpu_lane_group-idle" / "activity" / "run.log"
+    log.write_text(log.read_text().replace("power_from_ns 10040.000", "power_from_ns 40.000")
+                   .replace("power_to_ns 12040.000", "power_to_ns 10040.000"))
+    code, out = run(folder)
+    assert code == 1, out
+    assert "the power window is not the idle window" in out
+
+
+def test_two_folders_are_compared(tmp_path):
+    before = write_folder(tmp_path / "before", changed("mbist", "vpu_lane_group", 20.0, 16.0))
+    after = write_folder(tmp_path / "after")
+    code, out = run(before, after)
+    assert code == 0, out
+    assert "mbist SRAM 70.00 26.00 -62.9%" in out
+    assert f"Release 1.3 bounds on {after}" in out
