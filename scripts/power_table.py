@@ -30,6 +30,11 @@ RELEASE = "1.3"
 WINDOW_TESTS = {"workload": "workload", "idle": "workload", "mbist": "bist_fault"}
 WINDOW_FIGURES = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 
+# A fixed window that slid off the March C- run would keep its length, so each run must also see
+# the partition's BIST mode input high over nearly all of it (10244 of the 10260 cycles).
+BIST_MODE_PINS = {"vpu_lane_group": "bist_mode", "vpu_permute": "bist_mode", "vpu_top": "u_permute.bist_mode"}
+BIST_MODE_SHARE = 0.99
+
 # Release 1.3 bounds on the unit, in mW
 BOUNDS = (
     ("workload", "power", 130.0, "unit power over the workload"),
@@ -58,7 +63,17 @@ def bench_test(log):
     return match.group(1)
 
 
-def check_window(run, window, length_ns):
+def static_probability(path, name):
+    if not path.is_file():
+        raise Failed(f"{path} is missing")
+    quoted = name.replace("[", "\\[").replace("]", "\\]")
+    match = re.search(rf'^set "::so::activity\({re.escape(quoted)}\)" \{{\S+ (\S+)\}}$', path.read_text(), re.MULTILINE)
+    if match is None:
+        raise Failed(f"{path}: no activity on {name}")
+    return float(match.group(1))
+
+
+def check_window(run, level, window, length_ns):
     log = run / "activity" / "run.log"
     if not log.is_file():
         raise Failed(f"{log} is missing, so the window can't be confirmed")
@@ -74,6 +89,10 @@ def check_window(run, window, length_ns):
         if abs(length_ns - expected) > 0.01 * expected:
             raise Failed(f"{run}: workload_ns is {length_ns:.1f}, the March C- run is {printed['mbist_cycles']:.0f} "
                          f"cycles or {expected:.1f} ns")
+        share = static_probability(run / "activity" / "activity.tcl", BIST_MODE_PINS[level])
+        if share < BIST_MODE_SHARE:
+            raise Failed(f"{run}: {BIST_MODE_PINS[level]} is high over {100 * share:.1f}% of the window, "
+                         f"so it is not the March C- run")
         return
 
     start_name, end_name = WINDOW_FIGURES[window]
@@ -104,7 +123,7 @@ def read_run(folder, level, window):
         if entry is None or entry.get("value") is None:
             raise Failed(f"{report_path}: no figure {name}")
         figures[part] = float(entry["value"])
-    check_window(run, window, figures["workload"])
+    check_window(run, level, window, figures["workload"])
     figures["run"] = str(run)
     return figures
 

@@ -20,13 +20,18 @@ WINDOW_NS = {"workload": (40.0, 10040.0), "idle": (10040.0, 12040.0)}
 MBIST_CYCLES = 10260
 
 
-def write_run(folder, level, window, total, sram, length=None, test=None, status="pass"):
+def write_run(folder, level, window, total, sram, length=None, test=None, status="pass", bist_mode=0.998441):
     run = folder / f"{level}-{window}"
     (run / "activity").mkdir(parents=True)
     if window == "mbist":
         length = MBIST_CYCLES * 0.889 if length is None else length
         lines = [f"vpu_tb: test={test or 'bist_fault'} seed=1 clk=0.889 ns hclk=2.000 ns",
                  f"FIGURE mbist_cycles {MBIST_CYCLES}"]
+        pin = "u_permute.bist_mode" if level == "vpu_top" else "bist_mode"
+        activity = ['set "::so::activity(clk)" {2.24972e+09 0.499438}']
+        if bist_mode is not None:
+            activity.append(f'set "::so::activity({pin})" {{219271 {bist_mode}}}')
+        (run / "activity" / "activity.tcl").write_text("\n".join(activity) + "\n")
     else:
         start, end = WINDOW_NS[window]
         length = end - start if length is None else length
@@ -168,6 +173,21 @@ def test_mbist_window_from_another_test_fails(tmp_path):
     code, out = run(folder)
     assert code == 1, out
     assert "the mbist window needs test=bist_fault, the run is test=workload" in out
+
+
+def test_mbist_window_off_the_bist_run_fails(tmp_path):
+    # The right length, but 5% of it outside BIST mode
+    folder = write_folder(tmp_path / "runs", changes={("vpu_lane_group", "mbist"): {"bist_mode": 0.95}})
+    code, out = run(folder)
+    assert code == 1, out
+    assert "bist_mode is high over 95.0% of the window, so it is not the March C- run" in out
+
+
+def test_mbist_run_without_bist_mode_activity_fails(tmp_path):
+    folder = write_folder(tmp_path / "runs", changes={("vpu_top", "mbist"): {"bist_mode": None}})
+    code, out = run(folder)
+    assert code == 1, out
+    assert "no activity on u_permute.bist_mode" in out
 
 
 def test_idle_run_on_the_workload_window_fails(tmp_path):
