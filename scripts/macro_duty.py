@@ -209,6 +209,7 @@ def main():
           f"gated on ce_in {unit['gated_mw'] + unit['added']:.3f} mW")
     print("  The predictions count the clock pin's energy and the leakage only. The signal pins' own energy and "
           "the output switching are in the measured figure alone.")
+    print("  Every figure rests on the macros' typical-only Liberty and is an estimate.")
     return 0
 
 

@@ -160,6 +160,7 @@ def unit_figures(folder):
 
 def print_table(folder, rows):
     print(f"Power in mW, typical corner, from {folder}")
+    print("SRAM figures rest on the macros' typical-only Liberty and are estimates.")
     header = (f"{'window':<9} {'level':<20} {'total':>8} {'SRAM':>8} {'logic':>8} {'clock':>8} "
               f"{'sequential':>11} {'combinational':>14}")
     print(header)
