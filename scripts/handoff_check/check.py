@@ -327,6 +327,29 @@ def run_netlist(level, mode, corner, files, extra_libs, out, platform, port_slac
     return text, results(result)
 
 
+HOLD_PARTS = (("input_delay", "input delay"), ("launch_clock", "launch clock"), ("data_path", "data path"),
+              ("capture_clock", "capture clock"), ("crpr", "CRPR"), ("uncertainty", "uncertainty"),
+              ("hold_time", "hold time"), ("output_delay", "output delay"))
+
+
+def hold_path(rows):
+    """The worst hold path as the session reported it, with the parts of its slack in ps."""
+    found = [words for words in rows if words[0] == "hold_path"]
+    if len(found) != 1 or len(found[0]) % 2 != 1:
+        raise Failed("the session gave no report of the worst hold path")
+    start, end, *pairs = found[0][1:]
+    parts = dict(zip(pairs[0::2], pairs[1::2]))
+    needed = ("launch_edge", "launch_clock", "input_delay", "arrival", "capture_clock", "required")
+    if any(parts.get(name, "none") == "none" for name in needed):
+        raise Failed(f"the report of the worst hold path ({start} to {end}) lacks a part of its slack")
+    values = {name: float(value) for name, value in parts.items() if value != "none"}
+    values["data_path"] = (values["arrival"] - values["launch_edge"] - values["launch_clock"]
+                           - values["input_delay"])
+    shown = [f"{label} {values[name]:.2f}" for name, label in HOLD_PARTS
+             if name == "data_path" or abs(values.get(name, 0.0)) >= 0.005]
+    return f"worst hold from {start} to {end}: " + ", ".join(shown)
+
+
 def judge_netlist(sdc, text, rows):
     faults = []
     boxes = []
@@ -387,6 +410,11 @@ def judge_netlist(sdc, text, rows):
         faults.append("no constrained path")
     figure = (f"{len(loaded)} unannotated nets ({len(unannotated) - len(loaded)} drivers without load left out), "
               f"setup {setup} ps, hold {hold} ps")
+    if hold != "none":
+        try:
+            figure += f" ({hold_path(rows)})"
+        except Failed as error:
+            faults.append(str(error))
     if boxes:
         figure += f", {len(set(boxes))} physical cell types unlinked"
     return figure + (", " + "; ".join(faults) if faults else ", complete"), not faults

@@ -124,6 +124,80 @@ foreach delay {max min} {
   result worst $delay [worst_path_slack [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]]
 }
 
+# Worst hold path and the parts of its slack, read from its report: the launch side down to the
+# data arrival, then the capture side down to the required time. A propagated clock is listed pin
+# by pin, so the launch clock is the arrival just before the startpoint's own line, and the capture
+# clock is taken from the path. The report frees the path, so that is read first.
+set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
+if {[llength $paths] > 0 && [ps [get_property [lindex $paths 0] slack]] ne "none"} {
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set parts [dict create launch_edge none launch_clock none input_delay 0 arrival none capture_edge none \
+               capture_clock [sta::time_sta_ui [$path target_clk_delay]] uncertainty 0 crpr 0 hold_time 0 \
+               output_delay 0 required none]
+  sta::with_output_to_variable text {
+    report_checks -path_delay min -sort_by_slack -group_path_count 1 -format full_clock -digits 3
+  }
+  puts "MARK hold path begin\n$text\nMARK hold path end"
+
+  set side launch
+  set previous none
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time]} {
+      dict set parts arrival $time
+      set side capture
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+data required time} $line -> time]} {
+      dict set parts required $time
+      break
+    }
+    if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]?\s*(.*?)\s*$} $line -> delay time description]} {
+      continue
+    }
+    if {$side eq "launch" && [string first "$start (" $description] == 0 && [dict get $parts launch_clock] eq "none"
+        && $previous ne "none" && [dict get $parts launch_edge] ne "none"} {
+      dict set parts launch_clock [expr {$previous - [dict get $parts launch_edge]}]
+    }
+    set previous $time
+    switch -glob -- $description {
+      "clock * edge)" {
+        dict set parts ${side}_edge $time
+      }
+      "clock network delay*" {
+        if {$side eq "launch"} {
+          dict set parts launch_clock $delay
+        }
+      }
+      "input external delay" {
+        dict set parts input_delay $delay
+      }
+      "clock uncertainty" {
+        dict set parts uncertainty $delay
+      }
+      "clock reconvergence pessimism" {
+        dict set parts crpr $delay
+      }
+      "library hold time" {
+        dict set parts hold_time $delay
+      }
+      "output external delay" {
+        dict set parts output_delay $delay
+      }
+    }
+  }
+
+  set fields [list $start $end]
+  dict for {name value} $parts {
+    if {$value ne "none"} {
+      set value [ps $value]
+    }
+    lappend fields $name $value
+  }
+  result hold_path {*}$fields
+}
+
 # Outputs timed one way only: a port that lost its -max or its -min budget is not unconstrained
 set timed {}
 foreach delay {max min} {

@@ -100,6 +100,8 @@ def test_whole_handoff_passes(good, tmp_path):
     assert len(lines) == 12, "\n".join(lines)
     assert all(text.endswith(" PASS") for text in lines), "\n".join(lines)
     assert "9 pins" in line(lines, "Hand-off LEF blk:")
+    assert re.search(r"hold -?\d+\.\d\d ps \(worst hold from \S+ to \S+/D: data path \d+\.\d\d, capture clock",
+                     line(lines, "Hand-off netlist blk func:"))
     assert re.search(r" [1-9]\d* port slacks", line(lines, "Hand-off wrapper blk slow func:"))
 
 
@@ -160,6 +162,28 @@ def test_sdc_without_any_budget_on_an_output_fails(good, tmp_path):
     code, lines = run(views, good / "layout", tmp_path)
     result = line(lines, "Hand-off netlist blk func:")
     assert code == 1 and result.endswith(" FAIL") and "unconstrained endpoint" in result, result
+
+
+def test_hold_path_names_its_input_delay_and_keeps_the_verdict(good, tmp_path):
+    views = broken(good, tmp_path, "blk/blk_func.sdc",
+                   lambda text: text.replace("set_input_delay 0 -clock [get_clocks {clk}] -min",
+                                             "set_input_delay -60 -clock [get_clocks {clk}] -min"))
+    code, lines = run(views, good / "layout", tmp_path)
+    result = line(lines, "Hand-off netlist blk func:")
+    assert code == 0 and result.endswith(" PASS"), result
+    assert re.search(r"hold -\d+\.\d\d ps \(worst hold from \S+ to \S+: input delay -60\.00, data path", result), result
+
+
+def test_hold_path_without_its_report_fails():
+    sys.path.insert(0, str(CHECK.parent))
+    import check
+    rows = [["worst", "min", "-12.00"]]
+    with pytest.raises(check.Failed, match="no report of the worst hold path"):
+        check.hold_path(rows)
+    rows.append(["hold_path", "a", "r0/D", "launch_edge", "0.00", "launch_clock", "0.00", "input_delay", "0.00",
+                 "arrival", "none", "capture_clock", "0.02", "required", "21.38"])
+    with pytest.raises(check.Failed, match="lacks a part of its slack"):
+        check.hold_path(rows)
 
 
 def test_spef_without_a_net_fails(good, tmp_path):
