@@ -118,8 +118,97 @@ The tolerance of the wrapper item is the hold and the setup uncertainty. A
 view that reads at most 8 ps more slack than the netlist stays inside the
 hold margin that the chip's timing adds on top of it, and one that reads at
 most 27 ps less costs the chip no more than the setup margin it already
-keeps. The netlist item reports slacks but does not judge them, and its hold
-figure for the top is negative, for the reason given under `Port budgets`_.
+keeps.
+
+The netlist item reports slacks but does not judge them. Next to the worst
+hold slack it names the worst hold path and the parts of its slack (input
+delay, launch and capture clock, CRPR, hold time, output delay), and the
+session log holds the full path report. It times every mode at the slow
+corner, while the hand-off SDC resolves each hold budget at the fast corner
+(see `Port budgets`_), so every level reads a negative hold figure. The
+table gives the figures of release 1.2 (run make-signoff-433c28f) in ps. The
+paths come from the check run again on that run's views, which gave the same
+figures. ``mbist`` reads the same as ``func`` at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup
+     - Hold
+     - Worst hold path
+     - Input delay / capture clock
+     - Hold read at slow is pessimistic by
+   * - lane group
+     - ``func``, ``mbist``
+     - 25.22
+     - -37.97
+     - ``seq_rd_op[2]`` to ``rd_op_q[2]``
+     - 124.38 / 217.32
+     - 76.08
+   * - lane group
+     - ``shift``
+     - 7605.76
+     - -31.40
+     - ``seq_rd_op[2]`` to ``rd_op_q[2]``
+     - 130.95 / 217.32
+     - 78.22
+   * - permute partition
+     - ``func``, ``mbist``
+     - 22.29
+     - -69.89
+     - ``g2_in_data[125]`` to ``group_in_q[11][29]``
+     - 168.05 / 291.54
+     - 97.73
+   * - permute partition
+     - ``shift``
+     - 7635.91
+     - -69.70
+     - ``g2_in_data[125]`` to ``group_in_q[11][29]``
+     - 168.25 / 291.54
+     - 96.98
+   * - top
+     - ``func``, ``mbist``
+     - 25.38
+     - -92.74
+     - ``limb_in_valid`` to ``u_sequencer.prime_k_q[11]``
+     - 249.28 / 470.43
+     - 159.17
+   * - top
+     - ``shift``
+     - 546.87
+     - -92.57
+     - ``limb_in_valid`` to ``u_sequencer.prime_k_q[11]``
+     - 249.44 / 470.43
+     - 158.79
+
+Every worst hold path starts at a data input port and ends at a register of
+the same level. Its minimum input delay is the budget (8 ps at a partition, 0
+ps at the top) plus the early arrival of the reference register at the fast
+corner, while the capture register's clock arrives at the slow corner's
+latency. The last column is the difference of the two corners' early
+arrivals from the SDC header, by which such a path reads too little slack at
+slow. Each path holds with 27 to 66 ps once it is added. No path to or from a
+macro, no output and no scan port is the worst in any mode, and ``shift``
+differs from ``func`` only because its reference register is another one.
+
+The netlist session run alone on the same views confirms this in every mode.
+At the fast corner with the SDC as written, the worst hold is +12.31 ps
+(lane group), +10.11 ps (permute partition) and +22.26 ps (top), and at the
+slow corner with the slow early arrival in every ``-min`` figure it is
++30.79, +26.09 and +55.87 ps. Each of these worst paths is a scan path
+between two registers of the level.
+
+None of these figures is negative in the chip's own timing. They come from
+reading the view at the wrong corner. The integrator must time hold with the
+hand-off SDC at the fast corner, where its figures are exact, or put the
+slow corner's early arrival from the header into every ``-min`` figure. The
+requirement that remains is the budget itself. Each input of the unit must
+hold its value until 0 ps after the unit's mean ``clk`` or ``hclk`` arrival
+at the corner being timed, and a register fed by an output must need no more
+hold than a change at that time leaves it. The partitions' figures matter
+only to a flow that times the unit flat.
 
 The Liberty views carry nominal delay arcs. Only their setup and hold checks
 include the OCV. The chip must therefore apply its own early and late derates
@@ -560,7 +649,7 @@ SDC states how far off they are elsewhere.
 
    * - Clock
      - Setup at fast (inputs pessimistic, outputs optimistic)
-     - Hold at slow (inputs optimistic, outputs pessimistic)
+     - Hold at slow (inputs pessimistic, outputs optimistic)
    * - ``clk``
      - 182.7 ps
      - 159.2 ps
