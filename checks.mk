@@ -28,7 +28,7 @@ check_flat_level = --netlist $(1)=$(CHECK_NETLIST_$(1)) $(if $(CHECK_SPEF_$(1)),
 
 .PHONY: checks checks-test $(foreach level,$(CHECKS_LEVELS),checks-$(level) checks-slvt-$(level) checks-scan-$(level))
 .PHONY: $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part) checks-macro-clocks-$(part)) checks-flat checks-shuffle checks-four-state
-.PHONY: checks-bumps checks-ir-sum checks-capture checks-capture-release checks-scan-en-timing
+.PHONY: checks-bumps checks-ir-sum checks-capture checks-capture-release checks-scan-en-timing checks-power
 
 # SLVT share; the top also counts the whole unit, each partition once an instance
 $(foreach part,$(CHECKS_PARTITIONS),checks-slvt-$(part)): checks-slvt-%:
@@ -136,6 +136,23 @@ checks-levels:
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level))) \
 	  check-floorplan checks-shuffle checks-four-state checks-bumps checks-ir-sum
+
+# Power over the workload, the idle tail and a whole March C- run at every level, from the power
+# configurations (the IR analysis's SRAM additions left out), two runs at a time; then the unit's
+# table against the release targets and each macro's duty. The top's runs count the partitions from
+# their whole sign-off runs, which must come first.
+POWER_OUT ?= build/power
+POWER_RUNS = $(foreach level,$(CHECKS_LEVELS),$(foreach window,workload idle mbist,$(level)-$(window)))
+.PHONY: checks-power
+checks-power:
+	@mkdir -p $(POWER_OUT)
+	@printf '%s\n' $(POWER_RUNS) | xargs -P 2 -I RUN sh -c \
+	  'config=signoff/power/$$(echo RUN | tr - _).toml; \
+	   $(SIGNOFF) run $$config -j 4 --only power --out $(POWER_OUT)/RUN > $(POWER_OUT)/RUN.log 2>&1; \
+	   echo "power run RUN: $$(tail -n 1 $(POWER_OUT)/RUN.log)"'
+	@$(PYTHON) scripts/power_table.py $(POWER_OUT)
+	@$(PYTHON) scripts/macro_duty.py $(POWER_OUT)
+	@$(PYTHON) scripts/macro_duty.py $(POWER_OUT) --window mbist
 
 # The checks' own tests, on small inputs that each must pass or fail
 checks-test:
