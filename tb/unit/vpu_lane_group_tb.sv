@@ -224,7 +224,7 @@ module vpu_lane_group_tb;
   // only if it passed that edge. A read record taken at edge t must open the
   // lane gates for edges t + 1 to t + 13 (control pipe, lane, local_q), and a
   // write record that loads the T registers the table gate for edge t + 1.
-  // Reset, scan_en and test_mode open every gate.
+  // Reset and scan_en open every gate. test_mode alone opens none.
   localparam int LANE_WINDOW = SEQ_TO_MACRO - 1 + LG_OUT + 1;
 
   int gate_edge = 0;
@@ -235,7 +235,7 @@ module vpu_lane_group_tb;
   int table_open = 0;
   int table_closed = 0;
   int scan_opened = 0;
-  int test_opened = 0;
+  int test_closed = 0;
 
   task automatic check_gate(string name, logic gated_clk, logic expected);
     if (gated_clk !== expected) begin
@@ -251,13 +251,13 @@ module vpu_lane_group_tb;
     logic lane_expect;
     logic table_expect;
     gate_edge++;
-    forced = !rst_n || scan_en || test_mode;
+    forced = !rst_n || scan_en;
     lane_expect = forced || gate_edge <= lane_window_end;
     table_expect = forced || gate_edge == table_load_edge;
     if (rst_n && !(gate_edge <= lane_window_end) && scan_en && !test_mode)
       scan_opened++;
     if (rst_n && !(gate_edge <= lane_window_end) && test_mode && !scan_en)
-      test_opened++;
+      test_closed++;
     if (rd_valid)
       lane_window_end = gate_edge + LANE_WINDOW;
     if (wr_valid && wr_op == OP_LOAD_TWIDDLE && wr_index[8])
@@ -456,9 +456,9 @@ module vpu_lane_group_tb;
     test_mode = 1'b0;
     repeat (3) @(negedge clk);
 
-    $display("clock gates: lane gates open at %0d edges and closed at %0d, table gate open at %0d and closed at %0d, scan_en opened %0d, test_mode %0d",
-             lane_open, lane_closed, table_open, table_closed, scan_opened, test_opened);
-    if (lane_open == 0 || lane_closed == 0 || table_open == 0 || table_closed == 0 || scan_opened == 0 || test_opened == 0) begin
+    $display("clock gates: lane gates open at %0d edges and closed at %0d, table gate open at %0d and closed at %0d, scan_en opened %0d, test_mode kept closed %0d",
+             lane_open, lane_closed, table_open, table_closed, scan_opened, test_closed);
+    if (lane_open == 0 || lane_closed == 0 || table_open == 0 || table_closed == 0 || scan_opened == 0 || test_closed == 0) begin
       $display("clock gates: some gate state was never reached");
       errors++;
     end

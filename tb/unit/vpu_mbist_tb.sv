@@ -19,6 +19,9 @@ module vpu_mbist_tb;
     partition_rst_n <= rst_n;
   end
 
+  // Scan enable of the collars' clock gates
+  logic scan_en = 1'b0;
+
   // Controller
   logic                             start = 1'b0;
   logic                             cmd_idle = 1'b1;
@@ -94,6 +97,7 @@ module vpu_mbist_tb;
       vpu_mem_collar #(.WIDTH(64)) u_collar (
         .clk         (clk),
         .rst_n       (partition_rst_n),
+        .scan_en     (scan_en),
         .func_ce     (g == 0 && i == 0 ? func_ce : 1'b0),
         .func_we     (func_we),
         .func_addr   (func_addr),
@@ -119,6 +123,7 @@ module vpu_mbist_tb;
       vpu_mem_collar #(.WIDTH(64)) u_collar (
         .clk         (clk),
         .rst_n       (partition_rst_n),
+        .scan_en     (scan_en),
         .func_ce     (1'b0),
         .func_we     (1'b0),
         .func_addr   ('0),
@@ -148,6 +153,7 @@ module vpu_mbist_tb;
     vpu_mem_collar #(.WIDTH(128)) u_collar (
       .clk         (clk),
       .rst_n       (partition_rst_n),
+      .scan_en     (scan_en),
       .func_ce     (1'b0),
       .func_we     (1'b0),
       .func_addr   ('0),

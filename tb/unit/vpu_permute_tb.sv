@@ -454,7 +454,8 @@ module vpu_permute_tb;
 
   // Network clock gates
   // A route registered at edge u must open its side's gate for edges u + 1
-  // (stage 1) and u + 2 (stage 2), and reset, scan_en and test_mode open both.
+  // (stage 1) and u + 2 (stage 2), and reset and scan_en open both. test_mode
+  // alone opens neither.
   // While the group side's gate stays closed, the g<n>_out ports hold.
   int gate_edge = 0;
   int group_window_end = 0;
@@ -467,7 +468,8 @@ module vpu_permute_tb;
   int xpose_open = 0;
   int xpose_closed = 0;
   int outputs_held = 0;
-  int test_opened = 0;
+  int scan_opened = 0;
+  int test_closed = 0;
 
   function automatic logic group_route_op(logic [3:0] op, logic phase);
     case (op)
@@ -506,13 +508,15 @@ module vpu_permute_tb;
     logic xpose_expect;
     logic must_hold;
     gate_edge++;
-    forced = !rst_n || scan_en || test_mode;
+    forced = !rst_n || scan_en;
     group_expect = forced || gate_edge <= group_window_end;
     xpose_expect = forced || gate_edge <= xpose_window_end;
     must_hold = !group_was_open;
     group_was_open = group_expect;
-    if (rst_n && (scan_en || test_mode) && gate_edge > group_window_end && gate_edge > xpose_window_end)
-      test_opened++;
+    if (rst_n && scan_en && !test_mode && gate_edge > group_window_end && gate_edge > xpose_window_end)
+      scan_opened++;
+    if (rst_n && test_mode && !scan_en && gate_edge > group_window_end && gate_edge > xpose_window_end)
+      test_closed++;
     if (group_route_op(net_op, net_phase))
       group_window_end = gate_edge + 2;
     if (xpose_route_op(net_op, net_phase))
@@ -696,10 +700,10 @@ module vpu_permute_tb;
     test_mode = 1'b0;
     repeat (3) @(negedge clk);
 
-    $display("network gates: group side open at %0d edges and closed at %0d, transpose side open at %0d and closed at %0d, outputs held at %0d, test controls opened %0d, %0d wrong",
-             group_open, group_closed, xpose_open, xpose_closed, outputs_held, test_opened, gate_errors);
+    $display("network gates: group side open at %0d edges and closed at %0d, transpose side open at %0d and closed at %0d, outputs held at %0d, scan_en opened %0d, test_mode kept closed %0d, %0d wrong",
+             group_open, group_closed, xpose_open, xpose_closed, outputs_held, scan_opened, test_closed, gate_errors);
     if (gate_errors != 0 || group_open == 0 || group_closed == 0 || xpose_open == 0 || xpose_closed == 0
-        || outputs_held == 0 || test_opened < 6)
+        || outputs_held == 0 || scan_opened < 3 || test_closed < 3)
       failures++;
 
     $display("shuffle latency %0d cycles, limit %0d", worst, LIMIT);

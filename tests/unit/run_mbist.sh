@@ -6,12 +6,16 @@ cd "$(dirname "$0")/../.."
 out=build/unit/mbist
 mkdir -p "$out"
 
+# The kit's own model of the clock-gate cell
+cell_models=${FLOW_HOME:?FLOW_HOME must name the flow that holds the ASAP7 platform}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module vpu_mbist_tb --Mdir "$out/obj" \
-  rtl/vpu_bist_pkg.sv rtl/vpu_mbist.sv rtl/vpu_mem_collar.sv \
+  --top-module vpu_mbist_tb --Mdir "$out/obj" -v "$cell_models" \
+  rtl/vpu_bist_pkg.sv rtl/vpu_mbist.sv rtl/vpu_clock_gate.sv rtl/vpu_mem_collar.sv \
   rtl/vpu_sram_256x64.sv rtl/vpu_sram_256x128.sv \
   tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-  tb/unit/vpu_mbist_tb.sv > "$out/build.log" 2>&1
+  tb/unit/vpu_mbist_tb.sv > "$out/build.log" 2>&1 \
+  || { grep -m 5 '%Error' "$out/build.log"; echo "run_mbist: the bench does not build"; exit 1; }
 
 failures=0
 start=0
