@@ -78,16 +78,34 @@ module vpu_mbist_tb;
     part_clear <= bist_clear;
   end
 
-  // Functional port of u_group[0].u_bank[0]; every other collar is idle
-  logic        func_ce = 1'b0;
-  logic        func_we = 1'b0;
-  logic [7:0]  func_addr = '0;
-  logic [63:0] func_wdata = '0;
-  logic [63:0] func_rdata;
+  // Functional ports, one access at a time on the collar that func_ce selects
+  logic [BIST_FLAGS-1:0]        func_ce = '0;
+  logic                         func_we = 1'b0;
+  logic [7:0]                   func_addr = '0;
+  logic [127:0]                 func_wdata = '0;
+  logic [BIST_FLAGS-1:0][127:0] func_rdata;
 
-  // Macros with chip enable and write enable high in each cycle
+  // Macro pins in each cycle: chip enable, write enable and the gated clock
   logic [BIST_FLAGS-1:0] macro_active;
   logic [BIST_FLAGS-1:0] macro_write;
+  logic [BIST_FLAGS-1:0] macro_clk;
+  logic [BIST_FLAGS-1:0] collar_mode;
+
+  // Gate enable fault: +gate_stuck=M (a flag number, or all) with +stuck_at=0 or 1
+  function automatic int stuck_enable(int macro);
+    string which;
+    int value;
+    if (!$value$plusargs("gate_stuck=%s", which)) begin
+      return -1;
+    end
+    if (!$value$plusargs("stuck_at=%d", value)) begin
+      value = 0;
+    end
+    if (which == "all" || which == $sformatf("%0d", macro)) begin
+      return value != 0 ? 1 : 0;
+    end
+    return -1;
+  endfunction
 
   // Lane groups: four banks on enable bit 0, two twiddle banks on bit 1
   for (genvar g = 0; g < 4; g++) begin : u_group
@@ -98,10 +116,10 @@ module vpu_mbist_tb;
         .clk         (clk),
         .rst_n       (partition_rst_n),
         .scan_en     (scan_en),
-        .func_ce     (g == 0 && i == 0 ? func_ce : 1'b0),
+        .func_ce     (func_ce[6 * g + i]),
         .func_we     (func_we),
         .func_addr   (func_addr),
-        .func_wdata  (func_wdata),
+        .func_wdata  (func_wdata[63:0]),
         .rdata       (rdata),
         .bist_mode   (part_mode[g]),
         .bist_enable (part_enable[g][BIST_ENABLE_BANKS]),
@@ -113,8 +131,19 @@ module vpu_mbist_tb;
         .bist_fail   (group_fail[g][i])
       );
 
+      assign func_rdata[6 * g + i] = {64'd0, rdata};
       assign macro_active[6 * g + i] = u_collar.g_sram.u_sram.u_macro.ce_in;
       assign macro_write[6 * g + i] = u_collar.g_sram.u_sram.u_macro.we_in;
+      assign macro_clk[6 * g + i] = u_collar.g_sram.u_sram.u_macro.clk;
+      assign collar_mode[6 * g + i] = u_collar.bist_mode;
+
+      initial begin
+        case (stuck_enable(6 * g + i))
+          0: force u_collar.u_clock_gate.gate_enable = 1'b0;
+          1: force u_collar.u_clock_gate.gate_enable = 1'b1;
+          default: ;
+        endcase
+      end
     end
 
     for (genvar i = 0; i < 2; i++) begin : u_twiddle
@@ -124,10 +153,10 @@ module vpu_mbist_tb;
         .clk         (clk),
         .rst_n       (partition_rst_n),
         .scan_en     (scan_en),
-        .func_ce     (1'b0),
-        .func_we     (1'b0),
-        .func_addr   ('0),
-        .func_wdata  ('0),
+        .func_ce     (func_ce[6 * g + 4 + i]),
+        .func_we     (func_we),
+        .func_addr   (func_addr),
+        .func_wdata  (func_wdata[63:0]),
         .rdata       (rdata),
         .bist_mode   (part_mode[g]),
         .bist_enable (part_enable[g][BIST_ENABLE_TWIDDLE]),
@@ -139,12 +168,21 @@ module vpu_mbist_tb;
         .bist_fail   (group_fail[g][4 + i])
       );
 
+      assign func_rdata[6 * g + 4 + i] = {64'd0, rdata};
       assign macro_active[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.ce_in;
       assign macro_write[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.we_in;
+      assign macro_clk[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.clk;
+      assign collar_mode[6 * g + 4 + i] = u_collar.bist_mode;
+
+      initial begin
+        case (stuck_enable(6 * g + 4 + i))
+          0: force u_collar.u_clock_gate.gate_enable = 1'b0;
+          1: force u_collar.u_clock_gate.gate_enable = 1'b1;
+          default: ;
+        endcase
+      end
     end
   end
-
-  assign func_rdata = u_group[0].u_bank[0].rdata;
 
   // Permute partition: four transpose macros
   for (genvar j = 0; j < 4; j++) begin : u_xpose
@@ -154,10 +192,10 @@ module vpu_mbist_tb;
       .clk         (clk),
       .rst_n       (partition_rst_n),
       .scan_en     (scan_en),
-      .func_ce     (1'b0),
-      .func_we     (1'b0),
-      .func_addr   ('0),
-      .func_wdata  ('0),
+      .func_ce     (func_ce[24 + j]),
+      .func_we     (func_we),
+      .func_addr   (func_addr),
+      .func_wdata  (func_wdata),
       .rdata       (rdata),
       .bist_mode   (part_mode[BIST_PERMUTE]),
       .bist_enable (part_enable[BIST_PERMUTE][BIST_ENABLE_XPOSE]),
@@ -169,8 +207,19 @@ module vpu_mbist_tb;
       .bist_fail   (permute_fail[j])
     );
 
+    assign func_rdata[24 + j] = rdata;
     assign macro_active[24 + j] = u_collar.g_sram.u_sram.u_macro.ce_in;
     assign macro_write[24 + j] = u_collar.g_sram.u_sram.u_macro.we_in;
+    assign macro_clk[24 + j] = u_collar.g_sram.u_sram.u_macro.clk;
+    assign collar_mode[24 + j] = u_collar.bist_mode;
+
+    initial begin
+      case (stuck_enable(24 + j))
+        0: force u_collar.u_clock_gate.gate_enable = 1'b0;
+        1: force u_collar.u_clock_gate.gate_enable = 1'b1;
+        default: ;
+      endcase
+    end
   end
 
   // Checks
@@ -208,6 +257,100 @@ module vpu_mbist_tb;
       end
     end
   end
+
+  // Macro clock edges
+  // A macro must see a rising clock edge at exactly the edges at which its ce pin is high, and
+  // at every edge while scan_en is high. Each edge is judged at the next falling edge of clk,
+  // so a glitch on the gated clock counts as an edge too.
+  typedef enum {EDGE_IDLE, EDGE_BIST, EDGE_FUNCTIONAL, EDGE_SCAN} edge_t;
+
+  int    macro_edges[BIST_FLAGS];
+  int    edges_judged[BIST_FLAGS];
+  edge_t edge_kind[BIST_FLAGS];
+  bit    loaded_in_bist[BIST_FLAGS];
+  int    bist_edges[BIST_FLAGS];
+  int    functional_edges[BIST_FLAGS];
+  int    scan_edges[BIST_FLAGS];
+  int    idle_edges[BIST_FLAGS];
+  int    extra_edges[BIST_FLAGS];
+  int    lost_edges[BIST_FLAGS];
+  int    edge_errors = 0;
+  bit    edges_armed = 1'b0;
+
+  for (genvar m = 0; m < BIST_FLAGS; m++) begin : g_macro_edges
+    always @(posedge macro_clk[m]) begin
+      macro_edges[m]++;
+    end
+  end
+
+  // The ce pin was loaded one edge earlier, in the mode that the collar had then
+  always @(posedge clk) begin
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      if (scan_en) begin
+        edge_kind[m] = EDGE_SCAN;
+      end else if (!macro_active[m]) begin
+        edge_kind[m] = EDGE_IDLE;
+      end else if (loaded_in_bist[m]) begin
+        edge_kind[m] = EDGE_BIST;
+      end else begin
+        edge_kind[m] = EDGE_FUNCTIONAL;
+      end
+      loaded_in_bist[m] = collar_mode[m];
+    end
+  end
+
+  always @(negedge clk) begin
+    int passed;
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      passed = macro_edges[m] - edges_judged[m];
+      edges_judged[m] = macro_edges[m];
+      if (!edges_armed) begin
+        continue;
+      end
+      if (passed != (edge_kind[m] == EDGE_IDLE ? 0 : 1)) begin
+        if (edge_kind[m] == EDGE_IDLE) begin
+          extra_edges[m] += passed;
+        end else begin
+          lost_edges[m]++;
+        end
+        if (edge_errors < 10) begin
+          $display("EDGE ERROR %0t ns: macro %0d saw %0d clock edges with %s", $time, m, passed,
+                   edge_kind[m] == EDGE_SCAN ? "scan_en high" : edge_kind[m] == EDGE_IDLE ? "ce and scan_en low" : "ce high");
+        end
+        edge_errors++;
+      end else begin
+        case (edge_kind[m])
+          EDGE_BIST: bist_edges[m]++;
+          EDGE_FUNCTIONAL: functional_edges[m]++;
+          EDGE_SCAN: scan_edges[m]++;
+          default: idle_edges[m]++;
+        endcase
+      end
+    end
+    edges_armed = 1'b1;
+  end
+
+  task automatic report_edges();
+    int totals[4];
+    totals = '{0, 0, 0, 0};
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      if (bist_edges[m] == 0 || functional_edges[m] == 0 || scan_edges[m] == 0 || idle_edges[m] == 0) begin
+        edge_errors++;
+        $display("EDGE ERROR: macro %0d passed %0d BIST, %0d functional and %0d scan_en edges and held %0d idle ones, and no case may stay at 0",
+                 m, bist_edges[m], functional_edges[m], scan_edges[m], idle_edges[m]);
+      end
+      if (extra_edges[m] != 0 || lost_edges[m] != 0) begin
+        $display("clock edges of macro %0d: %0d extra with ce low, %0d lost with ce or scan_en high", m, extra_edges[m],
+                 lost_edges[m]);
+      end
+      totals[0] += bist_edges[m];
+      totals[1] += functional_edges[m];
+      totals[2] += scan_edges[m];
+      totals[3] += idle_edges[m];
+    end
+    $display("clock edges: %0d BIST, %0d functional and %0d scan_en edges passed, %0d idle edges held, %0d wrong",
+             totals[0], totals[1], totals[2], totals[3], edge_errors);
+  endtask
 
   // Every operation that reaches a partition, in order
   typedef struct packed {
@@ -310,22 +453,47 @@ module vpu_mbist_tb;
     check(done, "BIST run did not finish");
   endtask
 
-  task automatic functional_access();
-    logic [63:0] pattern;
-
-    pattern = 64'hA5C3_0F96_1234_8E71 ^ {8{8'(cycles)}};
-    @(negedge clk);
-    func_ce = 1'b1;
-    func_we = 1'b1;
-    func_addr = 8'd77;
-    func_wdata = pattern;
-    @(negedge clk);
-    func_we = 1'b0;
-    @(negedge clk);
-    func_ce = 1'b0;
-    repeat (2) @(negedge clk);
-    check(func_rdata === pattern, $sformatf("functional read %h, expected %h", func_rdata, pattern));
+  // One write and one read on the functional port of each collar in turn
+  task automatic functional_accesses();
+    logic [127:0] pattern;
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      pattern = {64'h3C5A_96F0_0FE1_7B2D ^ 64'(m), 64'hA5C3_0F96_1234_8E71 ^ {8{8'(cycles) ^ 8'(m)}}};
+      if (m < 24) begin
+        pattern[127:64] = '0;
+      end
+      @(negedge clk);
+      func_ce[m] = 1'b1;
+      func_we = 1'b1;
+      func_addr = 8'(77 + m);
+      func_wdata = pattern;
+      @(negedge clk);
+      func_we = 1'b0;
+      @(negedge clk);
+      func_ce[m] = 1'b0;
+      repeat (2) @(negedge clk);
+      check(func_rdata[m] === pattern, $sformatf("macro %0d functional read %h, expected %h", m, func_rdata[m], pattern));
+    end
   endtask
+
+  // Scan shift with every collar idle: the gates must pass every edge
+  task automatic scan_burst();
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  function automatic string flag_list(logic [BIST_FLAGS-1:0] flags);
+    string text;
+    text = "";
+    for (int m = 0; m < BIST_FLAGS; m++) begin
+      if (flags[m]) begin
+        text = text == "" ? $sformatf("%0d", m) : $sformatf("%s,%0d", text, m);
+      end
+    end
+    return text == "" ? "none" : text;
+  endfunction
 
   // Expected figures of a clean run: clear, 4 x 2,560 operations, drain
   localparam int RUN_CYCLES = 4 + 4 * 2560 + BIST_DRAIN_CYCLES;
@@ -347,6 +515,7 @@ module vpu_mbist_tb;
     if (corrupt != 0) begin
       expected = expected ^ BIST_FLAGS'(1);
     end
+    $display("March C- flags: %s", flag_list(fail));
     check(fail == expected, $sformatf("flags %h, expected %h", fail, expected));
     check(int'(cycles) == RUN_CYCLES, $sformatf("run took %0d cycles, expected %0d", cycles, RUN_CYCLES));
     check(int'(cycles) <= 12000, "run over 12,000 cycles");
@@ -373,6 +542,13 @@ module vpu_mbist_tb;
       expected_flag = -1;
     end
     void'($value$plusargs("corrupt=%d", corrupt));
+    if ($test$plusargs("gate_stuck=")) begin
+      int matched = 0;
+      for (int m = 0; m < BIST_FLAGS; m++) begin
+        matched += stuck_enable(m) >= 0 ? 1 : 0;
+      end
+      check(matched > 0, "+gate_stuck names no macro");
+    end
 
     apply_reset(16);
     started = 1'b1;
@@ -381,9 +557,10 @@ module vpu_mbist_tb;
 
     case (test)
       "clean", "stuck": begin
-        functional_access();
+        functional_accesses();
+        scan_burst();
         full_run(expected_flag);
-        functional_access();
+        functional_accesses();
       end
 
       "control": begin
@@ -428,6 +605,8 @@ module vpu_mbist_tb;
         apply_reset(16);
         check(group_fail == '0 && permute_fail == '0, "collar flags kept through reset");
         check(fail == '0 && !done && cycles == '0, "controller results kept through reset");
+        functional_accesses();
+        scan_burst();
       end
 
       default: check(0, $sformatf("unknown test %s", test));
@@ -435,10 +614,12 @@ module vpu_mbist_tb;
 
     check(most_active == 8, $sformatf("at most %0d macros were active, expected 8", most_active));
 
-    if (errors == 0) begin
+    report_edges();
+    $display("data checks: %0d errors", errors);
+    if (errors == 0 && edge_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d data errors, %0d clock edge errors)", errors, edge_errors);
     end
     $finish;
   end

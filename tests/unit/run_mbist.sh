@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# BIST controller and collar unit testbench
+# BIST controller and collar unit testbench, with the macros' gated clocks checked edge by edge
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -52,7 +52,56 @@ run control_stuck  "+test=control +sram_stuck=u_xpose[3]:128:127:1 +expect_flag=
 run wrong_flag     "+test=stuck +sram_stuck=u_group[3].u_bank[2]:9:33:0 +expect_flag=19 +corrupt=1" fail 1
 run missed_fault   "+test=clean +sram_stuck=u_group[3].u_bank[2]:9:33:0"            fail 1
 
+# Gate enable faults, each of which must fail the clock edge check: name, plusargs, the stuck
+# value and the macros whose gate is stuck (a flag number or all). Stuck at 0, March C- must flag
+# exactly those macros. Stuck at 1, March C- and the functional reads still pass, and only the
+# macro's clock edges change.
+gate_run() {
+  local name=$1 args=$2 stuck=$3 which=$4
+  local log="$out/$name.log"
+  local macros flagged edged problem="" summary
+  start=$((start + 1))
+  # shellcheck disable=SC2086
+  "$out/obj/Vvpu_mbist_tb" +verilator+rand+reset+2 +verilator+seed+"$start" $args \
+    +gate_stuck="$which" +stuck_at="$stuck" > "$log" 2>&1 || true
+  if [ "$which" = all ]; then
+    macros=$(seq -s, 0 27)
+  else
+    macros=$which
+  fi
+  flagged=$(grep '^March C- flags:' "$log" | sed 's/^March C- flags: //' | sort -u | paste -sd' ' || true)
+  edged=$(grep '^clock edges of macro' "$log" | sed 's/^clock edges of macro \([0-9]*\):.*/\1/' | paste -sd, || true)
+  if [ "$(tail -n 20 "$log" | grep -c '^BENCH FAIL')" != 1 ] || grep -q '^BENCH PASS' "$log"; then
+    problem="the run did not fail"
+  elif [ "$edged" != "$macros" ]; then
+    problem="clock edges wrong on macros ${edged:-none}, expected $macros"
+  elif [ "$stuck" = 0 ] && [ "$flagged" != "$macros" ]; then
+    problem="March C- flagged ${flagged:-nothing}, expected $macros"
+  elif [ "$stuck" = 1 ] && { [ "$flagged" != none ] || ! grep -q '^data checks: 0 errors$' "$log"; }; then
+    problem="a data check failed ($(grep -m1 '^data checks' "$log"), March C- flags ${flagged:-missing})"
+  fi
+  if [ -n "$problem" ]; then
+    printf '%-24s MISMATCH (%s)\n' "$name" "$problem"
+    failures=$((failures + 1))
+    return
+  fi
+  local where="macro $macros" total
+  [ "$which" = all ] && where="every macro"
+  if [ "$stuck" = 0 ]; then
+    total=$(grep '^clock edges of macro' "$log" | sed 's/.* \([0-9]*\) lost .*/\1/' | awk '{ sum += $1 } END { print sum + 0 }' || true)
+    summary="March C- flags $where, $total clock edges lost"
+  else
+    total=$(grep '^clock edges of macro' "$log" | sed 's/.*: \([0-9]*\) extra .*/\1/' | awk '{ sum += $1 } END { print sum + 0 }' || true)
+    summary="March C- and functional reads pass, $total extra clock edges on $where, a power fault only"
+  fi
+  printf '%-24s fail  ok   %s\n' "$name" "$summary"
+}
+
+gate_run gates_open       "+test=clean" 1 all
+gate_run gates_closed     "+test=clean" 0 all
+
 grep -h '^FIGURE' "$out/clean.log" || true
+grep -h '^clock edges:' "$out/clean.log" || true
 if [ "$failures" -ne 0 ]; then
   echo "run_mbist: $failures mismatches"
   exit 1
