@@ -100,6 +100,14 @@ gate_run() {
 gate_run gates_open       "+test=clean" 1 all
 gate_run gates_closed     "+test=clean" 0 all
 
+# One macro's gate enable stuck, each of the 28 in turn
+for macro in $(seq 0 27); do
+  gate_run "gate${macro}_stuck_at_0" "+test=stuck +expect_flag=$macro" 0 "$macro"
+done
+for macro in $(seq 0 27); do
+  gate_run "gate${macro}_stuck_at_1" "+test=clean" 1 "$macro"
+done
+
 grep -h '^FIGURE' "$out/clean.log" || true
 grep -h '^clock edges:' "$out/clean.log" || true
 if [ "$failures" -ne 0 ]; then
