@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Capture check of the clock gates' enables on the routed netlists of the whole unit.
 
-    python3 scripts/capture_check/capture.py prepare LAYOUT_DIR --out OUT
+    python3 scripts/capture_check/capture.py prepare LAYOUT_DIR --out OUT [--hold-test-enable]
     python3 scripts/capture_check/capture.py report --out OUT --status EXIT [--expect-missed]
 """
 
@@ -25,17 +25,27 @@ KIT_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 FLAVOURS = ("R", "L", "SL")
 SEED = 1
 
-# Clock gates of each level, by the instance name of the kit cell
+# Clock gates of each level, by the instance name of the kit cell. The logic gates are forced. The
+# SRAM gates, one in each collar, are known and never forced, because a fault on their enables
+# shows only in the macro's read data, which the comparison leaves out.
 GATES = {
     "vpu_lane_group": ("u_control_gate.u_icg", "u_lane0_gate.u_icg", "u_lane1_gate.u_icg", "u_table_gate.u_icg"),
     "vpu_permute": ("u_group_side_gate.u_icg", "u_xpose_side_gate.u_icg"),
     "vpu_top": ("u_mbist_gate.u_icg",),
 }
+COLLARS = {
+    "vpu_lane_group": ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_twiddle0", "u_twiddle1"),
+    "vpu_permute": ("u_xpose0", "u_xpose1", "u_xpose2", "u_xpose3"),
+    "vpu_top": (),
+}
+SRAM_GATES = {level: tuple(f"{collar}.u_clock_gate.u_icg" for collar in collars) for level, collars in COLLARS.items()}
 GATE_CELL = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 
 # A force on a cell's input port also drives the net outside it, where the three lane gates of a
-# group share one enable net, so the bench forces the kit model's own copy of ENA instead.
+# group share one enable net and every gate's SE shares scan_en with the flops, so the bench forces
+# the kit model's own copies of ENA and SE instead.
 CELL_ENABLE = "delayed_ENA"
+CELL_TEST_ENABLE = "delayed_SE"
 FLOP_CELL = re.compile(r"^(SDF[HL]|DFF)\w*_ASAP7_75t_(R|L|SL)$")
 FLOP_NAME = re.compile(r"^(?P<base>.+?)(?P<bit>\[\d+\])?\$_\w+_$")
 
@@ -150,7 +160,7 @@ def kit_models(out):
 
 
 def check_gate_models(paths, cells):
-    """Every clock gate cell's model must form its latch input from its own copy of ENA."""
+    """Every clock gate cell's model must form its latch input from its own copies of ENA and SE."""
     bodies = {}
     for path in paths:
         text = pathlib.Path(path).read_text()
@@ -158,8 +168,20 @@ def check_gate_models(paths, cells):
     for cell in sorted(cells):
         if cell not in bodies:
             raise Failed(f"no model of {cell}")
-        if not re.search(rf"\bor\s*\(\s*\w+\s*,\s*{CELL_ENABLE}\s*,", bodies[cell]):
-            raise Failed(f"the model of {cell} does not read ENA through {CELL_ENABLE}")
+        if not re.search(rf"\bor\s*\(\s*\w+\s*,\s*{CELL_ENABLE}\s*,\s*{CELL_TEST_ENABLE}\s*\)", bodies[cell]):
+            raise Failed(f"the model of {cell} does not read ENA and SE through {CELL_ENABLE} and {CELL_TEST_ENABLE}")
+
+
+def check_gates(modules, levels):
+    """Each level holds exactly its logic gates and the SRAM gate of each of its collars."""
+    for level in levels:
+        found = sorted(instance for cell, instance, _ in modules[level].instances if GATE_CELL.match(cell))
+        expected = sorted(GATES[level] + SRAM_GATES[level])
+        if found != expected:
+            missing = sorted(set(expected) - set(found))
+            extra = sorted(set(found) - set(expected))
+            raise Failed(f"{level} has {len(found)} clock gates, expected {len(expected)}, missing: "
+                         f"{', '.join(missing) or 'none'}; unknown: {', '.join(extra) or 'none'}")
 
 
 def output_pins(paths):
@@ -297,7 +319,13 @@ def assignments(modules, instances_of, position, settings):
     return chosen
 
 
-def prepare(layouts, out):
+def sram_pins(name, gates, pin):
+    if not gates:
+        return f"wire [0:0] {name} = 1'b0;"
+    return f"wire [SRAM_GATES-1:0] {name} = {{" + ", ".join(f"{hierarchy(gate)}.{pin}" for gate in reversed(gates)) + "};"
+
+
+def prepare(layouts, out, hold_test_enable=False):
     layouts = pathlib.Path(layouts)
     levels = (TOP,) + PARTITIONS
     netlists = {level: layouts / level / "final.v" for level in levels}
@@ -325,17 +353,15 @@ def prepare(layouts, out):
     cycles = max(len(flops) for flops, _, _ in chains.values())
 
     # Clock gates
-    for level in levels:
-        found = sorted(instance for cell, instance, _ in modules[level].instances if GATE_CELL.match(cell))
-        if sorted(GATES[level]) != found:
-            raise Failed(f"{level} has the clock gates {', '.join(found) or 'none'}, "
-                         f"expected {', '.join(sorted(GATES[level]))}")
+    check_gates(modules, levels)
     instances_of = {TOP: [()]}
     for cell, instance, _ in top.instances:
         if cell in PARTITIONS:
             instances_of.setdefault(cell, []).append((instance,))
     gates = [prefix + (gate,) for level in levels for prefix in instances_of.get(level, [])
              for gate in GATES[level]]
+    sram_gates = [prefix + (gate,) for level in levels for prefix in instances_of.get(level, [])
+                  for gate in SRAM_GATES[level]]
 
     # Loaded states
     position = {path: parity for flops, _, _ in chains.values() for path, parity in flops}
@@ -385,6 +411,8 @@ def prepare(layouts, out):
     (out / "chains.txt").write_text("".join(f"{index} {chains[index][2]} {len(chains[index][0])} "
                                             f"{int(chains[index][1])}\n" for index in range(width)))
     (out / "gates.txt").write_text("".join(".".join(gate) + "\n" for gate in gates))
+    (out / "sram_gates.txt").write_text("".join(".".join(gate) + "\n" for gate in sram_gates))
+    (out / "held.txt").write_text("".join(".".join(gate) + "\n" for gate in gates) if hold_test_enable else "")
     (out / "patterns.txt").write_text("".join(f"{density} {state}\n" for density, state in PATTERNS))
     (out / "registers.txt").write_text("".join(".".join(path) + "\n" for path in watched))
     (out / "left_out.txt").write_text(f"{left_out}\n")
@@ -393,6 +421,7 @@ def prepare(layouts, out):
         f"localparam int CYCLES = {cycles};",
         f"localparam int PATTERNS = {len(PATTERNS)};",
         f"localparam int GATES = {len(gates)};",
+        f"localparam int SRAM_GATES = {len(sram_gates)};",
         f"localparam int WATCHED = {len(watched)};",
         f'localparam string LOAD_FILE = "{out / "load.mem"}";',
         f'localparam string EXPECTED_FILE = "{out / "expected.mem"}";',
@@ -405,7 +434,18 @@ def prepare(layouts, out):
         "// Enable as each gate cell's model reads it, and test enable pin",
         "wire [GATES-1:0] gate_enable = {" + ", ".join(f"{hierarchy(gate)}.{CELL_ENABLE}" for gate in reversed(gates))
         + "};",
-        "wire [GATES-1:0] gate_test_enable = {" + ", ".join(f"{hierarchy(gate)}.SE" for gate in reversed(gates)) + "};",
+        "wire [GATES-1:0] gate_test_enable = {" + ", ".join(f"{hierarchy(gate)}.{CELL_TEST_ENABLE}"
+                                                        for gate in reversed(gates)) + "};",
+        sram_pins("sram_gate_enable", sram_gates, CELL_ENABLE),
+        sram_pins("sram_gate_test_enable", sram_gates, CELL_TEST_ENABLE),
+        "",
+        "// Bad input: every logic gate's test enable held high, as release 1.1's test_mode did in capture",
+        "task automatic hold_test_enables();",
+    ]
+    if hold_test_enable:
+        setup += [f"  force {hierarchy(gate)}.{CELL_TEST_ENABLE} = 1'b1;" for gate in gates]
+    setup += [
+        "endtask",
         "",
         "task automatic stick(input int gate, input bit value);",
         "  case (gate)",
@@ -424,7 +464,7 @@ def prepare(layouts, out):
     files += [str(path.resolve()) for path in netlists.values()]
     files += [str(out / "capture_dut.sv"), f"+incdir+{out}", str(BENCH)]
     (out / "files.f").write_text("\n".join(files) + "\n")
-    return width, cycles, len(gates), left_out
+    return width, cycles, len(gates), len(sram_gates), left_out
 
 
 # Report
@@ -434,6 +474,7 @@ FLUSH = re.compile(r"^flush: (\d+) bits checked, (\d+) wrong$")
 LOADED = re.compile(r"^load pattern (\d+): (\d+) registers checked, (\d+) wrong$")
 GOOD = re.compile(r"^good pattern (\d+): (\d+) bits compared, (\d+) unknown$")
 GATE = re.compile(r"^gate (\d+) pattern (\d+): enable ([01xz]) test enable ([01xz])$")
+SRAM_GATE = re.compile(r"^sram gate (\d+) pattern (\d+): enable ([01xz]) test enable ([01xz])$")
 FORCED = re.compile(r"^force gate (\d+) stuck at ([01]) pattern (\d+): pin ([01xz]), (\d+) other gates changed$")
 FAULT = re.compile(r"^fault gate (\d+) stuck at ([01]) pattern (\d+): (\d+) bits differ, (\d+) unknown$")
 
@@ -448,7 +489,7 @@ def read_log(out, status):
         raise Failed(f"the simulation ended with exit {status}, see {log}")
     found = {name: [match for match in map(pattern.match, lines) if match]
              for name, pattern in (("flush", FLUSH), ("loaded", LOADED), ("good", GOOD), ("gate", GATE),
-                                   ("forced", FORCED), ("fault", FAULT))}
+                                   ("sram", SRAM_GATE), ("forced", FORCED), ("fault", FAULT))}
     scenarios = len(found["flush"]) + len(found["good"]) + len(found["fault"])
     if int(summary[0].group(1)) != scenarios:
         raise Failed(f"the simulation ran {summary[0].group(1)} scenarios and reported {scenarios}, see {log}")
@@ -462,6 +503,12 @@ def table(rows, header):
 
 def report(out, status, expect_missed):
     gates = (out / "gates.txt").read_text().split()
+    sram_gates = (out / "sram_gates.txt").read_text().split()
+    held = (out / "held.txt").read_text().split()
+    if expect_missed and held != gates:
+        raise Failed("the bad input must hold every logic gate's test enable (prepare --hold-test-enable)")
+    if held and not expect_missed:
+        raise Failed("the test enables were held high, which only the bad input does")
     patterns = [line.split() for line in (out / "patterns.txt").read_text().splitlines() if line]
     log, found = read_log(out, status)
 
@@ -489,6 +536,15 @@ def report(out, status, expect_missed):
         for pattern in range(len(patterns)):
             if (gate, pattern) not in enables:
                 raise Failed(f"no enable of gate {gate} in pattern {pattern}, see {log}")
+    sram_enables = {(int(match.group(1)), int(match.group(2))): (match.group(3), match.group(4))
+                    for match in found["sram"]}
+    for gate in range(len(sram_gates)):
+        for pattern in range(len(patterns)):
+            if (gate, pattern) not in sram_enables:
+                raise Failed(f"no enable of SRAM gate {gate} in pattern {pattern}, see {log}")
+            if sram_enables[(gate, pattern)][1] != "0":
+                raise Failed(f"{sram_gates[gate]} has SE {sram_enables[(gate, pattern)][1]} at the capture edge "
+                             f"of pattern {pattern}, see {log}")
 
     rows = []
     detected = 0
@@ -517,20 +573,29 @@ def report(out, status, expect_missed):
 
     for line in table(rows, ["gate", "enable 1/0", "SE", "stuck-at-0", "stuck-at-1", "bits differing"]):
         print(line)
+    sram_rows = []
+    for gate, name in enumerate(sram_gates):
+        values = [sram_enables[(gate, pattern)] for pattern in range(len(patterns))]
+        sram_rows.append([name, f"{sum(enable == '1' for enable, _ in values)}/{sum(enable == '0' for enable, _ in values)}",
+                          "".join(sorted({test for _, test in values})), "known, not forced"])
+    for line in table(sram_rows, ["SRAM gate", "enable 1/0", "SE", "faults"]):
+        print(line)
     compared = ", ".join(f"{match.group(2)} ({match.group(3)} unknown)" for _, match in sorted(good.items()))
     print(f"Patterns: {'; '.join(f'density {density}, gates {state}' for density, state in patterns)}. "
           f"Bits compared per unload: {compared}, with {(out / 'left_out.txt').read_text().strip()} SRAM-fed flops "
           f"left out. hclk shifts with clk and stays low at the capture edge.")
     total = 2 * len(gates)
     verdict = "PASS" if detected == total else "FAIL"
-    print(f"Capture check: {detected} of {total} enable faults detected {verdict}")
+    print(f"Capture check: {detected} of {total} enable faults detected on the {len(gates)} logic gates; "
+          f"the {len(sram_gates)} SRAM gates are known and not forced, because their faults show only in macro "
+          f"read data, which the comparison leaves out; {verdict}")
     if expect_missed:
         if detected == 0 and missed_by_test_enable == total:
-            print(f"Capture check, bad input: {total} of {total} faults missed with SE high at capture, "
-                  f"as expected PASS")
+            print(f"Capture check, bad input: {total} of {total} faults missed with every logic gate's SE held "
+                  f"high through capture, as expected PASS")
             return 0
-        print(f"Capture check, bad input: {missed_by_test_enable} of {total} faults missed with SE high at "
-              f"capture, expected {total} FAIL")
+        print(f"Capture check, bad input: {missed_by_test_enable} of {total} faults missed with every logic "
+              f"gate's SE held high through capture, expected {total} FAIL")
         return 1
     return 0 if verdict == "PASS" else 1
 
@@ -541,19 +606,23 @@ def main():
     prepare_command = commands.add_parser("prepare")
     prepare_command.add_argument("layouts", help="folder with LEVEL/final.v and LEVEL/scan_chains.txt")
     prepare_command.add_argument("--out", required=True)
+    prepare_command.add_argument("--hold-test-enable", action="store_true",
+                                 help="bad input: hold every logic gate's SE at 1 through capture")
     report_command = commands.add_parser("report")
     report_command.add_argument("--out", required=True)
     report_command.add_argument("--status", type=int, required=True, help="exit code of the simulation")
     report_command.add_argument("--expect-missed", action="store_true",
-                                help="pass only if every fault is missed because SE is high at capture")
+                                help="bad input: pass only if every fault is missed because SE is held high")
     args = parser.parse_args()
     out = pathlib.Path(args.out).resolve()
     try:
         if args.command == "prepare":
             out.mkdir(parents=True, exist_ok=True)
-            width, cycles, gates, left_out = prepare(args.layouts, out)
-            print(f"Capture check: {width} chains, {cycles} shift cycles, {gates} clock gates, "
-                  f"{left_out} SRAM-fed flops left out of the comparison")
+            width, cycles, gates, sram_gates, left_out = prepare(args.layouts, out, args.hold_test_enable)
+            held = ", every logic gate's SE held at 1" if args.hold_test_enable else ""
+            print(f"Capture check: {width} chains, {cycles} shift cycles, {gates} logic clock gates forced, "
+                  f"{sram_gates} SRAM clock gates known and not forced, {left_out} SRAM-fed flops left out of "
+                  f"the comparison{held}")
             return 0
         return report(out, args.status, args.expect_missed)
     except (Failed, OSError) as error:

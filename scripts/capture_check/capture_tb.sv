@@ -106,6 +106,10 @@ module capture_tb;
         $display("gate %0d pattern %0d: enable %b test enable %b", g, scenario.pattern, gate_enable[g],
                  gate_test_enable[g]);
       end
+      for (int g = 0; g < SRAM_GATES; g++) begin
+        $display("sram gate %0d pattern %0d: enable %b test enable %b", g, scenario.pattern, sram_gate_enable[g],
+                 sram_gate_test_enable[g]);
+      end
       wrong = 0;
       for (int r = 0; r < WATCHED; r++) begin
         if (watched[r] !== expected[scenario.pattern][r]) begin
@@ -181,6 +185,7 @@ module capture_tb;
   // A fault runs only on the patterns where its value differs from the fault-free enable,
   // because elsewhere the forced pin carries the fault-free value.
   initial begin
+    hold_test_enables();
     read_tables();
     queue.push_back('{FLUSH, 0, 0, 1'b0});
     queue.push_back('{GOOD, 0, 0, 1'b0});

@@ -135,19 +135,44 @@ def test_output_pins_and_gate_models_are_read_from_the_models(tmp_path):
     assert capture.output_pins([model]) == {"ICGx1_ASAP7_75t_L": {"GCLK"}, "ICGx2_ASAP7_75t_L": {"GCLK"},
                                             "fakeram": {"rd_out"}}
     capture.check_gate_models([model], {"ICGx1_ASAP7_75t_L"})
-    with pytest.raises(capture.Failed, match="does not read ENA through delayed_ENA"):
+    with pytest.raises(capture.Failed, match="does not read ENA and SE through delayed_ENA and delayed_SE"):
         capture.check_gate_models([model], {"ICGx2_ASAP7_75t_L"})
+
+
+# Clock gates of each level
+
+def gate_module(name, instances):
+    text = f"module {name} (clk);\n input clk;\n" + "".join(
+        f" ICGx1_ASAP7_75t_R \\{instance}  (.CLK(clk), .ENA(clk), .SE(clk), .GCLK(g_{number}));\n"
+        for number, instance in enumerate(instances)) + "endmodule\n"
+    return text
+
+
+def test_each_collar_must_hold_its_sram_gate(tmp_path):
+    logic = capture.GATES["vpu_permute"]
+    sram = capture.SRAM_GATES["vpu_permute"]
+    assert sram == tuple(f"u_xpose{index}.u_clock_gate.u_icg" for index in range(4))
+    assert sum(len(capture.GATES[level]) * (4 if level == "vpu_lane_group" else 1) for level in capture.GATES) == 19
+    assert sum(len(capture.SRAM_GATES[level]) * (4 if level == "vpu_lane_group" else 1)
+               for level in capture.SRAM_GATES) == 28
+    (tmp_path / "whole.v").write_text(gate_module("vpu_permute", logic + sram))
+    capture.check_gates(capture.scan_shift.read_netlist(tmp_path / "whole.v"), ["vpu_permute"])
+    (tmp_path / "short.v").write_text(gate_module("vpu_permute", logic + sram[1:]))
+    with pytest.raises(capture.Failed, match=r"missing: u_xpose0.u_clock_gate.u_icg; unknown: none"):
+        capture.check_gates(capture.scan_shift.read_netlist(tmp_path / "short.v"), ["vpu_permute"])
 
 
 # Report
 
-def simulation_log(test_enable="0", differ=5, other_gates=0, summary=True):
+def simulation_log(test_enable="0", differ=5, other_gates=0, summary=True, sram_test_enable="0"):
     lines = ["flush: 100 bits checked, 0 wrong"]
     faults = []
     for pattern, enable in enumerate("10"):
         lines.append(f"load pattern {pattern}: 4 registers checked, 0 wrong")
         for gate in range(2):
             lines.append(f"gate {gate} pattern {pattern}: enable {enable} test enable {test_enable}")
+        for gate in range(3):
+            lines.append(f"sram gate {gate} pattern {pattern}: enable {gate % 2} test enable {sram_test_enable}")
         lines.append(f"good pattern {pattern}: 90 bits compared, 0 unknown")
         for gate in range(2):
             stuck = 1 - int(enable)
@@ -160,8 +185,14 @@ def simulation_log(test_enable="0", differ=5, other_gates=0, summary=True):
     return "\n".join(lines) + "\n"
 
 
-def report_case(tmp_path, log, status=0, expect_missed=False):
-    (tmp_path / "gates.txt").write_text("u_group0.u_table_gate.u_icg\nu_mbist_gate.u_icg\n")
+GATE_NAMES = "u_group0.u_table_gate.u_icg\nu_mbist_gate.u_icg\n"
+
+
+def report_case(tmp_path, log, status=0, expect_missed=False, held=None):
+    (tmp_path / "gates.txt").write_text(GATE_NAMES)
+    (tmp_path / "sram_gates.txt").write_text("u_group0.u_bank0.u_clock_gate.u_icg\nu_group0.u_bank1.u_clock_gate.u_icg\n"
+                                             "u_permute.u_xpose3.u_clock_gate.u_icg\n")
+    (tmp_path / "held.txt").write_text(GATE_NAMES if (expect_missed if held is None else held) else "")
     (tmp_path / "patterns.txt").write_text("0.5 open\n0.5 closed\n")
     (tmp_path / "left_out.txt").write_text("10\n")
     (tmp_path / "sim.log").write_text(log)
@@ -175,25 +206,42 @@ def report_case(tmp_path, log, status=0, expect_missed=False):
 def test_every_fault_detected_passes(tmp_path, capsys):
     assert report_case(tmp_path, simulation_log()) == 0
     out = capsys.readouterr().out.splitlines()
-    assert out[-1] == "Capture check: 4 of 4 enable faults detected PASS"
+    assert out[-1] == ("Capture check: 4 of 4 enable faults detected on the 2 logic gates; the 3 SRAM gates are known "
+                       "and not forced, because their faults show only in macro read data, which the comparison "
+                       "leaves out; PASS")
     assert out[1].split() == ["u_group0.u_table_gate.u_icg", "1/1", "0", "detected", "detected", "5/5"]
+    assert out[4].split() == ["u_group0.u_bank0.u_clock_gate.u_icg", "0/2", "0", "known,", "not", "forced"]
 
 
 def test_fault_without_a_differing_bit_fails(tmp_path, capsys):
     log = simulation_log().replace("fault gate 1 stuck at 1 pattern 1: 5 bits", "fault gate 1 stuck at 1 pattern 1: 0 bits")
     assert report_case(tmp_path, log) == 1
     out = capsys.readouterr().out.splitlines()
-    assert out[-1] == "Capture check: 3 of 4 enable faults detected FAIL"
+    assert out[-1].startswith("Capture check: 3 of 4 enable faults detected on the 2 logic gates")
+    assert out[-1].endswith("; FAIL")
     assert out[2].split()[3:6] == ["detected", "missed", "5/0"]
 
 
-def test_release_netlists_miss_every_fault_with_the_test_enable_high(tmp_path, capsys):
+def test_held_test_enables_miss_every_fault(tmp_path, capsys):
     log = simulation_log(test_enable="1", differ=0)
-    assert report_case(tmp_path, log) == 1
+    assert report_case(tmp_path, log, held=False) == 1
     assert report_case(tmp_path, log, expect_missed=True) == 0
     out = capsys.readouterr().out.splitlines()
-    assert out[-2] == "Capture check: 0 of 4 enable faults detected FAIL"
-    assert out[-1] == "Capture check, bad input: 4 of 4 faults missed with SE high at capture, as expected PASS"
+    assert out[-2].startswith("Capture check: 0 of 4 enable faults detected on the 2 logic gates")
+    assert out[-1] == ("Capture check, bad input: 4 of 4 faults missed with every logic gate's SE held high "
+                       "through capture, as expected PASS")
+
+
+def test_bad_input_must_hold_every_test_enable_and_a_good_run_none(tmp_path):
+    log = simulation_log(test_enable="1", differ=0)
+    assert "prepare --hold-test-enable" in report_case(tmp_path, log, expect_missed=True, held=False)
+    assert "only the bad input does" in report_case(tmp_path, simulation_log(), held=True)
+
+
+def test_sram_gate_with_its_test_enable_high_or_missing_fails(tmp_path):
+    assert "has SE 1 at the capture edge" in report_case(tmp_path, simulation_log(sram_test_enable="1"))
+    log = simulation_log().replace("sram gate 2 pattern 1: enable 0 test enable 0\n", "")
+    assert "no enable of SRAM gate 2 in pattern 1" in report_case(tmp_path, log)
 
 
 def test_bad_input_that_detects_a_fault_or_has_the_test_enable_low_fails(tmp_path):
