@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # Capture check of the clock gates' enables on the unit's routed netlists, simulated in Poppy.
-#   tools/capture_check.sh [--expect-missed] [LAYOUT_DIR [OUT_DIR]]
+#   tools/capture_check.sh [--hold-test-enable] [LAYOUT_DIR [OUT_DIR]]
+# --hold-test-enable makes the bad input: every logic gate's SE is held at 1 through capture, and
+# the check passes only if it then misses every fault.
 set -u
 cd "$(dirname "$0")/.."
 
+prepare_options=()
 report_options=()
-if [[ "${1:-}" == "--expect-missed" ]]; then
+if [[ "${1:-}" == "--hold-test-enable" ]]; then
+  prepare_options=(--hold-test-enable)
   report_options=(--expect-missed)
   shift
 fi
@@ -13,7 +17,7 @@ layouts=${1:-build}
 out=${2:-build/checks/capture}
 generator=scripts/capture_check/capture.py
 
-python3 "$generator" prepare "$layouts" --out "$out" || exit 1
+python3 "$generator" prepare "$layouts" --out "$out" "${prepare_options[@]}" || exit 1
 
 # The kit's models use UDPs and zero-delay specify blocks, so the netlists run without timing.
 # --build-threads caps the compile too, which otherwise starts a thread for every core.
