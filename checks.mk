@@ -105,18 +105,17 @@ checks-shuffle:
 checks-four-state:
 	@bash tools/four_state_check.sh
 
-# Scan capture through the clock gates of the whole unit: each gate's enable stuck at 0 and at 1
-# must change what the chains unload
+# Scan capture through the logic clock gates of the whole unit: each gate's enable stuck at 0 and
+# at 1 must change what the chains unload
 CHECKS_CAPTURE_OUT ?= build/checks/capture
 checks-capture:
 	@bash tools/capture_check.sh $(CHECKS_LAYOUT_DIR) $(CHECKS_CAPTURE_OUT)
 
-# The same check on netlists whose gates stay open in capture (CHECKS_RELEASE_DIR, the layouts of
-# release 1.1), which passes only where every fault is missed with the test enable high
-CHECKS_RELEASE_DIR ?=
+# The same netlists with every logic gate's SE held at 1 through capture, as release 1.1's
+# test_mode did, which passes only where every fault is missed
+CHECKS_CAPTURE_RELEASE_OUT ?= build/checks/capture_release
 checks-capture-release:
-	@if [ -z "$(CHECKS_RELEASE_DIR)" ]; then echo "Capture check, bad input: FAIL, CHECKS_RELEASE_DIR is not set"; exit 1; fi
-	@bash tools/capture_check.sh --expect-missed $(CHECKS_RELEASE_DIR) build/checks/capture_release
+	@bash tools/capture_check.sh --hold-test-enable $(CHECKS_LAYOUT_DIR) $(CHECKS_CAPTURE_RELEASE_OUT)
 
 # The floorplan check on each level's latest layout in CHECKS_LAYOUT_DIR
 .PHONY: checks-floorplan-layouts
