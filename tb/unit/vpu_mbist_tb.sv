@@ -90,6 +90,13 @@ module vpu_mbist_tb;
   logic [BIST_FLAGS-1:0] macro_write;
   logic [BIST_FLAGS-1:0] macro_clk;
   logic [BIST_FLAGS-1:0] collar_mode;
+  logic [BIST_FLAGS-1:0] macro_request;
+
+  // Lost BIST reads: +reads_lost=M (a flag number) keeps that collar's chip enable low on BIST reads
+  function automatic bit reads_lost(int macro);
+    int which;
+    return $value$plusargs("reads_lost=%d", which) && which == macro;
+  endfunction
 
   // Gate enable fault: +gate_stuck=M (a flag number, or all) with +stuck_at=0 or 1
   function automatic int stuck_enable(int macro);
@@ -136,8 +143,12 @@ module vpu_mbist_tb;
       assign macro_write[6 * g + i] = u_collar.g_sram.u_sram.u_macro.we_in;
       assign macro_clk[6 * g + i] = u_collar.g_sram.u_sram.u_macro.clk;
       assign collar_mode[6 * g + i] = u_collar.bist_mode;
+      assign macro_request[6 * g + i] = u_collar.bist_mode ? u_collar.bist_enable && u_collar.bist_valid : u_collar.func_ce;
 
       initial begin
+        if (reads_lost(6 * g + i)) begin
+          force u_collar.next_ce = u_collar.bist_mode ? u_collar.bist_access && u_collar.bist_write : u_collar.func_ce;
+        end
         case (stuck_enable(6 * g + i))
           0: force u_collar.u_clock_gate.gate_enable = 1'b0;
           1: force u_collar.u_clock_gate.gate_enable = 1'b1;
@@ -173,8 +184,12 @@ module vpu_mbist_tb;
       assign macro_write[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.we_in;
       assign macro_clk[6 * g + 4 + i] = u_collar.g_sram.u_sram.u_macro.clk;
       assign collar_mode[6 * g + 4 + i] = u_collar.bist_mode;
+      assign macro_request[6 * g + 4 + i] = u_collar.bist_mode ? u_collar.bist_enable && u_collar.bist_valid : u_collar.func_ce;
 
       initial begin
+        if (reads_lost(6 * g + 4 + i)) begin
+          force u_collar.next_ce = u_collar.bist_mode ? u_collar.bist_access && u_collar.bist_write : u_collar.func_ce;
+        end
         case (stuck_enable(6 * g + 4 + i))
           0: force u_collar.u_clock_gate.gate_enable = 1'b0;
           1: force u_collar.u_clock_gate.gate_enable = 1'b1;
@@ -212,8 +227,12 @@ module vpu_mbist_tb;
     assign macro_write[24 + j] = u_collar.g_sram.u_sram.u_macro.we_in;
     assign macro_clk[24 + j] = u_collar.g_sram.u_sram.u_macro.clk;
     assign collar_mode[24 + j] = u_collar.bist_mode;
+    assign macro_request[24 + j] = u_collar.bist_mode ? u_collar.bist_enable && u_collar.bist_valid : u_collar.func_ce;
 
     initial begin
+      if (reads_lost(24 + j)) begin
+        force u_collar.next_ce = u_collar.bist_mode ? u_collar.bist_access && u_collar.bist_write : u_collar.func_ce;
+      end
       case (stuck_enable(24 + j))
         0: force u_collar.u_clock_gate.gate_enable = 1'b0;
         1: force u_collar.u_clock_gate.gate_enable = 1'b1;
@@ -281,6 +300,30 @@ module vpu_mbist_tb;
     always @(posedge macro_clk[m]) begin
       macro_edges[m]++;
     end
+  end
+
+  // Requests
+  // Every functional or BIST request at a collar's ports must reach the macro's ce pin at the next
+  // edge. With the gate closed a lost read returns the output of the macro's last access, which
+  // March C- can take for the expected word, so this is checked apart from the data.
+  logic [BIST_FLAGS-1:0] requested = '0;
+  int request_errors = 0;
+  int requests_seen = 0;
+
+  always @(posedge clk) begin
+    if (partition_rst_n && !scan_en && edges_armed) begin
+      for (int m = 0; m < BIST_FLAGS; m++) begin
+        if (macro_active[m] !== requested[m]) begin
+          if (request_errors < 10) begin
+            $display("REQUEST ERROR %0t ns: macro %0d ce pin %b after a request of %b", $time, m, macro_active[m],
+                     requested[m]);
+          end
+          request_errors++;
+        end
+        requests_seen += requested[m];
+      end
+    end
+    requested = macro_request;
   end
 
   // The ce pin was loaded one edge earlier, in the mode that the collar had then
@@ -616,10 +659,15 @@ module vpu_mbist_tb;
 
     report_edges();
     $display("data checks: %0d errors", errors);
-    if (errors == 0 && edge_errors == 0) begin
+    $display("requests: %0d reached the ce pin, %0d errors", requests_seen, request_errors);
+    if (requests_seen == 0) begin
+      request_errors++;
+    end
+    if (errors == 0 && edge_errors == 0 && request_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d data errors, %0d clock edge errors)", errors, edge_errors);
+      $display("BENCH FAIL (%0d data errors, %0d clock edge errors, %0d request errors)", errors, edge_errors,
+               request_errors);
     end
     $finish;
   end

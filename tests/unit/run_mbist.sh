@@ -108,6 +108,34 @@ for macro in $(seq 0 27); do
   gate_run "gate${macro}_stuck_at_1" "+test=clean" 1 "$macro"
 done
 
+# BIST reads that never reach one macro. With the gate closed the macro returns the output of its
+# last access, so March C- may not flag it; the request check must fail the run.
+lost_reads_run() {
+  local name=$1 macro=$2
+  local log="$out/$name.log"
+  start=$((start + 1))
+  "$out/obj/Vvpu_mbist_tb" +verilator+rand+reset+2 +verilator+seed+"$start" +test=clean +reads_lost="$macro" \
+    > "$log" 2>&1 || true
+  local flagged
+  flagged=$(grep '^March C- flags:' "$log" | sed 's/^March C- flags: //' | sort -u | paste -sd' ' || true)
+  local problem=""
+  if [ "$(tail -n 20 "$log" | grep -c '^BENCH FAIL')" != 1 ]; then
+    problem="the run did not fail"
+  elif ! grep -q "^REQUEST ERROR .*: macro $macro " "$log"; then
+    problem="no request error on macro $macro"
+  elif grep '^REQUEST ERROR' "$log" | grep -qv ": macro $macro "; then
+    problem="request errors on other macros"
+  fi
+  if [ -n "$problem" ]; then
+    printf '%-24s MISMATCH (%s)\n' "$name" "$problem"
+    failures=$((failures + 1))
+    return
+  fi
+  printf '%-24s fail  ok   request check fails on macro %s; March C- flags %s\n' "$name" "$macro" "${flagged:-nothing}"
+}
+lost_reads_run reads_lost_bank 5
+lost_reads_run reads_lost_xpose 26
+
 grep -h '^FIGURE' "$out/clean.log" || true
 grep -h '^clock edges:' "$out/clean.log" || true
 if [ "$failures" -ne 0 ]; then
