@@ -1,7 +1,7 @@
 # The project's own checks of the targets that sign-off does not measure: SLVT share, functional
-# SRAM paths, scan shift, flat timing, utilization and chain lengths, shuffle latency, the
-# four-state reset check, the bump sources, the IR drop summed over both levels and scan capture
-# through the clock gates. Each reads the level's latest layout (final.*, else 8_placed.*) and
+# SRAM paths, the macros' clock arrival, scan shift, flat timing, utilization and chain lengths,
+# shuffle latency, the four-state reset check, the bump sources, the IR drop summed over both
+# levels, scan capture through the clock gates, the scan_en timing record and the unit's power. Each reads the level's latest layout (final.*, else 8_placed.*) and
 # prints one line with its figure and PASS or FAIL.
 PYTHON ?= python3
 CHECKS_LEVELS = vpu_lane_group vpu_permute vpu_top
@@ -134,7 +134,8 @@ checks-levels:
 # The floorplan check holds each placed level to its utilization, keep-outs, pins and chain lengths
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level))) \
-	  check-floorplan checks-shuffle checks-four-state checks-bumps checks-ir-sum
+	  check-floorplan checks-shuffle checks-four-state checks-bumps checks-ir-sum checks-capture checks-capture-release \
+	  checks-scan-en-timing checks-power
 
 # Power over the workload, the idle tail and a whole March C- run at every level, from the power
 # configurations (the IR analysis's SRAM additions left out), two runs at a time; then the unit's

@@ -10,3 +10,9 @@ include = ["signoff/vpu_lane_group.limits.toml", "signoff/vpu_lane_group.common.
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw.fakeram_256x64 = 2.0
+
+# A macro clock gate that never opens must fail March C-: with every collar's gate enable tied to
+# 0, the BIST run with one stuck bit reads every macro's flag instead of that bit's alone
+[[fault]]
+patch = "tests/faults/sram_gate_closed.patch"
+fails = "bench:run/test=bist_fault,sram_stuck=u_group3.u_bank1_77_13_1"
