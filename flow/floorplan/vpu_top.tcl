@@ -10,6 +10,12 @@ set placement_density 0.6
 # A chain never ends on a synchronizer's first stage
 set scan_never_last {*_sync.stage1_q*}
 
+# Routed repair aims 15 ps past zero at setup. Flat timing of the unit reads
+# the top's stream input paths about 8 ps worse than the top alone, since the
+# budgets then count from the mean arrival of every level's registers
+# (limb_in_valid to limb_in_q: +1.2 ps alone, -1.9 ps flat, on 7840d6b).
+set routed_setup_margin 15
+
 # Routing. Signals run on M1 to M7, and only on M7 over the partitions.
 # M8 and M9 carry the supply mesh.
 set min_routing_layer M2

@@ -18,7 +18,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 # The router's own command takes rounds of repair, routing and extraction
 # where the hooks give it. Otherwise the repair is one round of plain
 # commands, with incremental global and detailed routes behind it.
-set setup_margin 5
+set setup_margin [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 5}]
 if {[llength [info procs hook_routed_repair]]} {
   hook_routed_repair $rules $setup_margin $hold_margin
 } else {
