@@ -10,10 +10,10 @@ set placement_density 0.6
 # A chain never ends on a synchronizer's first stage
 set scan_never_last {*_sync.stage1_q*}
 
-# Routed repair aims 15 ps past zero at setup. Flat timing of the unit reads
-# the top's stream input paths about 8 ps worse than the top alone, since the
-# budgets then count from the mean arrival of every level's registers
-# (limb_in_valid to limb_in_q: +1.2 ps alone, -1.9 ps flat, on 7840d6b).
+# Routed repair aims 15 ps past zero at setup. On limb_in_valid to limb_in_q
+# the repair's own figure read +6.3 ps, the top's sign-off +1.2 ps and flat
+# timing of the unit -1.9 ps (7840d6b), since flat timing counts the budgets
+# from the mean arrival of every level's registers.
 set routed_setup_margin 15
 
 # Routing. Signals run on M1 to M7, and only on M7 over the partitions.
