@@ -744,7 +744,9 @@ It gave S-01 to S-05, commonest first.
        request reaches the chip-enable pin and a macro clock edge one cycle
        later, and that no edge comes otherwise. The specification's wording
        of what the macro holds is corrected.
-     - MBIST unit testbench, gate edge check and its bad-input runs
+     - MBIST unit testbench: the request check (71,792 requests, 0 errors)
+       and the runs with one collar's BIST reads lost, which fail on that
+       macro alone while March C- leaves the transpose macro unflagged
    * - S-03
      - The gate is joined to the tree by the script, outside the tree
        builder, and its clock-to-output is longer than the clock buffer's it
@@ -758,7 +760,7 @@ It gave S-01 to S-05, commonest first.
        specification now says which way the lead costs and which side
        bounds it.
      - Run record Power recovery (latency and skew at the macros, routed
-       hold, hold cells), ``check_sram_paths`` with the gate enables
+       hold at every level), ``check_sram_paths`` with the gate enables
    * - S-04
      - The March C- bound of 27.3 mW leaves out the idle macros' leakage.
        While a group of eight 256x64 macros runs, the unit's SRAMs draw

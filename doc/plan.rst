@@ -1421,7 +1421,10 @@ the 126,000 planned. Before the hold repair of 5e705a6 it held 155,185, with
 planned 24,000, which stands. The permute partition is corrected from 20,000
 to about 28,000 cells at synthesis, and it gains a third again in layout,
 mostly buffers for its wide ports and network. The top's own logic stays
-under its planned 10,000.
+under its planned 10,000. Release 1.3, with the SRAM clock gates, has 21,651
+cells at synthesis in the lane group, 28,756 in the permute partition and 5,400
+in the top (whole runs layout_lane_group_r13, layout_permute_r13 and
+layout_top_r13).
 
 The planned counts and the sign-off's ceilings are given below. The ceilings
 stand at twice each level's first estimate (24,000, 20,000 and 10,000),

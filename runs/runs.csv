@@ -50,3 +50,10 @@ signoff-vpu_lane_group_eco,57c02be,vpu_lane_group,ECO routed (release 1.2: test 
 signoff-vpu_permute_eco,57c02be,vpu_permute,ECO routed (release 1.2; whole sign-off PASS with frozen against release 1.1; ECO layouts of 54e61c5),25.1,,9.7,,0,
 signoff-vpu_top_eco,57c02be,vpu_top,ECO routed (release 1.2; whole sign-off PASS with frozen against release 1.1; levels accepting both partitions' ECO runs; ECO layouts of 54e61c5),34.7,,21.1,,0,
 make-signoff-433c28f,433c28f,all levels,release 1.2: clean make signoff (release 1.1 rebuilt byte for byte and signed off at every level; the test-enable ECO applied and signed off at every level with frozen against release 1.1; own checks on both; capture check PASS on the ECO and failing on release 1.1 as it must; hand-off check on the ECO's views PASS; worst of the three levels),25.1,,9.7,,0,
+signoff-layout_lane_group_r13,7840d6b,vpu_lane_group,routed (release 1.3: SRAM clock gates; whole sign-off every check PASS but record; figures recorded after),22.8,,12.0,,0,
+signoff-layout_permute_r13,7840d6b,vpu_permute,routed (release 1.3; whole sign-off every check PASS but record; figures recorded after),25.3,,6.4,,0,
+signoff-layout_top_r13a,7840d6b,vpu_top,routed (release 1.3 first top; whole sign-off every check PASS but levels on the partitions' unrecorded runs),1.2,,20.8,,0,
+flat-7840d6b,7840d6b,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute (FAIL: setup SS -1.9 ps on limb_in_valid to limb_in_q; hold SS +26.6 ps),-1.9,,9.4,,,
+slack-layout_top_r13,ed15061,vpu_top,routed (release 1.3 top with the routed repair 15 ps past zero; sign-off slack electrical clocks PASS),16.0,,20.1,,,
+flat-ed15061,ed15061,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute (0 of 2068 nets lack a side; func and mbist alike; hold SS +26.6 ps),9.8,,9.4,,,
+power-r13-ed15061,ed15061,all levels,routed (power of release 1.3; unit workload 118.7 mW; idle 28.7 mW; SRAM over March C- 26.8 mW; release 1.2 restated 165.0 / 113.9 / 90.4 mW),,,,,,
