@@ -11,10 +11,14 @@ its own clock trees, memory BIST and 49 scan chains. What the unit does at its
 ports and registers is specified in Interface, and how it is built in the
 specification.
 
-Figures marked as from the release layouts come from the layouts of release
-1.1, which are those of release 1.0. The whole sign-off runs
-layout_lane_group_r7, layout_permute_r8 and layout_top_r7 read them, and the
-release run make-signoff-8f3901f rebuilt them byte for byte. Timing figures include the
+Release 1.3 puts a clock gate in front of every SRAM macro, so a macro sees
+clock edges only in the cycles in which it is read or written, and takes every
+clock gate's test enable from ``scan_en`` alone in the RTL. Every level was
+laid out again for it. Figures marked as from the release layouts come from
+these layouts, built at commit ed15061 and read by the whole sign-off runs
+layout_lane_group_r13, layout_permute_r13 and layout_top_r13. The release
+run, ``make signoff`` from a clean checkout, builds the same layouts again. A
+figure that comes from another run names it. Timing figures include the
 sign-off's 5% OCV derates, early and late, except those read from a Liberty
 view, which are nominal.
 
@@ -193,12 +197,16 @@ slow. Each path holds with 27 to 66 ps once it is added. No path to or from a
 macro, no output and no scan port is the worst in any mode, and ``shift``
 differs from ``func`` only because its reference register is another one.
 
-The netlist session run alone on the same views confirms this in every mode.
-At the fast corner with the SDC as written, the worst hold is +12.31 ps
-(lane group), +10.11 ps (permute partition) and +22.26 ps (top), and at the
-slow corner with the slow early arrival in every ``-min`` figure it is
-+30.79, +26.09 and +55.87 ps. Each of these worst paths is a scan path
-between two registers of the level.
+The netlist session run alone on the same views confirms this (OpenSTA,
+read-only, on the release 1.3 views). At the fast corner with the SDC as
+written, the worst hold is +12.01 ps (lane group), +6.14 ps (permute
+partition) and +21.05 ps (top), and at the slow corner with the slow early
+arrival in every ``-min`` figure it is +31.31, +26.64 and +56.24 ps, the same
+in every mode but one. Each of these worst paths is a scan path between two registers of the level, except
+the permute partition's at the fast corner. That one is the input path from
+``g0_in_data[63]`` to ``group_in_q[1][31]`` (+6.69 ps in ``shift``), which is
+also the sign-off's own worst hold at FF (+6.40 ps, whole run
+layout_permute_r13).
 
 None of these figures is negative in the chip's own timing. They come from
 reading the view at the wrong corner. The integrator must time hold with the
@@ -217,14 +225,16 @@ to the macro's arcs as to any cell, as the wrapper item does.
 On the release layouts the check passes all 25 items, with the top's view at
 most 18.8 ps pessimistic against its netlist (``haddr[7]`` hold at slow).
 
-In ``shift`` the ports ``scan_en`` and ``test_mode`` hold every clock gate's
-test enable at 1, and OpenSTA then passes no rising edge through the gate, so
-every register behind it would be unclocked (3,195 endpoints of the lane group
-were left unconstrained). The ``shift`` SDC therefore times each gate's test
-enable at 0 in a block headed "Clock gates", with that reason. The gates are
-open in that mode and the clock arc through them is the same. The timer warns
-that the constant differs on those pins (Warning 1521), and the hand-off check
-accepts that warning on exactly those pins.
+In ``shift`` the port ``scan_en`` holds every clock gate's test enable at 1,
+and OpenSTA then passes no rising edge through the gate, so every register
+and macro behind it would be unclocked (3,195 endpoints of the lane group were
+left unconstrained when this was first seen). The ``shift`` SDC therefore times
+each gate's test enable at 0 in a block headed "Clock gates", with that
+reason. The block lists every ICG instance of the level, the SRAM gates
+included (ten pins in a lane group). The gates are open in that mode and the
+clock arc through them is the same. The timer warns that the constant differs
+on those pins (Warning 1521), and the hand-off check accepts that warning on
+exactly those pins.
 
 Placement and pins
 ------------------
@@ -323,37 +333,37 @@ each partition's supply pins and at its own cells.
      - Limit
      - Source
    * - lane group, one copy
-     - 31.35 mW
-     - 0.302%
-     - 0.255%
+     - 34.04 mW
+     - 0.217%
+     - 0.197%
      - 0.5%
-     - whole run layout_lane_group_r7
+     - whole run layout_lane_group_r13
    * - permute partition
-     - 35.51 mW
-     - 0.161%
-     - 0.173%
+     - 38.40 mW
+     - 0.234%
+     - 0.260%
      - 0.5%
-     - whole run layout_permute_r8
+     - whole run layout_permute_r13
    * - top, whole unit, fed from the bumps
-     - 164.98 mW
-     - 1.598%
-     - 0.865%
+     - 178.67 mW
+     - 1.735%
+     - 0.936%
      - 2.5%
-     - whole run layout_top_r7
+     - whole run layout_top_r13
 
-Summed over both levels, the worst drop is 1.90% on VDD (``u_group2``: 1.598%
-in the top at its supply pins and 0.302% inside) and 1.12% on VSS
-(``u_group3``: 0.862% and 0.255%), so 1.10% (7.7 mV) of the 3% on VDD and
-1.88% (13.2 mV) on VSS are left to the chip's share (``make checks``,
-``checks-ir-sum``).
+Summed over both levels, the worst drop is 1.95% on VDD (``u_group2``: 1.735%
+in the top at its supply pins and 0.217% inside) and 1.19% on VSS
+(``u_permute``: 0.934% and 0.260%), so 1.05% (7.3 mV) of the 3% on VDD and
+1.81% (12.6 mV) on VSS are left to the chip's share (``make checks``,
+``checks-ir-sum``, on the release layouts).
 
-The whole unit draws 165.0 mW over the workload, 235.7 mA in each rail at 0.7
-V. The table gives each bump's current in the bump-fed analysis, in mA, with
-the bump's place in um. The worst VDD bump carries 9.8 mA at (340, 60) and
-the worst VSS bump 16.0 mA at (300, 60). The outer VSS columns (x = 60 and
-300) carry about three times as much as the inner ones, since the lane groups
-under them draw more power per area than the permute partition under the
-inner ones.
+The IR analysis draws 255.7 mA in each rail at 0.7 V for the unit's 178.7 mW.
+The table gives each bump's current in the bump-fed analysis, in mA, with the
+bump's place in um (``make checks``, ``checks-bumps``). The worst VDD bump
+carries 10.6 mA at (340, 60) and the worst VSS bump 17.3 mA at (300, 60). The
+outer VSS columns (x = 60 and 300) carry about three times as much as the
+inner ones, since the lane groups under them draw more power per area than
+the permute partition under the inner ones.
 
 .. list-table::
    :header-rows: 1
@@ -369,75 +379,125 @@ inner ones.
      - x = 300, VSS
      - x = 340, VDD
    * - 220
-     - 6.3
-     - 14.4
-     - 8.7
-     - 6.4
-     - 8.6
-     - 6.6
-     - 6.6
-     - 14.6
-     - 8.6
+     - 6.8
+     - 15.6
+     - 9.4
+     - 6.7
+     - 9.1
+     - 7.1
+     - 7.1
+     - 15.8
+     - 9.3
    * - 180
-     - 6.6
-     - 14.0
-     - 8.3
-     - 4.4
-     - 8.2
-     - 5.3
-     - 6.2
-     - 14.4
-     - 9.3
-   * - 140
-     - 6.9
-     - 12.9
-     - 8.6
-     - 4.2
+     - 7.1
+     - 15.2
+     - 9.0
+     - 4.7
      - 8.9
-     - 5.1
-     - 6.5
-     - 13.7
-     - 9.7
-   * - 100
-     - 6.6
-     - 15.3
-     - 8.2
-     - 4.6
-     - 7.7
-     - 5.6
-     - 6.2
+     - 5.8
+     - 6.8
      - 15.7
+     - 10.1
+   * - 140
+     - 7.4
+     - 14.0
      - 9.3
+     - 4.5
+     - 9.6
+     - 5.5
+     - 7.1
+     - 14.9
+     - 10.5
+   * - 100
+     - 7.2
+     - 16.6
+     - 8.9
+     - 5.0
+     - 8.3
+     - 6.1
+     - 6.8
+     - 17.1
+     - 10.1
    * - 60
+     - 7.7
+     - 16.9
+     - 9.4
+     - 4.9
+     - 8.4
+     - 5.9
+     - 7.1
+     - 17.3
+     - 10.6
+   * - 20
+     - 7.6
+     - 14.3
+     - 9.1
+     - 4.6
+     - 9.1
+     - 5.4
      - 7.1
      - 15.6
-     - 8.6
-     - 4.5
-     - 7.8
-     - 5.5
-     - 6.6
-     - 16.0
-     - 9.8
-   * - 20
-     - 7.0
-     - 13.2
-     - 8.4
-     - 4.2
-     - 8.4
-     - 5.0
-     - 6.5
-     - 14.4
-     - 9.6
+     - 10.4
 
-Each 256x64 macro counts at 3.16 mW and each 256x128 macro at 3.66 mW in
-these figures. The kit's SRAM model charges 1.345 pJ at every clock edge,
-about 3.0 mW at 1.125 GHz, plus 0.13 mW of leakage, whether or not the macro
-is enabled. That alone is above the specification's 2.0 mW for a 256x64
-macro, so nothing is added to it, and 0.5 mW is added to each 256x128 macro to
-reach the specification's 3.5 mW. The SRAMs draw 90.6 mW of the unit's 165.0
-mW, all of it an estimate from a typical-only view. An idle unit draws 113.9
-mW, 90.3 mW of it the SRAMs' (run record Power and IR drop with the
-specification's SRAM figures and the bump map).
+The power figures count each macro as the kit's SRAM model draws it, by the
+clock edges that reach it through its gate. The model charges 1.345 pJ at
+every edge, 3.03 mW at 1.125 GHz if the macro sees every edge, plus 0.13 mW
+of leakage, so a macro clocked at every edge draws about 3.16 mW and one that
+is never clocked 0.13 mW. As in releases 1.1 and 1.2, 0.5 mW is added to each
+256x128 macro. The IR analysis (the release sign-off configurations) adds the
+specification's 2.0 mW for every 256x64 macro and 3.5 mW for every 256x128
+macro on top of the model, whatever the macro's duty, which is why the
+table above and the bump currents rest on 178.7 mW for the unit. The power
+figures below are taken without that addition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (TT)
+     - Unit
+     - SRAMs of the unit
+     - 64 units
+     - Release 1.2
+   * - workload
+     - 118.7 mW
+     - 44.4 mW
+     - 7.59 W
+     - 165.0 mW
+   * - idle
+     - 28.7 mW
+     - 5.6 mW
+     - 1.84 W
+     - 113.9 mW
+   * - March C- run
+     - 53.8 mW
+     - 26.8 mW
+     - 3.44 W
+     - 117.5 mW
+   * - IR analysis, workload with the specification's SRAM figures
+     - 178.7 mW
+     - 104.4 mW
+     - 11.43 W
+     - 165.0 mW
+
+The first three rows come from the power table of ``make checks-power`` on the
+release layouts, over the top-level testbench's workload, its idle tail and
+its March C- run, and the release 1.2 column from the same runs on release
+1.2's layouts. The last row is the whole run layout_top_r13. Release 1.2 used
+one figure for both, because its macros saw every edge and the model alone was
+above the specification's 2.0 mW for a 256x64 macro. The chip's power budget
+should take 118.7 mW a unit over a workload like the testbench's and 28.7 mW
+for an idle unit. The chip's power grid should be designed for 178.7 mW a
+unit, the figure that the unit's own IR analysis and bump currents rest on.
+
+The gated figures depend on how often the workload accesses each macro. Over
+the testbench's workload the limb banks have their chip enable high in 61.8%
+of the cycles, the two twiddle banks of a lane group in 42.0% and 6.6%, and
+the transpose macros in 22.1% (macro duty report of ``make checks-power``). A
+macro draws about 0.13 mW plus 3.03 mW times its duty, so a workload with more
+accesses draws more, up to about 3.16 mW for a macro clocked at every edge. A
+unit whose 28 macros all saw every edge would draw about 165 mW, as release
+1.2 did, which is still under the 178.7 mW of the IR analysis. Every SRAM
+figure rests on the typical-only view and is an estimate.
 
 Clocks
 ------
@@ -446,7 +506,7 @@ The unit builds its own trees from its ``clk`` and ``hclk`` pins. The table
 gives the insertion delay from each pin to the unit's registers, in ps, timed
 on the release layouts with the top's ``func`` constraints and the partitions
 by their views. The mean arrival is that of the register that the port
-budgets count from, as the hand-off SDC's header gives it.
+budgets count from, as the header of the hand-off SDC of ``func`` gives it.
 
 .. list-table::
    :header-rows: 1
@@ -458,35 +518,41 @@ budgets count from, as the hand-off SDC's header gives it.
      - ``hclk`` mean arrival, early / late
      - ``hclk`` at its registers, earliest / latest
    * - slow
-     - 408.4 / 465.8
-     - 390.7 / 480.2
-     - 163.6 / 230.5
-     - 79.3 / 92.1
-     - 78.9 / 92.6
+     - 404.8 / 462.5
+     - 392.1 / 489.2
+     - 156.5 / 234.5
+     - 60.7 / 71.2
+     - 60.0 / 71.6
    * - typical
-     - 307.3 / 349.6
-     - 295.7 / 360.6
-     - 123.2 / 173.6
-     - 57.1 / 65.9
-     - 56.7 / 66.4
+     - 303.3 / 346.2
+     - 294.9 / 373.7
+     - 118.6 / 177.5
+     - 44.2 / 51.7
+     - 43.6 / 52.1
    * - fast
-     - 249.3 / 283.1
-     - 240.5 / 292.9
-     - 100.2 / 142.3
-     - 44.6 / 51.2
-     - 44.1 / 51.8
+     - 246.1 / 280.1
+     - 240.1 / 307.5
+     - 97.2 / 148.4
+     - 35.0 / 40.6
+     - 34.3 / 41.0
 
-Inside the partitions the registers sit a further 142 to 229 ps (lane group)
-and 184 to 288 ps (permute partition) behind the clock pin at the slow corner,
-by the clock-tree-path arcs of their release views. The top's Liberty view
-carries the same kind of arcs on ``clk`` and ``hclk``, so a clock-tree tool
-that takes them as the pin's insertion delay balances the unit correctly.
+Release 1.2's slow row read 408.4 / 465.8, 390.7 / 480.2, 163.6 / 230.5,
+79.3 / 92.1 and 78.9 / 92.6. The ``hclk`` tree of the new top layout is about
+20 ps shorter, and the latest ``clk`` register is about 9 ps later.
+
+Inside the partitions the registers sit a further 136 to 260 ps (lane group)
+and 186 to 320 ps (permute partition) behind the clock pin at the slow corner,
+by the clock-tree-path arcs of their release views at the 13 to 22 ps of slew
+that the top's tree gives the partitions' clock pins. The latest registers sit
+about 30 ps further back than in release 1.2. The top's Liberty view carries
+the same kind of arcs on ``clk`` and ``hclk``, so a clock-tree tool that takes
+them as the pin's insertion delay balances the unit correctly.
 
 The 64 copies have identical trees, so the chip balances the arrival at their
 64 ``clk`` pins, and separately at their 64 ``hclk`` pins, against each other
 and against the scratchpad and the fabric. Because every port budget counts
 from the mean register arrival, the scratchpad's registers must see ``clk``
-at the unit's pin arrival plus the mean insertion (for example 465.8 ps later
+at the unit's pin arrival plus the mean insertion (for example 462.5 ps later
 at the slow corner, late), within whatever skew the chip takes out of the
 400 ps on its own side. The same holds for the AHB-Lite master against the
 ``hclk`` mean arrival.
@@ -495,11 +561,11 @@ Clock gating
 ~~~~~~~~~~~~
 
 The unit gates register groups that hold no live data for whole operations
-or while it is idle, through the kit's ICG cell. Each gate opens on its
-enable, on the synchronous reset, and whenever ``scan_en`` is high, so scan
-shift and every reset see every edge, and capture sees the gate's enable (in
-release 1.1 ``test_mode`` opened the gates as well). Port registers and SRAM
-pin registers stay on the free clock.
+or while it is idle, and every SRAM macro, through the kit's ICG cell. Each
+logic gate opens on its enable, on the synchronous reset, and whenever
+``scan_en`` is high, so scan shift and every reset see every edge, and capture
+sees the gate's enable (in release 1.1 ``test_mode`` opened the gates as
+well). Port registers stay on the free clock.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +573,7 @@ pin registers stay on the free clock.
    * - Gate
      - Level
      - Gates in the unit
-     - Registers
+     - Registers or macro
    * - lane pipeline (one per lane and one for the lane controls)
      - lane group
      - 12
@@ -529,9 +595,27 @@ pin registers stay on the free clock.
      - top
      - 1
      - every register of the BIST controller
+   * - SRAM macro, one in each collar (``u_clock_gate``)
+     - lane group, permute partition
+     - 28
+     - the macro's clock pin alone
 
-The release netlists hold four ICG instances in the lane group, two in the
-permute partition and one in the top, 19 in the unit.
+An SRAM gate's enable is the collar's chip-enable pin register, the register
+that drives the macro's ``ce_in`` pin, so the macro sees an edge exactly when
+its chip enable is high at that edge, in functional operation and in BIST
+alike. The gate is closed under reset, because the reset clears that
+register at its first edge, and it is open whenever ``scan_en`` is high. The
+collar's pin registers and its read register stay on the free clock. In the
+layout each SRAM gate is an ``ICGx8DC`` placed beside the macro's clock pin,
+which it drives alone, and it is fed from the free tree ahead of the registers
+around the macro. On the release layouts the macros' clock arrives 131.2 to
+139.9 ps after the lane group's clock pin and 183.2 to 194.6 ps after the
+permute partition's, 80 to 97 ps ahead of the mean of their pin registers at
+the slow corner (``make checks``, macro clocks).
+
+The release netlists hold ten ICG instances in each lane group (four logic
+gates and six SRAM gates), six in the permute partition (two and four) and
+one in the top, 47 in the unit.
 
 Resets
 ------
@@ -639,9 +723,9 @@ The committed constraints set each budget against the clock pin of the
 register nearest the mean arrival. The hand-off SDC resolves that to plain
 figures, with the late arrival at the slow corner for the maximum (setup) and
 the early arrival at the fast corner for the minimum (hold). On the release
-layouts the ``clk`` inputs get a maximum input delay of 400 + 447.664 =
-847.664 ps and a minimum of 0 + 236.304 ps, and the outputs -47.664 and
--236.304 ps. The figures are exact only at those corners. The header of each
+layouts the ``clk`` inputs get a maximum input delay of 400 + 462.469 =
+862.469 ps and a minimum of 0 + 246.108 ps, and the outputs -62.469 and
+-246.108 ps. The figures are exact only at those corners. The header of each
 SDC states how far off they are elsewhere.
 
 .. list-table::
@@ -651,18 +735,19 @@ SDC states how far off they are elsewhere.
      - Setup at fast (inputs pessimistic, outputs optimistic)
      - Hold at slow (inputs pessimistic, outputs optimistic)
    * - ``clk``
-     - 182.7 ps
-     - 159.2 ps
+     - 182.4 ps
+     - 158.7 ps
    * - ``hclk``
-     - 40.8 ps
-     - 34.7 ps
+     - 30.7 ps
+     - 25.7 ps
 
 Time setup with the SDC at the slow corner and hold at the fast one, or put
 the other corner's arrival from the SDC header into each figure. A reading of
-hold at the slow corner with the hold-resolved figures is wrong by the 159.2
-ps above. On the release layouts such a reading gives -92.7 ps at the top,
-where the sign-off's own hold at every corner is +21.1 ps (run layout_top_r7). The budgets of the partitions' ports
-are in ``budgets.csv`` and matter only to a flow that times the unit flat.
+hold at the slow corner with the hold-resolved figures is wrong by the 158.7
+ps above. On the release layouts such a reading gives HOLDTOP ps at the top,
+where the sign-off's own hold at every corner is +20.1 ps (run
+layout_top_r13). The budgets of the partitions' ports are in ``budgets.csv``
+and matter only to a flow that times the unit flat.
 
 Memory BIST
 -----------
@@ -711,8 +796,8 @@ resets released and the unit idle.
 
 A run takes 4 + 4 x 2,560 + 8 = 10,252 ``clk`` cycles (9.11 us), which
 ``BIST_CYCLES`` gives, against the specification's limit of 12,000. The
-testbench counts 10,260 cycles from the start write to done (sign-off of the
-lane group on the release layouts).
+testbench counts 10,260 cycles from the start write to done (whole run
+layout_lane_group_r13).
 
 .. list-table::
    :header-rows: 1
@@ -720,28 +805,47 @@ lane group on the release layouts).
    * - BIST group
      - Macros
      - ``BIST_FAIL`` bits
-     - Macro power while active
+     - Macro power while active, specification's figures
+     - Macro power while active, kit's model with gates
    * - 0
      - limb banks of ``u_group0`` and ``u_group1`` (8 x 256x64)
      - 0 to 3, 6 to 9
      - 16 mW
+     - 25.3 mW
    * - 1
      - limb banks of ``u_group2`` and ``u_group3`` (8 x 256x64)
      - 12 to 15, 18 to 21
      - 16 mW
+     - 25.3 mW
    * - 2
      - twiddle banks of all four lane groups (8 x 256x64)
      - 4, 5, 10, 11, 16, 17, 22, 23
      - 16 mW
+     - 25.3 mW
    * - 3
      - transpose macros of ``u_permute`` (4 x 256x128)
      - 24 to 27
      - 14 mW
+     - 14.6 mW
+
+The last column is the model's 3.16 mW for a macro clocked at every edge, with
+the 0.5 mW of the accounting on each 256x128 macro. With the gates, the
+macros of the groups that are not running see no edge and draw only their
+leakage. Over a whole March C- run the unit draws 53.8 mW, 26.8 mW of it in
+the SRAMs, against the specification's 27.3 mW for the SRAMs (power run
+``mbist`` of ``make checks-power``). Each macro has its chip enable high in
+25.0% of the run's cycles, one group in four.
 
 No more than eight macros of a unit are active at once, because all 64 units
 are tested together on the probe card's supply. The controller enforces this
 within each unit, so a chip that starts every unit at once has at most 512
-macros active, about 1.0 W of macro power by the specification's figures.
+macros active, 1.0 W of macro power by the specification's figures and 1.6 W
+by the kit's model. Over the whole run the 64 units draw 3.44 W. While one of
+the groups of eight 256x64 macros runs, a unit's SRAMs draw about 29.9 mW (the
+active group, the leakage of the 20 others and the accounting's 2.0 mW) and
+its logic about 27.0 mW, so the probe card's supply should take about 3.6 W
+(5.2 A at 0.7 V) for the 64 units. These figures are estimates from the
+typical-only SRAM view at the typical corner.
 
 Scan
 ----
@@ -776,38 +880,52 @@ without asynchronous reset. Chain lengths are those of the release layouts.
 
 In scan test ``test_mode`` is held high throughout. It bypasses the reset
 synchronizer, so that ``rst_n`` acts directly and the tester holds it still
-while shifting. ``scan_en`` high selects shift and opens every clock gate.
-Both clocks shift at 10 ns, so the longest chain (504 flops) loads in
-5.04 us. All 49 chains (20,475 flops) were flushed with no wrong bit by the
-scan shift simulation on the release layouts and on the ECO layouts of
-release 1.2.
+while shifting. ``scan_en`` high selects shift and opens every clock gate, the
+28 SRAM gates included, so the macros see every shift edge. Their ``ce_in``
+and ``we_in`` pins then come from the collars' pin registers as those shift,
+as in release 1.2, so the macros are read and written with whatever the chains
+carry. Both clocks shift at 10 ns, so the longest chain (504 flops) loads in
+5.04 us. All 49 chains (20,475 flops) were flushed by the scan shift
+simulation on the release layouts, with 16,765 bits checked at the scan
+outputs and none wrong (``make checks``).
 
-``scan_en`` low selects capture. From release 1.2 on, a clock gate then passes
-the capture edge only where its enable or its reset term is 1, so capture
-observes the logic that opens the gates. Release 1.1 kept every gate open in
-capture. The reset term comes from the top's reset registers, which are scan
-flops: ``top_q`` for the BIST gate, ``group_q`` for the lane groups' gates and
+``scan_en`` low selects capture. A logic clock gate then passes the capture
+edge only where its enable or its reset term is 1, so capture observes the
+logic that opens the gates. Release 1.1 kept every gate open in capture. The
+reset term comes from the top's reset registers, which are scan flops:
+``top_q`` for the BIST gate, ``group_q`` for the lane groups' gates and
 ``permute_q`` for the permute partition's. A pattern that loads a 0 there
 opens the partition's gates, and one that loads a 1 leaves them to their
-enables. ATPG therefore needs the ICG cells modelled as latch-based gates with
-``SE`` from ``scan_en``, not as buffers.
+enables. An SRAM gate in capture follows its collar's chip-enable register,
+which is a scan flop, so the macro sees the capture edge only where the
+pattern loaded a 1 into that register. ATPG therefore needs the ICG cells
+modelled as latch-based gates with ``SE`` from ``scan_en``, not as buffers.
 
 The capture check loads the unit's routed netlists through all 49 chains,
 takes one ``clk`` edge with ``scan_en`` low (``hclk`` held low at that edge),
-and unloads. Forcing each of the 19 gates' enable pins to 0 and to 1 in turn
-changed the unloaded bits in all 38 cases on the ECO layouts, and in none on
-release 1.1's (run record Release 1.2 ECO).
+and unloads, with four patterns of different densities. It forces each of the
+19 logic gates' enable pins to 0 and to 1 in turn and compares 18,427 bits per
+unload. The 28 SRAM gates are named but not forced, and the 2,048 collar flops
+that take SRAM read data are left out of the comparison, because their
+contents depend on the macros. On the release layouts every one of the 38
+faults changed the unloaded bits. Its bad input is the same netlists with
+every logic gate's ``SE`` held at 1 through capture, which is what release
+1.1 did, and there it detected none of the 38 and failed, as it must
+(``make checks``, ``checks-capture`` and ``checks-capture-release``).
 
 ``scan_en`` is held constant in every timing mode, so its switch between shift
 and capture is timed only by the record ``make checks-scan-en-timing``, at the
-shift clock, SS and FF, with ``test_mode`` at 1. On the ECO layouts (run
-scan-en-eco-07689ef) every path meets at the 0 ns minimum of the port budget,
-and at the unit's pin ``scan_en`` must change no earlier than 335.4 ps after a
-rising edge of ``clk`` and settle 278.4 ps before the next (30.1 ps and
-210.2 ps against ``hclk``). The scan flops bind both ends. The gates' test
-enables have 198.6 ps of hold and 7.5 ns of setup at FF, so the ECO left the
-window as release 1.1 had it. A tester that switches ``scan_en`` a quarter of
-the shift period after a clock edge keeps 2 ns on either side.
+shift clock, SS and FF, with ``test_mode`` at 1, from the unit's pin to every
+scan flop's select pin and every clock gate's test enable. On the release
+layouts every path meets at the 0 ns minimum of the port budget, and at the
+unit's pin ``scan_en`` must change no earlier than 315.6 ps after a rising
+edge of ``clk`` and settle 240.0 ps before the next (48.4 ps and 246.1 ps
+against ``hclk``). The scan flops bind both ends. The gates' test enables,
+the SRAM gates' among them, have at least 171.3 ps of hold at FF and 7.3 ns of
+setup at SS. Release 1.2's ECO layouts asked for 335.4 ps and 278.4 ps against
+``clk`` (30.1 ps and 210.2 ps against ``hclk``). A tester that switches
+``scan_en`` a quarter of the shift period after a clock edge keeps 2 ns on
+either side.
 
 Estimates and open items
 ------------------------
@@ -816,35 +934,52 @@ The kit's SRAM macros have typical-only timing views (0.7 V, 25 C). The
 constraints derate them by 10% at every corner, and every SRAM arc in the
 unit's slow and fast views rests on them, so those arcs and the SRAM path
 margins are estimates. The SRAMs' power is the internal power and leakage of
-the typical view, with 0.5 mW added to each 256x128 macro, the same in every
-window, so the power and IR figures above are estimates too. The GDS holds no
-SRAM layout.
+the typical view at the edges that pass each macro's gate, with 0.5 mW added
+to each 256x128 macro, and the IR analysis adds the specification's figures on
+top of that, so the power and IR figures above are estimates too. The GDS
+holds no SRAM layout.
 
 These items are open at hand-off:
 
 * The hand-off SDC resolves each budget at one corner, setup at slow and hold
   at fast, and states how far off it is at the others.
-* The release 1.2 ECO leaves the OR cells that formed the old test enable in
-  place, with their inputs on ``scan_en`` and ``test_mode`` and their outputs
-  unconnected, and likewise the inverter pair and the buffer behind them in
-  the permute partition and at the top. In the partitions ``test_mode`` is
-  read by nothing else, but its pin stays.
-* The capture check forces each gate's enable pin and shows that capture
-  sees it. It is no ATPG run, and it leaves out the collar flops that take
-  SRAM read data.
-* Four mutants survive at the top's draw on the patched RTL. 23 holds the
-  permute partition's transpose-side gate enable at 1, which only lets the
-  gate pass edges that nothing reads, and which the capture check sees at
-  gate level. 110 (in the sequencer) leaves the unit's behaviour unchanged
-  under the specified operation, as property proofs show. 96 and 107 are a
-  lane group's gate reset term and count, which change only when a gate
-  passes an edge, and have no proof. Their counterparts in the lane group's
-  own draw are caught by its port bench.
-* Two mutants survive in the permute partition's draw, 1 (``seq_galois[0]``
-  in the Galois register's reset branch) and 93 (the automorphism's column
-  step). Property proofs show that neither changes an output under the
-  specified sequencer bus, but the sign-off's own proof knows no bus rules and
-  counts them. Every mutant of the lane group's draw is caught.
+* An SRAM gate's enable stuck at 1 clocks its macro at every edge with the
+  chip enable low. Results and BIST flags are unchanged and only power rises,
+  by up to 3.03 mW a macro, so no functional test, BIST run or scan pattern
+  sees it. ``tests/unit/run_mbist.sh`` lists it for each of the 28 collars.
+  Mutants 5 and 91 of the permute partition's draw, which hold a transpose
+  collar's gate enable or chip-enable register at 1, survive for that reason.
+* The capture check forces the enable of each of the 19 logic gates and shows
+  that capture sees it. It is no ATPG run. It leaves out the 28 SRAM gates,
+  whose faults show only in the macros' read data, and the 2,048 collar flops
+  that take SRAM read data (64 for each 256x64 and 128 for each 256x128
+  macro). A gate enable stuck at 0 is caught by March C-, which flags that
+  macro.
+* The static IR analysis reads the workload's average activity, so the
+  model's part of a macro's current follows its duty. The 2.0 mW that the
+  analysis adds to each 256x64 macro covers a limb bank that a sustained NTT
+  clocks at every edge. It does not cover a twiddle bank of low duty that an
+  NTT reads at every edge, which then draws up to 0.8 mW more than the static
+  figure. No IR analysis is run on an NTT window.
+* The idle unit draws 28.7 mW against the bound of 30 mW, 1.3 mW under it,
+  and the SRAMs draw 26.8 mW over a March C- run against 27.3 mW, 0.5 mW
+  under it. Both rest on the typical-only SRAM view and are estimates.
+* Three mutants survive at the top's draw on the release 1.3 RTL. 110 (in
+  the sequencer) leaves the unit's behaviour unchanged under the specified
+  operation, as property proofs show. 96 and 107 are a lane group's gate
+  reset term and count, which change only when a gate passes an edge, and
+  have no proof. Their
+  counterparts in the lane group's own draw are caught by its port bench.
+* In the lane group's draw, 110 holds a collar's reset at 1 in the logic of
+  ``u_twiddle1``'s chip-enable register and survives. The register loads at
+  every edge, so the reset matters only for its first edge, and no proof
+  shows that it changes nothing.
+* In the permute partition's draw, run with the BIST-isolation testbench,
+  besides 5 and 91 above, 1
+  (``seq_galois[0]`` in the Galois register's reset branch) and 93 (the
+  automorphism's column step) survive. Property proofs show that neither
+  changes an output under the specified sequencer bus, but the sign-off's own
+  proof knows no bus rules and counts them.
 * The top's IR analysis draws each partition's current at one point in its
   middle, so the top's share at a partition is its drop at that point. No
   current-density limit is judged, since the kit states none.
