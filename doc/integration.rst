@@ -130,9 +130,9 @@ delay, launch and capture clock, CRPR, hold time, output delay), and the
 session log holds the full path report. It times every mode at the slow
 corner, while the hand-off SDC resolves each hold budget at the fast corner
 (see `Port budgets`_), so every level reads a negative hold figure. The
-table gives the figures of release 1.2 (run make-signoff-433c28f) in ps. The
-paths come from the check run again on that run's views, which gave the same
-figures. ``mbist`` reads the same as ``func`` at every level.
+table gives the figures of release 1.3 in ps, from ``make checks-handoff`` on
+the views that ``make handoff`` collected from the release layouts.
+``mbist`` reads the same as ``func`` at every level.
 
 .. list-table::
    :header-rows: 1
@@ -146,67 +146,71 @@ figures. ``mbist`` reads the same as ``func`` at every level.
      - Hold read at slow is pessimistic by
    * - lane group
      - ``func``, ``mbist``
-     - 25.22
-     - -37.97
-     - ``seq_rd_op[2]`` to ``rd_op_q[2]``
-     - 124.38 / 217.32
-     - 76.08
+     - 21.27
+     - -11.30
+     - ``rst_n`` to ``u_bank2.pin_we_q``
+     - 132.88 / 264.05
+     - 83.43
    * - lane group
      - ``shift``
-     - 7605.76
-     - -31.40
-     - ``seq_rd_op[2]`` to ``rd_op_q[2]``
-     - 130.95 / 217.32
-     - 78.22
+     - 7586.97
+     - -1.33
+     - ``rst_n`` to ``u_bank2.pin_we_q``
+     - 142.85 / 264.05
+     - 84.07
    * - permute partition
      - ``func``, ``mbist``
-     - 22.29
-     - -69.89
-     - ``g2_in_data[125]`` to ``group_in_q[11][29]``
-     - 168.05 / 291.54
-     - 97.73
+     - 24.07
+     - -76.71
+     - ``g0_in_data[63]`` to ``group_in_q[1][31]``
+     - 175.96 / 325.93
+     - 104.24
    * - permute partition
      - ``shift``
-     - 7635.91
-     - -69.70
-     - ``g2_in_data[125]`` to ``group_in_q[11][29]``
-     - 168.25 / 291.54
-     - 96.98
+     - 7636.96
+     - -76.16
+     - ``g0_in_data[63]`` to ``group_in_q[1][31]``
+     - 176.51 / 325.93
+     - 103.54
    * - top
      - ``func``, ``mbist``
-     - 25.38
-     - -92.74
-     - ``limb_in_valid`` to ``u_sequencer.prime_k_q[11]``
-     - 249.28 / 470.43
-     - 159.17
+     - 16.92
+     - -89.11
+     - ``limb_in_valid`` to ``limb_in_q[94]``
+     - 246.11 / 465.02
+     - 158.69
    * - top
      - ``shift``
-     - 546.87
-     - -92.57
-     - ``limb_in_valid`` to ``u_sequencer.prime_k_q[11]``
-     - 249.44 / 470.43
-     - 158.79
+     - 582.92
+     - -89.33
+     - ``limb_in_valid`` to ``limb_in_q[94]``
+     - 245.89 / 465.02
+     - 159.94
 
-Every worst hold path starts at a data input port and ends at a register of
-the same level. Its minimum input delay is the budget (8 ps at a partition, 0
-ps at the top) plus the early arrival of the reference register at the fast
+Every worst hold path starts at an input port and ends at a register of the
+same level. Its minimum input delay is the budget (8 ps at a partition, 0 ps
+at the top) plus the early arrival of the reference register at the fast
 corner, while the capture register's clock arrives at the slow corner's
 latency. The last column is the difference of the two corners' early
 arrivals from the SDC header, by which such a path reads too little slack at
-slow. Each path holds with 27 to 66 ps once it is added. No path to or from a
-macro, no output and no scan port is the worst in any mode, and ``shift``
-differs from ``func`` only because its reference register is another one.
+slow. Each path holds with 27 to 83 ps once it is added. In the lane group
+the path is the partition's reset input to the synchronous reset of a
+collar's write-enable pin register, which the tree clocks about 56 ps later
+than the reference register. No path to or from a macro, no output and no
+scan port is the worst in any mode, and ``shift`` differs from ``func`` only
+because its reference register is another one. Release 1.2's table (run
+make-signoff-433c28f) read -37.97, -69.89 and -92.74 ps in ``func``.
 
-The netlist session run alone on the same views confirms this (OpenSTA,
-read-only, on the release 1.3 views). At the fast corner with the SDC as
-written, the worst hold is +12.01 ps (lane group), +6.14 ps (permute
-partition) and +21.05 ps (top), and at the slow corner with the slow early
-arrival in every ``-min`` figure it is +31.31, +26.64 and +56.24 ps, the same
-in every mode but one. Each of these worst paths is a scan path between two registers of the level, except
-the permute partition's at the fast corner. That one is the input path from
-``g0_in_data[63]`` to ``group_in_q[1][31]`` (+6.69 ps in ``shift``), which is
-also the sign-off's own worst hold at FF (+6.40 ps, whole run
-layout_permute_r13).
+The netlist session run alone on the same views confirms this in every mode.
+At the fast corner with the SDC as written, the worst hold is +12.01 ps (lane
+group), +6.14 ps (permute partition) and +21.05 ps (top), and at the slow
+corner with the slow early arrival in every ``-min`` figure it is +31.31,
++26.64 and +56.24 ps. Only the permute partition's ``shift`` differs, with
++6.69 ps at the fast corner. Each of these worst paths is a scan path between
+two registers of the level, except the permute partition's at the fast
+corner. That one is the input path from ``g0_in_data[63]`` to
+``group_in_q[1][31]``, which is also the sign-off's own worst hold at FF
+(+6.40 ps, whole run layout_permute_r13).
 
 None of these figures is negative in the chip's own timing. They come from
 reading the view at the wrong corner. The integrator must time hold with the
@@ -223,7 +227,8 @@ include the OCV. The chip must therefore apply its own early and late derates
 to the macro's arcs as to any cell, as the wrapper item does.
 
 On the release layouts the check passes all 25 items, with the top's view at
-most 18.8 ps pessimistic against its netlist (``haddr[7]`` hold at slow).
+most 11.9 ps pessimistic against its netlist (``limb_in_data[252]`` hold at
+slow).
 
 In ``shift`` the port ``scan_en`` holds every clock gate's test enable at 1,
 and OpenSTA then passes no rising edge through the gate, so every register
@@ -744,7 +749,7 @@ SDC states how far off they are elsewhere.
 Time setup with the SDC at the slow corner and hold at the fast one, or put
 the other corner's arrival from the SDC header into each figure. A reading of
 hold at the slow corner with the hold-resolved figures is wrong by the 158.7
-ps above. On the release layouts such a reading gives HOLDTOP ps at the top,
+ps above. On the release layouts such a reading gives -89.1 ps at the top,
 where the sign-off's own hold at every corner is +20.1 ps (run
 layout_top_r13). The budgets of the partitions' ports are in ``budgets.csv``
 and matter only to a flow that times the unit flat.
