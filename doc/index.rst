@@ -38,3 +38,4 @@ failed ones included.
 * `scan_en timing at the shift clock on release 1.1 <../runs/016_scan_en_timing.rst>`__
 * `Release 1.2: the test-enable ECO <../runs/017_release_1_2_eco.rst>`__
 * `Hand-off netlist hold paths on release 1.2 <../runs/018_handoff_hold_paths.rst>`__
+* `Power recovery: a clock gate at every SRAM macro <../runs/019_power_recovery.rst>`__

@@ -6,134 +6,132 @@ NTTs, pointwise multiply, multiply-accumulate, add and subtract, and Galois
 automorphisms in both domains on limbs of 32-bit residues, with eight Montgomery
 lanes. The top level `vpu_top` contains four copies of the hardened lane group
 `vpu_lane_group`, one hardened permute partition `vpu_permute`, 28 SRAM macros
-behind BIST collars, March C- memory BIST, clock gates on the lanes, the
-permute network and the BIST controller, and 49 scan chains. The chip carries
+behind BIST collars, each with a clock gate of its own, March C- memory BIST,
+clock gates on the lanes, the permute network and the BIST controller, and 49
+scan chains. The chip carries
 64 copies of the unit.
 
 ![Routed unit: four lane groups beside the permute partition, the strip under the north edge](doc/pictures/vpu_top.png)
 
 The picture is the routed unit drawn from its final GDS with both partitions'
-cells, macros and signal routing (`make pictures`, layouts of 91238e5,
-run `layout_top_r6`, which releases 1.1 and 1.2 keep unchanged but for the
-ECO's few jumpers). The ECO's change in the lane group, at the old OR cell on
-M1 to M3, is in [before](doc/pictures/eco_lane_group_before.png) and
-[after](doc/pictures/eco_lane_group_after.png), with what differs framed.
+cells, macros and signal routing (`make pictures`, layouts of ed15061, runs
+`layout_top_r13` with `layout_lane_group_r13` and `layout_permute_r13`).
 
-**Release 1.2 is commit 433c28f.** It is release 1.1 with one
-metal-only ECO: every clock gate's test enable is `scan_en` alone, so scan
-capture sees each gate's enable (design review G-05). `make signoff` on a
-clean clone of it, with an empty HOME and build/, rebuilds release 1.1's
-layouts, applies the ECO to them (`flow/eco_layout.mk`, with the RTL and
-test changes as patches in `eco/`), and gives SIGNOFF PASS at every level of
-release 1.1 and of the ECO, each ECO level held to its release database by a
-`[frozen]` table with no cell added, removed, resized or moved. Every own
-check passes on both, and the capture check passes on the ECO and fails on
-release 1.1, as it must (run make-signoff-433c28f, run record Release 1.2: the
-test-enable ECO). The ECO changes the V1 and M2 masks of the lane group and
-the V1, M2, V2 and M3 masks of the permute partition and the top. The
-hand-off views (`make handoff`) are the ECO's, and with the [integration
-notes](doc/integration.rst) they are what chip integration takes. What is
-still open is listed below the table.
+**Release 1.3 is commit 26f4f5a.** Every SRAM macro now has a clock gate of
+its own, in its collar, open only in the cycles in which the macro is read or
+written, functional or BIST, so the unit draws 118.7 mW over the workload
+instead of 165.0, 28.7 mW idle instead of 113.9, and its SRAMs 26.8 mW over a
+March C- run (run record Power recovery). The same RTL takes every clock
+gate's test enable from `scan_en` alone, the change that release 1.2 made by
+ECO. Every level was synthesized and laid out again from that RTL. `make
+signoff` on a clean clone, with an empty HOME and build/, gives SIGNOFF PASS
+at every level, partitions first, runs every own check, collects the hand-off
+views and reads them back as an integrator would (run make-signoff-26f4f5a). With the
+[integration notes](doc/integration.rst) those views are what chip
+integration takes. What is still open is listed below the table.
 
-Release 1.1 is commit 8f3901f (run make-signoff-8f3901f, run record Release
-1.1).
+Earlier releases stay rebuildable from their commits: `git checkout 433c28f`
+(release 1.2, the test-enable ECO on release 1.1's layouts), `8f3901f`
+(release 1.1) or `91238e5` (release 1.0), then `make signoff` on a clean
+clone. Release 1.2's ECO scripts, patches and configurations live only in its
+commit. Each commit carries the locked limits of its time, so its `lock`
+check passes only against those; the limits locked for release 1.3 leave out
+the partitions' `power.macro_mw` lines that releases 1.1 and 1.2 had.
 
 ## Targets and results
 
-Each result names the run that gave it. SRAM figures rest on the kit's
-typical-only SRAM timing and power views, so they are estimates. In power and
-IR figures each 256x64 macro counts at the model's 3.16 mW and each 256x128
-macro at 3.66 mW (the model's 3.16 mW and 0.5 mW more, to reach the
-specification's 3.5 mW).
+Each result names the run that gave it. The release run make-signoff-26f4f5a is `make
+signoff` on a clean clone of 26f4f5a, and its layouts are byte for byte
+those of the whole runs `layout_*_r13` that the record file holds. SRAM
+figures rest on the kit's typical-only SRAM timing and power views, so they
+are estimates. Power figures count each macro as the kit's model does, by the
+clock edges that reach it, plus 0.5 mW for each 256x128 macro as releases 1.1
+and 1.2 did. The IR analysis adds the specification's 2.0 mW for every 256x64
+macro and 3.5 mW for every 256x128 macro on top of the model, whatever the
+macro's duty.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +32.4 ps | whole sign-off `vpu_lane_group_eco`, PASS (release 1.1: `layout_lane_group_r7`, the same) |
-| Hold, SS, TT and FF, lane group | slack >= 0 | +12.3 ps | same |
-| Setup, permute partition | slack >= 0 | +25.1 ps | whole sign-off `vpu_permute_eco`, PASS (release 1.1: `layout_permute_r8`) |
-| Hold, permute partition | slack >= 0 | +9.7 ps | same |
-| Setup, top (partitions by their views) | slack >= 0 | +34.7 ps | whole sign-off `vpu_top_eco`, PASS, `levels` accepting both partitions' ECO runs (release 1.1: `layout_top_r7`) |
-| Hold, top | slack >= 0 | +21.1 ps | same |
-| Flat timing across both levels, four lane-group placements, both sides of every partition pin extracted | slack >= 0 | setup SS +25.2 ps, hold SS +26.1 ps, hold FF +9.3 ps, in func and mbist; 0 of 2,057 crossing nets lack a side | `make eco-checks`, run make-signoff-433c28f |
-| Functional SRAM paths with collars | >= 45 ps setup | lane group 632 / 440 ps, permute 623 / 416 ps (read / pin side), estimates | same |
-| SLVT share | <= 32% of cells | 13.4% of 144,857 cells over the unit (lane group 15.9%, permute 8.8%, top 8.1%) | same |
-| Static IR drop per level | 0.5% per partition, 2.5% top | lane group 0.30%, permute 0.17%, top 1.60% fed from the 54 bumps (VDD; VSS 0.87%), estimates | whole sign-off runs above |
-| Static IR drop over both levels | 3% per rail | 1.90% on VDD at `u_group2`, 1.12% on VSS at `u_group3` | `make eco-checks` (`checks-ir-sum`), run make-signoff-433c28f |
+| Unit power over the workload, typical corner | <= 130 mW | 118.7 mW (release 1.2: 165.0), of it the SRAMs 44.4 mW and the logic 74.3 mW | `make checks-power` (`scripts/power_table.py`), run make-signoff-26f4f5a |
+| Unit power idle | <= 30 mW | 28.7 mW (release 1.2: 113.9), of it the SRAMs 5.6 mW | same |
+| SRAM power over a whole March C- run | <= 27.3 mW | 26.8 mW (release 1.2: 90.4) | same |
+| Setup, SS 0.63 V 100 C, 5% OCV, every mode, lane group | slack >= 0 | +22.8 ps | whole sign-off `vpu_lane_group`, PASS, run make-signoff-26f4f5a |
+| Hold, SS, TT and FF, lane group | slack >= 0 | +12.0 ps | same |
+| Setup, permute partition | slack >= 0 | +25.3 ps | whole sign-off `vpu_permute`, PASS, run make-signoff-26f4f5a |
+| Hold, permute partition | slack >= 0 | +6.4 ps | same |
+| Setup, top (partitions by their views) | slack >= 0 | +16.0 ps | whole sign-off `vpu_top`, PASS, `levels` accepting both partitions' runs, run make-signoff-26f4f5a |
+| Hold, top | slack >= 0 | +20.1 ps | same |
+| Flat timing across both levels, four lane-group placements, both sides of every partition pin extracted | slack >= 0 | setup SS +9.8 ps, hold SS +26.6 ps, hold FF +9.4 ps, in func and mbist; 0 of 2,068 crossing nets lack a side | `make checks`, run make-signoff-26f4f5a |
+| Functional SRAM paths with collars, the macros' gate enables included | >= 45 ps setup | lane group 652.1 / 408.3 ps, permute 550.3 / 182.3 ps (read / pin side); gate enables at least 408.3 and 298.2 ps; estimates | same |
+| Clock at the macros, SS | recorded | lane group 131.2 to 139.9 ps, 81 to 86 ps ahead of the pin registers; permute 183.2 to 194.6 ps, 81 to 97 ps ahead | same (`checks-macro-clocks`) |
+| SLVT share | <= 32% of cells | 13.0% of 149,160 cells over the unit (lane group 14.9%, permute 9.8%, top 8.2%) | same |
+| Static IR drop per level | 0.5% per partition, 2.5% top | lane group 0.22%, permute 0.26%, top 1.74% fed from the 54 bumps (VDD; VSS 0.94%), estimates | whole sign-off runs above |
+| Static IR drop over both levels | 3% per rail | 1.95% on VDD at `u_group2`, 1.19% on VSS at `u_permute` | `make checks` (`checks-ir-sum`), run make-signoff-26f4f5a |
 | Outline (die area) | lane group 14,100, permute 22,700, top 93,700 um2 | 14,086, 22,651 and 93,643 um2 | whole sign-off runs above (`goals`) |
 | Forward NTT | <= 3,400 cycles | 3,281 | `tests/bench/run.sh`, `+test=workload`; sign-off goals |
 | Inverse NTT | <= 3,400 cycles | 3,281 | same |
 | Multiply-accumulate | 8 coefficients per cycle | 8.000 | same |
 | March C- on 28 macros, at most 8 active | <= 12,000 cycles | 10,252 in `BIST_CYCLES` (10,260 from the start write to done) | `tests/bench/run.sh`, `+test=bist_fault`; `tests/unit/run_mbist.sh` |
 | Per-macro pass/fail over AHB-Lite | 28 flags | one stuck bit sets exactly its flag; a stuck bit in every macro sets all 28 | `+test=bist_fault` runs |
-| Scan chains, port to port | <= 700 flops | 49 chains, 20,475 flops, longest 504 (permute); every chain flushed with no wrong bit | `make eco-checks`, run make-signoff-433c28f |
+| A macro gate's enable stuck at 0 / at 1 | seen / listed | stuck at 0: March C- flags exactly that macro, for each of the 28 (BIST unit testbench), and every gate closed fails the top testbench (sign-off fault `sram_gate_closed`); stuck at 1: function unchanged, 7,990 extra edges, power only | `tests/unit/run_mbist.sh`; whole sign-off `vpu_lane_group` (`faults`) |
+| Scan chains, port to port | <= 700 flops | 49 chains, 20,475 flops, longest 504 (permute); every chain flushed with no wrong bit | `make checks`, run make-signoff-26f4f5a |
+| Scan capture observes each logic clock gate's enable | every gate, stuck at 0 and at 1 | 38 of 38 faults on the 19 logic gates change the unload; 0 of 38 with every test enable held high, as expected; the 28 SRAM gates are outside it | `make checks` (`checks-capture`, `checks-capture-release`), run make-signoff-26f4f5a |
+| `scan_en` at the shift clock, SS and FF | recorded | every path meets at the 0 ns minimum; at the unit's pin `scan_en` must change no earlier than 315.6 ps after a `clk` edge and settle 240.0 ps before the next (48.4 and 246.1 ps against `hclk`); the gates' hold at FF at least 69.6 ps | `make checks` (`checks-scan-en-timing`), run make-signoff-26f4f5a |
 | Bank read to destination bank write | <= 22 cycles | 17 | `tests/unit/run_permute.sh` |
-| Coverage | 90% lines and branches | 100% and 100% at every level (two reasoned exclusions at the top) | ECO runs above |
-| Mutants | 26 of 30, 14 of 20 in control | lane group 30 and 20, permute 29 and 19, top 29 and 17 | ECO runs above |
-| Scan capture observes each clock gate's enable | every gate, stuck at 0 and at 1 | 38 of 38 faults change the unload on the ECO netlists; 0 of 38 on release 1.1's, as expected | `make eco-checks` (`checks-capture`, `checks-capture-release`), run make-signoff-433c28f |
-| ECO: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 at every level; 2 nets rerouted at each | ECO runs above (`frozen`, `goals`) |
-| ECO: masks changed | fewest | lane group V1 and M2; permute partition and top V1, M2, V2 and M3 (M1 unchanged in the GDS, though sign-off counts the V1 vias on it) | `scripts/gds_xor.py` against release 1.1; run record Release 1.2 |
-| `scan_en` at the shift clock, SS and FF | recorded | every path meets at the 0 ns minimum; at the unit's pin `scan_en` must change no earlier than 335.4 ps after a `clk` edge and settle 278.4 ps before the next; the gates' hold at FF at least 83.3 ps | `make eco-checks` (`checks-scan-en-timing`), run make-signoff-433c28f, the same as run scan-en-eco-07689ef |
-| Standard cells | about 126,000 planned | 118,524 at synthesis over the unit, 144,857 routed, of them 9,009 hold cells (155,185 and 18,251 before the hold repair) | `layout_top_r6` (`all_levels_cells`); run record Hold repair |
-| Power, workload and idle unit (TT) | recorded | unit 165.0 mW over the workload and 113.9 mW idle, of it the SRAMs 90.6 and 90.3 mW; the logic alone 74.4 and 23.5 mW (85.6 and 44.4 mW before the clock gates); estimates | whole sign-off runs above; run record Power and IR drop with the specification's SRAM figures and the bump map |
-| Bump currents | recorded | worst VDD bump 9.8 mA at (340, 60) um, worst VSS bump 16.0 mA at (300, 60) um, each bump's in the integration notes | `make eco-checks` (`checks-bumps`), run make-signoff-433c28f |
-| Hand-off views read as an integrator would | every item | 25 of 25 items on the ECO's views: LEF, Liberty at three corners, netlist with SPEF and each mode's SDC at every level, and the top's view against its netlist within +8 / -27 ps (at most 18.8 ps pessimistic) | `make checks-handoff` on the ECO's views, run make-signoff-433c28f |
+| Coverage | 90% lines and branches | 100% and 100% at every level | whole sign-off runs above |
+| Mutants | 26 of 30, 14 of 20 in control | lane group 30 and 19, permute 28 and 18, top 30 and 17 | whole sign-off runs above |
+| Standard cells | about 126,000 planned | 120,760 at synthesis over the unit (4 x 21,651 + 28,756 + 5,400), 149,160 routed | whole sign-off runs above |
+| Bump currents | recorded | worst VDD bump 10.7 mA at (340, 60) um, worst VSS bump 17.3 mA at (300, 60) um, of 255.7 mA a rail (with the IR analysis's SRAM additions) | `make checks` (`checks-bumps`), run make-signoff-26f4f5a |
+| Hand-off views read as an integrator would | every item | 25 of 25 items: LEF, Liberty at three corners, netlist with SPEF and each mode's SDC at every level, and the top's view against its netlist within +8 / -27 ps (at most 11.9 ps pessimistic, `limb_in_data[252]` hold at slow) | `make checks-handoff`, run make-signoff-26f4f5a |
 
 ## Closed and open
 
-Closed in release 1.2: scan capture now observes every clock gate's enable
-(design review G-05), by a metal-only ECO with its own sign-off, the capture
-check that shows it, and the `scan_en` timing at the shift clock for the
-tester (design review E-01 to E-05 on the ECO plan). Closed in release 1.1,
-each with its run record or test: the unit's power with each SRAM macro
-counted once, the top's IR analysis fed from its 54 bumps, the IR drop summed
-over both levels and each bump's current, better tests for the partitions'
-surviving mutants and property proofs for two more (design review P-04), and
-a `make signoff` that names any missing command or module in its first
-seconds. Closed in release 1.0: flat timing with both levels' parasitics,
-clock gates, the hold repair, layout pictures from the GDS and the hand-off
-views with their check.
+Closed in release 1.3: a clock gate at every SRAM macro, with the power
+targets met, the test enable from `scan_en` alone in the RTL (the unloaded OR
+cells of the release 1.2 ECO are gone), the gate enables timed as SRAM enable
+paths, and the hand-off check's negative netlist hold figures explained level
+by level (integration notes, Hand-off check). The plan was reviewed before
+the RTL (design review S-01 to S-05). Closed in release 1.2: scan capture
+observes every clock gate's enable (design review G-05). Closed in release
+1.1: the unit's power with each SRAM macro counted once, the top's IR
+analysis fed from its 54 bumps, the IR drop summed over both levels and each
+bump's current. Closed in release 1.0: flat timing with both levels'
+parasitics, the logic clock gates, the hold repair, layout pictures and the
+hand-off views with their check.
 
 Open items:
 
-- Mutants. The top's draw on the patched RTL leaves 23, 96, 107 and 110
-  alive. 23 holds the permute partition's transpose-side gate enable at 1, so
-  the gate passes every edge, which no port of the top shows since nothing
-  reads the gated registers outside their windows. The capture check forces
-  the same fault at gate level and sees it, but sign-off draws mutants on the
-  RTL with the benches alone. 110 (in the sequencer) changes nothing under the
-  specified operation, as the property proofs in `tests/formal/survivors`
-  (`run.sh`) show. 96 and 107 are a lane group's gate reset term and its
-  count decrement: both change only when a gate passes an edge, which no
-  output of the top shows, and no proof was written for them. Their
-  counterparts in the lane group's own draw (11 and 94) are caught by the
-  lane group's port bench. The permute partition's draw leaves 1 and 93
-  alive, which change nothing under the specified sequencer bus, as
-  `tests/formal/survivors/run_permute.sh` proves, but the sign-off's own
-  proof, which knows no bus rules, counts them. The proof of 1 does not cover
-  the cycles before the first command.
-- Two of the permute port bench's catches (5 and 97) need a transpose write
-  with no route ahead of it, and one (104) a BIST cycle with the macro set
-  enabled and `bist_valid` low. The sequencer and the BIST controller never
-  issue either, so those mutants change only power or nothing under legal
-  sequences.
-- The ECO leaves the OR cells that formed the old test enable in place, with
-  their inputs on `scan_en` and `test_mode` and their outputs unconnected, and
-  likewise the permute partition's inverter pair and the top's buffer behind
-  them. In the partitions nothing reads `test_mode` any more, and the
-  configurations list it as an unread input, since the pins are frozen.
-- The capture check forces the gates' enable pins only. It leaves out the
-  2,048 collar flops that take SRAM read data, and no scan pattern set was
-  generated for the enable logic as a whole.
-- The layout flow's own constraints time `scan_en` at the core clock, which
-  is no operating condition. On the ECO layouts they read -2.0 ps at the
-  permute partition (release 1.1: +12.2 ps). Every sign-off mode holds
-  `scan_en` constant, and the shift-clock record above is what test needs.
+- Mutants. The lane group's draw leaves 110 alive, the chip-enable
+  register's reset lost: the first reset edge clears it anyway, and the
+  spurious access it can make at power-up lands in a macro before any
+  operation loads it. The permute partition's draw leaves 5 (a transpose
+  gate's enable stuck at 1) and 91 (a transpose chip-enable register stuck at
+  1), which change only power, since an extra read is used by nothing, and 1
+  and 93, which change nothing under the specified sequencer bus
+  (`tests/formal/survivors/run_permute.sh`). The top's draw leaves 96 and 107
+  (a lane group's gate reset term and count, which only the lane group's
+  port bench sees) and 110 (proved neutral by `tests/formal/survivors/run.sh`).
+- A macro gate's enable stuck at 1 changes power alone, so no testbench of
+  the ports can see it. The BIST unit testbench counts the extra edges.
+- The permute BIST testbench catches mutant 108 only by a drain during BIST
+  mode, which the sequencer never issues, and by the macro model's undefined
+  read data after a cycle without chip enable.
+- The capture check forces the 19 logic gates' enable pins only. It leaves
+  out the 28 SRAM gates and the 2,048 collar flops that take SRAM read data,
+  and no scan pattern set was generated for the enable logic as a whole.
+- The static IR analysis reads the workload's average activity. A twiddle
+  bank of low workload duty draws up to 0.8 mW more in an NTT than it is
+  counted at, and no IR run on an NTT window was made.
+- The idle unit is 1.3 mW under its 30 mW bound and the March C- SRAM figure
+  0.5 mW under its 27.3 mW bound, both estimates from typical-only views.
 - The top's IR analysis draws each partition's current at one point in its
-  middle, so the top's share at a partition is its drop at that point, not
-  at each of its M6 pins. No current-density limit is judged, since the kit
-  states none.
+  middle, and no current-density limit is judged, since the kit states none.
 - The hand-off SDC resolves each budget at one corner (setup at slow, hold at
-  fast); each file states how far off it is at the other corners.
+  fast), which makes the netlist item's hold figures at slow negative at
+  every level. The integration notes give each one's path and reason. The
+  shift SDC's comment on the clock gates still says that `scan_en` or
+  `test_mode` holds their test enable, while since release 1.2 only
+  `scan_en` does.
 - SRAM timing and power figures are estimates (typical-only views).
 
 ## Documents
@@ -148,8 +146,8 @@ Open items:
 - [Port budgets](flow/constraints/budgets.rst) of both partitions, with the
   machine-readable table `flow/constraints/budgets.csv`.
 - [Design review](doc/design_review.rst): faults found in the plan, in the
-  signed-off design and in the clock gating plan, their fixes and the tests
-  that cover them.
+  signed-off design, in the clock gating plans and in the test-enable ECO,
+  their fixes and the tests that cover them.
 - [Runs](runs/): the table of runs and a record of each run that decided
   something.
 
@@ -174,35 +172,28 @@ make test        # model, unit benches, the project's checks and the top-level t
 `make equivalence` and `make checks` run the steps one at a time, and
 `make signoff` rebuilds every level from the synthesized netlist to GDS, runs
 the sign-off command on each level, partitions first, then the project's own
-checks (`make checks`: SLVT share, SRAM paths, scan shift, flat timing with
-both levels' parasitics, the floorplan check with utilization and chain
-lengths, shuffle latency, the four-state reset check, the bump sources
-against the routed straps with each bump's current, and the IR drop summed
-over both levels). It then applies the release 1.2 ECO to the routed
-databases (`make eco-layout`, into `build/eco/`), synthesizes the patched
-RTL as the ECO's reference (`make eco-synth`), signs off each ECO
-configuration, partitions first (`make signoff-vpu_top_eco`), and runs the
-checks on the ECO layouts, the capture check on them and on release 1.1, the
-`scan_en` timing record and the unit testbenches on the patched RTL (`make
-eco-checks`). Last it collects the hand-off views from the ECO layouts
+checks (`make checks`: SLVT share, SRAM paths with the gate enables, the
+macros' clock arrival, scan shift, flat timing with both levels' parasitics,
+the floorplan check with utilization and chain lengths, shuffle latency, the
+four-state reset check, the bump sources against the routed straps with each
+bump's current, the IR drop summed over both levels, the capture check and
+its bad input, the `scan_en` timing record, and the power runs with the power
+table against the release's targets). Last it collects the hand-off views
 (`make handoff`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF
 and a self-contained SDC per mode of every level, the pin-order file, the
 BIST map, the budgets table and a manifest with checksums, in
 `build/handoff/`) and reads them back as an integrator would (`make
-checks-handoff`). `make pictures` draws the layout pictures from the
-final GDS. CI (`.ci/run`) runs
-`make test`, the sign-off checks of the sources with coverage and mutants at
-every level, synthesis, the lane group through placement, the equivalence
-check, the early sign-off of every level, the floorplan check, and the ECO's
-patched copies with the unit testbenches on them and the checks of its
-configurations' sources.
-`make test` also holds the RTL's command timing to the model's schedule
-(`tests/bench/run_schedule_trace.sh`). The survivors' property proofs run
-with `tests/formal/survivors/run.sh` (the top's 110, about two minutes) and
-`tests/formal/survivors/run_permute.sh` (the permute partition's 1 and 93,
-about 20 s), both with SymbiYosys, outside `make test` and CI.
-`scripts/bump_sources.py write signoff/vpu_top.sources.toml` writes the top's
-IR feed points after a change to the bump map.
+checks-handoff`). `make pictures` draws the layout pictures from the final
+GDS. CI (`.ci/run`) runs `make test`, the sign-off checks of the sources with
+coverage and mutants at every level, synthesis, the lane group through
+placement, the equivalence check, the early sign-off of every level and the
+floorplan check. `make test` also holds the RTL's command timing to the
+model's schedule (`tests/bench/run_schedule_trace.sh`). The survivors'
+property proofs run with `tests/formal/survivors/run.sh` (the top's 110,
+about two minutes) and `tests/formal/survivors/run_permute.sh` (the permute
+partition's 1 and 93, about 20 s), both with SymbiYosys, outside `make test`
+and CI. `scripts/bump_sources.py write signoff/vpu_top.sources.toml` writes
+the top's IR feed points after a change to the bump map.
 
 ## Tools
 
