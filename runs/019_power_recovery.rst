@@ -16,6 +16,29 @@ that RTL and signed off whole. The macros' gates took the place of release
 1.2's per-macro clock buffers, two levels above the nearest free leaf buffer,
 sized to ``ICGx8DC`` for the macro's 25 fF clock pin.
 
+Release run
+-----------
+
+Release 1.3 is commit 26f4f5a. The release run (make-signoff-26f4f5a) was
+``make signoff`` on a clean clone of that commit, with an empty HOME and an
+empty ``build/``, started by hand on this machine. It synthesized every level,
+laid it out to GDS and signed off the lane group, the permute partition and
+the top in that order, then ran every own check, collected the hand-off views
+and read them back. Its layouts (DEF, GDS, netlist and SPEF) came out byte for
+byte those of the whole runs layout_lane_group_r13, layout_permute_r13 and
+layout_top_r13 (the layouts of ed15061, whose figures ``runs/signoff.csv``
+holds), so ``record`` compared every figure against them.
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_lane_group: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS vpu_permute: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+@@RELEASE_TAIL
+
 Power
 -----
 
