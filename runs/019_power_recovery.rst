@@ -21,13 +21,15 @@ Release run
 
 Release 1.3 is commit 26f4f5a. The release run (make-signoff-26f4f5a) was
 ``make signoff`` on a clean clone of that commit, with an empty HOME and an
-empty ``build/``, started by hand on this machine. It synthesized every level,
-laid it out to GDS and signed off the lane group, the permute partition and
-the top in that order, then ran every own check, collected the hand-off views
+empty ``build/``, started by hand on this machine (176 minutes, exit 0). It
+synthesized every level, laid it out to GDS and signed off the lane group, the
+permute partition and the top in that order, then ran every own check, collected the hand-off views
 and read them back. Its layouts (DEF, GDS, netlist and SPEF) came out byte for
 byte those of the whole runs layout_lane_group_r13, layout_permute_r13 and
 layout_top_r13 (the layouts of ed15061, whose figures ``runs/signoff.csv``
-holds), so ``record`` compared every figure against them.
+holds), so ``record`` compared every figure against them. The top layout of
+ed15061 had only its timing, IR and recorded checks run before, so its
+whole sign-off is this run's.
 
 .. code-block:: text
 
@@ -37,7 +39,44 @@ holds), so ``record`` compared every figure against them.
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-@@RELEASE_TAIL
+The own checks, shortened:
+
+.. code-block:: text
+
+   SRAM paths vpu_lane_group ...: read data 652.1 ps ..., address, data, enables and gate enables
+     408.3 ps at u_bank3 ..., estimate (typical-only SRAM view) (limit 45 ps) PASS
+   SRAM paths vpu_permute ...: read data 550.3 ps ..., address, data, enables and gate enables
+     182.3 ps at u_xpose1 ... (limit 45 ps) PASS
+   Macro clocks vpu_lane_group ...: 6 macros, clock at the macros 131.2 to 139.9 ps (skew 8.7 ps),
+     ahead of their pin registers by 81.1 to 85.7 ps
+   SLVT vpu_top: ... whole unit with 4 x vpu_lane_group, 1 x vpu_permute: 19451 of 149160 cells, 13.0%
+     (limit 32%) PASS
+   Scan shift vpu_top: 49 chains, 20475 flops, 16765 bits checked at the scan outputs, 0 wrong PASS
+   Flat timing vpu_top ...: func setup SS 9.8 ps (0 negative), hold SS 26.6 ps (0 negative),
+     hold FF 9.4 ps (0 negative); mbist the same; 0 of 2068 nets across partition pins lack a side PASS
+   IR sum VDD: 1.952% at u_group2 (top 1.735% at its pins, vpu_lane_group 0.217% inside), limit 3% PASS
+   IR sum VSS: 1.194% at u_permute (top 0.934% at its pins, vpu_permute 0.260% inside), limit 3% PASS
+   Capture check: 38 of 38 enable faults detected on the 19 logic gates; the 28 SRAM gates are known
+     and not forced ... PASS
+   Capture check, bad input: 38 of 38 faults missed with every logic gate's SE held high through
+     capture, as expected PASS
+   Release 1.3 bounds on build/power
+     unit power over the workload               118.67 mW, at most  130.0 mW  PASS
+     unit power over the idle tail               28.70 mW, at most   30.0 mW  PASS
+     unit SRAM power over the March C- run       26.83 mW, at most   27.3 mW  PASS
+
+Then ``make handoff`` and the hand-off check on the views it collected, which
+are the release 1.3 layouts':
+
+.. code-block:: text
+
+   Hand-off wrapper vpu_top slow func: 1412 port slacks, view minus netlist at most -11.92 ps
+     (limb_in_data[252] hold), tolerance +8 / -27 ps PASS
+   Hand-off check: 25 of 25 items pass PASS
+
+The run took 176 minutes and ended with exit 0. It ran at the same time as
+one CI run and a few read-only checks of the same layouts in another folder,
+so its time is longer than the machine alone would take.
 
 Power
 -----

@@ -57,3 +57,4 @@ flat-7840d6b,7840d6b,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute
 slack-layout_top_r13,ed15061,vpu_top,routed (release 1.3 top with the routed repair 15 ps past zero; sign-off slack electrical clocks PASS),16.0,,20.1,,,
 flat-ed15061,ed15061,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute (0 of 2068 nets lack a side; func and mbist alike; hold SS +26.6 ps),9.8,,9.4,,,
 power-r13-ed15061,ed15061,all levels,routed (power of release 1.3; unit workload 118.7 mW; idle 28.7 mW; SRAM over March C- 26.8 mW; release 1.2 restated 165.0 / 113.9 / 90.4 mW),,,,,,
+make-signoff-26f4f5a,26f4f5a,all levels,release 1.3: clean make signoff (whole sign-off PASS at every level with record compared; layouts of ed15061 byte for byte; own checks with the power table PASS; hand-off check on the release 1.3 views PASS; worst of the three levels),16.0,,6.4,,0,
