@@ -17,8 +17,10 @@ clock gate's test enable from ``scan_en`` alone in the RTL. Every level was
 laid out again for it. Figures marked as from the release layouts come from
 these layouts, built at commit ed15061 and read by the whole sign-off runs
 layout_lane_group_r13, layout_permute_r13 and layout_top_r13. The release
-run, ``make signoff`` from a clean checkout, builds the same layouts again. A
-figure that comes from another run names it. Timing figures include the
+run make-signoff-26f4f5a, ``make signoff`` from a clean checkout of release
+1.3, built the same layouts again byte for byte, signed off every level whole
+and collected the hand-off views that these notes describe. A figure that
+comes from another run names it. Timing figures include the
 sign-off's 5% OCV derates, early and late, except those read from a Liberty
 view, which are nominal.
 
