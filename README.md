@@ -8,8 +8,7 @@ lanes. The top level `vpu_top` contains four copies of the hardened lane group
 `vpu_lane_group`, one hardened permute partition `vpu_permute`, 28 SRAM macros
 behind BIST collars, each with a clock gate of its own, March C- memory BIST,
 clock gates on the lanes, the permute network and the BIST controller, and 49
-scan chains. The chip carries
-64 copies of the unit.
+scan chains. The chip carries 64 copies of the unit.
 
 ![Routed unit: four lane groups beside the permute partition, the strip under the north edge](doc/pictures/vpu_top.png)
 
@@ -26,9 +25,9 @@ gate's test enable from `scan_en` alone, the change that release 1.2 made by
 ECO. Every level was synthesized and laid out again from that RTL. `make
 signoff` on a clean clone, with an empty HOME and build/, gives SIGNOFF PASS
 at every level, partitions first, runs every own check, collects the hand-off
-views and reads them back as an integrator would (run make-signoff-26f4f5a). With the
-[integration notes](doc/integration.rst) those views are what chip
-integration takes. What is still open is listed below the table.
+views and reads them back as an integrator would (run make-signoff-26f4f5a,
+176 minutes, exit 0). With the [integration notes](doc/integration.rst) those
+views are what chip integration takes. What is still open is listed below the table.
 
 Earlier releases stay rebuildable from their commits: `git checkout 433c28f`
 (release 1.2, the test-enable ECO on release 1.1's layouts), `8f3901f`
@@ -90,8 +89,9 @@ Closed in release 1.3: a clock gate at every SRAM macro, with the power
 targets met, the test enable from `scan_en` alone in the RTL (the unloaded OR
 cells of the release 1.2 ECO are gone), the gate enables timed as SRAM enable
 paths, and the hand-off check's negative netlist hold figures explained level
-by level (integration notes, Hand-off check). The plan was reviewed before
-the RTL (design review S-01 to S-05). Closed in release 1.2: scan capture
+by level (integration notes, Hand-off check). A fresh review read the plan
+with the first draft of the collar before any layout (design review S-01 to
+S-05), and the collar and the BIST unit testbench changed for it. Closed in release 1.2: scan capture
 observes every clock gate's enable (design review G-05). Closed in release
 1.1: the unit's power with each SRAM macro counted once, the top's IR
 analysis fed from its 54 bumps, the IR drop summed over both levels and each
