@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "hclk",

@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
-set core_period 889
+set core_period 800
 if {$mode eq "shift"} {
     set core_period 10000
 }
@@ -64,21 +64,21 @@ set output_hold 35
 set scan_earliest -27
 
 # Permute partition channel
-set_input_delay {*}$core -max 300 [get_ports xfer_in_*]
+set_input_delay {*}$core -max 270 [get_ports xfer_in_*]
 set_input_delay {*}$core -min $earliest [get_ports xfer_in_*]
-set_output_delay {*}$core -max 620 [get_ports xfer_out_*]
+set_output_delay {*}$core -max 558 [get_ports xfer_out_*]
 set_output_delay {*}$core -min -$output_hold [get_ports xfer_out_*]
 
 # Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
 set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
 set control_outputs [get_ports -filter "direction == output" {bist_*}]
-set_input_delay {*}$core -max 450 $control_inputs
+set_input_delay {*}$core -max 405 $control_inputs
 set_input_delay {*}$core -min $earliest $control_inputs
-set_output_delay {*}$core -max 450 $control_outputs
+set_output_delay {*}$core -max 405 $control_outputs
 set_output_delay {*}$core -min -$output_hold $control_outputs
 
 # Scan and test ports
-set scan_budget 450
+set scan_budget 405
 if {$mode eq "shift"} {
     set scan_budget 2000
 }

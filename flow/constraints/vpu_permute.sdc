@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core clock
-set core_period 889
+set core_period 800
 if {$mode eq "shift"} {
     set core_period 10000
 }
@@ -66,29 +66,29 @@ set scan_earliest -27
 # Lane group channels
 set group_inputs [get_ports {g0_in_* g1_in_* g2_in_* g3_in_*}]
 set group_outputs [get_ports {g0_out_* g1_out_* g2_out_* g3_out_*}]
-set_input_delay {*}$core -max 300 $group_inputs
+set_input_delay {*}$core -max 270 $group_inputs
 set_input_delay {*}$core -min $earliest $group_inputs
-set_output_delay {*}$core -max 620 $group_outputs
+set_output_delay {*}$core -max 558 $group_outputs
 set_output_delay {*}$core -min -$output_hold $group_outputs
 
 # Limb streams, to and from the top's stream registers in the north strip
 set stream_inputs [get_ports -filter "direction == input" {limb_in_* limb_out_*}]
 set stream_outputs [get_ports -filter "direction == output" {limb_in_* limb_out_*}]
-set_input_delay {*}$core -max 450 $stream_inputs
+set_input_delay {*}$core -max 405 $stream_inputs
 set_input_delay {*}$core -min $earliest $stream_inputs
-set_output_delay {*}$core -max 450 $stream_outputs
+set_output_delay {*}$core -max 405 $stream_outputs
 set_output_delay {*}$core -min -$output_hold $stream_outputs
 
 # Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
 set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
 set control_outputs [get_ports -filter "direction == output" {seq_* bist_*}]
-set_input_delay {*}$core -max 450 $control_inputs
+set_input_delay {*}$core -max 405 $control_inputs
 set_input_delay {*}$core -min $earliest $control_inputs
-set_output_delay {*}$core -max 450 $control_outputs
+set_output_delay {*}$core -max 405 $control_outputs
 set_output_delay {*}$core -min -$output_hold $control_outputs
 
 # Scan and test ports
-set scan_budget 450
+set scan_budget 405
 if {$mode eq "shift"} {
     set scan_budget 2000
 }

@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core and fabric clocks
-set core_period 889
+set core_period 800
 set fabric_period 2000
 if {$mode eq "shift"} {
     set core_period 10000
@@ -91,17 +91,17 @@ set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 # Core reset. rst_n is asserted asynchronously and released through the reset synchronizer, so it
 # has no input delay. Its paths to the synchronizer's clear pins (recovery) and to the test bypass
 # are bounded to one core period instead.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 # Removal and hold from an asynchronous input carry no meaning
 set_false_path -hold -from [get_ports rst_n]
 
 # AHB-Lite crossing. Request and acknowledge pass two-flop synchronizers, and the held address,
 # write data and read data are stable whenever the other side samples them. Each direction is
 # bounded to one core period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between asynchronous clocks carries no meaning
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The core's reset state and the acknowledge into the hclk synchronizers, bounded the same way
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Hold between asynchronous clocks carries no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
