@@ -34,6 +34,8 @@ LAYOUT_DONT_USE = DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHLx* DLLx* *x1p*_ASAP7* HAx
 LAYOUT_DONT_USE_vpu_top = $(LAYOUT_DONT_USE) HB*xp*_ASAP7*
 
 SIGNOFF_MODES = func mbist shift
+CLASS_STAGE ?= 8_placed
+CLASS_SLACK ?= 40
 
 STAGE_PAIRS = 1_floorplan:2_scan_swap 2_scan_swap:3_macros 3_macros:4_pins 4_pins:5_power \
   5_power:6_global_place 6_global_place:7_scan_stitch 7_scan_stitch:8_placed \
@@ -112,7 +114,7 @@ $(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.odb flow/scripts/gds.py \
 	  --gds $(foreach box,$(boxes_$(1)),$(LAYOUT_DIR)/$(box)/final.gds) $(LAYOUT_GDS) --allow-empty 'fakeram_.*' \
 	  --out $$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
 
-.PHONY: place-$(1) route-$(1) layout-$(1) layout-report-$(1) layout-check-$(1) layout-picture-$(1) check-floorplan-$(1)
+.PHONY: path-classes-$(1) place-$(1) route-$(1) layout-$(1) layout-report-$(1) layout-check-$(1) layout-picture-$(1) check-floorplan-$(1)
 place-$(1): layout-check-$(1)
 route-$(1): $(LAYOUT_DIR)/$(1)/11_detail_route.odb
 layout-$(1): $(LAYOUT_DIR)/$(1)/final.gds
@@ -124,6 +126,14 @@ layout-report-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
 	@$$(foreach mode,$(SIGNOFF_MODES),$$(call layout_run,$(1),timing,timing_$$(mode),,SIGNOFF_MODE=$$(mode));)
 	@grep -E '^(worst slack|tns|Design area|cells |scan_en tree)|GRT-9011|GRT-9041|^Total ' $(LAYOUT_DIR)/$(1)/report.log
 	@cat $(foreach mode,$(SIGNOFF_MODES),$(LAYOUT_DIR)/$(1)/timing_$(mode).log) | grep -E '^(func|mbist|shift): '
+
+# Failing setup endpoints of one stage in func mode, sorted into path classes
+path-classes-$(1): $(LAYOUT_DIR)/$(1)/$(CLASS_STAGE).odb
+	@mkdir -p $(LAYOUT_DIR)/$(1)/reports
+	@$$(call layout_run,$(1),path_classes,path_classes_$(CLASS_STAGE),,SIGNOFF_MODE=func CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK=$(CLASS_SLACK) \
+	  CLASS_FILE=$(LAYOUT_DIR)/$(1)/reports/paths_$(CLASS_STAGE).csv)
+	@tail -n 1 $(LAYOUT_DIR)/$(1)/path_classes_$(CLASS_STAGE).log
+	@$(PYTHON) scripts/path_classes.py $(1) $(LAYOUT_DIR)/$(1)/reports/paths_$(CLASS_STAGE).csv
 
 # Constraints, macros and supplies of the placed database
 layout-check-$(1): $(LAYOUT_DIR)/$(1)/8_placed.odb
