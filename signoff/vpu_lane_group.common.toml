@@ -44,12 +44,12 @@ output_ns = [-0.035, 2.0]
 [[timing.port]]
 name = ["xfer_in_*", "xfer_out_*"]
 input_ns = [0.008, 0.3]
-output_ns = [-0.035, 0.62]
+output_ns = [-0.035, 0.531]
 
 [[timing.port]]
 name = ["seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
-input_ns = [0.008, 0.45]
-output_ns = [-0.035, 0.45]
+input_ns = [0.008, 0.4]
+output_ns = [-0.035, 0.4]
 
 [[timing.port]]
 name = ["*"]

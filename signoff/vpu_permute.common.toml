@@ -44,12 +44,12 @@ output_ns = [-0.035, 2.0]
 [[timing.port]]
 name = ["g0_in_*", "g1_in_*", "g2_in_*", "g3_in_*", "g0_out_*", "g1_out_*", "g2_out_*", "g3_out_*"]
 input_ns = [0.008, 0.3]
-output_ns = [-0.035, 0.62]
+output_ns = [-0.035, 0.531]
 
 [[timing.port]]
 name = ["limb_in_*", "limb_out_*", "seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
-input_ns = [0.008, 0.45]
-output_ns = [-0.035, 0.45]
+input_ns = [0.008, 0.4]
+output_ns = [-0.035, 0.4]
 
 [[timing.port]]
 name = ["*"]

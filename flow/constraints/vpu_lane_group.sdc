@@ -49,7 +49,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Port budgets, counted from the mean clock arrival at the registers (derivation in budgets.rst).
 # Data crosses to and from the permute partition register to register, over at most 10 um: the
-# sender keeps 242 ps to its pin (889 - 27 - 620) and the receiver 562 ps from its pin (889 - 27 - 300),
+# sender keeps 242 ps to its pin (800 - 27 - 531) and the receiver 473 ps from its pin (800 - 27 - 300),
 # which leaves 58 ps for the channel and for the offset between the two partitions' clock trees.
 # Every output holds its value until 35 ps after the mean clock edge at FF: a port register's
 # clock-to-output there is at least 28 ps and its output buffer adds about 15 ps, and the output
@@ -64,21 +64,21 @@ set output_hold 35
 set scan_earliest -27
 
 # Permute partition channel
-set_input_delay {*}$core -max 270 [get_ports xfer_in_*]
+set_input_delay {*}$core -max 300 [get_ports xfer_in_*]
 set_input_delay {*}$core -min $earliest [get_ports xfer_in_*]
-set_output_delay {*}$core -max 558 [get_ports xfer_out_*]
+set_output_delay {*}$core -max 531 [get_ports xfer_out_*]
 set_output_delay {*}$core -min -$output_hold [get_ports xfer_out_*]
 
 # Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
 set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
 set control_outputs [get_ports -filter "direction == output" {bist_*}]
-set_input_delay {*}$core -max 405 $control_inputs
+set_input_delay {*}$core -max 400 $control_inputs
 set_input_delay {*}$core -min $earliest $control_inputs
-set_output_delay {*}$core -max 405 $control_outputs
+set_output_delay {*}$core -max 400 $control_outputs
 set_output_delay {*}$core -min -$output_hold $control_outputs
 
 # Scan and test ports
-set scan_budget 405
+set scan_budget 400
 if {$mode eq "shift"} {
     set scan_budget 2000
 }

@@ -49,7 +49,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port budgets, counted from the mean clock arrival at the registers (derivation in budgets.rst).
 # Data crosses to and from the lane groups register to register, over at most 10 um: the sender
-# keeps 242 ps to its pin (889 - 27 - 620) and the receiver 562 ps from its pin (889 - 27 - 300),
+# keeps 242 ps to its pin (800 - 27 - 531) and the receiver 473 ps from its pin (800 - 27 - 300),
 # which leaves 58 ps for the channel and for the offset between the two partitions' clock trees.
 # Every output holds its value until 35 ps after the mean clock edge at FF: a port register's
 # clock-to-output there is at least 28 ps and its output buffer adds about 15 ps, and the output
@@ -66,29 +66,29 @@ set scan_earliest -27
 # Lane group channels
 set group_inputs [get_ports {g0_in_* g1_in_* g2_in_* g3_in_*}]
 set group_outputs [get_ports {g0_out_* g1_out_* g2_out_* g3_out_*}]
-set_input_delay {*}$core -max 270 $group_inputs
+set_input_delay {*}$core -max 300 $group_inputs
 set_input_delay {*}$core -min $earliest $group_inputs
-set_output_delay {*}$core -max 558 $group_outputs
+set_output_delay {*}$core -max 531 $group_outputs
 set_output_delay {*}$core -min -$output_hold $group_outputs
 
 # Limb streams, to and from the top's stream registers in the north strip
 set stream_inputs [get_ports -filter "direction == input" {limb_in_* limb_out_*}]
 set stream_outputs [get_ports -filter "direction == output" {limb_in_* limb_out_*}]
-set_input_delay {*}$core -max 405 $stream_inputs
+set_input_delay {*}$core -max 400 $stream_inputs
 set_input_delay {*}$core -min $earliest $stream_inputs
-set_output_delay {*}$core -max 405 $stream_outputs
+set_output_delay {*}$core -max 400 $stream_outputs
 set_output_delay {*}$core -min -$output_hold $stream_outputs
 
 # Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
 set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
 set control_outputs [get_ports -filter "direction == output" {seq_* bist_*}]
-set_input_delay {*}$core -max 405 $control_inputs
+set_input_delay {*}$core -max 400 $control_inputs
 set_input_delay {*}$core -min $earliest $control_inputs
-set_output_delay {*}$core -max 405 $control_outputs
+set_output_delay {*}$core -max 400 $control_outputs
 set_output_delay {*}$core -min -$output_hold $control_outputs
 
 # Scan and test ports
-set scan_budget 405
+set scan_budget 400
 if {$mode eq "shift"} {
     set scan_budget 2000
 }

@@ -66,7 +66,7 @@ set_output_delay {*}$fabric -min 0 $bus_outputs
 # Scan and test ports (west edge). The last chain holds the top's hclk flops and is timed on hclk;
 # the partitions' chains and the top's clk chains before it are timed on clk.
 # Outside shift the tester holds these ports still and nothing reads scan_out, so they get a nominal
-# 100 ps outside the unit. A partition's scan pin keeps its own 450 ps, which leaves about 350 ps for
+# 100 ps outside the unit. A partition's scan pin keeps its own 400 ps, which leaves about 270 ps for
 # the run of up to 300 um between it and the west edge.
 set scan_budget 100
 if {$mode eq "shift"} {
