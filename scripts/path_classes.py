@@ -9,14 +9,14 @@ import sys
 CLASSES = [
     ("AHB crossing", r"u_ahb|u_regs|u_crossing|hclk"),
     ("SRAM read side", r"u_macro/\w+ >"),
-    ("SRAM pin side and gate enables", r"> \S*(u_macro/|u_clock_gate\S*/ENA|pin_\w+_q)"),
-    ("BIST", r"u_mbist|bist_"),
-    ("clock gate enables", r"> \S*/ENA$"),
     ("partition crossings and port paths", r"(^[^/>]+ >)|(> [^/]+$)"),
+    ("SRAM pin side and gate enables", r"> \S*(u_macro/|u_clock_gate\S*/ENA|pin_\w+_q)"),
+    ("BIST", r"u_mbist|bist_|fail_q"),
+    ("clock gate enables", r"> \S*/ENA$"),
     ("multiply and reduction", r"u_mont_mul"),
     ("modular add, subtract and halving", r"u_lane\d"),
     ("network stages", r"u_network"),
-    ("sequencer and address control", r"u_sequencer|u_read|u_write|u_xpose_control|u_automorph|u_skid|_addr|_q"),
+    ("sequencer and address control", r"."),
 ]
 OTHER = "other"
 
