@@ -6,7 +6,8 @@ accelerator. It works on limbs of 4,096 coefficients, each a 32-bit residue
 modulo one NTT-friendly prime at a time, and does forward and inverse NTTs,
 pointwise arithmetic and Galois automorphisms on them. Eight lanes each do one
 butterfly or one multiply-accumulate per cycle. The unit is built in ASAP7 for
-a core clock of 1.125 GHz (889 ps). The chip carries 64 copies, so every square
+a core clock of 1.25 GHz (800 ps), the speed grade of release 2.0, and release
+1.3 is its 1.125 GHz (889 ps) grade. The chip carries 64 copies, so every square
 micron and every milliwatt of test power counts 64 times.
 
 What the unit shows at its ports and registers is specified in `Interface
@@ -69,7 +70,7 @@ Clocks and modes
      - Reaches
    * - core
      - ``clk``
-     - 0.889 ns (1.125 GHz)
+     - 0.800 ns (1.25 GHz; 0.889 ns in the 1.125 GHz grade)
      - 27 ps, 8 ps
      - every level
    * - fabric
@@ -87,7 +88,7 @@ The unit has three modes, each with its own constraints.
      - Clocks
      - What runs
    * - ``func``
-     - ``clk`` at 0.889 ns, ``hclk`` at 2.0 ns
+     - ``clk`` at 0.800 ns, ``hclk`` at 2.0 ns
      - commands, streams and register access
    * - ``mbist``
      - as ``func``
@@ -879,13 +880,10 @@ which the placement script finds through the pin's net, and it drives that pin
 alone. The gate is sized to ``ICGx8DC`` in the layout, since the RTL's x1 cell
 gives about 290 ps of slew at SS on the macro's 25 fF clock pin against the
 limit of 60 ps. Its clock pin leaves the clock net while the tree is built and
-is then joined two levels above the leaf buffer of the nearest register, where
-release 1.2 had a clock buffer of its own for each macro. The gate takes that
-buffer's place in the tree, so the macro's clock still arrives ahead of the
-registers that launch into it. That meets the macro's 50 ps of input hold and
-costs setup on the pin side, which has over 400 ps to give. How early is
-bounded by the read side: the macro then launches its read data early, and
-the read register's hold on it limits the lead. The gate is not a sink of the
+is then joined one level above the leaf buffer of the nearest register (two
+levels up to release 1.3), so the macro's clock arrives ahead of the
+registers that launch into it. How far ahead is chosen in section `Clock at
+the macros`_. The gate is not a sink of the
 tree builder, so nothing balances it afterwards, and the routed hold at every
 macro pin and the latency and skew at the macro clock pins are read from the
 sign-off runs and recorded. The gate's clock edge comes before
@@ -1368,11 +1366,12 @@ sees no more drop than our figure. The bump definition (``bump_first``,
 ``bump_pitch``, ``bump_pad``) sits in the top's floorplan settings, and
 ``scripts/bump_sources.py`` writes the analysis's feed points from it.
 
-The IR analysis counts each 256x64 macro at 2.0 mW and each 256x128 macro at
-3.5 mW at 1.125 GHz, on top of what the kit's SRAM model draws on the
-simulated workload, whatever the macro's duty. The model charges 1.345 pJ at
-every clock edge that reaches the macro, about 3.0 mW at 1.125 GHz with every
-edge, plus 0.13 mW of leakage, so a macro that is gated off draws little in
+The specification gives 2.0 mW for each 256x64 macro and 3.5 mW for each
+256x128 macro at 1.125 GHz. At 1.25 GHz the IR analysis counts them at 2.22
+and 3.89 mW, on top of what the kit's SRAM model draws on the simulated
+workload, whatever the macro's duty. The model charges 1.345 pJ at every clock
+edge that reaches the macro, about 3.4 mW at 1.25 GHz with every edge, plus
+0.13 mW of leakage, so a macro that is gated off draws little in
 the power figures (section `SRAM clock gates`_). Both are estimates from a
 typical-only view.
 
@@ -1525,6 +1524,228 @@ forced fault changes the bits shifted out. It must fail on the same netlists
 with every logic gate's test enable held at 1 through capture, which is what
 release 1.1 did.
 
+Speed grade
+-----------
+
+Release 2.0 is the 1.25 GHz grade of the unit. ``clk`` runs at 800 ps in
+``func`` and ``mbist``, so March C- also runs at the new clock. Everything else
+that the requirements fix keeps its absolute value: the 27 ps and 8 ps of
+uncertainty, the SS and FF corners with 5% OCV, the 400 ps stream and command
+budgets (the scratchpad's share of the path does not shrink with the period),
+AHB-Lite at 800 ps on a 2.0 ns ``hclk``, scan shift at 100 MHz, the SLVT,
+IR, SRAM path, BIST, throughput, shuffle and chain limits, and the outlines.
+Release 1.3 (commit 26f4f5a) stays the 1.125 GHz grade.
+
+Trial at 800 ps
+~~~~~~~~~~~~~~~
+
+We synthesized and laid out the release 1.3 RTL at 800 ps with the flow
+unchanged and the partitions' budgets at their old share of the period
+(558 / 270 ps across the channel and 405 ps on the control ports). The table
+sorts every ``func`` setup endpoint at SS with OCV into classes by cause
+(``make path-classes-LEVEL``). The first count is after placement with ideal
+clocks and before any repair, which shows what the logic and the wires need.
+The second is after the clock tree and the flow's repair at SS and FF, with
+propagated clocks, which shows what the flow can close. Depth counts cells
+from launch to capture, and the wire is the routed length along the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and class
+     - Failing before repair
+     - Worst slack before repair
+     - What sets it
+     - Failing after the tree
+     - Worst slack after the tree
+   * - lane group, multiply and reduction
+     - 1
+     - -2.8 ps
+     - 20 cells, bank read register to the multiplier operand
+     - 0
+     - +17.5 ps
+   * - lane group, modular add, subtract and halving
+     - 0
+     - +12.1 ps
+     - 22 cells
+     - 0
+     - +18.7 ps
+   * - lane group, port paths
+     - 0
+     - over +40 ps
+     - output register and buffer
+     - 0
+     - +3.5 ps (hold cells on ``xfer_out``)
+   * - permute, network stages
+     - 346
+     - -214.4 ps
+     - 256 um of wire from a group input register to the first stage
+     - 0
+     - +8.6 ps
+   * - permute, port paths
+     - 104
+     - -56.1 ps
+     - 114 to 147 um from a group output register to its pin
+     - 4
+     - -14.7 ps
+   * - permute, BIST compare
+     - 4
+     - -83.2 ps
+     - 285 um of wire from a transpose read register to its flag
+     - 0
+     - +37.7 ps
+   * - permute, transpose read to the stream skid
+     - 5
+     - -54.9 ps
+     - 234 um of wire
+     - 0
+     - over +40 ps
+   * - permute, clock gate enable
+     - 0
+     - over +40 ps
+     - ``rst_n`` to the group-side gate, 145 um
+     - 1
+     - -7.5 ps
+   * - top, sequencer
+     - 15
+     - -22.5 ps
+     - 12 cells, command queue pointer to the prime registers
+     - 0
+     - over +40 ps
+   * - top, port paths
+     - 4
+     - -20.9 ps
+     - 363 um from ``scan_in`` to ``u_group3``; ``limb_in_valid`` enables 256 registers
+     - 0
+     - +1.3 ps
+
+SRAM read and pin sides, the AHB crossing and the BIST controller have no
+endpoint within 40 ps at either point. Routed, the trial layouts signed off
+at +27.6 ps of setup and +11.5 ps of hold in the lane group (sign-off's
+slack check, run trial-lane-group).
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+The lane's logic is about as deep as the new period in every stage: the
+multiplier's 32-bit partial-product tree, both reduction steps and the
+modular add each take 18 to 22 cells, and each misses or meets by a few
+picoseconds before repair. No single stage stands out, so a pipeline stage in
+one of them would move the worst path to the next and cost 12 NTT cycles for
+nothing. The flow's sizing and its choice of threshold voltage close them. No
+register stage is added anywhere, so no cycle count, schedule or model
+changes.
+
+The permute partition's misses are wire. The network's first stage takes
+all 16 group inputs, which enter on three edges of the partition, and the
+transpose read registers sit beside their macros. Repair buffers these paths,
+and the floorplan stays as it is.
+
+Port paths get new budgets (``flow/constraints/budgets.rst``). Across the
+channel the sender keeps its 242 ps and the receiver gives up the 89 ps,
+because the permute partition's group output registers stand up to 150 um
+from their pins while each input register sits beside its pin. Control, stream
+and scan ports split the rest of the cycle evenly, 400 ps a side. The top's
+own budgets are the specification's.
+
+The clock gate enables need no change of their own. The permute partition's
+``rst_n`` path to the group-side gate missed at 405 ps by 7.5 ps and has 5 ps
+more at 400 ps, which repair can close.
+
+The cost falls on the threshold-voltage mix and the cells. In the trial the
+lane group used 28.6% SLVT cells (release 1.3: 14.9%), the permute partition
+15.0% (9.8%) and the top 11.3% (8.2%), 23.8% over the unit against the limit
+of 32%. SLVT cells leak several times more than LVT, so the idle power is the
+figure at risk, and the power runs on the routed layouts decide it. Were it
+missed, the lane's stages would need the extra register after all.
+
+Power at 1.25 GHz
+~~~~~~~~~~~~~~~~~
+
+The power bounds of release 1.3 are scaled by the clock (1.25 / 1.125), so
+that the energy per cycle may not grow. The accounting is that of release
+1.3, and the workload and its windows are the same, with the testbench at
+800 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit power, typical corner
+     - Release 1.3 bound (1.125 GHz)
+     - Release 2.0 bound (1.25 GHz)
+   * - workload
+     - 130 mW
+     - 144.4 mW
+   * - idle
+     - 30 mW
+     - 33.3 mW
+   * - SRAMs over a whole March C- run
+     - 27.3 mW
+     - 29.9 mW (8 x 3.49 mW at every edge, plus 2.0 mW of the accounting)
+
+Clock at the macros
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock gate is left off the clock tree while it is built and then
+joined to the free tree some levels above the leaf buffer of the nearest
+register, so a macro's clock arrives ahead of the registers around it. Up to
+release 1.3 the gate joined two levels up. That lead was a side effect of
+the tree's shape, not a choice, and at 800 ps we choose it from the slacks
+on both sides of the macro. An earlier macro edge gives its read data more
+time to the first register and takes the same from the paths into its
+address, data, enable and gate enable pins. It also covers the macro's 50 ps
+of input hold, and takes hold margin from the read register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout at 800 ps (SS, routed)
+     - Lead on the pin registers
+     - Macro skew
+     - Read side setup
+     - Pin side setup
+     - Read side hold at FF
+     - Hold cells
+   * - lane group, two levels up (trial)
+     - 70.7 to 84.4 ps
+     - 14.6 ps
+     - 549.6 ps
+     - 314.4 ps
+     - 104.8 ps
+     - 1,132
+   * - lane group, one level up
+     - 32.1 to 36.8 ps
+     - 13.3 ps
+     - 497.5 ps
+     - 375.2 ps
+     - 146.1 ps
+     - 1,124
+   * - permute, two levels up (new budgets)
+     - 77.6 to 128.0 ps
+     - 52.3 ps
+     - 494.8 ps
+     - 167.5 ps
+     - 99.6 ps
+     - 3,614
+   * - permute, one level up
+     - 45.5 to 51.7 ps
+     - 9.7 ps
+     - 486.1 ps
+     - 285.4 ps
+     - 128.2 ps
+     - 2,638
+
+Two levels up gave the permute partition a lead of up to 128 ps, because the
+feed two levels above a leaf can be close to the root, and its pin side fell
+to 167.5 ps. One level up gives 30 to 55 ps in both partitions, which leaves
+over 280 ps of setup on both sides and over 120 ps of hold on the read data,
+and the pin side's input hold then needs fewer hold cells, not more. A lead
+of zero would put the whole 50 ps of the macro's input hold onto hold cells
+at up to 78 pins a macro. The gates therefore join one level above the
+nearest leaf buffer. The one-level rows are from layouts with the port
+budgets of the trial, and the run record gives the latency and skew at the
+macros of the release layouts.
+
 Targets
 -------
 
@@ -1556,7 +1777,7 @@ measured results against them.
      - 0.5% per partition, 2.5% in the top (3% per rail in all)
      - sign-off IR at each level, the top fed from the bump map
    * - unit power at the typical corner
-     - at most 130 mW over the workload, 30 mW idle, and 27.3 mW of SRAM
+     - at most 144.4 mW over the workload, 33.3 mW idle, and 29.9 mW of SRAM
        power over a whole March C- run
      - ``scripts/power_table.py`` on the power runs of every level
    * - forward and inverse NTT

@@ -33,16 +33,15 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[hook_options clock_tree]
 
-# Each SRAM clock gate is fed two levels above the leaf buffer of the
-# nearest register. The macro's clock so arrives ahead of the registers, which
-# meets the macro's 50 ps of input hold without hold cells, and the pin side
-# has over 400 ps of setup slack to give. The read side limits how early: the
-# macro's view is typical only, so at SS its 200 ps clock-to-output is set
-# against the slow tree, and three levels (157 ps ahead at SS in the permute
-# partition) cost hold cells on the read data. No leaf of the tree carries the
-# gate, which had taken one leaf's slew to 58 ps with the macro's pin on it
-# (the limit is 60).
-set sram_clock_levels_up 2
+# Each SRAM clock gate is fed one level above the leaf buffer of the
+# nearest register, so the macro's clock arrives 30 to 55 ps ahead of the
+# registers. At 800 ps both sides of a macro keep over 280 ps of setup with
+# that lead, the read register keeps over 120 ps of hold at FF, and the
+# macro's 50 ps of input hold costs fewer hold cells than with the 70 to
+# 130 ps that two levels gave. No leaf of the tree carries the gate, which
+# had taken one leaf's slew to 58 ps with the macro's pin on it (the limit
+# is 60).
+set sram_clock_levels_up 1
 proc distance {a b} {
   lassign [$a getAvgXY] found ax ay
   lassign [$b getAvgXY] found bx by
