@@ -47,6 +47,10 @@ input_ns = [0.008, 0.3]
 output_ns = [-0.035, 0.531]
 
 [[timing.port]]
+name = ["rst_n"]
+input_ns = [0.008, 0.3]
+
+[[timing.port]]
 name = ["limb_in_*", "limb_out_*", "seq_*", "bist_*", "rst_n", "scan_*", "test_mode"]
 input_ns = [0.008, 0.4]
 output_ns = [-0.035, 0.4]

@@ -70,12 +70,18 @@ set_output_delay {*}$core -max 531 [get_ports xfer_out_*]
 set_output_delay {*}$core -min -$output_hold [get_ports xfer_out_*]
 
 # Sequencer, BIST bus and reset from the top, up to about 200 um of buffered wire
-set control_inputs [get_ports -filter "direction == input" {rst_n seq_* bist_*}]
+set control_inputs [get_ports -filter "direction == input" {seq_* bist_*}]
 set control_outputs [get_ports -filter "direction == output" {bist_*}]
 set_input_delay {*}$core -max 400 $control_inputs
 set_input_delay {*}$core -min $earliest $control_inputs
 set_output_delay {*}$core -max 400 $control_outputs
 set_output_delay {*}$core -min -$output_hold $control_outputs
+
+# Reset from the top's reset register. It fans out to every reset register and clock gate across the
+# partition, so the partition keeps 473 ps of the cycle and the top's register, a flop with up to
+# 200 um of buffered wire behind it, gets 300.
+set_input_delay {*}$core -max 300 [get_ports rst_n]
+set_input_delay {*}$core -min $earliest [get_ports rst_n]
 
 # Scan and test ports
 set scan_budget 400
@@ -87,3 +93,9 @@ set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min $scan_earliest $scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min -$output_hold [get_ports scan_out*]
+
+# The flow leaves scan_en and test_mode free. They change only at the 10 ns shift clock, so here
+# their paths get that period, and the scan_en timing record at the shift clock covers them.
+if {$mode eq "flow"} {
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}

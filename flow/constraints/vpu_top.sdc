@@ -88,6 +88,12 @@ set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max $scan_budget [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
+# The flow leaves scan_en and test_mode free. They change only at the 10 ns shift clock, so here
+# their paths get that period, and the scan_en timing record at the shift clock covers them.
+if {$mode eq "flow"} {
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}
+
 # Core reset. rst_n is asserted asynchronously and released through the reset synchronizer, so it
 # has no input delay. Its paths to the synchronizer's clear pins (recovery) and to the test bypass
 # are bounded to one core period instead.
