@@ -310,15 +310,15 @@ def main():
             blocks.append("\n".join(label + [render(tcl, name, list(arguments), found, ports)]))
         return blocks
 
-    # Clock gates whose test enable the mode holds at 1 through scan_en or test_mode
+    # Clock gates whose test enable the mode holds at 1 through scan_en
     gates = pathlib.Path(f"{corners['slow']}.gates").read_text().split()
     held = any(name == "set_case_analysis" and arguments[0] == "1"
-               and {found for _, found in objects(tcl, arguments[-1]) or []} & {"scan_en", "test_mode"}
+               and {found for _, found in objects(tcl, arguments[-1]) or []} & {"scan_en"}
                for name, arguments in commands)
     gate_lines = []
     if held and gates:
         gate_lines = ["# Clock gates",
-                      "# scan_en or test_mode holds each gate's test enable at 1 in this mode, and a timer that sees",
+                      "# scan_en holds each gate's test enable at 1 in this mode, and a timer that sees",
                       "# it held at 1 passes no rising edge through the gate, so every register behind the gate would",
                       "# be left unclocked. The gates are open in this mode and their clock arc is the same with the",
                       "# test enable timed at 0, so it is timed at 0 here and the registers behind each gate are timed.",
