@@ -14,7 +14,7 @@ module vpu_permute_bist_tb;
   localparam int MAX_EDGES = 16000;
 
   // Clock
-  real period_ns = 0.889;
+  real period_ns = 0.8;
   logic clk = 1'b0;
 
   initial begin

@@ -12,6 +12,6 @@ name = "vpu_lane_group-mbist"
 # The run is that of u_group0. Every lane group has its limb banks in one BIST group and its
 # twiddle banks in another, so over the whole run each copy draws what u_group0 draws.
 [power]
-workload = "+test=bist_fault"
+workload = "+test=bist_fault +period_ns=0.8"
 from_ns = 43.117
 to_ns = 9164.257

@@ -10,7 +10,7 @@ name = "vpu_permute-mbist"
 # length against mbist_cycles. The bench's list has this test only with a stuck bit, so the
 # workload is given as plusargs, which runs it clean.
 [power]
-workload = "+test=bist_fault"
+workload = "+test=bist_fault +period_ns=0.8"
 from_ns = 43.117
 to_ns = 9164.257
 # Each 256x128 macro counts the kit's model plus 0.5 mW, as releases 1.1 and 1.2 counted it, so

@@ -10,6 +10,6 @@ name = "vpu_top-mbist"
 # length against mbist_cycles. The bench's list has this test only with a stuck bit, so the
 # workload is given as plusargs, which runs it clean.
 [power]
-workload = "+test=bist_fault"
+workload = "+test=bist_fault +period_ns=0.8"
 from_ns = 43.117
 to_ns = 9164.257

@@ -7,7 +7,7 @@ module vpu_ahb_tb;
 
   // Clocks at independent phases
   real hclk_period = 2.0;
-  real clk_period = 0.889;
+  real clk_period = 0.8;
   int  seed = 1;
 
   logic hclk = 1'b0;
@@ -22,7 +22,7 @@ module vpu_ahb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     hclk_phase = real'($urandom_range(1999)) / 1000.0;
-    clk_phase = real'($urandom_range(888)) / 1000.0;
+    clk_phase = real'($urandom_range(799)) / 1000.0;
     fork
       begin
         #(hclk_phase);
@@ -649,7 +649,7 @@ module vpu_ahb_tb;
       end
     end else begin
       repeat (cycles) @(posedge clk);
-      #(real'($urandom_range(888)) / 1000.0);
+      #(real'($urandom_range(799)) / 1000.0);
       core_reset(16.0 * clk_period);
     end
 
@@ -726,7 +726,7 @@ module vpu_ahb_tb;
           id = post(write ? 12'h010 : 12'h000, 1'(write), 3'd2, random_bist_ctrl());
           wait (address_id == id);
           repeat (cycles) @(posedge clk);
-          #(real'($urandom_range(888)) / 1000.0);
+          #(real'($urandom_range(799)) / 1000.0);
           core_reset(lengths[length] * clk_period);
           wait_idle();
           core_settle();

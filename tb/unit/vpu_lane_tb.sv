@@ -32,7 +32,7 @@ module vpu_lane_tb;
     .out_b(out_b)
   );
 
-  always #444.5 clk = ~clk;
+  always #400 clk = ~clk;
 
   // Reference arithmetic
   // Each function follows the formulas of the interface specification, section Arithmetic.

@@ -5,7 +5,7 @@ module vpu_mbist_tb;
   import vpu_bist_pkg::*;
 
   // Clock and reset
-  real  period_ns = 0.889;
+  real  period_ns = 0.8;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic partition_rst_n;

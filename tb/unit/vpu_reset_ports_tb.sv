@@ -3,7 +3,7 @@
 // Unit testbench: the command and limb stream ports of vpu_top around a core reset
 module vpu_reset_ports_tb;
 
-  localparam realtime PERIOD = 0.889;
+  localparam realtime PERIOD = 0.8;
   localparam int RESET_CYCLES = 16;
 
   logic clk = 1'b0;

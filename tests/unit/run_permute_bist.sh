@@ -34,7 +34,7 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module vpu_permute_bist_tb \
 run() {
   local name=$1
   shift
-  "$build/obj/vpu_permute_bist_tb" "$@" +period_ns=0.889 > "$build/$name.log" 2>&1 || return 1
+  "$build/obj/vpu_permute_bist_tb" "$@" +period_ns=0.8 > "$build/$name.log" 2>&1 || return 1
   [ "$(grep -v '^- ' "$build/$name.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$build/$name.log"
 }
 

@@ -3,7 +3,7 @@ set_units -time ps -capacitance fF
 current_design blk
 
 # Clock
-create_clock -name clk -period 889 [get_ports {clk}]
+create_clock -name clk -period 800 [get_ports {clk}]
 set_clock_uncertainty -setup 27 clk
 set_clock_uncertainty -hold 8 clk
 set_propagated_clock [get_clocks {clk}]
