@@ -22,7 +22,7 @@ PY
 
 log="$build/xcheck.log"
 timeout 600 poppy sim -f "$build/files.f" --top vpu_tb --seed 1 --threads 4 \
-  +test=xcheck +period_ns=0.889 > "$log" 2>&1
+  +test=xcheck +period_ns=0.8 > "$log" 2>&1
 status=$?
 last=$(grep -v '^\s*$' "$log" | tail -1)
 if [[ $status -eq 0 && "$last" == "BENCH PASS" ]]; then
