@@ -1,12 +1,21 @@
 #!/usr/bin/env python3
-"""Unit power over the workload, the idle tail and one March C- run, with the release 1.3 bounds.
+"""Unit power over the workload, the idle tail and one March C- run, with the release 2.0 bounds.
 
     python3 scripts/power_table.py FOLDER [FOLDER ...]
-    python3 scripts/power_table.py --no-bounds 1.2 FOLDER
+    python3 scripts/power_table.py --no-bounds 1.3 FOLDER
 
 Each FOLDER holds the sign-off power runs LEVEL-WINDOW/report.json of the levels vpu_lane_group,
 vpu_permute and vpu_top and the windows workload, idle and mbist. The bounds are judged on the
-last FOLDER. With two folders a last table compares the second against the first.
+last FOLDER, whose runs must have been simulated at the release's clock period. An earlier FOLDER
+is taken at the period that its own bench printed. With two folders a last table compares the
+second against the first.
+
+The energy of one operation is an average-power estimate. We take the unit's power over the whole
+workload window, which mixes transforms, multiply-accumulates and stream traffic, as the power
+drawn during the operation. A forward NTT then costs that power times the bench's own forward NTT
+cycle count (FIGURE ntt_forward_cycles of the top's workload run) times the clock period. One
+multiply-accumulate coefficient costs that power divided by 8 coefficients per cycle times the
+clock frequency.
 """
 
 import argparse
@@ -19,10 +28,11 @@ import sys
 LEVELS = ("vpu_lane_group", "vpu_permute", "vpu_top")
 PARTITIONS = ("vpu_lane_group", "vpu_permute")
 WINDOWS = ("workload", "idle", "mbist")
-PARTS = ("power", "clock", "sequential", "combinational", "macro")
+PARTS = ("power", "clock", "sequential", "combinational", "macro", "leakage")
 LABELS = {"vpu_lane_group": "lane group (each)", "vpu_permute": "permute partition", "vpu_top": "top (own cells)"}
-CLOCK_PERIOD_NS = 0.889
-RELEASE = "1.3"
+CLOCK_PERIOD_NS = 0.8
+RELEASE = "2.0"
+MAC_COEFFICIENTS_PER_CYCLE = 8
 
 # Window of each run: the bench test it must come from and, for the workload and the idle tail,
 # the FIGUREs that bound it. The March C- window is fixed in its configuration, so only its
@@ -31,16 +41,27 @@ WINDOW_TESTS = {"workload": "workload", "idle": "workload", "mbist": "bist_fault
 WINDOW_FIGURES = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 
 # A fixed window that slid off the March C- run would keep its length, so each run must also see
-# the partition's BIST mode input high over nearly all of it (10244 of the 10260 cycles).
+# the partition's BIST mode input high over nearly all of it (10244 of the 10261 cycles).
 BIST_MODE_PINS = {"vpu_lane_group": "bist_mode", "vpu_permute": "bist_mode", "vpu_top": "u_permute.bist_mode"}
 BIST_MODE_SHARE = 0.99
 
-# Release 1.3 bounds on the unit, in mW
-BOUNDS = (
-    ("workload", "power", 130.0, "unit power over the workload"),
-    ("idle", "power", 30.0, "unit power over the idle tail"),
-    ("mbist", "macro", 27.3, "unit SRAM power over the March C- run"),
-)
+# Bounds on the unit in mW. Release 2.0 scales release 1.3's workload and idle bounds by 1.25/1.125,
+# which keeps their energy per cycle. Its SRAM bound is 8 macros clocked at every edge at 1.25 GHz
+# (8 x 3.49 mW) plus the 2.0 mW that the accounting gives the four 256x128.
+WHAT = {
+    "workload": "unit power over the workload",
+    "idle": "unit power over the idle tail",
+    "mbist": "unit SRAM power over the March C- run",
+}
+BOUNDS = {
+    "2.0": (("workload", "power", 144.4), ("idle", "power", 33.3), ("mbist", "macro", 29.9)),
+    "1.3": (("workload", "power", 130.0), ("idle", "power", 30.0), ("mbist", "macro", 27.3)),
+}
+
+# Releases 1.0 to 1.3 ran the 1.125 GHz grade, and a restatement of one is shown against
+# release 1.3's bounds
+EARLIER_RELEASES = ("1.0", "1.1", "1.2", "1.3")
+EARLIER_PERIOD_NS = 0.889
 
 
 class Failed(Exception):
@@ -63,6 +84,13 @@ def bench_test(log):
     return match.group(1)
 
 
+def bench_period(log):
+    match = re.search(r"^vpu_tb: test=\S+ .*\bclk=(\S+) ns", log.read_text(), re.MULTILINE)
+    if match is None:
+        raise Failed(f"{log}: the bench did not print its clock period")
+    return float(match.group(1))
+
+
 def static_probability(path, name):
     if not path.is_file():
         raise Failed(f"{path} is missing")
@@ -73,19 +101,22 @@ def static_probability(path, name):
     return float(match.group(1))
 
 
-def check_window(run, level, window, length_ns):
+def check_window(run, level, window, length_ns, period_ns):
     log = run / "activity" / "run.log"
     if not log.is_file():
         raise Failed(f"{log} is missing, so the window can't be confirmed")
     test = bench_test(log)
     if test != WINDOW_TESTS[window]:
         raise Failed(f"{log}: the {window} window needs test={WINDOW_TESTS[window]}, the run is test={test}")
+    clock = bench_period(log)
+    if abs(clock - period_ns) > 0.005 * period_ns:
+        raise Failed(f"{log}: the bench ran clk at {clock:.3f} ns, and this table is for {period_ns:.3f} ns")
     printed = printed_figures(log)
 
     if window == "mbist":
         if "mbist_cycles" not in printed:
             raise Failed(f"{log}: no FIGURE mbist_cycles")
-        expected = printed["mbist_cycles"] * CLOCK_PERIOD_NS
+        expected = printed["mbist_cycles"] * period_ns
         if abs(length_ns - expected) > 0.01 * expected:
             raise Failed(f"{run}: workload_ns is {length_ns:.1f}, the March C- run is {printed['mbist_cycles']:.0f} "
                          f"cycles or {expected:.1f} ns")
@@ -106,7 +137,7 @@ def check_window(run, level, window, length_ns):
         raise Failed(f"{run}: workload_ns is {length_ns:.1f}, the {window} window is {expected:.1f} ns")
 
 
-def read_run(folder, level, window):
+def read_run(folder, level, window, period_ns):
     run = folder / f"{level}-{window}"
     report_path = run / "report.json"
     if not report_path.is_file():
@@ -123,7 +154,7 @@ def read_run(folder, level, window):
         if entry is None or entry.get("value") is None:
             raise Failed(f"{report_path}: no figure {name}")
         figures[part] = float(entry["value"])
-    check_window(run, level, window, figures["workload"])
+    check_window(run, level, window, figures["workload"], period_ns)
     figures["run"] = str(run)
     return figures
 
@@ -139,10 +170,27 @@ def count_instances(folder, window, cell):
     return count
 
 
-def unit_figures(folder):
+def folder_period(folder):
+    log = folder / "vpu_top-workload" / "activity" / "run.log"
+    if not log.is_file():
+        raise Failed(f"{log} is missing, so the clock period of {folder} is not known")
+    return bench_period(log)
+
+
+def ntt_cycles(folder):
+    log = folder / "vpu_top-workload" / "activity" / "run.log"
+    if not log.is_file():
+        raise Failed(f"{log} is missing")
+    cycles = printed_figures(log).get("ntt_forward_cycles")
+    if cycles is None:
+        raise Failed(f"{log}: no FIGURE ntt_forward_cycles")
+    return cycles
+
+
+def unit_figures(folder, period_ns):
     rows = {}
     for window in WINDOWS:
-        runs = {level: read_run(folder, level, window) for level in LEVELS}
+        runs = {level: read_run(folder, level, window, period_ns) for level in LEVELS}
 
         # The top counts the partitions as macros, so its own cells are the rest
         top = dict(runs["vpu_top"])
@@ -158,11 +206,12 @@ def unit_figures(folder):
     return rows
 
 
-def print_table(folder, rows):
-    print(f"Power in mW, typical corner, from {folder}")
+def print_table(folder, rows, period_ns, cycles):
+    print(f"Power in mW, typical corner, clk at {period_ns:.3f} ns, from {folder}")
     print("SRAM figures rest on the macros' typical-only Liberty and are estimates.")
+    print("Leakage is a share of the total, which counts it already.")
     header = (f"{'window':<9} {'level':<20} {'total':>8} {'SRAM':>8} {'logic':>8} {'clock':>8} "
-              f"{'sequential':>11} {'combinational':>14}")
+              f"{'sequential':>11} {'combinational':>14} {'leakage':>8}")
     print(header)
     print("-" * len(header))
     for window in WINDOWS:
@@ -170,7 +219,8 @@ def print_table(folder, rows):
         for label, figures in [(LABELS[level], runs[level]) for level in LEVELS] + [("whole unit", unit)]:
             logic = figures["power"] - figures["macro"]
             print(f"{window:<9} {label:<20} {figures['power']:8.2f} {figures['macro']:8.2f} {logic:8.2f} "
-                  f"{figures['clock']:8.2f} {figures['sequential']:11.2f} {figures['combinational']:14.2f}")
+                  f"{figures['clock']:8.2f} {figures['sequential']:11.2f} {figures['combinational']:14.2f} "
+                  f"{figures['leakage']:8.3f}")
     print()
     for window in WINDOWS:
         _, counts, _ = rows[window]
@@ -180,6 +230,15 @@ def print_table(folder, rows):
         runs, _, _ = rows[window]
         for level in LEVELS:
             print(f"  {window:<9} {level:<15} {runs[level]['workload']:9.1f} ns  {runs[level]['run']}")
+    print()
+
+    power = rows["workload"][2]["power"]
+    frequency = 1.0 / period_ns
+    print(f"Energy per operation at {frequency:.3f} GHz, an average-power estimate from the unit's "
+          f"{power:.2f} mW over the workload")
+    print(f"  forward NTT, {cycles:.0f} cycles x {period_ns:.3f} ns: {power * cycles * period_ns / 1000.0:8.1f} nJ")
+    print(f"  MAC, one coefficient at {MAC_COEFFICIENTS_PER_CYCLE} per cycle: "
+          f"{power * period_ns / MAC_COEFFICIENTS_PER_CYCLE:8.2f} pJ")
     print()
 
 
@@ -192,7 +251,7 @@ def print_change(first, second, before, after):
         old_unit = before[window][2]
         new_unit = after[window][2]
         names = [("total", "power"), ("SRAM", "macro"), ("logic", None), ("clock", "clock"),
-                 ("sequential", "sequential"), ("combinational", "combinational")]
+                 ("sequential", "sequential"), ("combinational", "combinational"), ("leakage", "leakage")]
         for name, part in names:
             if part is None:
                 old = old_unit["power"] - old_unit["macro"]
@@ -207,11 +266,14 @@ def print_change(first, second, before, after):
 
 def judge_bounds(folder, rows, skipped_for):
     if skipped_for is None:
-        print(f"Release {RELEASE} bounds on {folder}")
+        release = RELEASE
+        print(f"Release {release} bounds on {folder}")
     else:
-        print(f"Release {RELEASE} bounds on {folder}: NOT APPLIED, since these runs restate release {skipped_for}")
+        release = EARLIER_RELEASES[-1]
+        print(f"Release {release} bounds on {folder}: NOT APPLIED, since these runs restate release {skipped_for}")
     over = []
-    for window, part, bound, what in BOUNDS:
+    for window, part, bound in BOUNDS[release]:
+        what = WHAT[window]
         value = rows[window][2][part]
         verdict = "PASS" if value <= bound else "FAIL"
         if skipped_for is not None:
@@ -227,20 +289,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     parser.add_argument("--no-bounds", metavar="RELEASE",
-                        help=f"restate an earlier release (such as 1.2) without the release {RELEASE} bounds")
+                        help=f"restate an earlier release (1.0 to 1.3, at {EARLIER_PERIOD_NS} ns) without the "
+                             f"release {RELEASE} bounds")
     options = parser.parse_args()
     skipped_for = options.no_bounds
-    if skipped_for is not None and not re.fullmatch(r"1\.[0-2]", skipped_for):
-        print(f"power_table: FAIL: --no-bounds names an earlier release than {RELEASE} (1.0 to 1.2), "
+    if skipped_for is not None and skipped_for not in EARLIER_RELEASES:
+        print(f"power_table: FAIL: --no-bounds names an earlier release than {RELEASE} (1.0 to 1.3), "
               f"not {skipped_for}", file=sys.stderr)
         return 1
+    last_period = CLOCK_PERIOD_NS if skipped_for is None else EARLIER_PERIOD_NS
     try:
-        tables = [unit_figures(folder) for folder in options.folders]
+        periods = [folder_period(folder) for folder in options.folders[:-1]] + [last_period]
+        tables = [unit_figures(folder, period) for folder, period in zip(options.folders, periods)]
+        cycles = [ntt_cycles(folder) for folder in options.folders]
     except Failed as error:
         print(f"power_table: FAIL: {error}", file=sys.stderr)
         return 1
-    for folder, rows in zip(options.folders, tables):
-        print_table(folder, rows)
+    for folder, rows, period, count in zip(options.folders, tables, periods, cycles):
+        print_table(folder, rows, period, count)
     if len(tables) == 2:
         print_change(options.folders[0], options.folders[1], tables[0], tables[1])
     over = judge_bounds(options.folders[-1], tables[-1], skipped_for)
