@@ -71,16 +71,16 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +period_ns=0.8",
-      "+test=stream_stress +seed=1 +period_ns=0.8",
-      "+test=reset_traffic +period_ns=0.8",
-      "+test=reset_min +period_ns=0.8",
-      "+test=random_start +verilator+rand+reset+2 +period_ns=0.8",
-      "+test=reset_crossing +period_ns=0.8",
-      "+test=ahb +period_ns=0.8",
-      "+test=bist_fault +sram_stuck=u_group3.u_bank1:77:13:1 +period_ns=0.8",
-      "+test=bist_fault +sram_stuck=dut:200:41:0 +period_ns=0.8",
-      "+test=automorph +period_ns=0.8"
+      "+test=workload",
+      "+test=stream_stress +seed=1",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=reset_crossing",
+      "+test=ahb",
+      "+test=bist_fault +sram_stuck=u_group3.u_bank1:77:13:1",
+      "+test=bist_fault +sram_stuck=dut:200:41:0",
+      "+test=automorph"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,7 +66,7 @@ load_ff = 10
 [[extra_bench]]
 top = "vpu_lane_group_ports_tb"
 files = ["tb/vpu_lane_group_ports_tb.sv"]
-plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +verilator+rand+reset+2 +period_ns=0.8", "+seed=4 +period_ns=0.8"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=4"]
 
 [[allow]]
 what = "unread_input"

@@ -16,4 +16,4 @@ macro_mw.fakeram_256x64 = 2.22
 # 0, the BIST run with one stuck bit reads every macro's flag instead of that bit's alone
 [[fault]]
 patch = "tests/faults/sram_gate_closed.patch"
-fails = "bench:run/test=bist_fault,sram_stuck=u_group3.u_bank1_77_13_1,period_ns=0.8"
+fails = "bench:run/test=bist_fault,sram_stuck=u_group3.u_bank1_77_13_1"

@@ -67,14 +67,14 @@ load_ff = 10
 [[extra_bench]]
 top = "vpu_permute_ports_tb"
 files = ["tb/vpu_permute_ports_tb.sv"]
-plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +verilator+rand+reset+2 +period_ns=0.8", "+seed=3 +period_ns=0.8"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=3"]
 
 # BIST cycles that leave the transpose macros unselected: contents read back through limb_out,
 # drains under BIST mode that must not carry a macro's word, flags held clear
 [[extra_bench]]
 top = "vpu_permute_bist_tb"
 files = ["tb/vpu_permute_bist_tb.sv"]
-plusargs = ["+seed=1 +period_ns=0.8", "+seed=2 +verilator+rand+reset+2 +period_ns=0.8", "+seed=3 +period_ns=0.8"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2", "+seed=3"]
 
 [[allow]]
 what = "unread_input"

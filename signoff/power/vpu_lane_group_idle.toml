@@ -3,6 +3,6 @@ include = ["signoff/vpu_lane_group.limits.toml", "signoff/vpu_lane_group.common.
 name = "vpu_lane_group-idle"
 
 [power]
-workload = "test=workload,period_ns=0.8 +power_window=idle"
+workload = "test=workload +power_window=idle"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

@@ -3,7 +3,7 @@ include = ["signoff/vpu_lane_group.limits.toml", "signoff/vpu_lane_group.common.
 name = "vpu_lane_group-mbist"
 
 # The bench prints no times for the BIST run, so the window is fixed. It was read off an RTL
-# simulation of +test=bist_fault at +period_ns=0.8: the start write's address phase is counted at
+# simulation of +test=bist_fault at: the start write's address phase is counted at
 # the clk edge of 38.800 ns (bench cycle 49) and cmd_idle rises again at the edge of 8247.600 ns
 # (cycle 10310), which are the two ends of the bench's mbist_cycles figure (10261 cycles). The run
 # is deterministic, and a stuck bit does not move either edge. The power table checks the window's
@@ -14,6 +14,6 @@ name = "vpu_lane_group-mbist"
 # The run is that of u_group0. Every lane group has its limb banks in one BIST group and its
 # twiddle banks in another, so over the whole run each copy draws what u_group0 draws.
 [power]
-workload = "+test=bist_fault +period_ns=0.8"
+workload = "+test=bist_fault"
 from_ns = 38.8
 to_ns = 8247.6

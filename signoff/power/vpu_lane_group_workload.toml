@@ -3,6 +3,6 @@ include = ["signoff/vpu_lane_group.limits.toml", "signoff/vpu_lane_group.common.
 name = "vpu_lane_group-workload"
 
 [power]
-workload = "test=workload,period_ns=0.8"
+workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

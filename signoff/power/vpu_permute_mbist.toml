@@ -3,7 +3,7 @@ include = ["signoff/vpu_permute.limits.toml", "signoff/vpu_permute.common.toml"]
 name = "vpu_permute-mbist"
 
 # The bench prints no times for the BIST run, so the window is fixed. It was read off an RTL
-# simulation of +test=bist_fault at +period_ns=0.8: the start write's address phase is counted at
+# simulation of +test=bist_fault at: the start write's address phase is counted at
 # the clk edge of 38.800 ns (bench cycle 49) and cmd_idle rises again at the edge of 8247.600 ns
 # (cycle 10310), which are the two ends of the bench's mbist_cycles figure (10261 cycles). The run
 # is deterministic, and a stuck bit does not move either edge. The power table checks the window's
@@ -12,7 +12,7 @@ name = "vpu_permute-mbist"
 # At 889 ps the window was 10260 cycles. The start write takes one clk cycle more to cross from
 # hclk at 800 ps (9 instead of 8), while the March C- run itself stays at 10252 (BIST_CYCLES).
 [power]
-workload = "+test=bist_fault +period_ns=0.8"
+workload = "+test=bist_fault"
 from_ns = 38.8
 to_ns = 8247.6
 # Each 256x128 macro counts the kit's model plus 0.5 mW, as releases 1.1 and 1.2 counted it, so

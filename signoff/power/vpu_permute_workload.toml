@@ -3,7 +3,7 @@ include = ["signoff/vpu_permute.limits.toml", "signoff/vpu_permute.common.toml"]
 name = "vpu_permute-workload"
 
 [power]
-workload = "test=workload,period_ns=0.8"
+workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # Each 256x128 macro counts the kit's model plus 0.5 mW, as releases 1.1 and 1.2 counted it, so

@@ -4,6 +4,6 @@ name = "vpu_top-workload"
 
 # The power table takes the top's own cells from this run and the partitions from their own.
 [power]
-workload = "test=workload,period_ns=0.8"
+workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
