@@ -638,7 +638,7 @@ Either can be asserted alone, at any time and in either order, and both need
      - Minimum length
      - Assertion and release
    * - ``rst_n``
-     - 16 ``clk`` cycles (14.2 ns)
+     - 16 ``clk`` cycles (12.8 ns)
      - asserted asynchronously and released at any time, because the unit
        synchronizes the release
    * - ``hresetn``
@@ -722,8 +722,8 @@ are in ps.
      - 2000 / 0
 
 ``rst_n`` has no budget. Its paths into the reset synchronizer are bounded to
-889 ps, and its hold and removal are not checked. The two clocks are
-asynchronous, and the paths between them are bounded to 889 ps with hold cut.
+800 ps, and its hold and removal are not checked. The two clocks are
+asynchronous, and the paths between them are bounded to 800 ps with hold cut.
 These are the only exceptions in the hand-off SDC, each with its reason.
 
 The committed constraints set each budget against the clock pin of the

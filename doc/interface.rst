@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.125 GHz (889 ps)
+     - core clock, 1.25 GHz (800 ps)
    * - ``rst_n``
      - in
      - 1

@@ -1057,7 +1057,7 @@ it must clear. Both need ``clk`` and ``hclk`` running.
 ``hresetn`` must be low for at least 4 ``hclk`` cycles (8 ns). The request
 falls at the first edge of the reset, but the core may still take it for up to
 three ``clk`` edges, the time its synchronizer needs to show the fall, and
-raise an acknowledge that ends within about five ``clk`` cycles (4.4 ns). The
+raise an acknowledge that ends within about five ``clk`` cycles (4.0 ns). The
 acknowledge synchronizer in ``hclk`` can then show that stale acknowledge
 until two more ``hclk`` edges have passed, about 8 ns after the reset began.
 The slave can raise a new request one cycle after the release, so a reset of 4
@@ -1065,7 +1065,7 @@ cycles starts the next request at 10 ns at the earliest, after the stale
 acknowledge has gone. A shorter reset could complete the new access on the old
 acknowledge, with the old read data.
 
-``rst_n`` must be low for at least 16 ``clk`` cycles (14.2 ns). What the core
+``rst_n`` must be low for at least 16 ``clk`` cycles (12.8 ns). What the core
 reset must clear needs far less. Every control flop in the core, the valid bits
 of the sequencer's issue line and of its ``seq_*`` registers and the
 partitions' input registers included, has its own synchronous reset and is
@@ -1076,7 +1076,7 @@ their contents without a valid bit. The longest need is the crossing. The
 fabric must see the core's reset state, or an access that the reset aborted
 waits for an acknowledge that never comes while the core waits for the request
 to fall. A two-flop synchronizer in ``hclk`` catches the state for sure only if
-it lasts two ``hclk`` periods (4 ns, five ``clk`` cycles). The state is low
+it lasts two ``hclk`` periods (4 ns, five ``clk`` cycles at 800 ps). The state is low
 from E3 until R10, the reset's length plus seven cycles, because the crossing
 holds it low for six cycles after the core leaves reset, so the crossing is
 served by any reset that the synchronizer sees. The specified 16 cycles leave
