@@ -41,16 +41,19 @@ checks-slvt-$(CHECKS_TOP):
 $(foreach part,$(CHECKS_PARTITIONS),checks-sram-$(part)): checks-sram-%:
 	@bash scripts/check_sram_paths.sh $* $(CHECK_DEF_$*) $(CHECK_SPEF_$*)
 
-# Clock arrival at the SRAM macros against their pin and read registers, a record from the routed
-# layout (fails only where it cannot measure)
+# Clock arrival at the SRAM macros against their pin and read registers at SS and FF, a record from
+# the routed layout (fails only where it cannot measure)
 $(foreach part,$(CHECKS_PARTITIONS),checks-macro-clocks-$(part)): checks-macro-clocks-%:
 	@mkdir -p build/checks/$*
-	@LEVEL=$* DEF_FILE=$(realpath $(CHECK_DEF_$*)) SDC_FILE=$(realpath flow/constraints/$*.sdc) \
-	  SPEF_FILE=$(realpath $(CHECK_SPEF_$*)) REPORT_FILE=build/checks/$*/macro_clocks.txt \
-	  PLATFORM_DIR=$${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7 \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/macro_clocks.tcl > build/checks/$*/macro_clocks.log 2>&1; \
-	  grep '^Macro clocks ' build/checks/$*/macro_clocks.log \
-	  || { echo "Macro clocks $*: FAIL, no result, see build/checks/$*/macro_clocks.log"; exit 1; }
+	@for corner in SS FF; do \
+	  suffix=$$([ $$corner = SS ] || echo _$$corner); \
+	  CORNER=$$corner LEVEL=$* DEF_FILE=$(realpath $(CHECK_DEF_$*)) SDC_FILE=$(realpath flow/constraints/$*.sdc) \
+	    SPEF_FILE=$(realpath $(CHECK_SPEF_$*)) REPORT_FILE=build/checks/$*/macro_clocks$$suffix.txt \
+	    PLATFORM_DIR=$${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7 \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/macro_clocks.tcl > build/checks/$*/macro_clocks$$suffix.log 2>&1; \
+	  grep '^Macro clocks ' build/checks/$*/macro_clocks$$suffix.log \
+	    || { echo "Macro clocks $* $$corner: FAIL, no result, see build/checks/$*/macro_clocks$$suffix.log"; exit 1; }; \
+	done
 
 # Scan shift through every chain; at the top, through the partitions' netlists
 $(foreach part,$(CHECKS_PARTITIONS),checks-scan-$(part)): checks-scan-%:

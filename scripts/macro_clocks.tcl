@@ -1,4 +1,5 @@
 # Clock arrival at each SRAM macro and at the registers around it, in OpenROAD at the slow corner
+# (CORNER=FF for the fast one)
 set level $::env(LEVEL)
 set def_file $::env(DEF_FILE)
 set sdc_file $::env(SDC_FILE)
@@ -7,6 +8,10 @@ set report_file $::env(REPORT_FILE)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  error "CORNER is SS or FF, not $corner"
+}
 
 # Kit and macro views
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -18,11 +23,11 @@ foreach lib $macro_libs {
   read_lef $lef_dir/[file rootname [file tail $lib]].lef
 }
 foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach lib $macro_libs {
   read_liberty $lib
@@ -159,7 +164,7 @@ foreach macro $macros {
 close $report
 set arrivals [lmap line $lines {lindex $line 1}]
 set leads [lmap line $lines {expr {[lindex $line 2] - [lindex $line 1]}}]
-puts [format "Macro clocks %s (func, SS, %s): %d macros, clock at the macros %.1f to %.1f ps (skew %.1f ps), ahead of their pin registers by %.1f to %.1f ps" \
-  $level $parasitics [llength $lines] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+puts [format "Macro clocks %s (func, %s, %s): %d macros, clock at the macros %.1f to %.1f ps (skew %.1f ps), ahead of their pin registers by %.1f to %.1f ps" \
+  $level $corner $parasitics [llength $lines] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
