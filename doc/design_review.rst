@@ -783,3 +783,107 @@ It gave S-01 to S-05, commonest first.
        low duty can lie up to 0.8 mW under an NTT's draw, which the
        specification states, and no IR run on an NTT window is made.
      - Specification, SRAM clock gates; listed as an open item
+
+
+Review of the 1.25 GHz speed grade
+----------------------------------
+
+The plan of release 2.0 (specification, Speed grade, with the port budgets)
+was read against the requirements and the specification in about ten
+minutes, with no tool run, while the trial layouts were being read. It gave
+T-01 to T-05, commonest first. Two findings of the read of release 1.3 come
+after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 29 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-01
+     - The permute partition's ``rst_n`` path to its group-side clock gate
+       missed by 7.5 ps after the tree at a 405 ps budget. That figure is
+       already after repair, so 5 ps more at 400 ps leaves it at about
+       -2.5 ps, and the plan's "repair can close it" does not hold. The
+       layout at 400 ps read -20.4 ps there.
+     - major
+     - ``rst_n`` gets its own budget in both partitions, 300 ps at the pin,
+       so a partition keeps 473 ps for its reset fan-out. It is a register
+       at the top with at most 200 um of buffered wire behind it.
+     - Sign-off slack of both partitions at 800 ps; flat timing across the
+       levels, where the top delivers ``rst_n`` to the partitions' pins
+   * - T-02
+     - Only the lane group's trial was quoted as signed off. The top's
+       ``limb_in_valid`` path ended at +1.3 ps after the tree, and release
+       1.3 lost 3 to 6 ps on that path in flat timing. The receivers of the
+       channel lose 30 ps against the trial, and the trial gave no figure
+       for ``xfer_in`` and ``gN_in``. The pipeline section says that both
+       port registers of the channel sit beside their pins, while the trial
+       placed the permute partition's output registers 114 to 147 um away.
+     - major
+     - All three levels are laid out with the new budgets and read by
+       sign-off and by flat timing before the release. The trial's figures
+       for the permute partition and the top are added. The specification
+       says where the output registers stand in each layout.
+     - Sign-off slack and clocks of every level; ``make checks-flat`` at
+       800 ps in all four lane-group placements; run record Speed grade
+   * - T-03
+     - The plan puts the idle-power risk on SLVT leakage. By the kit's
+       typical tables an SLVT ``BUFx2`` leaks about ten times an LVT one,
+       but 35,700 SLVT cells leak only about 0.5 mW. Scaling release 1.3's
+       idle logic by 1.25 / 1.125 gives about 31.2 mW before any repair
+       cell, so the clocked registers set the figure and an extra lane
+       stage would barely lower it. The March C- bound, 29.9 mW, is not
+       release 1.3's 27.3 mW scaled (30.3 mW).
+     - minor
+     - The specification gives the idle estimate and its parts, and says
+       that the March C- bound is eight macros clocked at every edge plus
+       the accounting's 2.0 mW. Power was run on the trial layouts before
+       relying on sizing: 134.7 mW workload, 32.1 mW idle (4.2 mW of it
+       leakage) and 29.2 mW SRAM over March C-.
+     - ``scripts/power_table.py`` on the power runs at 800 ps (fails above
+       144.4, 33.3 and 29.9 mW)
+   * - T-04
+     - The choice of the macros' clock arrival rested on SS alone, with no
+       pin-side hold at FF, and the two permute rows compared layouts with
+       different budgets. One level up leaves a lead of about 32 ps at SS
+       and less at FF, against the macro's 50 ps input hold and 8 ps of
+       uncertainty.
+     - minor
+     - The macro clock record runs at SS and at FF, and the pin-side hold
+       at FF is read from the layouts. The release layouts, one level up
+       with the new budgets, are compared against the two-level layout with
+       the same budgets.
+     - ``make checks`` (``checks-macro-clocks`` at both corners); sign-off
+       hold at FF; run record Speed grade
+   * - T-05
+     - The minimum reset lengths and the crossing bounds were still given
+       at 889 ps: ``rst_n`` 16 cycles as 14.2 ns, the fabric's stale
+       acknowledge within 4.4 ns, the crossing bounds of 889 ps in the
+       integration notes and the core clock in Interface.
+     - minor
+     - Restated at 800 ps (12.8 ns, 4.0 ns, 800 ps). The crossing state
+       still lasts 23 cycles (18.4 ns) against the 4 ns that the fabric's
+       synchronizer needs.
+     - The testbench's reset runs at 800 ps (``reset_min``,
+       ``reset_crossing``, ``random_start``)
+   * - R-2
+     - The shift mode's hand-off SDC said that ``scan_en`` or ``test_mode``
+       holds the clock gates' test enable. Since release 1.2 only
+       ``scan_en`` does.
+     - minor
+     - The SDC writer names ``scan_en`` alone and looks only for its case
+       value.
+     - ``make handoff`` of release 2.0; the hand-off check
+   * - R-3
+     - The macros' clock arrived 81 to 97 ps ahead of their pin registers
+       because of where the gates join the free tree, not by a plan. At
+       800 ps the pin side has about 90 ps less.
+     - moderate
+     - The arrival is chosen from both sides' slacks (specification, Clock
+       at the macros): the gates join one level above the nearest leaf
+       buffer, and the lead is recorded at SS and FF before and after.
+     - ``make checks`` (SRAM paths and macro clocks); run record Speed grade

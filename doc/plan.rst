@@ -379,7 +379,10 @@ pointwise operations leaves the lane at edge 10 and reaches the bank at edge
 13.
 
 Each cross-partition path goes register to register across a channel of at
-most 10 um, with both registers beside their pins. Data runs both ways on
+most 10 um. The lane group's registers stand beside their pins. The permute
+partition's group output registers are placed with the network's last stage,
+up to about 140 um from their pins, which the sender's part of the budget
+covers. Data runs both ways on
 separate clock trees, so no clock offset can protect hold in both directions
 at FF. Clock-to-output of 28 to 43 ps leaves 0 to 17 ps of hold margin at zero
 skew after 8 ps of uncertainty, about 5 ps of flop hold and 12 to 15 ps of
@@ -1620,9 +1623,11 @@ from launch to capture, and the wire is the routed length along the path.
      - +1.3 ps
 
 SRAM read and pin sides, the AHB crossing and the BIST controller have no
-endpoint within 40 ps at either point. Routed, the trial layouts signed off
-at +27.6 ps of setup and +11.5 ps of hold in the lane group (sign-off's
-slack check, run trial-lane-group).
+endpoint within 40 ps at either point. Routed and read by sign-off's slack
+check, the trial layouts gave +27.6 ps of setup and +11.5 ps of hold in the
+lane group, +11.4 and +7.7 ps in the permute partition, and +13.0 and
++20.6 ps at the top, whose partitions count by their views (runs
+trial-lane-group, trial-permute and trial-top).
 
 Fixes by class
 ~~~~~~~~~~~~~~
@@ -1655,17 +1660,19 @@ more at 400 ps, which repair can close.
 The cost falls on the threshold-voltage mix and the cells. In the trial the
 lane group used 28.6% SLVT cells (release 1.3: 14.9%), the permute partition
 15.0% (9.8%) and the top 11.3% (8.2%), 23.8% over the unit against the limit
-of 32%. SLVT cells leak several times more than LVT, so the idle power is the
-figure at risk, and the power runs on the routed layouts decide it. Were it
-missed, the lane's stages would need the extra register after all.
+of 32%. In the trial's flow constraints ``scan_en`` was still timed at the
+core clock, and repair spent SLVT cells on its tree. With it held to the
+shift period the lane group needs 22.9% and the permute partition 8.2%.
 
 Power at 1.25 GHz
 ~~~~~~~~~~~~~~~~~
 
-The power bounds of release 1.3 are scaled by the clock (1.25 / 1.125), so
-that the energy per cycle may not grow. The accounting is that of release
-1.3, and the workload and its windows are the same, with the testbench at
-800 ps.
+The power bounds of release 1.3 on the workload and the idle unit are scaled
+by the clock (1.25 / 1.125), so that the energy per cycle may not grow. The
+March C- bound is derived again as in release 1.3, from eight macros clocked
+at every edge (8 x 3.49 mW at 1.25 GHz) plus the 2.0 mW that the accounting
+adds for the four 256x128 macros. The accounting is that of release 1.3, and
+the workload and its windows are the same, with the testbench at 800 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1682,6 +1689,14 @@ that the energy per cycle may not grow. The accounting is that of release
    * - SRAMs over a whole March C- run
      - 27.3 mW
      - 29.9 mW (8 x 3.49 mW at every edge, plus 2.0 mW of the accounting)
+
+The idle figure has the least room. Release 1.3 drew 28.7 mW idle, of which
+5.6 mW was SRAM (leakage and the accounting, which do not follow the clock)
+and about 0.5 mW logic leakage. Scaling the rest by the clock gives about
+31.2 mW before the trial's extra cells, so the clocked registers set the
+figure, and an extra lane stage would barely lower it. The power runs on the
+trial layouts gave 134.7 mW over the workload, 32.1 mW idle (4.2 mW of it
+leakage) and 29.2 mW of SRAM power over March C-, all under the bounds.
 
 Clock at the macros
 ~~~~~~~~~~~~~~~~~~~
