@@ -1751,15 +1751,19 @@ of input hold, and takes hold margin from the read register.
      - 2,638
 
 Two levels up gave the permute partition a lead of up to 128 ps, because the
-feed two levels above a leaf can be close to the root, and its pin side fell
-to 167.5 ps. One level up gives 30 to 55 ps in both partitions, which leaves
-over 280 ps of setup on both sides and over 120 ps of hold on the read data,
-and the pin side's input hold then needs fewer hold cells, not more. A lead
-of zero would put the whole 50 ps of the macro's input hold onto hold cells
-at up to 78 pins a macro. The gates therefore join one level above the
-nearest leaf buffer. The one-level rows are from layouts with the port
-budgets of the trial, and the run record gives the latency and skew at the
-macros of the release layouts.
+feed two levels above a leaf can be close to the root, and its macros skewed
+by 52.3 ps. One level up gave leads of 32 to 52 ps in both partitions and over
+280 ps of setup on both sides with the trial's budgets. In the release layouts
+the lead is 36 to 49 ps at SS and 22 to 32 ps at FF, the read registers keep
+about 130 ps of hold at FF, and the permute partition's macros skew by 6.9 ps.
+The macro's input hold then falls partly on hold cells at its pins. That
+costs the permute partition's worst address path two inverters of padding and
+leaves it 120.3 ps, still well above the 45 ps target, while the partition as
+a whole needs fewer hold cells (2,945 against 3,614 two levels up). A lead of
+zero would put the whole 50 ps of the macro's input hold onto hold cells at
+up to 78 pins a macro. The gates therefore join one level above the nearest
+leaf buffer, and the run record Speed grade gives the latency and skew at the
+macros before and after.
 
 Targets
 -------

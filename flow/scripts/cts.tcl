@@ -34,13 +34,13 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[hook_options clock_tree]
 
 # Each SRAM clock gate is fed one level above the leaf buffer of the
-# nearest register, so the macro's clock arrives 30 to 55 ps ahead of the
-# registers. At 800 ps both sides of a macro keep over 280 ps of setup with
-# that lead, the read register keeps over 120 ps of hold at FF, and the
-# macro's 50 ps of input hold costs fewer hold cells than with the 70 to
-# 130 ps that two levels gave. No leaf of the tree carries the gate, which
-# had taken one leaf's slew to 58 ps with the macro's pin on it (the limit
-# is 60).
+# nearest register, so the macro's clock arrives 35 to 50 ps ahead of the
+# registers at SS. Both sides of every macro then keep over 120 ps of setup
+# at 800 ps and the read registers over 120 ps of hold at FF, where two
+# levels gave leads of up to 128 ps and 52 ps of skew between the permute
+# partition's macros. The rest of the macro's 50 ps input hold falls on hold
+# cells at its pins. No leaf of the tree carries the gate, which had taken
+# one leaf's slew to 58 ps with the macro's pin on it (the limit is 60).
 set sram_clock_levels_up 1
 proc distance {a b} {
   lassign [$a getAvgXY] found ax ay

@@ -75,10 +75,9 @@ proc read_wire_values {} {
 
 # Hold margin of every repair. Flat timing of the whole unit reads hold
 # inside a partition a few ps worse than the partition alone, and the top's
-# port paths up to 24 ps worse at FF, since its budgets then count from the
-# mean arrival of every level's registers, which the partitions' registers
-# set and the top's own lag by about 80 ps.
-set hold_margin [expr {$level eq "vpu_top" ? 35 : 10}]
+# port paths worse still, since its budgets then count from the mean arrival
+# of every level's registers. The top's constraints cover the stream inputs.
+set hold_margin [expr {$level eq "vpu_top" ? 20 : 10}]
 
 # Behind the clock tree the constraints are read once the clocks have their
 # latencies, since the port budgets count from the registers' mean arrival
