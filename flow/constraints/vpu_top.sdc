@@ -50,11 +50,13 @@ set fabric [at_mean_arrival hclk]
 set stream_inputs [get_ports {cmd_valid cmd_data* limb_in_valid limb_in_data* limb_out_ready}]
 set stream_outputs [get_ports {cmd_ready cmd_idle limb_in_ready limb_out_valid limb_out_data*}]
 set_input_delay {*}$core -max 400 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
 # Flat timing counts this budget from the mean arrival of every level's registers, which the
-# partitions' registers set about 25 ps ahead of the top's own at FF. The inputs are therefore held
-# as if they could change 25 ps before the top's mean edge, stricter than the 0 ps that the
-# scratchpad promises.
-set_input_delay {*}$core -min -25 $stream_inputs
+# partitions' registers set ahead of the top's own, so the flow repairs hold on these inputs as
+# if they could change 25 ps before the top's mean edge
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -min -25 $stream_inputs
+}
 set_output_delay {*}$core -max 400 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
