@@ -51,12 +51,6 @@ set stream_inputs [get_ports {cmd_valid cmd_data* limb_in_valid limb_in_data* li
 set stream_outputs [get_ports {cmd_ready cmd_idle limb_in_ready limb_out_valid limb_out_data*}]
 set_input_delay {*}$core -max 400 $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-# Flat timing counts this budget from the mean arrival of every level's registers, which the
-# partitions' registers set ahead of the top's own, so the flow repairs hold on these inputs as
-# if they could change 25 ps before the top's mean edge
-if {$mode eq "flow"} {
-    set_input_delay {*}$core -min -25 $stream_inputs
-}
 set_output_delay {*}$core -max 400 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
@@ -93,6 +87,13 @@ set_input_delay {*}$fabric -max $scan_budget [get_ports "scan_in\[$fabric_chain\
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max $scan_budget [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
+
+# Flat timing counts the core inputs' budgets from the mean arrival of every level's registers,
+# which the partitions' registers set ahead of the top's own, so the flow repairs hold on them as if
+# they could change 25 ps before the top's mean edge
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -min -25 [concat $stream_inputs $scan_inputs]
+}
 
 # The flow leaves scan_en and test_mode free. They change only at the 10 ns shift clock, so here
 # their paths get that period, and the scan_en timing record at the shift clock covers them.
