@@ -2,7 +2,8 @@ FLAGSTONE-VPU
 =============
 
 FLAGSTONE-VPU is the polynomial-ring vector unit of a homomorphic-encryption
-accelerator, built in ASAP7 for 1.125 GHz. Its eight lanes do NTTs, pointwise
+accelerator, built in ASAP7 for 1.25 GHz (release 2.0) and 1.125 GHz (release
+1.3). Its eight lanes do NTTs, pointwise
 arithmetic and automorphisms on limbs of 4,096 32-bit residues.
 
 * `Specification <plan.rst>`__: the design, its floorplan and clocking, with
@@ -39,3 +40,4 @@ failed ones included.
 * `Release 1.2: the test-enable ECO <../runs/017_release_1_2_eco.rst>`__
 * `Hand-off netlist hold paths on release 1.2 <../runs/018_handoff_hold_paths.rst>`__
 * `Power recovery: a clock gate at every SRAM macro <../runs/019_power_recovery.rst>`__
+* `Speed grade: 1.25 GHz <../runs/020_speed_grade.rst>`__

@@ -1664,6 +1664,45 @@ of 32%. In the trial's flow constraints ``scan_en`` was still timed at the
 core clock, and repair spent SLVT cells on its tree. With it held to the
 shift period the lane group needs 22.9% and the permute partition 8.2%.
 
+Cost of the changes
+~~~~~~~~~~~~~~~~~~~
+
+No change adds a cycle, so the NTT (3,281 cycles), the MAC rate, the shuffle
+latency (17 cycles) and March C- (10,252 cycles in ``BIST_CYCLES``) are those
+of release 1.3. Cells, area and power are from the whole sign-off runs and
+the power runs of the release layouts (run record Speed grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Area
+     - Power, typical
+   * - clock at 800 ps, closed by sizing and threshold voltage
+     - at synthesis +2,339 in the lane group (23,990), +458 in the permute
+       partition (29,214), -14 at the top (5,386); SLVT 19.1% of the unit
+       (13.0% before)
+     - lane group cells +64 um2 (+1.9%), permute partition -47 um2
+     - unit over the workload 132.5 mW at 1.25 GHz against 118.7 mW at 1.125 GHz, 106.0 pJ a cycle against 105.5 (+0.5%); idle 31.7 mW against 28.7
+   * - port budgets at 800 ps, ``rst_n`` at 300 ps
+     - not measured apart
+     - none
+     - none measured
+   * - SRAM gates one level above the nearest leaf buffer
+     - permute partition 2,945 hold cells, against 3,614 two levels up
+     - none
+     - not measured apart
+   * - ``scan_en`` held to the shift period in the flow
+     - SLVT in the lane group 22.9% instead of 28.6%, in the permute
+       partition 8.2% instead of 15.0%
+     - none
+     - less leakage, not measured apart
+   * - top's stream and scan inputs repaired 25 ps early
+     - 3,442 hold cells at the top, against 1,542 in release 1.3
+     - top cells 1,683 um2, against 1,458
+     - in the top's own figure
+
 Power at 1.25 GHz
 ~~~~~~~~~~~~~~~~~
 

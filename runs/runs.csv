@@ -58,3 +58,15 @@ slack-layout_top_r13,ed15061,vpu_top,routed (release 1.3 top with the routed rep
 flat-ed15061,ed15061,vpu_top,flat timing with 4 x vpu_lane_group and vpu_permute (0 of 2068 nets lack a side; func and mbist alike; hold SS +26.6 ps),9.8,,9.4,,,
 power-r13-ed15061,ed15061,all levels,routed (power of release 1.3; unit workload 118.7 mW; idle 28.7 mW; SRAM over March C- 26.8 mW; release 1.2 restated 165.0 / 113.9 / 90.4 mW),,,,,,
 make-signoff-26f4f5a,26f4f5a,all levels,release 1.3: clean make signoff (whole sign-off PASS at every level with record compared; layouts of ed15061 byte for byte; own checks with the power table PASS; hand-off check on the release 1.3 views PASS; worst of the three levels),16.0,,6.4,,0,
+trial-lane-group,d1c5b0f,vpu_lane_group,routed trial at 800 ps (release 1.3 RTL and flow; sign-off slack check PASS; SLVT 28.6%),27.6,,11.5,,,
+trial-permute,d1c5b0f,vpu_permute,routed trial at 800 ps (sign-off slack check PASS; SLVT 15.0%),11.4,,7.7,,,
+trial-top,d1c5b0f,vpu_top,routed trial at 800 ps (sign-off slack check PASS; partitions by their views),13.0,,20.6,,,
+flat-9181780,9181780,vpu_top,flat timing at 800 ps (FAIL: hold FF -4.1 ps on 11 of the top's stream inputs; setup SS +17.5 ps),17.5,,-4.1,,,
+flat-153dfd5,153dfd5,vpu_top,flat timing at 800 ps with a 35 ps hold margin at the top (PASS; 5524 hold cells at the top),15.9,,7.1,,,
+flat-0196292,0196292,vpu_top,flat timing with the top's stream inputs at -25 ps in every mode (FAIL: hold FF -19.8 ps on 920 ends; flat reads the same SDC),19.6,,-19.8,,,
+flat-73a8e32,73a8e32,vpu_top,flat timing with -25 ps on the stream inputs in the flow only (FAIL: hold FF -4.7 ps on scan_in[47] and scan_in[46]),19.6,,-4.7,,,
+flat-b6c85c9,b6c85c9,vpu_top,flat timing with -25 ps on every core input in the flow (FAIL: setup SS -8.8 ps on limb_in_valid; the flow's own setup -62.6 ps),-8.8,,8.7,,,
+flat-1bdb1fd,1bdb1fd,vpu_top,flat timing at 800 ps with -25 ps on the stream and clk scan inputs in the flow only (PASS; 0 of 2080 nets lack a side),19.6,,5.5,,,
+signoff-layout_lane_group_r20,153dfd5,vpu_lane_group,routed (release 2.0 at 800 ps; whole sign-off PASS; figures recorded),26.0,,11.6,,0,3385
+signoff-layout_permute_r20,153dfd5,vpu_permute,routed (release 2.0 at 800 ps; whole sign-off PASS; figures recorded),23.7,,10.1,,0,5469
+signoff-layout_top_r20,1bdb1fd,vpu_top,routed (release 2.0 at 800 ps; whole sign-off PASS; levels accepting both partitions' runs; figures recorded),3.2,,21.1,,0,1683
