@@ -5,24 +5,32 @@ The vector unit ``vpu_top`` is a hard macro that the chip places 64 times, in
 the cluster columns, with its north edge against the cluster scratchpad.
 Inside it sit four copies of the lane group ``vpu_lane_group``, one permute
 partition ``vpu_permute`` and 28 SRAM macros. The datapath runs on ``clk``
-(889 ps, 1.125 GHz) and the AHB-Lite register port on ``hclk`` (2.0 ns),
+(800 ps, 1.25 GHz) and the AHB-Lite register port on ``hclk`` (2.0 ns),
 which is asynchronous to it. The unit brings its own power mesh on M8 and M9,
 its own clock trees, memory BIST and 49 scan chains. What the unit does at its
 ports and registers is specified in Interface, and how it is built in the
 specification.
 
-Release 1.3 puts a clock gate in front of every SRAM macro, so a macro sees
-clock edges only in the cycles in which it is read or written, and takes every
-clock gate's test enable from ``scan_en`` alone in the RTL. Every level was
-laid out again for it. Figures marked as from the release layouts come from
-these layouts, built at commit ed15061 and read by the whole sign-off runs
-layout_lane_group_r13, layout_permute_r13 and layout_top_r13. The release
-run make-signoff-26f4f5a, ``make signoff`` from a clean checkout of release
-1.3, built the same layouts again byte for byte, signed off every level whole
-and collected the hand-off views that these notes describe. A figure that
-comes from another run names it. Timing figures include the
-sign-off's 5% OCV derates, early and late, except those read from a Liberty
-view, which are nominal.
+Release 2.0 is the 1.25 GHz grade of the unit. ``clk`` runs at 800 ps in
+``func`` and ``mbist``, where release 1.3 ran it at 889 ps, and everything
+else that the requirements fix keeps its absolute value, the port budgets of
+the unit included (specification, Speed grade). The RTL is that of release
+1.3. The partitions' port budgets were derived again for 800 ps, each SRAM
+clock gate now joins the clock tree one level above the nearest register
+instead of two, and every level was laid out again. Release 1.3 (commit
+26f4f5a) stays the 1.125 GHz grade.
+
+Figures marked as from the release layouts come from the layouts of release
+2.0, the partitions built at commit 153dfd5 and the top at commit 1bdb1fd,
+and read by the whole sign-off runs layout_lane_group_r20, layout_permute_r20
+and layout_top_r20 (SIGNOFF PASS each). The project's own checks, the power
+runs, the hand-off views and their check were run on those layouts
+(``make checks``, ``make checks-power``, ``make handoff`` and
+``make checks-handoff``). The release run make-signoff-b13940f, ``make signoff``
+from a clean checkout, rebuilds the same layouts and views, and the README
+gives its result. No figure here is taken from it. A figure that comes from
+another run names it. Timing figures include the sign-off's 5% OCV derates,
+early and late, except those read from a Liberty view, which are nominal.
 
 Hand-off views
 --------------
@@ -132,7 +140,7 @@ delay, launch and capture clock, CRPR, hold time, output delay), and the
 session log holds the full path report. It times every mode at the slow
 corner, while the hand-off SDC resolves each hold budget at the fast corner
 (see `Port budgets`_), so every level reads a negative hold figure. The
-table gives the figures of release 1.3 in ps, from ``make checks-handoff`` on
+table gives the figures of release 2.0 in ps, from ``make checks-handoff`` on
 the views that ``make handoff`` collected from the release layouts.
 ``mbist`` reads the same as ``func`` at every level.
 
@@ -148,71 +156,66 @@ the views that ``make handoff`` collected from the release layouts.
      - Hold read at slow is pessimistic by
    * - lane group
      - ``func``, ``mbist``
-     - 21.27
-     - -11.30
-     - ``rst_n`` to ``u_bank2.pin_we_q``
-     - 132.88 / 264.05
-     - 83.43
+     - 19.61
+     - -39.35
+     - ``xfer_in_data[34]`` to ``xfer_in_q[34]``
+     - 129.81 / 240.33
+     - 78.27
    * - lane group
      - ``shift``
-     - 7586.97
-     - -1.33
-     - ``rst_n`` to ``u_bank2.pin_we_q``
-     - 142.85 / 264.05
-     - 84.07
+     - 7647.38
+     - -33.79
+     - ``xfer_in_data[34]`` to ``xfer_in_q[34]``
+     - 135.37 / 240.33
+     - 82.79
    * - permute partition
      - ``func``, ``mbist``
-     - 24.07
-     - -76.71
-     - ``g0_in_data[63]`` to ``group_in_q[1][31]``
-     - 175.96 / 325.93
-     - 104.24
+     - 24.63
+     - -72.29
+     - ``limb_in_data[78]`` to ``limb_in_q[78]``
+     - 164.28 / 281.93
+     - 98.13
    * - permute partition
      - ``shift``
-     - 7636.96
-     - -76.16
-     - ``g0_in_data[63]`` to ``group_in_q[1][31]``
-     - 176.51 / 325.93
-     - 103.54
+     - 7664.27
+     - -73.00
+     - ``limb_in_data[78]`` to ``limb_in_q[78]``
+     - 163.58 / 281.93
+     - 97.41
    * - top
      - ``func``, ``mbist``
-     - 16.92
-     - -89.11
-     - ``limb_in_valid`` to ``limb_in_q[94]``
-     - 246.11 / 465.02
-     - 158.69
+     - 3.98
+     - -86.63
+     - ``limb_in_valid`` to ``limb_in_q[140]``
+     - 290.76 / 525.01
+     - 171.76
    * - top
      - ``shift``
-     - 582.92
-     - -89.33
-     - ``limb_in_valid`` to ``limb_in_q[94]``
-     - 245.89 / 465.02
-     - 159.94
+     - 488.17
+     - -86.52
+     - ``limb_in_valid`` to ``limb_in_q[140]``
+     - 290.87 / 525.01
+     - 170.80
 
-Every worst hold path starts at an input port and ends at a register of the
-same level. Its minimum input delay is the budget (8 ps at a partition, 0 ps
-at the top) plus the early arrival of the reference register at the fast
-corner, while the capture register's clock arrives at the slow corner's
-latency. The last column is the difference of the two corners' early
+Every worst hold path starts at an input port and ends at the port register
+behind it, at the same level. Its minimum input delay is the budget (8 ps at a
+partition, 0 ps at the top) plus the early arrival of the reference register
+at the fast corner, while the capture register's clock arrives at the slow
+corner's latency. The last column is the difference of the two corners' early
 arrivals from the SDC header, by which such a path reads too little slack at
-slow. Each path holds with 27 to 83 ps once it is added. In the lane group
-the path is the partition's reset input to the synchronous reset of a
-collar's write-enable pin register, which the tree clocks about 56 ps later
-than the reference register. No path to or from a macro, no output and no
-scan port is the worst in any mode, and ``shift`` differs from ``func`` only
-because its reference register is another one. Release 1.2's table (run
-make-signoff-433c28f) read -37.97, -69.89 and -92.74 ps in ``func``.
+slow. Each path holds with 24 to 85 ps once it is added. No path to or from a
+macro, no output and no scan port is the worst in any mode, and ``shift``
+differs from ``func`` only because its reference register is another one.
 
-The netlist session run alone on the same views confirms this in every mode.
-At the fast corner with the SDC as written, the worst hold is +12.01 ps (lane
-group), +6.14 ps (permute partition) and +21.05 ps (top), and at the slow
-corner with the slow early arrival in every ``-min`` figure it is +31.31,
-+26.64 and +56.24 ps. Only the permute partition's ``shift`` differs, with
-+6.69 ps at the fast corner. Each of these worst paths is a scan path between
-two registers of the level, except the permute partition's at the fast
-corner. That one is the input path from ``g0_in_data[63]`` to
-``group_in_q[1][31]``, which is also the sign-off's own worst hold at FF
-(+6.40 ps, whole run layout_permute_r13).
+On release 1.3's views the netlist session was also run alone, at the fast
+corner with the SDC as written and at the slow corner with the slow early
+arrival put into every ``-min`` figure, and every level then read a positive
+worst hold (run record Hand-off netlist hold paths on release 1.2 gives the
+method). That session was not run on the release 2.0 views. The sign-off's
+own hold on the release layouts is positive at every corner and in every
+mode, at least +11.6 ps in the lane group, +10.1 ps in the permute partition
+and +21.1 ps at the top (whole runs layout_lane_group_r20, layout_permute_r20
+and layout_top_r20).
 
 None of these figures is negative in the chip's own timing. They come from
 reading the view at the wrong corner. The integrator must time hold with the
@@ -229,8 +232,7 @@ include the OCV. The chip must therefore apply its own early and late derates
 to the macro's arcs as to any cell, as the wrapper item does.
 
 On the release layouts the check passes all 25 items, with the top's view at
-most 11.9 ps pessimistic against its netlist (``limb_in_data[252]`` hold at
-slow).
+most 6.67 ps pessimistic against its netlist (``hready`` hold at slow).
 
 In ``shift`` the port ``scan_en`` holds every clock gate's test enable at 1,
 and OpenSTA then passes no rising edge through the gate, so every register
@@ -340,34 +342,38 @@ each partition's supply pins and at its own cells.
      - Limit
      - Source
    * - lane group, one copy
-     - 34.04 mW
-     - 0.217%
-     - 0.197%
+     - 38.09 mW
+     - 0.306%
+     - 0.338%
      - 0.5%
-     - whole run layout_lane_group_r13
+     - whole run layout_lane_group_r20
    * - permute partition
-     - 38.40 mW
-     - 0.234%
-     - 0.260%
+     - 41.96 mW
+     - 0.206%
+     - 0.183%
      - 0.5%
-     - whole run layout_permute_r13
+     - whole run layout_permute_r20
    * - top, whole unit, fed from the bumps
-     - 178.67 mW
-     - 1.735%
-     - 0.936%
+     - 199.38 mW
+     - 1.942%
+     - 1.047%
      - 2.5%
-     - whole run layout_top_r13
+     - whole run layout_top_r20
 
-Summed over both levels, the worst drop is 1.95% on VDD (``u_group2``: 1.735%
-in the top at its supply pins and 0.217% inside) and 1.19% on VSS
-(``u_permute``: 0.934% and 0.260%), so 1.05% (7.3 mV) of the 3% on VDD and
-1.81% (12.6 mV) on VSS are left to the chip's share (``make checks``,
-``checks-ir-sum``, on the release layouts).
+Release 1.3 read 34.04, 38.40 and 178.67 mW. The top's worst drops lie at
+lane groups, at ``u_group2`` on VDD and at ``u_group3`` on VSS, and the lane
+group's own drops are the larger of the two partitions', so the worst sum over
+both levels is found there. It is 2.25% on VDD (1.942% in the top at
+the lane group's supply pins and 0.306% inside) and 1.39% on VSS (1.047% and
+0.338%), which leaves 0.75% (5.3 mV) of the 3% on VDD and 1.61% (11.3 mV) on
+VSS to the chip's share. The sums are formed from the figures of the whole
+runs layout_top_r20 and layout_lane_group_r20.
 
-The IR analysis draws 255.7 mA in each rail at 0.7 V for the unit's 178.7 mW.
-The table gives each bump's current in the bump-fed analysis, in mA, with the
-bump's place in um (``make checks``, ``checks-bumps``). The worst VDD bump
-carries 10.6 mA at (340, 60) and the worst VSS bump 17.3 mA at (300, 60). The
+The bumps carry 284.8 mA in each rail at 0.7 V for the unit's 199.4 mW. The
+table gives each bump's current in the bump-fed analysis, in mA, with the
+bump's place in um (``make checks``, ``checks-bumps``, on the release
+layouts). The worst VDD bump carries 11.9 mA at (340, 60) and the worst VSS
+bump 19.4 mA at (300, 60), against 10.6 and 17.3 mA in release 1.3. The
 outer VSS columns (x = 60 and 300) carry about three times as much as the
 inner ones, since the lane groups under them draw more power per area than
 the permute partition under the inner ones.
@@ -386,180 +392,207 @@ the permute partition under the inner ones.
      - x = 300, VSS
      - x = 340, VDD
    * - 220
-     - 6.8
-     - 15.6
-     - 9.4
-     - 6.7
-     - 9.1
-     - 7.1
-     - 7.1
-     - 15.8
-     - 9.3
-   * - 180
-     - 7.1
-     - 15.2
-     - 9.0
-     - 4.7
-     - 8.9
-     - 5.8
-     - 6.8
-     - 15.7
-     - 10.1
-   * - 140
-     - 7.4
-     - 14.0
-     - 9.3
-     - 4.5
-     - 9.6
-     - 5.5
-     - 7.1
-     - 14.9
-     - 10.5
-   * - 100
-     - 7.2
-     - 16.6
-     - 8.9
-     - 5.0
-     - 8.3
-     - 6.1
-     - 6.8
-     - 17.1
-     - 10.1
-   * - 60
-     - 7.7
-     - 16.9
-     - 9.4
-     - 4.9
-     - 8.4
-     - 5.9
-     - 7.1
-     - 17.3
-     - 10.6
-   * - 20
      - 7.6
-     - 14.3
-     - 9.1
-     - 4.6
-     - 9.1
+     - 17.5
+     - 10.6
+     - 7.5
+     - 10.1
+     - 7.9
+     - 7.9
+     - 17.7
+     - 10.5
+   * - 180
+     - 8.0
+     - 17.0
+     - 10.1
+     - 5.2
+     - 9.7
+     - 6.3
+     - 7.6
+     - 17.5
+     - 11.2
+   * - 140
+     - 8.3
+     - 15.7
+     - 10.5
+     - 5.0
+     - 10.6
+     - 6.1
+     - 7.9
+     - 16.7
+     - 11.8
+   * - 100
+     - 8.1
+     - 18.5
+     - 10.0
+     - 5.6
+     - 9.2
+     - 6.7
+     - 7.6
+     - 19.1
+     - 11.3
+   * - 60
+     - 8.6
+     - 18.9
+     - 10.5
      - 5.4
-     - 7.1
-     - 15.6
-     - 10.4
+     - 9.2
+     - 6.5
+     - 8.0
+     - 19.4
+     - 11.9
+   * - 20
+     - 8.5
+     - 16.1
+     - 10.2
+     - 5.0
+     - 10.0
+     - 6.0
+     - 7.9
+     - 17.4
+     - 11.6
 
 The power figures count each macro as the kit's SRAM model draws it, by the
 clock edges that reach it through its gate. The model charges 1.345 pJ at
-every edge, 3.03 mW at 1.125 GHz if the macro sees every edge, plus 0.13 mW
-of leakage, so a macro clocked at every edge draws about 3.16 mW and one that
-is never clocked 0.13 mW. As in releases 1.1 and 1.2, 0.5 mW is added to each
-256x128 macro. The IR analysis (the release sign-off configurations) adds the
-specification's 2.0 mW for every 256x64 macro and 3.5 mW for every 256x128
-macro on top of the model, whatever the macro's duty, which is why the
-table above and the bump currents rest on 178.7 mW for the unit. The power
-figures below are taken without that addition.
+each clock transition, 3.36 mW at 1.25 GHz if the macro sees every edge, plus
+0.13 mW of leakage, so a macro clocked at every edge draws about 3.49 mW and
+one that is never clocked 0.13 mW. As in earlier releases, 0.5 mW is added to
+each 256x128 macro. The IR analysis (the release sign-off configurations)
+adds the specification's SRAM figures scaled to 1.25 GHz, 2.22 mW for every
+256x64 macro and 3.89 mW for every 256x128 macro, on top of the model,
+whatever the macro's duty, which is why the table above and the bump currents
+rest on 199.4 mW for the unit. The power figures below are taken without that
+addition.
 
 .. list-table::
    :header-rows: 1
 
    * - Window (TT)
+     - Lane group, each
+     - Permute partition
+     - Top's own cells
      - Unit
      - SRAMs of the unit
      - 64 units
-     - Release 1.2
+     - Unit, release 1.3
    * - workload
+     - 24.77 mW
+     - 28.40 mW
+     - 5.05 mW
+     - 132.5 mW
+     - 48.7 mW
+     - 8.48 W
      - 118.7 mW
-     - 44.4 mW
-     - 7.59 W
-     - 165.0 mW
    * - idle
-     - 28.7 mW
+     - 3.89 mW
+     - 12.04 mW
+     - 4.04 mW
+     - 31.7 mW
      - 5.6 mW
-     - 1.84 W
-     - 113.9 mW
+     - 2.03 W
+     - 28.7 mW
    * - March C- run
+     - 9.59 mW
+     - 16.34 mW
+     - 4.77 mW
+     - 59.5 mW
+     - 29.2 mW
+     - 3.81 W
      - 53.8 mW
-     - 26.8 mW
-     - 3.44 W
-     - 117.5 mW
    * - IR analysis, workload with the specification's SRAM figures
+     - 38.09 mW
+     - 41.96 mW
+     - 5.05 mW
+     - 199.4 mW
+     - 115.5 mW
+     - 12.76 W
      - 178.7 mW
-     - 104.4 mW
-     - 11.43 W
-     - 165.0 mW
 
 The first three rows come from the power table of ``make checks-power`` on the
 release layouts, over the top-level testbench's workload, its idle tail and
-its March C- run, and the release 1.2 column from the same runs on release
-1.2's layouts. The last row is the whole run layout_top_r13. Release 1.2 used
-one figure for both, because its macros saw every edge and the model alone was
-above the specification's 2.0 mW for a 256x64 macro. The chip's power budget
-should take 118.7 mW a unit over a workload like the testbench's and 28.7 mW
-for an idle unit. The chip's power grid should be designed for 178.7 mW a
-unit, the figure that the unit's own IR analysis and bump currents rest on.
+its March C- run at 800 ps, and the release 1.3 column from the same runs on
+release 1.3's layouts at 889 ps. The last row is the whole runs
+layout_lane_group_r20, layout_permute_r20 and layout_top_r20. The unit's
+leakage is about 4.0 mW in every window. The release's bounds are 144.4 mW
+over the workload, 33.3 mW idle and 29.9 mW for the SRAMs over March C-
+(specification, Speed grade). The chip's power budget should take 132.5 mW a
+unit over a workload like the testbench's and 31.7 mW for an idle unit. The
+chip's power grid should be designed for 199.4 mW a unit, the figure that the
+unit's own IR analysis and bump currents rest on. Averaged over the workload,
+a forward NTT (3,281 cycles) costs about 348 nJ and one coefficient of
+multiply-accumulate about 13.25 pJ (power table).
 
 The gated figures depend on how often the workload accesses each macro. Over
 the testbench's workload the limb banks have their chip enable high in 61.8%
 of the cycles, the two twiddle banks of a lane group in 42.0% and 6.6%, and
 the transpose macros in 22.1% (macro duty report of ``make checks-power``). A
-macro draws about 0.13 mW plus 3.03 mW times its duty, so a workload with more
-accesses draws more, up to about 3.16 mW for a macro clocked at every edge. A
-unit whose 28 macros all saw every edge would draw about 165 mW, as release
-1.2 did, which is still under the 178.7 mW of the IR analysis. Every SRAM
-figure rests on the typical-only view and is an estimate.
+macro draws about 0.13 mW plus 3.36 mW times its duty, so a workload with more
+accesses draws more, up to about 3.49 mW for a macro clocked at every edge. A
+unit whose 28 macros all saw every edge would draw about 184 mW (the
+workload's 83.9 mW of logic, 28 x 3.49 mW and the 2.0 mW of the accounting),
+which is still under the 199.4 mW of the IR analysis. Every SRAM figure rests
+on the typical-only view and is an estimate.
 
 Clocks
 ------
 
 The unit builds its own trees from its ``clk`` and ``hclk`` pins. The table
-gives the insertion delay from each pin to the unit's registers, in ps, timed
-on the release layouts with the top's ``func`` constraints and the partitions
-by their views. The mean arrival is that of the register that the port
-budgets count from, as the header of the hand-off SDC of ``func`` gives it.
+gives the insertion delay from each pin to the unit's registers, in ps, on the
+release layouts. The mean arrival is that of the register that the port
+budgets count from, with the OCV derates, as the header of the hand-off SDC of
+``func`` gives it. The arrivals at the top's own registers are the
+sign-off's clock check in ``func`` (whole run layout_top_r20), one arrival for
+each register without an early and late split, and their mean is the
+sign-off's clock latency.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk`` mean arrival, early / late
-     - ``clk`` at the top's own registers, earliest / latest
-     - ``clk`` at the partitions' clock pins, earliest / latest
+     - ``clk`` at the top's own registers, earliest / mean / latest
      - ``hclk`` mean arrival, early / late
      - ``hclk`` at its registers, earliest / latest
    * - slow
-     - 404.8 / 462.5
-     - 392.1 / 489.2
-     - 156.5 / 234.5
-     - 60.7 / 71.2
-     - 60.0 / 71.6
+     - 462.5 / 524.6
+     - 484.2 / 509.9 / 535.7
+     - 77.8 / 89.9
+     - 81.5 / 83.7
    * - typical
-     - 303.3 / 346.2
-     - 294.9 / 373.7
-     - 118.6 / 177.5
-     - 44.2 / 51.7
-     - 43.6 / 52.1
+     - 354.0 / 400.9
+     - 368.2 / 392.7 / 416.8
+     - 55.5 / 63.9
+     - 58.0 / 60.2
    * - fast
-     - 246.1 / 280.1
-     - 240.1 / 307.5
-     - 97.2 / 148.4
-     - 35.0 / 40.6
-     - 34.3 / 41.0
+     - 290.8 / 330.0
+     - 301.8 / 324.6 / 347.5
+     - 42.9 / 49.2
+     - 44.7 / 47.1
 
-Release 1.2's slow row read 408.4 / 465.8, 390.7 / 480.2, 163.6 / 230.5,
-79.3 / 92.1 and 78.9 / 92.6. The ``hclk`` tree of the new top layout is about
-20 ps shorter, and the latest ``clk`` register is about 9 ps later.
+Both trees of the top are longer than in release 1.3. At the slow corner the
+sign-off's mean ``clk`` arrival is 509.9 ps against 437.7 ps, and the
+``hclk`` arrival 82.8 ps against 65.0 ps. The late mean arrivals that the
+hand-off SDC uses at slow were 462.5 ps and 71.2 ps in release 1.3.
 
-Inside the partitions the registers sit a further 136 to 260 ps (lane group)
-and 186 to 320 ps (permute partition) behind the clock pin at the slow corner,
-by the clock-tree-path arcs of their release views at the 13 to 22 ps of slew
-that the top's tree gives the partitions' clock pins. The latest registers sit
-about 30 ps further back than in release 1.2. The top's Liberty view carries
-the same kind of arcs on ``clk`` and ``hclk``, so a clock-tree tool that takes
-them as the pin's insertion delay balances the unit correctly.
+Inside the partitions the registers sit a further 155 to 254 ps (lane group)
+and 211 to 288 ps (permute partition) behind the clock pin at the slow corner,
+by the rising clock-tree-path arcs of their release views for 10 to 20 ps of
+slew at the pin. The top's tree gives the partitions' clock pins 12.5 to
+14.8 ps of slew at the slow corner (whole run layout_top_r20). In release 1.3
+the spans were 136 to 260 ps and 186 to 320 ps. By the sign-off's clock check
+the lane group's registers now skew by 58.7 ps (38.6 ps in release 1.3) and
+the permute partition's by 28.5 ps (49.4 ps), and their port registers lie
+within 36.1 and 14.7 ps of the mean, against the sign-off's limit of 40 ps
+(whole runs layout_lane_group_r20 and layout_permute_r20). The top's Liberty
+view carries the same kind of arcs on ``clk`` and ``hclk``, so a clock-tree
+tool that takes them as the pin's insertion delay balances the unit
+correctly.
 
 The 64 copies have identical trees, so the chip balances the arrival at their
 64 ``clk`` pins, and separately at their 64 ``hclk`` pins, against each other
 and against the scratchpad and the fabric. Because every port budget counts
 from the mean register arrival, the scratchpad's registers must see ``clk``
-at the unit's pin arrival plus the mean insertion (for example 462.5 ps later
+at the unit's pin arrival plus the mean insertion (for example 524.6 ps later
 at the slow corner, late), within whatever skew the chip takes out of the
 400 ps on its own side. The same holds for the AHB-Lite master against the
 ``hclk`` mean arrival.
@@ -614,11 +647,44 @@ alike. The gate is closed under reset, because the reset clears that
 register at its first edge, and it is open whenever ``scan_en`` is high. The
 collar's pin registers and its read register stay on the free clock. In the
 layout each SRAM gate is an ``ICGx8DC`` placed beside the macro's clock pin,
-which it drives alone, and it is fed from the free tree ahead of the registers
-around the macro. On the release layouts the macros' clock arrives 131.2 to
-139.9 ps after the lane group's clock pin and 183.2 to 194.6 ps after the
-permute partition's, 80 to 97 ps ahead of the mean of their pin registers at
-the slow corner (``make checks``, macro clocks).
+which it drives alone. It is joined to the free tree one level above the leaf
+buffer of the nearest register, so the macro's clock arrives a little ahead of
+the registers around it. Release 1.3 joined it two levels up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Corner
+     - Macro clock after the partition's clock pin
+     - Macro skew
+     - Lead on the mean of the macro's pin registers
+   * - lane group
+     - slow
+     - 158.8 to 180.9 ps
+     - 22.1 ps
+     - 43.6 to 47.4 ps
+   * - lane group
+     - fast
+     - 92.2 to 115.7 ps
+     - 23.5 ps
+     - 26.2 to 30.7 ps
+   * - permute partition
+     - slow
+     - 208.2 to 215.1 ps
+     - 6.9 ps
+     - 35.6 to 49.3 ps
+   * - permute partition
+     - fast
+     - 127.3 to 131.9 ps
+     - 4.6 ps
+     - 21.9 to 31.9 ps
+
+The figures are from ``make checks`` (macro clocks at SS and at FF) on the
+release layouts. In release 1.3 the macros led their pin registers by 80 to
+97 ps at the slow corner. The shorter lead leaves more setup on the paths into
+the macros' pins at 800 ps, and the macros' 50 ps of input hold, which counts
+at the fast corner, falls partly on hold cells at their pins.
 
 The release netlists hold ten ICG instances in each lane group (four logic
 gates and six SRAM gates), six in the permute partition (two and four) and
@@ -675,7 +741,10 @@ registers. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output
 drives 10 fF. An input maximum of 400 ps means that the data may reach the pin
 up to 400 ps after the unit's mean edge, and an output maximum of 400 ps
 means that the outside needs the data that long before the next edge. Figures
-are in ps.
+are in ps. At 800 ps the unit's budgets keep the values of release 1.3
+(specification, Speed grade), because the scratchpad's and the fabric's share
+of each path does not shrink with the core clock. The 400 ps of the stream and
+command ports is now half of the ``clk`` cycle on each side.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +790,10 @@ are in ps.
      - 2000 / 0
      - 2000 / 0
 
+The unit keeps almost nothing beyond these budgets. Its worst setup path at
+SS runs from ``limb_in_data[181]`` to its port register with +3.2 ps (whole
+run layout_top_r20), so the chip must hold the stream inputs to their 400 ps.
+
 ``rst_n`` has no budget. Its paths into the reset synchronizer are bounded to
 800 ps, and its hold and removal are not checked. The two clocks are
 asynchronous, and the paths between them are bounded to 800 ps with hold cut.
@@ -730,9 +803,10 @@ The committed constraints set each budget against the clock pin of the
 register nearest the mean arrival. The hand-off SDC resolves that to plain
 figures, with the late arrival at the slow corner for the maximum (setup) and
 the early arrival at the fast corner for the minimum (hold). On the release
-layouts the ``clk`` inputs get a maximum input delay of 400 + 462.469 =
-862.469 ps and a minimum of 0 + 246.108 ps, and the outputs -62.469 and
--246.108 ps. The figures are exact only at those corners. The header of each
+layouts the ``clk`` inputs get a maximum input delay of 400 + 524.622 =
+924.622 ps and a minimum of 0 + 290.757 ps, and the outputs -124.622 and
+-290.757 ps (862.469, 246.108, -62.469 and -246.108 ps in release 1.3, whose
+tree was shorter). The figures are exact only at those corners. The header of each
 SDC states how far off they are elsewhere.
 
 .. list-table::
@@ -742,19 +816,58 @@ SDC states how far off they are elsewhere.
      - Setup at fast (inputs pessimistic, outputs optimistic)
      - Hold at slow (inputs pessimistic, outputs optimistic)
    * - ``clk``
-     - 182.4 ps
-     - 158.7 ps
+     - 194.6 ps
+     - 171.8 ps
    * - ``hclk``
-     - 30.7 ps
-     - 25.7 ps
+     - 40.7 ps
+     - 34.9 ps
 
 Time setup with the SDC at the slow corner and hold at the fast one, or put
 the other corner's arrival from the SDC header into each figure. A reading of
-hold at the slow corner with the hold-resolved figures is wrong by the 158.7
-ps above. On the release layouts such a reading gives -89.1 ps at the top,
-where the sign-off's own hold at every corner is +20.1 ps (run
-layout_top_r13). The budgets of the partitions' ports are in ``budgets.csv``
-and matter only to a flow that times the unit flat.
+hold at the slow corner with the hold-resolved figures is wrong by the 171.8
+ps above. On the release layouts such a reading gives -86.6 ps at the top,
+where the sign-off's own hold at every corner is at least +21.1 ps (run
+layout_top_r20).
+
+The budgets of the partitions' ports matter only to a flow that times the unit
+flat. They were derived again for 800 ps, and ``budgets.rst`` gives the
+derivation and ``budgets.csv`` every port. Every output keeps its data until
+35 ps after the partition's mean edge, and every input except the scan ports
+tolerates a change from 8 ps after it (the scan ports from 27 ps before it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Input max
+     - Output max
+     - Release 1.3 input / output max (889 ps)
+     - Reason
+   * - channel (``xfer_in_*``, ``xfer_out_*``, ``g0_in_*`` to ``g3_out_*``)
+     - 300
+     - 531
+     - 300 / 620
+     - The sender keeps its 242 ps because the permute partition's outer
+       group registers stand up to 150 um from their pins. The receiver's
+       register sits beside its pin, so it gives up the whole 89 ps.
+   * - ``seq_*``, ``bist_*``, the permute partition's ``limb_in_*`` and
+       ``limb_out_*``
+     - 400
+     - 400
+     - 450 / 450
+     - half the cycle on each side
+   * - ``rst_n``
+     - 300
+     - none
+     - 450 / none
+     - It reaches every reset register and clock gate of a partition, up to
+       150 um from its pin. At 400 ps the permute partition's path to its
+       group-side gate missed by 20 ps, so the partition keeps 473 ps.
+   * - ``scan_*``, ``test_mode``
+     - 400, 2000 in ``shift``
+     - 400, 2000 in ``shift``
+     - 450 / 450
+     - timed like the control ports outside ``shift``
 
 Memory BIST
 -----------
@@ -801,10 +914,11 @@ resets released and the unit idle.
      - RO
      - ``clk`` cycles of the last run
 
-A run takes 4 + 4 x 2,560 + 8 = 10,252 ``clk`` cycles (9.11 us), which
-``BIST_CYCLES`` gives, against the specification's limit of 12,000. The
-testbench counts 10,260 cycles from the start write to done (whole run
-layout_lane_group_r13).
+A run takes 4 + 4 x 2,560 + 8 = 10,252 ``clk`` cycles (8.20 us at 800 ps),
+which ``BIST_CYCLES`` gives, against the specification's limit of 12,000. The
+testbench counts 10,261 cycles from the start write to done (whole run
+layout_top_r20). That is one more than at 889 ps, because the start write's
+crossing from ``hclk`` takes one more ``clk`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -812,47 +926,49 @@ layout_lane_group_r13).
    * - BIST group
      - Macros
      - ``BIST_FAIL`` bits
-     - Macro power while active, specification's figures
+     - Macro power while active, specification's figures at 1.25 GHz
      - Macro power while active, kit's model with gates
    * - 0
      - limb banks of ``u_group0`` and ``u_group1`` (8 x 256x64)
      - 0 to 3, 6 to 9
-     - 16 mW
-     - 25.3 mW
+     - 17.8 mW
+     - 27.9 mW
    * - 1
      - limb banks of ``u_group2`` and ``u_group3`` (8 x 256x64)
      - 12 to 15, 18 to 21
-     - 16 mW
-     - 25.3 mW
+     - 17.8 mW
+     - 27.9 mW
    * - 2
      - twiddle banks of all four lane groups (8 x 256x64)
      - 4, 5, 10, 11, 16, 17, 22, 23
-     - 16 mW
-     - 25.3 mW
+     - 17.8 mW
+     - 27.9 mW
    * - 3
      - transpose macros of ``u_permute`` (4 x 256x128)
      - 24 to 27
-     - 14 mW
-     - 14.6 mW
+     - 15.6 mW
+     - 16.0 mW
 
-The last column is the model's 3.16 mW for a macro clocked at every edge, with
-the 0.5 mW of the accounting on each 256x128 macro. With the gates, the
-macros of the groups that are not running see no edge and draw only their
-leakage. Over a whole March C- run the unit draws 53.8 mW, 26.8 mW of it in
-the SRAMs, against the specification's 27.3 mW for the SRAMs (power run
-``mbist`` of ``make checks-power``). Each macro has its chip enable high in
-25.0% of the run's cycles, one group in four.
+The specification's figures are 2.22 mW for each 256x64 macro and 3.89 mW
+for each 256x128 macro, as in the IR analysis. The last column is the model's
+3.49 mW for a macro clocked at every edge at 1.25 GHz, with the 0.5 mW of the
+accounting on each 256x128 macro. With the gates, the macros of the groups
+that are not running see no edge and draw only their leakage. Over a whole
+March C- run the unit draws 59.5 mW, 29.2 mW of it in the SRAMs, against the
+release's bound of 29.9 mW for the SRAMs (power run ``mbist`` of
+``make checks-power``). Each macro has its chip enable high in 24.9% of the
+run's cycles, about one group in four.
 
 No more than eight macros of a unit are active at once, because all 64 units
 are tested together on the probe card's supply. The controller enforces this
 within each unit, so a chip that starts every unit at once has at most 512
-macros active, 1.0 W of macro power by the specification's figures and 1.6 W
-by the kit's model. Over the whole run the 64 units draw 3.44 W. While one of
-the groups of eight 256x64 macros runs, a unit's SRAMs draw about 29.9 mW (the
-active group, the leakage of the 20 others and the accounting's 2.0 mW) and
-its logic about 27.0 mW, so the probe card's supply should take about 3.6 W
-(5.2 A at 0.7 V) for the 64 units. These figures are estimates from the
-typical-only SRAM view at the typical corner.
+macros active, 1.14 W of macro power by the specification's figures and
+1.79 W by the kit's model. Over the whole run the 64 units draw 3.81 W. While
+one of the groups of eight 256x64 macros runs, a unit's SRAMs draw about
+32.5 mW (the active group, the leakage of the 20 others and the accounting's
+2.0 mW) and its logic about 30.3 mW, so the probe card's supply should take
+about 4.0 W (5.7 A at 0.7 V) for the 64 units, against 3.6 W at 889 ps. These
+figures are estimates from the typical-only SRAM view at the typical corner.
 
 Scan
 ----
@@ -925,14 +1041,17 @@ and capture is timed only by the record ``make checks-scan-en-timing``, at the
 shift clock, SS and FF, with ``test_mode`` at 1, from the unit's pin to every
 scan flop's select pin and every clock gate's test enable. On the release
 layouts every path meets at the 0 ns minimum of the port budget, and at the
-unit's pin ``scan_en`` must change no earlier than 315.6 ps after a rising
-edge of ``clk`` and settle 240.0 ps before the next (48.4 ps and 246.1 ps
-against ``hclk``). The scan flops bind both ends. The gates' test enables,
-the SRAM gates' among them, have at least 171.3 ps of hold at FF and 7.3 ns of
-setup at SS. Release 1.2's ECO layouts asked for 335.4 ps and 278.4 ps against
-``clk`` (30.1 ps and 210.2 ps against ``hclk``). A tester that switches
-``scan_en`` a quarter of the shift period after a clock edge keeps 2 ns on
-either side.
+unit's pin ``scan_en`` must change no earlier than 318.4 ps after a rising
+edge of ``clk`` and settle 2103.8 ps before the next (1.6 ps and 696.7 ps
+against ``hclk``). The scan flops bind both ends, the top's own at the change
+and the permute partition's at the settling. The gates' test enables, the
+SRAM gates' among them, have at least 212.6 ps of hold at FF and 5.5 ns of
+setup at SS. Release 1.3 asked for a settling time of only 240.0 ps. The
+layout flow now times ``scan_en`` at the shift period instead of the core
+clock, so repair no longer speeds up its buffer tree, and its latest arrival
+at the permute partition's scan flops at SS is about 2 ns later than in
+release 1.3. A tester that switches ``scan_en`` a quarter of the shift period
+after a clock edge still keeps 2 ns on either side.
 
 Estimates and open items
 ------------------------
@@ -940,53 +1059,74 @@ Estimates and open items
 The kit's SRAM macros have typical-only timing views (0.7 V, 25 C). The
 constraints derate them by 10% at every corner, and every SRAM arc in the
 unit's slow and fast views rests on them, so those arcs and the SRAM path
-margins are estimates. The SRAMs' power is the internal power and leakage of
-the typical view at the edges that pass each macro's gate, with 0.5 mW added
-to each 256x128 macro, and the IR analysis adds the specification's figures on
-top of that, so the power and IR figures above are estimates too. The GDS
-holds no SRAM layout.
+margins are estimates. On the release layouts the functional SRAM paths keep
+at least 524.8 ps (read side) and 340.5 ps (pin side, gate enables included)
+of setup in the lane group and 489.1 and 120.3 ps in the permute partition,
+against the specification's 45 ps (``make checks``, SRAM paths). The SRAMs'
+power is the internal power and leakage of the typical view at the edges that
+pass each macro's gate, with 0.5 mW added to each 256x128 macro, and the IR
+analysis adds the specification's figures scaled to 1.25 GHz on top of that,
+so the power and IR figures above are estimates too. The activity of every
+power run comes from a simulation without cell delays, so glitch power is left
+out. The GDS holds no SRAM layout.
 
 These items are open at hand-off:
 
 * The hand-off SDC resolves each budget at one corner, setup at slow and hold
   at fast, and states how far off it is at the others.
+* The layout flow repairs the hold of the top's stream inputs and ``clk``
+  scan inputs as if they changed 25 ps before the top's mean clock edge,
+  because flat timing counts their budgets from the unit's mean arrival,
+  which the partitions' registers set ahead of the top's own. The sign-off of
+  the top alone and the hand-off SDC keep the specification's 0 ps, so only
+  the flat timing check holds that margin (``make checks``, flat timing, hold
+  at FF +5.5 ps on the release layouts).
 * An SRAM gate's enable stuck at 1 clocks its macro at every edge with the
   chip enable low. Results and BIST flags are unchanged and only power rises,
-  by up to 3.03 mW a macro, so no functional test, BIST run or scan pattern
-  sees it. ``tests/unit/run_mbist.sh`` lists it for each of the 28 collars.
-  Mutants 5 and 91 of the permute partition's draw, which hold a transpose
-  collar's gate enable or chip-enable register at 1, survive for that reason.
+  by up to 3.36 mW a macro at 1.25 GHz, so no functional test, BIST run or
+  scan pattern sees it. ``tests/unit/run_mbist.sh`` lists it for each of the
+  28 collars. Mutants 5 and 91 of the permute partition's draw, which hold a
+  transpose collar's gate enable or chip-enable register at 1, survive for
+  that reason (whole run layout_permute_r20).
 * The capture check forces the enable of each of the 19 logic gates and shows
   that capture sees it. It is no ATPG run. It leaves out the 28 SRAM gates,
   whose faults show only in the macros' read data, and the 2,048 collar flops
   that take SRAM read data (64 for each 256x64 and 128 for each 256x128
   macro). A gate enable stuck at 0 is caught by March C-, which flags that
   macro.
+* The permute partition's worst SRAM pin path, an address of ``u_xpose1``,
+  carries two inverters of hold padding for the macro's 50 ps input hold and
+  keeps 120.3 ps of setup against the 45 ps target (estimate).
 * The static IR analysis reads the workload's average activity, so the
-  model's part of a macro's current follows its duty. The 2.0 mW that the
+  model's part of a macro's current follows its duty. The 2.22 mW that the
   analysis adds to each 256x64 macro covers a limb bank that a sustained NTT
   clocks at every edge. It does not cover a twiddle bank of low duty that an
-  NTT reads at every edge, which then draws up to 0.8 mW more than the static
+  NTT reads at every edge, which then draws up to 0.9 mW more than the static
   figure. No IR analysis is run on an NTT window.
-* The idle unit draws 28.7 mW against the bound of 30 mW, 1.3 mW under it,
-  and the SRAMs draw 26.8 mW over a March C- run against 27.3 mW, 0.5 mW
-  under it. Both rest on the typical-only SRAM view and are estimates.
-* Three mutants survive at the top's draw on the release 1.3 RTL. 110 (in
-  the sequencer) leaves the unit's behaviour unchanged under the specified
-  operation, as property proofs show. 96 and 107 are a lane group's gate
-  reset term and count, which change only when a gate passes an edge, and
-  have no proof. Their
-  counterparts in the lane group's own draw are caught by its port bench.
+* The power margins are thin. The idle unit draws 31.65 mW against the bound
+  of 33.3 mW, 1.65 mW under it, and the SRAMs draw 29.19 mW over a March C-
+  run against 29.9 mW, 0.71 mW under it (power table of
+  ``make checks-power``). Both rest on the typical-only SRAM view and are
+  estimates.
+* Three mutants survive at the top's draw (whole run layout_top_r20, on the
+  RTL of release 1.3). 110 (in the sequencer) leaves the unit's behaviour
+  unchanged under the specified operation, as property proofs show. 96 and
+  107 are a lane group's gate reset term and count, which change only when a
+  gate passes an edge, and have no proof. Their counterparts in the lane
+  group's own draw are caught by its port bench.
 * In the lane group's draw, 110 holds a collar's reset at 1 in the logic of
-  ``u_twiddle1``'s chip-enable register and survives. The register loads at
-  every edge, so the reset matters only for its first edge, and no proof
-  shows that it changes nothing.
+  ``u_twiddle1``'s chip-enable register and survives (whole run
+  layout_lane_group_r20). The register loads at every edge, so the reset
+  matters only for its first edge, and no proof shows that it changes
+  nothing.
 * In the permute partition's draw, run with the BIST-isolation testbench,
-  besides 5 and 91 above, 1
-  (``seq_galois[0]`` in the Galois register's reset branch) and 93 (the
-  automorphism's column step) survive. Property proofs show that neither
-  changes an output under the specified sequencer bus, but the sign-off's own
-  proof knows no bus rules and counts them.
+  besides 5 and 91 above, 1 (``seq_galois[0]`` in the Galois register's
+  reset branch) and 93 (the automorphism's column step) survive. Property
+  proofs show that neither changes an output under the specified sequencer
+  bus, but the sign-off's own proof knows no bus rules and counts them. That
+  testbench catches mutant 108 only by a drain during BIST mode, which the
+  sequencer never issues, and by the macro model's undefined read data after
+  a cycle without chip enable.
 * The top's IR analysis draws each partition's current at one point in its
   middle, so the top's share at a partition is its drop at that point. No
   current-density limit is judged, since the kit states none.
