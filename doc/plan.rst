@@ -562,28 +562,28 @@ testbench checks it.
    * - BIST group
      - Macros
      - Count
-     - Macro power while active, specification's figures
-     - Macro power while active, kit's model with gates
+     - Macro power while active at 1.25 GHz, specification's figures
+     - Macro power while active at 1.25 GHz, kit's model with gates
    * - 0
      - limb banks of ``u_group0`` and ``u_group1``
      - 8
-     - 16 mW
-     - 25.3 mW
+     - 17.8 mW
+     - 27.9 mW
    * - 1
      - limb banks of ``u_group2`` and ``u_group3``
      - 8
-     - 16 mW
-     - 25.3 mW
+     - 17.8 mW
+     - 27.9 mW
    * - 2
      - twiddle banks of all four lane groups
      - 8
-     - 16 mW
-     - 25.3 mW
+     - 17.8 mW
+     - 27.9 mW
    * - 3
      - transpose macros of ``u_permute``
      - 4
-     - 14 mW
-     - 14.6 mW (with the 0.5 mW a macro of the accounting)
+     - 15.6 mW
+     - 16.0 mW (with the 0.5 mW a macro of the accounting)
 
 At most eight macros are active at once, because all 64 units are tested
 together on the probe card's supply. The BIST bus (``bist_*``) is registered
