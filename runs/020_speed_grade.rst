@@ -405,3 +405,30 @@ come from the trial layouts in ``/var/cache``, which are not kept. The
 one-level and two-level comparisons of the macros' clock arrival were single
 layouts each, not a sweep, and the one-level permute row with the trial's
 budgets was not signed off.
+
+Release run
+-----------
+
+Release 2.0 is commit b13940f. The release run (make-signoff-b13940f) was
+``make signoff`` on a clean clone of that commit, with an empty HOME and an
+empty ``build/``, started by hand on this machine (148 minutes, exit 0). It
+synthesized every level, laid it out to GDS, signed off the lane group, the
+permute partition and the top in that order, then ran every own check and the
+power runs, collected the hand-off views and read them back. Its layouts (DEF,
+GDS, netlist and SPEF of every level) came out byte for byte those of the
+whole runs above, so ``record`` compared every figure against them. For part
+of its first hour it shared the machine with a CI run on the same commit,
+which passed (9 passed, 0 failed, 1,359 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_lane_group: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS vpu_permute: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   Release 2.0 bounds on build/power
+     unit power over the workload               132.54 mW, at most  144.4 mW  PASS
+     unit power over the idle tail               31.65 mW, at most   33.3 mW  PASS
+     unit SRAM power over the March C- run       29.19 mW, at most   29.9 mW  PASS
+   Hand-off wrapper vpu_top slow func: 1412 port slacks, view minus netlist at most -6.67 ps
+     (hready hold), tolerance +8 / -27 ps PASS
+   Hand-off check: 25 of 25 items pass PASS

@@ -70,3 +70,5 @@ flat-1bdb1fd,1bdb1fd,vpu_top,flat timing at 800 ps with -25 ps on the stream and
 signoff-layout_lane_group_r20,153dfd5,vpu_lane_group,routed (release 2.0 at 800 ps; whole sign-off PASS; figures recorded),26.0,,11.6,,0,3385
 signoff-layout_permute_r20,153dfd5,vpu_permute,routed (release 2.0 at 800 ps; whole sign-off PASS; figures recorded),23.7,,10.1,,0,5469
 signoff-layout_top_r20,1bdb1fd,vpu_top,routed (release 2.0 at 800 ps; whole sign-off PASS; levels accepting both partitions' runs; figures recorded),3.2,,21.1,,0,1683
+power-r20-1bdb1fd,1bdb1fd,all levels,routed (power of release 2.0 at 1.25 GHz; unit workload 132.5 mW; idle 31.7 mW; SRAM over March C- 29.2 mW; bounds 144.4 / 33.3 / 29.9 mW),,,,,,
+make-signoff-b13940f,b13940f,all levels,release 2.0: clean make signoff at 800 ps (whole sign-off PASS at every level with record compared; layouts of 153dfd5 and 1bdb1fd byte for byte; own checks with the power table PASS; hand-off check on the release 2.0 views PASS; worst of the three levels),3.2,,10.1,,0,

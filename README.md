@@ -26,10 +26,11 @@ the choice of threshold voltage could not close, so no register stage was
 added and no cycle count changed. The partitions' port budgets were derived
 again for 800 ps, the SRAM clock gates join the clock tree one level above
 the nearest register instead of two, and every level was synthesized, laid
-out and signed off again (run record Speed grade). Each level passed its whole
-sign-off at 800 ps, and `make signoff` on a clean clone, with an empty HOME
-and build/, is the release run make-signoff-b13940f, whose result the run
-record Speed grade gives. With the [integration notes](doc/integration.rst)
+out and signed off again (run record Speed grade). `make signoff` on a clean
+clone, with an empty HOME and build/, gives SIGNOFF PASS at every level,
+partitions first, runs every own check, collects the hand-off views and reads
+them back as an integrator would (run make-signoff-b13940f, 148 minutes, exit
+0). With the [integration notes](doc/integration.rst)
 those views are what chip integration takes. What is still open is listed
 below the table.
 
