@@ -13,14 +13,17 @@ set sram_256x128_size {16.720 84.000}
 set lane_group_macro_area [expr {6 * [lindex $sram_256x64_size 0] * [lindex $sram_256x64_size 1]}]
 set permute_macro_area [expr {4 * [lindex $sram_256x128_size 0] * [lindex $sram_256x128_size 1]}]
 
-# Starting utilization, cells and macros over the core
-set lane_group_utilization 0.54
-set permute_utilization 0.46
+# Utilization, cells and macros over the core. The outlines were first sized
+# at 54% (lane group) and 46% (permute partition); area recovery sets 62% and
+# 49%, which the specification's Outlines section derives from the routed
+# cell areas and the die-area goals.
+set lane_group_utilization 0.62
+set permute_utilization 0.49
 
 # Top geometry
 set top_aspect 1.5
-set strip_depth 19.98
-set channel_x 9.504
+set strip_depth 14.04
+set channel_x 6.048
 set channel_y_max 10.0
 
 # Every outline, channel and margin is a whole number of steps: two rows
