@@ -204,6 +204,14 @@ clock-segments-vpu_top: $(LAYOUT_DIR)/vpu_top/$(CLASS_STAGE).odb
 	  $(if $(filter final,$(CLASS_STAGE)),SPEF_FILE=$(LAYOUT_DIR)/vpu_top/final.spef));)
 	@grep -hE '^(corner|segment|registers|reference)' $(foreach corner,slow fast,$(LAYOUT_DIR)/vpu_top/clock_segments_$(CLASS_STAGE)_$(corner).log)
 
+# Mean clock arrival at each partition's registers at slow and fast, which
+# the top's floorplan settings take into partition_clocks
+.PHONY: partition-clocks
+partition-clocks: $(foreach box,$(PARTITIONS),$(LAYOUT_DIR)/$(box)/final.odb)
+	@$(foreach box,$(PARTITIONS),$(foreach corner,slow fast,$(call layout_run,$(box),partition_clock,partition_clock_$(corner),, \
+	  SEGMENT_CORNER=$(corner));))
+	@grep -h '^partition clock' $(foreach box,$(PARTITIONS),$(foreach corner,slow fast,$(LAYOUT_DIR)/$(box)/partition_clock_$(corner).log))
+
 # The pin orders are committed; after a change of ports or outlines they are
 # written again with this
 .PHONY: pin-orders

@@ -66,12 +66,13 @@ set macro_places [list \
 ]
 set macro_halo 0.54
 
-# Clock inside the partitions: mean latency from the clk pin to the
-# registers at SS, and the register count, from the sign-off clock check of
-# the release 2.0 layouts. The top's clock tree balances against these.
+# Clock inside the partitions: mean late arrival at the registers from the
+# clk pin at SS, with the constraints' derate, and the register count, from
+# make partition-clocks on the release 3.0 partitions. The top's clock tree
+# balances against these.
 set partition_clocks {
-  vpu_lane_group {216.5 3192}
-  vpu_permute {277.6 6039}
+  vpu_lane_group {218.2 3196}
+  vpu_permute {290.6 6041}
 }
 
 # The partitions stand on the core's lower edge, 0.54 um up, which is no

@@ -183,6 +183,13 @@ def top_rows(top):
     if len(slots) < len(west):
         sys.exit(f"vpu_top: {len(west)} west pins need more than {len(slots)} places")
     layers = words(tcl, "west_pin_layers")
+    clocks = words(tcl, "west_clock_ports") if tcl.eval("info exists west_clock_ports") == "1" else []
+    for index, clock in enumerate(clocks):
+        target = number(tcl, "$clock_pin_offset")
+        slot = min(slots, key=lambda y: abs(y - target))
+        slots.remove(slot)
+        west.remove(clock)
+        rows.append(("west", clock, layers[index % len(layers)], slot))
     stride = len(slots) / len(west)
     rows += [("west", port, layers[i % len(layers)], slots[int(i * stride)]) for i, port in enumerate(west)]
     return rows

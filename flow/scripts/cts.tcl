@@ -157,21 +157,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Partition feed. One buffer beside the clock pin drives a buffer above
-# each vertical channel and one in front of the permute partition's gate.
-# The channel buffer drives the lower lane group's gate down the channel, and
-# the upper group's gate through one more buffer, which holds back the nearer
-# group by about the time of the wire down the channel. The permute
-# partition's gate, 20 um from its pin, gets a buffer of its own for the same
-# reason: fed straight from the first buffer, its registers came 7 to 16 ps
-# ahead of every lane group's in flat timing, and a scan input path into it
-# missed setup there by 5 ps. The gates are ICGx3: the RTL's x1 cell gave up
-# to 44 ps of slew and 37 ps of delay at a lane group's pin.
+# each vertical channel and the permute partition's gate. The channel buffer
+# drives the lower lane group's gate down the channel, and the upper group's
+# gate through one more buffer, which holds back the nearer group by about
+# the time of the wire down the channel. The gates are ICGx3: the RTL's x1
+# cell gave up to 44 ps of slew and 37 ps of delay at a lane group's pin.
 if {[dict size $partition_gates]} {
   set clock_port [$block findBTerm clk]
   set clock_box [$clock_port getBBox]
-  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2000.0}]
-  set clock_y [expr {[$clock_box yMax] / 1000.0 - 3.0}]
   set strip_y [expr {$upper_y + $lane_group_h + 1.0}]
+  if {[$clock_box xMin] == 0} {
+    set clock_x 3.0
+    set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2000.0}]
+    set feed_y $clock_y
+  } else {
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2000.0}]
+    set clock_y [expr {[$clock_box yMax] / 1000.0 - 3.0}]
+    set feed_y $strip_y
+  }
   set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
   dict for {partition gate} $partition_gates {
     $gate swapMaster $gate_master
@@ -183,15 +186,13 @@ if {[dict size $partition_gates]} {
   set sides [list \
     west [expr {$permute_x - $channel_x / 2}] u_group2 u_group0 \
     east [expr {$east_x - $channel_x / 2}] u_group3 u_group1]
-  set permute_buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [gate_clock u_permute] \
-    -location [list $clock_x $strip_y] -buffer_name clk_feed_u_permute -net_name clk_feed_u_permute]
-  set feed_loads [list [get_pins [get_full_name $permute_buffer]/A]]
+  set feed_loads [list [gate_clock u_permute]]
   foreach {side x lower upper} $sides {
     set upper_buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [gate_clock $upper] \
-      -location [list $x $strip_y] -buffer_name clk_feed_${upper} -net_name clk_feed_${upper}]
+      -location [list $x $feed_y] -buffer_name clk_feed_${upper} -net_name clk_feed_${upper}]
     set side_buffer [insert_buffer -buffer_cell $clock_buffer \
       -load_pins [list [gate_clock $lower] [get_pins [get_full_name $upper_buffer]/A]] \
-      -location [list $x $strip_y] -buffer_name clk_feed_$side -net_name clk_feed_$side]
+      -location [list $x $feed_y] -buffer_name clk_feed_$side -net_name clk_feed_$side]
     lappend feed_loads [get_pins [get_full_name $side_buffer]/A]
   }
   insert_buffer -buffer_cell $clock_buffer -load_pins $feed_loads -location [list $clock_x $clock_y] \
@@ -199,11 +200,74 @@ if {[dict size $partition_gates]} {
   detailed_placement
   estimate_parasitics -placement
 
+  # A partition's registers are clocked at its pin's arrival plus its own
+  # mean insertion (partition_clocks, late at slow, derate included)
+  proc partition_arrival {partition} {
+    set master [[[$::block findInst $partition] getMaster] getName]
+    set insertion [lindex [dict get $::partition_clocks $master] 0]
+    expr {[get_property [get_pins $partition/clk] arrival_max_rise] + $insertion}
+  }
+
+  # Trim buffers. One feed buffer moves a partition by 12 to 20 ps, more
+  # than the 12 ps by which the channel budgets let the partitions' means
+  # differ. So every partition that is early gets a buffer in front of its
+  # gate, of the size and flavour that brings it nearest the latest one, at
+  # most three in a row. A buffer that would take the partition further from
+  # the latest than it stands is taken out again.
+  set trim_cells {}
+  foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
+    foreach flavour {R L SL} {
+      set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
+      if {$master ne "NULL"} {
+        lappend trim_cells $master
+      }
+    }
+  }
+  set trim_tolerance 2.0
+  set latest [tcl::mathfunc::max {*}[lmap partition [dict keys $partition_gates] {partition_arrival $partition}]]
+  for {set round 0} {$round < 3} {incr round} {
+    dict for {partition gate} $partition_gates {
+      set gap [expr {$latest - [partition_arrival $partition]}]
+      if {$gap < $trim_tolerance} {
+        continue
+      }
+      set gate_box [$gate getBBox]
+      set location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]]
+      set trim [insert_buffer -buffer_cell $clock_buffer -load_pins [gate_clock $partition] \
+        -location $location -buffer_name clk_trim_${partition}_$round -net_name clk_trim_${partition}_$round]
+      set trim_inst [$block findInst [get_full_name $trim]]
+      set best ""
+      foreach master $trim_cells {
+        $trim_inst swapMaster $master
+        estimate_parasitics -placement
+        set miss [expr {abs($latest - [partition_arrival $partition])}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best $master
+          set best_miss $miss
+        }
+      }
+      if {$best_miss >= $gap} {
+        set gate_clock_pin [$gate findITerm CLK]
+        set feed [[$trim_inst findITerm A] getNet]
+        set trim_net [$gate_clock_pin getNet]
+        $gate_clock_pin disconnect
+        $gate_clock_pin connect $feed
+        odb::dbInst_destroy $trim_inst
+        odb::dbNet_destroy $trim_net
+        estimate_parasitics -placement
+        continue
+      }
+      $trim_inst swapMaster $best
+      puts [format "partition clock: %s trimmed by %s, %.1f ps from the latest" $partition [$best getName] $best_miss]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
   # Delay at the root of the register tree, one buffer at a time, until the
   # top's registers are clocked no earlier than the mean of the partitions'
   # registers, each counted at its pin's arrival plus the partition's own
-  # insertion. All are late arrivals at SS, so the insertion takes the
-  # constraints' late derate of 5%.
+  # insertion.
   set own_clocks {}
   foreach pin [all_registers -clock_pins -clock clk] {
     set master [get_property [get_property $pin instance] ref_name]
@@ -227,7 +291,7 @@ if {[dict size $partition_gates]} {
   dict for {partition gate} $partition_gates {
     set master [[[$block findInst $partition] getMaster] getName]
     lassign [dict get $partition_clocks $master] insertion registers
-    set arrival [expr {[get_property [get_pins $partition/clk] arrival_max_rise] + 1.05 * $insertion}]
+    set arrival [partition_arrival $partition]
     set partition_total [expr {$partition_total + $registers * $arrival}]
     incr partition_registers $registers
     puts [format "partition clock: %s gate %s, registers at %.1f ps" $partition [$gate getName] $arrival]
