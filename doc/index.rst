@@ -16,6 +16,8 @@ arithmetic and automorphisms on limbs of 4,096 32-bit residues.
   bump map, the pin order and the BIST group map.
 * `Design review <design_review.rst>`__: the faults found in the plan, their
   fixes and the tests that cover them.
+* `Release notes <release_notes.rst>`__: each release's commit, changes,
+  figures and open items, newest first.
 
 The runs of the flow are kept in ``runs/``: a table of every run
 (``runs/runs.csv``) and a short record of each run that decided something,
