@@ -120,6 +120,20 @@ CHECKS_CAPTURE_RELEASE_OUT ?= build/checks/capture_release
 checks-capture-release:
 	@bash tools/capture_check.sh --hold-test-enable $(CHECKS_LAYOUT_DIR) $(CHECKS_CAPTURE_RELEASE_OUT)
 
+# Area by cell class and by floorplan region of a level's final layout in CHECKS_LAYOUT_DIR. The
+# regions come from the floorplan settings in AREA_FLOORPLAN_DIR, which must be those of that
+# layout (the script stops on another die or macro place).
+AREA_FLOORPLAN_DIR ?= flow/floorplan
+AREA_OUT ?= build/checks
+.PHONY: $(foreach level,$(CHECKS_LEVELS),area-table-$(level))
+$(foreach level,$(CHECKS_LEVELS),area-table-$(level)): area-table-%:
+	@mkdir -p $(AREA_OUT)
+	@test -f $(CHECKS_LAYOUT_DIR)/$*/final.odb || { echo "area table $*: FAIL, no $(CHECKS_LAYOUT_DIR)/$*/final.odb"; exit 1; }
+	@LEVEL=$* ODB_FILE=$(CHECKS_LAYOUT_DIR)/$*/final.odb FLOORPLAN_DIR=$(AREA_FLOORPLAN_DIR) AREA_FILE=$(AREA_OUT)/area_$*.txt \
+	  $(PNR) -threads 2 -exit scripts/area_table.tcl > $(AREA_OUT)/area_$*.log 2>&1 \
+	  || { tail -n 5 $(AREA_OUT)/area_$*.log; exit 1; }
+	@tail -n 1 $(AREA_OUT)/area_$*.txt
+
 # The floorplan check on each level's latest layout in CHECKS_LAYOUT_DIR
 .PHONY: checks-floorplan-layouts
 checks-floorplan-layouts:
