@@ -252,5 +252,52 @@ foreach {what sum total} [list "die area" $sum_area $die_area "blocked area" $su
     fail [format "the regions' %s is %.2f um2, the level's %.2f um2" $what $sum $total]
   }
 }
+
+# Nets in the top's channels, from the global route's guides that the
+# database keeps. A net crosses a channel when its guides there reach both
+# long edges, and any other net there runs along it or ends in it.
+if {$level eq "vpu_top"} {
+  set channels [list "west lane group channel" [lindex $regions 3 0] "east lane group channel" [lindex $regions 3 1] \
+                     "west plain channel" [lindex $keepouts 0] "east plain channel" [lindex $keepouts 1]]
+  say ""
+  say "channel                    width_um  nets  crossing  along"
+  set guided 0
+  foreach {channel window} $channels {
+    lassign $window x0 y0 x1 y1
+    set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+    set nets 0
+    set crossing 0
+    foreach net [$block getNets] {
+      set low {}
+      set high {}
+      foreach guide [$net getGuides] {
+        lassign [box_um [$guide getBox]] gx0 gy0 gx1 gy1
+        set x [expr {($gx0 + $gx1) / 2}]
+        set y [expr {($gy0 + $gy1) / 2}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+          continue
+        }
+        set step [expr {$vertical ? $gx1 - $gx0 : $gy1 - $gy0}]
+        set across [expr {$vertical ? $x : $y}]
+        if {$low eq {} || $across < $low} { set low $across }
+        if {$high eq {} || $across > $high} { set high $across }
+      }
+      if {$low eq {}} {
+        continue
+      }
+      incr nets
+      set edge0 [expr {$vertical ? $x0 : $y0}]
+      set edge1 [expr {$vertical ? $x1 : $y1}]
+      if {$low - $edge0 < $step && $edge1 - $high < $step} {
+        incr crossing
+      }
+    }
+    incr guided $nets
+    say [format "%-24s %10.3f %5d %9d %6d" $channel [expr {$vertical ? $x1 - $x0 : $y1 - $y0}] $nets $crossing [expr {$nets - $crossing}]]
+  }
+  if {$guided == 0} {
+    fail "the database holds no global-route guides in the channels"
+  }
+}
 say "area table $level: PASS, every region sum within 0.1 um2 of its total"
 close $report
