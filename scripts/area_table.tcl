@@ -73,8 +73,9 @@ say "database $::env(ODB_FILE)"
 say [format "die   %9.3f x %8.3f um  %10.1f um2" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area]
 say [format "core  %9.3f x %8.3f um  %10.1f um2" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area]
 
-# Cell classes. Clock cells drive a clock net or gate a clock, and hold
-# cells are the repair's hold buffers and every delay cell.
+# Cell classes. Clock cells drive a clock net or gate a clock. Hold cells
+# are the repair's hold buffers (hold*), whether buffers or delay cells, and
+# the delay cells that repair puts on ports and long wires count as buffers.
 set classes {logic hold buffer clock tap fill decap}
 foreach class $classes {
   set count($class) 0
@@ -121,9 +122,9 @@ foreach inst [$block getInsts] {
     set class tap
   } elseif {$clock_driver || [string match ICG* $name] || [string match CKINV* $name]} {
     set class clock
-  } elseif {[string match HB* $name] || [string match hold* [$inst getName]]} {
+  } elseif {[string match hold* [$inst getName]]} {
     set class hold
-  } elseif {[string match BUF* $name] || [string match INV* $name]} {
+  } elseif {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]} {
     set class buffer
   } else {
     set class logic
