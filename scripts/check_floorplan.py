@@ -22,7 +22,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 # Targets of the specification
 CHAIN_LIMIT = 700
-STARTING_UTILIZATION = {"vpu_lane_group": 54.0, "vpu_permute": 46.0}
+STARTING_UTILIZATION = {"vpu_lane_group": 62.0, "vpu_permute": 49.0}
 TOP_ASPECT = 1.5
 TOP_CHANNEL_MAX = 10.0
 TAPPED_ROW_MIN = 14.0
