@@ -1178,54 +1178,270 @@ The top is a 3:2 rectangle with its long edge north, to fit the cluster
 column. The permute partition runs down the middle, and the lane groups sit
 two on each side, facing it. Every lane-group port is on the edge that faces
 the permute partition, in the permute partition's port order, so the east
-copies are mirrored (MY) and all four use one pin order. A strip about 20 um
-deep under the north edge holds the stream registers right under their pins,
-the sequencer above the permute partition, and the AHB-Lite slave and BIST
-controller at its west end. The core clock ``clk`` enters in the middle of the
-north edge, between two coefficients of the streams (see `Top clock tree`_),
-and ``hclk`` on the west edge beside the AHB-Lite slave.
+copies are mirrored (MY) and all four use one pin order. A strip 14.04 um
+deep (52 rows) under the north edge holds the stream registers right under
+their pins, the sequencer above the permute partition, and the AHB-Lite
+slave and BIST controller at its west end. The core
+clock ``clk`` enters on the north edge at the coefficient boundary nearest the
+middle (see `Top clock tree`_), and ``hclk`` on the west edge beside the
+AHB-Lite slave.
 
 Outlines
 ~~~~~~~~
 
-All three outlines are sized together from the standard-cell area of the first
-synthesis, scan flops included, and fixed at RTL freeze. Utilization is
-standard-cell area plus macro area over the core area, and starts at 54% for
-the lane group and 46% for the permute partition, which is wire-bound. The
-macro areas are 6 x 16.72 x 42.0 = 4,213 um2 in a lane group and
-4 x 16.72 x 84.0 = 5,618 um2 in the permute partition. With a partition's
-cell area A:
+All three outlines are sized together from the standard-cell area of the
+synthesis, scan flops included. Utilization is standard-cell area plus macro
+area over the core area. The macros take 6 x 16.72 x 42.0 = 4,213 um2 in a
+lane group and 4 x 16.72 x 84.0 = 5,618 um2 in the permute partition, and the
+synthesis that ``flow/floorplan/outlines.tcl`` records gives 3,267 and
+4,618 um2 of cells. At utilizations u_l and u_p:
 
-   lane group core = (A + 4,213) / 0.54
+   lane group core = (3,267 + 4,213) / u_l = 7,480 / u_l
 
-   permute core = (A + 5,618) / 0.46
+   permute core = (4,618 + 5,618) / u_p = 10,236 / u_p
 
-The top stacks the strip (s = 20 um), a lane group, a channel and a lane group
-from north to south, and the permute partition is as tall as both lane groups
-and the channel between them. With channels of c = 10 um at most, a lane group
-of w x h and a permute partition of w_p x h_p:
+The top stacks the strip (depth s), a lane group, the channel between the lane
+groups (c_y) and a lane group from north to south. The permute partition is as
+tall as both lane groups and that channel, with a channel of width c_x on each
+side. With a lane group of w x h, a permute partition of w_p x h_p and margins
+of m_x = 0.432 um and m_y = 0.54 um:
 
-   W = 2w + w_p + 2c,  H = s + 2h + c,  h_p = 2h + c,  W = 1.5 H
+   W = 2w + w_p + 2c_x + 2m_x,  H = s + 2h + c_y + 2m_y
 
-Given the two core areas, only one lane-group height h gives the 3:2 top,
-because the width falls as h grows. ``flow/floorplan/outlines.tcl`` finds it
-by bisection, adds a margin of 0.432 um in x and 0.54 um in y on every side,
-and rounds every outline and channel to 0.432 um in x and 0.54 um (two rows)
-in y, so that the rows of the top's strip and channels and those of the
-partitions stay on one grid. The channel between the lane groups is trimmed
-below 10 um until the upper lane groups stand a whole number of M4 tracks
-above the lower ones, which keeps the permute partition's pins level with
-their partners in both rows.
+   h_p = 2h + c_y,  W = 1.5 H
 
-The first estimate was 360 x 240 um for the top, 125 x 105 um for each lane
-group and 90 x 220 um for the permute partition. Those outlines give 54% and
-46% only at 0.120 um2 and 0.175 um2 per cell, two different averages in one
-library, which is why the outlines wait for the measured areas.
+Given the two core areas, only one lane-group height gives the 3:2 top,
+because the width falls as h grows. The script finds it by bisection, adds the
+margins to every core, and rounds every outline and channel to 0.432 um in x
+and 0.54 um (two rows) in y, so that the rows of the top's strip and channels
+and those of the partitions stay on one grid. c_y starts at the most whole
+rows under 10 um (9.99 um) and loses one row at a time until h + c_y is a
+multiple of 2.16 um. The upper lane
+groups then stand a whole number of M4 tracks above the lower ones, and the
+permute partition's pins stay level with their partners in both rows. Because
+every figure moves in whole steps, the top is 3:2 only to within a few tenths
+of a percent, and a small change of one input can move c_y by a whole row pair
+and the aspect by a percent.
+
+Release 3.0 is area recovery for the 64-unit array. The function, clock,
+power and margins are those of release 2.1, the RTL is frozen and the
+synthesis is the same. The specification's die-area limits are 82,000 um2 for
+the unit, 12,600 um2 for a lane group and 21,500 um2 for the permute
+partition. Every figure below is what the script computes from its settings.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.1
+     - Release 3.0
+     - Limit
+   * - lane group utilization u_l
+     - 54%
+     - 62%
+     -
+   * - lane group die
+     - 127.872 x 110.160 um, 14,086 um2
+     - 117.936 x 104.220 um, 12,291 um2
+     - 12,600 um2
+   * - permute partition utilization u_p
+     - 46%
+     - 49%
+     -
+   * - permute partition die
+     - 98.928 x 228.960 um, 22,651 um2
+     - 98.064 x 216.540 um, 21,235 um2
+     - 21,500 um2
+   * - strip s
+     - 19.98 um (74 rows)
+     - 14.04 um (52 rows)
+     -
+   * - channels beside the permute partition c_x
+     - 9.504 um (22 steps of 0.432 um)
+     - 6.048 um (14 steps)
+     - 10 um
+   * - channel between the lane groups c_y
+     - 8.64 um
+     - 8.10 um
+     - 10 um
+   * - top die
+     - 374.544 x 250.020 um, 93,643 um2, W/H = 1.498
+     - 346.896 x 231.660 um, 80,362 um2, W/H = 1.497
+     - 82,000 um2
+
+The unit's limit binds, not the partitions'. A lane group needs at least
+7,480 / 12,600 = 59.4% of its die for its synthesis area, and the permute
+partition 10,236 / 21,500 = 47.6%, a little more over their cores. With both
+partitions just inside their own limits (61% and 48.5%, 12,491 and
+21,405 um2) and release 2.1's strip and channels, the top would be 355.968 x
+240.300 um, 85,539 um2. Even at the chosen 62% and 49% it stays over the
+limit unless the strip and the channels shrink as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partitions at 62% and 49%, strip and c_x
+     - Top die
+     - W/H
+   * - 19.98 and 9.504 um (release 2.1)
+     - 355.536 x 237.060 um, 84,283 um2
+     - 1.500
+   * - 14.04 and 9.504 um
+     - 349.920 x 234.900 um, 82,196 um2
+     - 1.490
+   * - 19.98 and 6.048 um
+     - 352.080 x 235.980 um, 83,084 um2
+     - 1.492
+   * - 14.04 and 6.048 um (release 3.0)
+     - 346.896 x 231.660 um, 80,362 um2
+     - 1.497
+
+The lane group takes most of the cut because it has the room. In release 2.1
+it was placed at 55.5% with 3.9% of its die over 100% at global route, where
+the permute partition, at 50.3%, had 17.8%. With the release 3.0 strip and
+channels and the permute partition at 49%, a lane group at 60.5% leaves the
+top at 82,210 um2, over its limit. 61% and 61.5% give 81,602 and 81,197 um2
+but miss 3:2 by 0.9% and 1.4%, because c_y falls back to 9.72 um. 62% is the
+first figure that meets both, and it leaves the unit 1,638 um2 (2.0%) under
+its limit. We stop there. Each further half percent saves only about 400 um2
+of the unit, and the lane group's height is now close to its macros. Its core
+is 103.14 um tall, and the macro columns (two 42 um macros and the 0.096 um
+stack gap, 84.1 um) leave 19.0 um of rows north and south of them together,
+instead of 25.0 um. The columns with their 1.08 um halos need 86.3 um, and the
+353 pins on the east edge span 84.5 um of it.
+
+The permute partition's height is set by the lane groups, so its utilization
+moves only its width, about 2.2 um for each percent. It is wire-bound. 49% is
+the lowest figure in half-percent steps that keeps the unit at 3:2 within
+0.2% beside lane groups at 62%. At 48% the partition itself is 21,689 um2,
+over its limit, and 48.5% puts the top 1.7% off 3:2. The next figure that
+gives 3:2, 50.5%, would save only 387 um2 of the unit for a partition 2.6 um
+narrower and denser in the layer that is already the fullest (M3 at 48% at
+global route in release 2.1). Its macro columns (two 84 um macros and the
+stack gap, 168.1 um) leave 47.4 um of rows north and south of them together,
+instead of 59.8 um.
+
+The strip is bounded by the west edge's pin slots. The top's 189 west pins
+(AHB-Lite, ``hclk``, resets, test and 49 scan pairs) stand at 0.096 um on the
+two stretches of the west edge that no partition covers. The pin generator
+uses the strip less 1.5 um (1.0 um at its north end and 0.5 um at its south
+end) and the channel between the lane groups less 2.0 um. At 14.04 and
+8.10 um these hold 131 and 64 slots, 195 in all. One row pair less, 13.50 um,
+gives 125 + 64 = 189 slots, which leaves none spare and puts the top 1.7% off
+3:2. The strip also holds the top's own cells. In release 2.1's routed top
+(da11919) 10,297 of its 10,916 cells, 1,367 of 1,436 um2, are placed in the
+strip's rows, 18% of its 373.7 x 19.98 um. In the new strip the same cells
+take 28% of 346.0 x 14.04 um, well under the top's placement density of 0.6.
+
+The channels beside the permute partition carry wires only. They are
+placement keep-outs, too narrow for tapped rows. The partner wires cross them
+straight on M4, level with their pins, at the pins' 0.24 um pitch, which is
+one M4 track in five. Along them run the lower lane groups' control, 96 nets
+each (the lane group's east-edge control, among them 16 ``seq_prime_k`` bits,
+two 9-bit indices, 8 scan pairs, 8 BIST address and 6 BIST fail bits), and
+their clock feed. A 6.048 um channel is 168 M3 tracks and 126 M5 tracks wide
+for about 100 vertical nets, against 264 and 198 at 9.504 um. The channel
+between the lane groups keeps its rows for the lower groups' buffers and
+clock gates. It stays whatever whole number of rows makes h + c_y a multiple
+of 2.16 um, 8.10 um beside 104.22 um lane groups.
+
+The north edge carries 584 pins at 0.576 um, which span 335.8 um of the
+346.9 um edge. The pin generator needs 1 um at each end, so at this pitch the
+unit cannot be narrower than 337.8 um, about 76,100 um2 at 3:2.
+
+The bumps stand on a 40 um grid from (20, 20) um with pads taken as 16 um
+square (section `Layers and power`_), and a pad must lie inside the die. The
+new outline holds 8 columns (x = 20 to 300 um) by 6 rows (y = 20 to 220 um),
+24 bumps on each net. Release 2.1's outline held 9 columns, 30 bumps on VDD
+and 24 on VSS. The ninth column, VDD at x = 340 um, would reach 348.0 um, 1.1
+um past the new east edge. Its M9 strap is still drawn and M8 joins it to the
+mesh, but no bump feeds it, so the nearest VDD bumps to the east lane groups
+are those at x = 260 um. An outline of 348.624 x 232.740 um (strip
+15.12 um, c_x 6.912 um) would keep the column, at 81,139 um2, 777 um2 more.
+The top's IR analysis on the new outline decides between the two. The other
+straps keep their pitches, which do not depend on the outline: M5 at 2.7 um
+in the partitions, M7 at 2.7 um over them, M8 at 5.2 um and M9 on the bump
+pitch, 80 um for each net.
+
+The first layouts of the partitions at the new outlines (flow of 17bfff4,
+``make layout``) compare with release 2.1's as below. Utilization is the
+router's at the ECO stage, timing is the flow's own on the final database
+with its extracted parasitics, and congestion is from global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane group, 2.1
+     - Lane group, 3.0
+     - Permute, 2.1
+     - Permute, 3.0
+   * - utilization, and the area of the placeable cells
+     - 55.5%, 3,385 um2
+     - 64.0%, 3,433 um2
+     - 50.3%, 5,469 um2
+     - 53.6%, 5,457 um2
+   * - die over 100% at global route
+     - 3.9%
+     - 3.1%
+     - 17.8%
+     - 18.4%
+   * - M3 demand at global route
+     - 16.4%
+     - 21.3%
+     - 48.4%
+     - 51.4%
+   * - detailed route, violations after the first pass, passes to none
+     - 1,903, 6
+     - 1,794, 6
+     - 7,219, 8
+     - 6,536, 6
+   * - wire length
+     - 145,055 um
+     - 148,121 um
+     - 587,101 um
+     - 573,566 um
+   * - worst setup and hold slack, final database
+     - +11.9 / +11.8 ps
+     - +25.5 / +11.8 ps
+     - +5.4 / +9.0 ps
+     - +16.8 / +10.2 ps
+
+Both partitions route clean and meet timing at the new density, and the
+permute partition's congestion rises a little, as expected. The top's own
+global route on the first layout of 92872c1 puts 0.1% of its die over 100%
+(release 2.1: none), at the north end of the west channel where it meets the
+strip. The cells and wires hardly change, so we expect the unit's power to
+move by well under 1%. The workload limit of 132.5 mW leaves only 0.38 mW over
+release 2.1's 132.12 mW, so the power runs on the new layouts decide. The
+partitions' own IR drop rises with their power density, by about 15% in the
+lane group and 7% in the permute partition, to an estimated 0.35% (VDD) and
+0.39% (VSS) in the lane group against 0.5%. We expect the top's VDD drop at
+the east lane groups to rise with the lost column, which carried the worst VDD
+bump of release 2.1 (11.9 mA at (340, 60) um), and we have not estimated it.
+Release 2.1 left 0.56% of the top's 2.5% on VDD.
+
+Release 3.0 saves 13,281 um2 (14.2%) of each unit, 0.850 mm2 over the 64
+units. A lane group saves 1,795 um2 (12.7%) and the permute partition
+1,416 um2 (6.3%). The cost is a denser layout at every level, the permute
+partition's extra congestion, one bump column on VDD, new layouts and views of
+all three levels, and a north pin row that starts 13.824 um further west,
+which the scratchpad must follow (`Integration notes <integration.rst>`__,
+section Placement and pins).
+
+The synthesis that sizes the outlines is that of dbd7ac4. The high-effort
+synthesis of 2ed8afe is a little smaller (synthesis areas of 7,070 and
+9,632 um2, against 7,162 and 9,682 um2 in run ci-eedb007), and the outlines
+were left on dbd7ac4. The permute partition grew by 43% from the first
+synthesis, most of it the automorphism datapath. The first estimate, before
+any synthesis, was 360 x 240 um for the top, 125 x 105 um for each lane group
+and 90 x 220 um for the permute partition, which gave 54% and 46% only at
+0.120 um2 and 0.175 um2 per cell, two different averages in one library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
      - Lane group
      - Permute partition
    * - cells and flops, first synthesis
@@ -1240,25 +1456,6 @@ library, which is why the outlines wait for the measured areas.
    * - average cell area
      - 0.133 um2
      - 0.145 um2
-   * - outline (die)
-     - 127.872 x 110.160 um
-     - 98.928 x 228.960 um
-   * - utilization at placement (floorplan check)
-     - 54.6%
-     - 48.1%
-
-The top comes out at 374.544 x 250.020 um (3:2 within 0.2%), with vertical
-channels of 9.504 um and a horizontal channel of 8.640 um. The synthesis
-figures are those recorded in ``flow/floorplan/outlines.tcl``, and the outlines
-are what that script computes from them. The permute partition grew by 43%
-between the two syntheses, most of it the automorphism datapath, which is why
-the outlines were sized again. The high-effort synthesis of 2ed8afe is a little
-smaller (synthesis areas of 7,070 and 9,632 um2, against 7,162 and 9,682 um2 in
-run ci-eedb007), and the outlines were left as they are. They are sized once
-more from the synthesis at RTL freeze. The utilization at placement is what
-``scripts/check_floorplan.py`` reported at the first placement of the synthesis
-of dbd7ac4 (run record First placement of the three levels), with taps and
-repair buffers included. The latest placements give 54.1% and 48.2%.
 
 A lane group must be at least two macros tall (84 um plus halos) and wide
 enough for the macro columns and the lanes. If the solution breaks either
@@ -1268,23 +1465,29 @@ partitions.
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
 
-All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, on M4 under
-an M1 to M4 obstruction. The six lane-group macros stand in three columns of
-two, flush with the far edge. Columns 1 and 2 face each other across a collar
+All 139 signal pins of ``fakeram_256x64`` are on one 42 um edge, on M4 under an
+M1 to M4 obstruction. The six lane-group macros stand in three columns of two,
+flush with the far edge. Columns 1 and 2 face each other across a collar
 channel at least 14 um wide with tapped rows, columns 2 and 3 stand back to
-back, and column 3 faces the lanes. The lanes lie between column 3 and the
-port edge. With the collar channel at 16.4 um (38 steps of 0.432 um) the macro
-region is 3 x 16.72 + 16.4 = 66.6 um wide before halos. In R0 the macro pins
+back, and column 3 faces the lanes. The lanes lie between column 3 and the port
+edge. With the collar channel at 16.4 um (38 steps of 0.432 um) the macro
+region is 3 x 16.72 + 16.4 = 66.6 um wide before halos. At the release 3.0
+outline that leaves the lanes a region 50.5 um wide (60.4 um in release 2.1).
+The columns are 84.1 um tall and leave 10.3 um of rows south of them and 8.8 um
+north (12.4 and 12.6 um in release 2.1), halos included. In R0 the macro pins
 are on the west edge, so columns 1 and 3 are mirrored (MY) and column 2 is not.
 The two macros of a column stand two M4 tracks (0.096 um) apart, and every
 column starts on a 2.16 um grid of whole rows and whole M4 tracks. So every
-macro pin lies on an M4 track, and the wire from the upper macro's lowest
-pin keeps its spacing from the lower macro's obstruction.
+macro pin lies on an M4 track, and the wire from the upper macro's lowest pin
+keeps its spacing from the lower macro's obstruction.
 
 In the permute partition the transpose macros stand in the middle with their
 pins facing outward, stacked in two columns in the same way, the network
 logic lines the east and west port edges, and the stream ports are on its
-north edge.
+north edge. The partition lost its area in height, so the network logic keeps
+about 31.9 um on each side of the macros (32.3 um in release 2.1), while the
+rows south and north of the columns shrink to 23.2 and 24.1 um (29.7 and
+30.1 um).
 
 The two pictures below are drawn from each partition's final GDS by ``make
 pictures``. Placed cells are the tan fill, with the fillers left out. The
@@ -1310,18 +1513,25 @@ Channels and buffering
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Channels between partitions are at most 10 um wide. The vertical channels
-beside the permute partition are too narrow for tapped rows, so they are kept
-out of placement and carry wires only. The control and clock for ``u_group2``
-and ``u_group3`` are buffered in the strip or in the horizontal channel between
-the lane groups, which keeps its rows. About 512 bits cross between the lane
-groups and the permute partition in each direction, and about 400 strip nets
-reach each side of the permute partition. Neither count has been taken as
-such, but the top's trial global route at placement left no overflow (run
-record First placement of the three levels), and the top routed at 5561bed
-has no routing violation.
+beside the permute partition are 6.048 um wide (9.504 um in release 2.1) and
+too narrow for tapped rows, so they are kept out of placement and carry wires
+only. The partner wires cross them straight on M4, and the lower lane groups'
+control and clock feed run down them, about 100 nets each on 168 M3 and 126 M5
+tracks. The control and clock for ``u_group2`` and ``u_group3`` are buffered in
+the strip or in the channel between the lane groups, 8.10 um high (8.64 um),
+which keeps its rows and holds the lower groups' clock gates. About 512 bits
+cross between the lane groups and the permute partition in each direction.
+In release 2.1 the top routed without violation, and at the new outline the
+top's first global route puts 0.1% of its die over 100%, at the north end of
+the west channel (section `Outlines`_).
 
 Pins
 ~~~~
+
+The pin generator writes every level's pin order from the RTL's ports and the
+floorplan settings, so the offsets follow the outlines. Offsets are from the
+south end of a vertical edge or the west end of a horizontal one, at release
+3.0.
 
 .. list-table::
    :header-rows: 1
@@ -1329,23 +1539,35 @@ Pins
    * - Level
      - Edge
      - Pins
+     - Offsets, pitch and layers
    * - top
      - north
-     - command, limb in and limb out (583 pins) in the scratchpad's
-       coefficient-major order; see `Integration notes <integration.rst>`__
+     - 584: command, limb in and limb out in the scratchpad's
+       coefficient-major order, and ``clk`` at 157.032 um on M7; see
+       `Integration notes <integration.rst>`__
+     - 5.544 to 341.352 um at 0.576 um, M5 and M7 (release 2.1: 19.368 to
+       355.176 um)
    * - top
      - west
-     - AHB-Lite, ``clk``, ``rst_n``, test (190 pins)
+     - 189: AHB-Lite, ``hclk``, resets, test and 49 scan pairs
+     - 217.640 to 230.120 um (strip, 127 pins) and 105.908 to 111.860 um
+       (channel between the lane groups, 62 pins), at 0.096 um, M4 and M6
    * - lane group
      - edge facing the permute partition (east in R0)
-     - every port, in the permute partition's port order
+     - 353: every port, control at the north end and then the data in the
+       permute partition's port order
+     - 101.280 down to 16.800 um at 0.24 um, M4 (release 2.1: 107.220 to
+       22.740 um)
    * - permute
      - west, east
-     - ``g0``, ``g2`` ports west, ``g1``, ``g3`` ports east
+     - 512 each: ``g0``, ``g2`` ports west, ``g1``, ``g3`` ports east, each
+       level with its lane-group partner
+     - 16.800 to 190.320 um, M4
    * - permute
      - north
-     - ``limb_in_*``, ``limb_out_*``, ``seq_*``, ``bist_*``, clock, reset and
-       test
+     - 638: ``limb_in_*``, ``limb_out_*``, ``seq_*``, ``bist_*``, clock, reset
+       and test
+     - 10.812 to 87.252 um at 0.12 um, M5 and M3
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -1376,7 +1598,9 @@ by 16 um, which the IR analysis models as five feed points along the strap.
 A larger pad feeds more of the strap, so a chip whose pads are at least 16 um
 sees no more drop than our figure. The bump definition (``bump_first``,
 ``bump_pitch``, ``bump_pad``) sits in the top's floorplan settings, and
-``scripts/bump_sources.py`` writes the analysis's feed points from it.
+``scripts/bump_sources.py`` writes the analysis's feed points from it. Only
+bumps whose pad lies inside the die count, which at the release 3.0 outline
+is 8 columns by 6 rows (section `Outlines`_).
 
 The specification gives 2.0 mW for each 256x64 macro and 3.5 mW for each
 256x128 macro at 1.125 GHz. At 1.25 GHz the IR analysis counts them at 2.22
@@ -2145,7 +2369,8 @@ own registers is built and get a feed of their own, because the tree builder,
 left to itself, balanced them but kept them deep in the tree. The partitions' pins are at about (128.3, 226.6) um for
 ``u_group0``, (246.2, 226.6) for ``u_group1``, (128.3, 107.8) for
 ``u_group2``, (246.2, 107.8) for ``u_group3`` and (149.0, 229.5) for
-``u_permute``.
+``u_permute``. These are release 2.1's places, and section `Top clock
+tree`_ gives those of the release 3.0 outline.
 
 Each partition gate is placed beside its partition's clock pin, which the
 clock-tree script finds through the pin's net, and it drives that pin alone.
@@ -2260,51 +2485,209 @@ Top clock tree
 
 From release 2.1 the top gates each partition's clock, one ICG in front of
 each ``clk`` pin (``u_group0_gate`` to ``u_group3_gate`` and
-``u_permute_gate``) on one enable. Behind its pin a lane group clocks its
-registers 155 to 254 ps later at SS (mean 216.5 ps) and the permute
-partition 211 to 288 ps later (mean 277.6 ps), the spans by the
-clock-tree-path arcs of their release 2.0 views and the means by the
-sign-off clock check of those layouts. Every port budget counts from the mean register
-arrival, so the top's own registers must be clocked at the partitions' mean,
-and the whole unit is only as early as the partitions' pins can be reached.
+``u_permute_gate``) on one enable. Every port budget counts from the mean
+register arrival, so the top's own registers must be clocked at the
+partitions' mean, and the whole unit is only as early as the partitions' pins
+can be reached.
 
-The pin's place follows from that. On a buffered trunk at SS the clock takes
-about 0.5 ps/um, and the permute partition needs its pin 61 ps ahead of a
-lane group's. From the north end of the west edge, where ``clk`` sat up to
-release 2.0, the permute pin is 168 um away and ``u_group3``'s 387 um, so
-the far lane group sets the unit's clock at about 430 ps or more. From the
-middle of the north edge the permute pin is 58 um away and each lower lane
-group's 201 um, which balances the two kinds of partition at about 340 to
-350 ps. The pin generator puts ``clk`` at the coefficient boundary nearest
-the middle, 170.9 um from the west corner. About 115 um of the run to each
-lower lane group lies in the vertical channel beside the permute partition,
-which has no rows and takes no buffer.
+Behind its pin each partition clocks its registers later by its own
+insertion. ``make partition-clocks`` reads it from each routed partition with
+its extracted parasitics, and the top's floorplan settings take the late
+means at SS as ``partition_clocks``. The figures below are those of the
+release 3.0 partitions (first layouts at the new outlines). They include the
+constraints' derate once. Release 2.1 took the sign-off clock check's means
+(216.5 and 277.6 ps) and multiplied them by 1.05 in the feed's balance, which
+counted the derate twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, registers
+     - SS late, earliest / mean / latest
+     - SS early, mean
+     - FF late, earliest / mean / latest
+     - FF early, mean
+   * - lane group, 3,196
+     - 203.8 / 218.2 / 248.3 ps
+     - 185.3 ps
+     - 120.9 / 130.2 / 156.4 ps
+     - 111.5 ps
+   * - permute partition, 6,041
+     - 276.7 / 290.6 / 307.9 ps
+     - 251.4 ps
+     - 172.0 / 178.2 / 191.0 ps
+     - 155.0 ps
+
+The permute partition's registers sit 72.4 ps further behind their pin than a
+lane group's, so its pin must be reached that much earlier. ``clk`` enters on
+the north edge at the coefficient boundary nearest the middle, 157.032 um from
+the west corner on M7. From there the permute partition's pin at (135.2,
+217.1) um is 36 um away, the upper lane groups' pins at (118.4, 214.1) and
+(228.5, 214.1) um are 56 and 89 um away, and the lower ones' at (118.4,
+101.8) and (228.5, 101.8) um are 169 and 201 um away. About 104 um of each run
+to a lower lane group lies in the vertical channel beside the permute
+partition, which has no rows and takes no buffer.
 
 The tree builder balances a gate against the registers around it with the
 partition's insertion from the view, but it leaves the gate wherever its
 clustering puts it, and then delays the top's registers to match. With the
 release 2.0 flow the partitions' gates sat five to seven buffers down a trunk
-from the west corner, and in release 2.0 the top's registers came out at
-510 ps at SS behind up to 15 levels. The flow therefore builds the two parts
-apart:
+from the west corner, and the top's registers came out at 510 ps at SS behind
+up to 15 levels. The flow therefore builds the two parts apart:
 
-* The partitions' gates leave the clock net while the builder makes the
-  tree of the top's own registers (5 levels, 180 to 202 ps at SS).
+* The partitions' gates leave the clock net while the builder makes the tree
+  of the top's own 1,607 registers (5 levels, 163.8 to 190.8 ps at SS at the
+  clock-tree stage of 92872c1).
 * A buffer beside the pin feeds one buffer above each vertical channel and
-  one in front of the permute partition's gate. The channel buffer drives
-  the lower lane group's gate down the channel and the upper group's gate
-  through one more buffer, which holds back the nearer group by about the
-  wire down the channel. The gates are ICGx3, since the RTL's x1 cell gave up
-  to 44 ps of slew at a lane group's pin.
+  the permute partition's gate. The channel buffer drives the lower lane
+  group's gate down the channel and the upper group's gate through one more
+  buffer, which holds back the nearer group by about the wire down the
+  channel. The gates are ``ICGx3``, since the RTL's x1 cell gave up to 44 ps of
+  slew at a lane group's pin.
+* A trim buffer goes in front of every partition gate whose registers come
+  2 ps or more ahead of the latest partition's (below).
 * Buffers at the root of the register tree delay the top's registers until
-  they meet the partitions' mean, each partition counted at its pin's
-  arrival plus its mean insertion and weighted by its 3,192 or 6,039
-  registers (``partition_clocks`` in the top's floorplan settings). Eight
-  buffers were needed.
+  they meet the partitions' mean, each partition counted at its pin's arrival
+  plus its mean insertion and weighted by its registers. Eight were needed.
 
-The permute partition's own buffer holds its pin about 30 ps later at SS. Fed
-straight from the first buffer, its registers came 7 to 16 ps ahead of every
-lane group's, and flat timing missed setup on a scan input into it.
+In release 2.1 the permute partition's gate had a feed buffer of its own,
+which held its pin about 30 ps later at SS. Release 3.0 hangs the gate on the
+first buffer and leaves the fine balance to the trim buffers. Its registers
+then fall among the lane groups' (373.5 ps against 371.2 to 378.7 ps at SS).
+
+Trim buffers
+~~~~~~~~~~~~
+
+In release 2.1 the partitions' mean arrivals spread by 26.5 ps at SS and
+14.3 ps at FF in flat timing, over the 12 ps that the channel budgets assume,
+because a whole feed buffer, 12 to 20 ps, was the smallest step. Release 3.0
+puts a trim buffer in front of each early partition's gate. The clock-tree
+script tries every buffer from ``BUFx2`` to ``BUFx24`` in the R, L and SL
+flavours, keeps the one that brings the partition nearest the latest, and takes
+it out again if none brings it nearer than it stood. It makes at most three
+rounds. At the clock-tree stage of 92872c1 it kept one, a ``BUFx6f`` in SL in
+front of ``u_group2_gate``. The table gives each partition's pin and register
+mean with placement parasitics, late at both corners. A register mean is the
+pin's arrival plus the partition's mean insertion at that corner. The pins
+are from ``make clock-segments-vpu_top``, the means at SS from the clock-tree
+log, and those at FF are formed in the same way from the FF insertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Pin, SS
+     - Registers, SS
+     - Pin, FF
+     - Registers, FF
+   * - ``u_group0``
+     - 153.0 ps
+     - 371.2 ps
+     - 88.2 ps
+     - 218.4 ps
+   * - ``u_group1``
+     - 159.4 ps
+     - 377.6 ps
+     - 94.0 ps
+     - 224.2 ps
+   * - ``u_group2`` (trimmed)
+     - 160.4 ps
+     - 378.7 ps
+     - 100.1 ps
+     - 230.3 ps
+   * - ``u_group3``
+     - 156.1 ps
+     - 374.3 ps
+     - 99.5 ps
+     - 229.7 ps
+   * - ``u_permute``
+     - 82.9 ps
+     - 373.5 ps
+     - 47.3 ps
+     - 225.5 ps
+   * - spread of the partitions
+     -
+     - 7.5 ps
+     -
+     - 11.9 ps
+   * - partitions' mean, weighted by registers
+     -
+     - 374.8 ps
+     -
+     - 225.6 ps
+   * - top's own registers, late mean
+     -
+     - 374.1 ps
+     -
+     - 222.7 ps
+
+The partitions now lie within the 12 ps at both corners, at FF with 0.1 ps to
+spare, and the top's registers are 0.7 ps before their mean at SS and 2.9 ps
+before it at FF. The early mean of the top's registers is 324.9 ps at SS and
+194.9 ps at FF. The gates give the pins 14.1 to 21.9 ps of slew at SS. The
+worst is ``u_group3``, whose gate stands in the channel between the lane
+groups about 12 um from its pin, over the 20 ps that section `Gates in front
+of the partitions`_ asks. The routed spread and flat timing across both levels
+are in the run record Area recovery.
+
+Place of the clock pin
+~~~~~~~~~~~~~~~~~~~~~~
+
+A north pin needs the chip to bring its clock across the edge that abuts the
+scratchpad. A pin on the west edge, where ``hclk`` and the test pins already
+are, would spare the chip that route, so both places were tried at the
+clock-tree stage with the same flow and the same partitions. The west trial
+sets ``west_clock_ports``, which puts ``clk`` in the west slot nearest the
+middle of the channel between the lane groups (108.788 um on M4), and takes it
+off the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the clock-tree stage, SS unless noted
+     - North, 157.032 um (92872c1)
+     - West, 108.788 um (trial)
+   * - builder's tree of the top's registers
+     - 163.8 to 190.8 ps, skew 27.1 ps
+     - 311.9 to 328.3 ps, skew 16.4 ps
+   * - partitions' pins
+     - 82.9 (``u_permute``) and 153.0 to 160.4 ps
+     - 368.4 to 477.2 ps
+   * - partitions' register means
+     - 371.2 to 378.7 ps, 1 trim buffer
+     - 586.1 to 694.2 ps, 10 trim buffers
+   * - delay buffers at the root
+     - 8
+     - 14
+   * - top's registers, late / early mean
+     - 374.1 / 324.9 ps
+     - 674.0 / 593.4 ps
+   * - top's registers at FF, late / early mean
+     - 222.7 / 194.9 ps
+     - 416.6 / 368.2 ps
+   * - hold cells inserted at the stage
+     - 749 (12 + 737)
+     - 1,316 (51 + 1,265)
+   * - worst setup / hold slack at the stage
+     - +1.9 / +20.0 ps
+     - -8.0 / -49.6 ps
+
+From the west the top's registers are clocked at 674.0 ps late on average, far
+over the 420 ps target. The cause is the floorplan. The strip holds the top's
+registers and the gates of the permute partition and the upper lane groups, and
+no buffer can stand between the channel between the lane groups and the strip,
+because the upper lane group covers the west edge there and the channels beside
+the permute partition carry wires only. Every path from a west pin therefore
+crosses about 104 um of unbuffered wire, and the builder's own tree ends about
+140 ps later than from the north. The west feed was not tuned beyond the flow's
+trim and delay buffers, but no tuning removes that wire.
+
+``clk`` stays in the north slot. The chip must provide a clock route to the
+pin through the scratchpad's abutted edge, as a gap in its pin row or a
+feedthrough at 157.032 um on M7 (`Integration notes <integration.rst>`__,
+section Clocks).
+
+The routed tops of releases 2.0 and 2.1 compare as below.
 
 .. list-table::
    :header-rows: 1
@@ -2332,19 +2715,17 @@ lane group's, and flat timing missed setup on a scan input into it.
      - 1,355
 
 With the top's registers at the unit's mean the flow no longer repairs the
-stream and scan inputs' hold 25 ps early. The partitions spread by more
-than the 12 ps that the channel budgets assume, since one buffer is the
-smallest step of the feed, and flat timing across both levels covers the
-channel paths. The run record Top clock tree of release 2.1 gives every
-variant that was tried.
+stream and scan inputs' hold 25 ps early. The run record Top clock tree of
+release 2.1 gives every variant that was tried for that release.
 
 Targets
 -------
 
 The targets below are the specification's limits. The README keeps the
 measured results against them. Release 2.1 lowers the workload bound to
-release 2.0's measured figure and adds the last three rows, which section
-`Partition clock gating and the clock network`_ derives.
+release 2.0's measured figure and adds the idle power, clock arrival and hold
+cell rows, which section `Partition clock gating and the clock network`_
+derives. Release 3.0 adds the die areas, which section `Outlines`_ derives.
 
 .. list-table::
    :header-rows: 1
@@ -2408,3 +2789,7 @@ release 2.0's measured figure and adds the last three rows, which section
    * - hold cells in the top's own logic (release 2.1)
      - at most 1,600
      - the top's whole sign-off run, counted as in the run record Speed grade
+   * - die area (release 3.0)
+     - at most 82,000 um2 for the unit, 12,600 um2 for a lane group and
+       21,500 um2 for the permute partition
+     - the sign-off goal ``die_area_um2`` at each level
