@@ -86,6 +86,17 @@ set permute_die [dict get $outlines permute]
 set top_die [dict get $outlines top]
 set channel_y [dict get $outlines channel]
 
+# The chip's bumps stand on a 40 um grid from (20, 20) um with 16 um pads,
+# and the unit keeps nine columns of them, so its die reaches past the ninth
+# pad (348 um). Where the 3:2 solution is narrower, the channels beside the
+# permute partition widen a step at a time, which leaves the partitions as
+# they are.
+set top_min_width 348.0
+while {[lindex $top_die 0] < $top_min_width - 1e-6} {
+  set channel_x [format %.3f [expr {$channel_x + $column_step}]]
+  lset top_die 0 [format %.3f [expr {[lindex $top_die 0] + 2 * $column_step}]]
+}
+
 # Taps: the kit allows 30 um from any cell to a tap along each well
 set tap_distance 25.0
 

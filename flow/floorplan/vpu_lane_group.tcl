@@ -5,8 +5,12 @@ set die_size $lane_group_die
 set core_margin [list $margin_x $margin_y]
 set target_utilization $lane_group_utilization
 
-# Placement
-set placement_density 0.65
+# Placement. The lanes' region east of the macro columns is about 50 um
+# wide, and at a density of 0.65 the placer spread a quarter of the cells
+# into the rows north and south of the columns, far from the lanes: 2% more
+# wire and 0.63 mW more over the workload than release 2.1. At 0.75 they
+# stay in the lanes.
+set placement_density 0.75
 
 # Scan chains end on any flop here, since there are no synchronizers
 set scan_never_last {}

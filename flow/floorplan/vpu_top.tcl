@@ -30,6 +30,12 @@ set bump_pitch 40.0
 set bump_pad 16.0
 set m9_width 3.2
 
+# The pdn keeps an M8 strap whose middle lies in the core, and the M7 straps
+# run up to its far edge. On the 231.66 um outline an offset of 4.0 um left
+# the last strap 0.42 um into the north margin, and the M7 straps' ends came
+# 0.05 um from the north M7 pins (74 spacing violations).
+set m8_offset 3.3
+
 # Ports. Command and streams on the north edge in the pin-order file's
 # order, west to east. AHB-Lite, clocks, resets and test on the west edge,
 # where only the strip and the channel between the lane groups are free of

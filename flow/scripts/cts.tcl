@@ -200,69 +200,22 @@ if {[dict size $partition_gates]} {
   detailed_placement
   estimate_parasitics -placement
 
-  # A partition's registers are clocked at its pin's arrival plus its own
-  # mean insertion (partition_clocks, late at slow, derate included)
-  proc partition_arrival {partition} {
-    set master [[[$::block findInst $partition] getMaster] getName]
-    set insertion [lindex [dict get $::partition_clocks $master] 0]
-    expr {[get_property [get_pins $partition/clk] arrival_max_rise] + $insertion}
-  }
-
   # Trim buffers. One feed buffer moves a partition by 12 to 20 ps, more
   # than the 12 ps by which the channel budgets let the partitions' means
-  # differ. So every partition that is early gets a buffer in front of its
-  # gate, of the size and flavour that brings it nearest the latest one, at
-  # most three in a row. A buffer that would take the partition further from
-  # the latest than it stands is taken out again.
-  set trim_cells {}
-  foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
-    foreach flavour {R L SL} {
-      set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
-      if {$master ne "NULL"} {
-        lappend trim_cells $master
-      }
-    }
+  # differ, so each gate gets a trim buffer of its own. The ECO stage sizes
+  # them again on the extracted wires.
+  dict for {partition gate} $partition_gates {
+    set gate_box [$gate getBBox]
+    set trim [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [gate_clock $partition] \
+      -location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]] \
+      -buffer_name clk_trim_$partition -net_name clk_trim_$partition]
+    [$block findInst [get_full_name $trim]] rename clk_trim_$partition
   }
-  set trim_tolerance 2.0
-  set latest [tcl::mathfunc::max {*}[lmap partition [dict keys $partition_gates] {partition_arrival $partition}]]
-  for {set round 0} {$round < 3} {incr round} {
-    dict for {partition gate} $partition_gates {
-      set gap [expr {$latest - [partition_arrival $partition]}]
-      if {$gap < $trim_tolerance} {
-        continue
-      }
-      set gate_box [$gate getBBox]
-      set location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]]
-      set trim [insert_buffer -buffer_cell $clock_buffer -load_pins [gate_clock $partition] \
-        -location $location -buffer_name clk_trim_${partition}_$round -net_name clk_trim_${partition}_$round]
-      set trim_inst [$block findInst [get_full_name $trim]]
-      set best ""
-      foreach master $trim_cells {
-        $trim_inst swapMaster $master
-        estimate_parasitics -placement
-        set miss [expr {abs($latest - [partition_arrival $partition])}]
-        if {$best eq "" || $miss < $best_miss} {
-          set best $master
-          set best_miss $miss
-        }
-      }
-      if {$best_miss >= $gap} {
-        set gate_clock_pin [$gate findITerm CLK]
-        set feed [[$trim_inst findITerm A] getNet]
-        set trim_net [$gate_clock_pin getNet]
-        $gate_clock_pin disconnect
-        $gate_clock_pin connect $feed
-        odb::dbInst_destroy $trim_inst
-        odb::dbNet_destroy $trim_net
-        estimate_parasitics -placement
-        continue
-      }
-      $trim_inst swapMaster $best
-      puts [format "partition clock: %s trimmed by %s, %.1f ps from the latest" $partition [$best getName] $best_miss]
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
+  detailed_placement
+  estimate_parasitics -placement
+  balance_trims [dict keys $partition_gates] -placement
+  detailed_placement
+  estimate_parasitics -placement
 
   # Delay at the root of the register tree, one buffer at a time, until the
   # top's registers are clocked no earlier than the mean of the partitions'
@@ -313,8 +266,27 @@ if {[dict size $partition_gates]} {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts [format "partition clock: registers at %.1f ps, the top's at %.1f ps after %d delay buffers" \
-    $partition_mean [late_mean $own_clocks] $delays]
+
+  # The last delay buffer takes the size and flavour that brings the top's
+  # registers nearest the partitions' mean
+  if {$delays > 0} {
+    set delay_inst [$block findInst [get_full_name $delay]]
+    set best ""
+    foreach master [trim_cells] {
+      $delay_inst swapMaster $master
+      estimate_parasitics -placement
+      set miss [expr {abs($partition_mean - [late_mean $own_clocks])}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    $delay_inst swapMaster $best
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "partition clock: registers at %.1f ps, the top's at %.1f ps after %d delay buffers, the last %s" \
+    $partition_mean [late_mean $own_clocks] $delays [expr {$delays > 0 ? [$best getName] : "none"}]]
 }
 report_clock_skew -digits 1
 

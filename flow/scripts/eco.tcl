@@ -15,6 +15,24 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports limits_11.txt]
 
+# The partitions' clock trims, sized at the clock tree stage on estimated
+# wires, land up to 13 ps off on the routed ones. They are sized again on the
+# extracted wires, then placed and routed again.
+if {[info exists partition_clocks]} {
+  balance_trims {u_group0 u_group1 u_group2 u_group3 u_permute} ""
+  detailed_placement
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  foreach partition {u_group0 u_group1 u_group2 u_group3 u_permute} {
+    puts [format "partition clock: %s routed, registers at %.1f ps" $partition [partition_arrival $partition]]
+  }
+}
+
 # The router's own command takes rounds of repair, routing and extraction
 # where the hooks give it. Otherwise the repair is one round of plain
 # commands, with incremental global and detailed routes behind it.

@@ -100,3 +100,69 @@ proc save_stage {stage} {
   write_db [file join $::build_dir $stage.odb]
   write_def [file join $::build_dir $stage.def]
 }
+
+# Partition clock trims. The top has a trim buffer in front of each
+# partition's clock gate (clk_trim_<partition>), whose size and flavour set
+# the partition's arrival in steps of about 1 ps.
+proc trim_cells {} {
+  set cells {}
+  foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
+    foreach flavour {R L SL} {
+      set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavour]
+      if {$master ne "NULL"} {
+        lappend cells $master
+      }
+    }
+  }
+  return $cells
+}
+
+# A partition's registers are clocked at its pin's arrival plus its own
+# mean insertion (partition_clocks, late at slow, derate included)
+proc partition_arrival {partition} {
+  set block [ord::get_db_block]
+  set master [[[$block findInst $partition] getMaster] getName]
+  set insertion [lindex [dict get $::partition_clocks $master] 0]
+  expr {[get_property [get_pins $partition/clk] arrival_max_rise] + $insertion}
+}
+
+# Every partition's trim takes the cell that brings it nearest the latest
+# of the partitions' earliest arrivals, on estimated wires or, with no
+# estimate named, on the extracted ones that the timer holds
+proc balance_trims {partitions parasitics} {
+  set block [ord::get_db_block]
+  set cells [trim_cells]
+  set target 0.0
+  foreach partition $partitions {
+    set trim [$block findInst clk_trim_$partition]
+    set original [$trim getMaster]
+    set arrivals {}
+    foreach master $cells {
+      $trim swapMaster $master
+      if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+      }
+      lappend arrivals [partition_arrival $partition]
+    }
+    $trim swapMaster $original
+    dict set options $partition $arrivals
+    set target [expr {max($target, [tcl::mathfunc::min {*}$arrivals])}]
+  }
+  foreach partition $partitions {
+    set best 0
+    set arrivals [dict get $options $partition]
+    for {set index 1} {$index < [llength $arrivals]} {incr index} {
+      if {abs([lindex $arrivals $index] - $target) < abs([lindex $arrivals $best] - $target)} {
+        set best $index
+      }
+    }
+    [$block findInst clk_trim_$partition] swapMaster [lindex $cells $best]
+  }
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+  foreach partition $partitions {
+    puts [format "partition clock: %s trimmed by %s, registers at %.1f ps (target %.1f)" $partition \
+      [[[$block findInst clk_trim_$partition] getMaster] getName] [partition_arrival $partition] $target]
+  }
+}

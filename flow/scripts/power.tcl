@@ -85,7 +85,7 @@ if {$level ne "vpu_top"} {
   # (limit 2.5%) once the partitions drew their measured power, so the straps
   # stand as close as the wide-metal spacing (1.0 um) allows under the
   # 2.0 um width limit.
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset $m8_offset
 
   # M9 runs under the bump columns, which alternate between the nets
   set m9_offset [expr {$bump_first - [lindex $core_margin 0]}]
