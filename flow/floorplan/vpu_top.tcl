@@ -77,7 +77,7 @@ set macro_halo 0.54
 # make partition-clocks on the release 3.0 partitions. The top's clock tree
 # balances against these.
 set partition_clocks {
-  vpu_lane_group {218.2 3196}
+  vpu_lane_group {219.3 3196}
   vpu_permute {290.6 6041}
 }
 
