@@ -38,12 +38,12 @@ if {[info exists partition_clocks]} {
 # commands, with incremental global and detailed routes behind it.
 set setup_margin [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 5}]
 if {[llength [info procs hook_routed_repair]]} {
-  hook_routed_repair $rules $setup_margin $hold_margin
+  hook_routed_repair $rules $setup_margin $routed_hold_margin
 } else {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer

@@ -81,6 +81,12 @@ proc read_wire_values {} {
 # at SS behind their clock gates.
 set hold_margin [expr {$level eq "vpu_top" ? 20 : 10}]
 
+# The routed repair fixes hold at the top at about 50 buffers an endpoint
+# (677 for 14 endpoints between 12 and 20 ps in the first release 3.0 top),
+# so on the routed wires the top keeps the partitions' 10 ps. Its clocks
+# reach the partitions' registers within a few ps of the top's own by then.
+set routed_hold_margin 10
+
 # Behind the clock tree the constraints are read once the clocks have their
 # latencies, since the port budgets count from the registers' mean arrival
 proc load_stage {stage {corners slow}} {
