@@ -1015,3 +1015,110 @@ come after them.
        the ECO stage.
      - Layouts of every level from a clean build equal to the release
        layouts
+
+Review of the area recovery plan
+--------------------------------
+
+The plan of release 3.0 (specification, Floorplan with its subsections and
+Top clock tree, with the integration notes' Placement and pins, Clocks and
+Power) was read against the requirements in about ten minutes, with no tool
+run, before the top's layout was decided. It gave A-01 to A-05. The three
+findings of the read of release 2.1 come after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 29 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-01
+     - The plan offered a 348.624 um die with a 6.912 um channel beside the
+       permute partition to keep the ninth bump column. The outline script
+       solves the lane group's height for a 3:2 top, so a wider channel
+       alone moves every outline. With the 14.04 um strip and the channel at
+       6.912 um it prints a 346.464 x 234.360 um top (81,197 um2, W/H 1.478)
+       with lane groups of 117.504 x 104.760 um, which still loses the
+       column.
+     - major
+     - The script solves 3:2 as before and then widens the channels beside
+       the permute partition one 0.432 um step at a time until the die
+       reaches past the ninth column's pad (348.0 um). The partitions stay
+       as they are, the channels end at 6.912 um and the top is 348.624 x
+       231.660 um (80,762 um2, W/H 1.505).
+     - The floorplan check (the placed die against the settings); the bump
+       check of ``make checks`` (54 bumps inside the die)
+   * - A-02
+     - The workload bound leaves 0.38 mW over release 2.1's 132.12 mW, and
+       the plan gave no power figure. At the first layout the lane group's
+       cell area rose by 1.4% and its wire by 2.1%, which over four copies
+       could add 0.8 to 1.2 mW.
+     - major
+     - Measured at once. The lane group's sign-off run at a placement
+       density of 0.65 gave 38.72 mW (release 2.1: 38.09 mW), so the lane
+       group is placed at 0.75, which gives 38.19 mW (+0.10 mW). The
+       permute partition gives 41.92 mW (-0.04 mW).
+     - The power table of ``make checks-power`` at its 132.5 mW bound, on
+       the release layouts
+   * - A-03
+     - The trim buffers met the 12 ps spread only at SS and only at the
+       clock-tree stage. At FF it was 11.9 ps, 0.1 ps to spare. The lower
+       lane groups' feed runs about 104 um of unbuffered channel wire, which
+       placement estimates misjudge, so the routed spread was unknown.
+     - major
+     - The trims are sized again on the extracted wires at the ECO stage
+       and then placed and routed again. In a trial of the flow the routed
+       partitions' means spread by 2.1 ps at SS and 7.5 ps at FF.
+     - ``make clock-segments-vpu_top`` at the final stage; flat timing
+       across both levels (the partitions' mean arrivals)
+   * - A-04
+     - The ICGx3 gates give the lane groups' clock pins 17 to 22 ps of slew
+       at SS (trial, routed: 20.7, 17.3, 21.4 and 21.2 ps), over the 10 to
+       20 ps at which release 2.0 characterised the views' clock arcs.
+     - minor
+     - Not changed in this release. The wire from gate to pin, about 22 to
+       28 ps of the segment at SS, sets the slew. The release 3.0 views
+       tabulate the ``clk`` pin's clock-tree arcs at 0, 5, 10, 20, 40, 80,
+       160 and 320 ps of slew, so 22 ps lies inside the table (about
+       0.3 ps of insertion for each ps of slew there).
+     - Open item in the README; flat timing, which times the partitions'
+       trees with the slew they get
+   * - A-05
+     - The M7 straps take 2 x 0.544 um of every 2.7 um, about 40% of the
+       metal and about 20 of the 42 M7 tracks in a strap pitch, where the
+       specification said about 12%.
+     - minor
+     - The specification's figure is corrected. At global route the top's
+       M7 demand is 1.66% of its resource (first release 3.0 top; release
+       2.1: 1.27%), so the layer has room.
+     - The top's global-route report per layer
+   * - R-7
+     - The README had grown to 19.7k characters with the history of six
+       releases.
+     - minor
+     - The release history moved to the release notes, and the README
+       keeps the current release (f4b7c7d).
+     - The README and the Release notes as committed. No check holds the
+       README's length.
+   * - R-8
+     - ``clk`` on the north edge makes the chip bring the clock through the
+       scratchpad's abutted edge.
+     - moderate
+     - Compared at the clock-tree stage with a west pin at the channel
+       between the lane groups. From the west the top's registers were
+       clocked at 674.0 ps late on average at SS against 374.1 ps from the
+       north, with 14 delay buffers against 8 and -8.0 / -49.6 ps of setup
+       and hold slack, because every path from the west edge crosses about
+       104 um of unbuffered wire. ``clk`` stays north, and the integration
+       notes say what the chip must provide.
+     - Specification, Place of the clock pin; integration notes, Clocks
+   * - R-9
+     - The partitions' mean clock arrivals spread by 26.5 ps at SS and
+       14.3 ps at FF in release 2.1, against the 12 ps that the channel
+       budgets assume.
+     - major
+     - Trim buffers in front of the partition gates, sized at the
+       clock-tree stage and again at the ECO stage (A-03). The budgets stand.
+     - As A-03

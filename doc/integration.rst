@@ -270,9 +270,10 @@ exactly those pins.
 Placement and pins
 ------------------
 
-From release 3.0 the unit is 346.896 x 231.660 um, 80,362 um2, a 3:2
-rectangle with its long edge north (release 2.1: 374.544 x 250.020 um,
-93,643 um2; specification, Outlines). It is placed in R0 with the north edge
+From release 3.0 the unit is 348.624 x 231.660 um, 80,762 um2, a 3:2 rectangle
+with its long edge north, W/H = 1.505 (release 2.1: 374.544 x 250.020 um,
+93,643 um2; specification, Outlines). It is just wide enough to keep the ninth
+column of bumps (section `Power`_). It is placed in R0 with the north edge
 abutting the scratchpad's pin edge. A mirrored copy (MY) reverses the north
 pin order, so it is allowed only beside a scratchpad whose order is mirrored
 too.
@@ -286,9 +287,9 @@ room for the chip's wires to reach 189 pins at 0.096 um pitch.
 Inside the unit the partitions stand as below, the lower-left corner of each
 given in um from the unit's lower-left corner. The strip under the north edge
 runs from y = 217.080 um to the core's edge at 231.120 um. The channels beside
-the permute partition (x = 118.368 to 124.416 um and 222.480 to 228.528 um)
-carry wires only, and the channel between the lane groups runs from y =
-104.760 to 112.860 um.
+the permute partition (x = 118.368 to 125.280 um and 223.344 to 230.256 um,
+6.912 um each) carry wires only, and the channel between the lane groups runs
+from y = 104.760 to 112.860 um.
 
 .. list-table::
    :header-rows: 1
@@ -306,15 +307,15 @@ carry wires only, and the channel between the lane groups runs from y =
      - R0
      - 117.936 x 104.220 um
    * - ``u_permute``
-     - (124.416, 0.540)
+     - (125.280, 0.540)
      - R0
      - 98.064 x 216.540 um
    * - ``u_group1``
-     - (228.528, 112.860)
+     - (230.256, 112.860)
      - MY
      - 117.936 x 104.220 um
    * - ``u_group3``
-     - (228.528, 0.540)
+     - (230.256, 0.540)
      - MY
      - 117.936 x 104.220 um
 
@@ -329,7 +330,7 @@ carry wires only, and the channel between the lane groups runs from y =
      - 584: command port, stream handshakes, ``limb_in_data``,
        ``limb_out_data`` and ``clk``
      - M5 and M7 alternating, 0.576 um
-     - 5.544 to 341.352 (``clk`` at 157.032 on M7)
+     - 6.408 to 342.216 (``clk`` at 157.896 on M7)
    * - west
      - 189: ``rst_n``, ``hclk``, AHB-Lite, ``test_mode``, ``scan_en``,
        ``scan_in`` and ``scan_out``
@@ -357,20 +358,20 @@ east as follows:
 This is the scratchpad's coefficient-major order. Coefficient c of a beat is
 carried in bits [32c+31:32c] of both streams, so its 32 input and 32 output
 bits form one group of 64 pins, 36.864 um wide. Input bit b of coefficient c
-lies at 46.440 + 36.864c + 0.576b um for c up to 2, and 0.576 um further east
+lies at 47.304 + 36.864c + 0.576b um for c up to 2, and 0.576 um further east
 for c from 3, and output bit b lies 18.432 um east of input bit b. For
-example, coefficient 2 starts with ``limb_in_data[64]`` at 120.168 um, its
-output bits start with ``limb_out_data[64]`` at 138.600 um, and coefficient 3
-starts with ``limb_in_data[96]`` at 157.608 um. The unit's stream registers
+example, coefficient 2 starts with ``limb_in_data[64]`` at 121.032 um, its
+output bits start with ``limb_out_data[64]`` at 139.464 um, and coefficient 3
+starts with ``limb_in_data[96]`` at 158.472 um. The unit's stream registers
 under the north edge absorb the mismatch between this order and the
 placement of the lanes.
 
 The order and the layers are those of release 2.1, but every north pin lies
-13.824 um further west, so the scratchpad's pin row must follow the new
+12.960 um further west, so the scratchpad's pin row must follow the new
 offsets. ``clk`` keeps its slot of its own at the coefficient boundary nearest
 the middle of the edge, from which the unit's tree reaches the permute
 partition's clock pin over 36 um and the lower lane groups' over 169 and
-201 um (specification, Top clock tree). The chip's clock must reach that pin
+202 um (specification, Top clock tree). The chip's clock must reach that pin
 across the abutted edge (section `Clocks`_). Release 2.1's offsets stay valid
 for release 2.1 only, and release 2.0's for release 2.0.
 
@@ -392,11 +393,11 @@ five for VDD (centred at x = 20, 100, 180, 260 and 340 um) and four for VSS
 
 The mesh is designed for a bump map on a 40 um grid from (20, 20) um, in
 columns that alternate between VDD and VSS, with pads at least 16 um square
-centred on the straps. Over the release 2.1 outline that is nine columns of
-six bumps, 30 bumps on VDD and 24 on VSS. The release 3.0 outline, 346.896 um
-wide, holds only eight columns, 24 bumps on each net, because a pad at
-x = 340 um would reach 1.1 um past the east edge, and its VDD strap is then
-fed through M8 alone (specification, Outlines). The chip's map must be at
+centred on the straps. Over the release 3.0 outline, as over release 2.1's,
+that is nine columns (x = 20 to 340 um) of six bumps (y = 20 to 220 um), 54
+bumps, 30 on VDD and 24 on VSS. The pads of the ninth column, VDD at
+x = 340 um, reach 348.0 um, 0.624 um inside the east edge, and the outline was
+widened to keep them (specification, Outlines). The chip's map must be at
 least as dense for each net. The top's IR analysis is fed from exactly this
 map: each pad feeds its strap over the 3.2 by 16 um patch under it, and M9
 carries the current from there along the strap.
@@ -627,7 +628,7 @@ Clocks
 ------
 
 The unit builds its own trees from its ``clk`` and ``hclk`` pins. ``clk``
-enters on the north edge at 157.032 um on M7 (release 2.1: 170.856 um), the
+enters on the north edge at 157.896 um on M7 (release 2.1: 170.856 um), the
 coefficient boundary nearest the middle, and ``hclk`` on the west edge at
 230.024 um on M6. The table gives the insertion delay from each pin to the
 unit's registers, in ps.
@@ -636,10 +637,12 @@ with the OCV derates, as the header of the hand-off SDC of ``func`` gives it
 for release 2.1 (layout_top_r21). The arrivals at the top's own registers
 are the flow's timer on the same layout with its extracted parasitics, late
 at SS and FF (``make clock-segments-vpu_top CLASS_STAGE=final``), and the
-typical corner was not read. The release 3.0 top has so far been taken to the
-clock-tree stage, where its registers are clocked at 374.1 ps late and 324.9
-ps early on average at SS (specification, Top clock tree). Its routed figures
-will take the table's place with its hand-off views.
+typical corner was not read. The release 3.0 top has not yet been read in the
+same way. In a routed trial of its flow the top's registers were clocked at
+382.5 ps late and 332.4 ps early on average at SS, and 222.5 and 194.7 ps at
+FF (specification, Trim buffers). These are the trial's figures, and the
+release's routed figures will take the table's place with its hand-off
+views.
 
 .. list-table::
    :header-rows: 1
@@ -684,23 +687,27 @@ clock check the lane group's registers now skew by 58.7 ps (38.6 ps in
 release 1.3) and the permute partition's by 28.5 ps (49.4 ps), and their port
 registers lie within 36.1 and 14.7 ps of the mean, against the sign-off's
 limit of 40 ps (whole runs layout_lane_group_r21 and layout_permute_r21, the
-same as in release 2.0). In the release 3.0 partitions (first layouts at the
-new outlines, ``make partition-clocks``) the registers are clocked 203.8 to
-248.3 ps after the pin in the lane group (mean 218.2 ps) and 276.7 to
-307.9 ps in the permute partition (mean 290.6 ps), late at SS with the
-constraints' derate, and 130.2 and 178.2 ps on average at FF. The top's
+same as in release 2.0). In the release 3.0 partitions (``make
+partition-clocks``, the lane group placed at a density of 0.75) the registers
+are clocked 211.7 to 236.7 ps after the pin in the lane group (mean 219.3 ps)
+and 276.7 to 307.9 ps in the permute partition (mean 290.6 ps), late at SS
+with the constraints' derate, and 131.1 and 178.2 ps on average at FF. Their
+views tabulate the ``clk`` pin's clock-tree arcs from 0 to 320 ps of slew at
+the pin. In the routed trial the top's gates gave the lane groups' pins 17.3
+to 21.4 ps of slew at SS. The top's
 Liberty view carries the same kind of arcs on ``clk`` and ``hclk``, so a
 clock-tree tool that takes them as the pin's insertion delay balances the unit
 correctly.
 
-The chip must bring ``clk`` to the pin at 157.032 um on the north edge, which
+The chip must bring ``clk`` to the pin at 157.896 um on the north edge, which
 abuts the scratchpad. The scratchpad's pin row must leave that place free,
 either as a gap of one pitch (0.576 um) in its own pins or as a feedthrough at
 that offset, and the route must arrive on M7. A pin on the west edge was tried
-and rejected. From the channel between the lane groups the unit's registers
-were clocked at 674.0 ps late on average at SS at the clock-tree stage,
-against 374.1 ps from the north, because every path from the west edge crosses
-about 104 um of unbuffered wire (specification, Top clock tree).
+and rejected. On the first release 3.0 top, from the channel between the lane
+groups, the unit's registers were clocked at 674.0 ps late on average at SS at
+the clock-tree stage, against 374.1 ps from the north, because every path from
+the west edge crosses about 104 um of unbuffered wire (specification, Top
+clock tree).
 
 The 64 copies have identical trees, so the chip balances the arrival at their
 64 ``clk`` pins, and separately at their 64 ``hclk`` pins, against each other

@@ -1223,6 +1223,16 @@ every figure moves in whole steps, the top is 3:2 only to within a few tenths
 of a percent, and a small change of one input can move c_y by a whole row pair
 and the aspect by a percent.
 
+The die must also be at least 348.0 um wide, so that the pad of the ninth
+bump column lies inside it (section `Layers and power`_). When the 3:2
+solution is narrower, the script widens the channels beside the permute
+partition one 0.432 um step at a time, which adds 0.864 um to the top at each
+step and leaves every partition as it is. Setting a wider c_x before the
+solution would not do the same thing, because the bisection then finds
+another lane-group height. With the release 3.0 settings and c_x at 6.912 um
+it gives lane groups of 117.504 x 104.760 um and a top of 346.464 x
+234.360 um (81,197 um2, W/H 1.478), which still loses the column.
+
 Release 3.0 is area recovery for the 64-unit array. The function, clock,
 power and margins are those of release 2.1, the RTL is frozen and the
 synthesis is the same. The specification's die-area limits are 82,000 um2 for
@@ -1258,7 +1268,7 @@ partition. Every figure below is what the script computes from its settings.
      -
    * - channels beside the permute partition c_x
      - 9.504 um (22 steps of 0.432 um)
-     - 6.048 um (14 steps)
+     - 6.912 um (16 steps), widened from the 3:2 solution's 6.048 um
      - 10 um
    * - channel between the lane groups c_y
      - 8.64 um
@@ -1266,8 +1276,12 @@ partition. Every figure below is what the script computes from its settings.
      - 10 um
    * - top die
      - 374.544 x 250.020 um, 93,643 um2, W/H = 1.498
-     - 346.896 x 231.660 um, 80,362 um2, W/H = 1.497
+     - 348.624 x 231.660 um, 80,762 um2, W/H = 1.505
      - 82,000 um2
+   * - bumps inside the die
+     - 54, 9 columns by 6 rows
+     - 54, 9 columns by 6 rows
+     -
 
 The unit's limit binds, not the partitions'. A lane group needs at least
 7,480 / 12,600 = 59.4% of its die for its synthesis area, and the permute
@@ -1275,7 +1289,8 @@ partition 10,236 / 21,500 = 47.6%, a little more over their cores. With both
 partitions just inside their own limits (61% and 48.5%, 12,491 and
 21,405 um2) and release 2.1's strip and channels, the top would be 355.968 x
 240.300 um, 85,539 um2. Even at the chosen 62% and 49% it stays over the
-limit unless the strip and the channels shrink as well:
+limit unless the strip and the channels shrink as well. The first four rows
+below are the 3:2 solutions, and the last two are dies after the widening.
 
 .. list-table::
    :header-rows: 1
@@ -1292,34 +1307,51 @@ limit unless the strip and the channels shrink as well:
    * - 19.98 and 6.048 um
      - 352.080 x 235.980 um, 83,084 um2
      - 1.492
-   * - 14.04 and 6.048 um (release 3.0)
-     - 346.896 x 231.660 um, 80,362 um2
+   * - 14.04 and 6.048 um
+     - 346.896 x 231.660 um, 80,362 um2, 8 bump columns
      - 1.497
+   * - 14.04 um, c_x widened to 6.912 um (release 3.0)
+     - 348.624 x 231.660 um, 80,762 um2
+     - 1.505
+   * - 15.12 um, c_x widened to 6.912 um
+     - 348.624 x 232.740 um, 81,139 um2
+     - 1.498
+
+The 3:2 solution at 14.04 and 6.048 um holds only eight bump columns. Two
+ways of keeping the ninth remain inside the limit. Widening the channels alone
+gives W/H 1.505, and deepening the strip to 15.12 um as well brings the aspect
+back to 1.498 but costs 377 um2 more for each unit, 0.024 mm2 over the 64
+units. We widen the channels alone, because 1.505 is still within 0.4% of
+3:2 and the floorplan check allows 2%.
 
 The lane group takes most of the cut because it has the room. In release 2.1
 it was placed at 55.5% with 3.9% of its die over 100% at global route, where
 the permute partition, at 50.3%, had 17.8%. With the release 3.0 strip and
 channels and the permute partition at 49%, a lane group at 60.5% leaves the
-top at 82,210 um2, over its limit. 61% and 61.5% give 81,602 and 81,197 um2
-but miss 3:2 by 0.9% and 1.4%, because c_y falls back to 9.72 um. 62% is the
-first figure that meets both, and it leaves the unit 1,638 um2 (2.0%) under
-its limit. We stop there. Each further half percent saves only about 400 um2
-of the unit, and the lane group's height is now close to its macros. Its core
-is 103.14 um tall, and the macro columns (two 42 um macros and the 0.096 um
-stack gap, 84.1 um) leave 19.0 um of rows north and south of them together,
-instead of 25.0 um. The columns with their 1.08 um halos need 86.3 um, and the
-353 pins on the east edge span 84.5 um of it.
+top at 82,210 um2, over its limit. 61% and 61.5% both give 81,602 um2 (61.5%
+after the widening) and miss 3:2 by 0.9%, because c_y falls back to 9.72 um.
+62% is the first figure that meets both, and it leaves the unit 1,238 um2
+(1.5%) under its limit. We stop there. While the bump columns hold the die
+at 348.0 um, a denser lane group no longer shrinks the unit. At 62.5% the
+channels would widen to 7.776 um and the unit would stay at 80,762 um2. The
+lane group's height is now close to its macros. Its core is 103.14 um tall,
+and the macro columns (two 42 um macros and the 0.096 um stack gap, 84.1 um)
+leave 19.0 um of rows north and south of them together, instead of 25.0 um.
+The columns with their 1.08 um halos need 86.3 um, and the 353 pins on the
+east edge span 84.5 um of it.
 
 The permute partition's height is set by the lane groups, so its utilization
 moves only its width, about 2.2 um for each percent. It is wire-bound. 49% is
-the lowest figure in half-percent steps that keeps the unit at 3:2 within
-0.2% beside lane groups at 62%. At 48% the partition itself is 21,689 um2,
-over its limit, and 48.5% puts the top 1.7% off 3:2. The next figure that
-gives 3:2, 50.5%, would save only 387 um2 of the unit for a partition 2.6 um
-narrower and denser in the layer that is already the fullest (M3 at 48% at
-global route in release 2.1). Its macro columns (two 84 um macros and the
-stack gap, 168.1 um) leave 47.4 um of rows north and south of them together,
-instead of 59.8 um.
+the lowest figure in half-percent steps whose 3:2 solution stays within 0.2%
+of 3:2 beside lane groups at 62%. At 48% the partition itself is 21,689 um2,
+over its limit, and at 48.5% the 3:2 solution is 1.7% off. A denser partition
+gains nothing while the bump columns hold the width. At 49.5% the channels
+widen to 7.344 um and the unit stays at 80,762 um2, and 50.5%, which also
+moves the lane groups' height, saves 188 um2 at W/H 1.508 for a partition
+2.6 um narrower and denser in the layer that is already the fullest (M3 at
+48% at global route in release 2.1). Its macro columns (two 84 um macros and
+the stack gap, 168.1 um) leave 47.4 um of rows north and south of them
+together, instead of 59.8 um.
 
 The strip is bounded by the west edge's pin slots. The top's 189 west pins
 (AHB-Lite, ``hclk``, resets, test and 49 scan pairs) stand at 0.096 um on the
@@ -1327,11 +1359,13 @@ two stretches of the west edge that no partition covers. The pin generator
 uses the strip less 1.5 um (1.0 um at its north end and 0.5 um at its south
 end) and the channel between the lane groups less 2.0 um. At 14.04 and
 8.10 um these hold 131 and 64 slots, 195 in all. One row pair less, 13.50 um,
-gives 125 + 64 = 189 slots, which leaves none spare and puts the top 1.7% off
-3:2. The strip also holds the top's own cells. In release 2.1's routed top
-(da11919) 10,297 of its 10,916 cells, 1,367 of 1,436 um2, are placed in the
-strip's rows, 18% of its 373.7 x 19.98 um. In the new strip the same cells
-take 28% of 346.0 x 14.04 um, well under the top's placement density of 0.6.
+gives 125 + 64 = 189 slots, which leaves none spare, and it saves no area.
+The lane groups' height moves to 104.76 um, and after the widening the unit
+is 348.192 x 233.820 um, 81,414 um2. The strip also holds the top's own
+cells. In release 2.1's routed top (da11919) 10,297 of its 10,916 cells,
+1,367 of 1,436 um2, are placed in the strip's rows, 18% of its 373.7 x
+19.98 um. In the new strip the same cells take 28% of 347.8 x 14.04 um, well
+under the top's placement density of 0.6.
 
 The channels beside the permute partition carry wires only. They are
 placement keep-outs, too narrow for tapped rows. The partner wires cross them
@@ -1339,34 +1373,33 @@ straight on M4, level with their pins, at the pins' 0.24 um pitch, which is
 one M4 track in five. Along them run the lower lane groups' control, 96 nets
 each (the lane group's east-edge control, among them 16 ``seq_prime_k`` bits,
 two 9-bit indices, 8 scan pairs, 8 BIST address and 6 BIST fail bits), and
-their clock feed. A 6.048 um channel is 168 M3 tracks and 126 M5 tracks wide
+their clock feed. A 6.912 um channel is 192 M3 tracks and 144 M5 tracks wide
 for about 100 vertical nets, against 264 and 198 at 9.504 um. The channel
 between the lane groups keeps its rows for the lower groups' buffers and
 clock gates. It stays whatever whole number of rows makes h + c_y a multiple
 of 2.16 um, 8.10 um beside 104.22 um lane groups.
 
 The north edge carries 584 pins at 0.576 um, which span 335.8 um of the
-346.9 um edge. The pin generator needs 1 um at each end, so at this pitch the
-unit cannot be narrower than 337.8 um, about 76,100 um2 at 3:2.
+348.6 um edge. The pin generator needs 1 um at each end, so at this pitch the
+unit could not be narrower than 337.8 um, about 76,100 um2 at 3:2. The bump
+columns bound it first, at 348.0 um.
 
 The bumps stand on a 40 um grid from (20, 20) um with pads taken as 16 um
 square (section `Layers and power`_), and a pad must lie inside the die. The
-new outline holds 8 columns (x = 20 to 300 um) by 6 rows (y = 20 to 220 um),
-24 bumps on each net. Release 2.1's outline held 9 columns, 30 bumps on VDD
-and 24 on VSS. The ninth column, VDD at x = 340 um, would reach 348.0 um, 1.1
-um past the new east edge. Its M9 strap is still drawn and M8 joins it to the
-mesh, but no bump feeds it, so the nearest VDD bumps to the east lane groups
-are those at x = 260 um. An outline of 348.624 x 232.740 um (strip
-15.12 um, c_x 6.912 um) would keep the column, at 81,139 um2, 777 um2 more.
-The top's IR analysis on the new outline decides between the two. The other
-straps keep their pitches, which do not depend on the outline: M5 at 2.7 um
-in the partitions, M7 at 2.7 um over them, M8 at 5.2 um and M9 on the bump
-pitch, 80 um for each net.
+release 3.0 outline holds 9 columns (x = 20 to 340 um) by 6 rows (y = 20 to
+220 um), 54 bumps, 30 on VDD and 24 on VSS, as release 2.1's did. The ninth
+column's pads reach x = 348.0 um, 0.624 um inside the east edge, and the top
+row's reach y = 228.0 um. The 3:2 solution alone, 346.896 um wide, would have
+lost that column, the VDD column whose bump at (340, 60) um carried the worst
+VDD current of release 2.1 (11.9 mA). The straps keep their pitches, which do
+not depend on the outline: M5 at 2.7 um in the partitions, M7 at 2.7 um over
+them, M8 at 5.2 um and M9 on the bump pitch, 80 um for each net.
 
 The first layouts of the partitions at the new outlines (flow of 17bfff4,
-``make layout``) compare with release 2.1's as below. Utilization is the
-router's at the ECO stage, timing is the flow's own on the final database
-with its extracted parasitics, and congestion is from global route.
+``make layout``, the lane group at a placement density of 0.65) compare with
+release 2.1's as below. Utilization is the router's at the ECO stage, timing
+is the flow's own on the final database with its extracted parasitics, and
+congestion is from global route.
 
 .. list-table::
    :header-rows: 1
@@ -1411,23 +1444,32 @@ Both partitions route clean and meet timing at the new density, and the
 permute partition's congestion rises a little, as expected. The top's own
 global route on the first layout of 92872c1 puts 0.1% of its die over 100%
 (release 2.1: none), at the north end of the west channel where it meets the
-strip. The cells and wires hardly change, so we expect the unit's power to
-move by well under 1%. The workload limit of 132.5 mW leaves only 0.38 mW over
-release 2.1's 132.12 mW, so the power runs on the new layouts decide. The
-partitions' own IR drop rises with their power density, by about 15% in the
-lane group and 7% in the permute partition, to an estimated 0.35% (VDD) and
-0.39% (VSS) in the lane group against 0.5%. We expect the top's VDD drop at
-the east lane groups to rise with the lost column, which carried the worst VDD
-bump of release 2.1 (11.9 mA at (340, 60) um), and we have not estimated it.
-Release 2.1 left 0.56% of the top's 2.5% on VDD.
+strip.
 
-Release 3.0 saves 13,281 um2 (14.2%) of each unit, 0.850 mm2 over the 64
+The workload bound of 132.5 mW leaves only 0.38 mW over release 2.1's
+132.12 mW, so the partitions' power was run on these layouts at once. The
+lane group's sign-off run gave 38.72 mW against 38.09 mW in release 2.1,
+0.63 mW more for each copy, and the area table showed that the placer had
+spread about a quarter of its cells away from the lanes (section `Inside the
+partitions`_). Placed at
+a density of 0.75 the lane group draws 38.19 mW (+0.10 mW, power-only
+sign-off run of the trial layout), and the permute partition's sign-off run
+gives 41.92 mW (release 2.1: 41.96 mW). Both figures include the IR
+analysis's SRAM addition, which is the same in both releases. Four lane
+groups and the permute partition then add about 0.36 mW to the unit, an
+estimate that leaves about 0.02 mW of the bound if the top's own cells draw
+what they drew in release 2.1. The power table on the release layouts
+decides. The partitions' own IR drop rises with their power density, by about
+15% in the lane group and 7% in the permute partition, to an estimated 0.35%
+(VDD) and 0.39% (VSS) in the lane group against 0.5%. The top keeps all 54
+bumps of release 2.1, whose top drew 1.94% of its 2.5% on VDD.
+
+Release 3.0 saves 12,881 um2 (13.8%) of each unit, 0.824 mm2 over the 64
 units. A lane group saves 1,795 um2 (12.7%) and the permute partition
 1,416 um2 (6.3%). The cost is a denser layout at every level, the permute
-partition's extra congestion, one bump column on VDD, new layouts and views of
-all three levels, and a north pin row that starts 13.824 um further west,
-which the scratchpad must follow (`Integration notes <integration.rst>`__,
-section Placement and pins).
+partition's extra congestion, new layouts and views of all three levels, and
+a north pin row that starts 12.960 um further west, which the scratchpad must
+follow (`Integration notes <integration.rst>`__, section Placement and pins).
 
 The synthesis that sizes the outlines is that of dbd7ac4. The high-effort
 synthesis of 2ed8afe is a little smaller (synthesis areas of 7,070 and
@@ -1481,6 +1523,14 @@ column starts on a 2.16 um grid of whole rows and whole M4 tracks. So every
 macro pin lies on an M4 track, and the wire from the upper macro's lowest pin
 keeps its spacing from the lower macro's obstruction.
 
+The lane group is placed at a density of 0.75, high for a level at 62%
+utilization, to keep the logic in the lanes. At 0.65 the placer spread about
+a quarter of the cells into the rows north and south of the macro columns,
+far from the lanes. The area table of the first release 3.0 layout found
+22.9% and 27.4% density in those rows, against 2.9% and 0.3% in release 2.1,
+and the routed wire grew to 148,121 um against 145,055 um. At 0.75 the routed
+wire is 139,410 um (ECO stage log of the trial layout).
+
 In the permute partition the transpose macros stand in the middle with their
 pins facing outward, stacked in two columns in the same way, the network
 logic lines the east and west port edges, and the stream ports are on its
@@ -1513,17 +1563,19 @@ Channels and buffering
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Channels between partitions are at most 10 um wide. The vertical channels
-beside the permute partition are 6.048 um wide (9.504 um in release 2.1) and
-too narrow for tapped rows, so they are kept out of placement and carry wires
-only. The partner wires cross them straight on M4, and the lower lane groups'
-control and clock feed run down them, about 100 nets each on 168 M3 and 126 M5
-tracks. The control and clock for ``u_group2`` and ``u_group3`` are buffered in
-the strip or in the channel between the lane groups, 8.10 um high (8.64 um),
-which keeps its rows and holds the lower groups' clock gates. About 512 bits
-cross between the lane groups and the permute partition in each direction.
-In release 2.1 the top routed without violation, and at the new outline the
-top's first global route puts 0.1% of its die over 100%, at the north end of
-the west channel (section `Outlines`_).
+beside the permute partition are 6.912 um wide (9.504 um in release 2.1),
+widened from the 3:2 solution's 6.048 um to keep the ninth bump column
+(section `Outlines`_). They are too narrow for tapped rows, so they are kept
+out of placement and carry wires only. The partner wires cross them straight
+on M4, and the lower lane groups' control and clock feed run down them, about
+100 nets each on 192 M3 and 144 M5 tracks. The control and clock for
+``u_group2`` and ``u_group3`` are buffered in the strip or in the channel
+between the lane groups, 8.10 um high (8.64 um), which keeps its rows and
+holds the lower groups' clock gates. About 512 bits cross between the lane
+groups and the permute partition in each direction. In release 2.1 the top
+routed without violation, and at the first release 3.0 outline the top's
+global route put 0.1% of its die over 100%, at the north end of the west
+channel (section `Outlines`_).
 
 Pins
 ~~~~
@@ -1543,9 +1595,9 @@ south end of a vertical edge or the west end of a horizontal one, at release
    * - top
      - north
      - 584: command, limb in and limb out in the scratchpad's
-       coefficient-major order, and ``clk`` at 157.032 um on M7; see
+       coefficient-major order, and ``clk`` at 157.896 um on M7; see
        `Integration notes <integration.rst>`__
-     - 5.544 to 341.352 um at 0.576 um, M5 and M7 (release 2.1: 19.368 to
+     - 6.408 to 342.216 um at 0.576 um, M5 and M7 (release 2.1: 19.368 to
        355.176 um)
    * - top
      - west
@@ -1580,8 +1632,19 @@ of the partitions). The top routes on M1 to M7 in its own area
 and only on M7 over the partitions. M8 and M9 carry the top's power mesh, fed
 from the bump map in `Integration notes <integration.rst>`__. M6 and M8 both
 run horizontally, so the top puts VDD and VSS straps on M7 over every partition
-to join them. These straps take about 12% of the M7 tracks over the partitions,
-which is counted in the M7 track budget.
+to join them. The straps are 0.544 um wide, one pair in every 2.7 um, so they
+cover 2 x 0.544 um of each pitch, about 40% of the metal, and block about 20
+of the 42 M7 tracks in a pitch. That leaves the top's own M7 wires room. At
+global route the first release 3.0 top asked for 1.66% of the M7 resource
+(release 2.1: 1.27%).
+
+The M8 straps are 1.6 um wide at a 5.2 um pitch, at an offset of 3.3 um (4.0
+um in release 2.1). The power grid keeps an M8 strap whose middle lies in the
+core, and the M7 straps run up to its far edge. On the 231.660 um outline an
+offset of 4.0 um left the last strap 0.42 um into the north margin, and the M7
+straps' ends came within 0.05 um of the north M7 pins, which gave 74 spacing
+violations in the first routed top. At 3.3 um the straps end clear of the
+pins.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 0.5% inside each partition and 2.5% in the top, that is 3.5
@@ -1600,7 +1663,7 @@ sees no more drop than our figure. The bump definition (``bump_first``,
 ``bump_pitch``, ``bump_pad``) sits in the top's floorplan settings, and
 ``scripts/bump_sources.py`` writes the analysis's feed points from it. Only
 bumps whose pad lies inside the die count, which at the release 3.0 outline
-is 8 columns by 6 rows (section `Outlines`_).
+is 9 columns by 6 rows, 54 bumps (section `Outlines`_).
 
 The specification gives 2.0 mW for each 256x64 macro and 3.5 mW for each
 256x128 macro at 1.125 GHz. At 1.25 GHz the IR analysis counts them at 2.22
@@ -2494,10 +2557,13 @@ Behind its pin each partition clocks its registers later by its own
 insertion. ``make partition-clocks`` reads it from each routed partition with
 its extracted parasitics, and the top's floorplan settings take the late
 means at SS as ``partition_clocks``. The figures below are those of the
-release 3.0 partitions (first layouts at the new outlines). They include the
-constraints' derate once. Release 2.1 took the sign-off clock check's means
-(216.5 and 277.6 ps) and multiplied them by 1.05 in the feed's balance, which
-counted the derate twice.
+release 3.0 partitions, with the lane group placed at a density of 0.75. They
+include the constraints' derate once. Release 2.1 took the sign-off clock
+check's means (216.5 and 277.6 ps) and multiplied them by 1.05 in the feed's
+balance, which counted the derate twice. The first release 3.0 lane group,
+placed at 0.65, gave 218.2 ps late at SS and 130.2 ps at FF. The top's
+settings still hold that 218.2 ps, and the trial of the top below was run
+with it.
 
 .. list-table::
    :header-rows: 1
@@ -2508,23 +2574,23 @@ counted the derate twice.
      - FF late, earliest / mean / latest
      - FF early, mean
    * - lane group, 3,196
-     - 203.8 / 218.2 / 248.3 ps
-     - 185.3 ps
-     - 120.9 / 130.2 / 156.4 ps
-     - 111.5 ps
+     - 211.7 / 219.3 / 236.7 ps
+     - 187.3 ps
+     - 124.6 / 131.1 / 142.8 ps
+     - 113.0 ps
    * - permute partition, 6,041
      - 276.7 / 290.6 / 307.9 ps
      - 251.4 ps
      - 172.0 / 178.2 / 191.0 ps
      - 155.0 ps
 
-The permute partition's registers sit 72.4 ps further behind their pin than a
+The permute partition's registers sit 71.3 ps further behind their pin than a
 lane group's, so its pin must be reached that much earlier. ``clk`` enters on
-the north edge at the coefficient boundary nearest the middle, 157.032 um from
-the west corner on M7. From there the permute partition's pin at (135.2,
+the north edge at the coefficient boundary nearest the middle, 157.896 um from
+the west corner on M7. From there the permute partition's pin at (136.1,
 217.1) um is 36 um away, the upper lane groups' pins at (118.4, 214.1) and
-(228.5, 214.1) um are 56 and 89 um away, and the lower ones' at (118.4,
-101.8) and (228.5, 101.8) um are 169 and 201 um away. About 104 um of each run
+(230.3, 214.1) um are 57 and 90 um away, and the lower ones' at (118.4,
+101.8) and (230.3, 101.8) um are 169 and 202 um away. About 104 um of each run
 to a lower lane group lies in the vertical channel beside the permute
 partition, which has no rows and takes no buffer.
 
@@ -2544,16 +2610,20 @@ up to 15 levels. The flow therefore builds the two parts apart:
   buffer, which holds back the nearer group by about the wire down the
   channel. The gates are ``ICGx3``, since the RTL's x1 cell gave up to 44 ps of
   slew at a lane group's pin.
-* A trim buffer goes in front of every partition gate whose registers come
-  2 ps or more ahead of the latest partition's (below).
+* A trim buffer (``clk_trim_<partition>``) stands in front of every partition
+  gate. Its size and flavour move the partition's arrival in steps of about
+  1 ps (below).
 * Buffers at the root of the register tree delay the top's registers until
   they meet the partitions' mean, each partition counted at its pin's arrival
-  plus its mean insertion and weighted by its registers. Eight were needed.
+  plus its mean insertion and weighted by its registers. The last of them
+  takes the size and flavour that bring the top's registers nearest that
+  mean.
 
 In release 2.1 the permute partition's gate had a feed buffer of its own,
 which held its pin about 30 ps later at SS. Release 3.0 hangs the gate on the
-first buffer and leaves the fine balance to the trim buffers. Its registers
-then fall among the lane groups' (373.5 ps against 371.2 to 378.7 ps at SS).
+first buffer and leaves the fine balance to the trim buffers. In the trial
+below its registers fall among the lane groups' (383.5 ps against 383.3 to
+385.4 ps at SS).
 
 Trim buffers
 ~~~~~~~~~~~~
@@ -2561,16 +2631,34 @@ Trim buffers
 In release 2.1 the partitions' mean arrivals spread by 26.5 ps at SS and
 14.3 ps at FF in flat timing, over the 12 ps that the channel budgets assume,
 because a whole feed buffer, 12 to 20 ps, was the smallest step. Release 3.0
-puts a trim buffer in front of each early partition's gate. The clock-tree
-script tries every buffer from ``BUFx2`` to ``BUFx24`` in the R, L and SL
-flavours, keeps the one that brings the partition nearest the latest, and takes
-it out again if none brings it nearer than it stood. It makes at most three
-rounds. At the clock-tree stage of 92872c1 it kept one, a ``BUFx6f`` in SL in
-front of ``u_group2_gate``. The table gives each partition's pin and register
-mean with placement parasitics, late at both corners. A register mean is the
-pin's arrival plus the partition's mean insertion at that corner. The pins
-are from ``make clock-segments-vpu_top``, the means at SS from the clock-tree
-log, and those at FF are formed in the same way from the FF insertions.
+puts a trim buffer in front of every partition gate and sizes the five trims
+twice, at the clock-tree stage on estimated wires and at the ECO stage on the
+extracted ones.
+
+Both sizings use one procedure, ``balance_trims`` in the flow's shared
+script. It tries every buffer from ``BUFx2`` to ``BUFx24`` in the R, L and SL
+flavours on each trim and notes the partition's register mean with each. The
+target is the latest of the partitions' earliest means, since no partition
+can be made earlier than its fastest trim allows, and every trim takes the
+cell that brings its partition nearest the target. After the ECO-stage
+sizing the trims are placed and routed again.
+
+The second sizing is there because the lower lane groups' feed runs about
+104 um of channel wire, which the placement estimates misjudge. In a trial of
+this flow the clock-tree stage put the five partitions within 1.6 ps of each
+other at SS, and the routed wires then moved them by up to 13 ps. The earlier
+flow of 92872c1, which sized the trims at the clock-tree stage alone, had left
+them 7.5 ps apart at SS and 11.9 ps at FF on placement estimates, 0.1 ps
+inside the 12 ps. Sizing
+once more at the global-route stage, on its own estimates, was also tried. It
+made the routed spread worse (19.5 ps at SS), so the flow does not do it.
+
+The table gives the trial's routed top after the ECO-stage sizing, late at
+both corners with its extracted parasitics (``make clock-segments-vpu_top
+CLASS_STAGE=final``). A register mean is the pin's arrival plus the
+partition's mean insertion at that corner, here that of the first lane group
+(218.2 ps at SS, 130.2 ps at FF), on which the trial ran. These are figures
+of the trial, not of the release.
 
 .. list-table::
    :header-rows: 1
@@ -2580,55 +2668,71 @@ log, and those at FF are formed in the same way from the FF insertions.
      - Registers, SS
      - Pin, FF
      - Registers, FF
+     - Slew at the pin, SS
    * - ``u_group0``
-     - 153.0 ps
-     - 371.2 ps
-     - 88.2 ps
-     - 218.4 ps
+     - 167.1 ps
+     - 385.3 ps
+     - 94.4 ps
+     - 224.6 ps
+     - 20.7 ps
    * - ``u_group1``
-     - 159.4 ps
-     - 377.6 ps
-     - 94.0 ps
-     - 224.2 ps
-   * - ``u_group2`` (trimmed)
-     - 160.4 ps
-     - 378.7 ps
-     - 100.1 ps
-     - 230.3 ps
+     - 166.7 ps
+     - 384.9 ps
+     - 96.2 ps
+     - 226.4 ps
+     - 17.3 ps
+   * - ``u_group2``
+     - 167.2 ps
+     - 385.4 ps
+     - 98.3 ps
+     - 228.5 ps
+     - 21.4 ps
    * - ``u_group3``
-     - 156.1 ps
-     - 374.3 ps
-     - 99.5 ps
-     - 229.7 ps
+     - 165.1 ps
+     - 383.3 ps
+     - 101.9 ps
+     - 232.1 ps
+     - 21.2 ps
    * - ``u_permute``
-     - 82.9 ps
-     - 373.5 ps
-     - 47.3 ps
-     - 225.5 ps
+     - 92.9 ps
+     - 383.5 ps
+     - 53.1 ps
+     - 231.3 ps
+     - 12.3 ps
    * - spread of the partitions
+     -
+     - 2.1 ps
      -
      - 7.5 ps
      -
-     - 11.9 ps
    * - partitions' mean, weighted by registers
      -
-     - 374.8 ps
+     - 384.3 ps
      -
-     - 225.6 ps
+     - 229.0 ps
+     -
    * - top's own registers, late mean
      -
-     - 374.1 ps
+     - 382.5 ps
      -
-     - 222.7 ps
+     - 222.5 ps
+     -
 
-The partitions now lie within the 12 ps at both corners, at FF with 0.1 ps to
-spare, and the top's registers are 0.7 ps before their mean at SS and 2.9 ps
-before it at FF. The early mean of the top's registers is 324.9 ps at SS and
-194.9 ps at FF. The gates give the pins 14.1 to 21.9 ps of slew at SS. The
-worst is ``u_group3``, whose gate stands in the channel between the lane
-groups about 12 um from its pin, over the 20 ps that section `Gates in front
-of the partitions`_ asks. The routed spread and flat timing across both levels
-are in the run record Area recovery.
+On routed wires the partitions lie within the 12 ps at both corners, with
+4.5 ps to spare at FF. The top's registers are 1.8 ps before the partitions'
+mean at SS and 6.5 ps before it at FF, within the 10 ps that section `Clock
+tree plan`_ asks, and their early mean is 332.4 ps at SS and 194.7 ps at FF.
+
+The gates give the lane groups' pins 17.3 to 21.4 ps of slew at SS. Three of
+them are over the 20 ps that section `Gates in front of the partitions`_ asks
+and over the 10 to 20 ps at which release 2.0 characterized the views' clock
+arcs. The wire from gate to pin sets the slew, and it takes 22.5 to 27.7 ps
+of the segment at SS. We leave it in this release. The release 3.0 views
+tabulate the ``clk`` pin's clock-tree arcs at 0, 5, 10, 20, 40, 80, 160 and
+320 ps of slew, so these slews lie inside the tables, where each ps of slew
+adds about 0.3 ps of insertion. Flat timing times the partitions' trees with
+the slew they get. The release's routed figures and its flat timing will be
+in the run record Area recovery.
 
 Place of the clock pin
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2636,16 +2740,20 @@ Place of the clock pin
 A north pin needs the chip to bring its clock across the edge that abuts the
 scratchpad. A pin on the west edge, where ``hclk`` and the test pins already
 are, would spare the chip that route, so both places were tried at the
-clock-tree stage with the same flow and the same partitions. The west trial
-sets ``west_clock_ports``, which puts ``clk`` in the west slot nearest the
-middle of the channel between the lane groups (108.788 um on M4), and takes it
-off the north edge.
+clock-tree stage with the same flow and the same partitions. The comparison
+was made on the first release 3.0 top (92872c1), with that flow's single trim
+sizing. That top was 1.728 um narrower, and its north slot, at the same
+coefficient boundary, lay 0.864 um further west, together with the permute
+partition. We take the comparison to hold for the release outline, on which it
+was not repeated. The west trial sets ``west_clock_ports``, which puts ``clk``
+in the west slot nearest the middle of the channel between the lane groups
+(108.788 um on M4), and takes it off the north edge.
 
 .. list-table::
    :header-rows: 1
 
    * - At the clock-tree stage, SS unless noted
-     - North, 157.032 um (92872c1)
+     - North, coefficient boundary (92872c1)
      - West, 108.788 um (trial)
    * - builder's tree of the top's registers
      - 163.8 to 190.8 ps, skew 27.1 ps
@@ -2684,7 +2792,7 @@ trim and delay buffers, but no tuning removes that wire.
 
 ``clk`` stays in the north slot. The chip must provide a clock route to the
 pin through the scratchpad's abutted edge, as a gap in its pin row or a
-feedthrough at 157.032 um on M7 (`Integration notes <integration.rst>`__,
+feedthrough at 157.896 um on M7 (`Integration notes <integration.rst>`__,
 section Clocks).
 
 The routed tops of releases 2.0 and 2.1 compare as below.
@@ -2725,7 +2833,9 @@ The targets below are the specification's limits. The README keeps the
 measured results against them. Release 2.1 lowers the workload bound to
 release 2.0's measured figure and adds the idle power, clock arrival and hold
 cell rows, which section `Partition clock gating and the clock network`_
-derives. Release 3.0 adds the die areas, which section `Outlines`_ derives.
+derives. Release 3.0 adds the die areas and the bump count, which section
+`Outlines`_ derives, and the spread of the partitions' clocks, which the
+channel budgets assume (section `Trim buffers`_).
 
 .. list-table::
    :header-rows: 1
@@ -2793,3 +2903,10 @@ derives. Release 3.0 adds the die areas, which section `Outlines`_ derives.
      - at most 82,000 um2 for the unit, 12,600 um2 for a lane group and
        21,500 um2 for the permute partition
      - the sign-off goal ``die_area_um2`` at each level
+   * - bumps whose pad lies inside the unit's die (release 3.0)
+     - 54, 9 columns by 6 rows, 30 on VDD and 24 on VSS
+     - ``make checks`` (``checks-bumps``) on the routed top
+   * - partitions' mean register arrivals, routed, late (release 3.0)
+     - within 12 ps of each other at SS and at FF
+     - ``make clock-segments-vpu_top CLASS_STAGE=final``, and flat timing
+       across both levels
