@@ -1,8 +1,8 @@
 # Floorplan settings of the small lane-group-like block that the floorplan
 # check's test builds: two SRAMs facing each other across a collar channel
-set die_size {50.720 48.060}
+set die_size {50.720 46.980}
 set core_margin {0.432 0.540}
-set target_utilization 0.54
+set target_utilization 0.62
 set placement_density 0.65
 set scan_never_last {*stage1_q*}
 

@@ -48,7 +48,7 @@ def block(flops=3):
         "scan_in[0]": ("INPUT", "M4", (50.720, 44.040)),
         "scan_out[0]": ("OUTPUT", "M4", (50.720, 43.560)),
     }
-    return {"die": (50.720, 48.060), "components": components, "nets": nets, "pins": pins,
+    return {"die": (50.720, 46.980), "components": components, "nets": nets, "pins": pins,
             "supply_layers": ["M1", "M2", "M5", "M6"], "supply_pin_layer": "M6"}
 
 
@@ -176,7 +176,7 @@ def chain_on_synchronizer(design):
 
 
 def outline_grown(design):
-    design["die"] = (60.0, 48.060)
+    design["die"] = (60.0, 46.980)
 
 
 FAULTS = {
@@ -191,7 +191,7 @@ FAULTS = {
     "chain_to_wrong_port": (chain_to_wrong_port, "ends at scan_out[1]"),
     "flop_off_chain": (flop_off_chain, "on no chain"),
     "chain_on_synchronizer": (chain_on_synchronizer, "a synchronizer's first stage"),
-    "outline_grown": (outline_grown, "the settings give 50.720 x 48.060"),
+    "outline_grown": (outline_grown, "the settings give 50.720 x 46.980"),
 }
 
 
