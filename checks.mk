@@ -152,7 +152,7 @@ checks-levels:
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(foreach level,$(CHECKS_LEVELS),$(call checks_of,$(level))) \
 	  check-floorplan checks-shuffle checks-four-state checks-bumps checks-ir-sum checks-capture checks-capture-release \
-	  checks-scan-en-timing checks-power
+	  checks-scan-en-timing checks-power $(foreach level,$(CHECKS_LEVELS),area-table-$(level))
 
 # Power over the workload, the idle tail and a whole March C- run at every level, from the power
 # configurations (the IR analysis's SRAM additions left out), two runs at a time; then the unit's
