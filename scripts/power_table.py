@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Unit power over the workload, the idle tail and one March C- run, with the release 2.1 bounds.
+"""Unit power over the workload, the idle tail and one March C- run, with the release 3.0 bounds.
 
     python3 scripts/power_table.py FOLDER [FOLDER ...]
     python3 scripts/power_table.py --no-bounds RELEASE FOLDER
@@ -31,7 +31,7 @@ WINDOWS = ("workload", "idle", "mbist")
 PARTS = ("power", "clock", "sequential", "combinational", "macro", "leakage")
 LABELS = {"vpu_lane_group": "lane group (each)", "vpu_permute": "permute partition", "vpu_top": "top (own cells)"}
 CLOCK_PERIOD_NS = 0.8
-RELEASE = "2.1"
+RELEASE = "3.0"
 MAC_COEFFICIENTS_PER_CYCLE = 8
 
 # Window of each run: the bench test it must come from and, for the workload and the idle tail,
@@ -45,7 +45,7 @@ WINDOW_FIGURES = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": 
 BIST_MODE_PINS = {"vpu_lane_group": "bist_mode", "vpu_permute": "bist_mode", "vpu_top": "u_permute.bist_mode"}
 BIST_MODE_SHARE = 0.99
 
-# Bounds on the unit in mW. Release 2.1 keeps release 2.0's workload figure and SRAM bound and
+# Bounds on the unit in mW. Release 3.0 keeps release 2.1's. Release 2.1 keeps release 2.0's workload figure and SRAM bound and
 # stops the partitions' clocks when idle. Release 2.0 scales release 1.3's workload and idle bounds by 1.25/1.125,
 # which keeps their energy per cycle. Its SRAM bound is 8 macros clocked at every edge at 1.25 GHz
 # (8 x 3.49 mW) plus the 2.0 mW that the accounting gives the four 256x128.
@@ -55,15 +55,16 @@ WHAT = {
     "mbist": "unit SRAM power over the March C- run",
 }
 BOUNDS = {
+    "3.0": (("workload", "power", 132.5), ("idle", "power", 15.0), ("mbist", "macro", 29.9)),
     "2.1": (("workload", "power", 132.5), ("idle", "power", 15.0), ("mbist", "macro", 29.9)),
     "2.0": (("workload", "power", 144.4), ("idle", "power", 33.3), ("mbist", "macro", 29.9)),
     "1.3": (("workload", "power", 130.0), ("idle", "power", 30.0), ("mbist", "macro", 27.3)),
 }
 
 # A restatement of an earlier release is shown against the bounds of its grade: 1.0 to 1.3 ran
-# at 1.125 GHz under release 1.3's bounds, 2.0 at 1.25 GHz under its own
+# at 1.125 GHz under release 1.3's bounds, 2.0 and 2.1 at 1.25 GHz under their own
 EARLIER_RELEASES = {"1.0": ("1.3", 0.889), "1.1": ("1.3", 0.889), "1.2": ("1.3", 0.889),
-                    "1.3": ("1.3", 0.889), "2.0": ("2.0", 0.8)}
+                    "1.3": ("1.3", 0.889), "2.0": ("2.0", 0.8), "2.1": ("2.1", 0.8)}
 
 
 class Failed(Exception):
@@ -291,12 +292,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     parser.add_argument("--no-bounds", metavar="RELEASE",
-                        help=f"restate an earlier release (1.0 to 1.3 at 0.889 ns, 2.0 at 0.8 ns) without the "
+                        help=f"restate an earlier release (1.0 to 1.3 at 0.889 ns, 2.0 and 2.1 at 0.8 ns) without the "
                              f"release {RELEASE} bounds")
     options = parser.parse_args()
     skipped_for = options.no_bounds
     if skipped_for is not None and skipped_for not in EARLIER_RELEASES:
-        print(f"power_table: FAIL: --no-bounds names an earlier release than {RELEASE} (1.0 to 1.3 or 2.0), "
+        print(f"power_table: FAIL: --no-bounds names an earlier release than {RELEASE} (1.0 to 1.3, 2.0 or 2.1), "
               f"not {skipped_for}", file=sys.stderr)
         return 1
     last_period = CLOCK_PERIOD_NS if skipped_for is None else EARLIER_RELEASES[skipped_for][1]

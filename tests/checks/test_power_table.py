@@ -1,4 +1,4 @@
-"""Power table and its release 2.1 bounds on small run folders written here."""
+"""Power table and its release 3.0 bounds on small run folders written here."""
 
 import json
 import pathlib
@@ -10,7 +10,7 @@ SCRIPT = ROOT / "scripts" / "power_table.py"
 
 # Each level's total and SRAM power in mW, per window. The unit is the top's own cells plus four
 # lane groups and one permute partition: 132.0 mW over the workload, 14.6 mW idle and 29.5 mW of
-# SRAM over the March C- run, each just under its release 2.1 bound.
+# SRAM over the March C- run, each just under its release 3.0 bound.
 POWER = {
     "workload": {"vpu_lane_group": (27.0, 10.0), "vpu_permute": (20.0, 8.0), "vpu_top": (100.0, 96.0)},
     "idle": {"vpu_lane_group": (2.9, 1.0), "vpu_permute": (2.0, 1.0), "vpu_top": (22.0, 21.0)},
@@ -93,7 +93,7 @@ def changed(window, level, total, sram, base=POWER):
 def test_under_every_bound_passes(tmp_path):
     code, out = run(write_folder(tmp_path / "runs"))
     assert code == 0, out
-    assert "Release 2.1 bounds on" in out
+    assert "Release 3.0 bounds on" in out
     assert "unit power over the workload 132.00 mW, at most 132.5 mW PASS" in out
     assert "unit power over the idle tail 14.60 mW, at most 15.0 mW PASS" in out
     assert "unit SRAM power over the March C- run 29.50 mW, at most 29.9 mW PASS" in out
@@ -150,13 +150,13 @@ def test_release_1_3_is_shown_at_its_own_grade_and_bounds(tmp_path):
 
 def test_no_bounds_needs_an_earlier_release(tmp_path):
     folder = write_folder(tmp_path / "runs")
-    for release in ("2.1", "next", ""):
+    for release in ("3.0", "next", ""):
         code, out = run("--no-bounds", release, folder)
         assert code == 1, out
 
 
 def test_runs_of_the_old_grade_fail_the_release_bounds(tmp_path):
-    # Power at 889 ps reads lower than at 800 ps, so it must not pass for release 2.1
+    # Power at 889 ps reads lower than at 800 ps, so it must not pass for release 3.0
     folder = write_folder(tmp_path / "runs", POWER_1_3, period=0.889)
     code, out = run(folder)
     assert code == 1, out
@@ -280,11 +280,11 @@ def test_two_folders_are_compared(tmp_path):
     assert f"clk at 0.800 ns, from {after}" in out
     assert "workload total 124.00 132.00 +6.5%" in out
     assert "mbist SRAM 70.00 29.50 -57.9%" in out
-    assert f"Release 2.1 bounds on {after}" in out
+    assert f"Release 3.0 bounds on {after}" in out
 
 
 def test_release_2_0_is_restated_at_its_own_bounds(tmp_path):
-    # Release 2.0's idle unit drew about 31.7 mW, over the release 2.1 bound and under its own
+    # Release 2.0's idle unit drew about 31.7 mW, over the release 3.0 bound and under its own
     folder = write_folder(tmp_path / "runs", changed("idle", "vpu_top", 39.0, 21.0))
     code, out = run("--no-bounds", "2.0", folder)
     assert code == 0, out
