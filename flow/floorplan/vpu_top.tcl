@@ -72,6 +72,13 @@ set macro_places [list \
 ]
 set macro_halo 0.54
 
+# Clock tree cells. The top's tree and the delay at its root take up a
+# third of its own power over the workload, and its leaves drive 16 to 24
+# flops each, so the builder may use smaller buffers than the BUFx12 of the
+# partitions, and the root delay is a chain of BUFx4.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_buffer BUFx4_ASAP7_75t_L
+
 # Clock inside the partitions: mean late arrival at the registers from the
 # clk pin at SS, with the constraints' derate, and the register count, from
 # make partition-clocks on the release 3.0 partitions. The top's clock tree

@@ -51,7 +51,10 @@ if {[info exists partition_clocks]} {
 
 # Tree of BUFx12 cells, estimated on M5, where it is routed
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+if {![info exists clock_buffers]} {
+  set clock_buffers [list $clock_buffer]
+}
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[hook_options clock_tree]
 
 # Each SRAM clock gate is fed one level above the leaf buffer of the
@@ -221,24 +224,7 @@ if {[dict size $partition_gates]} {
   # top's registers are clocked no earlier than the mean of the partitions'
   # registers, each counted at its pin's arrival plus the partition's own
   # insertion.
-  set own_clocks {}
-  foreach pin [all_registers -clock_pins -clock clk] {
-    set master [get_property [get_property $pin instance] ref_name]
-    if {![string match ICG* $master] && ![string match fakeram* $master] && ![dict exists $partition_clocks $master]} {
-      lappend own_clocks $pin
-    }
-  }
-  proc late_mean {pins} {
-    set total 0.0
-    foreach pin $pins {
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} {
-        error "[get_full_name $pin] has no clock arrival"
-      }
-      set total [expr {$total + $arrival}]
-    }
-    expr {$total / [llength $pins]}
-  }
+  set own_clocks [own_clock_pins]
   set partition_total 0.0
   set partition_registers 0
   dict for {partition gate} $partition_gates {
@@ -260,33 +246,27 @@ if {[dict size $partition_gates]} {
     if {$gap < 10.0} {
       break
     }
-    set delay [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $root] \
+    set delay [insert_buffer -buffer_cell [expr {[info exists delay_buffer] ? $delay_buffer : $clock_buffer}] -load_pins [get_pins $root] \
       -location [list $clock_x $clock_y] -buffer_name clk_delay -net_name clk_delay]
+    if {$delays == 0} {
+      [$block findInst [get_full_name $delay]] rename clk_delay_last
+      set delay [get_cells clk_delay_last]
+    }
     set root [get_full_name $delay]/A
     detailed_placement
     estimate_parasitics -placement
   }
 
-  # The last delay buffer takes the size and flavour that brings the top's
-  # registers nearest the partitions' mean
+  # The delay buffer next to the tree's root takes the size and flavour that
+  # brings the top's registers nearest the partitions' mean. The ECO stage
+  # sizes it again on the extracted wires. It is the first one put in, since
+  # the last one hangs on the port's net beside the partitions' feed.
   if {$delays > 0} {
-    set delay_inst [$block findInst [get_full_name $delay]]
-    set best ""
-    foreach master [trim_cells] {
-      $delay_inst swapMaster $master
-      estimate_parasitics -placement
-      set miss [expr {abs($partition_mean - [late_mean $own_clocks])}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $master
-        set best_miss $miss
-      }
-    }
-    $delay_inst swapMaster $best
+    size_last_delay [dict keys $partition_gates] -placement
     detailed_placement
     estimate_parasitics -placement
   }
-  puts [format "partition clock: registers at %.1f ps, the top's at %.1f ps after %d delay buffers, the last %s" \
-    $partition_mean [late_mean $own_clocks] $delays [expr {$delays > 0 ? [$best getName] : "none"}]]
+  puts [format "partition clock: %d delay buffers" $delays]
 }
 report_clock_skew -digits 1
 

@@ -15,11 +15,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports limits_11.txt]
 
-# The partitions' clock trims, sized at the clock tree stage on estimated
-# wires, land up to 13 ps off on the routed ones. They are sized again on the
-# extracted wires, then placed and routed again.
+# The partitions' clock trims and the last root delay buffer, sized at the
+# clock tree stage on estimated wires, land up to 13 ps off on the routed
+# ones. They are sized again on the extracted wires, then placed and routed
+# again.
 if {[info exists partition_clocks]} {
   balance_trims {u_group0 u_group1 u_group2 u_group3 u_permute} ""
+  if {[[ord::get_db_block] findInst clk_delay_last] ne "NULL"} {
+    size_last_delay {u_group0 u_group1 u_group2 u_group3 u_permute} ""
+  }
   detailed_placement
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   global_route -start_incremental

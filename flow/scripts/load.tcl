@@ -172,3 +172,69 @@ proc balance_trims {partitions parasitics} {
       [[[$block findInst clk_trim_$partition] getMaster] getName] [partition_arrival $partition] $target]
   }
 }
+
+# The top's own registers, and the partitions' registers weighted by their
+# counts, for the delay at the root of the top's register tree
+proc own_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {![string match ICG* $master] && ![string match fakeram* $master] && ![dict exists $::partition_clocks $master]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "[get_full_name $pin] has no clock arrival"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc partition_mean {partitions} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach partition $partitions {
+    set master [[[$block findInst $partition] getMaster] getName]
+    set registers [lindex [dict get $::partition_clocks $master] 1]
+    set total [expr {$total + $registers * [partition_arrival $partition]}]
+    incr count $registers
+  }
+  expr {$total / $count}
+}
+
+# The root delay buffer next to the tree (clk_delay_last, the last on the way
+# from the port) takes the cell that brings the top's registers nearest the
+# partitions' mean
+proc size_last_delay {partitions parasitics} {
+  set block [ord::get_db_block]
+  set delay [$block findInst clk_delay_last]
+  set own [own_clock_pins]
+  set target [partition_mean $partitions]
+  set best ""
+  foreach master [trim_cells] {
+    $delay swapMaster $master
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
+    set miss [expr {abs($target - [late_mean $own])}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  $delay swapMaster $best
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+  puts [format "partition clock: registers at %.1f ps, the top's at %.1f ps, the last delay buffer %s" \
+    $target [late_mean $own] [$best getName]]
+}
