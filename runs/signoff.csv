@@ -53,16 +53,16 @@ vpu_top,bench_power_from_ns,36.81
 vpu_top,bench_power_to_ns,9311.21
 vpu_top,bench_workload_end_ns,9311.21
 vpu_top,bench_workload_start_ns,36.81
-vpu_top,cell_area_um2,1470.58
+vpu_top,cell_area_um2,1437.27
 vpu_top,core_area_um2,43755.2
 vpu_top,die_area_um2,80762.2
 vpu_top,excepted_endpoints,262
 vpu_top,exceptions,10
-vpu_top,hold_slack_ns,0.016767
+vpu_top,hold_slack_ns,0.016866
 vpu_top,max_delays_ns,0.8
 vpu_top,period_ns,0.8
-vpu_top,power_mw,199.368
-vpu_top,setup_slack_ns,0.023055
+vpu_top,power_mw,199.042
+vpu_top,setup_slack_ns,0.016783
 vpu_top,synth_cells,5381
 vpu_top,timed_endpoints,16085
-vpu_top,wire_length_um,147018
+vpu_top,wire_length_um,146589
