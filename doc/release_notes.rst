@@ -16,8 +16,107 @@ every release, so they are estimates.
 Release 3.0
 -----------
 
-Release 3.0 is in work, and its figures will be given here once its layouts
-have been signed off.
+Release 3.0 recovers area for the 64-unit array, and its layouts are those of
+commit 6d1c0c5. The RTL, the synthesis, the clock, the power bounds and the
+margins are those of release 2.1. Each unit is 12,881 um2 (13.8%) smaller,
+0.824 mm2 over the 64 units.
+
+* The outlines are sized together (specification, Outlines). The lane group
+  is sized at 62% utilization and placed at a density of 0.75, which keeps its
+  cells in the lanes and its power at that of release 2.1. The permute
+  partition is sized at 49%, the strip is 14.04 um deep and the channel
+  between the lane groups 8.10 um.
+* The top is 348.624 um wide so that the ninth bump column stays inside it.
+  The outline script widens the channels beside the permute partition after
+  the 3:2 solution, from 6.048 to 6.912 um, and the unit keeps its 54 bumps
+  (design review A-01).
+* The M8 straps start 3.3 um into the core instead of 4.0 um, so that the M7
+  straps end clear of the north pins.
+* A trim buffer in front of every partition gate is sized at the clock tree
+  stage and again on the extracted wires at the ECO stage, together with the
+  root delay buffer next to the top's tree (specification, Trim buffers, and
+  design review A-03 and R-9).
+* The top's tree takes BUFx4 to BUFx12, and its root delay is a chain of
+  BUFx4. With BUFx12 alone the top's own cells drew 4.668 mW over the workload
+  and the unit 132.53 mW, over its bound.
+* The top repairs hold to 10 ps on routed wires, the partitions' margin,
+  instead of 20 ps.
+* The north pin row runs from 6.408 to 342.216 um, with ``clk`` at
+  157.896 um on M7, and the partitions stand at new places (integration
+  notes, Placement and pins). Every level was laid out again.
+
+The whole runs layout_lane_group_r30 and layout_permute_r30 signed off the
+partitions' release layouts with 29 and 28 checks passed. An earlier top, that
+of ae78399, passed its whole run with 29, and the top of 6d1c0c5 differs from
+it in its clock tree cells and root delay (run record Area recovery).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (release 2.1)
+     - Run
+   * - Die, lane group / permute / top
+     - 12,291 / 21,235 / 80,762 um2 (14,086 / 22,651 / 93,643) against
+       12,600 / 21,500 / 82,000 um2
+     - area tables of ``make checks`` on the 6d1c0c5 layouts
+   * - Top outline and bumps
+     - 348.624 x 231.660 um, W/H 1.505, 54 bumps (374.544 x 250.020 um, 54)
+     - same
+   * - Flat timing, setup SS / hold SS / hold FF
+     - +19.7 / +27.2 / +9.5 ps (+5.5 / +28.7 / +8.9)
+     - ``make checks-flat`` on the 6d1c0c5 layouts
+   * - Spread of the partitions' mean register arrivals, SS / FF
+     - 1.3 / 6.2 ps against 12 ps (26.5 / 14.3 in flat timing)
+     - ``make clock-segments-vpu_top`` on the 6d1c0c5 top, with each view's
+       insertion from ``make partition-clocks``
+   * - Top's own registers against the partitions' mean, SS / FF
+     - +0.2 / -8.0 ps
+     - same
+   * - Slew at the lane groups' clock pins, SS
+     - 15.9 to 20.0 ps (21.1 to 27.9)
+     - same
+   * - Hold cells at the top
+     - 1,063 (1,355) against 1,600
+     - area table of the 6d1c0c5 top
+   * - Unit power over the workload, typical corner
+     - 132.20 mW (132.12) against 132.5 mW
+     - power runs of ``make checks`` for the partitions, fin_power for the
+       top
+   * - Setup / hold, lane group
+     - +40.9 / +10.1 ps (+26.0 / +11.6)
+     - layout_lane_group_r30
+   * - Setup / hold, permute partition
+     - +32.5 / +9.9 ps (+23.7 / +10.1)
+     - layout_permute_r30
+   * - Functional SRAM paths, lane group / permute partition
+     - 297.5 / 282.3 ps (340.5 / 120.3) against 45 ps
+     - ``make checks`` on the partitions' release layouts
+
+Open at release 3.0:
+
+* The unit's workload power is 0.30 mW under its bound, and each 0.1 mW in a
+  lane group counts four times.
+* The permute partition is the most crowded level. At global route 18.4% of
+  its die is above what detailed routing can fill (17.8% in release 2.1) and
+  M3 is 51.4% used. Its placed slack after legalization is -48.7 ps on one
+  endpoint, which the clock tree stage repairs and which was not traced.
+* The top's own registers are clocked 8.0 ps before the partitions' mean at
+  FF, within the 10 ps that the specification allows.
+* The lower lane groups' clock pins see 19.7 and 20.0 ps of slew at SS, at
+  the edge of the 20 ps that the specification asks (design review A-04).
+* ``clk`` stays on the north edge, and the chip must bring its clock through
+  the scratchpad's abutted edge. The west pin was compared on an earlier
+  top and not again on the release outline.
+* The same mutants survive as in release 2.1 (15, 96, 103 and 108 at the top
+  of ae78399, 110 in the lane group, 1, 5, 91 and 93 in the permute
+  partition).
+* As in release 2.1, the capture check leaves out the SRAM gates and collar
+  flops, no IR run on an NTT window was made, glitch power is left out, no
+  current-density limit is judged, the top's IR analysis draws each
+  partition's current at one point, and the hand-off SDC resolves each budget
+  at one corner. Only the gating bench holds the 16-edge hold-off and four of
+  the six wake terms of the partition gates.
 
 Release 2.1
 -----------

@@ -552,3 +552,726 @@ What was not run
   were not looked at.
 * The made-up settings of the failure runs and the copy of the release 2.1
   settings were kept in the build folder and are not committed.
+
+Release 3.0 as laid out
+-----------------------
+
+The release 3.0 column of the tables above is the first layout at the
+outlines of 17bfff4, with a 346.896 um top and the lane group placed at a
+density of 0.65. The split of the area stayed, and six things changed after
+that layout (in 707ac6c, ae78399 and 6d1c0c5). The rest of this record reads
+the layouts of 6d1c0c5.
+
+The split is that of the specification (section Outlines). The unit's limit
+of 82,000 um2 binds before the partitions' own limits, and it is met only when
+both partitions are denser and the strip and the channels shrink as well. So
+the lane group is sized at 62% utilization, the permute partition at 49%, the
+strip at 14.04 um (19.98 um in release 2.1), the channels beside the permute
+partition at 6.048 um (9.504 um) and the channel between the lane groups at
+8.10 um (8.64 um).
+
+At a placement density of 0.65 the placer spread about a quarter of the lane
+group's cells into the rows north and south of the macro columns (22.9% and
+27.4% dense there, against 3% and 0.3% in release 2.1). The lane group then
+drew 38.72 mW in its sign-off run against 38.09 mW, and four copies of that
+would have put the unit over its workload bound. The lane group is now placed
+at 0.75, its cells stay in the lanes (57.6% dense, the rows 4.8% and 0.3%),
+and it draws 38.19 mW.
+
+The 3:2 solution of 346.896 um lost the ninth bump column, whose pads need a
+die of at least 348.0 um, and with it the VDD column that carried the worst
+VDD bump current of release 2.1. A wider channel set before the solution
+moves every outline, because the script then finds another lane-group height
+(design review A-01). The script therefore solves 3:2 first and then widens
+the channels beside the permute partition one 0.432 um step at a time, to
+6.912 um. The top is 348.624 x 231.660 um (80,762 um2, W/H 1.505), the
+partitions keep their outlines, and all 54 bumps lie inside the die.
+
+On the 231.66 um tall outline the last M8 strap, at the old offset of
+4.0 um, stood 0.42 um into the north margin. The M7 straps run up to that
+strap's far edge, and their ends came 0.05 um from the north M7 pins, which
+made 74 spacing violations. The M8 straps now start at 3.3 um.
+
+In release 2.1 the partitions' mean register arrivals spread by 26.5 ps at SS
+and 14.3 ps at FF, over the 12 ps that the channel budgets assume, because a
+whole feed buffer was the smallest step. Every partition gate has a trim
+buffer in front of it, which the clock tree stage sizes on estimated wires.
+Since 707ac6c the ECO stage sizes the five trims again on the extracted wires
+and places and routes them again, because the lower lane groups' feed runs
+about 104 um of channel wire that placement misjudges by up to 13 ps. The delay buffer next
+to the root of the top's register tree is sized at both stages with the
+trims, so that the top's own registers land on the partitions' mean.
+
+The top of ae78399, the first that a whole run signed off, built its tree
+and its root delay from BUFx12 alone. Its own cells drew 4.668 mW over the
+workload and the unit 132.53 mW, over the bound of 132.5 mW. The tree and the root delay take about
+a third of the top's own power, and its leaves drive 16 to 24 flops each, so
+the builder now takes BUFx4, BUFx6f, BUFx8 and BUFx12 and the root delay is a
+chain of BUFx4. The top's own power is 4.342 mW and the unit's 132.20 mW.
+
+The top's ECO stage repairs hold to 10 ps on the routed wires, the partitions'
+margin, instead of the 20 ps that the earlier stages keep. At 20 ps the routed
+repair of an earlier release 3.0 top put 677 hold buffers on 14 endpoints that
+lay between 12 and 20 ps, about 50 an endpoint. On the release top the ECO
+stage adds 8 hold buffers.
+
+The layouts were read from the main build of 6d1c0c5. The partitions' layouts
+are byte for byte those of the whole runs layout_lane_group_r30 and
+layout_permute_r30, and the permute partition's ``final.odb`` is the one read
+above (sha256 5627f513f9c422a9), so its area table is unchanged. The top's
+whole run of 6d1c0c5 was not read for this record. Its figures below come from
+the top's stage logs, make checks-flat and make clock-segments-vpu_top on that
+top, and where a whole-run figure is given it is that of layout_top_r30 at
+ae78399, named as such.
+
+.. list-table:: Release layouts read
+   :header-rows: 1
+
+   * - Level
+     - ``final.def`` sha256, first 16 digits
+     - Stage logs
+   * - lane group
+     - 58bc458f890dcdb3
+     - main build, copied at 18:23 UTC (the rebuild at 6d1c0c5 wrote the
+       same ``final.def``)
+   * - permute partition
+     - 10ba8451e3a12f27
+     - same
+   * - top
+     - 4faa8a2d1cfee6bc
+     - main build at 6d1c0c5, written at 19:12 UTC
+
+Before and after by level
+-------------------------
+
+Release 2.1 figures are those of the tables above, of the whole runs
+``layout_*_r21``, and of the release run make-signoff-da11919 (its ``make
+checks``). Release 3.0 figures come from the area table that ``make checks``
+writes (run on the 6d1c0c5 layouts), the stage logs ``8_placed.log`` to
+``final.log``, the reports ``setup_12.txt`` and ``hold_12.txt``, and the whole
+runs ``layout_*_r30``. Placed slack is the figure after legalization, the
+tree, global-route and routed figures are the flow's own at the end of each
+stage, and hold at the routed stage is at FF. Slack is in ps.
+
+.. list-table:: Lane group
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+     - Release 3.0 from
+   * - die, um2
+     - 127.872 x 110.160 um, 14,086.4
+     - 117.936 x 104.220 um, 12,291.3
+     - area table
+   * - utilization, density over the free area
+     - 55.26%, 37.23%
+     - 63.43%, 46.14%
+     - same
+   * - density of the collar channel, north rows, south rows, lanes
+     - 39.37, 2.93, 0.33, 45.31%
+     - 39.34, 4.75, 0.33, 57.60%
+     - same
+   * - usage M2 / M3 / M4 / M5 / M6 at global route
+     - 9.32 / 16.41 / 16.78 / 9.42 / 17.47%
+     - 10.46 / 19.81 / 19.20 / 11.19 / 18.76%
+     - ``10_global_route.log``
+   * - usage of all layers, die over 100%, tightest area
+     - 13.80%, 3.9%, 120%
+     - 15.88%, 4.5%, 119% at (57.0, 55.9) um over the macro band
+     - same
+   * - overflow of the first routes, final overflow
+     - 3,391 tracks, 0
+     - 3,577 tracks, 0
+     - same
+   * - wire length, global route / routed
+     - 192,166 / 145,055 um
+     - 184,571 / 139,410 um
+     - ``10_global_route.log``, ``final.log``
+   * - detailed route, violations after the first pass, passes to none
+     - 1,903, 6
+     - 2,208, 6
+     - ``11_detail_route.log``
+   * - standard cells, of them taps, cell area
+     - 27,797, 1,988, 3,442.9 um2
+     - 27,687, 1,696, 3,446.1 um2
+     - area table
+   * - buffers and inverters, clock cells
+     - 6,303, 183
+     - 6,273, 183
+     - same
+   * - port buffers in and out, clock buffers, leaf buffers
+     - 208 and 142, 171, 151
+     - 209 and 142, 173, 146
+     - ``8_placed.log``, ``9_cts.log``
+   * - hold buffers inserted at tree, global route, ECO
+     - 625 + 197 + 238 = 1,060
+     - 579 + 434 + 239 = 1,252
+     - stage logs
+   * - hold cells in the database
+     - 1,063
+     - 1,245
+     - area table
+   * - SLVT share
+     - 22.9% of 25,809 cells
+     - 24.7% of 25,991 cells
+     - ``make checks`` (checks-slvt)
+   * - worst slack placed, tree, global route
+     - +6.5, not read, not read
+     - +3.1, +0.1, +16.1
+     - stage logs
+   * - routed setup / hold, flow
+     - +11.9 / +11.8
+     - +18.0 / +10.2
+     - ``final.log``
+   * - setup / hold, whole run
+     - +26.0 / +11.6 (layout_lane_group_r21)
+     - +40.9 / +10.1
+     - layout_lane_group_r30
+   * - worst routed paths
+     - port paths, ``u_lane1.out_b[13]`` to ``xfer_out_data[109]``
+     - port paths, ``u_lane0.out_b[10]`` to ``xfer_out_data[42]``, and hold
+       inside ``u_lane0.out_b``
+     - ``setup_12.txt``, ``hold_12.txt``
+   * - functional SRAM paths, read data / pins (estimates)
+     - 524.8 / 340.5
+     - 500.7 / 297.5
+     - ``make checks`` (checks-sram)
+   * - power, whole run
+     - 38.09 mW
+     - 38.19 mW
+     - layout_lane_group_r30
+   * - IR drop inside, VDD / VSS
+     - 0.306 / 0.338%
+     - 0.319 / 0.360%
+     - same
+
+.. list-table:: Permute partition
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+     - Release 3.0 from
+   * - die, um2
+     - 98.928 x 228.960 um, 22,650.6
+     - 98.064 x 216.540 um, 21,234.8
+     - area table
+   * - utilization, density over the free area
+     - 50.12%, 34.28%
+     - 53.40%, 37.40%
+     - same
+   * - usage M2 / M3 / M4 / M5 / M6 at global route
+     - 17.23 / 48.44 / 24.77 / 36.62 / 29.31%
+     - 18.88 / 51.38 / 26.64 / 37.42 / 30.27%
+     - ``10_global_route.log``
+   * - usage of all layers, die over 100%, tightest area
+     - 32.50%, 17.8%, 119%
+     - 34.20%, 18.4%, 118% at (1.1, 124.3) um by the west pins
+     - same
+   * - overflow of the first routes, final overflow
+     - 6,461 tracks, 0
+     - 7,092 tracks, 0
+     - same
+   * - wire length, global route / routed
+     - 680,176 / 587,101 um
+     - 665,528 / 573,566 um
+     - ``10_global_route.log``, ``final.log``
+   * - detailed route, violations after the first pass, passes to none
+     - 7,219, 8
+     - 6,536, 6
+     - ``11_detail_route.log``
+   * - standard cells, of them taps, cell area
+     - 44,417, 3,908, 5,582.5 um2
+     - 44,076, 3,747, 5,566.2 um2
+     - area table
+   * - buffers and inverters, clock cells
+     - 14,357, 338
+     - 14,227, 339
+     - same
+   * - port buffers in and out, clock buffers, leaf buffers
+     - 817 and 786, 312, 270
+     - 789 and 786, 320, 278
+     - ``8_placed.log``, ``9_cts.log``
+   * - hold buffers inserted at tree, global route, ECO
+     - 1,546 + 1,376 + 11 = 2,933
+     - 1,512 + 1,356 + 10 = 2,878
+     - stage logs
+   * - hold cells in the database
+     - 2,945
+     - 2,866
+     - area table
+   * - SLVT share
+     - 8.2% of 40,509 cells
+     - 9.7% of 40,329 cells
+     - ``make checks`` (checks-slvt)
+   * - worst slack placed, tree, global route
+     - +34.1, not read, not read
+     - -48.7, +0.1, +11.6
+     - stage logs
+   * - routed setup / hold, flow
+     - +5.4 / +9.0
+     - +16.8 / +10.2
+     - ``final.log``
+   * - setup / hold, whole run
+     - +23.7 / +10.1 (layout_permute_r21)
+     - +32.5 / +9.9
+     - layout_permute_r30
+   * - worst routed paths
+     - port paths, ``group_out_q[2][2]`` to ``g0_out_data[66]``
+     - port paths, ``group_out_q[10][5]`` to ``g2_out_data[69]``, and hold
+       on ``group_out_q[2][17]`` to ``g0_out_data[81]``
+     - ``setup_12.txt``, ``hold_12.txt``
+   * - functional SRAM paths, read data / pins (estimates)
+     - 489.1 / 120.3
+     - 481.1 / 282.3
+     - ``make checks`` (checks-sram)
+   * - power, whole run
+     - 41.96 mW
+     - 41.92 mW
+     - layout_permute_r30
+   * - IR drop inside, VDD / VSS
+     - 0.206 / 0.183%
+     - 0.233 / 0.189%
+     - same
+
+The permute partition's placement repair ends its own table at +36.1 ps, and
+legalization then moves cells by up to 18.0 um and leaves one endpoint at
+-48.7 ps. The clock tree stage's repair brings it to +0.1 ps, and the routed
+layout meets timing with more margin than release 2.1. Its worst SRAM pin
+path now keeps 282.3 ps at ``u_xpose3``, where release 2.1's worst, a
+hold-padded address of ``u_xpose1``, kept 120.3 ps.
+
+.. list-table:: Top, its own cells
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+     - Release 3.0 from
+   * - die, um2
+     - 374.544 x 250.020 um, 93,643.5
+     - 348.624 x 231.660 um, 80,762.2
+     - area table
+   * - utilization, density over the free area
+     - 86.49%, 11.20%
+     - 89.61%, 16.38%
+     - same
+   * - density of the strip and of the channels between the lane groups
+     - 19.07%, 3.97%
+     - 29.01%, 5.61%
+     - same
+   * - usage M2 / M3 / M4 / M5 / M6 / M7 at global route
+     - 7.22 / 8.72 / 15.83 / 6.66 / 12.51 / 1.27%
+     - 9.85 / 11.51 / 21.35 / 8.59 / 17.63 / 1.50%
+     - ``10_global_route.log``
+   * - usage of all layers, die over 100%, tightest area
+     - 7.12%, 0.0%, 110%
+     - 8.99%, 0.1%, 112% at (118.6, 217.7) um, where the west plain
+       channel meets the strip
+     - same
+   * - overflow of the first routes, final overflow
+     - 6,579 tracks, 0
+     - 9,338 tracks, 0
+     - same
+   * - nets in the west / east plain channel, crossing
+     - 870 / 813, 552 / 559
+     - 845 / 798, 608 / 589
+     - area table
+   * - wire length, global route / routed
+     - 167,094 / 153,397 um
+     - 160,592 / 146,589 um
+     - ``10_global_route.log``, ``final.log``
+   * - detailed route, violations after the first pass, passes to none
+     - not read
+     - 905, 10
+     - ``11_detail_route.log``
+   * - standard cells, of them taps, cell area
+     - 11,848, 932, 1,463.5 um2
+     - 11,732, 662, 1,456.6 um2
+     - area table
+   * - buffers and inverters, clock cells
+     - 5,815, 131 (31.5 um2)
+     - 6,202, 170 (22.2 um2)
+     - same
+   * - port buffers in and out, clock buffers, leaf buffers
+     - 227 and 343, 110, 83
+     - 224 and 343, 142, 124
+     - ``8_placed.log``, ``9_cts.log``
+   * - buffers of the routed repair at global route
+     - 1,741 in 1,576 nets
+     - 1,957 in 1,681 nets
+     - ``10_global_route.log``
+   * - hold buffers inserted at tree, global route, ECO
+     - 775 + 47 + 533 = 1,355
+     - 931 + 124 + 8 = 1,063
+     - stage logs
+   * - hold cells in the database, against 1,600
+     - 1,355
+     - 1,063
+     - area table
+   * - SLVT share
+     - 11.0% of 10,916 cells
+     - 12.0% of 11,271 cells (top of ae78399)
+     - ``make checks`` (checks-slvt) in the main build at ae78399
+   * - worst slack placed, tree, global route
+     - +65.1, not read, not read
+     - +50.6, +4.5, +15.3
+     - stage logs
+   * - routed setup / hold, flow
+     - +27.5 / +21.5
+     - +17.6 / +17.6
+     - ``final.log``
+   * - setup / hold, whole run
+     - +11.9 / +20.5 (layout_top_r21)
+     - +23.1 / +16.8 (top of ae78399)
+     - layout_top_r30 at ae78399
+   * - worst routed paths
+     - port paths, ``scan_in[28]`` to ``u_group3``
+     - port paths, ``limb_in_valid`` to ``limb_in_q[73]``, and hold on
+       ``limb_in_data[92]`` to ``limb_in_q[92]``
+     - ``setup_12.txt``, ``hold_12.txt``
+
+The top's ``hclk`` tree is back at two levels (5 buffers, 79.4 to 80.7 ps at
+the clock tree stage), where release 2.1 had three.
+
+Unit
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+     - Release 3.0 from
+   * - flat setup SS / hold SS / hold FF, ``func`` and ``mbist``
+     - +5.5 / +28.7 / +8.9 ps
+     - +19.7 / +27.2 / +9.5 ps
+     - make checks-flat on the 6d1c0c5 layouts
+   * - nets across partition pins that lack a side
+     - 0 of 2,069
+     - 0 of 2,078
+     - same
+   * - worst flat setup
+     - ``scan_in[28]`` to ``u_group3/xfer_in_q[67]``
+     - ``u_group1/u_lane0.out_b[21]`` to ``u_permute/group_in_q[5][21]``
+     - ``func.setup.ss.txt``
+   * - worst flat hold at FF
+     - inside the permute partition
+     - inside the permute partition, ``group_out_q[13][26]`` to
+       ``group_out_q[13][28]``
+     - ``func.hold.ff.txt``
+   * - SLVT share
+     - 18.2% of 154,661 cells
+     - 19.9% of 155,564 cells (top of ae78399)
+     - ``make checks`` in the main build at ae78399
+   * - scan shift
+     - 49 chains, 20,481 flops, 0 wrong
+     - 49 chains, 20,481 flops, 0 wrong (top of ae78399)
+     - same
+
+Power is at the typical corner over the testbench's windows, and the SRAM
+shares rest on the typical-only SRAM views, so every figure is an estimate.
+Release 2.1's figures are those of power-r21-da11919. Release 3.0's
+partitions are the power runs of ``make checks`` in the main build, and the
+top's workload window is run fin_power on the 6d1c0c5 top, whose total of
+199.042 mW holds 194.700 mW of its partitions as blocks.
+
+.. list-table:: Power, mW
+   :header-rows: 1
+
+   * - Window and level
+     - Release 2.1
+     - Release 3.0
+   * - workload, lane group (each)
+     - 24.77
+     - 24.874
+   * - workload, permute partition
+     - 28.40
+     - 28.364
+   * - workload, top's own cells
+     - 4.63
+     - 4.342
+   * - workload, unit (bound 132.5)
+     - 132.12
+     - 132.20
+   * - idle, lane group (each) / permute partition
+     - 0.87 / 2.64
+     - 0.875 / 2.645
+   * - March C-, lane group (each) / permute partition
+     - 9.59 / 16.33
+     - 9.623 / 16.343
+   * - March C-, SRAM of a lane group / permute partition
+     - 5.83 / 5.88
+     - 5.826 / 5.885
+
+IR drop is static, from the whole runs, and the sum is that of ``make
+checks`` (checks-ir-sum), the top's drop at a partition's pins plus the
+partition's own inside. The release 3.0 top in this table is that of ae78399,
+whose die, bumps and power grid are those of 6d1c0c5. Release 2.1's figures
+are those of make-signoff-da11919.
+
+.. list-table:: IR drop and bump currents
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0 (top of ae78399)
+   * - lane group inside, VDD / VSS
+     - 0.306 / 0.338%
+     - 0.319 / 0.360%
+   * - permute partition inside, VDD / VSS
+     - 0.206 / 0.183%
+     - 0.233 / 0.189%
+   * - top at the worst partition's pins, VDD / VSS
+     - 1.942% (``u_group2``) / 1.047% (``u_group3``)
+     - 2.097% (``u_group2``) / 1.209% (``u_group3``)
+   * - sum, VDD / VSS, limit 3%
+     - 2.248% / 1.385%
+     - 2.416% / 1.569%
+   * - bumps inside the die
+     - 54
+     - 54 (``Bump sources: 54 bumps of 16 um, 0 misses PASS``)
+   * - worst bump, VDD
+     - 11.92 mA at (340, 60) um, mean 9.47 mA
+     - 13.13 mA at (260, 60) um, mean 9.49 mA
+   * - worst bump, VSS
+     - 19.40 mA at (300, 60) um, mean 11.84 mA
+     - 20.34 mA at (60, 60) um, mean 11.87 mA
+
+Clock tree by segment
+---------------------
+
+Release 3.0's figures are ``make clock-segments-vpu_top CLASS_STAGE=final``
+on the 6d1c0c5 top, late as the timer reads them with its OCV derate, in ps.
+Release 2.1's are the clock segments of layout_top_r21, as in the run record
+Top clock tree of release 2.1. A partition's register mean is its pin's
+arrival plus its mean insertion from ``make partition-clocks`` (lane group
+219.3 ps at SS and 131.1 ps at FF, permute partition 290.6 and 178.2 ps),
+which is a derived figure. Release 2.1's spread is that of its flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Release 2.1, SS
+     - Release 3.0, SS
+     - Release 2.1, FF
+     - Release 3.0, FF
+   * - port to gate, lane groups / permute
+     - 90.3 to 130.2 in all
+     - 137.1 to 141.1 / 69.9
+     - 51.5 to 76.6 in all
+     - 79.9 to 84.6 / 40.2
+   * - gate to pin, lane groups / permute
+     - 23.1 to 36.8 in all
+     - 21.4 to 25.3 / 20.5
+     - 13.0 to 20.7 in all
+     - 12.3 to 14.0 / 11.6
+   * - pin, lane groups / permute
+     - 146.5 to 157.3 / 113.5
+     - 162.4 to 163.0 / 90.4
+     - 88.5 to 97.3 / 64.5
+     - 92.6 to 98.6 / 51.7
+   * - slew at the pin, lane groups / permute
+     - 21.1 to 27.9 / 15.0
+     - 15.9 to 20.0 / 13.1
+     - 11.0 to 14.9 / 7.9
+     - 8.5 to 10.7 / 7.0
+   * - partitions' register means
+     - 373.6 to 399.7 (flat)
+     - 381.0 to 382.3
+     -
+     - 223.7 to 229.9
+   * - spread of the partitions, against 12 ps
+     - 26.5 (flat)
+     - 1.3
+     - 14.3 (flat)
+     - 6.2
+   * - top's own registers, earliest / mean / latest
+     - 375.8 / 386.1 / 401.7
+     - 376.1 / 381.8 / 385.8
+     - 221.6 / 228.2 / 242.2
+     - 215.4 / 219.9 / 229.6
+   * - top's mean against the partitions' mean, weighted by registers
+     - +2.5 (flat, against the unit's mean)
+     - +0.2
+     - -2.6 (flat)
+     - -8.0
+
+The early means of the top's registers are 333.7 ps at SS and 193.5 ps at FF.
+The gates are ``ICGx3``. At the clock tree stage the builder's tree of the
+top's 1,607 registers has 142 buffers in 5 levels, 199.9 to 208.7 ps with a
+skew of 8.8 ps, and 7 delay buffers at its root (release 2.1: 8 buffers of
+BUFx12). The trims and the root delay buffer were sized as below, with the
+ECO stage's own readings of the register means.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim
+     - Clock tree stage, estimated wires
+     - ECO stage, extracted wires
+     - Routed again
+   * - ``u_group0``
+     - BUFx16f_ASAP7_75t_L, 397.8 ps
+     - BUFx4f_ASAP7_75t_SL, 381.7 ps
+     - 382.4 ps
+   * - ``u_group1``
+     - BUFx6f_ASAP7_75t_SL, 398.2 ps
+     - BUFx12f_ASAP7_75t_SL, 381.4 ps
+     - 381.8 ps
+   * - ``u_group2``
+     - BUFx4_ASAP7_75t_SL, 398.8 ps
+     - BUFx10_ASAP7_75t_L, 381.3 ps
+     - 381.4 ps
+   * - ``u_group3``
+     - BUFx3_ASAP7_75t_SL, 397.0 ps
+     - BUFx4f_ASAP7_75t_L, 381.4 ps
+     - 381.7 ps
+   * - ``u_permute``
+     - BUFx3_ASAP7_75t_SL, 398.8 ps
+     - BUFx6f_ASAP7_75t_SL, 380.7 ps
+     - 380.9 ps
+   * - target
+     - 398.9 ps
+     - 380.7 ps
+     -
+   * - root delay buffer next to the tree
+     - BUFx5_ASAP7_75t_L, top's registers at 385.5 ps
+     - BUFx8_ASAP7_75t_L, top's registers at 381.2 ps
+     -
+
+The estimated wires put every partition about 17 ps later than the extracted
+ones, and the ECO stage chose another cell for every trim, which is why the
+second sizing is needed. The ECO stage's readings spread by 1.5 ps, close to
+the 1.3 ps of the segments.
+
+Trials that were not kept
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Figures
+     - Run or file
+   * - ``clk`` on the west edge at 108.788 um (``west_clock_ports``), on the
+       first release 3.0 top (92872c1), clock tree stage
+     - top's registers at 674.0 / 593.4 ps late / early at SS against
+       374.1 / 324.9 ps from the north, partitions' pins 368.4 to 477.2 ps,
+       14 delay buffers against 8, 1,316 hold buffers at the stage against
+       749, setup / hold -8.0 / -49.6 ps against +1.9 / +20.0 ps
+     - ``west_cts.log`` and ``west_9_cts.log`` against ``north_cts.log`` and
+       ``north_9_cts.log``
+   * - trims sized once more at the global route stage, on its estimates
+     - routed spread of the partitions 19.5 ps at SS
+     - trial of the flow as given in the specification (section Trim
+       buffers), whose logs are not among those read
+   * - the top's hold margin of 20 ps at the ECO stage, on an earlier
+       release 3.0 top
+     - 677 hold buffers on 14 endpoints between 12 and 20 ps, against 6 at
+       10 ps and 1,265 hold cells in that top
+     - the routed repair of that top, as given in commit ae78399
+   * - lane group at a placement density of 0.85
+     - 38.54 mW, against 38.19 mW at 0.75
+     - power run of the trial layout
+   * - power recovery in the lane group's repair at global route
+     - 38.193 mW, against 38.194 mW without it
+     - power run of the trial layout
+   * - the top's tree and root delay of BUFx12 alone (ae78399)
+     - top's own 4.668 mW, unit 132.53 mW against 132.5 mW
+     - layout_top_r30 at ae78399 and the power runs of ``make checks``
+
+The west pin fails on the floorplan, not on tuning. The strip holds the top's
+registers and the gates of the permute partition and the upper lane groups,
+and no buffer can stand between the channel between the lane groups and the
+strip, so every path from a west pin crosses about 104 um of unbuffered wire.
+A density of 0.85 was given up for its power alone, and no other figure of
+it was kept.
+
+What bounds each level now
+--------------------------
+
+The lane group is bound by its macro band and by the unit's power. The band
+is 86.256 um of its 103.140 um core, and the collar between the halos is
+14.256 um against the minimum of 14 um, so neither direction has more than a
+fraction of a um to give. The lanes run at 57.6%. The unit's workload bound
+leaves 0.30 mW, and every 0.1 mW more in a lane group costs 0.4 mW in the
+unit. A denser lane group would not shrink the unit anyway while the bump
+columns hold its width (specification, Outlines).
+
+The permute partition is bound by its wiring, as in release 2.1. It uses
+34.2% of its routing resources at global route and 51.4% of M3, 18.4% of its
+die is above what detailed routing can fill, and it lays 31.3 um of
+global-route wire on each um2 of die (30.0 in release 2.1). Its height
+follows the lane groups'.
+
+The top is bound by the ninth bump column in width, 348.0 um against a die of
+348.624 um, and by 3:2 in height. The north edge's 584 pins span 335.8 um of
+it, so the pins would bound it next at 337.8 um. The west edge holds 195 pin
+slots for its 189 pins. The plain channels, now 6.912 um, carry 589 to 608
+crossing nets and 209 to 237 along, and their north end next to the strip is
+the top's tightest area at global route (112%). The top's share of the IR
+drop on VDD was 2.097% of its 2.5% on the top of ae78399.
+
+Report lines
+------------
+
+.. code-block:: text
+
+   vpu_lane_group/10_global_route.log, final congestion report
+   Total          1528985        242759           15.88%             0 /  0 /  0
+
+   vpu_permute/10_global_route.log
+   M3              699740        359530           51.38%             0 /  0 /  0
+   Total          2888931        987936           34.20%             0 /  0 /  0
+
+   vpu_top/10_global_route.log
+   M7             1053148         15818            1.50%             0 /  0 /  0
+   Total          2831051        254471            8.99%             0 /  0 /  0
+
+   make checks-flat, 6d1c0c5 layouts
+   Flat timing vpu_top with 4 x vpu_lane_group, 1 x vpu_permute (extracted parasitics,
+     propagated clocks): func setup SS 19.7 ps (0 negative), hold SS 27.2 ps (0 negative),
+     hold FF 9.5 ps (0 negative); mbist ... the same; 0 of 2078 nets across partition pins
+     lack a side PASS
+
+   make clock-segments-vpu_top CLASS_STAGE=final, slow corner
+   segment u_group0  port-gate  140.4 /  122.2  gate-pin   22.6 /   19.4  pin  163.0 /  141.6  slew  16.5  cell ICGx3_ASAP7_75t_L
+   segment u_group3  port-gate  137.1 /  119.1  gate-pin   25.3 /   21.9  pin  162.4 /  141.0  slew  20.0  cell ICGx3_ASAP7_75t_L
+   segment u_permute port-gate   69.9 /   59.6  gate-pin   20.5 /   17.6  pin   90.4 /   77.2  slew  13.1  cell ICGx3_ASAP7_75t_L
+   registers own        1607  late  376.1 /  381.8 /  385.8  early  329.0 /  333.7 /  339.9
+
+   vpu_top/12_eco.log
+   partition clock: u_permute trimmed by BUFx6f_ASAP7_75t_SL, registers at 380.7 ps (target 380.7)
+   partition clock: registers at 381.2 ps, the top's at 381.2 ps, the last delay buffer BUFx8_ASAP7_75t_L
+
+Not run for the release layouts
+-------------------------------
+
+* No IR run on an NTT window was made, where a twiddle bank of low workload
+  duty draws more than the workload's average.
+* The path classes were not run on the release 3.0 placed databases. The
+  permute partition's placed slack of -48.7 ps after legalization lies
+  outside the 40 ps in which they are read, and its endpoint was not traced.
+* The hand-off views of release 3.0 were not read here, and the hand-off SDC
+  still resolves each budget at one corner (setup at slow, hold at fast).
+* The power of the final top's idle and March C- windows was not run for
+  this record, so the unit's idle and March C- figures are not given. Nor
+  were the final top's whole run, IR drop and bump currents. The top's IR,
+  bump, SLVT and scan lines above are those of the top of ae78399, which
+  differs from the final top in its clock tree cells and its root delay.
+* The partitions' register means in the clock table are pin arrivals plus
+  the views' mean insertion. The per-partition means of the release 3.0 flat
+  run were not read, so its spread and release 2.1's are read differently.
+* The trial that sized the trims at the global route stage is known only by
+  the figure in the specification, and the west pin was compared on the
+  first release 3.0 top and not again on the release outline.
+* The lane group's logs insert 1,252 hold buffers and its database holds
+  1,245, and the permute partition's 2,878 and 2,866. The difference was not
+  traced.
+* Power comes from activity without cell delays, so glitch power is left
+  out, and the SRAM figures of power, IR drop and the SRAM paths rest on the
+  typical-only SRAM views and are estimates.
