@@ -2561,9 +2561,7 @@ release 3.0 partitions, with the lane group placed at a density of 0.75. They
 include the constraints' derate once. Release 2.1 took the sign-off clock
 check's means (216.5 and 277.6 ps) and multiplied them by 1.05 in the feed's
 balance, which counted the derate twice. The first release 3.0 lane group,
-placed at 0.65, gave 218.2 ps late at SS and 130.2 ps at FF. The top's
-settings still hold that 218.2 ps, and the trial of the top below was run
-with it.
+placed at 0.65, gave 218.2 ps late at SS and 130.2 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -2617,13 +2615,12 @@ up to 15 levels. The flow therefore builds the two parts apart:
   they meet the partitions' mean, each partition counted at its pin's arrival
   plus its mean insertion and weighted by its registers. The last of them
   takes the size and flavour that bring the top's registers nearest that
-  mean.
+  mean (section `Cells of the top's tree`_).
 
 In release 2.1 the permute partition's gate had a feed buffer of its own,
 which held its pin about 30 ps later at SS. Release 3.0 hangs the gate on the
-first buffer and leaves the fine balance to the trim buffers. In the trial
-below its registers fall among the lane groups' (383.5 ps against 383.3 to
-385.4 ps at SS).
+first buffer and leaves the fine balance to the trim buffers. In the release
+layout its registers fall 0.7 ps ahead of the lane groups' at SS.
 
 Trim buffers
 ~~~~~~~~~~~~
@@ -2653,12 +2650,11 @@ inside the 12 ps. Sizing
 once more at the global-route stage, on its own estimates, was also tried. It
 made the routed spread worse (19.5 ps at SS), so the flow does not do it.
 
-The table gives the trial's routed top after the ECO-stage sizing, late at
-both corners with its extracted parasitics (``make clock-segments-vpu_top
-CLASS_STAGE=final``). A register mean is the pin's arrival plus the
-partition's mean insertion at that corner, here that of the first lane group
-(218.2 ps at SS, 130.2 ps at FF), on which the trial ran. These are figures
-of the trial, not of the release.
+The table gives the release layout's routed top (6d1c0c5, whole run
+layout_top_r30), late at both corners with its extracted parasitics (``make
+clock-segments-vpu_top CLASS_STAGE=final``). A register mean is the pin's
+arrival plus the partition's mean insertion at that corner (lane group 219.3
+ps at SS and 131.1 ps at FF, permute partition 290.6 and 178.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -2670,53 +2666,74 @@ of the trial, not of the release.
      - Registers, FF
      - Slew at the pin, SS
    * - ``u_group0``
-     - 167.1 ps
-     - 385.3 ps
-     - 94.4 ps
-     - 224.6 ps
-     - 20.7 ps
+     - 163.0 ps
+     - 382.3 ps
+     - 92.6 ps
+     - 223.7 ps
+     - 16.5 ps
    * - ``u_group1``
-     - 166.7 ps
-     - 384.9 ps
-     - 96.2 ps
-     - 226.4 ps
-     - 17.3 ps
+     - 162.6 ps
+     - 381.9 ps
+     - 94.4 ps
+     - 225.5 ps
+     - 15.9 ps
    * - ``u_group2``
-     - 167.2 ps
-     - 385.4 ps
-     - 98.3 ps
-     - 228.5 ps
-     - 21.4 ps
+     - 162.4 ps
+     - 381.7 ps
+     - 98.0 ps
+     - 229.1 ps
+     - 19.7 ps
    * - ``u_group3``
-     - 165.1 ps
-     - 383.3 ps
-     - 101.9 ps
-     - 232.1 ps
-     - 21.2 ps
+     - 162.4 ps
+     - 381.7 ps
+     - 98.6 ps
+     - 229.7 ps
+     - 20.0 ps
    * - ``u_permute``
-     - 92.9 ps
-     - 383.5 ps
-     - 53.1 ps
-     - 231.3 ps
-     - 12.3 ps
+     - 90.4 ps
+     - 381.0 ps
+     - 51.7 ps
+     - 229.9 ps
+     - 13.1 ps
    * - spread of the partitions
      -
-     - 2.1 ps
+     - 1.3 ps
      -
-     - 7.5 ps
+     - 6.2 ps
      -
    * - partitions' mean, weighted by registers
      -
-     - 384.3 ps
+     - 381.6 ps
      -
-     - 229.0 ps
+     - 227.9 ps
      -
    * - top's own registers, late mean
      -
-     - 382.5 ps
+     - 381.8 ps
      -
-     - 222.5 ps
+     - 219.9 ps
      -
+
+The trims balance at SS only, so the partitions spread by 6.2 ps at FF, where
+the lower lane groups' longer channel wire weighs more. Flat timing of the
+release layouts gives setup +19.7 ps at SS and hold +27.2 ps at SS and
++9.5 ps at FF in ``func`` and ``mbist``.
+
+Cells of the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions build their trees of ``BUFx12`` alone. At the top that tree
+and the delay at its root drew 1.47 mW of the top's own 4.67 mW over the
+workload in the first release 3.0 layout, and the unit came to 132.53 mW,
+over its 132.5 mW bound. The top's leaves drive 16 to 24 flops each, so its
+builder takes ``BUFx4`` to ``BUFx12`` (``clock_buffers`` in the top's
+settings) and its root delay is a chain of ``BUFx4``. The buffer of that
+chain next to the tree is sized at the clock-tree stage and again at the ECO
+stage with the trims, so that the top's registers land on the partitions'
+mean. The buffer at the port's end is left alone, since it hangs on the
+port's net beside the partitions' feed, and sizing it moved every partition
+by 9 ps in a trial. With these cells the top's own power over the workload is
+4.34 mW and the unit's 132.20 mW in the power runs of the release layouts.
 
 On routed wires the partitions lie within the 12 ps at both corners, with
 4.5 ps to spare at FF. The top's registers are 1.8 ps before the partitions'
