@@ -1059,7 +1059,11 @@ findings of the read of release 2.1 come after them.
      - Measured at once. The lane group's sign-off run at a placement
        density of 0.65 gave 38.72 mW (release 2.1: 38.09 mW), so the lane
        group is placed at 0.75, which gives 38.19 mW (+0.10 mW). The
-       permute partition gives 41.92 mW (-0.04 mW).
+       permute partition gives 41.92 mW (-0.04 mW). With the top's first
+       release 3.0 tree the power table still read 132.53 mW, so the top's
+       tree takes BUFx4 to BUFx12 and a BUFx4 root delay (specification,
+       Cells of the top's tree), and the unit draws 132.20 mW in the power
+       runs of the release layouts.
      - The power table of ``make checks-power`` at its 132.5 mW bound, on
        the release layouts
    * - A-03
@@ -1069,8 +1073,8 @@ findings of the read of release 2.1 come after them.
        placement estimates misjudge, so the routed spread was unknown.
      - major
      - The trims are sized again on the extracted wires at the ECO stage
-       and then placed and routed again. In a trial of the flow the routed
-       partitions' means spread by 2.1 ps at SS and 7.5 ps at FF.
+       and then placed and routed again. In the release layout the routed
+       partitions' means spread by 1.3 ps at SS and 6.2 ps at FF.
      - ``make clock-segments-vpu_top`` at the final stage; flat timing
        across both levels (the partitions' mean arrivals)
    * - A-04
