@@ -89,8 +89,8 @@ make-signoff-da11919,da11919,all levels,release 2.1: clean make signoff at 800 p
 layout_r30_first,17bfff4,all levels,routed (first layouts at the release 3.0 outlines: lane group 117.9 x 104.2 um at density 0.65 +25.5 / +11.8 ps; permute 98.1 x 216.5 um +16.8 / +10.2 ps; top 346.9 x 231.7 um with 74 M7 spacing violations at the north pins),,,,0,
 tree-r30-west,92872c1,vpu_top,clock tree stage (clk on the west edge at the channel between the lane groups: top registers 674.0 ps late mean at SS; 1316 hold cells; north slot kept at 374.1 ps),-8.0,,-49.6,,,
 lane-group-density-r30,707ac6c,vpu_lane_group,routed (power-only sign-off runs of the lane group at placement densities 0.65 / 0.75 / 0.85: 38.72 / 38.19 / 38.54 mW; 0.75 kept),,,,,,
-signoff-layout_lane_group_r30,ae78399,vpu_lane_group,routed (release 3.0 lane group at density 0.75; layout byte for byte that of 6d1c0c5; whole sign-off PASS; figures recorded),40.9,,10.1,,0,3397
-signoff-layout_permute_r30,17bfff4,vpu_permute,routed (release 3.0 permute partition; layout byte for byte that of 6d1c0c5; whole sign-off PASS; figures recorded),32.5,,9.9,,0,5457
+signoff-layout_lane_group_r30,6d1c0c5,vpu_lane_group,routed (release 3.0 lane group at density 0.75; run before 6d1c0c5 on a layout byte for byte that of 6d1c0c5; whole sign-off PASS; figures recorded),40.9,,10.1,,0,3397
+signoff-layout_permute_r30,6d1c0c5,vpu_permute,routed (release 3.0 permute partition; run before 6d1c0c5 on a layout byte for byte that of 6d1c0c5; whole sign-off PASS; figures recorded),32.5,,9.9,,0,5457
 signoff-layout_top_r30a,ae78399,vpu_top,routed (first release 3.0 top signed off: BUFx12 tree; whole sign-off PASS; unit workload power 132.53 mW over its bound; superseded),23.1,,16.8,,0,1471
 signoff-layout_top_r30,6d1c0c5,vpu_top,routed (release 3.0 top: BUFx4 to BUFx12 tree; trims and root delay sized on extracted wires; whole sign-off PASS with levels; 1063 hold cells; flat +19.7 / +9.5 ps),16.8,,16.9,,0,1437
 power-r30-6d1c0c5,6d1c0c5,all levels,routed (workload power runs of the release 3.0 layouts: unit 132.20 mW; lane group 24.87; permute 28.36; top own 4.34 mW),,,,,,
