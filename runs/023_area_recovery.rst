@@ -619,10 +619,11 @@ The layouts were read from the main build of 6d1c0c5. The partitions' layouts
 are byte for byte those of the whole runs layout_lane_group_r30 and
 layout_permute_r30, and the permute partition's ``final.odb`` is the one read
 above (sha256 5627f513f9c422a9), so its area table is unchanged. The top's
-whole run of 6d1c0c5 was not read for this record. Its figures below come from
-the top's stage logs, make checks-flat and make clock-segments-vpu_top on that
-top, and where a whole-run figure is given it is that of layout_top_r30 at
-ae78399, named as such.
+figures below come from its whole run, its stage logs, make checks-flat and
+make clock-segments-vpu_top on that
+top, and its whole run is layout_top_r30. The earlier top of ae78399, with a
+tree of BUFx12 alone, was signed off as layout_top_r30a and is named as such
+where its figures are given.
 
 .. list-table:: Release layouts read
    :header-rows: 1
@@ -924,8 +925,8 @@ hold-padded address of ``u_xpose1``, kept 120.3 ps.
      - ``final.log``
    * - setup / hold, whole run
      - +11.9 / +20.5 (layout_top_r21)
-     - +23.1 / +16.8 (top of ae78399)
-     - layout_top_r30 at ae78399
+     - +16.8 / +16.9
+     - layout_top_r30
    * - worst routed paths
      - port paths, ``scan_in[28]`` to ``u_group3``
      - port paths, ``limb_in_valid`` to ``limb_in_q[73]``, and hold on
@@ -1182,7 +1183,7 @@ Trials that were not kept
      - power run of the trial layout
    * - the top's tree and root delay of BUFx12 alone (ae78399)
      - top's own 4.668 mW, unit 132.53 mW against 132.5 mW
-     - layout_top_r30 at ae78399 and the power runs of ``make checks``
+     - layout_top_r30a (ae78399) and the power runs of ``make checks``
 
 The west pin fails on the floorplan, not on tuning. The strip holds the top's
 registers and the gates of the permute partition and the upper lane groups,
