@@ -45,10 +45,17 @@ margins are those of release 2.1. Each unit is 12,881 um2 (13.8%) smaller,
   157.896 um on M7, and the partitions stand at new places (integration
   notes, Placement and pins). Every level was laid out again.
 
-The whole runs layout_lane_group_r30 and layout_permute_r30 signed off the
-partitions' release layouts with 29 and 28 checks passed. An earlier top, that
-of ae78399, passed its whole run with 29, and the top of 6d1c0c5 differs from
-it in its clock tree cells and root delay (run record Area recovery).
+The release is commit 9bff3a5. The whole runs layout_lane_group_r30,
+layout_permute_r30 and layout_top_r30 signed off the release layouts with 29,
+28 and 29 checks passed (an earlier top, that of ae78399, passed as
+layout_top_r30a). The release run make-signoff-9bff3a5, ``make signoff`` on a
+clean clone, rebuilt the same layouts byte for byte, gave SIGNOFF PASS at
+every level with the record compared, and passed every own check, the power
+table at the release 3.0 bounds and the hand-off check (25 of 25) in 92
+minutes. Its power table gives 132.20 mW over the workload, 9.62 mW idle and
+29.19 mW of SRAM over March C- (bounds 132.5, 15.0 and 29.9 mW), 347.0 nJ a
+forward NTT and 13.22 pJ a MAC coefficient, and its hand-off SDC gives
+``clk`` a late mean arrival of 382.0 ps at slow (release 2.1: 386.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +88,7 @@ it in its clock tree cells and root delay (run record Area recovery).
      - area table of the 6d1c0c5 top
    * - Unit power over the workload, typical corner
      - 132.20 mW (132.12) against 132.5 mW
-     - power runs of ``make checks`` for the partitions, fin_power for the
-       top
+     - make-signoff-9bff3a5 (power table)
    * - Setup / hold, lane group
      - +40.9 / +10.1 ps (+26.0 / +11.6)
      - layout_lane_group_r30
@@ -108,9 +114,8 @@ Open at release 3.0:
 * ``clk`` stays on the north edge, and the chip must bring its clock through
   the scratchpad's abutted edge. The west pin was compared on an earlier
   top and not again on the release outline.
-* The same mutants survive as in release 2.1 (15, 96, 103 and 108 at the top
-  of ae78399, 110 in the lane group, 1, 5, 91 and 93 in the permute
-  partition).
+* The same mutants survive as in release 2.1 (15, 96, 103 and 108 at the
+  top, 110 in the lane group, 1, 5, 91 and 93 in the permute partition).
 * As in release 2.1, the capture check leaves out the SRAM gates and collar
   flops, no IR run on an NTT window was made, glitch power is left out, no
   current-density limit is judged, the top's IR analysis draws each
