@@ -95,3 +95,4 @@ signoff-layout_top_r30a,ae78399,vpu_top,routed (first release 3.0 top signed off
 signoff-layout_top_r30,6d1c0c5,vpu_top,routed (release 3.0 top: BUFx4 to BUFx12 tree; trims and root delay sized on extracted wires; whole sign-off PASS with levels; 1063 hold cells; flat +19.7 / +9.5 ps),16.8,,16.9,,0,1437
 power-r30-6d1c0c5,6d1c0c5,all levels,routed (workload power runs of the release 3.0 layouts: unit 132.20 mW; lane group 24.87; permute 28.36; top own 4.34 mW),,,,,,
 ci-9bff3a5,9bff3a5,all levels,CI (.ci/run on a clean clone with an empty HOME: 9 passed; 0 failed; 813 s),,,,,,
+make-signoff-9bff3a5,9bff3a5,all levels,release 3.0: clean make signoff at 800 ps in 92 minutes (whole sign-off PASS at every level with record compared; layouts byte for byte those of the whole runs layout_*_r30; own checks with the power table PASS at 132.20 / 9.62 / 29.19 mW; hand-off check 25 of 25 PASS; worst of the three levels),16.8,,9.9,,0,
