@@ -11,42 +11,54 @@ its own clock trees and clock gates, memory BIST and 49 scan chains. What the
 unit does at its ports and registers is specified in Interface, and how it is
 built in the specification.
 
-Release 2.1 runs at the clock of release 2.0 and keeps every target of it.
-A clock gate in front of each partition's ``clk`` pin stops all four lane
-groups and the permute partition while the unit has no work, and wakes them
-with no extra cycle (specification, Partition clock gating and the clock
-network). ``clk`` now enters in the middle of the north edge, and the top's
-tree feeds the partitions' gates apart from its own registers, so the unit's
-late mean ``clk`` arrival at the slow corner fell from 524.6 to 386.3 ps
-(specification, Top clock tree). The top's layout flow no longer repairs the
-hold of its stream and scan inputs 25 ps early, and the top has 1,355 hold
-cells instead of 3,442. The partitions' RTL and port budgets are those of
-release 2.0, and so are their layouts, byte for byte. Only the top was
-synthesized and laid out again.
+Release 3.0 recovers area for the 64 copies. The RTL, the clocks, the port
+budgets and the power bounds are those of release 2.1, and every level was
+laid out again on smaller outlines (specification, Outlines). For the chip,
+release 3.0 changes the following:
 
-Release 2.0 (commit b13940f) was the first 1.25 GHz grade of the unit, and
-release 1.3 (commit 26f4f5a) stays the 1.125 GHz grade. Against release 1.3,
-release 2.0 derived the partitions' port budgets again for 800 ps, joined
-each SRAM clock gate to the tree one level above the nearest register instead
-of two, and laid out every level again, while the unit's own port budgets
-kept their absolute values (specification, Speed grade).
+* The unit is 348.624 x 231.660 um (80,762 um2) instead of 374.544 x
+  250.020 um (93,643 um2), still a 3:2 rectangle with its long edge north.
+* The north pins keep their order and layers, and every one of them lies
+  12.960 um further west, from 6.408 to 342.216 um. ``clk`` is at
+  157.896 um on M7 (release 2.1: 170.856 um), still at the coefficient
+  boundary nearest the middle of the edge. The west pins lie at new offsets
+  in the shallower strip and in the channel between the lane groups.
+* The partitions stand at new places inside the unit, which matters only to
+  a flow that times the unit flat.
+* The bump map keeps its nine columns of six, 54 bumps on the same 40 um
+  grid. The outline is just wide enough for the ninth column, and the M9
+  supply straps keep their places.
+* The unit's late mean ``clk`` arrival at the slow corner is 382.0 ps
+  (release 2.1: 386.3 ps) and its ``hclk`` arrival 76.0 ps (105.2 ps), so
+  the resolved figures of the hand-off SDC change (section `Clocks`_).
 
-Figures marked as from the release layouts come from the layouts of release
-2.1. The partitions are release 2.0's, built at commit 153dfd5, which a clean
-build of commit da11919 gives byte for byte, and the top is that of commit
-da11919. They are read by the whole sign-off runs layout_lane_group_r21,
-layout_permute_r21 and layout_top_r21 (SIGNOFF PASS each). The project's own
-checks, the power runs, the hand-off views and their check were run on those
-layouts (``make checks``, ``make checks-power``, ``make handoff`` and
-``make checks-handoff``). The release run make-signoff-da11919, ``make
-signoff`` from a clean checkout, rebuilt the same layouts byte for byte and
-passed every step (128 minutes, exit 0). No figure here is taken from it.
-A figure that comes
-from another run names it, and release 2.0's figures, where they are given
-for comparison, come from the whole runs layout_lane_group_r20,
-layout_permute_r20 and layout_top_r20 and the same checks on those layouts.
-Timing figures include the sign-off's 5% OCV derates, early and late, except
-those read from a Liberty view, which are nominal.
+Release 2.1 (commit da11919) put a clock gate in front of each partition's
+``clk`` pin, which stops all four lane groups and the permute partition while
+the unit has no work and wakes them with no extra cycle (specification,
+Partition clock gating and the clock network), and moved ``clk`` to the
+middle of the north edge. Release 2.0 (commit b13940f) was the first
+1.25 GHz grade of the unit, and release 1.3 (commit 26f4f5a) stays the
+1.125 GHz grade (specification, Speed grade).
+
+Figures marked as from the release layouts come from the layouts of commit
+6d1c0c5, read by the whole sign-off runs layout_lane_group_r30,
+layout_permute_r30 and layout_top_r30 (SIGNOFF PASS each, with 29, 28 and 29
+checks passed). The release run make-signoff-9bff3a5, ``make signoff`` from a
+clean checkout, rebuilt the same layouts and ended with exit 0 after
+92 minutes. Its own sign-off passed at every level, its final DEF and GDS of
+every level are byte for byte those that the whole runs read, and every file
+of its hand-off views has the size and sum of the views described here
+(``MANIFEST.tsv``). The figures of the project's own checks and power runs
+(``make checks``) and of the hand-off check (``make checks-handoff``) are
+those of the release run. The clock segments of the top and the partitions'
+clock insertions come from ``make clock-segments-vpu_top CLASS_STAGE=final``
+and ``make partition-clocks`` on the release layouts. A figure that comes
+from another run names it. Release 2.1's figures, where they are given for
+comparison, come from the whole runs layout_lane_group_r21,
+layout_permute_r21 and layout_top_r21 and from the release run
+make-signoff-da11919 and its checks. Timing figures include the sign-off's
+5% OCV derates, early and late, except those read from a Liberty view, which
+are nominal.
 
 Hand-off views
 --------------
@@ -156,10 +168,10 @@ delay, launch and capture clock, CRPR, hold time, output delay), and the
 session log holds the full path report. It times every mode at the slow
 corner, while the hand-off SDC resolves each hold budget at the fast corner
 (see `Port budgets`_), so every level reads a negative hold figure. The
-table gives the figures of release 2.1 in ps, from ``make checks-handoff`` on
-the views that ``make handoff`` collected from the release layouts.
-``mbist`` reads the same as ``func`` at every level. The partitions' rows equal
-release 2.0's, since their layouts and SDC headers are unchanged.
+table gives the figures of release 3.0 in ps, from ``make checks-handoff`` on
+the views that ``make handoff`` collected from the release layouts, in the
+release run make-signoff-9bff3a5. ``mbist`` reads the same as ``func`` at
+every level.
 
 .. list-table::
    :header-rows: 1
@@ -173,69 +185,70 @@ release 2.0's, since their layouts and SDC headers are unchanged.
      - Hold read at slow is pessimistic by
    * - lane group
      - ``func``, ``mbist``
-     - 19.61
-     - -39.35
-     - ``xfer_in_data[34]`` to ``xfer_in_q[34]``
-     - 129.81 / 240.33
-     - 78.27
+     - 35.21
+     - -27.08
+     - ``xfer_in_data[113]`` to ``xfer_in_q[113]``
+     - 121.40 / 216.20
+     - 73.52
    * - lane group
      - ``shift``
-     - 7647.38
-     - -33.79
-     - ``xfer_in_data[34]`` to ``xfer_in_q[34]``
-     - 135.37 / 240.33
-     - 82.79
+     - 7668.14
+     - -25.14
+     - ``xfer_in_data[113]`` to ``xfer_in_q[113]``
+     - 123.35 / 216.20
+     - 76.97
    * - permute partition
      - ``func``, ``mbist``
-     - 24.63
-     - -72.29
-     - ``limb_in_data[78]`` to ``limb_in_q[78]``
-     - 164.28 / 281.93
-     - 98.13
+     - 33.49
+     - -60.67
+     - ``limb_in_data[156]`` to ``limb_in_q[156]``
+     - 163.08 / 290.48
+     - 96.51
    * - permute partition
      - ``shift``
-     - 7664.27
-     - -73.00
-     - ``limb_in_data[78]`` to ``limb_in_q[78]``
-     - 163.58 / 281.93
-     - 97.41
+     - 7652.63
+     - -61.55
+     - ``limb_in_data[156]`` to ``limb_in_q[156]``
+     - 162.20 / 290.48
+     - 95.93
    * - top
      - ``func``, ``mbist``
-     - 27.31
-     - -83.19
-     - ``limb_out_ready`` to ``limb_out_skid_valid``
-     - 200.13 / 381.94
-     - 136.35
+     - 18.22
+     - -93.87
+     - ``cmd_valid`` to ``u_sequencer.u_queue.entry[2][16]``
+     - 193.44 / 381.68
+     - 140.02
    * - top
      - ``shift``
-     - 465.92
-     - -83.23
-     - ``limb_out_ready`` to ``limb_out_skid_valid``
-     - 200.10 / 381.94
-     - 136.21
+     - 532.10
+     - -93.66
+     - ``cmd_valid`` to ``u_sequencer.u_queue.entry[2][16]``
+     - 193.65 / 381.68
+     - 140.46
 
-Every worst hold path starts at an input port and ends at a register right
-behind it, at the same level. Its minimum input delay is the budget (8 ps at a
-partition, 0 ps at the top) plus the early arrival of the reference register
-at the fast corner, while the capture register's clock arrives at the slow
-corner's latency. The last column is the difference of the two corners' early
-arrivals from the SDC header, by which such a path reads too little slack at
-slow. Each path holds with 24 to 53 ps once it is added. No path to or from a
-macro, no output and no scan port is the worst in any mode, and ``shift``
-differs from ``func`` only because its reference register is another one. In
-release 2.0 the top's worst was ``limb_in_valid`` to ``limb_in_q[140]`` at
--86.63 ps with 171.76 ps of pessimism, which is smaller now because the
-top's tree is shorter.
+Every worst hold path starts at an input port and ends at the first register
+behind it, at the same level. Its minimum input delay is the budget (8 ps at
+a partition, 0 ps at the top) plus the early arrival of the reference
+register at the fast corner, while the capture register's clock arrives at
+the slow corner's latency. The last column is the difference of the two
+corners' early arrivals from the SDC header, by which such a path reads too
+little slack at slow. Each path holds with 34 to 52 ps once it is added. No
+path to or from a macro, no output and no scan port is the worst in any
+mode, and ``shift`` differs from ``func`` only because its reference register
+is another one. In release 2.1 the worst hold in ``func`` read -39.35 ps in
+the lane group, -72.29 ps in the permute partition and -83.19 ps at the top
+(``limb_out_ready`` to ``limb_out_skid_valid``, with 136.35 ps of
+pessimism).
 
 On release 1.3's views the netlist session was also run alone, at the fast
 corner with the SDC as written and at the slow corner with the slow early
 arrival put into every ``-min`` figure, and every level then read a positive
 worst hold (run record Hand-off netlist hold paths on release 1.2 gives the
-method). That session was not run on the views of release 2.0 or 2.1. The
-sign-off's own hold on the release layouts is positive at every corner and in
-every mode, at least +11.6 ps in the lane group, +10.1 ps in the permute
-partition and +20.5 ps at the top (whole runs layout_lane_group_r21,
-layout_permute_r21 and layout_top_r21).
+method). That session was not run on the views of release 2.0, 2.1 or 3.0.
+The sign-off's own hold on the release layouts is positive at every corner
+and in every mode, at least +10.1 ps in the lane group, +9.9 ps in the
+permute partition and +16.9 ps at the top (whole runs layout_lane_group_r30,
+layout_permute_r30 and layout_top_r30).
 
 None of these figures is negative in the chip's own timing. They come from
 reading the view at the wrong corner. The integrator must time hold with the
@@ -252,8 +265,9 @@ include the OCV. The chip must therefore apply its own early and late derates
 to the macro's arcs as to any cell, as the wrapper item does.
 
 On the release layouts the check passes all 25 items, with the top's view at
-most 18.89 ps pessimistic against its netlist (``haddr[8]`` hold at slow,
-6.67 ps on ``hready`` in release 2.0), inside the 27 ps of the tolerance.
+most 18.91 ps pessimistic against its netlist (``haddr[10]`` hold at slow),
+inside the 27 ps of the tolerance. Release 2.1's view
+read at most 18.89 ps, on ``haddr[8]``.
 
 In ``shift`` the port ``scan_en`` holds every clock gate's test enable at 1,
 and OpenSTA then passes no rising edge through the gate, so every register
@@ -281,8 +295,9 @@ too.
 No halo is needed. The unit's rows, cells and taps stop 0.432 um inside its
 east and west edges and 0.54 um inside its north and south edges, and the
 top's abstract obstructs the layers it uses over the whole outline (release
-2.1 views), so the chip's rows may run up to the outline. The west edge needs
-room for the chip's wires to reach 189 pins at 0.096 um pitch.
+3.0 views, hand-off check), so the chip's rows may run up to the
+outline. The west edge needs room for the chip's wires to reach 189 pins at
+0.096 um pitch.
 
 Inside the unit the partitions stand as below, the lower-left corner of each
 given in um from the unit's lower-left corner. The strip under the north edge
@@ -386,10 +401,11 @@ The supply is VDD and VSS at 0.7 V. The top's mesh has M9 straps 3.2 um wide,
 one under each bump column, so each net has a strap every 80 um. M8 straps
 1.6 um wide at 5.2 um pitch spread the current, M7 straps at 2.7 um pitch
 cross every partition, and the partitions take their supply from their own M6
-pins. The release 2.1 abstract shows the M9 straps as the unit's supply pins:
+pins. The release 3.0 abstract shows the M9 straps as the unit's supply pins:
 five for VDD (centred at x = 20, 100, 180, 260 and 340 um) and four for VSS
-(x = 60, 140, 220 and 300 um), each from y = 0.531 to 249.489 um. The release
-3.0 outline keeps the same nine straps over its shorter height.
+(x = 60, 140, 220 and 300 um), each from y = 0.531 to 231.129 um. These are
+the straps of release 2.1, which ran up to y = 249.489 um on its taller
+outline.
 
 The mesh is designed for a bump map on a 40 um grid from (20, 20) um, in
 columns that alternate between VDD and VSS, with pads at least 16 um square
@@ -417,45 +433,47 @@ each partition's supply pins and at its own cells.
      - Limit
      - Source
    * - lane group, one copy
-     - 38.09 mW
-     - 0.306%
-     - 0.338%
+     - 38.19 mW
+     - 0.319%
+     - 0.360%
      - 0.5%
-     - whole run layout_lane_group_r21
+     - whole run layout_lane_group_r30
    * - permute partition
-     - 41.96 mW
-     - 0.206%
-     - 0.183%
+     - 41.92 mW
+     - 0.233%
+     - 0.189%
      - 0.5%
-     - whole run layout_permute_r21
+     - whole run layout_permute_r30
    * - top, whole unit, fed from the bumps
-     - 198.96 mW
-     - 1.942%
-     - 1.047%
+     - 199.04 mW
+     - 2.097%
+     - 1.209%
      - 2.5%
-     - whole run layout_top_r21
+     - whole run layout_top_r30
 
-Release 2.0 read 38.09, 41.96 and 199.38 mW with the same drops to the
-third decimal (whole runs layout_lane_group_r20, layout_permute_r20 and
-layout_top_r20). The partitions' whole runs were repeated with the
-testbench of the release 2.1 top, which moves their power by less than
-0.01 mW. The top's worst drops lie at
-lane groups, at ``u_group2`` on VDD and at ``u_group3`` on VSS, and the lane
-group's own drops are the larger of the two partitions', so the worst sum over
-both levels is found there. It is 2.25% on VDD (1.942% in the top at
-the lane group's supply pins and 0.306% inside) and 1.39% on VSS (1.047% and
-0.338%), which leaves 0.75% (5.3 mV) of the 3% on VDD and 1.61% (11.3 mV) on
-VSS to the chip's share. The sums are formed from the figures of the whole
-runs layout_top_r21 and layout_lane_group_r21.
+Release 2.1 read 38.09, 41.96 and 198.96 mW, with drops of 0.306% and
+0.338% in the lane group, 0.206% and 0.183% in the permute partition and
+1.942% and 1.047% in the top (whole runs layout_lane_group_r21,
+layout_permute_r21 and layout_top_r21). The top's worst drops lie at lane
+groups, at ``u_group2`` on VDD and at ``u_group3`` on VSS, and the lane
+group's own drops are the larger of the two partitions', so the worst sum
+over both levels is found there. It is 2.416% on VDD (2.097% in the top at
+the lane group's supply pins and 0.319% inside) and 1.569% on VSS (1.209% and
+0.360%), which leaves 0.584% (4.1 mV) of the 3% on VDD and 1.431% (10.0 mV)
+on VSS to the chip's share (``make checks``, ``checks-ir-sum``, in the release
+run make-signoff-9bff3a5). Release 2.1's sums were 2.25% and 1.39%.
 
-The bumps carry 284.2 mA in each rail at 0.7 V for the unit's 199.0 mW. The
+The bumps carry 284.3 mA in each rail at 0.7 V for the unit's 199.0 mW. The
 table gives each bump's current in the bump-fed analysis, in mA, with the
-bump's place in um (``make checks``, ``checks-bumps``, on the release
-layouts). The worst VDD bump carries 11.9 mA at (340, 60) and the worst VSS
-bump 19.4 mA at (300, 60), as in release 2.0, and no bump moved by more than
-0.2 mA. The outer VSS columns (x = 60 and 300) carry about three times as
-much as the inner ones, since the lane groups under them draw more power per
-area than the permute partition under the inner ones.
+bump's place in um (``make checks``, ``checks-bumps``, in the release run
+make-signoff-9bff3a5). The worst VDD bump carries 13.1 mA at (260, 60) and
+the worst VSS bump 20.3 mA at (60, 60), against 11.9 mA at (340, 60) and
+19.4 mA at (300, 60) in release 2.1. The ninth column (VDD at x = 340 um),
+whose pads now end 0.624 um inside the east edge, carries 4.3 to 7.7 mA
+against 10.4 to 11.9 mA in release 2.1. The outer VSS columns (x = 60 and
+300) carry two to three times as much as the inner ones, since the lane
+groups under them draw more power per area than the permute partition under
+the inner ones.
 
 .. list-table::
    :header-rows: 1
@@ -471,65 +489,66 @@ area than the permute partition under the inner ones.
      - x = 300, VSS
      - x = 340, VDD
    * - 220
-     - 7.5
-     - 17.4
-     - 10.5
-     - 7.4
-     - 10.3
-     - 7.9
-     - 7.8
-     - 17.7
-     - 10.4
-   * - 180
-     - 8.0
-     - 17.0
-     - 10.1
-     - 5.2
-     - 9.7
-     - 6.3
-     - 7.6
-     - 17.5
-     - 11.2
-   * - 140
-     - 8.3
-     - 15.7
-     - 10.4
-     - 5.0
-     - 10.5
-     - 6.0
-     - 7.9
-     - 16.6
-     - 11.7
-   * - 100
-     - 8.1
-     - 18.5
-     - 10.0
      - 5.5
-     - 9.1
-     - 6.6
-     - 7.5
-     - 19.1
-     - 11.2
-   * - 60
-     - 8.6
-     - 18.9
-     - 10.5
-     - 5.4
-     - 9.2
-     - 6.5
-     - 7.9
-     - 19.4
-     - 11.9
-   * - 20
-     - 8.5
-     - 16.0
-     - 10.2
-     - 5.0
-     - 10.0
+     - 12.8
+     - 7.2
      - 6.0
-     - 7.9
-     - 17.4
+     - 6.6
+     - 6.2
+     - 7.1
+     - 10.7
+     - 4.3
+   * - 180
+     - 9.7
+     - 18.5
+     - 10.2
+     - 6.4
+     - 10.8
+     - 6.9
+     - 12.3
+     - 15.9
+     - 7.0
+   * - 140
+     - 10.0
+     - 18.7
+     - 10.4
+     - 6.6
+     - 11.1
+     - 7.2
+     - 12.5
+     - 16.4
+     - 7.3
+   * - 100
+     - 9.4
+     - 18.8
+     - 9.9
+     - 7.0
+     - 10.5
+     - 7.7
      - 11.6
+     - 17.4
+     - 7.0
+   * - 60
+     - 10.7
+     - 20.3
+     - 10.9
+     - 6.3
+     - 10.3
+     - 7.0
+     - 13.1
+     - 16.7
+     - 7.7
+   * - 20
+     - 10.4
+     - 19.0
+     - 10.4
+     - 6.8
+     - 10.4
+     - 7.5
+     - 12.8
+     - 17.5
+     - 7.2
+
 
 The power figures count each macro as the kit's SRAM model draws it, by the
 clock edges that reach it through its gate. The model charges 1.345 pJ at
@@ -553,65 +572,67 @@ addition.
      - Unit
      - SRAMs of the unit
      - 64 units
-     - Unit, release 2.0
+     - Unit, release 2.1
    * - workload
-     - 24.77 mW
-     - 28.40 mW
-     - 4.63 mW
-     - 132.1 mW
+     - 24.87 mW
+     - 28.36 mW
+     - 4.34 mW
+     - 132.2 mW
      - 48.7 mW
      - 8.46 W
-     - 132.5 mW
+     - 132.1 mW
    * - idle
      - 0.87 mW
      - 2.64 mW
-     - 3.78 mW
-     - 9.9 mW
+     - 3.47 mW
+     - 9.6 mW
      - 5.6 mW
-     - 0.63 W
-     - 31.7 mW
+     - 0.62 W
+     - 9.9 mW
    * - March C- run
-     - 9.59 mW
-     - 16.33 mW
-     - 4.42 mW
-     - 59.1 mW
+     - 9.62 mW
+     - 16.34 mW
+     - 4.08 mW
+     - 58.9 mW
      - 29.2 mW
-     - 3.78 W
-     - 59.5 mW
+     - 3.77 W
+     - 59.1 mW
    * - IR analysis, workload with the specification's SRAM figures
-     - 38.09 mW
-     - 41.96 mW
-     - 4.63 mW
+     - 38.19 mW
+     - 41.92 mW
+     - 4.34 mW
      - 199.0 mW
-     - 115.5 mW
-     - 12.73 W
-     - 199.4 mW
+     - 115.6 mW
+     - 12.74 W
+     - 199.0 mW
 
-The first three rows come from the power table of ``make checks-power`` on the
-release layouts, over the top-level testbench's workload, its idle tail
-(1,600 ns) and its March C- run at 800 ps, and the release 2.0 column from the
-same runs on release 2.0's layouts. The last row is the whole runs
-layout_lane_group_r21, layout_permute_r21 and layout_top_r21. The unit's
-leakage is about 4.0 mW in every window. The release's bounds are 132.5 mW
-over the workload, 15 mW idle and 29.9 mW for the SRAMs over March C-
-(specification, Targets).
+The first three rows come from the power table of ``make checks-power`` in the
+release run make-signoff-9bff3a5, over the top-level testbench's workload,
+its idle tail (1,600 ns) and its March C- run at 800 ps, and the release 2.1
+column from the same table of make-signoff-da11919. The last row is the
+whole runs layout_lane_group_r30, layout_permute_r30 and layout_top_r30. The
+unit's leakage is 3.9 to 4.0 mW in every window. The release's bounds are
+132.5 mW over the workload, 15 mW idle and 29.9 mW for the SRAMs over
+March C- (specification, Targets).
 
 The partition gates account for the idle figure. Once they close, a lane
 group draws 0.87 mW, of which 0.77 mW is its macros' leakage, and the
 permute partition 2.64 mW, of which 2.52 mW is its macros' leakage and the
-2.0 mW of the accounting. The top's own cells draw 3.78 mW, since its
-registers and its ``clk`` tree keep running. The testbench's idle window
+2.0 mW of the accounting. The top's own cells draw 3.47 mW (3.78 mW in
+release 2.1), since its registers and its ``clk`` tree keep running. The
+testbench's idle window
 starts when the workload ends, so its first 16 edges still reach the
-partitions. Over the workload and March C- the partitions draw what they
-drew in release 2.0, and the top's own cells draw 0.42 and 0.35 mW less, in
-their clock tree and their combinational cells.
+partitions. Over the workload a lane group draws about 0.1 mW more than in
+release 2.1 and the permute partition about the same, while the top's own
+cells draw 0.29 mW less, mostly in their clock tree (1.19 against 1.50 mW),
+whose builder now takes smaller buffers (run record Area recovery).
 
-The chip's power budget should take 132.1 mW a unit over a workload like the
-testbench's and 9.9 mW for an idle unit, so 0.63 W for 64 idle units against
-2.03 W in release 2.0. The chip's power grid should be designed for 199.0 mW
+The chip's power budget should take 132.2 mW a unit over a workload like the
+testbench's and 9.6 mW for an idle unit, so 0.62 W for 64 idle units against
+0.63 W in release 2.1. The chip's power grid should be designed for 199.0 mW
 a unit, the figure that the unit's own IR analysis and bump currents rest on.
-Averaged over the workload, a forward NTT (3,281 cycles) costs about 346.8 nJ
-and one coefficient of multiply-accumulate about 13.21 pJ (power table).
+Averaged over the workload, a forward NTT (3,281 cycles) costs about 347.0 nJ
+and one coefficient of multiply-accumulate about 13.22 pJ (power table).
 
 The gated figures depend on how often the workload accesses each macro. Over
 the testbench's workload the limb banks have their chip enable high in 61.8%
@@ -620,7 +641,7 @@ the transpose macros in 22.1% (macro duty report of ``make checks-power``). A
 macro draws about 0.13 mW plus 3.36 mW times its duty, so a workload with more
 accesses draws more, up to about 3.49 mW for a macro clocked at every edge. A
 unit whose 28 macros all saw every edge would draw about 183 mW (the
-workload's 83.4 mW of logic, 28 x 3.49 mW and the 2.0 mW of the accounting),
+workload's 83.5 mW of logic, 28 x 3.49 mW and the 2.0 mW of the accounting),
 which is still under the 199.0 mW of the IR analysis. Every SRAM figure rests
 on the typical-only view and is an estimate.
 
@@ -631,18 +652,12 @@ The unit builds its own trees from its ``clk`` and ``hclk`` pins. ``clk``
 enters on the north edge at 157.896 um on M7 (release 2.1: 170.856 um), the
 coefficient boundary nearest the middle, and ``hclk`` on the west edge at
 230.024 um on M6. The table gives the insertion delay from each pin to the
-unit's registers, in ps.
-The mean arrival is that of the register that the port budgets count from,
-with the OCV derates, as the header of the hand-off SDC of ``func`` gives it
-for release 2.1 (layout_top_r21). The arrivals at the top's own registers
-are the flow's timer on the same layout with its extracted parasitics, late
-at SS and FF (``make clock-segments-vpu_top CLASS_STAGE=final``), and the
-typical corner was not read. The release 3.0 top has not yet been read in the
-same way. In a routed trial of its flow the top's registers were clocked at
-382.5 ps late and 332.4 ps early on average at SS, and 222.5 and 194.7 ps at
-FF (specification, Trim buffers). These are the trial's figures, and the
-release's routed figures will take the table's place with its hand-off
-views.
+unit's registers on the release layouts, in ps. The mean arrival is that of
+the register that the port budgets count from, with the OCV derates, as the
+header of the hand-off SDC of ``func`` gives it. The arrivals at the top's
+own registers are the flow's timer on the release top with its extracted
+parasitics, late at SS and FF (``make clock-segments-vpu_top
+CLASS_STAGE=final``), and the typical corner was not read.
 
 .. list-table::
    :header-rows: 1
@@ -652,52 +667,61 @@ views.
      - ``clk`` at the top's own registers, late: earliest / mean / latest
      - ``hclk`` mean arrival, early / late
    * - slow
-     - 336.5 / 386.3
-     - 375.8 / 386.1 / 401.7
-     - 90.9 / 105.2
+     - 333.5 / 382.0
+     - 376.1 / 381.8 / 385.8
+     - 64.4 / 76.0
    * - typical
-     - 249.2 / 285.4
+     - 245.1 / 279.6
      - not read
-     - 67.6 / 77.9
+     - 46.2 / 54.1
    * - fast
-     - 200.1 / 228.3
-     - 221.6 / 228.2 / 242.1
-     - 54.3 / 62.1
+     - 193.4 / 220.0
+     - 215.4 / 219.9 / 229.6
+     - 35.9 / 41.8
 
 The sign-off's clock check on the same layout gives a mean ``clk`` arrival at
-the top's registers of 361.6, 267.8 and 214.9 ps at slow, typical and fast,
-34.5 ps of clock skew, 12.1 ps of port register skew and at most 19.2 ps of
-clock slew. In release 2.0 (layout_top_r20, north end of the west edge) the
-header gave 462.5 / 524.6 ps at slow and 290.8 / 330.0 ps at fast for ``clk``, and
-77.8 / 89.9 ps at slow for ``hclk``, whose tree now has three levels instead of
-two. The partitions' clock pins are reached at 113.5 to 157.3 ps at SS,
-through their clock gates, against about 236 ps before (specification, Top
-clock tree).
+the top's registers of 357.4, 262.4 and 206.9 ps at slow, typical and fast,
+17.4 ps of clock skew, 4.2 ps of port register skew and at most 25.0 ps of
+clock slew at typical (whole run layout_top_r30). Release 2.1's check gave
+361.6, 267.8 and 214.9 ps, 34.5, 12.1 and 19.2 ps (layout_top_r21), and its
+header 336.5 / 386.3 ps at slow and 200.1 / 228.3 ps at fast for ``clk`` and
+90.9 / 105.2 ps at slow for ``hclk``. The ``hclk`` tree is back at two
+levels, where release 2.1 had three (run record Area recovery).
 
-Inside the partitions the registers sit a further 155 to 254 ps (lane group)
-and 211 to 288 ps (permute partition) behind the clock pin at the slow corner,
+The partitions' clock pins are reached through their clock gates at 90.4 ps
+(permute partition) and 162.4 to 163.0 ps (lane groups) late at SS, and at
+51.7 and 92.6 to 98.6 ps at FF (release 2.1: 113.5 and 146.5 to 157.3 ps at
+SS). The gates give the pins 13.1 to 20.0 ps of slew at SS, the lane groups'
+15.9 to 20.0 ps, so ``u_group3`` is at the limit of the 20 ps that the
+specification asks of the gates (release 2.1: 15.0 to 27.9 ps, the lane
+groups' 21.1 to 27.9 ps). These figures are the clock segments of the
+release top (``make clock-segments-vpu_top CLASS_STAGE=final``).
+
+Inside the partitions the registers sit a further 158 to 222 ps (lane group)
+and 211 to 290 ps (permute partition) behind the clock pin at the slow corner,
 by the rising clock-tree-path arcs of their release views for 10 to 20 ps of
-slew at the pin. The top's clock gates give the partitions' clock pins 15.0 to
-27.9 ps of slew at the slow corner (layout_top_r21, the flow's timer). The
-lane groups' pins get 21.1 to 27.9 ps, more than the 20 ps that the
-specification asks of the gates. Flat timing, which times the partitions' own
-trees with both levels' parasitics and so with the slew they get, passes. In
-release 1.3 the spans were 136 to 260 ps and 186 to 320 ps. By the sign-off's
-clock check the lane group's registers now skew by 58.7 ps (38.6 ps in
-release 1.3) and the permute partition's by 28.5 ps (49.4 ps), and their port
-registers lie within 36.1 and 14.7 ps of the mean, against the sign-off's
-limit of 40 ps (whole runs layout_lane_group_r21 and layout_permute_r21, the
-same as in release 2.0). In the release 3.0 partitions (``make
-partition-clocks``, the lane group placed at a density of 0.75) the registers
-are clocked 211.7 to 236.7 ps after the pin in the lane group (mean 219.3 ps)
-and 276.7 to 307.9 ps in the permute partition (mean 290.6 ps), late at SS
-with the constraints' derate, and 131.1 and 178.2 ps on average at FF. Their
-views tabulate the ``clk`` pin's clock-tree arcs from 0 to 320 ps of slew at
-the pin. In the routed trial the top's gates gave the lane groups' pins 17.3
-to 21.4 ps of slew at SS. The top's
+slew at the pin (release 2.1: 155 to 254 ps and 211 to 288 ps). The views
+tabulate these arcs from 0 to 320 ps of slew at the pin, and the top's
 Liberty view carries the same kind of arcs on ``clk`` and ``hclk``, so a
-clock-tree tool that takes them as the pin's insertion delay balances the unit
-correctly.
+clock-tree tool that takes them as the pin's insertion delay balances the
+unit correctly. The flow's timer on
+the partitions' release layouts (``make partition-clocks``) clocks the
+registers 211.7 to 236.7 ps after the pin in the lane group (mean 219.3 ps)
+and 276.7 to 307.9 ps in the permute partition (mean 290.6 ps), late at SS
+with the constraints' derate, and 131.1 and 178.2 ps on average at FF. Each
+partition's pin arrival plus its mean insertion puts the five partitions'
+register means within 1.3 ps of each other at SS (381.0 to 382.3 ps) and
+6.2 ps at FF (223.7 to 229.9 ps). The top's own registers lie 0.2 ps after
+the partitions' mean at SS and 8.0 ps before it at FF, within the 10 ps that
+the specification allows. These are derived figures. Flat timing, which
+times the partitions' own trees with both levels' parasitics and so with the
+slew they get, passes.
+
+By the sign-off's clock check the lane group's registers skew by 22.1 ps
+(58.7 ps in release 2.1) and the permute partition's by 27.5 ps (28.5 ps),
+and their port registers lie within 15.1 and 17.5 ps of the mean (36.1 and
+14.7 ps), against the sign-off's limit of 40 ps (whole runs
+layout_lane_group_r30 and layout_permute_r30).
 
 The chip must bring ``clk`` to the pin at 157.896 um on the north edge, which
 abuts the scratchpad. The scratchpad's pin row must leave that place free,
@@ -713,7 +737,7 @@ The 64 copies have identical trees, so the chip balances the arrival at their
 64 ``clk`` pins, and separately at their 64 ``hclk`` pins, against each other
 and against the scratchpad and the fabric. Because every port budget counts
 from the mean register arrival, the scratchpad's registers must see ``clk``
-at the unit's pin arrival plus the mean insertion (for example 386.3 ps later
+at the unit's pin arrival plus the mean insertion (for example 382.0 ps later
 at the slow corner, late), within whatever skew the chip takes out of the
 400 ps on its own side. The same holds for the AHB-Lite master against the
 ``hclk`` mean arrival.
@@ -789,30 +813,31 @@ the registers around it. Release 1.3 joined it two levels up.
      - Lead on the mean of the macro's pin registers
    * - lane group
      - slow
-     - 158.8 to 180.9 ps
-     - 22.1 ps
-     - 43.6 to 47.4 ps
+     - 154.8 to 168.9 ps
+     - 14.1 ps
+     - 19.5 to 40.7 ps
    * - lane group
      - fast
-     - 92.2 to 115.7 ps
-     - 23.5 ps
-     - 26.2 to 30.7 ps
+     - 90.3 to 101.3 ps
+     - 11.0 ps
+     - 11.8 to 26.3 ps
    * - permute partition
      - slow
-     - 208.2 to 215.1 ps
-     - 6.9 ps
-     - 35.6 to 49.3 ps
+     - 204.5 to 216.6 ps
+     - 12.0 ps
+     - 37.2 to 45.2 ps
    * - permute partition
      - fast
-     - 127.3 to 131.9 ps
-     - 4.6 ps
-     - 21.9 to 31.9 ps
+     - 126.6 to 131.7 ps
+     - 5.1 ps
+     - 22.5 to 26.0 ps
 
 The figures are from ``make checks`` (macro clocks at SS and at FF) on the
-release layouts. In release 1.3 the macros led their pin registers by 80 to
-97 ps at the slow corner. The shorter lead leaves more setup on the paths into
-the macros' pins at 800 ps, and the macros' 50 ps of input hold, which counts
-at the fast corner, falls partly on hold cells at their pins.
+release layouts. In release 2.1 the macros led their pin
+registers by 43.6 to 47.4 ps in the lane group and 35.6 to 49.3 ps in the
+permute partition at the slow corner. A short lead leaves more setup on the
+paths into the macros' pins at 800 ps, and the macros' 50 ps of input hold,
+which counts at the fast corner, falls partly on hold cells at their pins.
 
 The release netlists hold ten ICG instances in each lane group (four logic
 gates and six SRAM gates), six in the permute partition (two and four) and
@@ -940,11 +965,12 @@ command ports is now half of the ``clk`` cycle on each side.
      - 2000 / 0
 
 The unit keeps little beyond these budgets. Its worst setup path at SS in
-``func`` runs from ``scan_in[28]`` into ``u_group3`` with +11.9 ps (whole run
-layout_top_r21), and flat timing across both levels leaves +5.5 ps on the
-same input (``make checks``, flat timing). In release 2.0 the worst was
-``limb_in_data[181]`` to its port register with +3.2 ps. The chip must hold
-every input to its budget.
+``func`` runs from ``limb_in_valid`` to its port register ``limb_in_q[48]``
+with +16.8 ps (whole run layout_top_r30). Flat timing across both levels
+leaves +19.7 ps, on a channel path from ``u_group1`` into the permute
+partition (``make checks-flat``). In release 2.1 the worst was ``scan_in[28]``
+into ``u_group3`` with +11.9 ps, and +5.5 ps flat. The chip must hold every
+input to its budget.
 
 ``rst_n`` has no budget. Its paths into the reset synchronizer are bounded to
 800 ps, and its hold and removal are not checked. The two clocks are
@@ -955,11 +981,12 @@ The committed constraints set each budget against the clock pin of the
 register nearest the mean arrival. The hand-off SDC resolves that to plain
 figures, with the late arrival at the slow corner for the maximum (setup) and
 the early arrival at the fast corner for the minimum (hold). On the release
-layouts the ``clk`` inputs get a maximum input delay of 400 + 386.315 =
-786.315 ps and a minimum of 0 + 200.132 ps, and the outputs 13.685 and
--200.132 ps (924.622, 290.757, -124.622 and -290.757 ps in release 2.0, whose
-tree was longer). The figures are exact only at those corners. The header
-of each SDC states how far off they are elsewhere.
+layouts the ``clk`` inputs get a maximum input delay of 400 + 382.010 =
+782.010 ps and a minimum of 0 + 193.445 ps, and the outputs 17.990 and
+-193.445 ps (786.315, 200.132, 13.685 and -200.132 ps in release 2.1). The
+``hclk`` inputs get 800 + 75.985 = 875.985 ps and 0 + 35.916 ps, and the
+outputs 724.015 and -35.916 ps. The figures are exact only at those corners.
+The header of each SDC states how far off they are elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -968,18 +995,18 @@ of each SDC states how far off they are elsewhere.
      - Setup at fast (inputs pessimistic, outputs optimistic)
      - Hold at slow (inputs pessimistic, outputs optimistic)
    * - ``clk``
-     - 158.0 ps (release 2.0: 194.6 ps)
-     - 136.4 ps (171.8 ps)
+     - 162.0 ps (release 2.1: 158.0 ps)
+     - 140.0 ps (136.4 ps)
    * - ``hclk``
-     - 43.1 ps (40.7 ps)
-     - 36.6 ps (34.9 ps)
+     - 34.2 ps (43.1 ps)
+     - 28.5 ps (36.6 ps)
 
 Time setup with the SDC at the slow corner and hold at the fast one, or put
 the other corner's arrival from the SDC header into each figure. A reading of
 hold at the slow corner with the hold-resolved figures is wrong by the
-136.4 ps above. On the release layouts such a reading gives -83.2 ps at the
-top (hand-off check), where the sign-off's own hold at every corner is at
-least +20.5 ps (run layout_top_r21).
+140.0 ps above. On the release layouts such a reading gives -93.9 ps at the
+top (hand-off check), where the sign-off's own hold at
+every corner is at least +16.9 ps (run layout_top_r30).
 
 The budgets of the partitions' ports matter only to a flow that times the unit
 flat. They were derived again for 800 ps, and ``budgets.rst`` gives the
@@ -1022,12 +1049,13 @@ tolerates a change from 8 ps after it (the scan ports from 27 ps before it).
      - timed like the control ports outside ``shift``
 
 The channel budgets assume that the partitions' mean clock arrivals lie
-within 12 ps of each other. On the release layouts they spread by 26.5 ps at
-SS and 14.3 ps at FF, the permute partition latest, because one buffer is the
-smallest step of the top's feed to the partition gates (flat timing of
-layout_top_r21, run record Top clock tree of release 2.1). Flat timing across
-both levels times the channel paths themselves and passes with +5.5 ps of
-setup and +8.9 ps of hold at FF (``make checks``, flat timing).
+within 12 ps of each other. On the release layouts they lie within 1.3 ps at
+SS and 6.2 ps at FF, the permute partition latest at FF (see `Clocks`_),
+because a trim buffer in front of each partition gate is sized on the
+extracted wires (specification, Trim buffers). In release 2.1 they spread by
+26.5 and 14.3 ps. Flat timing across both levels times the channel paths
+themselves and passes with +19.7 ps of setup at SS and +9.5 ps of hold at FF
+(``make checks-flat``).
 
 Memory BIST
 -----------
@@ -1077,7 +1105,7 @@ resets released and the unit idle.
 A run takes 4 + 4 x 2,560 + 8 = 10,252 ``clk`` cycles (8.20 us at 800 ps),
 which ``BIST_CYCLES`` gives, against the specification's limit of 12,000. The
 testbench counts 10,261 cycles from the start write to done (whole run
-layout_top_r21). That is one more than at 889 ps, because the start write's
+layout_top_r30). That is one more than at 889 ps, because the start write's
 crossing from ``hclk`` takes one more ``clk`` cycle.
 
 .. list-table::
@@ -1115,7 +1143,7 @@ for each 256x128 macro, as in the IR analysis. The last column is the model's
 accounting on each 256x128 macro. With the gates, the macros of the groups
 that are not running see no edge and draw only their leakage. The partition
 gates stay open for the whole run, because the controller's busy term holds
-them. Over a whole March C- run the unit draws 59.1 mW, 29.2 mW of it in the
+them. Over a whole March C- run the unit draws 58.9 mW, 29.2 mW of it in the
 SRAMs, against the release's bound of 29.9 mW for the SRAMs (power run
 ``mbist`` of ``make checks-power``). Each macro has its chip enable high in
 24.9% of the run's cycles, about one group in four.
@@ -1124,11 +1152,11 @@ No more than eight macros of a unit are active at once, because all 64 units
 are tested together on the probe card's supply. The controller enforces this
 within each unit, so a chip that starts every unit at once has at most 512
 macros active, 1.14 W of macro power by the specification's figures and
-1.79 W by the kit's model. Over the whole run the 64 units draw 3.78 W. While
+1.79 W by the kit's model. Over the whole run the 64 units draw 3.77 W. While
 one of the groups of eight 256x64 macros runs, a unit's SRAMs draw about
 32.5 mW (the active group, the leakage of the 20 others and the accounting's
-2.0 mW) and its logic about 29.9 mW, so the probe card's supply should take
-about 4.0 W (5.7 A at 0.7 V) for the 64 units, as in release 2.0. These
+2.0 mW) and its logic about 29.7 mW, so the probe card's supply should take
+about 4.0 W (5.7 A at 0.7 V) for the 64 units, as in release 2.1. These
 figures are estimates from the typical-only SRAM view at the typical corner.
 
 Scan
@@ -1171,9 +1199,8 @@ then come from the collars' pin registers as those shift, as in release 1.2,
 so the macros are read and written with whatever the chains carry. Both clocks shift at 10 ns, so the longest chain (504 flops) loads in
 5.04 us. All 49 chains (20,481 flops) were flushed by the scan shift
 simulation on the release layouts, with 16,759 bits checked at the scan
-outputs and none wrong (``make checks``). The top's own ``clk`` chains are
-longer than in release 2.0 (399 or 400 flops), because the top now has 1,607
-registers on ``clk`` against 1,601.
+outputs and none wrong (``make checks`` in the release run
+make-signoff-9bff3a5).
 
 ``scan_en`` low selects capture. A logic clock gate then passes the capture
 edge only where its enable or its reset term is 1, so capture observes the
@@ -1202,26 +1229,26 @@ the release layouts every one of the 48 faults changed the unloaded bits. Its
 bad input is the same netlists with every logic gate's ``SE`` held at 1
 through capture, which is what release 1.1 did, and there it detected none of
 the 48 and failed, as it must (``make checks``, ``checks-capture`` and
-``checks-capture-release``).
+``checks-capture-release``, in the release run make-signoff-9bff3a5).
 
 ``scan_en`` is held constant in every timing mode, so its switch between shift
 and capture is timed only by the record ``make checks-scan-en-timing``, at the
 shift clock, SS and FF, with ``test_mode`` at 1, from the unit's pin to every
 scan flop's select pin and every clock gate's test enable. On the release
 layouts every path meets at the 0 ns minimum of the port budget, and at the
-unit's pin ``scan_en`` must change no earlier than 238.9 ps after a rising
-edge of ``clk`` and settle 2025.7 ps before the next (-54.1 ps and 769.3 ps
-against ``hclk``; release 2.0: 318.4 and 2103.8 ps, 1.6 and 696.7 ps). The
-scan flops bind both ends, the top's own at the change and the permute
-partition's at the settling. The gates' test enables, the SRAM gates' and the
-partition gates' among them, have at least 334.0 ps of hold at FF and 5.7 ns
-of setup at SS in the flat sessions. Release 1.3 asked for a settling time of
-only 240.0 ps. The
-layout flow now times ``scan_en`` at the shift period instead of the core
-clock, so repair no longer speeds up its buffer tree, and its latest arrival
-at the permute partition's scan flops at SS is about 2 ns later than in
-release 1.3. A tester that switches ``scan_en`` a quarter of the shift period
-after a clock edge still keeps 2 ns on either side.
+unit's pin ``scan_en`` must change no earlier than 217.6 ps after a rising
+edge of ``clk`` and settle 1589.7 ps before the next (-154.6 ps and
+847.8 ps against ``hclk``), by ``make checks-scan-en-timing`` in the release
+run make-signoff-9bff3a5. Release 2.1 asked for 238.9 and 2025.7 ps against
+``clk`` and -54.1 and 769.3 ps against ``hclk``. The scan flops bind both
+ends, the top's own at the change and the permute partition's at the
+settling. The gates' test enables, the SRAM gates' and the partition gates'
+among them, have at least 268.7 ps of hold at FF and 6.25 ns of setup at SS
+in the flat sessions. The layout flow times ``scan_en`` at the shift period
+instead of the core clock, so repair does not speed up its buffer tree, and
+the settling time is far longer than the 240.0 ps that release 1.3 asked
+for. A tester that switches ``scan_en`` a quarter of the shift period after
+a clock edge still keeps more than 2 ns on either side.
 
 Estimates and open items
 ------------------------
@@ -1230,13 +1257,17 @@ The kit's SRAM macros have typical-only timing views (0.7 V, 25 C). The
 constraints derate them by 10% at every corner, and every SRAM arc in the
 unit's slow and fast views rests on them, so those arcs and the SRAM path
 margins are estimates. On the release layouts the functional SRAM paths keep
-at least 524.8 ps (read side) and 340.5 ps (pin side, gate enables included)
-of setup in the lane group and 489.1 and 120.3 ps in the permute partition,
-against the specification's 45 ps (``make checks``, SRAM paths). The SRAMs'
-power is the internal power and leakage of the typical view at the edges that
-pass each macro's gate, with 0.5 mW added to each 256x128 macro, and the IR
-analysis adds the specification's figures scaled to 1.25 GHz on top of that,
-so the power and IR figures above are estimates too. The activity of every
+at least 500.7 ps (read side) and 297.5 ps (pin side, gate enables included)
+of setup in the lane group and 481.1 and 282.3 ps in the permute partition,
+against the specification's 45 ps (``make checks``, SRAM paths). Release 2.1
+kept 524.8 and 340.5 ps in the lane group and 489.1 and 120.3 ps in the
+permute partition, whose worst pin path was then an address of ``u_xpose1``
+with two inverters of hold padding. The permute partition's worst is now at
+``u_xpose3``. The SRAMs' power is the internal power and leakage of the
+typical view at the edges that pass each macro's gate, with 0.5 mW added to
+each 256x128 macro, and the IR analysis adds the specification's figures
+scaled to 1.25 GHz on top of that, so the power and IR figures above are
+estimates too. The activity of every
 power run comes from a simulation without cell delays, so glitch power is left
 out. The GDS holds no SRAM layout.
 
@@ -1244,17 +1275,23 @@ These items are open at hand-off:
 
 * The hand-off SDC resolves each budget at one corner, setup at slow and hold
   at fast, and states how far off it is at the others.
-* The partitions' mean clock arrivals spread by 26.5 ps at SS and 14.3 ps at
-  FF, over the 12 ps that the channel budgets assume (see `Port budgets`_).
-  Flat timing holds the channel paths with +5.5 ps of setup at SS and +8.9 ps
-  of hold at FF, the thinnest margins of the unit.
+* The trims balance the partitions' mean clock arrivals at SS, where they
+  lie within 1.3 ps. At FF they spread by 6.2 ps, within the 12 ps that the
+  channel budgets assume, and the top's own registers are clocked 8.0 ps
+  before the partitions' mean, within the 10 ps that the specification
+  allows (see `Clocks`_). Flat timing holds every path with +19.7 ps of
+  setup at SS and +9.5 ps of hold at FF, the thinnest hold margin of the
+  unit.
+* The lower lane groups' clock pins see 19.7 and 20.0 ps of slew at SS, at
+  the limit of the 20 ps that the specification asks of the partition gates.
+  The wire from the gate to the pin sets it. The views' clock arcs are
+  tabulated up to 320 ps of slew, and flat timing times the partitions' trees
+  with the slew they get.
 * The chip's clock must reach ``clk`` in the middle of the north edge, which
   abuts the scratchpad, and the scratchpad's pin order must leave its slot
-  (see `Placement and pins`_).
-* The ``hclk`` tree is longer than in release 2.0, because the top's
-  placement moved. Its mean arrival in the hand-off SDC is 90.9 / 105.2 ps
-  early / late at slow, against 77.8 / 89.9 ps. The AHB-Lite budgets are
-  unchanged and hold with it.
+  (see `Placement and pins`_). The west pin was compared on the first
+  release 3.0 top, at the clock tree stage, and not again on the release
+  outline.
 * No output of the unit depends on the 16-edge hold-off of the partition
   gates, nor on four of their wake terms (the command handshake, the permute
   partition's stream-out valid, the register write and the BIST start). With
@@ -1267,16 +1304,13 @@ These items are open at hand-off:
   scan pattern sees it. ``tests/unit/run_mbist.sh`` lists it for each of the
   28 collars. Mutants 5 and 91 of the permute partition's draw, which hold a
   transpose collar's gate enable or chip-enable register at 1, survive for
-  that reason (whole run layout_permute_r21).
+  that reason (whole run layout_permute_r30).
 * The capture check forces the enable of each of the 24 logic gates and shows
   that capture sees it. It is no ATPG run. It leaves out the 28 SRAM gates,
   whose faults show only in the macros' read data, and the 2,048 collar flops
   that take SRAM read data (64 for each 256x64 and 128 for each 256x128
   macro). A gate enable stuck at 0 is caught by March C-, which flags that
   macro.
-* The permute partition's worst SRAM pin path, an address of ``u_xpose1``,
-  carries two inverters of hold padding for the macro's 50 ps input hold and
-  keeps 120.3 ps of setup against the 45 ps target (estimate).
 * The static IR analysis reads the workload's average activity, so the
   model's part of a macro's current follows its duty. The 2.22 mW that the
   analysis adds to each 256x64 macro covers a limb bank that a sustained NTT
@@ -1284,12 +1318,14 @@ These items are open at hand-off:
   NTT reads at every edge, which then draws up to 0.9 mW more than the static
   figure. No IR analysis is run on an NTT window.
 * The power margins over the workload and March C- are thin. The unit draws
-  132.12 mW over the workload against the bound of 132.5 mW, 0.38 mW under
-  it, and the SRAMs draw 29.19 mW over a March C- run against 29.9 mW,
-  0.71 mW under it. The idle unit draws 9.90 mW against 15 mW (power table
-  of ``make checks-power``). All three rest on the typical-only SRAM view and
-  are estimates.
-* Four mutants survive at the top's draw (whole run layout_top_r21, on the
+  132.20 mW over the workload against the bound of 132.5 mW, 0.30 mW under
+  it, and each 0.1 mW more in a lane group costs 0.4 mW in the unit. The
+  SRAMs draw 29.19 mW over a March C- run against 29.9 mW, 0.71 mW under it
+  (power runs of the partitions, whose SRAMs are all of the unit's).
+  The idle unit draws 9.62 mW against 15 mW (power table of ``make
+  checks-power``). All of these rest on the typical-only SRAM view and are
+  estimates.
+* Four mutants survive at the top's draw (whole run layout_top_r30, on the
   RTL of release 2.1). 15 holds ``cmd_ready`` at 1 in the handshake wake
   term, which adds an edge only where the sequencer already holds the gates
   open. 96 is a lane group gate's reset term, whose registers are loaded
@@ -1299,13 +1335,13 @@ These items are open at hand-off:
   inside one, so the sign-off does not count it.
 * In the lane group's draw, 110 holds a collar's reset at 1 in the logic of
   ``u_twiddle1``'s chip-enable register and survives (whole run
-  layout_lane_group_r21). The register loads at every edge, so the reset
+  layout_lane_group_r30). The register loads at every edge, so the reset
   matters only for its first edge, and no proof shows that it changes
   nothing.
 * In the permute partition's draw, run with the BIST-isolation testbench,
   besides 5 and 91 above, 1 (``seq_galois[0]`` in the Galois register's
   reset branch) and 93 (the automorphism's column step) survive (whole run
-  layout_permute_r21). Property proofs show that neither changes an output
+  layout_permute_r30). Property proofs show that neither changes an output
   under the specified sequencer bus, but the sign-off's own proof knows no
   bus rules and counts them. That testbench catches mutant 108 only by a
   drain during BIST mode, which the sequencer never issues, and by the macro
