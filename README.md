@@ -11,7 +11,7 @@ BIST, and 49 scan chains.
 
 The routed unit of release 3.0 from its GDS (`make pictures`, layouts of
 6d1c0c5, runs `layout_*_r30`). Release 3.0 recovers area for the 64-unit
-array: the unit is 348.6 x 231.7 um (80,762 um2, 14% less than release 2.1),
+array: the unit is 348.6 x 231.7 um (80,762 um2, 13.8% less than release 2.1),
 a lane group 117.9 x 104.2 um and the permute partition 98.1 x 216.5 um, at
 the same function, clock, power bounds and margins.
 
@@ -74,7 +74,7 @@ before and after, and the specification's Outlines section the split.
 - The permute partition's placed timing reads -48.7 ps after legalization,
   outside the 40 ps at which an idea is judged at placement. The clock tree
   stage's repair brings it to +0.1 ps and it signs off at +32.5 ps.
-- The trims balance the partitions at SS only; at FF they spread by 6.2 ps.
+- The trims balance the partitions at SS only, and at FF they spread by 6.2 ps.
   The lane groups' clock pins see up to 20.0 ps of slew at SS.
 - Mutants 15, 96, 103 and 108 (top), 110 (lane group), 1, 5, 91 and 93
   (permute) survive. Only the gating bench holds the hold-off and four wake
