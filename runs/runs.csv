@@ -96,3 +96,4 @@ signoff-layout_top_r30,6d1c0c5,vpu_top,routed (release 3.0 top: BUFx4 to BUFx12 
 power-r30-6d1c0c5,6d1c0c5,all levels,routed (workload power runs of the release 3.0 layouts: unit 132.20 mW; lane group 24.87; permute 28.36; top own 4.34 mW),,,,,,
 ci-9bff3a5,9bff3a5,all levels,CI (.ci/run on a clean clone with an empty HOME: 9 passed; 0 failed; 813 s),,,,,,
 make-signoff-9bff3a5,9bff3a5,all levels,release 3.0: clean make signoff at 800 ps in 92 minutes (whole sign-off PASS at every level with record compared; layouts byte for byte those of the whole runs layout_*_r30; own checks with the power table PASS at 132.20 / 9.62 / 29.19 mW; hand-off check 25 of 25 PASS; worst of the three levels),16.8,,9.9,,0,
+ci-036aa9d,036aa9d,all levels,CI (.ci/run on a clean clone with an empty HOME: 9 passed; 0 failed; 655 s),,,,,,
