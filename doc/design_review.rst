@@ -77,8 +77,8 @@ top-level testbench passed all ten of its runs at a5d59a7.
        address phase of a NONSEQ transfer in the first cycle after reset, and
        the transfer is answered OKAY with nothing written.
      - serious
-     - ``hresetn`` is used as delivered, and its release is timed by
-       recovery and removal checks.
+     - ``hresetn`` is used as delivered, as a synchronous reset, and timed
+       as an AHB-Lite input.
      - tests/unit/run_ahb.sh (fabric_reset runs: a transfer in the first cycle
        after hresetn, for each kind of response); tb/vpu_tb.sv
        test=reset_traffic and test=reset_min (a NONSEQ read or write in the

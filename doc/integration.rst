@@ -1064,8 +1064,9 @@ The BIST controller runs March C- at speed on ``clk`` over all 28 macros, one
 BIST group at a time. A run is started and read over AHB-Lite, with both
 resets released and the unit idle.
 
-#. Read ``STATUS`` until bit 0 (``cmd_idle``) is 1. A start is ignored while
-   a command is in flight, and commands wait while BIST runs.
+#. Read ``STATUS`` until bit 0 (``cmd_idle``) is 1. Send no command from
+   then until step 3 ends, because a start that meets a command is ignored.
+   Commands that come later wait while BIST runs.
 #. Write 1 to ``BIST_CTRL`` bit 0.
 #. Poll ``BIST_STATUS`` until bit 1 (done) is 1 and bit 0 (busy) is 0.
 #. Read ``BIST_FAIL``. Bit n is the flag of the macro in the row of
@@ -1091,7 +1092,7 @@ resets released and the unit idle.
    * - 0x014
      - ``BIST_STATUS``
      - RO
-     - [0] busy, [1] done, [2] any fail
+     - [0] busy, [1] done (cleared when a run starts), [2] any fail
    * - 0x018
      - ``BIST_FAIL``
      - RO
@@ -1100,7 +1101,8 @@ resets released and the unit idle.
    * - 0x01C
      - ``BIST_CYCLES``
      - RO
-     - ``clk`` cycles of the last run
+     - ``clk`` cycles of the run, counting from 0 while it is active and
+       10,252 after it
 
 A run takes 4 + 4 x 2,560 + 8 = 10,252 ``clk`` cycles (8.20 us at 800 ps),
 which ``BIST_CYCLES`` gives, against the specification's limit of 12,000. The

@@ -186,13 +186,15 @@ Order and flow control
 Commands run one at a time, in the order received. A queue in front of the
 sequencer holds up to four commands besides the one that runs. A command ends
 at its last bank, twiddle or transpose-buffer write. A store ends three edges
-after its last beat is loaded into the ``limb_out`` register, where that beat
-may still wait for ``limb_out_ready``. A command's origin is the edge of its
-handshake or the end of the command before it, whichever is later, and no
-command starts while a BIST run is active. The one exception is a pointwise
-command whose handshake comes before the last beat of a pointwise command ahead
-of it. Its origin is the edge before that last beat, so the stream continues
-without a gap. `Schedule <schedule.rst>`__ (section Sequencing and bank
+after its last beat is loaded into the output stage (the ``limb_out`` register
+or its skid entry), where it may still wait for ``limb_out_ready``. A command's
+origin is the edge of its handshake or the end of the command before it,
+whichever is later, and no command starts while a BIST run is active. A BIST
+run holds ``cmd_idle`` low for 10,252 cycles and ends one edge before
+``cmd_idle`` rises. A command that waited for it has that end as its origin.
+The one exception is a pointwise command whose handshake comes before the last
+beat of a pointwise command ahead of it. Its origin is the edge before that
+last beat, so the stream continues without a gap. `Schedule <schedule.rst>`__ (section Sequencing and bank
 contents) gives these edges for every command.
 
 SET_PRIME therefore changes the prime between commands. Every operation before
@@ -206,8 +208,9 @@ and it keeps ``cmd_idle`` low until it is gone.
 late. It falls after the handshake that brings the queue to four waiting
 commands, even when a command leaves the queue at the same edge, so a partner
 that offers commands back to back sees it drop for at least one cycle whenever
-the queue fills. It rises again at the edge after the one at which a command
-leaves a full queue.
+the queue fills. A command leaves the queue one edge after its origin, and
+``cmd_ready`` rises again at the edge after the one at which a command leaves
+a full queue.
 
 ``limb_in_ready`` is high only while a command takes stream beats
 (LOAD_TWIDDLE, LOAD_COEF, LOAD_NTT and the pointwise commands) and falls after
@@ -228,9 +231,10 @@ it is taken at once. The first beat of a pointwise command may be taken one
 edge later than that of a load, when it waits for its parity. At full rate a
 beat transfers in every cycle.
 
-``cmd_idle`` rises one edge after the end of the last command in the queue.
-After a store it rises no earlier than the edge after its last ``limb_out``
-handshake, because it stays low while ``limb_out_valid`` is high.
+``cmd_idle`` falls at the edge of a command's handshake and rises one edge
+after the end of the last command in the queue. After a store it rises no
+earlier than the edge after its last ``limb_out`` handshake, because it stays
+low while ``limb_out_valid`` is high.
 
 Arithmetic
 ----------
@@ -257,7 +261,8 @@ Register map
 
 Registers are 32 bits wide on the AHB-Lite slave, at word addresses. Only word
 transfers (``hsize`` = 2) at aligned addresses are accepted. Any other size or
-an unaligned address gets a two-cycle ERROR response and has no effect.
+an unaligned address, at any address, gets a two-cycle ERROR response and has
+no effect.
 
 Addresses 0x000 to 0x01C are the core registers. An access to one of them
 crosses into the ``clk`` domain, and its data phase is held with wait states
@@ -294,7 +299,7 @@ and no wait states.
    * - 0x014
      - ``BIST_STATUS``
      - RO
-     - [0] busy, [1] done, [2] any fail
+     - [0] busy, [1] done (cleared when a run starts), [2] any fail
    * - 0x018
      - ``BIST_FAIL``
      - RO
@@ -302,7 +307,8 @@ and no wait states.
    * - 0x01C
      - ``BIST_CYCLES``
      - RO
-     - core cycles taken by the last run
+     - core cycles of the run, counting from 0 while it is active and 10,252
+       after it
 
 BIST flag map
 ~~~~~~~~~~~~~
@@ -367,7 +373,8 @@ Resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``hresetn`` for at
 least 4 ``hclk`` cycles. While a domain is in reset, no port of that domain
-accepts a transfer.
+accepts a transfer. Outside a reset, ``hclk`` may stop between register
+accesses.
 
 Counting the rising edges of ``clk`` after ``rst_n`` falls as E1, E2 and so on,
 and those after it rises as R1, R2 and so on, the core ports follow this table.
@@ -394,6 +401,9 @@ late.
    * - ``cmd_idle``
      - E3 (E4)
      - after R5 (R6), with nothing in flight
+
+With ``test_mode`` high the synchronizer is bypassed, and every release edge
+comes two edges earlier (R3 for R5). The assertion edges are the same.
 
 A transfer can therefore happen at E2 but not later. A core reset drops every
 command in the queue or in flight, a command taken at E2 included, and aborts

@@ -648,7 +648,8 @@ the two asynchronous resets.
    * - ``hresetn``
      - pin
      - ``hclk``
-     - none: released in step with ``hclk``, timed by recovery and removal
+     - none: released in step with ``hclk``, used as a synchronous reset and
+       timed as an AHB-Lite input
 
 Because the held values have no reset and load only while idle, a reset of
 either side alone never changes them in the middle of a handshake. The
@@ -1043,10 +1044,10 @@ Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` is used as the AHB-Lite master delivers it, already released in
-step with ``hclk``. Its release is timed by recovery and removal checks and not
-synchronized again, because a two-flop release would hold the slave in reset
-during the address phase of a transfer that starts in the first cycle after
-reset, and answer it OKAY with nothing done.
+step with ``hclk``. It is used as a synchronous reset and timed as an AHB-Lite
+input, and it is not synchronized again, because a two-flop release would hold
+the slave in reset during the address phase of a transfer that starts in the
+first cycle after reset, and answer it OKAY with nothing done.
 
 While the fabric is in reset, ``hreadyout`` is high, ``hresp`` is OKAY, the
 slave drops its request and ignores the bus. The core keeps running, and

@@ -90,7 +90,8 @@ latency at the limit of 22.
        ``limb_in_ready`` registers)
    * - ``F_STORE``
      - 3
-     - last beat of a store into the ``limb_out`` register
+     - last beat of a store into the output stage (``limb_out`` register or
+       skid entry)
      - end of the store (skid buffer idle, sequencer finish)
    * - ``F_END``
      - 1
@@ -349,10 +350,15 @@ Because ``L_LOCAL`` is odd, bank 0 of a pair is read only at even edges and
 written only at odd edges, and bank 1 the other way round, provided every beat
 is read at an edge of its own bank's parity. The sequencer therefore holds
 ``limb_in_ready`` high at handshake edge t only when ``(t + IN_G) mod 2``
-equals the bank bit of the next beat. At full rate that is every edge, so 512
-beats take 512 cycles. After a gap of odd length in ``limb_in_valid``,
-``limb_in_ready`` is low for one edge. Pointwise commands follow one another
-without a gap, because the same parity rule holds across them.
+equals the bank bit of the next beat, with t counted from R1 of the last core
+reset (R2 when the synchronizer samples the release late) as edge 0. R1 is the
+first rising edge of ``clk`` after ``rst_n`` rises (`Interface
+<interface.rst>`__, section Resets). The phase is the same with ``test_mode``
+high or low, and it is kept across idle periods. At full rate that is every
+edge, so 512 beats take 512 cycles. After a gap of odd length in
+``limb_in_valid``, ``limb_in_ready`` is low for one edge. Pointwise commands
+follow one another without a gap, because the same parity rule holds across
+them.
 
 NTT-domain load and store
 -------------------------
