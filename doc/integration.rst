@@ -891,8 +891,9 @@ A core reset alone aborts every command and stream transfer, and afterwards
 the prime, the twiddle table and the limb banks are undefined, so software
 must send SET_PRIME, reload the twiddles and reload its limbs. The BIST
 controller stops and its results clear. ``cmd_ready`` is low from the second
-``clk`` edge after ``rst_n`` falls and a command is taken no earlier than the
-sixth edge after it rises (the seventh if the synchronizer resolves late).
+``clk`` edge after ``rst_n`` falls and, with ``test_mode`` low, a command is
+taken no earlier than the sixth edge after it rises (the seventh if the
+synchronizer resolves late).
 The register port keeps running. A core register (0x000 to 0x01C) answers
 ERROR from 10 ns after ``rst_n`` falls until 10 ns after it rises, and
 normally from 16 ns after it rises. In between it may answer either way.
