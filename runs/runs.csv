@@ -86,7 +86,7 @@ signoff-layout_top_r21,5229d6a,vpu_top,routed (release 2.1 top; whole sign-off P
 power-r21-da11919,da11919,all levels,routed (power of release 2.1 at 1.25 GHz; unit workload 132.1 mW; idle 9.9 mW; SRAM over March C- 29.2 mW; bounds 132.5 / 15.0 / 29.9 mW),,,,,,
 gating-bench-da11919,da11919,vpu_top,RTL (gating bench: 7 scenarios beside a copy whose partition gates never close; wake-up 0 cycles in every case; gates shut for 3 cycles in an NTT give 6134 mismatches),,,,,,
 make-signoff-da11919,da11919,all levels,release 2.1: clean make signoff at 800 ps (whole sign-off PASS at every level with record compared; layouts byte for byte those of the whole runs layout_*_r21; own checks with the power table PASS; hand-off check on the release 2.1 views PASS; worst of the three levels),11.9,,10.1,,0,
-layout_r30_first,17bfff4,all levels,routed (first layouts at the release 3.0 outlines: lane group 117.9 x 104.2 um at density 0.65 +25.5 / +11.8 ps; permute 98.1 x 216.5 um +16.8 / +10.2 ps; top 346.9 x 231.7 um with 74 M7 spacing violations at the north pins),,,,0,
+layout_r30_first,17bfff4,all levels,routed (first layouts at the release 3.0 outlines: lane group 117.9 x 104.2 um at density 0.65 +25.5 / +11.8 ps; permute 98.1 x 216.5 um +16.8 / +10.2 ps; top 346.9 x 231.7 um with 74 M7 spacing violations at the north pins),,,,0,74,
 tree-r30-west,92872c1,vpu_top,clock tree stage (clk on the west edge at the channel between the lane groups: top registers 674.0 ps late mean at SS; 1316 hold cells; north slot kept at 374.1 ps),-8.0,,-49.6,,,
 lane-group-density-r30,707ac6c,vpu_lane_group,routed (power-only sign-off runs of the lane group at placement densities 0.65 / 0.75 / 0.85: 38.72 / 38.19 / 38.54 mW; 0.75 kept),,,,,,
 signoff-layout_lane_group_r30,6d1c0c5,vpu_lane_group,routed (release 3.0 lane group at density 0.75; run before 6d1c0c5 on a layout byte for byte that of 6d1c0c5; whole sign-off PASS; figures recorded),40.9,,10.1,,0,3397
