@@ -99,3 +99,4 @@ make-signoff-9bff3a5,9bff3a5,all levels,release 3.0: clean make signoff at 800 p
 ci-036aa9d,036aa9d,all levels,CI (.ci/run on a clean clone with an empty HOME: 9 passed; 0 failed; 655 s),,,,,,
 ci-5cc09c1,5cc09c1,all levels,CI (.ci/run on a clean clone with an empty HOME on a replaced machine: 9 passed; 0 failed; 973 s),,,,,,
 make-signoff-5cc09c1,5cc09c1,all levels,clean make signoff of the release 3.0 design with corrected documents on a replaced machine in 118 minutes (whole sign-off PASS at every level with record compared 24/24 24/24 25/25; own checks with the power table PASS at 132.20 / 9.62 / 29.19 mW; hand-off check 25 of 25 PASS; worst of the three levels),16.8,,9.9,,0,
+ci-f863ad6,f863ad6,all levels,CI (.ci/run on a clean clone with an empty HOME: 9 passed; 0 failed; 988 s),,,,,,
